@@ -1,0 +1,9 @@
+# stage targets of each area live in the included files
+.PHONY: all test
+all: test
+
+-include model/model.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+test: bench-lint model-test

@@ -1,0 +1,365 @@
+Manta-DRE interface
+===================
+
+Manta-DRE is the coherent descriptor ring engine of one host port. Host software
+posts descriptors by writing ring memory. The engine holds the active lines of each
+ring in the Shared state, the snoop that invalidates such a line on a producer write
+is the doorbell, and the engine reads the line again, takes out the new descriptors
+by their phase bit and delivers them on the descriptor port. This document states
+what is seen at the top-level ports and registers of ``manta_dre``. It is the
+reference for the testbench and the reference model.
+
+Conventions
+-----------
+
+Physical addresses (PA) are 48 bits and lines are 64 bytes, so a line address is
+PA[47:6], 42 bits. Byte ``i`` of a line is carried on bits ``[8i+7:8i]`` of a 512-bit
+line field. All cycle counts are rising edges of ``clk``. A transfer on a
+valid/ready port happens at a rising edge at which both valid and ready are 1.
+A latency of N cycles means that the output is first 1 in the cycle that starts N
+edges after the edge that transferred the input.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 1.111 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - reset of the ``clk`` domain, active low
+   * - ``lnk_snp_req_valid``, ``lnk_snp_req_ready`` (out), ``lnk_snp_req_data``
+     - in
+     - 64
+     - clk
+     - snoop request, valid/ready
+   * - ``lnk_snp_rsp_valid`` (out), ``lnk_snp_rsp_ready``, ``lnk_snp_rsp_data`` (out)
+     - out
+     - 16
+     - clk
+     - snoop response, valid/ready
+   * - ``lnk_rd_req_valid`` (out), ``lnk_rd_req_ready``, ``lnk_rd_req_data`` (out)
+     - out
+     - 80
+     - clk
+     - read request, valid/ready
+   * - ``lnk_rd_dat_valid``, ``lnk_rd_dat_ready`` (out), ``lnk_rd_dat_data``, ``lnk_rd_dat_tag``
+     - in
+     - 512 + 8
+     - clk
+     - read data, valid/ready
+   * - ``dsc_valid`` (out), ``dsc_data`` (out), ``dsc_ring`` (out)
+     - out
+     - 1 + 128 + 6
+     - clk
+     - descriptor output, credit-based
+   * - ``dsc_credit``
+     - in
+     - 1
+     - clk
+     - one credit returned per cycle in which it is 1
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - apb_pclk
+     - reset of the APB domain, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     -
+     - apb_pclk
+     - APB requester signals
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     -
+     - apb_pclk
+     - APB completer signals
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - both 0 in functional mode, both 1 in scan shift
+   * - ``scan_in[33:0]``, ``scan_out[33:0]`` (out)
+     - in
+     - 34
+     -
+     - scan chains, see the chain table in the specification
+
+Every link and descriptor port is a flip-flop at the boundary. The ready outputs come
+from flip-flops, and an input port accepts up to two transfers after its ready falls,
+which it holds in a skid buffer.
+
+Snoop request
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [41:0]
+     - ``line``
+     - line address PA[47:6]
+   * - [49:42]
+     - ``id``
+     - snoop identifier, returned in the response
+   * - [63:50]
+     - reserved
+     - ignored
+
+Every snoop invalidates. The engine never holds a line dirty, so a response never
+carries data. The engine accepts one snoop per cycle while ``lnk_snp_req_ready`` is 1,
+and ``lnk_snp_req_ready`` stays 1 while ``lnk_snp_rsp_ready`` is 1.
+
+Snoop response
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - ``id``
+     - identifier of the snoop
+   * - [8]
+     - ``hit``
+     - the line was held Shared and is now invalid
+   * - [9]
+     - ``pending``
+     - a read of the line was outstanding; its data will be used once and the line read again
+   * - [15:10]
+     - zero
+     -
+
+Responses leave in the order in which the snoops were accepted. With
+``lnk_snp_rsp_ready`` held at 1, ``lnk_snp_rsp_valid`` for a snoop rises at most 8
+cycles after the snoop's transfer (the design gives 7).
+
+Read request
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [41:0]
+     - ``line``
+     - line address PA[47:6]
+   * - [49:42]
+     - ``tag``
+     - ``{generation[2:0], bank[1:0], buffer[2:0]}``, unique among outstanding reads
+   * - [51:50]
+     - ``reason``
+     - 0 refetch after a snoop, 1 read of a ring's head line, 2 window fetch, 3 re-read of a head line that was not held
+   * - [79:52]
+     - zero
+     -
+
+The link returns exactly one read data transfer for every read request, in any
+order, with the request's tag. The data is the memory content at some time between
+the request's transfer and the data's transfer. From the request's transfer on,
+the link treats the engine as a holder of the line and sends a snoop for every later
+write to it.
+
+Read data
+---------
+
+``lnk_rd_dat_data`` is the line and ``lnk_rd_dat_tag`` the tag of its request. The
+engine never holds ``lnk_rd_dat_ready`` at 0 outside reset. Data whose tag carries a
+generation other than the current one is accepted and dropped (see Resets).
+
+Descriptor port
+---------------
+
+A line holds four descriptor slots of 16 bytes. Slot ``s`` is carried on bits
+``[128s+127:128s]`` of the line, and bit 127 of a slot is its phase bit. For each
+descriptor delivered, ``dsc_valid`` is 1 for one cycle with the whole slot on
+``dsc_data`` (phase bit included) and the ring number on ``dsc_ring``.
+
+The engine holds 16 credits after ``rst_n``, uses one per descriptor and never
+sends without one. The receiver returns a credit by holding ``dsc_credit`` at 1 for
+one cycle per credit, and is reset together with ``rst_n``. With credits returned
+within three cycles of each descriptor, the port can carry one descriptor every
+cycle.
+
+Rings
+-----
+
+A ring is ``SIZE`` consecutive lines starting at line address ``BASE``. Its line
+``i`` (0 to ``SIZE``-1) has address ``BASE + i``. Each ring has a head (a line index,
+a slot and an expected phase). Enabling a ring sets the head to line 0, slot 0,
+expected phase 1. A slot is new when its phase bit equals the expected phase.
+
+Descriptors are delivered in ring order, each exactly once. The engine delivers the
+head slot when it sees it new, then moves the head to the next slot. After slot 3 the
+head moves to slot 0 of the next line, and after line ``SIZE``-1 to line 0 with the
+expected phase inverted. An old slot stops delivery for the ring until a later copy
+of that line shows it new. Descriptors of different rings are delivered in any
+interleaving.
+
+Software keeps to these rules, and the outcome of breaking them is undefined:
+rings do not overlap, ``BASE`` is a line address, ``SIZE`` is at least 2 and at most
+4095, the window (register ``CTRL``) is less than ``SIZE``, and the producer does not
+write a slot that the engine has not yet delivered in the previous lap.
+
+The engine keeps the head line of every enabled ring and the ``WINDOW`` lines after
+it Shared where it can, so that a producer write to them causes a snoop. A head line
+is never evicted for another ring's window line. A head line that cannot be held
+(every way of its set holds another ring's head line or a line whose read is
+pending) is read again every ``INTERVAL`` cycles until it is held.
+
+Registers
+---------
+
+The registers are on APB in the ``apb_pclk`` domain and take effect in the ``clk``
+domain. Every access takes several ``apb_pclk`` cycles (wait states). Addresses not
+listed complete with ``apb_pslverr`` = 1 and read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D445245
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0402
+     - [1:0] ``WINDOW``, lines held after the head (0 to 3); [15:8] ``INTERVAL``, head re-read interval in units of 16 cycles (0 reads as 1)
+   * - 0x008
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - [1:0] mode (0 none, 1 one bit, 2 two bits, 3 none); [5:4] bank. A write of a mode of 1 or 2 arms that bank to flip data bit 0 (and bit 1 for mode 2) of the stored copy of the next line it installs. Reads return the last value written.
+   * - 0x00C
+     - ``ECC_STATUS``
+     - RO, W1C
+     - 0
+     - [15:0] corrected single-bit errors, [31:16] uncorrectable errors; each counter stops at its maximum. Writing 1 to any bit of a half clears that counter.
+   * - 0x010
+     - ``GENERATION``
+     - RO
+     - 0
+     - [2:0] current read-tag generation
+   * - 0x400 + 16r
+     - ``RING_BASE_LO`` (ring r, 0 to 63)
+     - RW
+     - undefined
+     - [31:6] PA[31:6] of ``BASE``; [5:0] read as 0
+   * - 0x404 + 16r
+     - ``RING_BASE_HI``
+     - RW
+     - undefined
+     - [15:0] PA[47:32] of ``BASE``
+   * - 0x408 + 16r
+     - ``RING_SIZE``
+     - RW
+     - undefined
+     - [11:0] ``SIZE`` in lines
+   * - 0x40C + 16r
+     - ``RING_CTRL``
+     - RW
+     - 0
+     - [0] enable (RW); read-only: [2:1] head slot, [3] expected phase, [27:16] head line index
+
+A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` of an enabled ring is
+ignored and completes with ``apb_pslverr`` = 1. A write of 1 to the enable of an
+enabled ring changes nothing. A read of ``RING_CTRL`` returns the head at some cycle
+during the access.
+
+Where requests meet
+-------------------
+
+Each row gives the outcome where two requests meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Snoop to a line that is being installed
+     - Either the snoop sees the line held (``hit`` = 1) and the install is undone, or it sees the read pending (``pending`` = 1). In both cases the line is read again after the snoop, and its new descriptors are delivered once.
+   * - Snoop to a line that a ring is reading from the cache
+     - The ring read returns either the copy from before the snoop or nothing. The line is read again after the snoop.
+   * - Snoop to a line with an outstanding read
+     - ``pending`` = 1. The returned data is delivered once and the line is then read again.
+   * - Snoop to a line whose refetch waits for a fill buffer
+     - ``hit`` = 0, ``pending`` = 0. The waiting refetch is issued as before.
+   * - Eviction of a held line
+     - Only lines that are not a ring's head line, have no pending refetch and no outstanding read are evicted. The engine drops them silently and answers a later snoop to them with ``hit`` = 0.
+   * - Two lines of one ring in flight
+     - They may return in any order. Each copy is checked against the head when it is extracted, so descriptors leave in ring order. A copy of a line that is not the head line is dropped, and the line is read from the cache when the head reaches it.
+   * - Ring disabled while lines of it are in flight
+     - Lines of a disabled ring are dropped. Descriptors already extracted are delivered.
+   * - Ring enabled again
+     - The head restarts at line 0, slot 0, expected phase 1.
+   * - APB access while either reset is active
+     - Completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no effect (see Resets).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB domain. Each is
+synchronized in the engine, so ``rst_n`` must stay low for at least four ``clk``
+cycles and ``apb_presetn`` for at least four ``apb_pclk`` cycles, with the clocks
+running. Power-on asserts both together.
+
+``rst_n`` alone:
+
+- every line becomes invalid, every ring is disabled (its ``BASE`` and ``SIZE`` keep
+  undefined values), the credits return to 16 and ``CTRL``, ``ECC_INJECT`` and
+  ``ECC_STATUS`` return to their reset values;
+- every ready output is 0 from the first edge after ``rst_n`` falls until the reset
+  has left the engine, and ``lnk_snp_rsp_valid``, ``lnk_rd_req_valid`` and
+  ``dsc_valid`` are 0 over the same time;
+- snoops accepted before the reset get no response. The link controller completes
+  them as misses, which is correct because the engine holds no line after reset;
+- reads issued before the reset keep their old generation. Their data is accepted
+  after the reset and dropped, and never installed or delivered;
+- the read-tag generation advances by one. It is cleared only while both resets are
+  active together.
+
+``apb_presetn`` alone abandons the APB access in progress and changes nothing in the
+``clk`` domain: lines, rings, registers and the generation keep their values, and
+traffic goes on.
+
+Both sides of the register handshake between the domains are held in reset while
+either reset is active, so that neither reset alone repeats or invents an access.
+The APB side sees ``apb_presetn`` end within 3 ``apb_pclk`` edges, and sees
+``rst_n`` end within 4 ``clk`` edges and 3 ``apb_pclk`` edges after it rises.
+Until then an access completes at once with ``apb_pslverr`` = 1 and has no effect,
+and an access that is under way when ``rst_n`` falls completes with
+``apb_pslverr`` = 1 as well. So an access that starts in the first cycle after a
+reset ends completes either with this error or normally, and the same access
+repeated then completes normally.
+
+After ``rst_n`` rises, the ready outputs rise within 8 ``clk`` cycles, and a transfer
+offered in the first cycle after the reset ends waits for them.

@@ -1,0 +1,69 @@
+Manta-DRE design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it: area and pin counts against the floorplan, timing budgets
+across the levels and corners, the clock and power plans, and the design's own
+hazards. Each row below is a fault shown with its failing case, and the plan was
+changed as the fix column says. The last column names the testbench run (``+test=``)
+or the flow run that must show that the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Sixteen rings on consecutive 4 KB pages put every head line in bank 0, sets 0 and 16, which have 8 ways between them. Eight rings then hold nothing Shared, their producer writes cause no snoop, and their descriptors are never delivered.
+     - The set index is PA[12:8] XOR PA[17:13]. A head line is never evicted for a window line, and a head line that cannot be held is read again every ``INTERVAL`` x 16 cycles until it is held.
+     - ``many_rings``: 16 or more rings on page-aligned bases, every descriptor delivered once and in order.
+   * - R2
+     - high
+     - Snoop hits to one bank on consecutive cycles. With the state only in the single-port tag macros, each hit needs a read and a write, so the third snoop of a burst is answered after 9 cycles, over the link's limit of 8.
+     - A valid flip-flop per line (128 per bank) qualifies the macro state. A snoop clears the flip-flop, so snoops only read the macros, which are written only at install, and ``rst_n`` clears every line.
+     - ``snoop_burst``: back-to-back snoop hits to one bank, ``snoop_latency_max`` at most 8.
+   * - R3
+     - high
+     - Four lines return on consecutive cycles. Extraction takes one descriptor per cycle, so the later lines were sent back to the cache and read again about 10 cycles later. The output went idle, throughput fell below one descriptor per cycle and the data latency reached 16 to 17 cycles.
+     - A line queue of four 512-bit entries ahead of extraction. A line is left in the cache only when that queue is full. The 11-cycle bound applies to a line with nothing ahead of it in the line queue or the staging queue.
+     - ``workload`` (``desc_per_cycle`` at least 1.0, ``data_latency_max`` at most 11) and ``line_burst``.
+   * - R4
+     - high
+     - One busy ring. The head moved only after its last slot was taken, so the next line's context read still saw the old head and the line was dropped. Each line cost about 12 cycles, 0.33 descriptor per cycle.
+     - The context update is bypassed to the next extraction of the same ring, and the window lines are fetched when the head line arrives, so the next line is already queued when the head moves.
+     - ``single_ring``: one ring at full rate, ``desc_per_cycle`` held to 1.0.
+   * - R5
+     - high
+     - ``rst_n`` alone in mid-traffic. Reads issued before the reset are still outstanding with tags 0 to 15. After the reset a new read reuses tag 0, and the old data for tag 0 is installed under the new address and delivered as another ring's descriptors. Snoops accepted before the reset lose their responses.
+     - Read tags carry a generation that each ``rst_n`` advances and that ``rst_n`` does not clear, so older data is accepted and dropped. Snoops accepted before the reset get no response, and the link controller completes them as misses (Manta-DRE interface, section Resets).
+     - ``reset_clk``: ``rst_n`` in mid-traffic, no stale data delivered, and a transfer and an APB access in the first cycle after the reset ends.
+   * - R6
+     - medium
+     - After an odd number of APB accesses, ``rst_n`` alone clears the ``clk`` side of the toggle handshake, which then sees a request and repeats the last register write, possibly enabling a ring again. ``apb_presetn`` alone gives the mirror fault, a spurious access to register 0.
+     - Each reset is synchronized into the other domain, both sides of the handshake are held in reset while either reset is active, and accesses in that time complete with ``apb_pslverr``.
+     - ``reset_apb`` and ``reset_clk``: each reset alone during APB traffic, and an APB access in the first cycle after each reset.
+   * - R7
+     - high
+     - Revision B moved the descriptor flip-flops 80 um east with their pins. Each moved flip-flop hangs 80 um from its frozen clock leaf, which adds 30 to 50 ps of latency and about 60 ps of slew, over the ASAP7 limits on port-register skew and clock slew that no clock cell may now repair.
+     - The descriptor flip-flops stay where the base placed them. Only the port buffers move, with at most one repeater per net.
+     - Revision B sign-off with the ``[frozen]`` clock tree, and its report of added and moved instances.
+   * - R8
+     - medium
+     - Setting ``FILL_BUFFERS`` to the value nearest the cell estimate could pick 3, which carries 12 lines per 56 cycles, 0.86 descriptor per cycle.
+     - ``FILL_BUFFERS`` is chosen from 4 to 6 only.
+     - The bank's synthesis cell count in the run record, and the ``workload`` run's ``desc_per_cycle``.
+   * - R9
+     - medium
+     - At the cut between ``u_ring`` and ``u_bank2`` about 1,420 wires cross the north strip, against about 1,366 usable M4 and M6 tracks in 50 um before straps and cells. Revision B adds descriptor wiring further east.
+     - The strip is about 68 um high, with the revision B route reserved. The banks become about 110 x 178 um to keep the outline near 2:1.
+     - The first top-level global route, with its overflow and congestion map in the run record.
+   * - R10
+     - medium
+     - The ring partition's macros and about 0.12 um2 per cell fill only 37 to 42% of a 44 x 190 um outline, under its 50% target.
+     - The ring partition is about 37 x 178 um, with its width set from the first synthesized area.
+     - The placed-utilization check in CI.

@@ -1,0 +1,56 @@
+BENCH_DIR := build/bench
+BENCH_TOP := manta_dre_tb
+BENCH_FILES := tb/manta_dre_tb.sv
+BENCH_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/ring/*.sv) \
+	$(wildcard rtl/top/*.sv) $(wildcard macros/models/*.sv)
+BENCH_TESTS := workload single_ring many_rings snoop_burst line_burst out_of_order \
+	backpressure reset_clk reset_apb registers ecc
+BENCH_PERIOD := 1.111
+BENCH_THREADS := 4
+BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps --top-module $(BENCH_TOP)
+
+# style warnings do not apply to the bench, and its clock delay is set at run time
+BENCH_LINT_FLAGS := -Wall -Wno-style -Wno-ZERODLY
+
+.PHONY: bench bench-build bench-lint model-test
+
+bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL)
+	@test -f rtl/top/manta_dre.sv || { echo "bench: rtl/top/manta_dre.sv is missing"; exit 1; }
+	$(BENCH_VERILATOR) --binary -j $(BENCH_THREADS) -Wno-fatal -Mdir $(BENCH_DIR)/obj \
+		$(BENCH_FILES) $(BENCH_RTL) > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+$(BENCH_DIR)/obj/V$(BENCH_TOP): | $(BENCH_DIR)
+
+$(BENCH_DIR):
+	mkdir -p $@
+
+bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+		log=$(BENCH_DIR)/$$test.log; \
+		start=$$(date +%s%N); \
+		timeout 120 $(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		last=$$(grep -v "^- " $$log | tail -n 1); \
+		if grep -q "BENCH FAIL" $$log || [ "$$last" != "BENCH PASS" ]; then \
+			failed=1; \
+			printf "%-14s FAIL %6d ms  %s\n" $$test $$milliseconds "$$(grep -m1 'BENCH FAIL' $$log || echo "$$last")"; \
+		else \
+			printf "%-14s pass %6d ms  %s\n" $$test $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+		fi; \
+	done; \
+	exit $$failed
+
+bench-lint: | $(BENCH_DIR)
+	@test -f rtl/top/manta_dre.sv || { echo "bench-lint: rtl/top/manta_dre.sv is missing"; exit 1; }
+	@$(BENCH_VERILATOR) --lint-only -Wno-fatal $(BENCH_LINT_FLAGS) $(BENCH_FILES) $(BENCH_RTL) \
+		> $(BENCH_DIR)/lint.log 2>&1; \
+	status=$$?; \
+	grep -E "^%(Warning|Error)[^:]*: $(BENCH_FILES):" $(BENCH_DIR)/lint.log; \
+	grep -E "^%Error" $(BENCH_DIR)/lint.log; \
+	if [ $$status -ne 0 ] || grep -qE "^%(Warning|Error)[^:]*: $(BENCH_FILES):" $(BENCH_DIR)/lint.log; then exit 1; fi
+
+model-test:
+	python3 -m pytest -q tests

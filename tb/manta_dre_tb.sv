@@ -1,0 +1,1826 @@
+`timescale 1ns/1ps
+
+module manta_dre_tb;
+
+  typedef logic [41:0] line_t;
+
+  localparam int MAX_RINGS = 64;
+  localparam int CREDITS = 16;
+  localparam int HISTORY = 1024;
+  localparam int LINK_LATENCY = 48;
+  localparam int SNOOP_LATENCY_BAR = 8;
+  localparam int DATA_LATENCY_BAR = 11;
+  localparam int WINDOW_CYCLES = 2048;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_ECC_INJECT = 12'h008;
+  localparam logic [11:0] ADDR_ECC_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_GENERATION = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h4D44_5245;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0402;
+
+  // host memory: rings start at PA 0x5A3C_0000_0000
+  localparam line_t REGION_A = line_t'(48'h5A3C_0000_0000 >> 6);
+  localparam line_t REGION_B = REGION_A + 42'h4_0000;
+  localparam line_t REGION_C = REGION_A + 42'h8_0000;
+
+  // clocks
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // the offset keeps apb_pclk edges off the clk edges
+  initial begin
+    #0.237;
+    forever begin
+      #5.0;
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  // design under test
+  logic         rst_n = 1'b0;
+  logic         lnk_snp_req_valid = 1'b0;
+  logic         lnk_snp_req_ready;
+  logic [63:0]  lnk_snp_req_data = '0;
+  logic         lnk_snp_rsp_valid;
+  logic         lnk_snp_rsp_ready = 1'b1;
+  logic [15:0]  lnk_snp_rsp_data;
+  logic         lnk_rd_req_valid;
+  logic         lnk_rd_req_ready = 1'b1;
+  logic [79:0]  lnk_rd_req_data;
+  logic         lnk_rd_dat_valid = 1'b0;
+  logic         lnk_rd_dat_ready;
+  logic [511:0] lnk_rd_dat_data = '0;
+  logic [7:0]   lnk_rd_dat_tag = '0;
+  logic         dsc_valid;
+  logic [127:0] dsc_data;
+  logic [5:0]   dsc_ring;
+  logic         dsc_credit = 1'b0;
+  logic         apb_presetn = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [33:0]  scan_in = '0;
+  logic [33:0]  scan_out;
+
+  manta_dre dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .lnk_snp_req_valid (lnk_snp_req_valid),
+    .lnk_snp_req_ready (lnk_snp_req_ready),
+    .lnk_snp_req_data  (lnk_snp_req_data),
+    .lnk_snp_rsp_valid (lnk_snp_rsp_valid),
+    .lnk_snp_rsp_ready (lnk_snp_rsp_ready),
+    .lnk_snp_rsp_data  (lnk_snp_rsp_data),
+    .lnk_rd_req_valid  (lnk_rd_req_valid),
+    .lnk_rd_req_ready  (lnk_rd_req_ready),
+    .lnk_rd_req_data   (lnk_rd_req_data),
+    .lnk_rd_dat_valid  (lnk_rd_dat_valid),
+    .lnk_rd_dat_ready  (lnk_rd_dat_ready),
+    .lnk_rd_dat_data   (lnk_rd_dat_data),
+    .lnk_rd_dat_tag    (lnk_rd_dat_tag),
+    .dsc_valid         (dsc_valid),
+    .dsc_data          (dsc_data),
+    .dsc_ring          (dsc_ring),
+    .dsc_credit        (dsc_credit),
+    .apb_pclk          (apb_pclk),
+    .apb_presetn       (apb_presetn),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  string test_name = "workload";
+  longint cycle = 0;
+  bit judging = 1'b0;
+
+  bit failed = 1'b0;
+
+  // the caller may run on within this time step, so later messages are suppressed
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // watchdog
+  initial begin
+    #120000.0;
+    fail("watchdog: the run did not finish");
+  end
+
+  // knobs set by the runs
+  int responder_mode = 0;          // 0 fixed latency, 1 random latency and order, 2 bursts
+  int latency_min = LINK_LATENCY;
+  int latency_max = LINK_LATENCY;
+  int burst_size = 4;
+  int burst_timeout = 150;
+  bit stale_hold = 1'b0;
+  line_t slow_line = '1;
+  int slow_latency = 0;
+  int rsp_ready_mode = 0;          // 0 held at 1, 1 random
+  int rd_req_ready_mode = 0;
+  int snoop_gap_pct = 0;
+  int data_gap_pct = 0;
+  int credit_mode = 0;             // 0 the cycle after each descriptor, 1 withheld in stretches
+  int spurious_snoop_pct = 0;
+  bit window_open = 1'b0;
+  bit probes_enabled = 1'b0;
+  bit snoop_burst_tag = 1'b0;
+
+  // rings as the bench sees them
+  bit     ring_active [MAX_RINGS];
+  bit     ring_draining [MAX_RINGS];
+  line_t  ring_base [MAX_RINGS];
+  int     ring_size [MAX_RINGS];
+  int     ring_session [MAX_RINGS];
+  int     produced [MAX_RINGS];
+  int     delivered [MAX_RINGS];
+  int     producer_period [MAX_RINGS];
+  int     producer_ahead [MAX_RINGS];
+  bit     producer_random_chunk [MAX_RINGS];
+  longint producer_next [MAX_RINGS];
+  longint write_edge [MAX_RINGS][HISTORY];
+
+  // link and port state
+  logic [511:0] memory [line_t];
+  bit directory [line_t];
+  bit snoop_queued [line_t];
+  int line_outstanding [line_t];
+  int line_data_count [line_t];
+  int line_hit_count [line_t];
+  longint line_last_data [line_t];
+  bit outstanding_tag [logic [7:0]];
+  line_t range_base [$];
+  int range_size [$];
+
+  typedef struct packed {
+    line_t  line;
+    logic   from_producer;
+    logic   burst;
+  } snoop_item_t;
+
+  typedef struct packed {
+    line_t       line;
+    logic [7:0]  id;
+    longint      edge_at;
+    logic        covered;
+    int          data_count;
+    logic        seen;
+    logic        burst;
+  } snoop_expect_t;
+
+  typedef struct packed {
+    line_t       line;
+    logic [7:0]  tag;
+    longint      request_edge;
+    longint      due;
+    logic        stale;
+  } read_t;
+
+  typedef struct packed {
+    line_t  line;
+    longint edge_at;
+  } pending_check_t;
+
+  snoop_item_t snoop_queue [$];
+  snoop_expect_t snoop_expect [$];
+  read_t reads [$];
+  pending_check_t pending_checks [$];
+
+  logic [7:0] snoop_id = '0;
+  bit snoop_offer_from_producer = 1'b0;
+  bit snoop_offer_burst = 1'b0;
+  bit data_offer_active = 1'b0;
+  read_t data_offer;
+  longint rsp_ready_low_edge = -1000;
+  longint burst_oldest = -1;
+  int requests_since_release = 0;
+
+  int generation = 0;
+  int epoch = 0;
+  bit reset_active = 1'b0;
+  bit apb_reset_active = 1'b1;
+  longint reset_rise_edge = 0;
+  bit snp_ready_up = 1'b1;
+  bit dat_ready_up = 1'b1;
+  bit offer_after_reset = 1'b0;
+  bit force_stale_offer = 1'b0;
+  int post_reset_requests = 0;
+
+  int credits_sent = 0;
+  int credits_returned = 0;
+  int credits_owed = 0;
+  longint credit_hold_until = 0;
+
+  // figures
+  int snoop_latency_max = -1;
+  int data_latency_max = -1;
+  int probes = 0;
+  int window_descriptors = 0;
+  int window_cycles = 0;
+  longint total_delivered = 0;
+  longint last_dsc_edge = -1000;
+  longint last_data_edge = -1000;
+  bit probe_armed [MAX_RINGS];
+  int probe_index [MAX_RINGS];
+  longint probe_edge [MAX_RINGS];
+  int burst_snoops = 0;
+  int burst_hits = 0;
+  longint burst_first_dsc = -1;
+  longint burst_last_dsc = -1;
+  int burst_dsc_count = 0;
+  line_t ecc_watch_line = '1;
+  bit ecc_refetch_seen = 1'b0;
+
+  // descriptor payload: {phase, mix[62:0], lap[15:0], index[23:0], size[15:0], session[1:0], ring[5:0]}
+  function automatic logic [127:0] descriptor(int ring, int session, int index, int size);
+    logic [63:0] mix;
+    int lap;
+    lap = index / (4 * size);
+    mix = {26'(session), 6'(ring), 32'(index)} * 64'h9E37_79B9_7F4A_7C15;
+    mix = mix ^ (mix >> 29);
+    return {~lap[0], mix[62:0], 16'(lap), 24'(index), 16'(size), 2'(session), 6'(ring)};
+  endfunction
+
+  function automatic logic [511:0] memory_line(line_t line);
+    if (memory.exists(line)) begin
+      return memory[line];
+    end
+    return '0;
+  endfunction
+
+  function automatic int count_of(ref int table_in [line_t], input line_t line);
+    if (table_in.exists(line)) begin
+      return table_in[line];
+    end
+    return 0;
+  endfunction
+
+  // a write to a line the engine may hold queues a snoop for it
+  function automatic void host_write(line_t line, logic [511:0] data);
+    memory[line] = data;
+    if (directory.exists(line)) begin
+      directory.delete(line);
+      if (!snoop_queued.exists(line)) begin
+        snoop_queue.push_back('{line: line, from_producer: 1'b1, burst: snoop_burst_tag});
+        snoop_queued[line] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void write_descriptors(int r, int count);
+    logic [511:0] data;
+    int index;
+    line_t line;
+    index = produced[r];
+    line = ring_base[r] + line_t'(32'((index / 4) % ring_size[r]));
+    data = memory_line(line);
+    for (int k = 0; k < count; k++) begin
+      data[128 * ((index + k) % 4) +: 128] = descriptor(r, ring_session[r], index + k, ring_size[r]);
+      write_edge[r][(index + k) % HISTORY] = cycle;
+    end
+    produced[r] = index + count;
+    host_write(line, data);
+  endfunction
+
+  function automatic void write_rest_of_line(int r);
+    write_descriptors(r, 4 - produced[r] % 4);
+  endfunction
+
+  function automatic int ring_of_line(line_t line);
+    for (int r = 0; r < MAX_RINGS; r++) begin
+      if (ring_active[r] && line >= ring_base[r] && line < ring_base[r] + line_t'(ring_size[r])) begin
+        return r;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit line_in_epoch(line_t line);
+    foreach (range_base[i]) begin
+      if (line >= range_base[i] && line < range_base[i] + line_t'(range_size[i])) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int random_percent();
+    return int'($urandom_range(99, 0));
+  endfunction
+
+  // rst_n as sampled by the engine
+  function automatic void reset_fall();
+    reset_active = 1'b1;
+    epoch++;
+    if (apb_reset_active) begin
+      generation = 0;
+    end else begin
+      generation = (generation + 1) % 8;
+    end
+    snoop_queue.delete();
+    snoop_expect.delete();
+    snoop_queued.delete();
+    directory.delete();
+    line_outstanding.delete();
+    line_data_count.delete();
+    line_hit_count.delete();
+    line_last_data.delete();
+    pending_checks.delete();
+    range_base.delete();
+    range_size.delete();
+    foreach (reads[i]) begin
+      reads[i].stale = 1'b1;
+    end
+    if (data_offer_active) begin
+      data_offer.stale = 1'b1;
+    end
+    for (int r = 0; r < MAX_RINGS; r++) begin
+      ring_active[r] = 1'b0;
+      ring_draining[r] = 1'b0;
+      producer_period[r] = 0;
+      probe_armed[r] = 1'b0;
+    end
+    credits_sent = 0;
+    credits_returned = 0;
+    credits_owed = 0;
+    post_reset_requests = 0;
+    requests_since_release = 0;
+    burst_oldest = -1;
+  endfunction
+
+  // port rules around rst_n
+  function automatic void check_reset_outputs();
+    if (reset_active) begin
+      if (lnk_snp_req_ready || lnk_rd_dat_ready) begin
+        fail("a ready output is 1 while rst_n is low");
+      end
+      if (lnk_snp_rsp_valid || lnk_rd_req_valid || dsc_valid) begin
+        fail("a valid output is 1 while rst_n is low");
+      end
+      return;
+    end
+    if (!snp_ready_up || !dat_ready_up) begin
+      if (lnk_snp_req_ready) begin
+        snp_ready_up = 1'b1;
+      end
+      if (lnk_rd_dat_ready) begin
+        dat_ready_up = 1'b1;
+      end
+      if (!(snp_ready_up && dat_ready_up)) begin
+        if (lnk_snp_rsp_valid || lnk_rd_req_valid || dsc_valid) begin
+          fail("a valid output is 1 before the engine has left reset");
+        end
+        if (cycle > reset_rise_edge + 9) begin
+          fail("ready outputs did not rise within 8 cycles of rst_n rising");
+        end
+      end
+      return;
+    end
+    if (!lnk_rd_dat_ready) begin
+      fail("lnk_rd_dat_ready is 0 outside reset");
+    end
+    if (rsp_ready_mode == 0 && !lnk_snp_req_ready) begin
+      fail("lnk_snp_req_ready fell while lnk_snp_rsp_ready is held at 1");
+    end
+  endfunction
+
+  function automatic void observe_snoop_request();
+    line_t line;
+    if (!(lnk_snp_req_valid && lnk_snp_req_ready)) begin
+      return;
+    end
+    line = lnk_snp_req_data[41:0];
+    snoop_expect.push_back('{
+      line: line,
+      id: lnk_snp_req_data[49:42],
+      edge_at: cycle,
+      covered: count_of(line_outstanding, line) > 0,
+      data_count: count_of(line_data_count, line),
+      seen: 1'b0,
+      burst: snoop_offer_burst
+    });
+    if (snoop_offer_from_producer) begin
+      snoop_queued.delete(line);
+    end
+  endfunction
+
+  function automatic void check_snoop_meaning(snoop_expect_t expect_entry, logic hit, logic pending);
+    line_t line;
+    int arrivals;
+    line = expect_entry.line;
+    if (hit && pending) begin
+      fail($sformatf("snoop response for line %h has both hit and pending", line));
+    end
+    if (hit) begin
+      line_hit_count[line] = count_of(line_hit_count, line) + 1;
+      if (line_hit_count[line] > count_of(line_data_count, line)) begin
+        fail($sformatf("snoop hit on line %h, which the engine cannot hold (%0d hits, %0d fills)",
+                       line, line_hit_count[line], count_of(line_data_count, line)));
+      end
+    end
+    if (pending) begin
+      if (!(expect_entry.covered || count_of(line_outstanding, line) > 0
+            || (line_last_data.exists(line) && line_last_data[line] >= expect_entry.edge_at - 12))) begin
+        pending_checks.push_back('{line: line, edge_at: expect_entry.edge_at});
+      end
+    end
+    if (!hit && !pending && expect_entry.covered) begin
+      arrivals = count_of(line_data_count, line) - expect_entry.data_count;
+      if (arrivals == 0 || (arrivals == 1 && line_last_data[line] >= expect_entry.edge_at + 6)) begin
+        fail($sformatf("snoop id %h to line %h with a read outstanding was answered without pending",
+                       expect_entry.id, line));
+      end
+    end
+  endfunction
+
+  function automatic void observe_snoop_response();
+    snoop_expect_t front;
+    int latency;
+    if (!lnk_snp_rsp_ready) begin
+      rsp_ready_low_edge = cycle;
+    end
+    if (!lnk_snp_rsp_valid) begin
+      return;
+    end
+    if (snoop_expect.size() == 0) begin
+      fail($sformatf("snoop response id %h with no snoop outstanding", lnk_snp_rsp_data[7:0]));
+      return;
+    end
+    front = snoop_expect[0];
+    if (!front.seen) begin
+      snoop_expect[0].seen = 1'b1;
+      latency = int'(cycle - 1 - front.edge_at);
+      if (rsp_ready_low_edge < front.edge_at - 32) begin
+        if (latency > snoop_latency_max) begin
+          snoop_latency_max = latency;
+        end
+        if (latency > SNOOP_LATENCY_BAR) begin
+          fail($sformatf("snoop id %h to line %h answered after %0d cycles", front.id, front.line, latency));
+        end
+      end
+    end
+    if (!lnk_snp_rsp_ready) begin
+      return;
+    end
+    if (lnk_snp_rsp_data[7:0] != front.id) begin
+      fail($sformatf("snoop response id %h, expected %h (responses out of order or lost)",
+                     lnk_snp_rsp_data[7:0], front.id));
+    end
+    if (lnk_snp_rsp_data[15:10] != 0) begin
+      fail($sformatf("snoop response bits [15:10] are %h", lnk_snp_rsp_data[15:10]));
+    end
+    check_snoop_meaning(front, lnk_snp_rsp_data[8], lnk_snp_rsp_data[9]);
+    if (front.burst) begin
+      burst_snoops++;
+      if (lnk_snp_rsp_data[8]) begin
+        burst_hits++;
+      end
+    end
+    void'(snoop_expect.pop_front());
+  endfunction
+
+  function automatic longint read_due();
+    if (responder_mode == 1) begin
+      return cycle + longint'($urandom_range(latency_max, latency_min));
+    end
+    if (responder_mode == 2) begin
+      return cycle + 100000;
+    end
+    return cycle + longint'(latency_min);
+  endfunction
+
+  function automatic void observe_read_request();
+    line_t line;
+    logic [7:0] tag;
+    read_t request;
+    if (!(lnk_rd_req_valid && lnk_rd_req_ready)) begin
+      return;
+    end
+    line = lnk_rd_req_data[41:0];
+    tag = lnk_rd_req_data[49:42];
+    if (lnk_rd_req_data[79:52] != 0) begin
+      fail($sformatf("read request bits [79:52] are %h", lnk_rd_req_data[79:52]));
+    end
+    if (int'(tag[7:5]) != generation) begin
+      fail($sformatf("read tag %h carries generation %0d, expected %0d", tag, tag[7:5], generation));
+    end
+    if (tag[4:3] != line[1:0]) begin
+      fail($sformatf("read tag %h names bank %0d for line %h", tag, tag[4:3], line));
+    end
+    if (tag[2:0] > 3'd5) begin
+      fail($sformatf("read tag %h names fill buffer %0d", tag, tag[2:0]));
+    end
+    if (outstanding_tag.exists(tag)) begin
+      fail($sformatf("read tag %h reused while a read with it is outstanding", tag));
+    end
+    if (!line_in_epoch(line)) begin
+      fail($sformatf("read request for line %h, which is in no ring configured since reset", line));
+    end
+    if (line == ecc_watch_line && lnk_rd_req_data[51:50] == 2'd0) begin
+      ecc_refetch_seen = 1'b1;
+    end
+    outstanding_tag[tag] = 1'b1;
+    request.line = line;
+    request.tag = tag;
+    request.request_edge = cycle;
+    request.due = read_due();
+    if (line == slow_line) begin
+      request.due = cycle + longint'(slow_latency);
+    end
+    request.stale = 1'b0;
+    reads.push_back(request);
+    directory[line] = 1'b1;
+    line_outstanding[line] = count_of(line_outstanding, line) + 1;
+    for (int i = pending_checks.size() - 1; i >= 0; i--) begin
+      if (pending_checks[i].line == line) begin
+        pending_checks.delete(i);
+      end
+    end
+    post_reset_requests++;
+    requests_since_release++;
+    if (burst_oldest < 0) begin
+      burst_oldest = cycle;
+    end
+  endfunction
+
+  // a data transfer with nothing ahead of it starts a latency probe; only runs that
+  // control their traffic enable this, because a stalled line queue is invisible here
+  function automatic void consider_probe(line_t line, logic [511:0] data);
+    int r;
+    int n;
+    if (!probes_enabled) begin
+      return;
+    end
+    r = ring_of_line(line);
+    if (r < 0 || probe_armed[r] || delivered[r] >= produced[r]) begin
+      return;
+    end
+    n = delivered[r];
+    if (ring_base[r] + line_t'(32'((n / 4) % ring_size[r])) != line) begin
+      return;
+    end
+    if (data[128 * (n % 4) +: 128] != descriptor(r, ring_session[r], n, ring_size[r])) begin
+      return;
+    end
+    if (cycle - last_dsc_edge < 16 || cycle - last_data_edge < 12 || credits_sent != credits_returned) begin
+      return;
+    end
+    for (int other = 0; other < MAX_RINGS; other++) begin
+      if (other != r && ring_active[other] && delivered[other] < produced[other]
+          && write_edge[other][delivered[other] % HISTORY] < write_edge[r][n % HISTORY]) begin
+        return;
+      end
+    end
+    probe_armed[r] = 1'b1;
+    probe_index[r] = n;
+    probe_edge[r] = cycle;
+  endfunction
+
+  function automatic void observe_read_data();
+    line_t line;
+    if (!(lnk_rd_dat_valid && lnk_rd_dat_ready)) begin
+      return;
+    end
+    if (!data_offer_active) begin
+      fail("bench error: read data transferred with nothing offered");
+    end
+    line = data_offer.line;
+    outstanding_tag.delete(data_offer.tag);
+    if (!data_offer.stale) begin
+      line_outstanding[line] = count_of(line_outstanding, line) - 1;
+      line_data_count[line] = count_of(line_data_count, line) + 1;
+      line_last_data[line] = cycle;
+      consider_probe(line, lnk_rd_dat_data);
+    end
+    last_data_edge = cycle;
+    data_offer_active = 1'b0;
+  endfunction
+
+  function automatic void observe_descriptor();
+    int r;
+    logic [127:0] expected;
+    int latency;
+    if (!dsc_valid) begin
+      return;
+    end
+    if (credits_sent - credits_returned >= CREDITS) begin
+      fail("descriptor sent without a credit");
+    end
+    credits_sent++;
+    credits_owed++;
+    r = int'(dsc_ring);
+    if (!ring_active[r] && !ring_draining[r]) begin
+      fail($sformatf("descriptor on ring %0d, which is not enabled (payload ring %0d index %0d)",
+                     r, dsc_data[5:0], dsc_data[47:24]));
+    end
+    if (delivered[r] >= produced[r]) begin
+      fail($sformatf("ring %0d delivered a descriptor that was never written (payload index %0d, %0d delivered)",
+                     r, dsc_data[47:24], delivered[r]));
+    end
+    expected = descriptor(r, ring_session[r], delivered[r], ring_size[r]);
+    if (dsc_data != expected) begin
+      fail($sformatf("ring %0d descriptor %0d wrong: got ring %0d session %0d index %0d phase %0d, data %h, expected %h",
+                     r, delivered[r], dsc_data[5:0], dsc_data[7:6], dsc_data[47:24], dsc_data[127],
+                     dsc_data, expected));
+    end
+    if (probe_armed[r] && probe_index[r] == delivered[r]) begin
+      latency = int'(cycle - 1 - probe_edge[r]);
+      probes++;
+      if (latency > data_latency_max) begin
+        data_latency_max = latency;
+      end
+      if (latency > DATA_LATENCY_BAR) begin
+        fail($sformatf("read data to first descriptor took %0d cycles on ring %0d", latency, r));
+      end
+      probe_armed[r] = 1'b0;
+    end
+    delivered[r]++;
+    total_delivered++;
+    last_dsc_edge = cycle;
+    if (window_open) begin
+      window_descriptors++;
+    end
+    if (burst_first_dsc < 0) begin
+      burst_first_dsc = cycle;
+    end
+    burst_last_dsc = cycle;
+    burst_dsc_count++;
+  endfunction
+
+  function automatic void run_producers();
+    int room;
+    int count;
+    for (int r = 0; r < MAX_RINGS; r++) begin
+      if (ring_active[r] && producer_period[r] != 0 && cycle >= producer_next[r]) begin
+        count = 4 - produced[r] % 4;
+        if (producer_random_chunk[r]) begin
+          count = int'($urandom_range(count, 1));
+        end
+        room = producer_ahead[r];
+        if (room > 4 * ring_size[r]) begin
+          room = 4 * ring_size[r];
+        end
+        if (produced[r] + count - delivered[r] <= room) begin
+          write_descriptors(r, count);
+          producer_next[r] += longint'(producer_period[r]);
+          if (producer_next[r] <= cycle) begin
+            producer_next[r] = cycle + 1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void add_spurious_snoop();
+    line_t line;
+    int r;
+    if (spurious_snoop_pct == 0 || random_percent() >= spurious_snoop_pct) begin
+      return;
+    end
+    r = int'($urandom_range(MAX_RINGS - 1, 0));
+    if (ring_active[r] && random_percent() < 70) begin
+      line = ring_base[r] + line_t'($urandom_range(ring_size[r] - 1, 0));
+    end else begin
+      line = REGION_A + 42'h2_0000 + line_t'($urandom_range(4095, 0));
+    end
+    snoop_queue.push_back('{line: line, from_producer: 1'b0, burst: 1'b0});
+  endfunction
+
+  function automatic int pick_read();
+    int choice;
+    int count;
+    choice = -1;
+    count = 0;
+    foreach (reads[i]) begin
+      if (reads[i].stale && stale_hold && post_reset_requests == 0) begin
+        continue;
+      end
+      if (reads[i].due <= cycle + 1) begin
+        if (responder_mode != 1) begin
+          return i;
+        end
+        count++;
+        if ($urandom_range(count - 1, 0) == 0) begin
+          choice = i;
+        end
+      end
+    end
+    return choice;
+  endfunction
+
+  // read data: a burst is released when enough requests have gathered
+  function automatic void release_bursts();
+    if (responder_mode != 2 || reads.size() == 0) begin
+      return;
+    end
+    if (requests_since_release >= burst_size || (burst_oldest >= 0 && cycle - burst_oldest > longint'(burst_timeout))) begin
+      foreach (reads[i]) begin
+        if (reads[i].due > cycle + 1) begin
+          reads[i].due = cycle + 1;
+        end
+      end
+      requests_since_release = 0;
+      burst_oldest = -1;
+    end
+  endfunction
+
+  // stale reads go back after the first new request, mixed in with the new data
+  function automatic void release_stale();
+    if (!stale_hold || post_reset_requests == 0) begin
+      return;
+    end
+    foreach (reads[i]) begin
+      if (reads[i].stale && reads[i].due > cycle + 40) begin
+        reads[i].due = cycle + longint'($urandom_range(30, 2));
+      end
+    end
+  endfunction
+
+  logic         next_snp_valid;
+  logic [63:0]  next_snp_data;
+  logic         next_dat_valid;
+  logic [511:0] next_dat_data;
+  logic [7:0]   next_dat_tag;
+  logic         next_credit;
+  logic         next_rsp_ready;
+  logic         next_req_ready;
+  bit rsp_low_stretch = 1'b0;
+
+  always @(posedge clk) begin
+    int index;
+    snoop_item_t item;
+    cycle++;
+
+    if (judging) begin
+      check_reset_outputs();
+      observe_snoop_request();
+      observe_snoop_response();
+      observe_read_request();
+      observe_read_data();
+      observe_descriptor();
+      if (dsc_credit) begin
+        credits_returned++;
+      end
+    end
+
+    // reset edges
+    if (!rst_n && !reset_active) begin
+      reset_fall();
+    end else if (rst_n && reset_active) begin
+      reset_active = 1'b0;
+      reset_rise_edge = cycle;
+      snp_ready_up = 1'b0;
+      dat_ready_up = 1'b0;
+      if (offer_after_reset) begin
+        snoop_queue.push_front('{line: REGION_A + 42'h3_0000 + line_t'(epoch), from_producer: 1'b0, burst: 1'b0});
+        force_stale_offer = 1'b1;
+      end
+    end
+
+    if (!reset_active) begin
+      run_producers();
+      add_spurious_snoop();
+    end
+
+    // snoop requests
+    next_snp_valid = lnk_snp_req_valid && !lnk_snp_req_ready;
+    next_snp_data = lnk_snp_req_data;
+    if (reset_active) begin
+      next_snp_valid = 1'b0;
+    end else if (!next_snp_valid && snoop_queue.size() > 0 && random_percent() >= snoop_gap_pct) begin
+      item = snoop_queue.pop_front();
+      next_snp_valid = 1'b1;
+      next_snp_data = {14'b0, snoop_id, item.line};
+      snoop_id++;
+      snoop_offer_from_producer = item.from_producer;
+      snoop_offer_burst = item.burst;
+    end
+
+    // read data
+    release_bursts();
+    release_stale();
+    next_dat_valid = data_offer_active;
+    next_dat_data = lnk_rd_dat_data;
+    next_dat_tag = lnk_rd_dat_tag;
+    if (!data_offer_active && random_percent() >= data_gap_pct) begin
+      index = pick_read();
+      if (force_stale_offer) begin
+        foreach (reads[i]) begin
+          if (reads[i].stale && index < 0) begin
+            index = i;
+          end
+        end
+        force_stale_offer = 1'b0;
+      end
+      if (index >= 0) begin
+        data_offer = reads[index];
+        reads.delete(index);
+        data_offer_active = 1'b1;
+        next_dat_valid = 1'b1;
+        next_dat_data = memory_line(data_offer.line);
+        next_dat_tag = data_offer.tag;
+      end
+    end
+
+    // credits
+    next_credit = 1'b0;
+    if (!reset_active && credits_owed > 0) begin
+      if (credit_mode == 0) begin
+        next_credit = 1'b1;
+      end else if (cycle >= credit_hold_until) begin
+        if (random_percent() < 2) begin
+          credit_hold_until = cycle + longint'($urandom_range(400, 60));
+        end else begin
+          next_credit = random_percent() < 70;
+        end
+      end
+    end
+    if (next_credit) begin
+      credits_owed--;
+    end
+
+    // readies
+    next_rsp_ready = 1'b1;
+    if (rsp_ready_mode == 1) begin
+      if (random_percent() < 3) begin
+        rsp_low_stretch = !rsp_low_stretch;
+      end
+      next_rsp_ready = !rsp_low_stretch && random_percent() < 75;
+    end
+    next_req_ready = 1'b1;
+    if (rd_req_ready_mode == 1) begin
+      next_req_ready = random_percent() < 60;
+    end
+
+    lnk_snp_req_valid <= next_snp_valid;
+    lnk_snp_req_data <= next_snp_data;
+    lnk_rd_dat_valid <= next_dat_valid;
+    lnk_rd_dat_data <= next_dat_data;
+    lnk_rd_dat_tag <= next_dat_tag;
+    dsc_credit <= next_credit;
+    lnk_snp_rsp_ready <= next_rsp_ready;
+    lnk_rd_req_ready <= next_req_ready;
+  end
+
+  // apb requester
+  int apb_accesses = 0;
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            input bit now, output logic [31:0] rdata, output logic error, output bit aborted);
+    int waits;
+    rdata = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    if (!now) begin
+      @(negedge apb_pclk);
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #2.0;
+      if (!apb_presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        @(negedge apb_pclk);
+        break;
+      end
+      @(negedge apb_pclk);
+      waits++;
+      if (waits > 300) begin
+        fail($sformatf("APB access to %h never completed", address));
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!aborted) begin
+      apb_accesses++;
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    apb_access(1'b1, address, wdata, 1'b0, rdata, error, aborted);
+    if (error) begin
+      fail($sformatf("APB write of %h to %h completed with pslverr", wdata, address));
+    end
+  endtask
+
+  task automatic apb_write_error(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    apb_access(1'b1, address, wdata, 1'b0, rdata, error, aborted);
+    if (!error) begin
+      fail($sformatf("APB write of %h to %h completed without pslverr", wdata, address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+    logic error;
+    bit aborted;
+    apb_access(1'b0, address, '0, 1'b0, rdata, error, aborted);
+    if (error) begin
+      fail($sformatf("APB read of %h completed with pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) != (value & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, rdata, value, mask));
+    end
+  endtask
+
+  task automatic apb_expect_unmapped(input logic [11:0] address);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    apb_access(1'b0, address, '0, 1'b0, rdata, error, aborted);
+    if (!error || rdata != 0) begin
+      fail($sformatf("read of unmapped %h gave pslverr %0d data %h", address, error, rdata));
+    end
+    apb_access(1'b1, address, 32'hFFFF_FFFF, 1'b0, rdata, error, aborted);
+    if (!error) begin
+      fail($sformatf("write to unmapped %h completed without pslverr", address));
+    end
+  endtask
+
+  // an access in the first cycle after a reset may fail once, its repeat must not
+  task automatic apb_first_access_after_reset(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    apb_access(1'b0, address, '0, 1'b1, rdata, error, aborted);
+    if (aborted || (!error && rdata != value) || (error && rdata != 0)) begin
+      fail($sformatf("first access after reset to %h gave pslverr %0d data %h", address, error, rdata));
+    end
+    apb_access(1'b0, address, '0, 1'b0, rdata, error, aborted);
+    if (aborted || error || rdata != value) begin
+      fail($sformatf("repeated access after reset to %h gave pslverr %0d data %h", address, error, rdata));
+    end
+  endtask
+
+  function automatic logic [11:0] ring_register(int r, int offset);
+    return 12'h400 + 12'(16 * r + offset);
+  endfunction
+
+  // sequencing helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic int undelivered_total();
+    int total;
+    total = 0;
+    for (int r = 0; r < MAX_RINGS; r++) begin
+      if (ring_active[r]) begin
+        total += produced[r] - delivered[r];
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic int fresh_reads();
+    int total;
+    total = 0;
+    foreach (reads[i]) begin
+      if (!reads[i].stale) begin
+        total++;
+      end
+    end
+    if (data_offer_active && !data_offer.stale) begin
+      total++;
+    end
+    return total;
+  endfunction
+
+  function automatic bit quiet();
+    return undelivered_total() == 0 && snoop_queue.size() == 0 && snoop_expect.size() == 0
+           && fresh_reads() == 0 && !lnk_snp_req_valid;
+  endfunction
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        for (int r = 0; r < MAX_RINGS; r++) begin
+          if (ring_active[r] && produced[r] != delivered[r]) begin
+            $display("ring %0d: %0d written, %0d delivered", r, produced[r], delivered[r]);
+          end
+        end
+        fail($sformatf("not drained after %0d cycles: %0d undelivered, %0d snoops unanswered, %0d reads open",
+                       limit, undelivered_total(), snoop_expect.size(), fresh_reads()));
+      end
+    end
+  endtask
+
+  task automatic stop_producers();
+    for (int r = 0; r < MAX_RINGS; r++) begin
+      producer_period[r] = 0;
+    end
+  endtask
+
+  task automatic start_producer(int r, int period, int ahead, bit random_chunk);
+    producer_period[r] = period;
+    producer_ahead[r] = ahead;
+    producer_random_chunk[r] = random_chunk;
+    producer_next[r] = cycle + longint'($urandom_range(period, 1));
+  endtask
+
+  task automatic ring_configure(int r, line_t base, int size);
+    logic [31:0] low;
+    low = {base[25:0], 6'b0};
+    apb_write(ring_register(r, 0), low);
+    apb_write(ring_register(r, 4), {16'b0, base[41:26]});
+    apb_write(ring_register(r, 8), 32'(size));
+    ring_base[r] = base;
+    ring_size[r] = size;
+    ring_session[r]++;
+    produced[r] = 0;
+    delivered[r] = 0;
+    probe_armed[r] = 1'b0;
+    range_base.push_back(base);
+    range_size.push_back(size);
+  endtask
+
+  task automatic ring_enable(int r);
+    ring_active[r] = 1'b1;
+    ring_draining[r] = 1'b0;
+    apb_write(ring_register(r, 12), 32'd1);
+  endtask
+
+  task automatic ring_disable(int r);
+    producer_period[r] = 0;
+    apb_write(ring_register(r, 12), 32'd0);
+    ring_active[r] = 1'b0;
+    ring_draining[r] = 1'b1;
+  endtask
+
+  function automatic bit in_ring(int r, line_t line);
+    return line >= ring_base[r] && line < ring_base[r] + line_t'(ring_size[r]);
+  endfunction
+
+  function automatic bit ring_lines_busy(int r);
+    foreach (reads[i]) begin
+      if (in_ring(r, reads[i].line)) begin
+        return 1'b1;
+      end
+    end
+    foreach (snoop_queue[i]) begin
+      if (in_ring(r, snoop_queue[i].line)) begin
+        return 1'b1;
+      end
+    end
+    foreach (snoop_expect[i]) begin
+      if (in_ring(r, snoop_expect[i].line)) begin
+        return 1'b1;
+      end
+    end
+    return (data_offer_active && in_ring(r, data_offer.line))
+           || (lnk_snp_req_valid && in_ring(r, lnk_snp_req_data[41:0]));
+  endfunction
+
+  task automatic wait_ring_lines_idle(int r);
+    int waited;
+    waited = 0;
+    while (ring_lines_busy(r)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("reads of ring %0d lines still open after %0d cycles", r, waited));
+      end
+    end
+    wait_cycles(100);
+  endtask
+
+  // a disabled ring keeps delivering what it had extracted, then must fall silent
+  task automatic ring_retire_and_clear(int r);
+    wait_cycles(400);
+    ring_draining[r] = 1'b0;
+    wait_ring_lines_idle(r);
+    @(negedge clk);
+    for (int i = 0; i < ring_size[r]; i++) begin
+      host_write(ring_base[r] + line_t'(i), '0);
+    end
+    wait_ring_lines_idle(r);
+  endtask
+
+  task automatic check_ring_head(int r, logic [31:0] value, int low, int high);
+    int line_index;
+    int n;
+    bit found;
+    line_index = int'(value[27:16]);
+    found = 1'b0;
+    for (n = low; n <= high; n++) begin
+      if ((n / 4) % ring_size[r] == line_index && n % 4 == int'(value[2:1])
+          && value[3] == ~((n / (4 * ring_size[r])) % 2 == 1)) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("RING_CTRL of ring %0d reads %h: head line %0d slot %0d phase %0d is outside descriptors %0d to %0d",
+                     r, value, line_index, value[2:1], value[3], low, high));
+    end
+  endtask
+
+  task automatic read_ring_head(int r);
+    logic [31:0] value;
+    int low;
+    low = delivered[r];
+    apb_read(ring_register(r, 12), value);
+    if (!value[0]) begin
+      fail($sformatf("RING_CTRL of enabled ring %0d reads %h", r, value));
+    end
+    check_ring_head(r, value, low, produced[r]);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    apb_reset_active = 1'b1;
+    wait_cycles(10);
+    judging = 1'b1;
+    wait_cycles(50);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_reset_active = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(12);
+    repeat (4) @(negedge apb_pclk);
+  endtask
+
+  task automatic open_window();
+    window_descriptors = 0;
+    window_open = 1'b1;
+    wait_cycles(WINDOW_CYCLES);
+    window_open = 1'b0;
+    window_cycles = WINDOW_CYCLES;
+  endtask
+
+  function automatic real desc_per_cycle();
+    return real'(window_descriptors) / real'(window_cycles);
+  endfunction
+
+  task automatic probe_rings(int first, int count);
+    for (int r = first; r < first + count; r++) begin
+      wait_drained(4000);
+      wait_cycles(40);
+      @(negedge clk);
+      write_rest_of_line(r);
+      wait_drained(2000);
+    end
+  endtask
+
+  bit figures_printed = 1'b0;
+
+  string window_figure = "desc_per_cycle";
+
+  task automatic print_figures();
+    if (failed || figures_printed) begin
+      return;
+    end
+    figures_printed = 1'b1;
+    if (window_cycles > 0) begin
+      $display("FIGURE %s %0.4f", window_figure, desc_per_cycle());
+    end
+    if (snoop_latency_max >= 0) begin
+      $display("FIGURE snoop_latency_max %0d", snoop_latency_max);
+    end
+    if (data_latency_max >= 0) begin
+      $display("FIGURE data_latency_max %0d", data_latency_max);
+    end
+  endtask
+
+  task automatic finish_pass();
+    if (failed) begin
+      return;
+    end
+    if (pending_checks.size() != 0) begin
+      fail($sformatf("snoop to line %h answered pending with no read of it", pending_checks[0].line));
+    end
+    print_figures();
+    $display("delivered %0d descriptors in %0d cycles", total_delivered, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic line_t page_line(line_t region, int page);
+    return region + line_t'(page) * 64;
+  endfunction
+
+  task automatic setup_page_rings(line_t region, int count, int size);
+    for (int r = 0; r < count; r++) begin
+      ring_configure(r, page_line(region, r), size);
+      ring_enable(r);
+    end
+  endtask
+
+  // workload: eight rings on consecutive pages, full lines, 48-cycle reads, throughput window and idle probes
+  task automatic run_workload();
+    power_on();
+    setup_page_rings(REGION_A, 8, 16);
+    for (int r = 0; r < 8; r++) begin
+      start_producer(r, 24, 64, 1'b0);
+    end
+    wait_cycles(1500);
+    open_window();
+    stop_producers();
+    wait_drained(4000);
+    probes_enabled = 1'b1;
+    probe_rings(0, 8);
+    if (probes == 0) begin
+      fail("no read data qualified as a latency probe");
+    end
+    print_figures();
+    if (desc_per_cycle() < 1.0) begin
+      fail($sformatf("sustained %0.4f descriptors per cycle", desc_per_cycle()));
+    end
+    finish_pass();
+  endtask
+
+  // single_ring: one ring fed one line every four cycles after a priming lap
+  task automatic run_single_ring();
+    power_on();
+    setup_page_rings(REGION_A, 1, 32);
+    start_producer(0, 4, 12, 1'b0);
+    while (produced[0] < 4 * 32) begin
+      wait_cycles(1);
+    end
+    stop_producers();
+    wait_drained(4000);
+    wait_cycles(50);
+    @(negedge clk);
+    start_producer(0, 4, 4 * 32, 1'b0);
+    producer_next[0] = cycle + 1;
+    wait_cycles(400);
+    open_window();
+    stop_producers();
+    wait_drained(4000);
+    print_figures();
+    if (desc_per_cycle() < 1.0) begin
+      fail($sformatf("one ring sustained %0.4f descriptors per cycle", desc_per_cycle()));
+    end
+    finish_pass();
+  endtask
+
+  // many_rings: sixteen rings on consecutive pages and four whose head lines share set 0 of bank 0
+  task automatic run_many_rings();
+    power_on();
+    setup_page_rings(REGION_A, 16, 8);
+    for (int k = 0; k < 4; k++) begin
+      ring_configure(16 + k, page_line(REGION_A, 64 * (k + 1)), 8);
+      ring_enable(16 + k);
+    end
+    for (int r = 0; r < 20; r++) begin
+      start_producer(r, 48, 32, 1'b1);
+    end
+    wait_cycles(3000);
+    stop_producers();
+    wait_drained(6000);
+    finish_pass();
+  endtask
+
+  // snoop_burst: the head lines of sixteen rings all sit in bank 0 and are written together
+  task automatic run_snoop_burst();
+    int bank_zero;
+    power_on();
+    apb_write(ADDR_CTRL, 32'h0000_0403);
+    setup_page_rings(REGION_A, 16, 8);
+    wait_drained(3000);
+    wait_cycles(100);
+    for (int round = 0; round < 16; round++) begin
+      @(negedge clk);
+      snoop_burst_tag = (round % 4) == 0;
+      for (int r = 0; r < 16; r++) begin
+        write_rest_of_line(r);
+      end
+      snoop_burst_tag = 1'b0;
+      wait_drained(3000);
+      wait_cycles(20);
+    end
+
+    // every held line of bank 0, snooped back to back by the link alone
+    @(negedge clk);
+    bank_zero = 0;
+    foreach (directory[line]) begin
+      if (line[1:0] == 2'd0) begin
+        snoop_queue.push_back('{line: line, from_producer: 1'b0, burst: 1'b1});
+        bank_zero++;
+      end
+    end
+    wait_drained(3000);
+    if (bank_zero < 16 || burst_hits < burst_snoops / 2) begin
+      fail($sformatf("bank 0 bursts gave %0d hits in %0d snoops (%0d lines held)", burst_hits, burst_snoops, bank_zero));
+    end
+    $display("bank 0 bursts: %0d snoops, %0d hits", burst_snoops, burst_hits);
+    finish_pass();
+  endtask
+
+  // line_burst: lines of several rings returned on consecutive cycles
+  task automatic run_line_burst();
+    int span;
+    window_figure = "burst_desc_per_cycle";
+    power_on();
+    apb_write(ADDR_CTRL, 32'h0000_0403);
+    for (int r = 0; r < 8; r++) begin
+      ring_configure(r, page_line(REGION_A, r) + line_t'(32'(r % 4)), 4);
+      ring_enable(r);
+    end
+    wait_drained(3000);
+    wait_cycles(100);
+    responder_mode = 2;
+    burst_timeout = 150;
+    probes_enabled = 1'b1;
+    for (int round = 0; round < 18; round++) begin
+      @(negedge clk);
+      burst_first_dsc = -1;
+      burst_dsc_count = 0;
+      requests_since_release = 0;
+      burst_oldest = -1;
+      case (round % 3)
+        0: begin
+          burst_size = 4;
+          for (int r = 0; r < 4; r++) write_rest_of_line(r);
+        end
+        1: begin
+          burst_size = 4;
+          for (int r = 4; r < 8; r++) write_rest_of_line(r);
+        end
+        default: begin
+          burst_size = 8;
+          for (int r = 0; r < 8; r++) write_rest_of_line(r);
+        end
+      endcase
+      wait_drained(3000);
+      if (round % 3 != 2) begin
+        span = int'(burst_last_dsc - burst_first_dsc + 1);
+        if (burst_dsc_count != 16) begin
+          fail($sformatf("burst round %0d delivered %0d descriptors", round, burst_dsc_count));
+        end
+        if (window_cycles == 0 || span > window_cycles) begin
+          window_descriptors = burst_dsc_count;
+          window_cycles = span;
+        end
+        if (span != 16) begin
+          print_figures();
+          fail($sformatf("four lines returned back to back gave 16 descriptors over %0d cycles", span));
+        end
+      end
+      wait_cycles(30);
+    end
+    if (probes == 0) begin
+      fail("no burst line qualified as a latency probe");
+    end
+    finish_pass();
+  endtask
+
+  // out_of_order: read data returned out of order with random latencies, partial line writes, link snoops
+  task automatic run_out_of_order();
+    power_on();
+    apb_write(ADDR_CTRL, 32'h0000_0103);
+    setup_page_rings(REGION_A, 8, 12);
+    responder_mode = 1;
+    latency_min = 2;
+    latency_max = 150;
+    spurious_snoop_pct = 3;
+    for (int r = 0; r < 8; r++) begin
+      start_producer(r, 30, 48, 1'b1);
+    end
+    wait_cycles(4000);
+    stop_producers();
+    spurious_snoop_pct = 0;
+    wait_drained(6000);
+    finish_pass();
+  endtask
+
+  // backpressure: random readies and valid gaps on every link port, credits withheld in long stretches
+  task automatic run_backpressure();
+    power_on();
+    setup_page_rings(REGION_A, 8, 8);
+    responder_mode = 1;
+    latency_min = 10;
+    latency_max = 90;
+    rsp_ready_mode = 1;
+    rd_req_ready_mode = 1;
+    snoop_gap_pct = 30;
+    data_gap_pct = 30;
+    credit_mode = 1;
+    spurious_snoop_pct = 4;
+    for (int r = 0; r < 8; r++) begin
+      start_producer(r, 30, 32, 1'b1);
+    end
+    wait_cycles(5000);
+    stop_producers();
+    spurious_snoop_pct = 0;
+    rd_req_ready_mode = 0;
+    snoop_gap_pct = 0;
+    data_gap_pct = 0;
+    credit_mode = 0;
+    wait_drained(6000);
+    rsp_ready_mode = 0;
+    wait_cycles(40);
+    finish_pass();
+  endtask
+
+  // make the number of register accesses odd, ending with the given write
+  task automatic odd_accesses_ending_with(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    if (apb_accesses % 2 == 0) begin
+      apb_read(ADDR_ID, rdata);
+    end
+    apb_write(address, value);
+  endtask
+
+  task automatic wait_reads_outstanding(int count);
+    int waited;
+    waited = 0;
+    while (fresh_reads() < count) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 2000) begin
+        fail("traffic never had enough reads outstanding for the reset");
+      end
+    end
+  endtask
+
+  task automatic check_registers_after_clk_reset(int rings);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'(generation));
+    apb_expect(ADDR_CTRL, 32'h0000_FF03, CTRL_RESET);
+    apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
+    for (int r = 0; r < rings; r++) begin
+      apb_expect(ring_register(r, 12), 32'h1, 32'h0);
+    end
+  endtask
+
+  // reset_clk: rst_n alone in mid-traffic, stale read data dropped, no repeated access
+  task automatic run_reset_clk();
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    power_on();
+    apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
+    setup_page_rings(REGION_A, 8, 16);
+    for (int r = 0; r < 8; r++) begin
+      start_producer(r, 24, 64, 1'b0);
+    end
+    spurious_snoop_pct = 5;
+    apb_write(ADDR_CTRL, 32'h0000_0803);
+    apb_write(ADDR_ECC_INJECT, 32'h0000_0033);
+    wait_cycles(800);
+    odd_accesses_ending_with(ring_register(3, 12), 32'd1);
+    wait_reads_outstanding(6);
+
+    // the access under way when rst_n falls must fail
+    stale_hold = 1'b1;
+    offer_after_reset = 1'b1;
+    @(negedge apb_pclk);
+    fork
+      apb_access(1'b0, ADDR_GENERATION, '0, 1'b1, rdata, error, aborted);
+      begin
+        @(negedge clk);
+        rst_n = 1'b0;
+      end
+    join
+    if (!error || rdata != 0) begin
+      fail($sformatf("access under way when rst_n fell gave pslverr %0d data %h", error, rdata));
+    end
+    repeat (4) @(negedge apb_pclk);
+    apb_access(1'b0, ADDR_ID, '0, 1'b0, rdata, error, aborted);
+    if (!error || rdata != 0) begin
+      fail($sformatf("access during rst_n gave pslverr %0d data %h", error, rdata));
+    end
+    wait_cycles(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge apb_pclk);
+    apb_first_access_after_reset(ADDR_CTRL, CTRL_RESET);
+    offer_after_reset = 1'b0;
+    check_registers_after_clk_reset(8);
+    wait_cycles(50);
+
+    // new rings elsewhere while the stale data comes back
+    spurious_snoop_pct = 0;
+    setup_page_rings(REGION_B, 8, 16);
+    for (int r = 0; r < 8; r++) begin
+      start_producer(r, 24, 64, 1'b0);
+    end
+    wait_cycles(1500);
+    wait_reads_outstanding(4);
+
+    // a reset of the shortest length, with no access near it
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(40);
+    check_registers_after_clk_reset(8);
+    setup_page_rings(REGION_C, 4, 16);
+    for (int r = 0; r < 4; r++) begin
+      start_producer(r, 12, 64, 1'b1);
+    end
+    wait_cycles(1000);
+    stop_producers();
+    wait_drained(4000);
+    if (reads.size() != 0 || data_offer_active) begin
+      fail("stale reads were never taken");
+    end
+    finish_pass();
+  endtask
+
+  task automatic check_ring_registers(int r);
+    apb_expect(ring_register(r, 0), 32'hFFFF_FFFF, {ring_base[r][25:0], 6'b0});
+    apb_expect(ring_register(r, 4), 32'h0000_FFFF, {16'b0, ring_base[r][41:26]});
+    apb_expect(ring_register(r, 8), 32'h0000_0FFF, 32'(ring_size[r]));
+    apb_expect(ring_register(r, 12), 32'h1, {31'b0, ring_active[r]});
+  endtask
+
+  // reset_apb: apb_presetn alone while descriptors flow
+  task automatic run_reset_apb();
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+    longint delivered_mark;
+    power_on();
+    setup_page_rings(REGION_A, 8, 16);
+    for (int r = 0; r < 8; r++) begin
+      start_producer(r, 24, 64, 1'b0);
+    end
+    apb_write(ADDR_CTRL, 32'h0000_0A03);
+    apb_write(ADDR_ECC_INJECT, 32'h0000_0030);
+    wait_cycles(500);
+
+    // abandon an access that writes the value already there
+    delivered_mark = total_delivered;
+    fork
+      apb_access(1'b1, ADDR_CTRL, 32'h0000_0A03, 1'b0, rdata, error, aborted);
+      begin
+        repeat (2) @(negedge apb_pclk);
+        apb_presetn = 1'b0;
+        apb_reset_active = 1'b1;
+      end
+    join
+    repeat (6) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_reset_active = 1'b0;
+    apb_first_access_after_reset(ADDR_ID, ID_VALUE);
+    if (total_delivered == delivered_mark) begin
+      fail("descriptors stopped during apb_presetn");
+    end
+    apb_expect(ADDR_CTRL, 32'h0000_FF03, 32'h0000_0A03);
+    apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_0030);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
+    for (int r = 0; r < 8; r++) begin
+      check_ring_registers(r);
+    end
+
+    // a second reset between accesses, after an odd number of them
+    odd_accesses_ending_with(ADDR_CTRL, 32'h0000_0A02);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    apb_reset_active = 1'b1;
+    repeat (5) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    apb_reset_active = 1'b0;
+    apb_first_access_after_reset(ADDR_CTRL, 32'h0000_0A02);
+    apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    wait_cycles(800);
+    stop_producers();
+    wait_drained(4000);
+    finish_pass();
+  endtask
+
+  // registers: reset values, unmapped addresses, field behaviour, ring rules while traffic runs
+  task automatic run_registers();
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic error;
+    bit aborted;
+    line_t base;
+    power_on();
+    apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    apb_expect(ADDR_CTRL, 32'h0000_FF03, CTRL_RESET);
+    apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
+    apb_expect(ring_register(0, 12), 32'h1, 32'h0);
+    apb_expect(ring_register(63, 12), 32'h1, 32'h0);
+    apb_expect_unmapped(12'h014);
+    apb_expect_unmapped(12'h100);
+    apb_expect_unmapped(12'h3FC);
+    apb_expect_unmapped(12'h800);
+    apb_expect_unmapped(12'hFFC);
+
+    // read-only registers keep their values
+    apb_access(1'b1, ADDR_ID, 32'h0, 1'b0, first_value, error, aborted);
+    apb_access(1'b1, ADDR_GENERATION, 32'h7, 1'b0, first_value, error, aborted);
+    apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
+
+    // CTRL fields, INTERVAL 0 reads as 1
+    apb_write(ADDR_CTRL, 32'h0000_FF01);
+    apb_expect(ADDR_CTRL, 32'h0000_FF03, 32'h0000_FF01);
+    apb_write(ADDR_CTRL, 32'h0000_0000);
+    apb_expect(ADDR_CTRL, 32'h0000_FF03, 32'h0000_0100);
+    apb_write(ADDR_CTRL, 32'h0000_0203);
+    apb_expect(ADDR_CTRL, 32'h0000_FF03, 32'h0000_0203);
+    apb_write(ADDR_ECC_INJECT, 32'h0000_0033);
+    apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_0033);
+    apb_write(ADDR_ECC_INJECT, 32'h0000_0000);
+    apb_write(ADDR_ECC_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
+
+    // ring registers read back before enable, low address bits dropped
+    for (int r = 0; r < 6; r++) begin
+      base = page_line(REGION_A, r);
+      ring_configure(r, base, 8 + r);
+      apb_write(ring_register(r, 0), {base[25:0], 6'h2A});
+      check_ring_registers(r);
+    end
+    ring_configure(63, page_line(REGION_A, 63), 5);
+    check_ring_registers(63);
+    for (int r = 0; r < 6; r++) begin
+      ring_enable(r);
+      start_producer(r, 30, 40, 1'b1);
+    end
+    ring_enable(63);
+    start_producer(63, 40, 20, 1'b1);
+    wait_cycles(600);
+
+    // an enabled ring refuses new BASE and SIZE
+    apb_write_error(ring_register(2, 0), 32'h0001_0000);
+    apb_write_error(ring_register(2, 4), 32'h0000_0001);
+    apb_write_error(ring_register(2, 8), 32'd100);
+    check_ring_registers(2);
+    read_ring_head(1);
+    read_ring_head(63);
+
+    // enabling an enabled ring leaves its head alone
+    producer_period[4] = 0;
+    while (produced[4] != delivered[4]) begin
+      wait_cycles(1);
+    end
+    wait_cycles(60);
+    apb_read(ring_register(4, 12), first_value);
+    check_ring_head(4, first_value, delivered[4], produced[4]);
+    apb_write(ring_register(4, 12), 32'd1);
+    apb_read(ring_register(4, 12), second_value);
+    if (second_value != first_value) begin
+      fail($sformatf("RING_CTRL of ring 4 went from %h to %h on a second enable", first_value, second_value));
+    end
+    start_producer(4, 30, 40, 1'b1);
+
+    // window and interval changes under traffic
+    apb_write(ADDR_CTRL, 32'h0000_0101);
+    wait_cycles(300);
+    apb_write(ADDR_CTRL, 32'h0000_0403);
+
+    // ring 5 disabled under traffic and moved
+    ring_disable(5);
+    ring_retire_and_clear(5);
+    ring_configure(5, page_line(REGION_B, 5), 6);
+    check_ring_registers(5);
+    ring_enable(5);
+    start_producer(5, 30, 24, 1'b1);
+
+    // ring 0 disabled under traffic and enabled again in place
+    ring_disable(0);
+    ring_retire_and_clear(0);
+    ring_session[0]++;
+    produced[0] = 0;
+    delivered[0] = 0;
+    ring_enable(0);
+    apb_expect(ring_register(0, 12), 32'h0FFF_000F, 32'h0000_0009);
+    start_producer(0, 30, 32, 1'b1);
+    wait_cycles(1500);
+    stop_producers();
+    wait_drained(4000);
+    read_ring_head(0);
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
+    finish_pass();
+  endtask
+
+  // ecc: one- and two-bit errors in a line installed by a window fetch and later read from the cache
+  task automatic ecc_case(int r, int mode, logic [31:0] status);
+    logic [31:0] inject;
+    line_t base;
+    base = page_line(REGION_A, 20 + r);
+    ring_configure(r, base, 8);
+    for (int k = 0; k < 4; k++) begin
+      write_descriptors(r, 4);
+    end
+    inject = {26'b0, 2'd1, 2'b0, 2'(mode)};
+    apb_write(ADDR_ECC_INJECT, inject);
+    apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, inject);
+    slow_line = base;
+    slow_latency = 160;
+    ecc_watch_line = base + 1;
+    ecc_refetch_seen = 1'b0;
+    ring_enable(r);
+    wait_drained(3000);
+    slow_line = '1;
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, status);
+  endtask
+
+  task automatic run_ecc();
+    power_on();
+    ecc_case(0, 1, 32'h0000_0001);
+    ecc_case(1, 2, 32'h0001_0001);
+    if (!ecc_refetch_seen) begin
+      fail("the line with a two-bit error was not read again");
+    end
+    apb_write(ADDR_ECC_STATUS, 32'h0000_0100);
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0001_0000);
+    apb_write(ADDR_ECC_STATUS, 32'h8000_0000);
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
+    start_producer(0, 16, 32, 1'b1);
+    start_producer(1, 16, 32, 1'b1);
+    wait_cycles(1200);
+    stop_producers();
+    wait_drained(3000);
+    apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
+    apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_0012);
+    finish_pass();
+  endtask
+
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    for (int r = 0; r < MAX_RINGS; r++) begin
+      ring_active[r] = 1'b0;
+      ring_draining[r] = 1'b0;
+      ring_session[r] = 0;
+      produced[r] = 0;
+      delivered[r] = 0;
+      producer_period[r] = 0;
+      probe_armed[r] = 1'b0;
+    end
+    case (test_name)
+      "workload": run_workload();
+      "single_ring": run_single_ring();
+      "many_rings": run_many_rings();
+      "snoop_burst": run_snoop_burst();
+      "line_burst": run_line_burst();
+      "out_of_order": run_out_of_order();
+      "backpressure": run_backpressure();
+      "reset_clk": run_reset_clk();
+      "reset_apb": run_reset_apb();
+      "registers": run_registers();
+      "ecc": run_ecc();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,370 @@
+Partition implementation
+------------------------
+
+The bank partition ``dre_bank`` and the ring partition ``dre_ring`` are hardened with
+OpenROAD-flow-scripts on ASAP7, each once, and placed by the top as macros. Both are
+synthesized, floorplanned and placed at full size with the clock at 1.111 ns from the
+first run. Flip-flops are scan flip-flops and clock gates are integrated clock gate cells
+from the first placement on, so that placed timing already carries the scan multiplexer,
+the clock gates, the derates and the uncertainty. The flow of each partition is
+``flow/dre_bank`` or ``flow/dre_ring`` with the shared scripts of ``flow/common``, and
+runs under ``build/flow/dre_bank`` and ``build/flow/dre_ring``.
+
+Floorplans
+~~~~~~~~~~
+
+Both partitions are 178.2 um high, the height of the partition row under the top's
+strip. The core leaves out one site at the west and east edges, so that the rails end
+inside the die and the supply pins are the M6 straps alone. It also leaves out two rows
+at the south edge, so that the lowest rail keeps its vias, and four rows at the north
+edge, so that no M5 strap reaches the north pins. The core is therefore 176.58 um high.
+Macros stand flush with the west and east core edges, because a row segment of less
+than about 14 um between a macro and the edge gets no tap cell. At the south edge the
+bank's data macros start at 2.16 um, the first point of the macro grid, and the two rows
+under them run the full width, so they keep their taps.
+
+Utilization counts standard cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Die (um)
+     - Core (um)
+     - Core (um2)
+     - Macros (um2)
+     - Target
+   * - ``dre_bank``
+     - 109.998 x 178.2
+     - 109.89 x 176.58
+     - 19,404
+     - 6,857.9
+     - 52%
+   * - ``dre_ring``
+     - 55.134 x 178.2
+     - 55.026 x 176.58
+     - 9,716
+     - 1,030.0
+     - 50%
+
+The ring partition's core width is set for 50% from its first synthesis
+(``scripts/floorplan_size.py``). That synthesis had 25,147 cells of 3,364.5 um2, the scan
+flip-flops add 401.8 um2, the macros 1,030.0 um2 and the taps about 59 um2, and
+(3,364.5 + 401.8 + 1,030.0 + 59) / (0.50 x 176.58) gives 55.0 um, 1019 sites. This is
+wider than the 37 um of the plan, which assumed 19,000 cells at 0.12 um2 each, so the
+top's outline grows by about 18 um. The bank keeps its 110 um width, which the outline
+of the top fixes. At 27,931 cells (3,657 um2, with 374 um2 more for scan) against the
+21,000 planned, it starts at 56.5% and does not reach the 52% target, which would need a
+core about 119 um wide.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros are found by their master name and placed by ``flow/<level>/macros.tcl`` in the
+floorplan. Every macro is on the row grid vertically and the site grid horizontally, at a
+multiple of 2.16 um in y, which keeps its M4 pins on the M4 tracks. All fakeram and
+fakeregfile pins are on the macro's west edge, on M4, so a macro whose pins must face
+east is mirrored (MY).
+
+In the bank, the four data macros (``fakeram7_64x256``, ways 0 to 3) stand in two
+columns against the west and east edges, from the south edge up. The west column is
+mirrored, so that both columns face the 43 um channel between them, where the way select
+and the SEC-DED decoder sit. The four tag macros (``fakeram_32x46``) form a block of two
+columns back to back, 14 um below the north edge and under the snoop and control pins:
+ways 0 and 1 face west, ways 2 and 3 face east, and the compare logic sits on both sides.
+The check-bit macro (``fakeram7_128x64``) is centered below the tag block, above the
+channel between the data columns.
+
+In the ring partition, the two staging macros (``fakeregfile_128x64``) stand against the
+west and east edges 18 um below the north edge, just under the band of side pins, facing
+the middle. The two context macros (``fakeregfile_64x64``) stand straight under them in
+the same columns.
+
+Rows are cut 3.0 um beside and 1.08 um above and below every macro
+(``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``). The cut rows keep standard cells out
+of the macros' pin side, where the M4 pin escapes and, later, the hold buffers of the
+macro inputs need room.
+
+Pin plan
+~~~~~~~~
+
+Pins are placed by ``flow/<level>/pins.tcl``, which takes each group by its bus name
+and places it in order, highest bit first, on the tracks of its layer. On the north edge
+the pattern repeats every 0.144 um, the common multiple of the M3 and M5 pitches, with
+one M3 pin (at 0.009 um in the step) and one M5 pin (at 0.060 um), so every pin has free
+tracks beside it on its own layer. Side pins are on M4 only, every 0.096 um (two
+tracks), because the supply pins are on M6.
+
+The bank has all 1,262 pins on its north edge, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+   * - ``fil_valid``, ``fil_buffer``, ``fil_data``
+     - 516
+   * - ``snp_valid``, ``snp_id``, ``snp_line``, ``rsp_valid``, ``rsp_hit``, ``rsp_pending``, ``rsp_id``
+     - 62
+   * - ``scan_en``, ``scan_in``, ``rst_n``, ``clk``, ``scan_out``, ``cfg_*``
+     - 20
+   * - ``ftq_*``, then ``rdq_*``
+     - 101
+   * - ``lin_valid``, ``lin_held``, ``lin_ring``, ``lin_line``, ``lin_data``, ``lin_ack``
+     - 563
+
+Read data enters the west half and lines leave from the east half. The top mirrors
+``u_bank2`` and ``u_bank3``, so the line pins of every bank face the ring partition.
+
+The ring partition has its 562 line pins and its clock, reset and scan pins (11) on the
+north edge, under the top's line-return register. Register access (88) and fetch
+requests (55) are on the upper west edge, and the descriptor group (136) on the upper
+east edge, toward the descriptor port.
+
+Power grid
+~~~~~~~~~~
+
+``flow/common/pdn.tcl`` builds the grid of both partitions. M1 and M2 rails follow the
+rows. M5 straps (0.12 um, VDD and VSS 0.072 um apart) and M6 straps (0.288 um, 0.096 um
+apart) repeat every 5.4 um, and the M6 straps are the partition's supply pins, which the
+top joins from M7. Over every macro, a macro grid adds M5 straps every 2.7 um that cross
+all of the macro's M4 supply bars and connect to them and to the M6 straps above.
+Signals route on M2 to M6.
+
+Scan chains
+~~~~~~~~~~~
+
+Synthesis maps every flip-flop to ``DFFHQNx1`` to ``x3`` (``DFFHQx4``, which has no scan
+twin, is excluded). Before the floorplan's first timing repair,
+``flow/common/scan_swap.tcl`` replaces each by the ``SDFHx`` cell of the same strength and
+threshold voltage, with ``SE`` on ``scan_en``. Both cells have only ``QN`` with the same
+function, so the functional logic is unchanged, and the chains invert at every stage. No
+flip-flop of either partition has an asynchronous reset.
+
+``flow/common/scan_stitch.tcl`` stitches the chains after a first, coarse placement.
+Flip-flops are grouped by the clock port that reaches them through buffers and clock
+gates (``clk`` only, in both partitions). Each chain takes an equal slice of them from
+west to east, runs down the west half of its slice and back up the east half, and is
+connected from its ``scan_in[k]`` port to its ``scan_out[k]`` port, replacing the tie
+cell that drove ``scan_out[k]`` in the RTL. A chain never ends on the first stage of a
+synchronizer. The chains and their order are written to
+``reports/.../scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Chains
+     - Scan flip-flops
+     - Flip-flops per chain
+   * - ``dre_bank``
+     - 6
+     - 5,145
+     - 857 to 858
+   * - ``dre_ring``
+     - 4
+     - 5,863
+     - 1,465 to 1,466
+
+The ring partition's chains are 13% longer than the 1,300 flip-flops of the plan,
+because its four chains are fixed by its ports and it has more flip-flops than planned.
+A fifth chain would need a fifth ``scan_in`` and ``scan_out`` bit on the partition and at
+the top.
+
+Clock gates are ``ICGx2_ASAP7_75t_L`` cells, which synthesis puts in place of every
+``dre_clock_gate`` (``ENA`` from ``enable``, ``SE`` from ``scan_enable``), so that no latch
+reaches the netlist.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/dre_bank.sdc`` and ``constraints/dre_ring.sdc`` serve the flow and the
+sign-off modes ``func`` and ``shift``. The clock ``clk`` is 1.111 ns in ``func`` and
+10 ns in ``shift``, with 35 ps of setup and 8 ps of hold uncertainty. ``scan_en`` is held
+at 0 in ``func`` and at 1 in ``shift``. The flow leaves it free, so that the shift paths
+from ``QN`` to ``SI`` get hold repair with the functional ones, and gives it an input
+delay of 0, so that its fanout tree is built against the whole period. Cells and nets
+are derated by 5% early and late, and the SRAM macros, whose views are typical only, by
+10%. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 10 fF, the input of the
+top's first repeater and its wire. The SDC is in ps and fF.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition port is a flip-flop inside the partition, and every connection between
+levels is one flop-to-flop hop through a flip-flop of the top. An input is therefore
+timed from the top's flip-flop, across the top's wire, to the pin and on to the port
+flip-flop, and an output the other way. The budgets count from the mean clock arrival at
+the partition's registers (``at_mean_arrival`` in the SDC), so the partition's own clock
+latency does not enter them, and the SDC is read again after the clock tree.
+
+The longest wire in the top runs across half the 522 um outline and down through the
+68 um strip, about 330 um. With a ``BUFx4`` every 100 um on the platform's wire estimate
+(32 ohm and 0.173 fF per um), one segment takes 26 + 1.28 x 17.3 + 0.5 x 0.0323 x 17.3 x
+100 = 76 ps at SS, so the wire takes 250 ps, and 263 ps with the 5% late derate. A top
+flip-flop adds 57 ps of clock-to-output or 30 ps of setup. Inside the partition, a port
+flip-flop within 40 um of its pin needs about 40 ps of wire and 30 ps of setup (input),
+or 57 ps of clock-to-output and 40 ps of wire (output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (ps)
+     - Input
+     - Output
+   * - period less setup uncertainty
+     - 1,076
+     - 1,076
+   * - outside estimate
+     - 320
+     - 293
+   * - inside estimate
+     - 70
+     - 97
+   * - spare
+     - 686
+     - 686
+   * - delay given to the top (outside estimate and two thirds of the spare)
+     - 780
+     - 750
+   * - left inside the partition
+     - 296
+     - 326
+
+The top gets two thirds of the spare because its wires run through a crowded strip with
+repeaters on the sites that are free, and its estimate is the least certain. The minimum
+input delay is 20 ps, the top flip-flop's clock-to-output at FF less a margin, and the
+minimum output delay is 0. ``scan_en`` has 0 both ways, as above.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+The settings shared by both partitions are in ``flow/common/settings.mk``, and the sizes
+in each level's ``config.mk``. ``flow/flow.mk`` runs the stages (``make dre_bank-place``,
+``make dre_ring-report`` and so on) with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - synthesis
+     - ``SYNTH_HDL_FRONTEND = slang``, flat
+     - The RTL is SystemVerilog. A flat netlist keeps the register names that the
+       scan and timing scripts read.
+   * - synthesis
+     - ``CORNER = WC``, ``ABC_CLOCK_PERIOD_IN_PS = 1111``
+     - Gates are mapped against the slow corner at the real period.
+   * - synthesis
+     - ``ADDER_MAP_FILE`` empty
+     - The platform's ``FAx1`` and ``HAxp5`` chains are slow at this period.
+   * - synthesis
+     - ``ASAP7_USE_VT = LVT RVT SLVT``, SLVT out of synthesis
+     - LVT comes first, so flip-flops and clock buffers are LVT. SLVT is kept for
+       repair, to stay under 25% of the cells.
+   * - synthesis
+     - ``DONT_USE_CELLS`` on make's command line, with ``DFFHQx4``
+     - The platform overwrites the list, and ``DFFHQx4`` has no scan twin.
+   * - synthesis
+     - ``SYNTH_CANONICALIZE_TCL`` maps ``dre_clock_gate`` to ``ICGx2_ASAP7_75t_L``
+     - The RTL clock gate is a latch and an AND gate.
+   * - floorplan on
+     - ``CORNERS = slow fast`` with the macros in both
+     - Repair sees both corners, as sign-off does.
+   * - floorplan
+     - ``PRE_FLOORPLAN_TCL`` swaps the scan flip-flops
+     - Placement and every repair see the scan cells.
+   * - floorplan
+     - ``FOOTPRINT_TCL`` places the pins, ``MACRO_PLACEMENT_TCL`` the macros
+     - The pin and macro plans above. A pin plan in ``FOOTPRINT_TCL`` also keeps the
+       stock pin placer from moving the pins, and the macro placer skips fixed macros.
+   * - floorplan
+     - ``MACRO_ROWS_HALO_X = 3.0``, ``MACRO_ROWS_HALO_Y = 1.08``
+     - Keep-outs at the macros' pin side.
+   * - floorplan
+     - ``PDN_TCL``, ``MAX_ROUTING_LAYER = M6``
+     - The grid above. Partitions route on M1 to M6.
+   * - placement
+     - ``POST_GLOBAL_PLACE_SKIP_IO_TCL`` stitches the chains
+     - The chains follow a first placement, and the timing-driven placement that
+       follows sees them.
+   * - placement
+     - ``PLACE_DENSITY = 0.55``
+     - Slightly under the platform's 0.60, so that the cells keep room near them for
+       the clock tree, the hold buffers and repair.
+   * - clock tree
+     - ``SKIP_CTS_REPAIR_TIMING = 1``, ``POST_CTS_TCL``
+     - The SDC is read again once the tree exists, so that the port budgets count
+       from the mean clock arrival, and timing is repaired only then.
+
+Placed results
+~~~~~~~~~~~~~~
+
+Both partitions were placed at full size (ORFS stages 1 to 3, a database after each
+stage) and timed at both corners with placement parasitics, ideal clocks, scan flip-flops,
+clock gates, derates and uncertainty. ``make dre_bank-report`` writes the summary, the
+worst paths and a picture, ``make dre_bank-congestion`` a trial global route, and
+``scripts/timing_paths.py`` groups the paths by the units they join. Cells exclude taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dre_bank``
+     - ``dre_ring``
+   * - cells at synthesis (macros aside)
+     - 27,931
+     - 26,319
+   * - scan flip-flops, clock gates
+     - 5,145, 8
+     - 5,863, 12
+   * - placed cells
+     - 29,497
+     - 26,565
+   * - placed cell area (um2)
+     - 4,161.9
+     - 4,017.6
+   * - utilization
+     - 57.1%
+     - 52.5%
+   * - SLVT cells
+     - 0
+     - 0
+   * - worst setup slack at SS (ps)
+     - -33.4
+     - +71.4
+   * - total negative setup slack at SS (ps)
+     - -248.0
+     - 0
+   * - worst setup slack at FF (ps)
+     - +141.7
+     - +172.2
+   * - trial global route usage, overflow
+     - 37.2%, 0
+     - 31.7%, 0
+
+The bank's worst paths run from the line output register (``u_line_out.low_data``) to
+``lin_data``. The register takes its data from the SEC-DED decoder with 124 ps to spare,
+and placement leaves many of its 563 flip-flops 40 to 110 um below their pins, where the
+x1 flip-flop and inverter that drive the wire need 135 ps and more. The second group runs
+from the tag macros through the four-way compare to the head flags
+(``u_line_state.head``), 17 cells after the macro's 240 ps, at -7.9 ps. Both are sizing
+that the repair after the clock tree removes. The ring partition's worst path runs from
+the head context macro through the line queue's count update (16 cells) with 71 ps to
+spare, and its fetch request outputs (``u_fetch.ftq_line``) follow with 72 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - File
+   * - ``dre_bank``, placed
+     - ``build/flow/dre_bank/dre_bank_placed.png``
+   * - ``dre_ring``, placed
+     - ``build/flow/dre_ring/dre_ring_placed.png``
+
+The early sign-off (``make dre_bank-early``, ``make dre_ring-early``) passes its lock,
+taps, sdc, constrained and exceptions checks on both placed databases. Not yet run: the
+clock tree, routing, and the flat and hold timing that follow them. The SRAM figures
+rest on typical-only views, so the placed slacks are estimates.

@@ -1,0 +1,21 @@
+export DESIGN_NAME = dre_bank
+export VERILOG_FILES = $(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
+export SDC_FILE = constraints/dre_bank.sdc
+
+export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+BANK_MACROS = fakeram_32x46 fakeram7_64x256 fakeram7_128x64
+
+include flow/common/settings.mk
+
+# floorplan
+# The die is 2037 sites wide and 660 rows high.
+# The core leaves out one site at the west and east edges, so that the rails end
+# inside the die and the supply pins are the M6 straps alone, two rows at the south
+# edge, so that the lowest rail keeps its vias, and four rows at the north edge, so
+# that the M5 straps stop short of the pins.
+export DIE_AREA = 0 0 109.998 178.2
+export CORE_AREA = 0.054 0.54 109.944 177.12
+
+# placement
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,22 @@
+export DESIGN_NAME = dre_ring
+export VERILOG_FILES = $(sort $(wildcard rtl/ring/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
+export SDC_FILE = constraints/dre_ring.sdc
+
+export ADDITIONAL_LEFS = $(foreach macro,$(RING_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(RING_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+RING_MACROS = fakeregfile_64x64 fakeregfile_128x64
+
+include flow/common/settings.mk
+
+# floorplan
+# The core width, 1019 sites, is set from the first synthesized area for 50%
+# utilization (scripts/floorplan_size.py).
+# The core leaves out one site at the west and east edges, so that the rails end
+# inside the die and the supply pins are the M6 straps alone, two rows at the south
+# edge, so that the lowest rail keeps its vias, and four rows at the north edge, so
+# that the M5 straps stop short of the pins.
+export DIE_AREA = 0 0 55.134 178.2
+export CORE_AREA = 0.054 0.54 55.08 177.12
+
+# placement
+export PLACE_DENSITY = 0.55

@@ -129,10 +129,10 @@ which is also the edge at which the port register takes it.
      - input register, tag and fill-buffer address to the macros
    * - E+3
      - bank
-     - tag macro read; fill-buffer compare registered
+     - tag macro read
    * - E+4
      - bank
-     - four-way compare and hit select registered, ``valid`` cleared, ``pending`` set
+     - four-way compare, fill-buffer compare and hit select registered, ``valid`` cleared, ``pending`` set
    * - E+5
      - bank
      - response output register
@@ -160,7 +160,7 @@ which is also the edge at which the port register takes it.
      - fill input register
    * - E+3
      - bank
-     - line output register (install starts in parallel)
+     - line output register; the install starts at the next edge
    * - E+4
      - top
      - line-return crossbar register
@@ -191,20 +191,26 @@ The ring partition sends fetch requests (``ftq_``) to the bank of their line:
      - Bank action
    * - READ
      - 0
-     - The ring needs the line as its head. If held: set ``head``, read the data array and forward the line with ``held`` = 1. If a fill buffer or a pending refetch has it: nothing (its fill forwards it). Otherwise allocate a fill buffer (reason 1) and install as head.
+     - The ring needs the line as its head. If held: set ``head``, read the data array and forward the line with ``held`` = 1. If a fill buffer has it: set the buffer's head request, and forward the line again if the buffer has already forwarded it. If a refetch is pending for it: set ``head`` on that way at once. Otherwise allocate a fill buffer (reason 1) and install as head.
    * - FETCH
      - 1
      - Window fetch. If held, in a fill buffer or pending: nothing. Otherwise allocate a fill buffer (reason 2) and install.
    * - RELEASE
      - 2
-     - Clear ``head`` of the line if held.
+     - Clear ``head`` of the line if held or pending, or the head request of its fill buffer.
    * - REREAD
      - 3
      - As READ, with reason 3 on a read request.
 
-Every filled line is forwarded, whatever the kind. A fetch request waits in the bank's
-fetch queue (4 entries) while no fill buffer is free; the ring partition holds one
-credit per queue entry of each bank.
+Every filled line is forwarded, whatever the kind. The bank serves fetch requests in
+the order sent, from a fetch queue of 4 entries, and applies at most one every three
+edges. A request is looked up whether or not a fill buffer is free, and only one that
+needs a fill buffer waits for one. The ring partition holds one credit per queue entry
+of each bank.
+
+A snooped line whose refetch finds no free fill buffer stays pending and is tried
+again. A request that takes the last free buffer ahead of a pending refetch in the
+same bank leaves the refetch waiting until a read returns.
 
 Partition ports
 ---------------
@@ -364,7 +370,8 @@ ring is disabled, is dropped in one cycle.
 
 When the head moves to the next line, the ring partition sends RELEASE for the old
 head line, READ for the new head line unless a copy of it is already in the line
-queue, and FETCH for the last line of the new window. A line that arrives with
+queue (the READ is then owed, and is sent when that copy leaves the queue with the
+head still on its line), and FETCH for the last line of the new window. A line that arrives with
 ``held`` = 0 and is the head line marks the ring for a REREAD every ``INTERVAL`` x 16
 cycles until a copy arrives with ``held`` = 1. A line dropped because the line queue
 was full, or dropped as not the head while no copy of the head is queued, marks its

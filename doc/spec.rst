@@ -436,3 +436,7 @@ and tie ``scan_out`` low there. Clock gates pass the clock while ``scan_en`` is 
 .. include:: top.rst
 
 .. include:: protocol_models.rst
+
+.. include:: physical_partitions.rst
+
+.. include:: physical_top.rst

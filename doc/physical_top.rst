@@ -1,0 +1,353 @@
+Top-level implementation
+------------------------
+
+The top ``manta_dre`` is implemented with the four banks and the ring partition as
+hardened macros. Its own logic (link port registers, crossbars, snoop and read-request
+merge, registers and reset synchronizers) is placed in a strip north of the partitions
+and in a narrow margin on the west side. The floorplan is computed by
+``flow/manta_dre/floorplan.py`` from the synthesized database, so that partition sizes
+and port lists are taken from the design rather than typed in.
+
+Outline and partition row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 540.162 x 252.18 um (10003 sites by 934 rows, 2.14:1). Its width follows the
+partition row, whose ring partition came out at 55.134 um wide from its first synthesis.
+The core has the same width. It starts 2.16 um above the south edge, so that its lowest
+rail keeps its vias, and stops 1.08 um below the north edge, so that no strap runs under
+the north pins. The partitions stand in one row on the south edge of the core, at
+y = 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Size (um)
+     - West edge (um)
+     - Orientation
+     - Channel to the east (um)
+   * - ``u_bank0``
+     - 109.998 x 178.2
+     - 10.368
+     - R0
+     - 8.37
+   * - ``u_bank1``
+     - 109.998 x 178.2
+     - 128.736
+     - R0
+     - 8.37
+   * - ``u_ring``
+     - 55.134 x 178.2
+     - 247.104
+     - R0
+     - 8.41
+   * - ``u_bank2``
+     - 109.998 x 178.2
+     - 310.650
+     - MY
+     - 8.37
+   * - ``u_bank3``
+     - 109.998 x 178.2
+     - 429.018
+     - MY
+     - 1.15 to the die edge
+
+The banks east of the ring partition are mirrored, so that the line-return pins of every
+bank face the ring partition. An unmirrored partition is placed on a 0.432 um grid, which
+keeps its M3 and M5 pins and its cell rows on the top's tracks and sites. A mirrored bank
+cannot keep both M3 and M5 pins on track, because the two layers' track offsets differ, so
+its east edge is put on the M5 grid, which carries most of its pins. The channels are
+8.37 to 8.41 um, under the limit of 12 um. The row halo around the partitions is 4.32 um,
+so the channels and the 1.15 um east margin keep no rows: a row that narrow holds its two
+endcaps and little else, and logic placed there would crowd the mouths of the north
+channels.
+
+The strip above the row is 70.74 um high (from 180.36 um to the core's north edge at
+251.1 um). The west margin, 10.4 um wide, is meant for the APB slave and its side of the
+register crossing, beside the west pins.
+
+Pin plan
+~~~~~~~~
+
+The link and descriptor pins are on the north edge, on M5, in the order of the
+host-interface neighbor: ``lnk_snp_req``, ``lnk_snp_rsp``, ``lnk_rd_req``, ``lnk_rd_dat``,
+``dsc`` from west to east. Within a group the valid and ready (or credit) pins come first,
+then the tag or ring field, then the data from the highest bit down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - First pin (um)
+     - Last pin (um)
+   * - ``lnk_snp_req``
+     - 66
+     - 60.012
+     - 84.972
+   * - ``lnk_snp_rsp``
+     - 18
+     - 85.356
+     - 91.884
+   * - ``lnk_rd_req``
+     - 82
+     - 92.268
+     - 123.372
+   * - ``lnk_rd_dat``
+     - 522
+     - 123.756
+     - 323.820
+   * - ``dsc``
+     - 136
+     - 324.204
+     - 376.044
+
+The pitch is 0.384 um, eight M5 tracks, so the 824 pins span 823 x 0.384 = 316.0 um from
+the first M5 track past 60 um. That leaves 540.162 - 376.044 = 164.1 um of free edge
+east of the descriptor group. Revision B moves the descriptor group 80 um east to
+404.204 to 456.044 um, which still leaves 84.1 um to the corner. Each M5 strap of the
+strip stands midway between two pins, VDD and VSS in neighboring gaps and a pair every
+4.608 um (twelve gaps), so that no pin's track runs into a strap.
+
+The clock, reset, APB, test and scan pins (155) are on the west edge, on M4, every
+0.768 um (16 tracks) from 244 um down to 126 um, in this order: ``clk``, ``rst_n``,
+``apb_pclk``, ``apb_presetn``, the APB bus, ``test_mode``, ``scan_en``, ``scan_in`` and
+``scan_out``.
+
+Strip arithmetic
+~~~~~~~~~~~~~~~~
+
+All partition pins are on their north edges (the ring partition's also on the upper part
+of its sides), and the partitions block M1 to M6, so every horizontal connection between
+them runs in the strip on M4 and M6 (M2 is taken by the cell rows). The worst cut is the
+channel between ``u_ring`` and ``u_bank2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets across the cut
+     - Wires
+   * - read data to ``u_bank2`` and ``u_bank3`` (``fil_data``, ``fil_buffer``, two ``fil_valid``)
+     - 517
+   * - line return from the east banks, merged east of the cut, with two ``lin_ack``
+     - 564
+   * - descriptors from ``u_ring`` to the port register, and the credit
+     - 136
+   * - snoops and responses of the east banks
+     - 74
+   * - read requests and credits of the east banks
+     - 98
+   * - fetch requests and credits of the east banks
+     - 54
+   * - error injection and counters, resets, scan enable and twelve scan chains
+     - 35
+   * - total
+     - 1478
+
+The strip holds 70.74 / 0.048 = 1474 M4 tracks and 70.74 / 0.064 = 1105 M6 tracks, 2579
+in all. With a quarter of them lost to straps, vias and local wiring, 1934 are usable,
+so the cut is 76% full, and the revision B descriptor route (136 wires further east)
+fits beside it. The count assumes that the line-return OR of ``u_bank2`` and ``u_bank3`` is
+placed east of the cut. If synthesis leaves the four-way select in one place near the
+ring partition, both east buses cross and the cut rises to about 2040 wires, over the
+usable limit. ``scripts/check_floorplan.py`` counts the nets that span each channel in the
+placed database and holds them to the usable tracks. The first placement with the
+partitions' placed abstracts gives these counts, which are estimates until the first
+global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Nets across
+     - Usable tracks
+   * - ``u_bank0`` to ``u_bank1``
+     - 1658
+     - 1934
+   * - ``u_bank1`` to ``u_ring``
+     - 2420
+     - 1934
+   * - ``u_ring`` to ``u_bank2``
+     - 2225
+     - 1934
+   * - ``u_bank2`` to ``u_bank3``
+     - 1262
+     - 1934
+
+Both cuts beside the ring partition are over, because synthesis maps each bit of the
+four-way line-return select into an ``AO22`` of ``u_bank0`` and ``u_bank2`` and an
+``AO221`` of ``u_bank1`` and ``u_bank3``. Every gate then pairs a west bank with an east
+bank, no partial merge can stand on either side of the ring partition, and all four
+line buses cross to the middle. The select has to be split into a west and an east half
+that synthesis keeps apart before the strip can hold the design.
+
+Power grid
+~~~~~~~~~~
+
+Each partition has M1 and M2 rails, M5 and M6 straps and its supply pins on its M6
+straps. The top repeats the rails and the M5 and M6 straps in the strip and the west
+margin, and adds M7 straps of 0.544 um every 10.8 um over the whole die. The M7 straps are
+the top's supply pins and are joined to the partitions' M6 pins by a macro grid. The V6
+cuts are drawn 0.34 um by 0.08 um apart, because the default array breaks the deck's via
+spacing. The M6 straps of the strip are 8.64 um apart, against 5.4 um in the partitions,
+because M6 carries the strip's horizontal buses.
+
+The static drop limit of 3% is split between the levels, because their drops add: 1.5%
+for each partition (their own limits) and 1.5% for the top, set in the top's sign-off
+configuration.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/manta_dre.sdc`` serves the modes ``func`` and ``shift``, chosen by
+``SIGNOFF_MODE``. Without it (in the flow) the clocks are those of ``func`` and
+``scan_en`` and ``test_mode`` are left free, so that the shift paths get hold repair next
+to the functional ones. Times are in ps and capacitances in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - ``clk``
+     - 1111 in ``func``, 10000 in ``shift``
+     - 900 MHz, and a scan shift of 100 MHz
+   * - ``apb_pclk``
+     - 10000
+     - 100 MHz, asynchronous to ``clk``
+   * - uncertainty
+     - 35 setup, 8 hold
+     - on every clock
+   * - derates
+     - 5% early and late on cells and nets, 10% on the SRAMs
+     - the SRAMs have typical views only; at this level they sit inside the partitions' views
+   * - link ports
+     - input and output 500, minimum 0
+     - the link controller uses 500 of the 1111, which leaves 1111 - 500 - 35 = 576 inside
+   * - descriptor port
+     - 555, minimum 0
+     - leaves 1111 - 555 - 35 = 521 inside
+   * - APB
+     - 5000 against ``apb_pclk``
+     - half the APB period
+   * - scan chains
+     - 40% of the chain's clock period
+     - leaves the rest for the wire from the west pins to the farthest bank
+   * - ``scan_en``, ``test_mode``
+     - input delay 0
+     - static in each mode, so the fanout trees get the whole period
+   * - ``rst_n``, ``apb_presetn``
+     - ``set_max_delay`` of one period of their clock, no hold check
+     - asynchronous pins into ``dre_sync``
+   * - ``clk`` to ``apb_pclk`` and back
+     - ``set_max_delay`` 1111, no hold check
+     - held data must settle before its synchronized toggle is seen two edges later
+   * - drivers and loads
+     - ``BUFx4_ASAP7_75t_L`` on every input, 10 fF on every output
+     -
+
+The port budgets count from the mean clock arrival at the registers (``at_mean_arrival``
+in ``/opt/signoff/sdc.tcl``), so they follow the built tree.
+
+Link ports at 611 ps
+~~~~~~~~~~~~~~~~~~~~
+
+Revision B tightens the link budget to 611 ps, which leaves 1111 - 611 - 35 = 465 ps
+inside the engine. The link ports are designed to meet it in the base layout: every
+link port is a flip-flop at the boundary, and the flip-flops stand at their pins.
+
+Global placement alone pulls these flip-flops toward the crossbars they feed, the read
+data registers to a median of about 50 um and up to 176 um from their pins. After global
+placement ``flow/manta_dre/port_flops.tcl`` therefore moves each link and descriptor port
+register, with any buffer between it and its pin, back under its pin, and detailed
+placement legalizes them in the rows below the north edge. In the first placement the
+774 registers found behind link and descriptor pins lie a median of 2.1 um and at most
+3.9 um from their pins. The placed check allows 30 um.
+
+An input path is then the port buffer, a few um of wire and the flip-flop's setup, and
+an output path the register's clock to output, an inverter and the port buffer. The
+first placement was timed at the slow corner with placement parasitics, ideal clocks
+and no timing repair yet. The figures are estimates, and they rest on the partitions'
+placed abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack at the base budget (ps)
+     - Path inside the engine (ps)
+     - Slack at 611 ps (ps)
+   * - link data and valid inputs to their registers
+     - 498 (500 ps budget)
+     - 78
+     - 387
+   * - link outputs from their registers
+     - 230 (500 ps budget)
+     - 346
+     - 119
+   * - ``lnk_rd_req_ready`` and ``lnk_snp_rsp_ready``
+     - -42 (500 ps budget)
+     - 618
+     - -153
+   * - descriptor outputs
+     - 265 (555 ps budget)
+     - 256
+     -
+
+The registered link ports already meet 611 ps. The two ready inputs break the rule of a
+flip-flop at the boundary: the RTL uses them in the enables of the read-request and
+snoop-response output registers, and the worst path runs from ``lnk_rd_req_ready`` to
+the enable of ``lnk_rd_req_data[44]`` with a 311 ps slew at the end. They miss the base
+budget before repair and revision B's by more, so they need a register or a skid stage
+in the RTL. The placed check reports both.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+The top shares the partitions' settings in ``flow/common/settings.mk`` and sets its own in
+``flow/manta_dre/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - synthesis
+     - ``SYNTH_BLACKBOXES = dre_bank dre_ring``
+     - the partitions are hardened, and the top links to their views
+   * - synthesis
+     - slang, flat, mapped at the WC corner to 1111 ps, no adder map, SLVT kept out
+     - shared with the partitions
+   * - floorplan
+     - ``DIE_AREA``, ``CORE_AREA``, the Python plan in ``FOOTPRINT_TCL`` and ``MACRO_PLACEMENT_TCL``
+     - outline, pins and partitions as above
+   * - floorplan
+     - ``PRE_FLOORPLAN_TCL`` swaps flip-flops for scan flip-flops
+     - before the floorplan's first repair, so that timing sees the final flops
+   * - floorplan
+     - ``MACRO_ROWS_HALO_X = 4.32``
+     - no rows in the channels or the east margin
+   * - floorplan
+     - ``PDN_TCL = flow/manta_dre/pdn.tcl``
+     - the M7 grid and the partition connections
+   * - floorplan
+     - ``MAX_ROUTING_LAYER = M7``
+     - the top routes on M1 to M7, the partitions on M1 to M6
+   * - placement
+     - ``POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/manta_dre/scan_stitch.tcl``
+     - stitches the top's own chains 0 to 4 (``clk``) and 5 (``apb_pclk``) by location; chains 6 to 33 already run through the partitions
+   * - placement
+     - ``POST_GLOBAL_PLACE_TCL = flow/manta_dre/port_flops.tcl``
+     - puts the link and descriptor port registers back at their pins before repair and legalization
+   * - placement
+     - ``PLACE_DENSITY = 0.35``
+     - the strip is sized for wires, and a low density spreads the crossbar logic along its buses
+   * - placement
+     - ``GPL_ROUTABILITY_DRIVEN = 0``
+     - the strip's demand comes from the buses that cross it, which cell inflation cannot move; with it on, placement looped for over 30 rounds at about 14% of its tiles over, so the strip is judged at global route
+
+The partition views are written by ``flow/manta_dre/partition_view.tcl`` from each
+partition's placed database, one corner (slow, typical, fast) in each session, from the
+partition's SDC without its driving cells.

@@ -1,0 +1,54 @@
+export DESIGN_NAME = manta_dre
+export VERILOG_FILES = $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/lib/*.sv)) \
+	$(sort $(wildcard rtl/bank/*.sv)) $(sort $(wildcard rtl/ring/*.sv))
+export SDC_FILE = constraints/manta_dre.sdc
+
+include flow/common/settings.mk
+
+# partitions
+# Both are hardened, so synthesis keeps them as black boxes from their RTL. The SRAM
+# views are read only so that the front end knows the macros inside that RTL. The
+# partitions' abstracts and timing views, written from their placed databases one corner
+# in each session, join from the floorplan on. They stay out of synthesis, where their
+# Liberty cells would clash with the black boxes' parameters.
+export SYNTH_BLACKBOXES = dre_bank dre_ring
+export SYNTH_CANONICALIZE_TCL = $(DESIGN_DIR)/synth_canonicalize.tcl
+PARTITION_VIEWS = build/flow/manta_dre/views
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_32x46 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64,\
+	$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(wildcard $(PARTITION_VIEWS)/dre_bank.lef $(PARTITION_VIEWS)/dre_ring.lef)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+	$(wildcard $(PARTITION_VIEWS)/dre_bank_slow.lib $(PARTITION_VIEWS)/dre_ring_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+	$(wildcard $(PARTITION_VIEWS)/dre_bank_fast.lib $(PARTITION_VIEWS)/dre_ring_fast.lib)
+
+# floorplan
+# The width holds the partition row (4 x 109.998 + 55.134 um), four channels of about
+# 8.4 um, the west margin of 10.4 um and about 1 um east of the last bank: 540.162 um is
+# 10003 sites, and 252.18 um is 934 rows. The core leaves out eight rows at the south
+# edge, so that the lowest rail keeps its vias and the partitions stand on the 2.16 um
+# grid of the core, and four at the north edge, so that the M5 straps stop short of the
+# north pins. pins.tcl runs the Python floorplan and places the pins, macros.tcl places
+# the partitions from the same plan.
+export DIE_AREA = 0 0 540.162 252.18
+export CORE_AREA = 0 2.16 540.162 251.1
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# The row halo is half a channel or more, so that the channels between partitions (8.37
+# to 8.41 um) and the east margin keep no rows. Rows that narrow would get endcaps but no
+# room for logic, and logic there would crowd the mouths of the north channels.
+export MACRO_ROWS_HALO_X = 4.32
+
+# placement
+# The top's own cells fill only a small part of the strip, which is sized for its wires.
+# A low density spreads the crossbar logic along the buses instead of packing it at the
+# ring partition.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_flops.tcl
+export PLACE_DENSITY = 0.35
+
+# The strip's wire demand is set by the buses that cross it, which inflating its few
+# cells cannot move, so routability-driven placement only loops. The strip is judged at
+# global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0

@@ -36,6 +36,12 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# hardened banks
+# With four fill buffers the bank's buffer number never sets rdq_buffer[2], so the bank
+# drives it from a tie cell and its timing view has no arc to that pin. The constant is
+# stated here, because the read-request registers that it feeds are otherwise unconstrained.
+set_case_analysis 0 [get_pins {u_bank*/rdq_buffer[2]}]
+
 # drivers and loads
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -74,13 +80,19 @@ set_output_delay {*}$outside -max 555 $descriptor_outputs
 set_output_delay {*}$outside -min 0 $descriptor_outputs
 
 # scan chains of the clk domain
+# every chain but scan_in[5] and scan_out[5], the apb_pclk chain
 set scan_budget [expr {0.4 * $clk_period}]
 set clk_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne {scan_in[5]}} {
+    lappend clk_scan_inputs $port
+  }
+}
 set clk_scan_outputs {}
-for {set chain 0} {$chain < 34} {incr chain} {
-  if {$chain == 5} continue
-  lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
-  lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ne {scan_out[5]}} {
+    lappend clk_scan_outputs $port
+  }
 }
 set_input_delay {*}$outside -max $scan_budget $clk_scan_inputs
 set_input_delay {*}$outside -min 0 $clk_scan_inputs

@@ -21,7 +21,8 @@
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=registers",
-      "+test=ecc"
+      "+test=ecc",
+      "+test=races"
     ]
   },
   "spec": "doc/spec.rst",

@@ -95,15 +95,18 @@ Ports
      - 1
      -
      - both 0 in functional mode, both 1 in scan shift
-   * - ``scan_in[33:0]``, ``scan_out[33:0]`` (out)
+   * - ``scan_in[34:0]``, ``scan_out[34:0]`` (out)
      - in
-     - 34
+     - 35
      -
      - scan chains, see the chain table in the specification
 
 Every link and descriptor port is a flip-flop at the boundary. The ready outputs come
 from flip-flops, and an input port accepts up to two transfers after its ready falls,
-which it holds in a skid buffer.
+which it holds in a skid buffer. The ready inputs of the two output ports
+(``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``) drive a flip-flop and the hold select of
+their own port register, which a valid/ready output needs at the edge of the
+transfer. Everything behind those ports sees the registered ready.
 
 Snoop request
 -------------

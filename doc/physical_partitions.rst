@@ -13,11 +13,11 @@ runs under ``build/flow/dre_bank`` and ``build/flow/dre_ring``.
 Floorplans
 ~~~~~~~~~~
 
-Both partitions are 178.2 um high, the height of the partition row under the top's
+Both partitions are 194.4 um high, the height of the partition row under the top's
 strip. The core leaves out one site at the west and east edges, so that the rails end
 inside the die and the supply pins are the M6 straps alone. It also leaves out two rows
 at the south edge, so that the lowest rail keeps its vias, and four rows at the north
-edge, so that no M5 strap reaches the north pins. The core is therefore 176.58 um high.
+edge, so that no M5 strap reaches the north pins. The core is therefore 192.78 um high.
 Macros stand flush with the west and east core edges, because a row segment of less
 than about 14 um between a macro and the edge gets no tap cell. At the south edge the
 bank's data macros start at 2.16 um, the first point of the macro grid, and the two rows
@@ -35,27 +35,30 @@ Utilization counts standard cells, taps and macros over the core.
      - Macros (um2)
      - Target
    * - ``dre_bank``
-     - 109.998 x 178.2
-     - 109.89 x 176.58
-     - 19,404
+     - 109.998 x 194.4
+     - 109.89 x 192.78
+     - 21,184
      - 6,857.9
      - 52%
    * - ``dre_ring``
-     - 55.134 x 178.2
-     - 55.026 x 176.58
-     - 9,716
+     - 54.324 x 194.4
+     - 54.216 x 192.78
+     - 10,452
      - 1,030.0
      - 50%
 
-The ring partition's core width is set for 50% from its first synthesis
-(``scripts/floorplan_size.py``). That synthesis had 25,147 cells of 3,364.5 um2, the scan
-flip-flops add 401.8 um2, the macros 1,030.0 um2 and the taps about 59 um2, and
-(3,364.5 + 401.8 + 1,030.0 + 59) / (0.50 x 176.58) gives 55.0 um, 1019 sites. This is
-wider than the 37 um of the plan, which assumed 19,000 cells at 0.12 um2 each, so the
-top's outline grows by about 18 um. The bank keeps its 110 um width, which the outline
-of the top fixes. At 27,931 cells (3,657 um2, with 374 um2 more for scan) against the
-21,000 planned, it starts at 56.5% and does not reach the 52% target, which would need a
-core about 119 um wide.
+The bank keeps the 110 um width of its slot in the top's row, so its height is set
+for the target. The first placement, 176.58 um of core, came out at 57.1%, that is
+0.571 x 109.89 x 176.58 = 11,080 um2 of cells, taps and macros. At 52% this needs
+11,080 / (0.52 x 109.89) = 193.9 um of core. The die is 194.4 um (720 rows), the next
+multiple of the 2.16 um macro grid, which gives 192.78 um of core and 52.3% for the
+same cells.
+
+The ring partition has the same height, and its core width is set for 50% from its
+synthesized area (``scripts/floorplan_size.py``). Synthesis gives 27,711 cells of
+3,698.3 um2, the scan flip-flops add 428.7 um2, the macros 1,030.0 um2 and the taps
+about 64 um2, and (3,698.3 + 428.7 + 1,030.0 + 64) / (0.50 x 192.78) gives 54.2 um,
+1004 sites. The plan's 37 um assumed 19,000 cells at 0.12 um2 each.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -141,14 +144,17 @@ threshold voltage, with ``SE`` on ``scan_en``. Both cells have only ``QN`` with 
 function, so the functional logic is unchanged, and the chains invert at every stage. No
 flip-flop of either partition has an asynchronous reset.
 
-``flow/common/scan_stitch.tcl`` stitches the chains after a first, coarse placement.
+``flow/common/scan_stitch.tcl`` stitches the chains after a first, coarse placement,
+at every level. Each level lists its chain ports by clock domain in ``SCAN_CHAIN_PORTS``
+(``clk {0 1 2 3 4 5}`` in the bank, ``clk {0 1 2 3 4}`` in the ring partition).
 Flip-flops are grouped by the clock port that reaches them through buffers and clock
-gates (``clk`` only, in both partitions). Each chain takes an equal slice of them from
-west to east, runs down the west half of its slice and back up the east half, and is
-connected from its ``scan_in[k]`` port to its ``scan_out[k]`` port, replacing the tie
-cell that drove ``scan_out[k]`` in the RTL. A chain never ends on the first stage of a
-synchronizer. The chains and their order are written to
-``reports/.../scan_chains.txt``.
+gates, and a flip-flop of a domain that has no chain stops the flow. The chains of a
+domain cut its flip-flops into equal slices along the edge that holds their ports, in
+the order of the ports. On the north edge of a partition, a chain runs down the west
+half of its slice and back up the east half. It is connected from its ``scan_in[k]``
+port to its ``scan_out[k]`` port, replacing the tie cell that drove ``scan_out[k]`` in the
+RTL. A chain never ends on the first stage of a synchronizer. The chains and their order
+are written to ``reports/.../scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -162,14 +168,9 @@ synchronizer. The chains and their order are written to
      - 5,145
      - 857 to 858
    * - ``dre_ring``
-     - 4
-     - 5,863
-     - 1,465 to 1,466
-
-The ring partition's chains are 13% longer than the 1,300 flip-flops of the plan,
-because its four chains are fixed by its ports and it has more flip-flops than planned.
-A fifth chain would need a fifth ``scan_in`` and ``scan_out`` bit on the partition and at
-the top.
+     - 5
+     - 5,881
+     - 1,176 to 1,177
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells, which synthesis puts in place of every
 ``dre_clock_gate`` (``ENA`` from ``enable``, ``SE`` from ``scan_enable``), so that no latch

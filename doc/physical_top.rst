@@ -11,12 +11,24 @@ and port lists are taken from the design rather than typed in.
 Outline and partition row
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 540.162 x 252.18 um (10003 sites by 934 rows, 2.14:1). Its width follows the
-partition row, whose ring partition came out at 55.134 um wide from its first synthesis.
-The core has the same width. It starts 2.16 um above the south edge, so that its lowest
-rail keeps its vias, and stops 1.08 um below the north edge, so that no strap runs under
-the north pins. The partitions stand in one row on the south edge of the core, at
-y = 2.16 um.
+The die is 539.19 x 265.68 um (9985 sites by 984 rows, 2.03:1). Its width follows the
+partition row and its height the partitions and the strip above them. The core has the
+same width. It starts 2.16 um above the south edge, so that its lowest rail keeps its
+vias, and stops 1.08 um below the north edge, so that no strap runs under the north
+pins. The partitions stand in one row on the south edge of the core, at y = 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Arithmetic
+     - Value (um)
+   * - width
+     - 10.368 west margin + 4 x 109.998 + 54.324 + 8.37 + 8.37 + 8.358 + 8.37 + 1.038 east margin
+     - 539.19
+   * - height
+     - 2.16 south margin + 194.4 partitions + 68.04 strip + 1.08 north margin
+     - 265.68
 
 .. list-table::
    :header-rows: 1
@@ -27,43 +39,43 @@ y = 2.16 um.
      - Orientation
      - Channel to the east (um)
    * - ``u_bank0``
-     - 109.998 x 178.2
+     - 109.998 x 194.4
      - 10.368
      - R0
      - 8.37
    * - ``u_bank1``
-     - 109.998 x 178.2
+     - 109.998 x 194.4
      - 128.736
      - R0
      - 8.37
    * - ``u_ring``
-     - 55.134 x 178.2
+     - 54.324 x 194.4
      - 247.104
      - R0
-     - 8.41
+     - 8.36
    * - ``u_bank2``
-     - 109.998 x 178.2
-     - 310.650
+     - 109.998 x 194.4
+     - 309.786
      - MY
      - 8.37
    * - ``u_bank3``
-     - 109.998 x 178.2
-     - 429.018
+     - 109.998 x 194.4
+     - 428.154
      - MY
-     - 1.15 to the die edge
+     - 1.04 to the die edge
 
 The banks east of the ring partition are mirrored, so that the line-return pins of every
 bank face the ring partition. An unmirrored partition is placed on a 0.432 um grid, which
 keeps its M3 and M5 pins and its cell rows on the top's tracks and sites. A mirrored bank
 cannot keep both M3 and M5 pins on track, because the two layers' track offsets differ, so
 its east edge is put on the M5 grid, which carries most of its pins. The channels are
-8.37 to 8.41 um, under the limit of 12 um. The row halo around the partitions is 4.32 um,
-so the channels and the 1.15 um east margin keep no rows: a row that narrow holds its two
+8.36 to 8.37 um, under the limit of 12 um. The row halo around the partitions is 4.32 um,
+so the channels and the 1.04 um east margin keep no rows: a row that narrow holds its two
 endcaps and little else, and logic placed there would crowd the mouths of the north
 channels.
 
-The strip above the row is 70.74 um high (from 180.36 um to the core's north edge at
-251.1 um). The west margin, 10.4 um wide, is meant for the APB slave and its side of the
+The strip above the row is 68.04 um high (from 196.56 um to the core's north edge at
+264.6 um). The west margin, 10.4 um wide, is meant for the APB slave and its side of the
 register crossing, beside the west pins.
 
 Pin plan
@@ -103,9 +115,9 @@ then the tag or ring field, then the data from the highest bit down.
      - 376.044
 
 The pitch is 0.384 um, eight M5 tracks, so the 824 pins span 823 x 0.384 = 316.0 um from
-the first M5 track past 60 um. That leaves 540.162 - 376.044 = 164.1 um of free edge
+the first M5 track past 60 um. That leaves 539.19 - 376.044 = 163.1 um of free edge
 east of the descriptor group. Revision B moves the descriptor group 80 um east to
-404.204 to 456.044 um, which still leaves 84.1 um to the corner. Each M5 strap of the
+404.204 to 456.044 um, which still leaves 83.1 um to the corner. Each M5 strap of the
 strip stands midway between two pins, VDD and VSS in neighboring gaps and a pair every
 4.608 um (twelve gaps), so that no pin's track runs into a strap.
 
@@ -144,9 +156,9 @@ channel between ``u_ring`` and ``u_bank2``.
    * - total
      - 1478
 
-The strip holds 70.74 / 0.048 = 1474 M4 tracks and 70.74 / 0.064 = 1105 M6 tracks, 2579
-in all. With a quarter of them lost to straps, vias and local wiring, 1934 are usable,
-so the cut is 76% full, and the revision B descriptor route (136 wires further east)
+The strip holds 68.04 / 0.048 = 1417 M4 tracks and 68.04 / 0.064 = 1063 M6 tracks, 2480
+in all. With a quarter of them lost to straps, vias and local wiring, 1860 are usable,
+so the cut is 79% full, and the revision B descriptor route (136 wires further east)
 fits beside it. The count assumes that the line-return OR of ``u_bank2`` and ``u_bank3`` is
 placed east of the cut. If synthesis leaves the four-way select in one place near the
 ring partition, both east buses cross and the cut rises to about 2040 wires, over the
@@ -243,6 +255,9 @@ to the functional ones. Times are in ps and capacitances in fF.
    * - ``clk`` to ``apb_pclk`` and back
      - ``set_max_delay`` 1111, no hold check
      - held data must settle before its synchronized toggle is seen two edges later
+   * - ``u_bank*/rdq_buffer[2]``
+     - case analysis 0
+     - with four fill buffers the bank ties this bit low, and its view has no arc to it, so the read-request registers that it feeds would be unconstrained
    * - drivers and loads
      - ``BUFx4_ASAP7_75t_L`` on every input, 10 fF on every output
      -
@@ -336,8 +351,8 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - ``MAX_ROUTING_LAYER = M7``
      - the top routes on M1 to M7, the partitions on M1 to M6
    * - placement
-     - ``POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/manta_dre/scan_stitch.tcl``
-     - stitches the top's own chains 0 to 4 (``clk``) and 5 (``apb_pclk``) by location; chains 6 to 33 already run through the partitions
+     - ``flow/common/scan_stitch.tcl`` with ``SCAN_CHAIN_PORTS = clk {0 1 2 3 4} apb_pclk {5}``
+     - stitches the top's own chains by location, in bands from south to north beside their west pins, each running east and back; chains 6 to 34 already run through the partitions
    * - placement
      - ``POST_GLOBAL_PLACE_TCL = flow/manta_dre/port_flops.tcl``
      - puts the link and descriptor port registers back at their pins before repair and legalization

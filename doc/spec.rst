@@ -163,18 +163,21 @@ which is also the edge at which the port register takes it.
      - line output register; the install starts at the next edge
    * - E+4
      - top
-     - line-return crossbar register
+     - west or east half of the line-return crossbar
    * - E+5
+     - top
+     - line-return register beside the ring partition
+   * - E+6
      - ring
      - line input register, context read issued
-   * - E+6 to E+8
+   * - E+7 to E+9
      - ring
      - line queue, extraction, descriptor output register (at most three edges after the input register)
-   * - E+9
+   * - E+10
      - top
      - descriptor port register, ``dsc_valid`` = 1
 
-The snoop path has one spare edge and the data path two. The bank forwards a filled
+The snoop path and the data path each have one spare edge. The bank forwards a filled
 line to its line output register one edge after its fill input register whenever that
 register is free.
 
@@ -216,7 +219,9 @@ Partition ports
 ---------------
 
 Every partition port is a flip-flop inside the partition, so each connection between
-levels is one flop-to-flop hop through a flip-flop of the top. Line addresses are the
+levels is one flop-to-flop hop through a flip-flop of the top. The line-return
+crossbar is the exception: it has a register in each half of the strip and one beside
+the ring partition, so that the four 512-bit line buses do not all cross to the middle. Line addresses are the
 full 42 bits on every partition port.
 
 ``dre_bank``:
@@ -296,8 +301,8 @@ full 42 bits on every partition port.
      - clock; synchronous reset from the top, active low
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 4, 4
-     - scan enable and four chains
+     - 1, 5, 5
+     - scan enable and five chains
    * - ``lin_valid``, ``lin_ring``, ``lin_line``, ``lin_held``, ``lin_data``
      - in
      - 1, 6, 42, 1, 512
@@ -422,11 +427,11 @@ and tie ``scan_out`` low there. Clock gates pass the clock while ``scan_en`` is 
      - ``u_bank0`` chains 0 to 5
    * - ``[17:12]``
      - ``u_bank1``
-   * - ``[21:18]``
-     - ``u_ring`` chains 0 to 3
-   * - ``[27:22]``
+   * - ``[22:18]``
+     - ``u_ring`` chains 0 to 4
+   * - ``[28:23]``
      - ``u_bank2``
-   * - ``[33:28]``
+   * - ``[34:29]``
      - ``u_bank3``
 
 .. include:: bank.rst

@@ -9,9 +9,10 @@ import tempfile
 
 LEVELS = {
     "dre_bank": {"utilization_pct": 52.0, "top_layer": "M6", "chains": 6, "pin_sides": ["north"], "pin_layers": ["M3", "M5"]},
-    "dre_ring": {"utilization_pct": 50.0, "top_layer": "M6", "chains": 4, "pin_sides": ["north", "west_upper", "east_upper"]},
-    "manta_dre": {"top_layer": "M7", "chains": 34, "own_chains": 6},
+    "dre_ring": {"utilization_pct": 50.0, "top_layer": "M6", "chains": 5, "pin_sides": ["north", "west_upper", "east_upper"]},
+    "manta_dre": {"top_layer": "M7", "chains": 35, "own_chains": 6},
 }
+PARTITION_CHAINS = [("u_bank0", 6), ("u_bank1", 6), ("u_ring", 5), ("u_bank2", 6), ("u_bank3", 6)]
 UTILIZATION_BAND_PCT = 5.0
 CHANNEL_MAX_UM = 12.0
 ASPECT_RANGE = (1.8, 2.2)
@@ -382,6 +383,13 @@ def judge(level, facts):
 
     chains = facts["chains"]
     item("chains/count", len(chains) == target["chains"], f"{len(chains)} chains, plan {target['chains']}")
+    partition_bits = {}
+    if level == "manta_dre":
+        index = target["own_chains"]
+        for partition, count in PARTITION_CHAINS:
+            for bit in range(count):
+                partition_bits[f"scan_in[{index}]"] = f"{partition}/scan_in[{bit}]"
+                index += 1
     for chain in chains:
         name = chain["scan_in"]
         expected_out = name.replace("scan_in", "scan_out")
@@ -397,8 +405,8 @@ def judge(level, facts):
         if level != "manta_dre" or bus_bit(name)[1] < target["own_chains"]:
             if chain["flops"] == 0:
                 problems.append("no flops")
-        elif len(chain["through"]) != 1:
-            problems.append(f"passes {chain['through']}")
+        elif chain["through"] != [partition_bits.get(name)]:
+            problems.append(f"passes {chain['through']}, expected {partition_bits.get(name)}")
         route = f"through {' '.join(chain['through'])}" if chain["through"] else f"{chain['flops']} flops on {chain['clocks']}"
         item(f"chains/{name}", not problems, f"{route}, {'; '.join(problems) or 'stitched'}")
     return results

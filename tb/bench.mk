@@ -4,7 +4,7 @@ BENCH_FILES := tb/manta_dre_tb.sv
 BENCH_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/ring/*.sv) \
 	$(wildcard rtl/top/*.sv) $(wildcard macros/models/*.sv)
 BENCH_TESTS := workload single_ring many_rings snoop_burst line_burst out_of_order \
-	backpressure reset_clk reset_apb registers ecc
+	backpressure reset_clk reset_apb registers ecc races
 BENCH_PERIOD := 1.111
 BENCH_THREADS := 4
 BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps --top-module $(BENCH_TOP)

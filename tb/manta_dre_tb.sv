@@ -77,8 +77,8 @@ module manta_dre_tb;
   logic         apb_pslverr;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [33:0]  scan_in = '0;
-  logic [33:0]  scan_out;
+  logic [34:0]  scan_in = '0;
+  logic [34:0]  scan_out;
 
   manta_dre dut (
     .clk               (clk),
@@ -150,11 +150,13 @@ module manta_dre_tb;
   int rd_req_ready_mode = 0;
   int snoop_gap_pct = 0;
   int data_gap_pct = 0;
-  int credit_mode = 0;             // 0 the cycle after each descriptor, 1 withheld in stretches
+  int credit_mode = 0;             // 0 the cycle after each descriptor, 1 withheld in stretches, 2 withheld
   int spurious_snoop_pct = 0;
   bit window_open = 1'b0;
   bit probes_enabled = 1'b0;
   bit snoop_burst_tag = 1'b0;
+  bit snoop_hold = 1'b0;
+  bit held_lines [line_t];
 
   // rings as the bench sees them
   bit     ring_active [MAX_RINGS];
@@ -211,10 +213,25 @@ module manta_dre_tb;
     longint edge_at;
   } pending_check_t;
 
+  typedef struct packed {
+    line_t       line;
+    logic [1:0]  reason;
+    longint      edge_at;
+  } request_record_t;
+
+  typedef struct packed {
+    line_t   line;
+    logic    hit;
+    logic    pending;
+    longint  edge_at;
+  } response_record_t;
+
   snoop_item_t snoop_queue [$];
   snoop_expect_t snoop_expect [$];
   read_t reads [$];
   pending_check_t pending_checks [$];
+  request_record_t request_log [$];
+  response_record_t response_log [$];
 
   logic [7:0] snoop_id = '0;
   bit snoop_offer_from_producer = 1'b0;
@@ -500,6 +517,7 @@ module manta_dre_tb;
       fail($sformatf("snoop response bits [15:10] are %h", lnk_snp_rsp_data[15:10]));
     end
     check_snoop_meaning(front, lnk_snp_rsp_data[8], lnk_snp_rsp_data[9]);
+    response_log.push_back('{line: front.line, hit: lnk_snp_rsp_data[8], pending: lnk_snp_rsp_data[9], edge_at: cycle});
     if (front.burst) begin
       burst_snoops++;
       if (lnk_snp_rsp_data[8]) begin
@@ -557,6 +575,9 @@ module manta_dre_tb;
     if (line == slow_line) begin
       request.due = cycle + longint'(slow_latency);
     end
+    if (held_lines.exists(line)) begin
+      request.due = cycle + 1000000;
+    end
     request.stale = 1'b0;
     reads.push_back(request);
     directory[line] = 1'b1;
@@ -566,6 +587,7 @@ module manta_dre_tb;
         pending_checks.delete(i);
       end
     end
+    request_log.push_back('{line: line, reason: lnk_rd_req_data[51:50], edge_at: cycle});
     post_reset_requests++;
     requests_since_release++;
     if (burst_oldest < 0) begin
@@ -817,7 +839,7 @@ module manta_dre_tb;
     next_snp_data = lnk_snp_req_data;
     if (reset_active) begin
       next_snp_valid = 1'b0;
-    end else if (!next_snp_valid && snoop_queue.size() > 0 && random_percent() >= snoop_gap_pct) begin
+    end else if (!next_snp_valid && !snoop_hold && snoop_queue.size() > 0 && random_percent() >= snoop_gap_pct) begin
       item = snoop_queue.pop_front();
       next_snp_valid = 1'b1;
       next_snp_data = {14'b0, snoop_id, item.line};
@@ -857,7 +879,7 @@ module manta_dre_tb;
     if (!reset_active && credits_owed > 0) begin
       if (credit_mode == 0) begin
         next_credit = 1'b1;
-      end else if (cycle >= credit_hold_until) begin
+      end else if (credit_mode == 1 && cycle >= credit_hold_until) begin
         if (random_percent() < 2) begin
           credit_hold_until = cycle + longint'($urandom_range(400, 60));
         end else begin
@@ -1792,6 +1814,360 @@ module manta_dre_tb;
     finish_pass();
   endtask
 
+  // races: the protocol models' counterexamples, each driven at the ports
+  localparam line_t REGION_D = REGION_A + 42'hC_0000;
+  localparam int RACE_ROUNDS = 24;
+  localparam int RACE_FIRST_OFFSET = 0;
+
+  function automatic int requests_for(line_t line, int reason, longint since);
+    int count;
+    count = 0;
+    foreach (request_log[i]) begin
+      if (request_log[i].line == line && request_log[i].edge_at >= since
+          && (reason < 0 || int'(request_log[i].reason) == reason)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint last_request_edge();
+    if (request_log.size() == 0) begin
+      return 0;
+    end
+    return request_log[$].edge_at;
+  endfunction
+
+  task automatic release_line(line_t line);
+    held_lines.delete(line);
+    foreach (reads[i]) begin
+      if (reads[i].line == line && !reads[i].stale) begin
+        reads[i].due = cycle;
+      end
+    end
+  endtask
+
+  task automatic wait_request(line_t line, int reason, longint since, int limit, string what);
+    int waited;
+    waited = 0;
+    while (requests_for(line, reason, since) == 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no read request for line %h with reason %0d within %0d cycles", what, line, reason, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_response(line_t line, longint since, int limit, string what, output logic hit, output logic pending);
+    int waited;
+    waited = 0;
+    forever begin
+      foreach (response_log[i]) begin
+        if (response_log[i].line == line && response_log[i].edge_at >= since) begin
+          hit = response_log[i].hit;
+          pending = response_log[i].pending;
+          return;
+        end
+      end
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no snoop response for line %h within %0d cycles", what, line, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int r, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (delivered[r] < count) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: ring %0d delivered %0d of %0d descriptors", what, r, delivered[r], count));
+      end
+    end
+  endtask
+
+  task automatic wait_data_returned(line_t line, int limit, string what);
+    int waited;
+    waited = 0;
+    while (count_of(line_data_count, line) == 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: read data for line %h never returned", what, line));
+      end
+    end
+  endtask
+
+  // four rings whose head lines share the line's bank and set take every way of it,
+  // so the last install evicts the line unless it is flagged as a head line
+  task automatic fill_set_from_rings(line_t line, int first_ring, string what);
+    line_t head;
+    longint mark;
+    for (int k = 0; k < 4; k++) begin
+      head = line + (line_t'(32'(k + 1)) << 12);
+      ring_configure(first_ring + k, head, 2);
+      mark = cycle;
+      ring_enable(first_ring + k);
+      wait_request(head, 1, mark, 500, what);
+      wait_data_returned(head, 500, what);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic retire_rings(int first_ring, int count);
+    for (int r = first_ring; r < first_ring + count; r++) begin
+      ring_disable(r);
+    end
+    wait_cycles(200);
+    for (int r = first_ring; r < first_ring + count; r++) begin
+      ring_draining[r] = 1'b0;
+    end
+  endtask
+
+  // P1: the copy of B+1 waits behind B while descriptor credits are withheld, so that
+  // the eviction of B+1 and its snoop both come before the head moves onto it
+  task automatic race_owed_read();
+    line_t base;
+    line_t next;
+    line_t filler;
+    longint mark;
+    logic hit;
+    logic pending;
+    int waited;
+    base = REGION_D + 42'h3;
+    next = base + 1;
+    filler = REGION_D + 42'h2800;
+
+    // filler ring, more descriptors than credits and staging hold
+    // It runs without a window, so only its stalled line sits in the line queue and
+    // the copies of B and B+1 both find room behind it.
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    ring_configure(1, filler, 48);
+    for (int k = 0; k < 48; k++) begin
+      write_descriptors(1, 4);
+    end
+    credit_mode = 2;
+    ring_enable(1);
+    waited = 0;
+    while (credits_sent < CREDITS || cycle - last_request_edge() < 200) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 5000) begin
+        fail("P1: the filler ring never stalled on credits");
+      end
+    end
+    if (requests_for(filler + 47, -1, 0) != 0) begin
+      fail("P1: the filler ring was read to its end with no descriptor credit returned");
+    end
+
+    // B new, B+1 old, queued behind B
+    apb_write(ADDR_CTRL, 32'h0000_0401);
+    ring_configure(0, base, 2);
+    write_descriptors(0, 4);
+    held_lines[base] = 1'b1;
+    held_lines[next] = 1'b1;
+    mark = cycle;
+    ring_enable(0);
+    wait_request(base, 1, mark, 500, "P1 READ of B");
+    wait_request(next, 2, mark, 500, "P1 window FETCH of B+1");
+    @(negedge clk);
+    release_line(base);
+    wait_cycles(3);
+    release_line(next);
+    wait_data_returned(next, 100, "P1");
+    wait_cycles(40);
+
+    // write to B+1, snoop held past the eviction
+    snoop_hold = 1'b1;
+    write_descriptors(0, 4);
+    fill_set_from_rings(next, 2, "P1 set fill");
+    mark = cycle;
+    snoop_hold = 1'b0;
+    wait_response(next, mark, 100, "P1", hit, pending);
+    if (hit || pending) begin
+      fail($sformatf("P1: snoop to evicted line B+1 answered hit %0d pending %0d", hit, pending));
+    end
+
+    // credits back, head moves onto B+1
+    mark = cycle;
+    credit_mode = 0;
+    wait_request(next, 1, mark, 3000, "P1 owed READ of B+1");
+    wait_delivered(0, 8, 3000, "P1 descriptors of B+1");
+    wait_delivered(1, 4 * 48, 6000, "P1 filler ring");
+    if (requests_for(next, 1, mark) != 1 || requests_for(next, 0, mark) != 0) begin
+      fail($sformatf("P1: %0d READ and %0d refetch requests for B+1 after the head move, expected one READ",
+                     requests_for(next, 1, mark), requests_for(next, 0, mark)));
+    end
+    wait_drained(3000);
+  endtask
+
+  // P2: a READ that finds its line in a fill buffer must leave the install flagged as head
+  task automatic race_head_request();
+    line_t base;
+    line_t next;
+    longint mark;
+    logic hit;
+    logic pending;
+    base = REGION_D + 42'h8023;
+    next = base + 1;
+
+    ring_configure(8, base, 2);
+    write_descriptors(8, 4);
+    held_lines[next] = 1'b1;
+    mark = cycle;
+    ring_enable(8);
+    wait_request(base, 1, mark, 500, "P2 READ of B");
+    wait_request(next, 2, mark, 500, "P2 window FETCH of B+1");
+
+    // READ of B+1 meets the window fetch
+    wait_delivered(8, 4, 1000, "P2 descriptors of B");
+    wait_cycles(60);
+    if (requests_for(next, -1, mark) != 1) begin
+      fail("P2: the READ of B+1 sent a second read while the window fetch was outstanding");
+    end
+    release_line(next);
+    wait_data_returned(next, 100, "P2");
+    wait_cycles(40);
+
+    // set filled, then B+1 written
+    fill_set_from_rings(next, 9, "P2 set fill");
+    mark = cycle;
+    write_descriptors(8, 4);
+    wait_response(next, mark, 100, "P2", hit, pending);
+    if (!hit || pending) begin
+      fail($sformatf("P2: snoop to head line B+1 answered hit %0d pending %0d, expected a hit", hit, pending));
+    end
+    wait_request(next, 0, mark, 500, "P2 refetch of B+1");
+    wait_delivered(8, 8, 2000, "P2 descriptors of B+1");
+    retire_rings(9, 4);
+    wait_drained(3000);
+  endtask
+
+  // B1: three of the four fill buffers of bank 2 wait on held reads when a READ of M
+  // and the refetch of a snooped line L arrive together, over a sweep of relative timing
+  task automatic race_last_buffer();
+    line_t ring_l;
+    line_t ring_m;
+    line_t holder [3];
+    line_t l;
+    line_t m;
+    longint mark;
+    logic hit;
+    logic pending;
+    int offset;
+    int reads_m;
+    int refetches_l;
+    string winner;
+    ring_l = REGION_D + 42'h1_0002;
+    ring_m = REGION_D + 42'h1_1401;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+
+    // holders in set 31 of bank 2, L the head line of ring 16, M the second line of each lap step of ring 17
+    for (int j = 0; j < 3; j++) begin
+      holder[j] = REGION_D + 42'h1_207E + (line_t'(32'(j)) << 12);
+      ring_configure(18 + j, holder[j], 2);
+      ring_enable(18 + j);
+    end
+    ring_configure(16, ring_l, 4 * RACE_ROUNDS);
+    ring_enable(16);
+    ring_configure(17, ring_m, 4 * RACE_ROUNDS);
+    write_descriptors(17, 4);
+    write_descriptors(17, 4);
+    held_lines[ring_m] = 1'b1;
+    mark = cycle;
+    ring_enable(17);
+    wait_request(ring_m, 1, mark, 500, "B1 READ of the first line of ring 17");
+    wait_cycles(100);
+
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      l = ring_l + line_t'(4 * round);
+      m = ring_m + line_t'(4 * round + 1);
+      offset = RACE_FIRST_OFFSET + round;
+
+      // ring 17 lines up to the next round
+      for (int k = 0; k < (round < RACE_ROUNDS - 1 ? 4 : 2); k++) begin
+        write_descriptors(17, 4);
+      end
+      held_lines[l] = 1'b1;
+      held_lines[m] = 1'b1;
+      if (round < RACE_ROUNDS - 1) begin
+        held_lines[m + 3] = 1'b1;
+      end
+
+      // three held refetches
+      mark = cycle;
+      for (int j = 0; j < 3; j++) begin
+        held_lines[holder[j]] = 1'b1;
+        snoop_queue.push_back('{line: holder[j], from_producer: 1'b0, burst: 1'b0});
+      end
+      for (int j = 0; j < 3; j++) begin
+        wait_request(holder[j], 0, mark, 300, "B1 holder refetch");
+      end
+      wait_cycles(30);
+
+      // head of ring 17 onto M, L written offset cycles later
+      mark = cycle;
+      for (int step = (offset < 0 ? offset : 0); step <= (offset > 0 ? offset : 0); step++) begin
+        @(negedge clk);
+        if (step == 0) begin
+          release_line(m - 1);
+        end
+        if (step == offset) begin
+          for (int k = 0; k < 4; k++) begin
+            write_descriptors(16, 4);
+          end
+        end
+      end
+      wait_response(l, mark, 100, "B1", hit, pending);
+      if (!hit || pending) begin
+        fail($sformatf("B1 offset %0d: snoop to held line L answered hit %0d pending %0d", offset, hit, pending));
+      end
+
+      // one of the two reads before any held read returns
+      wait_cycles(150);
+      reads_m = requests_for(m, -1, mark);
+      refetches_l = requests_for(l, -1, mark);
+      if (reads_m + refetches_l != 1) begin
+        fail($sformatf("B1 offset %0d: %0d reads of M and %0d of L with one fill buffer free",
+                       offset, reads_m, refetches_l));
+      end
+      winner = reads_m == 1 ? "READ of M" : "refetch of L";
+      $display("B1 offset %0d: the %s took the last fill buffer", offset, winner);
+      for (int j = 0; j < 3; j++) begin
+        release_line(holder[j]);
+      end
+      release_line(l);
+      release_line(m);
+      wait_request(m, 1, mark, 500, "B1 READ of M");
+      wait_request(l, 0, mark, 500, "B1 refetch of L");
+      wait_delivered(16, 16 * (round + 1), 1000, "B1 descriptors of L");
+      wait_delivered(17, 16 * (round + 1), 1000, "B1 descriptors of M");
+      if (requests_for(m, -1, mark) != 1 || requests_for(l, -1, mark) != 1) begin
+        fail($sformatf("B1 offset %0d: %0d reads of M and %0d of L, expected one each",
+                       offset, requests_for(m, -1, mark), requests_for(l, -1, mark)));
+      end
+      if (round < RACE_ROUNDS - 1) begin
+        wait_request(m + 3, 1, mark, 500, "B1 READ of the next round's first line");
+      end
+      wait_cycles(60);
+    end
+  endtask
+
+  task automatic run_races();
+    power_on();
+    latency_min = 8;
+    latency_max = 8;
+    race_owed_read();
+    race_head_request();
+    race_last_buffer();
+    wait_drained(3000);
+    finish_pass();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
@@ -1819,6 +2195,7 @@ module manta_dre_tb;
       "reset_apb": run_reset_apb();
       "registers": run_registers();
       "ecc": run_ecc();
+      "races": run_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

@@ -16,25 +16,6 @@ if {$unplaced > 0} {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
-proc scan_port_index {name} {
-  regexp {\[(\d+)\]$} $name -> index
-  return $index
-}
-
-proc port_net {block port} {
-  set net [$port getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$port getName]]
-    $port connect $net
-  }
-  return $net
-}
-
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # the port that a clock pin's net comes from, through buffers and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
@@ -66,6 +47,14 @@ proc clock_source {iterm} {
   utl::error FLW 911 "the clock of [[$iterm getInst] getName] comes from no port"
 }
 
+proc chain_port {block kind index} {
+  set port [$block findBTerm "${kind}\[$index\]"]
+  if {$port eq "NULL"} {
+    utl::error FLW 914 "no port ${kind}\[$index\]"
+  }
+  return $port
+}
+
 # scan flops by clock domain
 set domains {}
 foreach inst [$block getInsts] {
@@ -73,58 +62,54 @@ foreach inst [$block getInsts] {
     dict lappend domains [clock_source [$inst findITerm CLK]] $inst
   }
 }
-
-# chain ports, west to east by the position of scan_in
-set chains {}
-foreach port [$block getBTerms] {
-  if {[string match {scan_in\[*\]} [$port getName]]} {
-    set box [$port getBBox]
-    lappend chains [list [scan_port_index [$port getName]] [$box xMin]]
+set chain_ports $::env(SCAN_CHAIN_PORTS)
+foreach domain [dict keys $domains] {
+  if {![dict exists $chain_ports $domain]} {
+    utl::error FLW 912 "scan flops clocked from $domain, which has no chain"
   }
 }
-set chains [lmap chain [lsort -integer -index 1 $chains] {lindex $chain 0}]
-set chain_count [llength $chains]
-if {[dict size $domains] > $chain_count} {
-  utl::error FLW 912 "[dict size $domains] clock domains but only $chain_count scan chains"
-}
 
-# chains shared out between domains by flop count
-set flop_total 0
-dict for {domain flops} $domains {
-  incr flop_total [llength $flops]
-}
-set shares {}
-set left $chain_count
-set domains_left [dict size $domains]
-dict for {domain flops} $domains {
-  incr domains_left -1
-  set share [expr {max(1, min($left - $domains_left, round(double([llength $flops]) * $chain_count / $flop_total)))}]
-  if {$domains_left == 0} {
-    set share $left
-  }
-  dict set shares $domain $share
-  incr left -$share
-}
-
-# order by location
-# Each chain takes an equal slice of its domain's flops from west to east, runs down
-# the west half of its slice and back up the east half, so that it starts and ends
-# near the north edge where its ports are.
+# The chains of a domain cut its flops into slices along the edge that holds their
+# ports, in the ports' order. Each chain runs away from that edge through one half of
+# its slice and back through the other half, so it starts and ends near its ports.
+set die [$block getDieArea]
 set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-set next_chain 0
 dict for {domain flops} $domains {
-  set share [dict get $shares $domain]
-  set located [lmap inst $flops {concat [list $inst] [inst_center $inst]}]
+  set along 1
+  set away_sign -1
+  set edge [$die yMax]
+  set box [[chain_port $block scan_in [lindex [dict get $chain_ports $domain] 0]] getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set along 2
+    set away_sign 1
+    set edge [$die xMin]
+  }
+
+  set chains {}
+  foreach index [dict get $chain_ports $domain] {
+    set box [[chain_port $block scan_in $index] getBBox]
+    set position [expr {$along == 1 ? [$box xMin] : [$box yMin]}]
+    lappend chains [list $index $position]
+  }
+  set chains [lmap chain [lsort -integer -index 1 $chains] {lindex $chain 0}]
+
+  set located {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {$along == 1 ? $away_sign * ($y - $edge) : $away_sign * ($x - $edge)}]
+    lappend located [list $inst [expr {$along == 1 ? $x : $y}] $distance]
+  }
   set located [lsort -integer -index 1 $located]
   set count [llength $located]
+  set share [llength $chains]
   for {set slice 0} {$slice < $share} {incr slice} {
-    set first [expr {$slice * $count / $share}]
-    set last [expr {($slice + 1) * $count / $share - 1}]
-    set members [lrange $located $first $last]
+    set members [lrange $located [expr {$slice * $count / $share}] [expr {($slice + 1) * $count / $share - 1}]]
     set middle [expr {[llength $members] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$middle - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $members $middle end]]
-    set order [lmap member [concat $down $up] {lindex $member 0}]
+    set out [lsort -integer -increasing -index 2 [lrange $members 0 [expr {$middle - 1}]]]
+    set back [lsort -integer -decreasing -index 2 [lrange $members $middle end]]
+    set order [lmap member [concat $out $back] {lindex $member 0}]
 
     # a chain may not end on the first stage of a synchronizer
     set tail [expr {[llength $order] - 1}]
@@ -136,9 +121,13 @@ dict for {domain flops} $domains {
     }
 
     # stitch
-    set index [lindex $chains $next_chain]
-    incr next_chain
-    set net [port_net $block [$block findBTerm "scan_in\[$index\]"]]
+    set index [lindex $chains $slice]
+    set port [chain_port $block scan_in $index]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$port getName]]
+      $port connect $net
+    }
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
@@ -150,7 +139,7 @@ dict for {domain flops} $domains {
     }
 
     # the RTL ties scan_out low: take the tie cell off and drive the port
-    set port [$block findBTerm "scan_out\[$index\]"]
+    set port [chain_port $block scan_out $index]
     set tie_net [$port getNet]
     if {$tie_net ne "NULL"} {
       $port disconnect

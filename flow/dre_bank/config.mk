@@ -9,13 +9,15 @@ BANK_MACROS = fakeram_32x46 fakeram7_64x256 fakeram7_128x64
 include flow/common/settings.mk
 
 # floorplan
-# The die is 2037 sites wide and 660 rows high.
+# The die is 2037 sites wide and 720 rows high. The width is the bank's slot in the
+# top's partition row, and the height is set for 52% placed utilization.
 # The core leaves out one site at the west and east edges, so that the rails end
 # inside the die and the supply pins are the M6 straps alone, two rows at the south
 # edge, so that the lowest rail keeps its vias, and four rows at the north edge, so
 # that the M5 straps stop short of the pins.
-export DIE_AREA = 0 0 109.998 178.2
-export CORE_AREA = 0.054 0.54 109.944 177.12
+export DIE_AREA = 0 0 109.998 194.4
+export CORE_AREA = 0.054 0.54 109.944 193.32
 
 # placement
 export PLACE_DENSITY = 0.55
+export SCAN_CHAIN_PORTS = clk {0 1 2 3 4 5}

@@ -9,14 +9,15 @@ RING_MACROS = fakeregfile_64x64 fakeregfile_128x64
 include flow/common/settings.mk
 
 # floorplan
-# The core width, 1019 sites, is set from the first synthesized area for 50%
-# utilization (scripts/floorplan_size.py).
+# The core height is the bank's, and the width, 1004 sites, is set from the
+# synthesized area for 50% utilization (scripts/floorplan_size.py).
 # The core leaves out one site at the west and east edges, so that the rails end
 # inside the die and the supply pins are the M6 straps alone, two rows at the south
 # edge, so that the lowest rail keeps its vias, and four rows at the north edge, so
 # that the M5 straps stop short of the pins.
-export DIE_AREA = 0 0 55.134 178.2
-export CORE_AREA = 0.054 0.54 55.08 177.12
+export DIE_AREA = 0 0 54.324 194.4
+export CORE_AREA = 0.054 0.54 54.27 193.32
 
 # placement
 export PLACE_DENSITY = 0.55
+export SCAN_CHAIN_PORTS = clk {0 1 2 3 4}

@@ -23,20 +23,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 	$(wildcard $(PARTITION_VIEWS)/dre_bank_fast.lib $(PARTITION_VIEWS)/dre_ring_fast.lib)
 
 # floorplan
-# The width holds the partition row (4 x 109.998 + 55.134 um), four channels of about
-# 8.4 um, the west margin of 10.4 um and about 1 um east of the last bank: 540.162 um is
-# 10003 sites, and 252.18 um is 934 rows. The core leaves out eight rows at the south
+# The width holds the partition row (4 x 109.998 + 54.324 um), four channels of about
+# 8.4 um, the west margin of 10.4 um and about 1 um east of the last bank: 539.19 um is
+# 9985 sites. The height holds the partitions (194.4 um) and the strip of 68.04 um
+# above them: 265.68 um is 984 rows. The core leaves out eight rows at the south
 # edge, so that the lowest rail keeps its vias and the partitions stand on the 2.16 um
 # grid of the core, and four at the north edge, so that the M5 straps stop short of the
 # north pins. pins.tcl runs the Python floorplan and places the pins, macros.tcl places
 # the partitions from the same plan.
-export DIE_AREA = 0 0 540.162 252.18
-export CORE_AREA = 0 2.16 540.162 251.1
+export DIE_AREA = 0 0 539.19 265.68
+export CORE_AREA = 0 2.16 539.19 264.6
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# The row halo is half a channel or more, so that the channels between partitions (8.37
-# to 8.41 um) and the east margin keep no rows. Rows that narrow would get endcaps but no
+# The row halo is half a channel or more, so that the channels between partitions (8.36
+# to 8.37 um) and the east margin keep no rows. Rows that narrow would get endcaps but no
 # room for logic, and logic there would crowd the mouths of the north channels.
 export MACRO_ROWS_HALO_X = 4.32
 
@@ -44,9 +45,12 @@ export MACRO_ROWS_HALO_X = 4.32
 # The top's own cells fill only a small part of the strip, which is sized for its wires.
 # A low density spreads the crossbar logic along the buses instead of packing it at the
 # ring partition.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_flops.tcl
 export PLACE_DENSITY = 0.35
+
+# The top stitches only its own chains. Bits 6 to 34 of scan_in and scan_out run
+# through the partitions' chains in the netlist already.
+export SCAN_CHAIN_PORTS = clk {0 1 2 3 4} apb_pclk {5}
 
 # The strip's wire demand is set by the buses that cross it, which inflating its few
 # cells cannot move, so routability-driven placement only loops. The strip is judged at

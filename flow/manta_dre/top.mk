@@ -68,7 +68,7 @@ check-floorplan-case:
 	! python3 scripts/check_floorplan.py manta_dre --facts tests/cases/floorplan_bad.json > build/check_floorplan_case.log
 	for item in outline partition_row channel/u_bank1-u_bank2 orientation/u_bank2 macro/u_bank1 keepouts/cells supply \
 	  pins/north_order pins/east_reserve pins/west_side pins/port_flops layers/setting layers/used \
-	  'chains/scan_in[0]' 'chains/scan_in[5]'; do \
+	  'chains/scan_in[0]' 'chains/scan_in[5]' 'chains/scan_in[18]'; do \
 	  grep -qF "FAIL  $$item:" build/check_floorplan_case.log || { echo "the bad case passed $$item"; exit 1; }; \
 	done
 	grep -qF "pass  pins/north_side:" build/check_floorplan_case.log

@@ -1,0 +1,408 @@
+module dre_ring_fetch (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  window,
+  input  logic [63:0] enable,
+  input  logic [63:0] read_mark,
+  input  logic [63:0] reread_due,
+
+  input  logic        moved,
+  input  logic        stayed,
+  input  logic [5:0]  last_ring,
+  input  logic [41:0] moved_release,
+  input  logic [41:0] moved_head,
+  input  logic [11:0] moved_index,
+  input  logic [11:0] moved_last,
+
+  input  logic        config_event,
+  input  logic        config_event_enable,
+  input  logic [5:0]  config_event_ring,
+  input  logic [41:0] config_event_address,
+  output logic        event_full,
+
+  output logic        pick,
+  output logic [5:0]  pick_ring,
+  output logic [5:0]  sequence_query_ring,
+  output logic [41:0] sequence_query_line,
+  input  logic        sequence_query_copy,
+  output logic [41:0] server_query_line,
+  input  logic        server_query_copy,
+  output logic        sequence_owe,
+  output logic        server_owe,
+  output logic        server_read,
+  output logic [5:0]  server_ring,
+  input  logic        server_grant,
+  input  logic [41:0] read_address,
+
+  input  logic [3:0]  credit_return,
+  output logic        ftq_valid,
+  output logic [1:0]  ftq_kind,
+  output logic [5:0]  ftq_ring,
+  output logic [41:0] ftq_line
+);
+
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_FETCH = 2'd1;
+  localparam logic [1:0] KIND_RELEASE = 2'd2;
+  localparam logic [1:0] KIND_REREAD = 2'd3;
+
+  localparam int EVENTS = 2;
+
+  localparam logic [1:0] EVENT_MOVE = 2'd0;
+  localparam logic [1:0] EVENT_ENABLE = 2'd1;
+  localparam logic [1:0] EVENT_DISABLE = 2'd2;
+
+  typedef enum logic [2:0] {
+    SERVER_IDLE,
+    SERVER_READ,
+    SERVER_DATA,
+    SERVER_CHECK,
+    SERVER_READY
+  } server_state_t;
+
+  // event queue
+  logic [1:0]  event_kind [EVENTS];
+  logic [5:0]  event_ring [EVENTS];
+  logic [41:0] event_release [EVENTS];
+  logic [41:0] event_head [EVENTS];
+  logic [11:0] event_index [EVENTS];
+  logic [11:0] event_last [EVENTS];
+  logic        event_write_pointer;
+  logic        event_read_pointer;
+  logic [1:0]  event_count;
+  logic        push;
+  logic        load;
+
+  // event being expanded into requests
+  logic [1:0]  work_kind;
+  logic [5:0]  work_ring;
+  logic [41:0] work_release;
+  logic [41:0] work_head;
+  logic [12:0] work_offset;
+  logic [41:0] work_fetch;
+  logic        fetch_ready;
+  logic        need_release;
+  logic        need_read;
+  logic [1:0]  fetch_left;
+  logic        busy;
+  logic        read_skip;
+  logic        read_step;
+  logic        sequence_copy;
+  logic        last_left;
+  logic        last;
+  logic [12:0] window_end;
+  logic        window_wraps;
+  logic [12:0] load_offset;
+  logic [41:0] fetch_step;
+  logic [41:0] fetch_sum;
+
+  logic        sequence_valid;
+  logic [1:0]  sequence_kind;
+  logic [41:0] sequence_line;
+  logic        sequence_grant;
+
+  // mark server
+  server_state_t server_state;
+  logic [63:0] pending;
+  logic [63:0] above_last;
+  logic [63:0] pending_above;
+  logic [5:0]  last_pick;
+  logic        server_start;
+  logic [5:0]  pick_index;
+  logic [1:0]  server_kind;
+  logic [41:0] server_line;
+  logic        server_cancel;
+  logic        server_copy;
+  logic        server_valid;
+  logic        server_send;
+
+  // bank credits
+  logic [2:0]  credits [4];
+  logic [3:0]  bank_ready;
+
+  // a move still in the extraction outcome register counts as queued
+  assign push = moved || config_event;
+  assign event_full = event_count == 2'(EVENTS) || (event_count == 2'(EVENTS - 1) && moved);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      if (moved) begin
+        event_kind[event_write_pointer] <= EVENT_MOVE;
+        event_ring[event_write_pointer] <= last_ring;
+        event_release[event_write_pointer] <= moved_release;
+        event_head[event_write_pointer] <= moved_head;
+        event_index[event_write_pointer] <= moved_index;
+        event_last[event_write_pointer] <= moved_last;
+      end else begin
+        event_kind[event_write_pointer] <= config_event_enable ? EVENT_ENABLE : EVENT_DISABLE;
+        event_ring[event_write_pointer] <= config_event_ring;
+        event_release[event_write_pointer] <= config_event_address;
+        event_head[event_write_pointer] <= config_event_address;
+        event_index[event_write_pointer] <= '0;
+        event_last[event_write_pointer] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_write_pointer <= '0;
+      event_read_pointer <= '0;
+      event_count <= '0;
+    end else begin
+      event_write_pointer <= event_write_pointer ^ push;
+      event_read_pointer <= event_read_pointer ^ load;
+      event_count <= event_count + 2'(push) - 2'(load);
+    end
+  end
+
+  // last window line
+  assign window_end = {1'b0, event_index[event_read_pointer]} + 13'(window);
+  assign window_wraps = window_end > {1'b0, event_last[event_read_pointer]};
+
+  always_comb begin
+    if (event_kind[event_read_pointer] == EVENT_ENABLE) begin
+      load_offset = 13'd1;
+    end else if (window_wraps) begin
+      load_offset = 13'(window) - {1'b0, event_last[event_read_pointer]} - 13'd1;
+    end else begin
+      load_offset = 13'(window);
+    end
+  end
+
+  // sequencer: RELEASE, READ, then FETCH
+  // The READ of a move is dropped when a copy of the new head is queued by the time it
+  // would leave. The check is a cycle old, so a line of the ring that has just left
+  // the queue does not count.
+  assign busy = need_release || need_read || fetch_left != 2'd0;
+  assign sequence_query_ring = work_ring;
+  assign sequence_query_line = work_head;
+  assign last_left = (moved || stayed) && last_ring == work_ring;
+  assign read_skip = !need_release && need_read && work_kind == EVENT_MOVE && sequence_copy && !last_left;
+  assign read_step = !need_release && need_read && !read_skip;
+  assign sequence_owe = read_skip;
+
+  always_comb begin
+    if (need_release) begin
+      sequence_valid = 1'b1;
+      sequence_kind = KIND_RELEASE;
+      sequence_line = work_release;
+    end else if (read_step) begin
+      sequence_valid = 1'b1;
+      sequence_kind = KIND_READ;
+      sequence_line = work_head;
+    end else begin
+      sequence_valid = fetch_left != 2'd0 && fetch_ready;
+      sequence_kind = KIND_FETCH;
+      sequence_line = work_fetch;
+    end
+  end
+
+  assign sequence_grant = sequence_valid && bank_ready[sequence_line[1:0]];
+
+  always_comb begin
+    if (need_release) begin
+      last = !need_read && fetch_left == 2'd0;
+    end else if (read_step) begin
+      last = fetch_left == 2'd0;
+    end else begin
+      last = fetch_left == 2'd1;
+    end
+  end
+
+  assign load = event_count != 2'd0 && (!busy || (sequence_grant && last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_release <= 1'b0;
+      need_read <= 1'b0;
+      fetch_left <= '0;
+    end else if (load) begin
+      need_release <= event_kind[event_read_pointer] != EVENT_ENABLE;
+      need_read <= event_kind[event_read_pointer] != EVENT_DISABLE;
+      if (event_kind[event_read_pointer] == EVENT_ENABLE) begin
+        fetch_left <= window;
+      end else if (event_kind[event_read_pointer] == EVENT_MOVE) begin
+        fetch_left <= 2'(window != 2'd0);
+      end else begin
+        fetch_left <= '0;
+      end
+    end else begin
+      if (sequence_grant && need_release) begin
+        need_release <= 1'b0;
+      end
+      if (read_skip || (sequence_grant && read_step)) begin
+        need_read <= 1'b0;
+      end
+      if (sequence_grant && !need_release && !read_step) begin
+        fetch_left <= fetch_left - 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sequence_copy <= sequence_query_copy;
+    if (load) begin
+      work_kind <= event_kind[event_read_pointer];
+      work_ring <= event_ring[event_read_pointer];
+      work_release <= event_release[event_read_pointer];
+      work_head <= event_head[event_read_pointer];
+      work_offset <= load_offset;
+    end
+  end
+
+  // fetch address
+  dre_ring_increment #(
+    .WIDTH (42)
+  ) u_fetch_step (
+    .value  (work_fetch),
+    .result (fetch_step)
+  );
+
+  assign fetch_sum = fetch_ready ? fetch_step : work_head + {{29{work_offset[12]}}, work_offset};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_ready <= 1'b0;
+    end else if (load) begin
+      fetch_ready <= 1'b0;
+    end else begin
+      fetch_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fetch_ready || (sequence_grant && sequence_kind == KIND_FETCH)) begin
+      work_fetch <= fetch_sum;
+    end
+  end
+
+  // mark server, round robin
+  // the marks are cleared a cycle after the choice, to keep the encoder off their update
+  assign pending = (read_mark | reread_due) & enable;
+  assign pending_above = pending & above_last;
+  assign pick_index = pending_above != '0 ? lowest_set(pending_above) : lowest_set(pending);
+  assign pick = server_start;
+  assign pick_ring = server_ring;
+
+  // a head move or a disable of the ring makes the head read here stale
+  assign server_cancel = (moved && last_ring == server_ring) || !enable[server_ring];
+  // a READ whose line is already queued is dropped and owed instead
+  assign server_read = server_state == SERVER_READ && !server_cancel;
+  assign server_query_line = server_line;
+  assign server_owe = server_state == SERVER_READY && !server_cancel && server_kind == KIND_READ && server_copy && !(stayed && last_ring == server_ring);
+  assign server_valid = server_state == SERVER_READY && !server_cancel && !server_owe;
+  assign server_send = server_valid && bank_ready[server_line[1:0]] && !sequence_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      server_state <= SERVER_IDLE;
+      server_start <= 1'b0;
+      last_pick <= '0;
+      above_last <= '1;
+    end else begin
+      server_start <= server_state == SERVER_IDLE && pending != '0;
+      above_last <= ~((64'd2 << last_pick) - 64'd1);
+      case (server_state)
+        SERVER_IDLE: begin
+          if (pending != '0) begin
+            server_state <= SERVER_READ;
+            last_pick <= pick_index;
+          end
+        end
+        SERVER_READ: begin
+          if (server_cancel) begin
+            server_state <= SERVER_IDLE;
+          end else if (server_grant) begin
+            server_state <= SERVER_DATA;
+          end
+        end
+        SERVER_DATA: begin
+          server_state <= server_cancel ? SERVER_IDLE : SERVER_CHECK;
+        end
+        SERVER_CHECK: begin
+          server_state <= server_cancel ? SERVER_IDLE : SERVER_READY;
+        end
+        default: begin
+          if (server_cancel || server_owe || server_send) begin
+            server_state <= SERVER_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (server_state == SERVER_IDLE && pending != '0) begin
+      server_ring <= pick_index;
+    end
+    if (server_start) begin
+      server_kind <= read_mark[server_ring] ? KIND_READ : KIND_REREAD;
+    end
+    if (server_state == SERVER_DATA) begin
+      server_line <= read_address;
+    end
+    server_copy <= server_query_copy;
+  end
+
+  // fetch request port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ftq_valid <= 1'b0;
+    end else begin
+      ftq_valid <= sequence_grant || server_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequence_grant) begin
+      ftq_kind <= sequence_kind;
+      ftq_ring <= work_ring;
+      ftq_line <= sequence_line;
+    end else if (server_send) begin
+      ftq_kind <= server_kind;
+      ftq_ring <= server_ring;
+      ftq_line <= server_line;
+    end
+  end
+
+  // bank credits
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic sent;
+
+    assign sent = (sequence_grant && sequence_line[1:0] == 2'(b)) || (server_send && server_line[1:0] == 2'(b));
+    assign bank_ready[b] = credits[b] != 3'd0 || credit_return[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[b] <= 3'd4;
+      end else begin
+        credits[b] <= credits[b] + 3'(credit_return[b]) - 3'(sent);
+      end
+    end
+  end
+
+  // lowest set bit
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    // the top bit of each half is implied when the rest are zero
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] half32;
+    logic [15:0] half16;
+    logic [7:0]  half8;
+    logic [2:0]  half4;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [5:0]  position;
+    position[5] = bits[31:0] == '0;
+    half32 = position[5] ? bits[63:32] : bits[31:0];
+    position[4] = half32[15:0] == '0;
+    half16 = position[4] ? half32[31:16] : half32[15:0];
+    position[3] = half16[7:0] == '0;
+    half8 = position[3] ? half16[15:8] : half16[7:0];
+    position[2] = half8[3:0] == '0;
+    half4 = position[2] ? half8[6:4] : half8[2:0];
+    position[1] = half4[1:0] == '0;
+    position[0] = position[1] ? !half4[2] : !half4[0];
+    return position;
+  endfunction
+
+endmodule

@@ -1,0 +1,143 @@
+module dre_top_read_request (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             rst_pin_n,
+  input  logic             scan_en,
+  input  logic [2:0]       generation,
+  input  logic [3:0]       rdq_valid,
+  input  logic [3:0][41:0] rdq_line,
+  input  logic [3:0][2:0]  rdq_buffer,
+  input  logic [3:0][1:0]  rdq_reason,
+  output logic [3:0]       rdq_credit,
+  output logic             lnk_rd_req_valid,
+  input  logic             lnk_rd_req_ready,
+  output logic [51:0]      lnk_rd_req_data
+);
+
+  logic [3:0][3:0][46:0] queue_entry;
+  logic [3:0][1:0]       write_pointer;
+  logic [3:0][1:0]       read_pointer;
+  logic [3:0][2:0]       queue_count;
+  logic [3:0]            queue_filled;
+  logic [3:0][46:0]      queue_head;
+  logic [1:0]            last_bank;
+  logic [1:0]            chosen_bank;
+  logic [3:0]            grant;
+  logic [46:0]           chosen_entry;
+  logic [3:0]            taken;
+  logic                  load_valid;
+  logic [51:0]           load_request;
+  logic                  ready_seen;
+  logic                  skid_loaded;
+  logic                  skid_full;
+  logic                  send;
+  logic [51:0]           skid_request;
+
+  // per-bank queues
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      logic        entry_clk;
+      logic [46:0] entry;
+
+      dre_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (rdq_valid[bank] && write_pointer[bank] == 2'(slot)),
+        .scan_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= {rdq_reason[bank], rdq_buffer[bank], rdq_line[bank]};
+      end
+
+      assign queue_entry[bank][slot] = entry;
+    end
+
+    assign queue_filled[bank] = queue_count[bank] != 3'd0;
+    assign queue_head[bank] = queue_entry[bank][read_pointer[bank]];
+  end
+
+  // round-robin choice
+  always_comb begin
+    grant = '0;
+    chosen_bank = last_bank;
+    for (int step = 4; step >= 1; step--) begin
+      if (queue_filled[2'(last_bank + 2'(step))]) begin
+        chosen_bank = 2'(last_bank + 2'(step));
+      end
+    end
+    grant[chosen_bank] = queue_filled[chosen_bank];
+  end
+
+  assign chosen_entry = queue_head[chosen_bank];
+
+  assign load_valid = |queue_filled;
+  assign load_request = {chosen_entry[46:45], generation, chosen_bank, chosen_entry[44:42], chosen_entry[41:0]};
+
+  // ready port register
+  always_ff @(posedge clk) begin
+    ready_seen <= lnk_rd_req_ready;
+  end
+
+  // skid register
+  // A request leaves its queue without waiting for the ready pin. The skid
+  // register keeps the one that arrives while the port register is held, and
+  // learns from the registered ready one edge later whether the port register
+  // moved on, so the ready pin reaches only its own flop and the port register.
+  assign skid_full = skid_loaded && !ready_seen;
+  assign send = load_valid && !skid_full;
+  assign taken = send ? grant : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_loaded <= 1'b0;
+    end else begin
+      skid_loaded <= lnk_rd_req_valid && (skid_full || load_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      skid_request <= load_request;
+    end
+  end
+
+  // queue pointers and credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+      last_bank <= '0;
+      rdq_credit <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (rdq_valid[bank]) begin
+          write_pointer[bank] <= write_pointer[bank] + 2'd1;
+        end
+        read_pointer[bank] <= read_pointer[bank] + 2'(taken[bank]);
+        queue_count[bank] <= queue_count[bank] + 3'(rdq_valid[bank]) - 3'(taken[bank]);
+      end
+      rdq_credit <= taken;
+      if (send) begin
+        last_bank <= chosen_bank;
+      end
+    end
+  end
+
+  // request port register
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_pin_n) begin
+      lnk_rd_req_valid <= 1'b0;
+    end else if (lnk_rd_req_ready || !lnk_rd_req_valid) begin
+      lnk_rd_req_valid <= skid_full || load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lnk_rd_req_ready || !lnk_rd_req_valid) begin
+      lnk_rd_req_data <= skid_full ? skid_request : load_request;
+    end
+  end
+
+endmodule

@@ -102,8 +102,8 @@ Ports
      - scan chains, see the chain table in the specification
 
 Every link and descriptor port is a flip-flop at the boundary. The ready outputs come
-from flip-flops, and an input port accepts up to two transfers after its ready falls,
-which it holds in a skid buffer. The ready inputs of the two output ports
+from flip-flops. ``lnk_snp_req_ready`` falls while the response queue still has room
+for every snoop in flight, so a snoop offered in the cycle after it falls is not lost. The ready inputs of the two output ports
 (``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``) drive a flip-flop and the hold select of
 their own port register, which a valid/ready output needs at the edge of the
 transfer. Everything behind those ports sees the registered ready.
@@ -331,9 +331,10 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB domain. Each is
-synchronized in the engine, so ``rst_n`` must stay low for at least four ``clk``
-cycles and ``apb_presetn`` for at least four ``apb_pclk`` cycles, with the clocks
-running. Power-on asserts both together.
+synchronized in the engine, and the register handshake must see each reset in both
+domains, so each reset must stay low for at least four ``apb_pclk`` cycles (40 ns)
+and at least four ``clk`` cycles, with both clocks running. Power-on asserts both
+together for at least that long.
 
 ``rst_n`` alone:
 

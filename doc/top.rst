@@ -7,6 +7,111 @@ line-return crossbars, the fetch routing, the APB slave with its registers and t
 reset synchronizers. Its own flip-flops sit in the north strip, close to the
 partition pins that they serve.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Function
+   * - ``dre_top_reset``
+     - ``u_reset``
+     - reset synchronizers, partition reset registers, handshake holds
+   * - ``dre_top_generation``
+     - ``u_generation``
+     - read-tag generation
+   * - ``dre_top_snoop``
+     - ``u_snoop``
+     - snoop port, bank decode, response merge, response queue, ``lnk_snp_req_ready``
+   * - ``dre_top_read_request``
+     - ``u_read_request``
+     - read-request queues, round-robin merge, ``lnk_rd_req`` port, ``rdq_credit``
+   * - ``dre_top_read_data``
+     - ``u_read_data``
+     - read-data port, generation check, read-data crossbar
+   * - ``dre_top_line_return``
+     - ``u_line_return``
+     - line-return arbiter and return register, with two ``dre_top_line_half``
+   * - ``dre_top_fetch_route``
+     - ``u_fetch_route``
+     - fetch requests to the banks, fetch credits to the ring partition
+   * - ``dre_top_descriptor``
+     - ``u_descriptor``
+     - descriptor port register and credit register
+   * - ``dre_top_apb``
+     - ``u_apb``
+     - APB slave and the ``apb_pclk`` side of the register handshake
+   * - ``dre_top_registers``
+     - ``u_registers``
+     - ``clk`` side of the handshake, top registers, ring register access
+
+Every link and descriptor input is taken by a flip-flop straight from its pin. An
+input port register takes the pin every cycle together with a copy of its own ready
+flip-flop, and a transfer is the AND of the two, so no gate sits in front of the
+port register. Neither input port is stalled behind its port register, because the
+banks take every snoop and every fill. The two transfers that can arrive after
+``lnk_snp_req_ready`` falls are covered by the response-queue reserve below, and
+``lnk_rd_dat_ready`` is 0 only in reset.
+
+Pipelines
+~~~~~~~~~
+
+Edges are counted from the edge ``E`` of the transfer at the top-level port, as in the
+Pipelines section.
+
+.. list-table:: Snoop, with ``lnk_snp_rsp_ready`` held at 1
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E
+     - snoop port register (line and id only, bits [63:50] are not stored)
+   * - E+1
+     - distribution register: ``snp_valid`` of bank ``line[1:0]``, shared ``snp_line`` and ``snp_id``
+   * - E+2 to E+5
+     - bank input register to bank response register
+   * - E+6
+     - merge register, the OR of the four banks' responses gated by their ``rsp_valid``
+   * - E+7
+     - response port register, ``lnk_snp_rsp_valid`` = 1
+
+A bank answers exactly three edges after its input register, and the distribution
+register sends at most one snoop per edge, so at most one bank answers at an edge and
+the responses reach the merge register in the order of the snoops.
+
+.. list-table:: Read request, from the bank's ``rdq_valid`` register at edge R
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - R+1
+     - queue entry of the bank, queue count
+   * - R+2
+     - request port register (or skid register), tag ``{generation, bank, buffer}`` added; ``rdq_credit`` of the bank set
+   * - R+3
+     - the bank's credit input register
+
+.. list-table:: Read data
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - E
+     - read-data port register (data, tag, valid and the ready seen by the link)
+   * - E+1
+     - crossbar register: ``fil_valid`` of bank ``tag[4:3]`` if ``tag[7:5]`` is the current generation, shared ``fil_buffer`` and ``fil_data``
+   * - E+2
+     - the bank's fill input register
+
+The path from read data to the descriptor port, through the line-return halves, is
+given under Line return.
+
+A fetch request from the ring partition's ``ftq_`` registers reaches the routing
+register one edge later, with ``ftq_valid`` set for bank ``ftq_line[1:0]`` only. A
+bank's ``ftq_credit`` pulse is registered once and reaches the ring partition's
+``ftq_credit[b]``. A descriptor from the ring partition's ``dsc_`` registers is on the
+pins one edge later, and ``dsc_credit`` is registered once on its way to the ring
+partition.
+
 Link output ports
 ~~~~~~~~~~~~~~~~~
 
@@ -36,11 +141,46 @@ data stays unchanged while ready is 0, and no entry is sent twice or lost.
      - 4 read requests per bank, sent round-robin
      - 52 bits
 
-The snoop port counts a response as gone one edge after its transfer, when the
-registered ready shows it. ``lnk_snp_req_ready`` is 1 while the snoops counted as
-outstanding, the snoop in the port register, a snoop taken under the present ready
-and one more fit in 11 places (queue, skid register and port register). With
-``lnk_snp_rsp_ready`` held at 1 this never lowers ``lnk_snp_req_ready``.
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+The banks cannot hold a snoop response, so the top reserves room for every snoop
+that it accepts. A counter holds the snoops accepted up to the previous edge whose
+responses have not been seen to leave. A response is seen to leave one edge after
+its transfer, through the registered ready. ``lnk_snp_req_ready`` is set for the next
+cycle only if the count, the snoop in the port register, a snoop taken under the
+present ready and one more taken under the next ready fit in the 11 places of the
+response queue, the skid register and the port register.
+
+.. list-table:: Snoop places at full rate with ``lnk_snp_rsp_ready`` held at 1
+   :header-rows: 1
+
+   * - Item
+     - Places
+   * - snoops counted: accepted at E, counted from E+1 until their response is seen to leave at E+9
+     - 8
+   * - snoop in the port register
+     - 1
+   * - snoop that may be taken under the present ready
+     - 1
+   * - snoop that may be taken under the next ready
+     - 1
+   * - total, equal to 9 queue entries, the skid register and the port register
+     - 11
+
+With one place fewer, ``lnk_snp_req_ready`` would fall at full rate although
+``lnk_snp_rsp_ready`` stays 1. With one more snoop admitted, the queue would overflow
+once ``lnk_snp_rsp_ready`` stays 0.
+
+Each bank holds 4 read-request credits and the top keeps 4 entries for it, so the
+queue of a bank cannot overflow. A credit goes back when the request leaves the
+queue for the skid or port register. The bank sees the credit three edges after it
+sent the request at the earliest, so 4 credits let one bank send a request every
+cycle while the port moves.
+
+The descriptor credits (16) and the fetch credits (4 per bank) are held by the ring
+partition. The top adds one edge on the way out and one on the way back, which the
+credit counts cover.
 
 Line return
 ~~~~~~~~~~~
@@ -53,6 +193,10 @@ register, loaded only when one of its banks is granted. One edge later the retur
 register next to ``u_ring`` takes the half that was loaded. Because the arbiter
 grants one bank per edge, the two halves never need the return register at the
 same edge, so no half register is ever held and the arbiter needs no back pressure.
+
+A bank given ``lin_ack`` at edge t still shows the same line at t+1 and t+2, so the
+arbiter leaves it out at those two edges. A bank therefore gives at most one line
+every three edges, and the top takes one line per edge from the four banks.
 
 The split keeps each pair of 512-bit buses on its own side of the ring partition,
 and only one 561-bit bus per side crosses to the return register. It adds one
@@ -93,3 +237,157 @@ register to the read-data path, as shown below.
      - descriptor port register, ``dsc_valid`` = 1
 
 The data path is 10 edges against the limit of 11, so one spare edge remains.
+
+Registers and the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB slave runs on ``apb_pclk``. The registers ``ID``, ``CTRL``, ``ECC_INJECT``,
+``ECC_STATUS`` and ``GENERATION`` are flip-flops of ``u_registers`` in the ``clk``
+domain. An address from 0x400 to 0x7FF with bits [1:0] at 0 is passed to the ring
+partition as ``cfg_addr`` = ``paddr[9:0]``, one access at a time, and completes with
+the ring partition's ``cfg_done``. Any other address, unaligned ones included,
+completes with ``apb_pslverr`` = 1 and read data 0 without reaching the ring
+partition.
+
+An access crosses as follows:
+
+1. The APB slave takes the setup phase, holds address, write data and direction in
+   its request register and inverts the request toggle.
+2. The ``clk`` side synchronizes the toggle with ``dre_sync``. When it differs from the
+   acknowledge toggle, the request register is copied into the access register, whose
+   clock gate is enabled by that comparison.
+3. The next edge performs a top register access, or sends ``cfg_valid`` and waits for
+   ``cfg_done``. The read data and error go into the response register, and the
+   acknowledge toggle is inverted at the same edge.
+4. The APB side synchronizes the acknowledge toggle. When it equals the request
+   toggle, the response register is copied into ``apb_prdata`` and ``apb_pslverr`` and
+   ``apb_pready`` is set for one cycle.
+
+Each held register stays unchanged from its toggle until the other side has answered.
+In simulation an access to a top register or a ring register takes the setup cycle and
+four cycles of access phase.
+
+Register details that the Manta-DRE interface leaves open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behavior
+   * - Write to ``ID`` or ``GENERATION``
+     - ignored, completes without error
+   * - ``CTRL`` write with ``INTERVAL`` = 0
+     - stored as 1, so it reads back as 1
+   * - ``ECC_INJECT`` write with mode 1 or 2
+     - the stored mode drives ``cfg_inject_mode`` of all banks, and ``cfg_inject_valid`` of the selected bank pulses for one cycle
+   * - ``ECC_INJECT`` write with mode 0 or 3
+     - stored, no pulse
+   * - ``ECC_STATUS`` error pulses
+     - the banks' ``cfg_ecc_*`` pulses are registered, then up to four per cycle are added, stopping at 0xFFFF
+   * - ``ECC_STATUS`` clear at the same edge as an error
+     - the half is cleared and the new errors of that edge are counted
+
+Resets
+~~~~~~
+
+``rst_n`` passes through ``dre_sync`` and then one register for each partition and one
+for the top's own logic. ``apb_presetn`` passes through ``dre_sync`` in the
+``apb_pclk`` domain and is used from there without a further register, so that an
+access repeated right after an error at the end of the reset already completes. With
+``test_mode`` = 1 both synchronizers are bypassed.
+
+The raw ``rst_n`` pin also clears the port flip-flops ``lnk_snp_req_ready``,
+``lnk_rd_dat_ready``, ``lnk_snp_rsp_valid``, ``lnk_rd_req_valid`` and ``dsc_valid`` at
+the first edge after it falls. The synchronized reset reaches the partitions and the
+rest of the top at the fourth edge, so a transfer taken at the first edge is lost in
+the reset. The ready outputs rise at the fourth edge after ``rst_n`` rises. The path
+from the ``rst_n`` pin to these five flip-flops is asynchronous and is not a
+synchronizer.
+
+Both sides of the register handshake are held while either reset is active. A held
+side keeps its toggle at 0, and the APB side answers every access at once with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0. Each domain's reset reaches the other
+through ``dre_sync``. Because an ``rst_n`` pulse may be shorter than one ``apb_pclk``
+period, the ``clk`` side holds its reset level for the APB side until the APB side
+echoes it back through a further ``dre_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` domain
+     - APB side of the handshake
+   * - ``apb_presetn`` alone
+     - logic, registers, lines and generation unchanged. The ``clk`` side of the handshake is held from 2 ``clk`` edges after the APB side sees the reset until 2 ``clk`` edges after it ends; a ring access under way completes in the ring partition without an acknowledge
+     - held from the second ``apb_pclk`` edge after ``apb_presetn`` falls to the second edge after it rises. An access under way is answered with an error, and one that starts within two edges of the fall may still take effect
+   * - ``rst_n`` alone, low for at least four ``apb_pclk`` periods
+     - reset as stated in Manta-DRE interface, section Resets. Generation advanced by one at the third edge after ``rst_n`` falls
+     - held from about two ``apb_pclk`` edges after the ``clk`` side is reset until 3 ``clk`` and 2 ``apb_pclk`` edges after ``rst_n`` rises. An access under way completes with an error
+   * - ``rst_n`` alone, shorter
+     - as above
+     - held as above, but the hold ends only after the echo has returned, up to about six ``apb_pclk`` periods after ``rst_n`` falls
+   * - both together, overlapping for at least three ``apb_pclk`` periods
+     - reset, generation cleared to 0
+     - held until both have ended
+
+Read-tag generation
+~~~~~~~~~~~~~~~~~~~
+
+The generation is a 3-bit register in the ``clk`` domain without a reset of its own.
+It is cleared while the top's ``clk`` reset register and the APB reset, as seen
+through ``dre_sync`` in the ``clk`` domain, are both active. Otherwise it advances by
+one at the edge after the synchronized ``rst_n`` is first seen low, once for each
+assertion of ``rst_n``. ``apb_presetn`` alone never changes it. Each read request
+carries the generation current when it enters the skid or port register, and read
+data whose ``tag[7:5]`` differs from the current generation is taken and dropped at
+the crossbar register. A stale read would be accepted again only after eight
+``rst_n`` assertions with that read still outstanding.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Wide registers that load only with their data use ``dre_clock_gate``, with
+``scan_en`` as its scan enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Enable
+   * - snoop distribution (``snp_line``, ``snp_id``)
+     - 50
+     - snoop in the port register
+   * - read-request queue entry, 16 of them
+     - 47
+     - ``rdq_valid`` of the bank and the entry at the queue tail
+   * - read-data crossbar (``fil_buffer``, ``fil_data``)
+     - 515
+     - current-generation read data in the port register
+   * - line-return half register, 2 of them
+     - 561
+     - grant to one of the half's banks
+   * - line-return register
+     - 561
+     - a half register loaded at the previous edge
+   * - fetch routing (``ftq_kind``, ``ftq_ring``, ``ftq_line``)
+     - 50
+     - ``ftq_valid`` of the ring partition
+   * - APB request register
+     - 45
+     - start of an access
+   * - APB read data
+     - 32
+     - completion, or a held handshake
+   * - access register (``clk`` side)
+     - 45
+     - a new request toggle
+   * - response register (``clk`` side)
+     - 33
+     - completion of an access
+
+The top's own scan chains are ``scan_in[4:0]`` and ``scan_out[4:0]`` for ``clk`` and
+``scan_in[5]`` and ``scan_out[5]`` for ``apb_pclk``. They are stitched after
+synthesis, so the RTL ties those outputs to 0 and leaves those inputs open. The
+partition chains run from the top-level pins straight to the partition ports and
+back, as in the chain table.

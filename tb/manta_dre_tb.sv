@@ -150,7 +150,7 @@ module manta_dre_tb;
   int rd_req_ready_mode = 0;
   int snoop_gap_pct = 0;
   int data_gap_pct = 0;
-  int credit_mode = 0;             // 0 the cycle after each descriptor, 1 withheld in stretches, 2 withheld
+  int credit_mode = 0;             // 0 the cycle after each descriptor, 1 withheld in stretches, 2 withheld, 3 one per 16 cycles
   int spurious_snoop_pct = 0;
   bit window_open = 1'b0;
   bit probes_enabled = 1'b0;
@@ -879,6 +879,8 @@ module manta_dre_tb;
     if (!reset_active && credits_owed > 0) begin
       if (credit_mode == 0) begin
         next_credit = 1'b1;
+      end else if (credit_mode == 3) begin
+        next_credit = cycle % 16 == 0;
       end else if (credit_mode == 1 && cycle >= credit_hold_until) begin
         if (random_percent() < 2) begin
           credit_hold_until = cycle + longint'($urandom_range(400, 60));
@@ -1325,6 +1327,8 @@ module manta_dre_tb;
     open_window();
     stop_producers();
     wait_drained(4000);
+    // its own figure name, so that sign-off takes desc_per_cycle from the workload alone
+    window_figure = "single_ring_desc_per_cycle";
     print_figures();
     if (desc_per_cycle() < 1.0) begin
       fail($sformatf("one ring sustained %0.4f descriptors per cycle", desc_per_cycle()));
@@ -1577,10 +1581,10 @@ module manta_dre_tb;
     wait_cycles(1500);
     wait_reads_outstanding(4);
 
-    // a reset of the shortest length, with no access near it
+    // a reset of the shortest length (four apb_pclk cycles), with no access near it
     @(negedge clk);
     rst_n = 1'b0;
-    wait_cycles(4);
+    wait_cycles(37);
     @(negedge clk);
     rst_n = 1'b1;
     wait_cycles(40);
@@ -1992,10 +1996,13 @@ module manta_dre_tb;
       fail($sformatf("P1: snoop to evicted line B+1 answered hit %0d pending %0d", hit, pending));
     end
 
-    // credits back, head moves onto B+1
+    // credits back one at a time
+    // With the staging queue full, each credit lets exactly one descriptor through, so
+    // the old copy of B+1 stays at the front while the head move's READ is decided.
     mark = cycle;
+    credit_mode = 3;
+    wait_request(next, 1, mark, 4000, "P1 owed READ of B+1");
     credit_mode = 0;
-    wait_request(next, 1, mark, 3000, "P1 owed READ of B+1");
     wait_delivered(0, 8, 3000, "P1 descriptors of B+1");
     wait_delivered(1, 4 * 48, 6000, "P1 filler ring");
     if (requests_for(next, 1, mark) != 1 || requests_for(next, 0, mark) != 0) begin

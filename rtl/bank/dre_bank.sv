@@ -4,7 +4,10 @@ module dre_bank #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  // scan chains are stitched after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]   scan_out,
   input  logic         snp_valid,
   input  logic [41:0]  snp_line,

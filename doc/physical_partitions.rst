@@ -55,9 +55,9 @@ multiple of the 2.16 um macro grid, which gives 192.78 um of core and 52.3% for 
 same cells.
 
 The ring partition has the same height, and its core width is set for 50% from its
-synthesized area (``scripts/floorplan_size.py``). Synthesis gives 27,711 cells of
-3,698.3 um2, the scan flip-flops add 428.7 um2, the macros 1,030.0 um2 and the taps
-about 64 um2, and (3,698.3 + 428.7 + 1,030.0 + 64) / (0.50 x 192.78) gives 54.2 um,
+synthesized area (``scripts/floorplan_size.py``). Synthesis gives 27,708 cells of
+3,698.4 um2, the scan flip-flops add 428.7 um2, the macros 1,030.0 um2 and the taps
+about 64 um2, and (3,698.4 + 428.7 + 1,030.0 + 64) / (0.50 x 192.78) gives 54.2 um,
 1004 sites. The plan's 37 um assumed 19,000 cells at 0.12 um2 each.
 
 Macro placement
@@ -119,7 +119,7 @@ The bank has all 1,262 pins on its north edge, from west to east:
 Read data enters the west half and lines leave from the east half. The top mirrors
 ``u_bank2`` and ``u_bank3``, so the line pins of every bank face the ring partition.
 
-The ring partition has its 562 line pins and its clock, reset and scan pins (11) on the
+The ring partition has its 562 line pins and its clock, reset and scan pins (13) on the
 north edge, under the top's line-return register. Register access (88) and fetch
 requests (55) are on the upper west edge, and the descriptor group (136) on the upper
 east edge, toward the descriptor port.
@@ -316,44 +316,42 @@ worst paths and a picture, ``make dre_bank-congestion`` a trial global route, an
      - ``dre_ring``
    * - cells at synthesis (macros aside)
      - 27,931
-     - 26,319
+     - 27,708
    * - scan flip-flops, clock gates
      - 5,145, 8
-     - 5,863, 12
+     - 5,881, 12
    * - placed cells
-     - 29,497
-     - 26,565
+     - 29,641
+     - 27,773
    * - placed cell area (um2)
-     - 4,161.9
-     - 4,017.6
+     - 4,177.8
+     - 4,145.6
    * - utilization
-     - 57.1%
-     - 52.5%
+     - 52.4%
+     - 50.1%
    * - SLVT cells
      - 0
      - 0
    * - worst setup slack at SS (ps)
-     - -33.4
-     - +71.4
+     - -24.2
+     - +21.9
    * - total negative setup slack at SS (ps)
-     - -248.0
+     - -44.9
      - 0
    * - worst setup slack at FF (ps)
-     - +141.7
-     - +172.2
+     - +149.2
+     - +148.2
    * - trial global route usage, overflow
-     - 37.2%, 0
-     - 31.7%, 0
+     - 32.7%, 0
+     - 36.1%, 0
 
-The bank's worst paths run from the line output register (``u_line_out.low_data``) to
-``lin_data``. The register takes its data from the SEC-DED decoder with 124 ps to spare,
-and placement leaves many of its 563 flip-flops 40 to 110 um below their pins, where the
-x1 flip-flop and inverter that drive the wire need 135 ps and more. The second group runs
-from the tag macros through the four-way compare to the head flags
-(``u_line_state.head``), 17 cells after the macro's 240 ps, at -7.9 ps. Both are sizing
-that the repair after the clock tree removes. The ring partition's worst path runs from
-the head context macro through the line queue's count update (16 cells) with 71 ps to
-spare, and its fetch request outputs (``u_fetch.ftq_line``) follow with 72 ps.
+The first placement, with the bank 178.2 um high, came out at 57.1% and -33.4 ps. At
+194.4 um the bank's worst paths still run from the line output register
+(``u_line_out.low_data``) to ``lin_data``, at -24.2 ps, through the x1 flip-flop and an
+x1 inverter that drive about 10 fF of wire before the repair buffer, with two endpoints
+below zero. This is a sizing fault, for the timing repair after the clock tree. The ring
+partition's worst path is now its fetch request output (``u_fetch.ftq_line``), at
++21.9 ps.
 
 .. list-table::
    :header-rows: 1

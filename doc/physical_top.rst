@@ -121,8 +121,8 @@ east of the descriptor group. Revision B moves the descriptor group 80 um east t
 strip stands midway between two pins, VDD and VSS in neighboring gaps and a pair every
 4.608 um (twelve gaps), so that no pin's track runs into a strap.
 
-The clock, reset, APB, test and scan pins (155) are on the west edge, on M4, every
-0.768 um (16 tracks) from 244 um down to 126 um, in this order: ``clk``, ``rst_n``,
+The clock, reset, APB, test and scan pins (157) are on the west edge, on M4, every
+0.768 um (16 tracks) from 257.7 um down to 137.9 um, in this order: ``clk``, ``rst_n``,
 ``apb_pclk``, ``apb_presetn``, the APB bus, ``test_mode``, ``scan_en``, ``scan_in`` and
 ``scan_out``.
 
@@ -174,24 +174,23 @@ global route.
      - Nets across
      - Usable tracks
    * - ``u_bank0`` to ``u_bank1``
-     - 1658
-     - 1934
+     - 1667
+     - 1860
    * - ``u_bank1`` to ``u_ring``
-     - 2420
-     - 1934
+     - 1846
+     - 1860
    * - ``u_ring`` to ``u_bank2``
-     - 2225
-     - 1934
+     - 1645
+     - 1860
    * - ``u_bank2`` to ``u_bank3``
      - 1262
-     - 1934
+     - 1860
 
-Both cuts beside the ring partition are over, because synthesis maps each bit of the
-four-way line-return select into an ``AO22`` of ``u_bank0`` and ``u_bank2`` and an
-``AO221`` of ``u_bank1`` and ``u_bank3``. Every gate then pairs a west bank with an east
-bank, no partial merge can stand on either side of the ring partition, and all four
-line buses cross to the middle. The select has to be split into a west and an east half
-that synthesis keeps apart before the strip can hold the design.
+The line-return select is split into a west half over ``u_bank0`` and ``u_bank1`` and an
+east half over ``u_bank2`` and ``u_bank3``, so each pair merges on its own side and one
+line bus from each side reaches the ring partition. Every cut is then under its usable
+tracks. The cut west of the ring partition is the fullest, with 1846 nets against 1860
+usable tracks (99%), so the trial global route below is the real test of the strip.
 
 Power grid
 ~~~~~~~~~~
@@ -276,15 +275,15 @@ Global placement alone pulls these flip-flops toward the crossbars they feed, th
 data registers to a median of about 50 um and up to 176 um from their pins. After global
 placement ``flow/manta_dre/port_flops.tcl`` therefore moves each link and descriptor port
 register, with any buffer between it and its pin, back under its pin, and detailed
-placement legalizes them in the rows below the north edge. In the first placement the
-774 registers found behind link and descriptor pins lie a median of 2.1 um and at most
-3.9 um from their pins. The placed check allows 30 um.
+placement legalizes them in the rows below the north edge. In the placement below
+the 776 link and descriptor ports all have their flip-flop within 30 um of the pin,
+which is what the placed check allows.
 
 An input path is then the port buffer, a few um of wire and the flip-flop's setup, and
 an output path the register's clock to output, an inverter and the port buffer. The
-first placement was timed at the slow corner with placement parasitics, ideal clocks
-and no timing repair yet. The figures are estimates, and they rest on the partitions'
-placed abstracts.
+placement was timed at the slow corner with placement parasitics, ideal clocks and no
+timing repair yet. The figures are estimates, and they rest on the partitions' placed
+abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -294,28 +293,94 @@ placed abstracts.
      - Path inside the engine (ps)
      - Slack at 611 ps (ps)
    * - link data and valid inputs to their registers
-     - 498 (500 ps budget)
-     - 78
-     - 387
+     - 498.9 (500 ps budget)
+     - 77
+     - 388
    * - link outputs from their registers
-     - 230 (500 ps budget)
-     - 346
-     - 119
-   * - ``lnk_rd_req_ready`` and ``lnk_snp_rsp_ready``
-     - -42 (500 ps budget)
-     - 618
-     - -153
+     - 258.4 (500 ps budget)
+     - 318
+     - 147
+   * - ``lnk_snp_rsp_ready``
+     - 31.2 (500 ps budget)
+     - 545
+     - -80
+   * - ``lnk_rd_req_ready``
+     - -47.3 (500 ps budget)
+     - 623
+     - -158
    * - descriptor outputs
-     - 265 (555 ps budget)
-     - 256
+     - 249.3 (555 ps budget)
+     - 272
+     -
+   * - ``dsc_credit``
+     - 471.7 (555 ps budget)
+     - 49
      -
 
-The registered link ports already meet 611 ps. The two ready inputs break the rule of a
-flip-flop at the boundary: the RTL uses them in the enables of the read-request and
-snoop-response output registers, and the worst path runs from ``lnk_rd_req_ready`` to
-the enable of ``lnk_rd_req_data[44]`` with a 311 ps slew at the end. They miss the base
-budget before repair and revision B's by more, so they need a register or a skid stage
-in the RTL. The placed check reports both.
+The registered link ports meet 611 ps. The RTL registers both ready inputs for its
+queues, but each ready pin also enables its own port register, so
+``lnk_rd_req_ready`` reaches the 80 data bits of ``lnk_rd_req_data`` through a NOR gate,
+a buffer tree of 31 loads and a select in front of each flip-flop. Six of those
+endpoints are below zero at the base budget, the worst at -47.3 ps, and revision B's
+611 ps misses by 158 ps. To reach 611 ps, the port register's enable must not depend on
+the pin in the same cycle, which is a change to the RTL.
+
+Placed results
+~~~~~~~~~~~~~~
+
+The top was synthesized from its RTL with the line-return select split into a west and
+an east half (``dre_top_line_half``) and the ready inputs registered, placed with the
+partitions' views written from their placed databases, and timed at both corners with
+placement parasitics, ideal clocks, scan flip-flops, clock gates, derates and
+uncertainty. ``make manta_dre-report`` writes the summary, the worst paths and a
+picture, and ``make manta_dre-congestion`` a trial global route. Cells exclude taps and
+the partitions, and utilization counts the partitions as macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``manta_dre``
+   * - cells at synthesis (partitions aside)
+     - 14,071
+   * - scan flip-flops, clock gates
+     - 4,320, 26
+   * - placed cells
+     - 18,418
+   * - placed cell area (um2)
+     - 2,797.2
+   * - utilization of the core
+     - 70.0%
+   * - SLVT cells
+     - 1
+   * - worst setup slack at SS (ps)
+     - -47.3
+   * - total negative setup slack at SS (ps)
+     - -190.7
+   * - worst setup slack at FF (ps)
+     - +202.0
+   * - trial global route usage, overflow
+     - 25.5%, 0
+
+The trial global route needed five extra rounds to remove its first overflow and then
+left none. Its busiest layers are M4 (36.3%), M2 (34.7%) and M6 (33.8%), the layers of
+the strip's horizontal buses and the cell rows.
+
+The top's own chains are five ``clk`` chains of 846 or 847 flip-flops and one
+``apb_pclk`` chain of 88. The placed check passes all 72 of its items, among them all 35
+chains, each partition chain through the partition and bit of the chain table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - File
+   * - ``manta_dre``, placed
+     - ``build/flow/manta_dre/manta_dre_placed.png``
+
+The early sign-off (``make manta_dre-early``) passes its lock, taps, sdc, constrained and
+exceptions checks on the placed database, with no unconstrained endpoint. Not yet run:
+the clock tree, routing, and the flat and hold timing that follow them.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~

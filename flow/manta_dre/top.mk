@@ -6,7 +6,7 @@ SIGNOFF_CORES = 4
 FUNCTION_CHECKS = lock,design,bench,mutants
 
 .PHONY: manta_dre-netlist manta_dre-views manta_dre-synth manta_dre-floorplan manta_dre-place
-.PHONY: manta_dre-early manta_dre-early-netlist manta_dre-clean
+.PHONY: manta_dre-report manta_dre-congestion manta_dre-early manta_dre-early-netlist manta_dre-clean
 
 # synthesis alone, with the partitions as black boxes
 manta_dre-netlist:
@@ -38,6 +38,14 @@ manta_dre-floorplan: manta_dre-synth
 # global placement, repair and legalization
 manta_dre-place: manta_dre-floorplan
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" place
+
+# summary, worst paths, picture and a trial global route of the last placed database
+manta_dre-report:
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/placed_image.tcl RUN_LOG_NAME_STEM=3_image OPENROAD_CMD="openroad -gui -no_init" run
+
+manta_dre-congestion:
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/report_congestion.tcl RUN_LOG_NAME_STEM=3_congestion run
 
 manta_dre-early: manta_dre-place
 	signoff run signoff/manta_dre.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_place.odb --out build/signoff_manta_dre_early
@@ -74,7 +82,7 @@ check-floorplan-case:
 	grep -qF "pass  pins/north_side:" build/check_floorplan_case.log
 
 # continuous integration
-CI_STEPS ?= check-floorplan-case signoff-function-manta_dre signoff-function-dre_bank signoff-function-dre_ring \
+CI_STEPS ?= model-test bench-lint check-floorplan-case signoff-function-manta_dre signoff-function-dre_bank signoff-function-dre_ring \
 	dre_bank-place check-floorplan-dre_bank dre_bank-early dre_ring-early-netlist manta_dre-early-netlist
 
 .PHONY: ci dre_ring-early-netlist

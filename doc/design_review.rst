@@ -30,7 +30,7 @@ or the flow run that must show that the fix holds.
    * - R3
      - high
      - Four lines return on consecutive cycles. Extraction takes one descriptor per cycle, so the later lines were sent back to the cache and read again about 10 cycles later. The output went idle, throughput fell below one descriptor per cycle and the data latency reached 16 to 17 cycles.
-     - A line queue of eight 512-bit entries ahead of extraction. A line is left in the cache only when that queue is full. The 11-cycle bound applies to a line with nothing ahead of it in the line queue or the staging queue.
+     - A line queue of four 512-bit entries ahead of extraction. A line is left in the cache only when that queue is full. The 11-cycle bound applies to a line with nothing ahead of it in the line queue or the staging queue.
      - ``workload`` (``desc_per_cycle`` at least 1.0, ``data_latency_max`` at most 11) and ``line_burst``.
    * - R4
      - high

@@ -23,7 +23,7 @@ before distributing it, so it leaves reset one edge after its ``rst_n`` input ri
      - two ``fakeregfile_64x64`` behind ``dre_sram_context``
    * - ``dre_ring_line_queue``
      - line queue with a context copy per entry
-     - 8 entries of 604 bits and 111 context bits, each group behind a clock gate
+     - 4 entries of 604 bits and 111 context bits, each group behind a clock gate
    * - ``dre_ring_extract``
      - head check, slot selection, next head
      - descriptor register (135 bits), update and outcome register
@@ -92,7 +92,7 @@ rest of the ring state is in flip-flops, cleared by ``rst_n``.
      - ``RING_CTRL`` write of 1
      - ``RING_CTRL`` write of 0
    * - READ mark
-     - a line of the ring dropped on a full queue, a line that is not the head dropped while a READ is owed and no copy of the head is queued, a head line left in place while a READ is owed
+     - a line of the ring dropped on a full queue, a line that is not the head dropped while no copy of the head is queued, a head line left in place while a READ is owed
      - the mark server taking the ring, a head move
    * - REREAD mark
      - a head line extracted with ``held`` = 0
@@ -115,16 +115,10 @@ Line queue
 ~~~~~~~~~~
 
 The line input register is loaded from ``lin_*`` at every edge. A valid line enters the
-queue at the next edge unless the queue holds 8 lines, and its ring's context is read
+queue at the next edge unless the queue holds 4 lines, and its ring's context is read
 in the same cycle, so that the context is on the macro output when the line is first
 in the queue. The queue never pushes back. A line that finds it full is dropped and
 marks its ring for a READ of its head.
-
-The queue is sized for several busy rings. Each ring's head line comes back from its
-own READ, the returns of several rings often arrive within a few cycles of each other,
-and each head line keeps its entry for the four cycles of its slots. Four entries
-overflow in such bursts, and every dropped head line costs a second READ round trip
-with the output idle.
 
 Each entry holds the line (512 bits), its ring, line address and ``held``, the two
 halves of the line address plus one with the carry between them, a copy of the ring's
@@ -138,10 +132,8 @@ always holds the current head of its ring.
 A line that is not the head line of its ring, and has no other line of its ring ahead
 of it in the queue, can only be dropped when it reaches the front, since nothing else
 can move that head in the meantime. Such a line is marked doomed in its first cycle in
-the queue. If its ring owes a READ, it also marks the ring for a READ of its head.
-Otherwise the READ sent at the head move is still on its way, and a second READ would
-only return a copy that arrives after the head has moved on. A doomed line still at
-the back of the queue one cycle later gives its slot back, and a line entering then takes the
+the queue, and marks its ring for a READ of its head. A doomed line still at the back
+of the queue one cycle later gives its slot back, and a line entering then takes the
 slot, so the queue counts as full only when no such line is there. Doomed lines right
 behind the front leave together with the front. A doomed line therefore costs no
 extraction cycle unless it reaches the front in the cycle it is marked. Lines of a

@@ -364,7 +364,7 @@ enable of each ring is a flip-flop (64 per partition), cleared by ``rst_n``. A
 ``RING_CTRL`` write that sets enable writes the head as line 0, slot 0, expected phase
 1, and issues a READ of line 0 and FETCH of the window lines.
 
-Lines from the banks enter a line queue of 8 entries. The context read of a line's
+Lines from the banks enter a line queue of 4 entries. The context read of a line's
 ring starts when the line enters the queue, so that extraction has it when the line
 reaches the head of the queue. The context update of a ring is bypassed to the next
 extraction of the same ring. A line is extracted when it is the ring's head line and
@@ -379,9 +379,8 @@ queue (the READ is then owed, and is sent when that copy leaves the queue with t
 head still on its line), and FETCH for the last line of the new window. A line that arrives with
 ``held`` = 0 and is the head line marks the ring for a REREAD every ``INTERVAL`` x 16
 cycles until a copy arrives with ``held`` = 1. A line dropped because the line queue
-was full marks its ring for a READ of its head as soon as the bank has a credit. A
-line dropped as not the head while no copy of the head is queued does the same only
-when the ring owes a READ.
+was full, or dropped as not the head while no copy of the head is queued, marks its
+ring for a READ of its head as soon as the bank has a credit.
 
 Clocks, resets and scan
 -----------------------

@@ -55,6 +55,6 @@ width: the bank became 110 x 192.8 um and placed at 52.4% with -24.2 ps (run P3)
 and the ring, at the same height, 54.2 um wide for 50.1% with +21.9 ps (run P4). The
 ring has five scan chains from this run on.
 
-Run P4 was made before the ring's line queue grew from four to eight entries (see
-the workload throughput record). That change adds about 2,200 flip-flops, so the
-ring must be sized and placed again, and the top after it.
+Run P4 was made with the four-entry line queue that the RTL keeps. An eight-entry
+queue, tried for the workload's throughput and reverted, would have needed a 71 um
+ring and seven scan chains.

@@ -24,7 +24,7 @@ measures descriptors per cycle over a 2,048-cycle steady-state window. The targe
    * - registered ready inputs, split line return
      - 0.923
      - 1.0
-   * - line queue of 8 entries, READ marks only when owed
+   * - line queue of 8 entries, READ marks only when owed (reverted)
      - 0.985
      - 1.0
 
@@ -70,11 +70,16 @@ which returned a duplicate copy after the head had moved.
      - 1
 
 The last 31 idle cycles are refetched lines far ahead of their ring's head that reach
-the front of the queue in the cycle in which they would be marked for dropping. Two
-fixes remain untried: dropping such a line in the same cycle as the next extraction,
-or forwarding a refetch only for a head line or a line that a READ asked for (which
-may cost the single-ring case its next line). The eight-entry queue adds about 2,200
-flip-flops to the ring partition, which has not yet been placed with it.
+the front of the queue in the cycle in which they would be marked for dropping.
+
+The eight-entry queue was reverted. It took the ring partition from 27,712 to 34,756
+cells at synthesis, more than 1.5 times its estimate of 19,000, needed a 71 um core
+for 50% utilization, and gave 8,761 scan flip-flops, which five chains cannot carry
+within about 1,300 each. The RTL is back at four entries and 0.923 (0.893 in the
+sign-off run's build). Two fixes that cost no storage remain untried: dropping a line
+that is not the head in the same cycle as the next extraction, and forwarding a
+refetch only for a head line or a line that a READ asked for (which may cost the
+single-ring case its next line).
 
 The miss stands in ``tb/pending``. The ``single_ring``, ``line_burst`` and ``races``
 runs reach 1.0 or pass.

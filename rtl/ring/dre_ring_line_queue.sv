@@ -56,34 +56,30 @@ module dre_ring_line_queue (
   output logic         other_head_copy
 );
 
-  localparam int ENTRIES = 8;
-  localparam int POINTER_BITS = $clog2(ENTRIES);
-
-  typedef logic [POINTER_BITS-1:0] pointer_t;
-  typedef logic [POINTER_BITS:0] count_t;
+  localparam int ENTRIES = 4;
 
   logic               push;
-  pointer_t           push_target;
-  pointer_t           tail_pointer;
+  logic [1:0]         push_target;
+  logic [1:0]         tail_pointer;
   logic               retract;
-  count_t             count_kept;
+  logic [2:0]         count_kept;
   logic               mark_doomed;
   logic [5:0]         fresh_ring;
   logic [41:0]        fresh_head;
   logic               fresh_other;
   logic               fresh_doomed;
-  pointer_t           front_pointer;
-  pointer_t           front_pointer_next;
-  pointer_t           popped_front;
-  pointer_t           skipped;
+  logic [1:0]         front_pointer;
+  logic [1:0]         front_pointer_next;
+  logic [1:0]         popped_front;
+  logic [1:0]         skipped;
   logic               popped_front_entering;
   logic               popped_front_same_ring;
-  pointer_t           back_pointer;
-  count_t             count;
-  count_t             count_next;
+  logic [1:0]         back_pointer;
+  logic [2:0]         count;
+  logic [2:0]         count_next;
   logic               count_full;
   logic               fresh;
-  pointer_t           fresh_entry;
+  logic [1:0]         fresh_entry;
   logic               front_fresh;
   logic               front_use_read;
   logic               front_use_update;
@@ -123,9 +119,9 @@ module dre_ring_line_queue (
   logic [11:0]        last [ENTRIES];
 
   // a doomed line still at the tail gives its slot back, a line entering now takes it
-  assign tail_pointer = back_pointer - pointer_t'(1);
-  assign retract = count != count_t'(0) && doomed[tail_pointer] && tail_pointer != front_pointer;
-  assign count_kept = count - count_t'(retract);
+  assign tail_pointer = back_pointer - 2'd1;
+  assign retract = count != 3'd0 && doomed[tail_pointer] && tail_pointer != front_pointer;
+  assign count_kept = count - 3'(retract);
   assign full = count_full && !retract;
   assign push = in_valid && !full;
   assign push_target = retract ? tail_pointer : back_pointer;
@@ -162,10 +158,10 @@ module dre_ring_line_queue (
     logic [41:0]  entry_base;
     logic [11:0]  entry_last;
 
-    assign entry_fresh[k] = fresh && fresh_entry == pointer_t'(k);
+    assign entry_fresh[k] = fresh && fresh_entry == 2'(k);
 
     // an update of the ring also reaches the line that enters at the same edge
-    assign entry_write[k] = push && push_target == pointer_t'(k);
+    assign entry_write[k] = push && push_target == 2'(k);
     assign update_hit[k] = updated && (entry_write[k] ? in_ring == updated_ring : valid[k] && ring[k] == updated_ring);
     assign head_load[k] = update_hit[k] || (entry_fresh[k] && !head_known[k]);
 
@@ -239,7 +235,7 @@ module dre_ring_line_queue (
     // queued copies
     assign is_head[k] = head_known[k] && line[k] == head_address;
     assign live[k] = valid[k] && !doomed[k] && !stale[k];
-    assign other[k] = live[k] && front_pointer != pointer_t'(k) && ring[k] == front_ring;
+    assign other[k] = live[k] && front_pointer != 2'(k) && ring[k] == front_ring;
     assign head_copy[k] = other[k] && is_head[k];
     assign sequence_copy[k] = live[k] && ring[k] == sequence_query_ring && line[k] == sequence_query_line;
     assign server_copy[k] = live[k] && ring[k] == server_query_ring && line[k] == server_query_line;
@@ -257,10 +253,10 @@ module dre_ring_line_queue (
         stale[k] <= discard && in_ring == discard_ring;
         head_known[k] <= update_hit[k];
       end else begin
-        if ((pop && (front_pointer == pointer_t'(k) || skip[k])) || (retract && tail_pointer == pointer_t'(k))) begin
+        if ((pop && (front_pointer == 2'(k) || skip[k])) || (retract && tail_pointer == 2'(k))) begin
           valid[k] <= 1'b0;
         end
-        if (mark_doomed && fresh_entry == pointer_t'(k)) begin
+        if (mark_doomed && fresh_entry == 2'(k)) begin
           doomed[k] <= 1'b1;
         end
         if (discard && ring[k] == discard_ring) begin
@@ -280,7 +276,7 @@ module dre_ring_line_queue (
   always_comb begin
     fresh_other = 1'b0;
     for (int k = 0; k < ENTRIES; k++) begin
-      if (fresh_entry != pointer_t'(k) && live[k] && ring[k] == fresh_ring) begin
+      if (fresh_entry != 2'(k) && live[k] && ring[k] == fresh_ring) begin
         fresh_other = 1'b1;
       end
     end
@@ -294,17 +290,17 @@ module dre_ring_line_queue (
     skip = '0;
     skipped = '0;
     for (int step = 1; step < ENTRIES; step++) begin
-      if (count_t'(step) < count_kept && doomed[front_pointer + pointer_t'(step)] && skipped == pointer_t'(step - 1)) begin
-        skip[front_pointer + pointer_t'(step)] = 1'b1;
-        skipped = pointer_t'(step);
+      if (3'(step) < count_kept && doomed[front_pointer + 2'(step)] && skipped == 2'(step - 1)) begin
+        skip[front_pointer + 2'(step)] = 1'b1;
+        skipped = 2'(step);
       end
     end
   end
 
-  assign popped_front = front_pointer + pointer_t'(1) + skipped;
+  assign popped_front = front_pointer + 2'd1 + skipped;
 
   // pointers
-  assign count_next = count_kept + count_t'(push) - (pop ? count_t'(1) + count_t'(skipped) : count_t'(0));
+  assign count_next = count_kept + 3'(push) - (pop ? 3'd1 + 3'(skipped) : 3'd0);
   assign front_pointer_next = pop ? popped_front : front_pointer;
 
   // ring of the entry that becomes the front on a pop, which may be entering now
@@ -326,9 +322,9 @@ module dre_ring_line_queue (
       tail_missing <= 1'b0;
     end else begin
       front_pointer <= front_pointer_next;
-      back_pointer <= push_target + pointer_t'(push);
+      back_pointer <= push_target + 2'(push);
       count <= count_next;
-      count_full <= count_next == count_t'(ENTRIES);
+      count_full <= count_next == 3'(ENTRIES);
       fresh <= push;
       fresh_entry <= push_target;
       front_fresh <= push && push_target == front_pointer_next;

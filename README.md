@@ -24,20 +24,20 @@ this file; the runs that gave them are in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptors per cycle, sustained | at least 1.0 | 0.985 (open) | bench `workload` |
+| Descriptors per cycle, sustained | at least 1.0 | 0.923 in `make bench`, 0.893 in the sign-off build (open) | bench `workload` |
 | One ring at full rate | 1.0 | 1.0 | bench `single_ring` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst` |
 | Bench runs passing | 12 of 12 | 11 of 12 | `make bench` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model` |
 | `dre_bank` setup slack at placement, SS | about -55 ps or better | -24.2 ps (estimate) | bank P3 |
-| `dre_ring` setup slack at placement, SS | about -55 ps or better | +21.9 ps (estimate, four-entry line queue) | ring P4 |
+| `dre_ring` setup slack at placement, SS | about -55 ps or better | +21.9 ps (estimate) | ring P4 |
 | `manta_dre` setup slack at placement, SS | about -55 ps or better | -47.3 ps (estimate) | top P1 |
 | `dre_bank` utilization | 52% | 52.4% | bank P3 |
-| `dre_ring` utilization | 50% | 50.1% (four-entry line queue) | ring P4 |
+| `dre_ring` utilization | 50% | 50.1% | ring P4 |
 | Outline | about 2:1 | 539 x 262 um, 2.06:1 | top P1 |
 | SLVT share | at most 25% | 0% at every level | bank P3, ring P4, top P1 |
-| Cells (bank, ring, top own) | 21,000, 19,000, 13,000 | 27,940, 27,712 (four-entry line queue), 14,071 | flow synthesis |
+| Cells (bank, ring, top own) | 21,000, 19,000, 13,000 | 27,940, 27,712, 14,071 | flow synthesis |
 | Hold, routing, DRC, LVS, IR drop, clock tree | see the limits | not run | |
 
 Slack figures rest on the SRAM macros' typical-only views and ideal clocks, so they
@@ -87,15 +87,16 @@ KLayout, and rumur (Debian package `rumur`) for `make model`.
 
 ## Status figures
 
-The bench figures come from commit `c7f3ec9`, the protocol-model figures from commit
-`cda2a26`. The placement figures come from the RTL of commit `a183a0f`, before the
-ring partition's line queue grew to eight entries, placed with the flow as committed
-with this README. The ring partition and the top must be placed again with the
-eight-entry queue.
+The bench figures come from commit `a183a0f`, whose RTL this README's commit
+restores, and the protocol-model figures from commit `cda2a26`. The placement figures
+come from the RTL of commit `a183a0f` with the flow as committed with this README. An
+eight-entry line queue in the ring partition reached 0.985 descriptors per cycle and
+was reverted for its size (run record Workload throughput).
 
 ## Open items
 
-- The workload reaches 0.985 descriptors per cycle against 1.0 (`tb/pending`), so the
+- The workload reaches 0.923 descriptors per cycle (0.893 in the sign-off run's build)
+  against 1.0 (`tb/pending`), so the
   mutant and coverage checks cannot run yet.
 - No level has been through a clock tree, routing, GDS or a whole `signoff run`.
 - The synthesized cell counts are over the estimates at the bank and ring partitions

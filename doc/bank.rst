@@ -244,6 +244,13 @@ pending, not reserved and not under a ring read. A valid victim is dropped at on
 request that finds no victim gets a buffer without a way, and its line is forwarded
 with ``held`` = 0.
 
+A line that waits for its refetch therefore keeps its way and its tag entry. The way
+is excluded by ``pending`` until the refetch takes a buffer, and from then on by the
+buffer's reservation until the commit sets ``valid`` (or ``pending`` again, for a
+snooped buffer). The refetch clears ``pending`` at the edge that allocates its
+buffer, and the commit sets the flag at the edge that ends the reservation, so no
+edge leaves the way unprotected.
+
 Refetch
 ~~~~~~~
 
@@ -253,6 +260,12 @@ or after the set following the last refetch, and in it the lowest pending way. A
 way and copies its ``head`` flag as the head request. A pending way is never reserved by
 another buffer, because a snooped buffer clears its reservation only at the commit that
 sets ``pending``.
+
+The bank sends a refetch's read request without regard to the snoop response. The top
+holds it in its read-request queue until every response that the bank sent before it
+has left on ``lnk_snp_rsp`` (Top-level logic, section Queues and credits), so the
+read never reaches the link ahead of the response to its snoop. Until the buffer
+commits, its way stays reserved however long the request is held.
 
 Fill buffers
 ~~~~~~~~~~~~
@@ -294,12 +307,13 @@ stays visible until it is released.
      - no
      - no
 
-The forward flag is set at allocation and again by a READ that finds the buffer, and
-cleared when the line output register takes the buffer's line. A buffer is released
-only when its flag is clear, so a line is forwarded once for every time it was asked
-for. An unsnooped buffer may commit before its line has left, and then waits only for
-the line output register. A snooped buffer commits only after its line has left, so
-its refetch cannot overtake the old copy.
+The forward flag is set at allocation for a READ, a REREAD or a refetch of a head
+line, and again by a READ that finds the buffer, and cleared when the line output
+register takes the buffer's line. A buffer is released only when its flag is clear, so
+a line is forwarded once for every time it was asked for. An unsnooped buffer may
+commit before its line has left, and then waits only for the line output register. A
+snooped buffer commits only after its line has left, so its refetch cannot overtake
+the old copy.
 
 Hazards
 ~~~~~~~

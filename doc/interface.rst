@@ -104,9 +104,10 @@ Ports
 Every link and descriptor port is a flip-flop at the boundary. The ready outputs come
 from flip-flops. ``lnk_snp_req_ready`` falls while the response queue still has room
 for every snoop in flight, so a snoop offered in the cycle after it falls is not lost. The ready inputs of the two output ports
-(``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``) drive a flip-flop and the hold select of
-their own port register, which a valid/ready output needs at the edge of the
-transfer. Everything behind those ports sees the registered ready.
+(``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``) drive a flip-flop, the valid flip-flop
+of their own port and the enable of the clock gate of that port's data flip-flops,
+which a valid/ready output needs at the edge of the transfer. Everything behind those ports
+sees the registered ready.
 
 Snoop request
 -------------
@@ -179,6 +180,9 @@ Read request
      - zero
      -
 
+A read request can wait for the response to an earlier snoop (see Where requests
+meet), so the link must accept snoop responses without waiting for a read request.
+
 The link returns exactly one read data transfer for every read request, in any
 order, with the request's tag. The data is the memory content at some time between
 the request's transfer and the data's transfer. From the request's transfer on,
@@ -200,11 +204,19 @@ A line holds four descriptor slots of 16 bytes. Slot ``s`` is carried on bits
 descriptor delivered, ``dsc_valid`` is 1 for one cycle with the whole slot on
 ``dsc_data`` (phase bit included) and the ring number on ``dsc_ring``.
 
-The engine holds 16 credits after ``rst_n``, uses one per descriptor and never
-sends without one. The receiver returns a credit by holding ``dsc_credit`` at 1 for
-one cycle per credit, and is reset together with ``rst_n``. With credits returned
-within three cycles of each descriptor, the port can carry one descriptor every
-cycle.
+The engine holds 16 credits, uses one per descriptor and never sends without one.
+The receiver has room for 16 descriptors and returns a credit by holding
+``dsc_credit`` at 1 for one cycle per descriptor that it has taken out. With credits
+returned within three cycles of each descriptor, the port can carry one descriptor
+every cycle.
+
+Every ``rst_n`` restarts the credit loop on both sides. The receiver is reset with
+it: it empties its buffer, cancels the credits that it still owes, and returns no
+credit from the fall of ``rst_n`` until it has taken out a descriptor received after
+the reset. The engine ignores ``dsc_credit`` while ``rst_n`` is low and holds 16
+credits when it leaves reset, so both sides start from the full count. A descriptor
+on the port in the cycle in which ``rst_n`` falls may or may not be taken by the
+receiver, and is discarded with the rest of its buffer.
 
 Rings
 -----
@@ -315,7 +327,9 @@ Each row gives the outcome where two requests meet on one address or resource.
    * - Snoop to a line with an outstanding read
      - ``pending`` = 1. The returned data is delivered once and the line is then read again.
    * - Snoop to a line whose refetch waits for a fill buffer
-     - ``hit`` = 0, ``pending`` = 0. The waiting refetch is issued as before.
+     - ``hit`` = 0, ``pending`` = 0. The waiting refetch is issued as before, after this response has been transferred.
+   * - Read request of a line whose snoop has been accepted and not yet answered
+     - The read request is transferred at a later edge than the snoop's response, however long ``lnk_snp_rsp_ready`` stays 0, unless that response has ``pending`` = 1. Such a read's data is used at most once and never installed, and the line is read again after the response. A refetch therefore never reaches the link ahead of the response to the snoop that caused it.
    * - Eviction of a held line
      - Only lines that are not a ring's head line, have no pending refetch and no outstanding read are evicted. The engine drops them silently and answers a later snoop to them with ``hit`` = 0.
    * - Two lines of one ring in flight
@@ -348,12 +362,20 @@ together for at least that long.
   them as misses, which is correct because the engine holds no line after reset;
 - reads issued before the reset keep their old generation. Their data is accepted
   after the reset and dropped, and never installed or delivered;
-- the read-tag generation advances by one. It is cleared only while both resets are
-  active together.
+- the read-tag generation advances by one. This holds however soon ``rst_n`` falls
+  after ``apb_presetn`` has risen, or ``apb_presetn`` falls after ``rst_n`` has
+  risen, as long as the two are never low at the same time.
 
 ``apb_presetn`` alone abandons the APB access in progress and changes nothing in the
 ``clk`` domain: lines, rings, registers and the generation keep their values, and
 traffic goes on.
+
+When ``rst_n`` and ``apb_presetn`` are low at the same time, both domains are reset
+and the generation is cleared to 0 instead of advancing. It is always cleared when
+the two are low together for at least four ``clk`` cycles, as at power-on, and after
+a shorter overlap it is either cleared or advanced by one. A cleared generation can
+equal the tag of a read issued before the reset, so the link must discard every
+read that is outstanding while both resets are low and return no data for it.
 
 Both sides of the register handshake between the domains are held in reset while
 either reset is active, so that neither reset alone repeats or invents an access.

@@ -16,8 +16,8 @@ before distributing it, so it leaves reset one edge after its ``rst_n`` input ri
      - Function
      - Storage
    * - ``dre_ring``
-     - port registers and connections
-     - line input register (561 bits), credit and register inputs
+     - port registers, head check of a line dropped on a full queue, connections
+     - line input register (561 bits), drop check register (50 bits), credit and register inputs
    * - ``dre_ring_context``
      - context table, read port arbitration, field packing
      - two ``fakeregfile_64x64`` behind ``dre_sram_context``
@@ -92,7 +92,7 @@ rest of the ring state is in flip-flops, cleared by ``rst_n``.
      - ``RING_CTRL`` write of 1
      - ``RING_CTRL`` write of 0
    * - READ mark
-     - a line of the ring dropped on a full queue, a line that is not the head dropped while no copy of the head is queued, a head line left in place while a READ is owed
+     - the ring's head line dropped on a full queue, a line that is not the head dropped while a READ is owed and no copy of the head is queued, a head line left in place while a READ is owed
      - the mark server taking the ring, a head move
    * - REREAD mark
      - a head line extracted with ``held`` = 0
@@ -107,18 +107,22 @@ rest of the ring state is in flip-flops, cleared by ``rst_n``.
 A change of the enable also clears all four marks of the ring. Extraction outcomes
 reach the marks one edge after the cycle in which they happen.
 
-The read port takes one ring per cycle. A line entering the queue always has it,
-then the register unit, then the mark server. The write port of the head word takes
-either an extraction update or an enable restart.
+The read port takes one ring per cycle. A line in the line input register always has
+it, also when the queue drops the line, then the register unit, then the mark server.
+The write port of the head word takes either an extraction update or an enable
+restart.
 
 Line queue
 ~~~~~~~~~~
 
 The line input register is loaded from ``lin_*`` at every edge. A valid line enters the
-queue at the next edge unless the queue holds 4 lines, and its ring's context is read
-in the same cycle, so that the context is on the macro output when the line is first
-in the queue. The queue never pushes back. A line that finds it full is dropped and
-marks its ring for a READ of its head.
+queue at the next edge unless the queue holds 4 lines that must all be kept, and its
+ring's context is read in the same cycle, so that the context is on the macro output
+when the line is first in the queue. The queue never pushes back. A line that finds it
+full is dropped. Its ring's head is compared with it one cycle later, from the same
+context read, and only a dropped head line marks its ring for a READ of its head. The
+READ mark is also set when an update of the ring was on its way to the macro, because
+the macro output is then older than the head.
 
 Each entry holds the line (512 bits), its ring, line address and ``held``, the two
 halves of the line address plus one with the carry between them, a copy of the ring's
@@ -129,15 +133,38 @@ at the same edge, or from an extraction update of the same ring, which takes
 precedence. Later updates of the ring reach all entries of that ring, so a queued line
 always holds the current head of its ring.
 
-A line that is not the head line of its ring, and has no other line of its ring ahead
-of it in the queue, can only be dropped when it reaches the front, since nothing else
-can move that head in the meantime. Such a line is marked doomed in its first cycle in
-the queue, and marks its ring for a READ of its head. A doomed line still at the back
-of the queue one cycle later gives its slot back, and a line entering then takes the
-slot, so the queue counts as full only when no such line is there. Doomed lines right
-behind the front leave together with the front. A doomed line therefore costs no
-extraction cycle unless it reaches the front in the cycle it is marked. Lines of a
-disabled ring and stale lines are marked doomed in the same way, without the READ mark.
+Lines that are not their ring's head are mostly refetches of lines written for a later
+lap and copies of a head line that arrive after the head has moved on. Such lines are
+marked doomed and cost no extraction cycle:
+
+- In its first cycle in the queue, a line that is not the head line of its ring is
+  doomed unless a live entry of the same ring holds the line before it (its address
+  minus one), since only the extraction of that line can move the head onto it. Before
+  the base line, only a queued copy of the ring's last line that is already the head
+  counts, because the wrap is not compared line by line. A doomed line marks its ring
+  for a READ of its head only while a READ is owed. Otherwise the READ sent at the
+  head move is still on its way, and a second READ would only return a copy that
+  arrives after the head has moved on.
+- In the cycle after a head move, queued copies of the line that the head has left
+  are doomed, without a mark.
+- Lines of a disabled ring and stale lines are doomed in their first cycle, without a
+  mark.
+
+Dropping a line that is not the head loses no descriptor, even a window line that
+arrives before the head reaches it, because the READ sent at every head move brings
+the new head line again from the bank's cache, fill buffer or refetch.
+
+A doomed line still at the back of the queue gives its slot back. When the queue holds
+4 lines and a line enters, a doomed line behind the front gives its slot to the
+entering line, the one nearest the back first. Without one, the line that entered at
+the back in the previous cycle gives its slot if it is doomed in this cycle. Only the
+push waits for that late decision, and the slot that the entering line may take is
+never skipped in the same cycle. The entering line can then stand ahead of older
+lines, which is safe because every line is checked against its ring's head at
+extraction, whatever its place in the queue. Doomed lines right behind the front leave
+together with the front, and so do copies of the front's line when the front moves the
+head past it. A line that reaches the front in the cycle in which it enters still
+costs one extraction cycle if it is not the head.
 
 When a ring is enabled or disabled, the queued lines of that ring and a line entering
 at that edge are marked stale. A stale line is dropped at extraction without any mark,
@@ -240,11 +267,11 @@ the line's bits [1:0]. Each bank starts with 4 credits after ``rst_n``.
    :header-rows: 1
 
    * - Event
-     - Requests, in order
+     - Requests
    * - ring enabled
      - READ of line 0, FETCH of lines 1 to ``WINDOW``
    * - head moved from line ``i`` to ``j``
-     - RELEASE of line ``i``, READ of line ``j`` unless a copy of it is queued, FETCH of line (``j`` + ``WINDOW``) mod ``SIZE`` when ``WINDOW`` is not 0
+     - READ of line ``j`` unless a copy of it is queued, RELEASE of line ``i``, FETCH of line (``j`` + ``WINDOW``) mod ``SIZE`` when ``WINDOW`` is not 0
    * - ring disabled
      - RELEASE of its head line
    * - READ mark
@@ -253,13 +280,19 @@ the line's bits [1:0]. Each bank starts with 4 credits after ``rst_n``.
      - REREAD of the head line
 
 Head moves and enable or disable events enter an event queue of two entries, and a
-sequencer expands the oldest one request per cycle. The READ of a head move is skipped
-when a copy of the new head line is in the queue or in the line input register by the
-time the READ would leave. The check is registered, so it is one cycle old, and it is
-ignored when a line of the same ring left the front in that cycle. A skipped READ
-leaves the ring with a READ owed. If the queued copy then leaves the queue without
-moving the head, the owed READ is marked and sent, so that the bank always flags the
-line as a head line.
+sequencer expands the oldest one request per cycle. A head move goes straight from the
+extraction outcome register to the sequencer when the sequencer is free and no event
+waits. The READ goes first, since the ring waits for that line, and each request
+leaves as soon as the bank of its line has a credit, so a RELEASE or FETCH that waits
+for a credit never holds up a READ to another bank. The FETCHes of one event leave in
+order. The READ of a head move is skipped when a copy of the new head line is in the
+queue or in the line input register by the time the READ would leave. The check is
+registered, so it is one cycle old, and it is ignored when a line of the same ring
+left the front in that cycle. It is made on the next event while the sequencer has no
+READ left to send, so the READ can leave in the first cycle after its event is taken.
+A skipped READ leaves the ring with a READ owed. If the queued copy then leaves the
+queue without moving the head, the owed READ is marked and sent, so that the bank
+always flags the line as a head line.
 
 The mark server takes marked rings round-robin. It chooses a ring in one cycle and
 clears its marks in the next, reads the ring's head line address through the context
@@ -308,7 +341,7 @@ cycle of the access. The context read waits while an update of the same ring is 
 update register, and the restart and the events wait until the update register is
 empty, so that a disable releases the last head line. A write without a context read
 completes in 3 cycles from ``cfg_valid`` to ``cfg_done``, a read in 5 and an enable or
-disable in 6, and longer when entering lines hold the read port.
+disable in 6, and longer when arriving lines hold the read port.
 
 Reset
 ~~~~~

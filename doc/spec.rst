@@ -205,7 +205,7 @@ The ring partition sends fetch requests (``ftq_``) to the bank of their line:
      - 3
      - As READ, with reason 3 on a read request.
 
-Every filled line is forwarded, whatever the kind. The bank serves fetch requests in
+A filled line is forwarded to the ring partition when a READ or REREAD asked for it or when it is a head line. Window FETCH fills and refetches of other lines stay in the cache until the READ that the ring partition sends at its head move. The bank serves fetch requests in
 the order sent, from a fetch queue of 4 entries, and applies at most one every three
 edges. A request is looked up whether or not a fill buffer is free, and only one that
 needs a fill buffer waits for one. The ring partition holds one credit per queue entry
@@ -345,14 +345,16 @@ another line. The top takes at most one line per cycle, round-robin among the ba
 that offer one. When it takes bank ``b``'s line at edge ``t`` it sets ``lin_ack[b]``
 at ``t`` for one cycle and ignores bank ``b`` at edges ``t+1`` and ``t+2``. The ring
 partition never pushes back: a line that finds the line queue full is dropped, and
-the ring partition reads the head of that ring again.
+the ring partition reads the head of that ring again if the dropped line was the head.
 
 Read requests and tags
 ----------------------
 
 The top keeps a queue of 4 read requests per bank, returns a credit to the bank for
 each request it sends on, and sends the queues round-robin on ``lnk_rd_req``. It adds
-the tag ``{generation, bank, buffer}``. On read data it drops a transfer whose
+the tag ``{generation, bank, buffer}``. A request leaves its queue only after every
+response that its bank sent before it has left on ``lnk_snp_rsp``, so that a refetch
+never overtakes the response to its snoop. On read data it drops a transfer whose
 generation is not the current one, and otherwise passes it on the read-data
 crossbar to bank ``tag[4:3]``, buffer ``tag[2:0]``.
 
@@ -371,16 +373,24 @@ extraction of the same ring. A line is extracted when it is the ring's head line
 the ring is enabled; its new slots from the head slot on leave one per cycle into the
 staging queue (128 entries in the two staging macros), or straight to the output
 register when the staging queue is empty. A line that is not the head line, or whose
-ring is disabled, is dropped in one cycle.
+ring is disabled, is dropped. A queued line that cannot become the head before it
+reaches the front (the line before it is not queued) is marked in its first cycle in
+the queue, and leaves with the line ahead of it or gives its entry to a line that
+finds the queue full, so that it costs no extraction cycle.
 
-When the head moves to the next line, the ring partition sends RELEASE for the old
-head line, READ for the new head line unless a copy of it is already in the line
-queue (the READ is then owed, and is sent when that copy leaves the queue with the
-head still on its line), and FETCH for the last line of the new window. A line that arrives with
+When the head moves to the next line, the ring partition sends READ for the new head
+line unless a copy of it is already in the line queue (the READ is then owed, and is
+sent when that copy leaves the queue with the head still on its line), RELEASE for the
+old head line, and FETCH for the last line of the new window. The READ goes first, and
+each request leaves as soon as the bank of its line has a credit. Because the head
+line is asked for at every head move, and the bank answers a READ from its cache, its
+fill buffer or its refetch, a window line that arrives before its ring's head reaches
+it can be dropped without losing its descriptors. A line that arrives with
 ``held`` = 0 and is the head line marks the ring for a REREAD every ``INTERVAL`` x 16
-cycles until a copy arrives with ``held`` = 1. A line dropped because the line queue
-was full, or dropped as not the head while no copy of the head is queued, marks its
-ring for a READ of its head as soon as the bank has a credit.
+cycles until a copy arrives with ``held`` = 1. A head line dropped because the line
+queue was full, or a line dropped as not the head while a READ is owed and no copy of
+the head is queued, marks its ring for a READ of its head as soon as the bank has a
+credit.
 
 Clocks, resets and scan
 -----------------------

@@ -86,7 +86,7 @@ the responses reach the merge register in the order of the snoops.
    * - R+1
      - queue entry of the bank, queue count
    * - R+2
-     - request port register (or skid register), tag ``{generation, bank, buffer}`` added; ``rdq_credit`` of the bank set
+     - request port register (or skid register), tag ``{generation, bank, buffer}`` added; ``rdq_credit`` of the bank set. The entry leaves only once the responses it waits for have left, see Queues and credits
    * - R+3
      - the bank's credit input register
 
@@ -118,8 +118,12 @@ Link output ports
 The snoop response and read request ports are valid/ready outputs driven by a port
 register. Each ready input is taken into its own flip-flop at the pin. A
 valid/ready output cannot learn whether its transfer happened before the edge that
-makes it, so the ready pin also selects between hold and load at that port's own
-valid and data flip-flops, and reaches no other logic.
+makes it, so the ready pin, ORed with an empty port, also selects between hold and
+load at the port's valid flip-flop and enables one clock gate (``dre_clock_gate``)
+that clocks the port's data flip-flops. The pin drives only its own flip-flop and
+that OR gate, instead of the hold select of every data bit, which keeps its path
+within the 611 ps input budget of revision B. A clock gate is used because it keeps the
+data flip-flops at the pins without a second data register behind them.
 
 A skid register behind each port register lets the queue behind it move on without
 the ready pin. An entry leaves its queue whenever the skid register is free. If the
@@ -136,7 +140,7 @@ data stays unchanged while ready is 0, and no entry is sent twice or lost.
      - Skid register
    * - ``lnk_snp_rsp``
      - response queue of 9 entries, bypassed when empty
-     - 10 bits
+     - 12 bits (response and bank)
    * - ``lnk_rd_req``
      - 4 read requests per bank, sent round-robin
      - 52 bits
@@ -171,6 +175,34 @@ response queue, the skid register and the port register.
 With one place fewer, ``lnk_snp_req_ready`` would fall at full rate although
 ``lnk_snp_rsp_ready`` stays 1. With one more snoop admitted, the queue would overflow
 once ``lnk_snp_rsp_ready`` stays 0.
+
+A read request must not reach the link ahead of the response to a snoop that its
+bank answered before it allocated the request's fill buffer. The merge carries the
+bank number beside each response through the queue, the skid register and the port
+register. In the cycle after a transfer, while the registered ready shows it,
+``u_snoop`` sets ``response_sent`` of the response's bank. ``u_read_request`` counts
+for each bank the responses that entered the merge register and have not yet been
+reported sent. A request entering the queue copies the count of its bank into its own
+wait counter, which each ``response_sent`` of the bank lowers by one. A queue head
+takes part in the round-robin when its counter is zero, or one while
+``response_sent`` of its bank is set. Responses of one bank leave in order, so a
+counter reaches zero exactly when the responses ahead of the request have left.
+Heads of other banks are not held. A bank registers a response one edge after the
+snoop acts and a read request no earlier than one edge after the allocation, and the
+two never act at one edge, so every response that a request must wait for has
+entered the merge register before the request enters its queue.
+
+With ``lnk_snp_rsp_ready`` at 1 the wait costs a refetch nothing. Its snoop's
+response leaves at E+8 and is reported in the next cycle, and the refetch reaches
+the queue at E+10 at the earliest. A request allocated just after an unrelated snoop
+of its bank waits one edge at most. A held request is loaded into the port register
+at the edge after the response's transfer at the earliest, and can be transferred
+one edge later.
+
+A response is counted from the merge register until the edge after its transfer.
+At most 13 are counted for one bank: the merge register, 9 queue entries, the skid
+register, the port register and the one being reported. The bank counts and the
+wait counters are therefore 4 bits wide.
 
 Each bank holds 4 read-request credits and the top keeps 4 entries for it, so the
 queue of a bank cannot overflow. A credit goes back when the request leaves the
@@ -291,18 +323,27 @@ Resets
 ~~~~~~
 
 ``rst_n`` passes through ``dre_sync`` and then one register for each partition and one
-for the top's own logic. ``apb_presetn`` passes through ``dre_sync`` in the
-``apb_pclk`` domain and is used from there without a further register, so that an
-access repeated right after an error at the end of the reset already completes. With
-``test_mode`` = 1 both synchronizers are bypassed.
+for the top's own logic (``top_rst_n``). The six registers carry the same value and
+are kept apart with ``keep`` attributes, because synthesis would otherwise merge
+them into one flip-flop whose fanout spans the die. Each is placed beside the logic
+that it resets. ``apb_presetn`` passes through ``dre_sync`` in the ``apb_pclk``
+domain and is used from there without a further register, so that an access
+repeated right after an error at the end of the reset already completes. With
+``test_mode`` = 1 the synchronizers are bypassed.
 
-The raw ``rst_n`` pin also clears the port flip-flops ``lnk_snp_req_ready``,
-``lnk_rd_dat_ready``, ``lnk_snp_rsp_valid``, ``lnk_rd_req_valid`` and ``dsc_valid`` at
-the first edge after it falls. The synchronized reset reaches the partitions and the
-rest of the top at the fourth edge, so a transfer taken at the first edge is lost in
-the reset. The ready outputs rise at the fourth edge after ``rst_n`` rises. The path
-from the ``rst_n`` pin to these five flip-flops is asynchronous and is not a
-synchronizer.
+The five port flip-flops ``lnk_snp_req_ready``, ``lnk_rd_dat_ready``,
+``lnk_snp_rsp_valid``, ``lnk_rd_req_valid`` and ``dsc_valid`` are cleared while the
+``rst_n`` pin or ``top_rst_n`` is low, so the pin clears them at the first edge after
+it falls, three edges before ``top_rst_n`` resets the rest of the top and the
+partitions. A transfer taken at those edges is lost in the reset. Only the fall of
+the pin acts on them. When the pin rises, ``top_rst_n`` is still low and keeps them
+cleared until the fourth edge, when they are released together with the logic
+behind them. This relies on the minimum reset length of four ``clk`` cycles (Manta-DRE
+interface, section Resets), since a shorter pulse could end before ``top_rst_n``
+falls. The pin reaches these flip-flops without a synchronizer, and its path is
+bounded to one ``clk`` period in the constraints. A fall close to an edge is taken
+at that edge or the next one, and a transfer allowed in that cycle is lost in the
+reset like the others.
 
 Both sides of the register handshake are held while either reset is active. A held
 side keeps its toggle at 0, and the APB side answers every access at once with
@@ -326,7 +367,7 @@ echoes it back through a further ``dre_sync``.
    * - ``rst_n`` alone, shorter
      - as above
      - held as above, but the hold ends only after the echo has returned, up to about six ``apb_pclk`` periods after ``rst_n`` falls
-   * - both together, overlapping for at least three ``apb_pclk`` periods
+   * - both together, overlapping for at least four ``clk`` cycles
      - reset, generation cleared to 0
      - held until both have ended
 
@@ -334,10 +375,14 @@ Read-tag generation
 ~~~~~~~~~~~~~~~~~~~
 
 The generation is a 3-bit register in the ``clk`` domain without a reset of its own.
-It is cleared while the top's ``clk`` reset register and the APB reset, as seen
-through ``dre_sync`` in the ``clk`` domain, are both active. Otherwise it advances by
-one at the edge after the synchronized ``rst_n`` is first seen low, once for each
-assertion of ``rst_n``. ``apb_presetn`` alone never changes it. Each read request
+It advances by one at the edge after the synchronized ``rst_n`` is first seen low,
+once for each assertion of ``rst_n``. It is cleared while ``top_rst_n`` is low and
+the OR of the two reset pins, taken through its own ``dre_sync`` into the ``clk``
+domain, is 0, so only an overlap of the two resets at the pins clears it. The APB
+reset as seen through the ``apb_pclk`` synchronizer would not do, because it stays
+active for up to two ``apb_pclk`` periods after ``apb_presetn`` rises, and an
+``rst_n`` in that time would clear the generation while the link still returns reads
+tagged with the old one. ``apb_presetn`` alone never changes it. Each read request
 carries the generation current when it enters the skid or port register, and read
 data whose ``tag[7:5]`` differs from the current generation is taken and dropped at
 the crossbar register. A stale read would be accepted again only after eight
@@ -361,6 +406,12 @@ Wide registers that load only with their data use ``dre_clock_gate``, with
    * - read-request queue entry, 16 of them
      - 47
      - ``rdq_valid`` of the bank and the entry at the queue tail
+   * - snoop response port data and its bank
+     - 12
+     - ``lnk_snp_rsp_ready`` or the port register empty
+   * - read request port data
+     - 52
+     - ``lnk_rd_req_ready`` or the port register empty
    * - read-data crossbar (``fil_buffer``, ``fil_data``)
      - 515
      - current-generation read data in the port register

@@ -160,7 +160,7 @@ module dre_bank_fill_buffers #(
         filled[index] <= 1'b0;
         data_written[index] <= 1'b0;
         committed[index] <= 1'b0;
-        buffer_forward[index] <= 1'b1;
+        buffer_forward[index] <= allocate_head;
         buffer_snooped[index] <= 1'b0;
         buffer_head[index] <= allocate_head;
         buffer_has_way[index] <= allocate_has_way;

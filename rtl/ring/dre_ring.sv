@@ -67,6 +67,12 @@ module dre_ring (
 
   // line queue
   logic         queue_full;
+  logic         drop_valid;
+  logic [5:0]   drop_ring;
+  logic [41:0]  drop_line;
+  logic         drop_updated;
+  logic         drop_head;
+  logic         full_drop;
   logic         tail_missing;
   logic [5:0]   tail_missing_ring;
   logic         front_valid;
@@ -87,6 +93,7 @@ module dre_ring (
 
   // extraction
   logic         pop;
+  logic         advance;
   logic         update;
   logic         updated;
   logic [41:0]  updated_address;
@@ -170,7 +177,27 @@ module dre_ring (
   end
 
   // context table
-  assign line_read = line_valid_q && !queue_full;
+  assign line_read = line_valid_q;
+
+  // A line dropped on a full queue asks for a READ only if it was its ring's head. The
+  // head is taken from the context read of the drop, or assumed when an update of the
+  // ring was on its way to the macro.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= line_valid_q && queue_full;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drop_ring <= line_ring_q;
+    drop_line <= line_address_q;
+    drop_updated <= updated && last_ring == line_ring_q;
+  end
+
+  assign drop_head = drop_updated || (updated && last_ring == drop_ring) || drop_line == read_address;
+  assign full_drop = drop_valid && drop_head;
 
   dre_ring_context u_context (
     .clk               (clk),
@@ -228,7 +255,9 @@ module dre_ring (
     .updated_index       (updated_index),
     .updated_slot        (updated_slot),
     .updated_phase       (updated_phase),
+    .moved               (moved),
     .update              (update),
+    .front_advance       (advance),
     .pop                 (pop),
     .discard             (ring_clear),
     .discard_ring        (ring_clear_ring),
@@ -279,6 +308,7 @@ module dre_ring (
     .config_hold      (config_hold),
     .event_full       (event_full),
     .pop              (pop),
+    .advance          (advance),
     .update           (update),
     .updated          (updated),
     .updated_address  (updated_address),
@@ -318,8 +348,8 @@ module dre_ring (
     .rst_n             (rst_n_q),
     .enable            (enable),
     .interval          (interval_q),
-    .full_drop         (line_valid_q && queue_full),
-    .full_drop_ring    (line_ring_q),
+    .full_drop         (full_drop),
+    .full_drop_ring    (drop_ring),
     .tail_missing      (tail_missing),
     .tail_missing_ring (tail_missing_ring),
     .moved             (moved),

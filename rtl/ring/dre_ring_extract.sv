@@ -24,6 +24,7 @@ module dre_ring_extract (
   input  logic         event_full,
 
   output logic         pop,
+  output logic         advance,
   output logic         update,
   output logic         updated,
   output logic [41:0]  updated_address,
@@ -51,7 +52,6 @@ module dre_ring_extract (
   logic         next_new;
   logic         last_slot;
   logic         take;
-  logic         advance;
   logic         descriptor_blocked;
   logic         go;
   logic         move;

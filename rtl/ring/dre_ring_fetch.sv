@@ -72,6 +72,14 @@ module dre_ring_fetch (
   logic [1:0]  event_count;
   logic        push;
   logic        load;
+  logic        take;
+  logic        bypass;
+  logic [1:0]  next_kind;
+  logic [5:0]  next_ring;
+  logic [41:0] next_release;
+  logic [41:0] next_head;
+  logic [11:0] next_index;
+  logic [11:0] next_last;
 
   // event being expanded into requests
   logic [1:0]  work_kind;
@@ -84,19 +92,21 @@ module dre_ring_fetch (
   logic        need_release;
   logic        need_read;
   logic [1:0]  fetch_left;
-  logic        busy;
   logic        read_skip;
-  logic        read_step;
+  logic        read_ready;
+  logic        read_go;
+  logic        release_go;
+  logic        fetch_go;
+  logic        copy_ready;
+  logic        finished;
   logic        sequence_copy;
   logic        last_left;
-  logic        last;
   logic [12:0] window_end;
   logic        window_wraps;
   logic [12:0] load_offset;
   logic [41:0] fetch_step;
   logic [41:0] fetch_sum;
 
-  logic        sequence_valid;
   logic [1:0]  sequence_kind;
   logic [41:0] sequence_line;
   logic        sequence_grant;
@@ -120,8 +130,12 @@ module dre_ring_fetch (
   logic [2:0]  credits [4];
   logic [3:0]  bank_ready;
 
+  // a head move goes straight to the sequencer when it is free and no event waits
+  assign bypass = moved && event_count == 2'd0 && finished;
+  assign push = (moved && !bypass) || config_event;
+  assign take = load && event_count != 2'd0;
+
   // a move still in the extraction outcome register counts as queued
-  assign push = moved || config_event;
   assign event_full = event_count == 2'(EVENTS) || (event_count == 2'(EVENTS - 1) && moved);
 
   always_ff @(posedge clk) begin
@@ -151,102 +165,113 @@ module dre_ring_fetch (
       event_count <= '0;
     end else begin
       event_write_pointer <= event_write_pointer ^ push;
-      event_read_pointer <= event_read_pointer ^ load;
-      event_count <= event_count + 2'(push) - 2'(load);
+      event_read_pointer <= event_read_pointer ^ take;
+      event_count <= event_count + 2'(push) - 2'(take);
+    end
+  end
+
+  // oldest event, or the head move in the extraction outcome register
+  always_comb begin
+    if (event_count != 2'd0) begin
+      next_kind = event_kind[event_read_pointer];
+      next_ring = event_ring[event_read_pointer];
+      next_release = event_release[event_read_pointer];
+      next_head = event_head[event_read_pointer];
+      next_index = event_index[event_read_pointer];
+      next_last = event_last[event_read_pointer];
+    end else begin
+      next_kind = EVENT_MOVE;
+      next_ring = last_ring;
+      next_release = moved_release;
+      next_head = moved_head;
+      next_index = moved_index;
+      next_last = moved_last;
     end
   end
 
   // last window line
-  assign window_end = {1'b0, event_index[event_read_pointer]} + 13'(window);
-  assign window_wraps = window_end > {1'b0, event_last[event_read_pointer]};
+  assign window_end = {1'b0, next_index} + 13'(window);
+  assign window_wraps = window_end > {1'b0, next_last};
 
   always_comb begin
-    if (event_kind[event_read_pointer] == EVENT_ENABLE) begin
+    if (next_kind == EVENT_ENABLE) begin
       load_offset = 13'd1;
     end else if (window_wraps) begin
-      load_offset = 13'(window) - {1'b0, event_last[event_read_pointer]} - 13'd1;
+      load_offset = 13'(window) - {1'b0, next_last} - 13'd1;
     end else begin
       load_offset = 13'(window);
     end
   end
 
-  // sequencer: RELEASE, READ, then FETCH
+  // sequencer: READ first, then RELEASE and FETCH, each once its bank has a credit
   // The READ of a move is dropped when a copy of the new head is queued by the time it
-  // would leave. The check is a cycle old, so a line of the ring that has just left
-  // the queue does not count.
-  assign busy = need_release || need_read || fetch_left != 2'd0;
-  assign sequence_query_ring = work_ring;
-  assign sequence_query_line = work_head;
+  // would leave. The copy check is made a cycle ahead, on the next event while the work
+  // has no READ left, and a line of the ring that has just left the queue does not count.
+  assign sequence_query_ring = need_read ? work_ring : next_ring;
+  assign sequence_query_line = need_read ? work_head : next_head;
   assign last_left = (moved || stayed) && last_ring == work_ring;
-  assign read_skip = !need_release && need_read && work_kind == EVENT_MOVE && sequence_copy && !last_left;
-  assign read_step = !need_release && need_read && !read_skip;
+  assign read_ready = need_read && copy_ready;
+  assign read_skip = read_ready && work_kind == EVENT_MOVE && sequence_copy && !last_left;
+  assign read_go = read_ready && !read_skip && bank_ready[work_head[1:0]];
+  assign release_go = need_release && !read_go && bank_ready[work_release[1:0]];
+  assign fetch_go = fetch_left != 2'd0 && fetch_ready && !read_go && !release_go && bank_ready[work_fetch[1:0]];
+  assign sequence_grant = read_go || release_go || fetch_go;
   assign sequence_owe = read_skip;
 
   always_comb begin
-    if (need_release) begin
-      sequence_valid = 1'b1;
-      sequence_kind = KIND_RELEASE;
-      sequence_line = work_release;
-    end else if (read_step) begin
-      sequence_valid = 1'b1;
+    if (read_go) begin
       sequence_kind = KIND_READ;
       sequence_line = work_head;
+    end else if (release_go) begin
+      sequence_kind = KIND_RELEASE;
+      sequence_line = work_release;
     end else begin
-      sequence_valid = fetch_left != 2'd0 && fetch_ready;
       sequence_kind = KIND_FETCH;
       sequence_line = work_fetch;
     end
   end
 
-  assign sequence_grant = sequence_valid && bank_ready[sequence_line[1:0]];
-
-  always_comb begin
-    if (need_release) begin
-      last = !need_read && fetch_left == 2'd0;
-    end else if (read_step) begin
-      last = fetch_left == 2'd0;
-    end else begin
-      last = fetch_left == 2'd1;
-    end
-  end
-
-  assign load = event_count != 2'd0 && (!busy || (sequence_grant && last));
+  assign finished = !(need_release && !release_go) && !(need_read && !read_go && !read_skip) && (fetch_left == 2'd0 || (fetch_left == 2'd1 && fetch_go));
+  assign load = (event_count != 2'd0 || moved) && finished;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       need_release <= 1'b0;
       need_read <= 1'b0;
       fetch_left <= '0;
+      copy_ready <= 1'b0;
     end else if (load) begin
-      need_release <= event_kind[event_read_pointer] != EVENT_ENABLE;
-      need_read <= event_kind[event_read_pointer] != EVENT_DISABLE;
-      if (event_kind[event_read_pointer] == EVENT_ENABLE) begin
+      need_release <= next_kind != EVENT_ENABLE;
+      need_read <= next_kind != EVENT_DISABLE;
+      if (next_kind == EVENT_ENABLE) begin
         fetch_left <= window;
-      end else if (event_kind[event_read_pointer] == EVENT_MOVE) begin
+      end else if (next_kind == EVENT_MOVE) begin
         fetch_left <= 2'(window != 2'd0);
       end else begin
         fetch_left <= '0;
       end
+      copy_ready <= !need_read;
     end else begin
-      if (sequence_grant && need_release) begin
+      if (release_go) begin
         need_release <= 1'b0;
       end
-      if (read_skip || (sequence_grant && read_step)) begin
+      if (read_skip || read_go) begin
         need_read <= 1'b0;
       end
-      if (sequence_grant && !need_release && !read_step) begin
+      if (fetch_go) begin
         fetch_left <= fetch_left - 2'd1;
       end
+      copy_ready <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     sequence_copy <= sequence_query_copy;
     if (load) begin
-      work_kind <= event_kind[event_read_pointer];
-      work_ring <= event_ring[event_read_pointer];
-      work_release <= event_release[event_read_pointer];
-      work_head <= event_head[event_read_pointer];
+      work_kind <= next_kind;
+      work_ring <= next_ring;
+      work_release <= next_release;
+      work_head <= next_head;
       work_offset <= load_offset;
     end
   end
@@ -272,7 +297,7 @@ module dre_ring_fetch (
   end
 
   always_ff @(posedge clk) begin
-    if (!fetch_ready || (sequence_grant && sequence_kind == KIND_FETCH)) begin
+    if (!fetch_ready || fetch_go) begin
       work_fetch <= fetch_sum;
     end
   end

@@ -27,7 +27,9 @@ module dre_ring_line_queue (
   input  logic [1:0]   updated_slot,
   input  logic         updated_phase,
 
+  input  logic         moved,
   input  logic         update,
+  input  logic         front_advance,
   input  logic         pop,
   input  logic         discard,
   input  logic [5:0]   discard_ring,
@@ -62,17 +64,36 @@ module dre_ring_line_queue (
   logic [1:0]         push_target;
   logic [1:0]         tail_pointer;
   logic               retract;
+  logic               replace_found;
+  logic [1:0]         replace_pointer;
+  logic               replace;
+  logic               crowded;
+  logic               overwrite;
+  logic [ENTRIES-1:0] reserved;
   logic [2:0]         count_kept;
   logic               mark_doomed;
   logic [5:0]         fresh_ring;
+  logic [41:0]        fresh_line;
   logic [41:0]        fresh_head;
+  logic               fresh_base;
   logic               fresh_other;
   logic               fresh_doomed;
   logic [1:0]         front_pointer;
   logic [1:0]         front_pointer_next;
-  logic [1:0]         popped_front;
-  logic [1:0]         skipped;
-  logic               popped_front_entering;
+  logic [1:0]         popped_staying;
+  logic [1:0]         popped_moving;
+  logic               grow;
+  logic [2:0]         count_staying;
+  logic [2:0]         count_moving;
+  logic [2:0]         count_kept_grown;
+  logic               same_staying;
+  logic               same_moving;
+  logic               same_staying_entering;
+  logic               same_moving_entering;
+  logic               target_is_front;
+  logic               target_is_next;
+  logic [1:0]         skipped_staying;
+  logic [1:0]         skipped_moving;
   logic               popped_front_same_ring;
   logic [1:0]         back_pointer;
   logic [2:0]         count;
@@ -91,6 +112,10 @@ module dre_ring_line_queue (
   logic [ENTRIES-1:0] doomed;
   logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] skip;
+  logic [ENTRIES-1:0] skip_staying;
+  logic [ENTRIES-1:0] skip_moving;
+  logic [ENTRIES-1:0] droppable;
+  logic [ENTRIES-1:0] duplicate;
   logic [ENTRIES-1:0] stale;
   logic [ENTRIES-1:0] head_known;
   logic [ENTRIES-1:0] entry_write;
@@ -103,6 +128,8 @@ module dre_ring_line_queue (
   logic [ENTRIES-1:0] is_head;
   logic [ENTRIES-1:0] other;
   logic [ENTRIES-1:0] head_copy;
+  logic [ENTRIES-1:0] passed;
+  logic [ENTRIES-1:0] at_last;
   logic [ENTRIES-1:0] sequence_copy;
   logic [ENTRIES-1:0] server_copy;
 
@@ -122,9 +149,31 @@ module dre_ring_line_queue (
   assign tail_pointer = back_pointer - 2'd1;
   assign retract = count != 3'd0 && doomed[tail_pointer] && tail_pointer != front_pointer;
   assign count_kept = count - 3'(retract);
-  assign full = count_full && !retract;
+
+  // In a full queue a doomed line behind the front gives its slot to the entering line,
+  // which then stands ahead of older lines. That is safe because every line is checked
+  // against its ring's head at extraction, whatever its place. The slot nearest the back
+  // is taken, so that the entering line is checked before it reaches the front.
+  always_comb begin
+    replace_found = 1'b0;
+    replace_pointer = '0;
+    for (int step = 1; step < ENTRIES; step++) begin
+      if (valid[front_pointer + 2'(step)] && doomed[front_pointer + 2'(step)]) begin
+        replace_found = 1'b1;
+        replace_pointer = front_pointer + 2'(step);
+      end
+    end
+  end
+
+  // Without a doomed line, the line that entered last may still be doomed in this cycle,
+  // and then gives its slot at the tail. Only the push waits for that late decision.
+  assign crowded = count_full && !retract;
+  assign replace = crowded && replace_found;
+  assign overwrite = crowded && !replace_found && fresh && fresh_entry == tail_pointer && mark_doomed;
+  assign full = crowded && !replace_found && !overwrite;
   assign push = in_valid && !full;
-  assign push_target = retract ? tail_pointer : back_pointer;
+  assign push_target = retract ? tail_pointer : replace ? replace_pointer : crowded ? tail_pointer : back_pointer;
+  assign reserved = {ENTRIES{in_valid && crowded}} & (ENTRIES'(1) << push_target);
 
   // next line address, in two halves so that neither carry chain fills the cycle
   dre_ring_increment #(
@@ -240,6 +289,11 @@ module dre_ring_line_queue (
     assign sequence_copy[k] = live[k] && ring[k] == sequence_query_ring && line[k] == sequence_query_line;
     assign server_copy[k] = live[k] && ring[k] == server_query_ring && line[k] == server_query_line;
 
+    assign at_last[k] = is_head[k] && index[k] == last[k];
+
+    // a copy of the line that the head has just left, whose entry still holds the old head
+    assign passed[k] = moved && valid[k] && front_pointer != 2'(k) && ring[k] == updated_ring && is_head[k];
+
     // entry state
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -256,7 +310,7 @@ module dre_ring_line_queue (
         if ((pop && (front_pointer == 2'(k) || skip[k])) || (retract && tail_pointer == 2'(k))) begin
           valid[k] <= 1'b0;
         end
-        if (mark_doomed && fresh_entry == 2'(k)) begin
+        if ((mark_doomed && fresh_entry == 2'(k)) || passed[k]) begin
           doomed[k] <= 1'b1;
         end
         if (discard && ring[k] == discard_ring) begin
@@ -269,43 +323,94 @@ module dre_ring_line_queue (
     end
   end
 
-  // a line that is not its ring's head and has no line of its ring ahead can only be dropped, so it is marked now
+  // A line that is not its ring's head can become the head only by the extraction of the
+  // line before it, so without that line queued ahead of it, it is marked for dropping now.
+  // Before the base line, only a queued last line that is already the head is seen, since
+  // the wrap is not compared line by line.
   assign fresh_ring = ring[fresh_entry];
+  assign fresh_line = line[fresh_entry];
   assign fresh_head = updated && updated_ring == fresh_ring ? updated_address : head_known[fresh_entry] ? address[fresh_entry] : read_address;
+  assign fresh_base = fresh_line == read_base;
 
   always_comb begin
     fresh_other = 1'b0;
     for (int k = 0; k < ENTRIES; k++) begin
-      if (fresh_entry != 2'(k) && live[k] && ring[k] == fresh_ring) begin
+      if (fresh_entry != 2'(k) && live[k] && ring[k] == fresh_ring && (fresh_base ? at_last[k] : line_next[k] == fresh_line)) begin
         fresh_other = 1'b1;
       end
     end
   end
 
-  assign fresh_doomed = !enable[fresh_ring] || stale[fresh_entry] || (line[fresh_entry] != fresh_head && !fresh_other);
+  assign fresh_doomed = !enable[fresh_ring] || stale[fresh_entry] || (fresh_line != fresh_head && !fresh_other);
   assign mark_doomed = fresh && valid[fresh_entry] && front_pointer != fresh_entry && fresh_doomed;
 
-  // doomed entries right behind the front leave with it
+  // Doomed entries right behind the front leave with it, unless a line may enter there now.
+  // When the front moves its ring's head, copies of the line it leaves go as well. Both
+  // chains are ready before the late head move selects one.
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_drop
+    assign droppable[k] = (doomed[k] || passed[k]) && !reserved[k];
+    assign duplicate[k] = valid[k] && ring[k] == front_ring && is_head[k] && !reserved[k];
+  end
+
   always_comb begin
-    skip = '0;
-    skipped = '0;
+    skip_staying = '0;
+    skipped_staying = '0;
+    skip_moving = '0;
+    skipped_moving = '0;
     for (int step = 1; step < ENTRIES; step++) begin
-      if (3'(step) < count_kept && doomed[front_pointer + 2'(step)] && skipped == 2'(step - 1)) begin
-        skip[front_pointer + 2'(step)] = 1'b1;
-        skipped = 2'(step);
+      if (3'(step) < count_kept && droppable[front_pointer + 2'(step)] && skipped_staying == 2'(step - 1)) begin
+        skip_staying[front_pointer + 2'(step)] = 1'b1;
+        skipped_staying = 2'(step);
+      end
+      if (3'(step) < count_kept && (droppable[front_pointer + 2'(step)] || duplicate[front_pointer + 2'(step)]) && skipped_moving == 2'(step - 1)) begin
+        skip_moving[front_pointer + 2'(step)] = 1'b1;
+        skipped_moving = 2'(step);
       end
     end
   end
 
-  assign popped_front = front_pointer + 2'd1 + skipped;
+  assign skip = front_advance ? skip_moving : skip_staying;
 
   // pointers
-  assign count_next = count_kept + 3'(push) - (pop ? 3'd1 + 3'(skipped) : 3'd0);
-  assign front_pointer_next = pop ? popped_front : front_pointer;
+  // Everything that follows a pop is prepared for both chains and for no pop, and the
+  // late pop, head move and push only select among the results.
+  assign grow = in_valid && !crowded;
+  assign popped_staying = front_pointer + 2'd1 + skipped_staying;
+  assign popped_moving = front_pointer + 2'd1 + skipped_moving;
+  assign count_staying = count_kept + 3'(grow) - 3'd1 - 3'(skipped_staying);
+  assign count_moving = count_kept + 3'(grow) - 3'd1 - 3'(skipped_moving);
+  assign count_kept_grown = count_kept + 3'(grow);
+
+  always_comb begin
+    if (!pop) begin
+      front_pointer_next = front_pointer;
+      count_next = count_kept_grown;
+    end else if (front_advance) begin
+      front_pointer_next = popped_moving;
+      count_next = count_moving;
+    end else begin
+      front_pointer_next = popped_staying;
+      count_next = count_staying;
+    end
+  end
 
   // ring of the entry that becomes the front on a pop, which may be entering now
-  assign popped_front_entering = push && push_target == popped_front;
-  assign popped_front_same_ring = popped_front_entering ? in_ring == front_ring : ring[popped_front] == front_ring;
+  assign same_staying = ring[popped_staying] == front_ring;
+  assign same_moving = ring[popped_moving] == front_ring;
+  assign same_staying_entering = push_target == popped_staying ? in_ring == front_ring : same_staying;
+  assign same_moving_entering = push_target == popped_moving ? in_ring == front_ring : same_moving;
+
+  always_comb begin
+    if (front_advance) begin
+      popped_front_same_ring = push ? same_moving_entering : same_moving;
+    end else begin
+      popped_front_same_ring = push ? same_staying_entering : same_staying;
+    end
+  end
+
+  // the entering line is the next front
+  assign target_is_front = push_target == front_pointer;
+  assign target_is_next = !pop ? target_is_front : front_advance ? push_target == popped_moving : push_target == popped_staying;
 
   // the front selects come straight from flip-flops, ahead of the macro output they steer
   always_ff @(posedge clk) begin
@@ -322,13 +427,13 @@ module dre_ring_line_queue (
       tail_missing <= 1'b0;
     end else begin
       front_pointer <= front_pointer_next;
-      back_pointer <= push_target + 2'(push);
+      back_pointer <= crowded ? back_pointer : push_target + 2'(grow);
       count <= count_next;
       count_full <= count_next == 3'(ENTRIES);
       fresh <= push;
       fresh_entry <= push_target;
-      front_fresh <= push && push_target == front_pointer_next;
-      front_use_read <= push && push_target == front_pointer_next && !(updated && in_ring == updated_ring);
+      front_fresh <= push && target_is_next;
+      front_use_read <= push && target_is_next && !(updated && in_ring == updated_ring);
       tail_missing <= mark_doomed && enable[fresh_ring] && !stale[fresh_entry];
       front_use_update <= update && (!pop || popped_front_same_ring);
     end

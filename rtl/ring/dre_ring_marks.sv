@@ -54,6 +54,7 @@ module dre_ring_marks (
     logic picked;
     logic consume;
     logic clear;
+    logic dropped;
     logic set_read;
 
     assign last_hit = last_ring == 6'(r);
@@ -64,7 +65,10 @@ module dre_ring_marks (
     // a head line left where it was, after its READ was skipped for a queued copy
     assign consume = stayed && last_hit && read_owed[r];
 
-    assign set_read = (full_drop && full_drop_ring == 6'(r) && enable[r]) || (tail_missing && tail_missing_ring == 6'(r)) || (missing && last_hit) || consume;
+    // a dropped line asks for the head only while a READ is owed, since otherwise the
+    // READ of the head move is still on its way and a second one returns a duplicate
+    assign dropped = (tail_missing && tail_missing_ring == 6'(r)) || (missing && last_hit);
+    assign set_read = (full_drop && full_drop_ring == 6'(r) && enable[r]) || (dropped && read_owed[r]) || consume;
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin

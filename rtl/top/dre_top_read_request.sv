@@ -9,6 +9,8 @@ module dre_top_read_request (
   input  logic [3:0][2:0]  rdq_buffer,
   input  logic [3:0][1:0]  rdq_reason,
   output logic [3:0]       rdq_credit,
+  input  logic [3:0]       rsp_valid,
+  input  logic [3:0]       response_sent,
   output logic             lnk_rd_req_valid,
   input  logic             lnk_rd_req_ready,
   output logic [51:0]      lnk_rd_req_data
@@ -19,6 +21,10 @@ module dre_top_read_request (
   logic [3:0][1:0]       read_pointer;
   logic [3:0][2:0]       queue_count;
   logic [3:0]            queue_filled;
+  logic [3:0][3:0]       responses_ahead;
+  logic [3:0][3:0][3:0]  entry_wait;
+  logic [3:0][3:0]       head_wait;
+  logic [3:0]            queue_ready;
   logic [3:0][46:0]      queue_head;
   logic [1:0]            last_bank;
   logic [1:0]            chosen_bank;
@@ -32,12 +38,29 @@ module dre_top_read_request (
   logic                  skid_full;
   logic                  send;
   logic [51:0]           skid_request;
+  logic                  port_open;
+  logic                  port_clk;
+
+  // responses of each bank that entered the merge and were not yet seen to leave
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      responses_ahead <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        responses_ahead[bank] <= responses_ahead[bank] + 4'(rsp_valid[bank]) - 4'(response_sent[bank]);
+      end
+    end
+  end
 
   // per-bank queues
+  // A request may leave only after every response that its bank sent before it has
+  // left on lnk_snp_rsp. Otherwise a refetch could reach the link ahead of the
+  // response to the snoop that caused it, and get data older than the write.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     for (genvar slot = 0; slot < 4; slot++) begin : g_slot
       logic        entry_clk;
       logic [46:0] entry;
+      logic [3:0]  wait_count;
 
       dre_clock_gate u_entry_gate (
         .clk         (clk),
@@ -50,10 +73,21 @@ module dre_top_read_request (
         entry <= {rdq_reason[bank], rdq_buffer[bank], rdq_line[bank]};
       end
 
+      always_ff @(posedge clk) begin
+        if (rdq_valid[bank] && write_pointer[bank] == 2'(slot)) begin
+          wait_count <= responses_ahead[bank] - 4'(response_sent[bank]);
+        end else if (response_sent[bank] && wait_count != 4'd0) begin
+          wait_count <= wait_count - 4'd1;
+        end
+      end
+
       assign queue_entry[bank][slot] = entry;
+      assign entry_wait[bank][slot] = wait_count;
     end
 
     assign queue_filled[bank] = queue_count[bank] != 3'd0;
+    assign head_wait[bank] = entry_wait[bank][read_pointer[bank]];
+    assign queue_ready[bank] = queue_filled[bank] && (head_wait[bank] == 4'd0 || (head_wait[bank] == 4'd1 && response_sent[bank]));
     assign queue_head[bank] = queue_entry[bank][read_pointer[bank]];
   end
 
@@ -62,16 +96,16 @@ module dre_top_read_request (
     grant = '0;
     chosen_bank = last_bank;
     for (int step = 4; step >= 1; step--) begin
-      if (queue_filled[2'(last_bank + 2'(step))]) begin
+      if (queue_ready[2'(last_bank + 2'(step))]) begin
         chosen_bank = 2'(last_bank + 2'(step));
       end
     end
-    grant[chosen_bank] = queue_filled[chosen_bank];
+    grant[chosen_bank] = queue_ready[chosen_bank];
   end
 
   assign chosen_entry = queue_head[chosen_bank];
 
-  assign load_valid = |queue_filled;
+  assign load_valid = |queue_ready;
   assign load_request = {chosen_entry[46:45], generation, chosen_bank, chosen_entry[44:42], chosen_entry[41:0]};
 
   // ready port register
@@ -126,18 +160,27 @@ module dre_top_read_request (
   end
 
   // request port register
+  // The ready pin reaches only its own flop, the valid flop and the enable of the
+  // data gate, so the data bits load without a hold select on the pin's path.
+  assign port_open = lnk_rd_req_ready || !lnk_rd_req_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_pin_n) begin
       lnk_rd_req_valid <= 1'b0;
-    end else if (lnk_rd_req_ready || !lnk_rd_req_valid) begin
+    end else if (port_open) begin
       lnk_rd_req_valid <= skid_full || load_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lnk_rd_req_ready || !lnk_rd_req_valid) begin
-      lnk_rd_req_data <= skid_full ? skid_request : load_request;
-    end
+  dre_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_open),
+    .scan_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    lnk_rd_req_data <= skid_full ? skid_request : load_request;
   end
 
 endmodule

@@ -8,7 +8,7 @@ module dre_top_reset (
   output logic       top_rst_n,
   output logic [3:0] bank_rst_n,
   output logic       ring_rst_n,
-  output logic       apb_reset_in_clk_n,
+  output logic       both_reset_n,
   output logic       clk_handshake_hold,
   output logic       apb_handshake_hold
 );
@@ -20,6 +20,8 @@ module dre_top_reset (
   logic clk_reset_in_apb;
   logic clk_reset_echo;
   logic clk_reset_echo_in_clk;
+  logic apb_reset_in_clk_n;
+  logic both_pins_n;
 
   // clk domain
   dre_sync u_rst_sync (
@@ -31,9 +33,23 @@ module dre_top_reset (
 
   assign clk_reset_n = test_mode ? rst_n : rst_synchronized_n;
 
+  // partition reset registers
+  // The six registers carry the same value and are kept apart so that each can sit beside
+  // the logic that it resets. Without keep, synthesis merges them into one flop.
+  (* keep *)
   always_ff @(posedge clk) begin
     top_rst_n <= clk_reset_n;
-    bank_rst_n <= {4{clk_reset_n}};
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_rst_n[bank] <= clk_reset_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     ring_rst_n <= clk_reset_n;
   end
 
@@ -86,6 +102,19 @@ module dre_top_reset (
     .reset    (1'b0),
     .async_in (apb_reset_n),
     .sync_out (apb_reset_in_clk_n)
+  );
+
+  // both resets low together
+  // Taken from the pins, because the synchronized apb reset is released up to two apb_pclk
+  // periods late, and an rst_n falling in that time would clear the generation while the
+  // link still returns older reads.
+  assign both_pins_n = rst_n | apb_presetn;
+
+  dre_sync u_both_reset_sync (
+    .clk      (clk),
+    .reset    (1'b0),
+    .async_in (both_pins_n),
+    .sync_out (both_reset_n)
   );
 
   // handshake holds

@@ -15,7 +15,8 @@ module dre_top_snoop (
   input  logic [3:0]      rsp_valid,
   input  logic [3:0][7:0] rsp_id,
   input  logic [3:0]      rsp_hit,
-  input  logic [3:0]      rsp_pending
+  input  logic [3:0]      rsp_pending,
+  output logic [3:0]      response_sent
 );
 
   localparam int QUEUE_DEPTH = 9;
@@ -25,10 +26,10 @@ module dre_top_snoop (
   logic        request_ready_seen;
   logic        request_valid;
   logic        distribution_clk;
-  logic [9:0]  selected_response;
+  logic [11:0] selected_response;
   logic        merged_valid;
-  logic [9:0]  merged_response;
-  logic [9:0]  response_queue [QUEUE_DEPTH];
+  logic [11:0] merged_response;
+  logic [11:0] response_queue [QUEUE_DEPTH];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
   logic [3:0]  queue_count;
@@ -41,13 +42,17 @@ module dre_top_snoop (
   logic [3:0]  load_read_pointer;
   logic [3:0]  load_count;
   logic        load_valid;
-  logic [9:0]  load_response;
+  logic [11:0] load_response;
   logic        ready_seen;
   logic        valid_seen;
+  logic [1:0]  bank_seen;
   logic        skid_loaded;
   logic        skid_full;
   logic        send;
-  logic [9:0]  skid_response;
+  logic [11:0] skid_response;
+  logic        port_open;
+  logic        port_clk;
+  logic [1:0]  port_bank;
   logic [3:0]  outstanding;
   logic [4:0]  committed;
 
@@ -83,12 +88,12 @@ module dre_top_snoop (
     snp_id <= request_data[49:42];
   end
 
-  // response merge
+  // response merge, with the bank kept beside each response
   always_comb begin
     selected_response = '0;
     for (int bank = 0; bank < 4; bank++) begin
       if (rsp_valid[bank]) begin
-        selected_response = selected_response | {rsp_pending[bank], rsp_hit[bank], rsp_id[bank]};
+        selected_response = selected_response | {2'(bank), rsp_pending[bank], rsp_hit[bank], rsp_id[bank]};
       end
     end
   end
@@ -128,6 +133,7 @@ module dre_top_snoop (
   always_ff @(posedge clk) begin
     ready_seen <= lnk_snp_rsp_ready;
     valid_seen <= lnk_snp_rsp_valid;
+    bank_seen <= port_bank;
   end
 
   // skid register
@@ -168,18 +174,32 @@ module dre_top_snoop (
   end
 
   // response port register
+  // The ready pin reaches only its own flop, the valid flop and the enable of the
+  // data gate, so the data bits load without a hold select on the pin's path.
+  assign port_open = lnk_snp_rsp_ready || !lnk_snp_rsp_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !rst_pin_n) begin
       lnk_snp_rsp_valid <= 1'b0;
-    end else if (lnk_snp_rsp_ready || !lnk_snp_rsp_valid) begin
+    end else if (port_open) begin
       lnk_snp_rsp_valid <= skid_full || load_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lnk_snp_rsp_ready || !lnk_snp_rsp_valid) begin
-      lnk_snp_rsp_data <= skid_full ? skid_response : load_response;
-    end
+  dre_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_open),
+    .scan_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    {port_bank, lnk_snp_rsp_data} <= skid_full ? skid_response : load_response;
+  end
+
+  // responses seen to leave, by bank
+  for (genvar bank = 0; bank < 4; bank++) begin : g_sent
+    assign response_sent[bank] = valid_seen && ready_seen && bank_seen == 2'(bank);
   end
 
   // request ready

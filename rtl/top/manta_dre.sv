@@ -39,7 +39,7 @@ module manta_dre (
   logic       top_rst_n;
   logic [3:0] bank_rst_n;
   logic       ring_rst_n;
-  logic       apb_reset_in_clk_n;
+  logic       both_reset_n;
   logic       clk_handshake_hold;
   logic       apb_handshake_hold;
   logic [2:0] generation;
@@ -52,6 +52,7 @@ module manta_dre (
   logic [3:0][7:0]   rsp_id;
   logic [3:0]        rsp_hit;
   logic [3:0]        rsp_pending;
+  logic [3:0]        response_sent;
   logic [3:0]        rdq_valid;
   logic [3:0][41:0]  rdq_line;
   logic [3:0][2:0]   rdq_buffer;
@@ -125,7 +126,7 @@ module manta_dre (
     .top_rst_n          (top_rst_n),
     .bank_rst_n         (bank_rst_n),
     .ring_rst_n         (ring_rst_n),
-    .apb_reset_in_clk_n (apb_reset_in_clk_n),
+    .both_reset_n       (both_reset_n),
     .clk_handshake_hold (clk_handshake_hold),
     .apb_handshake_hold (apb_handshake_hold)
   );
@@ -134,14 +135,14 @@ module manta_dre (
     .clk                (clk),
     .clk_reset_n        (clk_reset_n),
     .top_rst_n          (top_rst_n),
-    .apb_reset_in_clk_n (apb_reset_in_clk_n),
+    .both_reset_n       (both_reset_n),
     .generation         (generation)
   );
 
   // link ports
-  // The raw rst_n pin clears the port valid and ready flops from the first edge
-  // after it falls. The synchronized reset reaches the rest of the top two edges
-  // later, and the transfers taken in between are lost in that reset.
+  // The raw rst_n pin clears the port valid and ready flops from the first edge after
+  // it falls, and top_rst_n holds them until three edges after it rises, so they are
+  // released synchronously. Transfers taken before the rest of the top is reset are lost.
   dre_top_snoop u_snoop (
     .clk               (clk),
     .rst_n             (top_rst_n),
@@ -159,7 +160,8 @@ module manta_dre (
     .rsp_valid         (rsp_valid),
     .rsp_id            (rsp_id),
     .rsp_hit           (rsp_hit),
-    .rsp_pending       (rsp_pending)
+    .rsp_pending       (rsp_pending),
+    .response_sent     (response_sent)
   );
 
   assign lnk_snp_rsp_data = {6'd0, snoop_response};
@@ -175,6 +177,8 @@ module manta_dre (
     .rdq_buffer       (rdq_buffer),
     .rdq_reason       (rdq_reason),
     .rdq_credit       (rdq_credit),
+    .rsp_valid        (rsp_valid),
+    .response_sent    (response_sent),
     .lnk_rd_req_valid (lnk_rd_req_valid),
     .lnk_rd_req_ready (lnk_rd_req_ready),
     .lnk_rd_req_data  (read_request)

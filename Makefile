@@ -5,5 +5,7 @@ all: test
 -include model/model.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/signoff.mk
+-include dft/dft.mk
 
 test: bench-lint model-test

@@ -20,7 +20,7 @@
       "+test=backpressure",
       "+test=reset_clk",
       "+test=reset_apb",
-      "+test=registers",
+      "+test=registers +verilator+rand+reset+2",
       "+test=ecc",
       "+test=races"
     ]

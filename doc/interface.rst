@@ -182,6 +182,10 @@ Read request
 
 A read request can wait for the response to an earlier snoop (see Where requests
 meet), so the link must accept snoop responses without waiting for a read request.
+A host write that causes a snoop completes only once the link has taken that snoop's
+response, so the data for a read transferred before then can be the line as it was
+before the write. Every refetch (``reason`` = 0) follows, one for one, a response
+with ``hit`` or ``pending`` = 1 for its line or an uncorrectable error in its copy.
 
 The link returns exactly one read data transfer for every read request, in any
 order, with the request's tag. The data is the memory content at some time between
@@ -331,7 +335,7 @@ Each row gives the outcome where two requests meet on one address or resource.
    * - Read request of a line whose snoop has been accepted and not yet answered
      - The read request is transferred at a later edge than the snoop's response, however long ``lnk_snp_rsp_ready`` stays 0, unless that response has ``pending`` = 1. Such a read's data is used at most once and never installed, and the line is read again after the response. A refetch therefore never reaches the link ahead of the response to the snoop that caused it.
    * - Eviction of a held line
-     - Only lines that are not a ring's head line, have no pending refetch and no outstanding read are evicted. The engine drops them silently and answers a later snoop to them with ``hit`` = 0.
+     - Only lines that are not a ring's head line, have no pending refetch and no outstanding read are evicted. The engine drops them silently and answers a later snoop to them with ``hit`` = 0, including a snoop accepted once the read request of the line that takes the way has been transferred.
    * - Two lines of one ring in flight
      - They may return in any order. Each copy is checked against the head when it is extracted, so descriptors leave in ring order. A copy of a line that is not the head line is dropped, and the line is read from the cache when the head reaches it.
    * - Ring disabled while lines of it are in flight

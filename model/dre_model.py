@@ -86,6 +86,23 @@ SNOOP_OUTCOMES = {
 }
 
 
+def choose_victim(valid, pending, reserved, head, pointer):
+    """Way for an install into a set, or None; each argument but pointer has one flag per way.
+
+    A way whose refetch is pending keeps its tag entry, so it is never chosen, even
+    though its line is not valid.
+    """
+    ways = len(valid)
+    for way in range(ways):
+        if not valid[way] and not pending[way] and not reserved[way]:
+            return way
+    for step in range(ways):
+        way = (pointer + step) % ways
+        if valid[way] and not head[way] and not pending[way] and not reserved[way]:
+            return way
+    return None
+
+
 def snoop_response(snoop_id, line_state):
     hit, pending = SNOOP_OUTCOMES[line_state]
     return (snoop_id & 0xFF) | (hit << 8) | (pending << 9)
@@ -109,6 +126,7 @@ class Ring:
     head_line: int = 0
     head_slot: int = 0
     phase: int = 1
+    head_reads: list = field(default_factory=list)
 
     def enable(self):
         if self.enabled:
@@ -119,6 +137,7 @@ class Ring:
         self.head_line = 0
         self.head_slot = 0
         self.phase = 1
+        self.head_reads = [self.base]
 
     def disable(self):
         self.enabled = False
@@ -137,6 +156,8 @@ class Ring:
             if self.head_line == self.size:
                 self.head_line = 0
                 self.phase ^= 1
+            # a copy of the new head line may have arrived and been dropped already
+            self.head_reads.append(self.head_address())
 
     def offer(self, line, line_data):
         """Descriptors delivered from one copy of a line, in ring order."""
@@ -155,6 +176,26 @@ class Ring:
     def ctrl_value(self):
         return (int(self.enabled) | (self.head_slot << 1) | (self.phase << 3)
                 | ((self.head_line & 0xFFF) << 16))
+
+
+class SnoopOrder:
+    """Order of snoop responses and read requests of one line at the link."""
+
+    def __init__(self):
+        self.waiting = {}
+
+    def snoop(self, snoop_id, line):
+        self.waiting[snoop_id] = [line, False]
+
+    def read(self, line):
+        for entry in self.waiting.values():
+            if entry[0] == line:
+                entry[1] = True
+
+    def response(self, snoop_id, pending):
+        line, read_before = self.waiting.pop(snoop_id)
+        if read_before and not pending:
+            raise ProtocolError(f"read of line {line:#x} left before the response to snoop {snoop_id:#x}")
 
 
 class Credits:
@@ -197,6 +238,18 @@ class Engine:
             ring.disable()
         self.credits.reset()
         self.generation = 0 if apb_too else (self.generation + 1) % 8
+
+    def reset_apb(self):
+        """apb_presetn alone: the clk domain, the generation included, goes on unchanged."""
+
+    def credit_returned(self):
+        # dsc_credit counts for nothing while rst_n is low
+        if not self.clk_in_reset:
+            self.credits.give()
+
+    def read_data_accepted(self, tag):
+        """Read data is used only when its tag carries the current generation."""
+        return decode_tag(tag)[0] == self.generation
 
     def count_ecc(self, corrected=0, uncorrectable=0):
         self.corrected = min(self.corrected + corrected, 0xFFFF)

@@ -6,6 +6,8 @@ BENCH_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/r
 BENCH_TESTS := workload single_ring many_rings snoop_burst line_burst out_of_order \
 	backpressure reset_clk reset_apb registers ecc races
 BENCH_PERIOD := 1.111
+# the registers run starts from random flip-flop and macro contents, as at power-up
+BENCH_RANDOM_START := registers
 BENCH_THREADS := 4
 BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps --top-module $(BENCH_TOP)
 
@@ -31,7 +33,9 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	for test in $(BENCH_TESTS); do \
 		log=$(BENCH_DIR)/$$test.log; \
 		start=$$(date +%s%N); \
-		timeout 120 $(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		start_args=""; \
+		case " $(BENCH_RANDOM_START) " in *" $$test "*) start_args="+verilator+rand+reset+2";; esac; \
+		timeout 120 $(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$test $$start_args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 		last=$$(grep -v "^- " $$log | tail -n 1); \
 		if grep -q "BENCH FAIL" $$log || [ "$$last" != "BENCH PASS" ]; then \

@@ -24,6 +24,8 @@ module manta_dre_tb;
   localparam line_t REGION_A = line_t'(48'h5A3C_0000_0000 >> 6);
   localparam line_t REGION_B = REGION_A + 42'h4_0000;
   localparam line_t REGION_C = REGION_A + 42'h8_0000;
+  // a region low in the address space, so that the high line address bits are also 0
+  localparam line_t REGION_LOW = line_t'(48'h0012_3400_0000 >> 6);
 
   // clocks
   real period_ns = 1.111;
@@ -146,7 +148,7 @@ module manta_dre_tb;
   bit stale_hold = 1'b0;
   line_t slow_line = '1;
   int slow_latency = 0;
-  int rsp_ready_mode = 0;          // 0 held at 1, 1 random
+  int rsp_ready_mode = 0;          // 0 held at 1, 1 random, 2 held at 0
   int rd_req_ready_mode = 0;
   int snoop_gap_pct = 0;
   int data_gap_pct = 0;
@@ -157,6 +159,8 @@ module manta_dre_tb;
   bit snoop_burst_tag = 1'b0;
   bit snoop_hold = 1'b0;
   bit held_lines [line_t];
+  bit host_write_waits = 1'b0;     // a producer write completes when the link takes its snoop response
+  int credit_pulses_in_reset = 0;
 
   // rings as the bench sees them
   bit     ring_active [MAX_RINGS];
@@ -174,11 +178,13 @@ module manta_dre_tb;
 
   // link and port state
   logic [511:0] memory [line_t];
+  logic [511:0] write_waiting [line_t];
   bit directory [line_t];
   bit snoop_queued [line_t];
   int line_outstanding [line_t];
   int line_data_count [line_t];
   int line_hit_count [line_t];
+  int refetch_allowance [line_t];
   longint line_last_data [line_t];
   bit outstanding_tag [logic [7:0]];
   line_t range_base [$];
@@ -198,6 +204,9 @@ module manta_dre_tb;
     int          data_count;
     logic        seen;
     logic        burst;
+    logic        commits;
+    logic        read_before;
+    logic [1:0]  read_reason;
   } snoop_expect_t;
 
   typedef struct packed {
@@ -206,6 +215,8 @@ module manta_dre_tb;
     longint      request_edge;
     longint      due;
     logic        stale;
+    logic        frozen;
+    logic [511:0] data;
   } read_t;
 
   typedef struct packed {
@@ -247,6 +258,7 @@ module manta_dre_tb;
   bit reset_active = 1'b0;
   bit apb_reset_active = 1'b1;
   longint reset_rise_edge = 0;
+  longint reset_fall_edge = 0;
   bit snp_ready_up = 1'b1;
   bit dat_ready_up = 1'b1;
   bit offer_after_reset = 1'b0;
@@ -302,8 +314,28 @@ module manta_dre_tb;
     return 0;
   endfunction
 
+  function automatic logic [511:0] latest_line(line_t line);
+    if (write_waiting.exists(line)) begin
+      return write_waiting[line];
+    end
+    return memory_line(line);
+  endfunction
+
   // a write to a line the engine may hold queues a snoop for it
+  // With host_write_waits the write completes only when the link takes the snoop's
+  // response, and a read issued before that returns the old line, as a link that does
+  // not block such reads may do.
   function automatic void host_write(line_t line, logic [511:0] data);
+    if (write_waiting.exists(line)) begin
+      write_waiting[line] = data;
+      return;
+    end
+    if (host_write_waits && directory.exists(line)) begin
+      directory.delete(line);
+      write_waiting[line] = data;
+      snoop_queue.push_back('{line: line, from_producer: 1'b1, burst: snoop_burst_tag});
+      return;
+    end
     memory[line] = data;
     if (directory.exists(line)) begin
       directory.delete(line);
@@ -320,7 +352,7 @@ module manta_dre_tb;
     line_t line;
     index = produced[r];
     line = ring_base[r] + line_t'(32'((index / 4) % ring_size[r]));
-    data = memory_line(line);
+    data = latest_line(line);
     for (int k = 0; k < count; k++) begin
       data[128 * ((index + k) % 4) +: 128] = descriptor(r, ring_session[r], index + k, ring_size[r]);
       write_edge[r][(index + k) % HISTORY] = cycle;
@@ -364,13 +396,19 @@ module manta_dre_tb;
     end else begin
       generation = (generation + 1) % 8;
     end
+    reset_fall_edge = cycle;
     snoop_queue.delete();
     snoop_expect.delete();
     snoop_queued.delete();
+    foreach (write_waiting[line]) begin
+      memory[line] = write_waiting[line];
+    end
+    write_waiting.delete();
     directory.delete();
     line_outstanding.delete();
     line_data_count.delete();
     line_hit_count.delete();
+    refetch_allowance.delete();
     line_last_data.delete();
     pending_checks.delete();
     range_base.delete();
@@ -426,7 +464,7 @@ module manta_dre_tb;
     if (!lnk_rd_dat_ready) begin
       fail("lnk_rd_dat_ready is 0 outside reset");
     end
-    if (rsp_ready_mode == 0 && !lnk_snp_req_ready) begin
+    if (rsp_ready_mode == 0 && cycle - rsp_ready_low_edge > 4 && !lnk_snp_req_ready) begin
       fail("lnk_snp_req_ready fell while lnk_snp_rsp_ready is held at 1");
     end
   endfunction
@@ -444,7 +482,10 @@ module manta_dre_tb;
       covered: count_of(line_outstanding, line) > 0,
       data_count: count_of(line_data_count, line),
       seen: 1'b0,
-      burst: snoop_offer_burst
+      burst: snoop_offer_burst,
+      commits: write_waiting.exists(line),
+      read_before: 1'b0,
+      read_reason: 2'd0
     });
     if (snoop_offer_from_producer) begin
       snoop_queued.delete(line);
@@ -517,6 +558,22 @@ module manta_dre_tb;
       fail($sformatf("snoop response bits [15:10] are %h", lnk_snp_rsp_data[15:10]));
     end
     check_snoop_meaning(front, lnk_snp_rsp_data[8], lnk_snp_rsp_data[9]);
+    if (lnk_snp_rsp_data[8] || lnk_snp_rsp_data[9]) begin
+      refetch_allowance[front.line] = count_of(refetch_allowance, front.line) + 1;
+    end
+    if (lnk_rd_req_valid && lnk_rd_req_ready && lnk_rd_req_data[41:0] == front.line) begin
+      front.read_before = 1'b1;
+      front.read_reason = lnk_rd_req_data[51:50];
+    end
+    if (front.read_before && !lnk_snp_rsp_data[9]) begin
+      fail($sformatf("read request (reason %0d) for line %h reached the link before the response to snoop id %h, which has pending 0",
+                     front.read_reason, front.line, front.id));
+    end
+    if (front.commits && write_waiting.exists(front.line)) begin
+      memory[front.line] = write_waiting[front.line];
+      write_waiting.delete(front.line);
+      directory.delete(front.line);
+    end
     response_log.push_back('{line: front.line, hit: lnk_snp_rsp_data[8], pending: lnk_snp_rsp_data[9], edge_at: cycle});
     if (front.burst) begin
       burst_snoops++;
@@ -564,8 +621,22 @@ module manta_dre_tb;
     if (!line_in_epoch(line)) begin
       fail($sformatf("read request for line %h, which is in no ring configured since reset", line));
     end
-    if (line == ecc_watch_line && lnk_rd_req_data[51:50] == 2'd0) begin
-      ecc_refetch_seen = 1'b1;
+    // only a snoop answered with pending may see a read of its line before its response
+    foreach (snoop_expect[i]) begin
+      if (snoop_expect[i].line == line && !snoop_expect[i].read_before) begin
+        snoop_expect[i].read_before = 1'b1;
+        snoop_expect[i].read_reason = lnk_rd_req_data[51:50];
+      end
+    end
+    // a refetch follows a snoop answered with hit or pending, or an uncorrectable error
+    if (lnk_rd_req_data[51:50] == 2'd0) begin
+      if (line == ecc_watch_line) begin
+        ecc_refetch_seen = 1'b1;
+      end else if (count_of(refetch_allowance, line) == 0) begin
+        fail($sformatf("refetch of line %h before the link took a snoop response with hit or pending for it", line));
+      end else begin
+        refetch_allowance[line]--;
+      end
     end
     outstanding_tag[tag] = 1'b1;
     request.line = line;
@@ -579,6 +650,8 @@ module manta_dre_tb;
       request.due = cycle + 1000000;
     end
     request.stale = 1'b0;
+    request.frozen = write_waiting.exists(line);
+    request.data = memory_line(line);
     reads.push_back(request);
     directory[line] = 1'b1;
     line_outstanding[line] = count_of(line_outstanding, line) + 1;
@@ -810,7 +883,8 @@ module manta_dre_tb;
       observe_read_request();
       observe_read_data();
       observe_descriptor();
-      if (dsc_credit) begin
+      // the receiver cancels its credits at rst_n, and a pulse in reset counts for nothing
+      if (dsc_credit && !reset_active && snp_ready_up && dat_ready_up) begin
         credits_returned++;
       end
     end
@@ -869,7 +943,7 @@ module manta_dre_tb;
         reads.delete(index);
         data_offer_active = 1'b1;
         next_dat_valid = 1'b1;
-        next_dat_data = memory_line(data_offer.line);
+        next_dat_data = data_offer.frozen ? data_offer.data : memory_line(data_offer.line);
         next_dat_tag = data_offer.tag;
       end
     end
@@ -892,6 +966,9 @@ module manta_dre_tb;
     if (next_credit) begin
       credits_owed--;
     end
+    if (reset_active && cycle >= reset_fall_edge + 6 && cycle < reset_fall_edge + 6 + longint'(credit_pulses_in_reset)) begin
+      next_credit = 1'b1;
+    end
 
     // readies
     next_rsp_ready = 1'b1;
@@ -900,6 +977,9 @@ module manta_dre_tb;
         rsp_low_stretch = !rsp_low_stretch;
       end
       next_rsp_ready = !rsp_low_stretch && random_percent() < 75;
+    end
+    if (rsp_ready_mode == 2) begin
+      next_rsp_ready = 1'b0;
     end
     next_req_ready = 1'b1;
     if (rd_req_ready_mode == 1) begin
@@ -1341,7 +1421,7 @@ module manta_dre_tb;
     power_on();
     setup_page_rings(REGION_A, 16, 8);
     for (int k = 0; k < 4; k++) begin
-      ring_configure(16 + k, page_line(REGION_A, 64 * (k + 1)), 8);
+      ring_configure(16 + k, page_line(REGION_LOW, 64 * (k + 1)), 8);
       ring_enable(16 + k);
     end
     for (int r = 0; r < 20; r++) begin
@@ -1456,6 +1536,7 @@ module manta_dre_tb;
     latency_min = 2;
     latency_max = 150;
     spurious_snoop_pct = 3;
+    host_write_waits = 1'b1;
     for (int r = 0; r < 8; r++) begin
       start_producer(r, 30, 48, 1'b1);
     end
@@ -1475,6 +1556,7 @@ module manta_dre_tb;
     latency_max = 90;
     rsp_ready_mode = 1;
     rd_req_ready_mode = 1;
+    host_write_waits = 1'b1;
     snoop_gap_pct = 30;
     data_gap_pct = 30;
     credit_mode = 1;
@@ -1514,6 +1596,48 @@ module manta_dre_tb;
         fail("traffic never had enough reads outstanding for the reset");
       end
     end
+  endtask
+
+  // no ring may read or deliver before software enables it; the read and descriptor
+  // checks fail on any line or ring that was not configured and enabled since the reset
+  task automatic expect_rings_silent(int cycles);
+    longint delivered_mark;
+    delivered_mark = total_delivered;
+    wait_cycles(cycles);
+    if (post_reset_requests != 0 || total_delivered != delivered_mark) begin
+      fail($sformatf("%0d read requests and %0d descriptors with no ring enabled",
+                     post_reset_requests, total_delivered - delivered_mark));
+    end
+    for (int r = 0; r < MAX_RINGS; r++) begin
+      apb_expect(ring_register(r, 12), 32'hFFFF_FFFF, 32'h0);
+    end
+  endtask
+
+  task automatic clk_reset_pulse(int low_cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(low_cycles);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  // credits held back until every one is outstanding, then rst_n with credit pulses inside it
+  task automatic reset_with_credits_out(int low_cycles, int pulses);
+    int waited;
+    credit_mode = 2;
+    waited = 0;
+    while (credits_sent - credits_returned < CREDITS) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("only %0d descriptor credits outstanding before the reset", credits_sent - credits_returned));
+      end
+    end
+    wait_cycles(20);
+    credit_pulses_in_reset = pulses;
+    clk_reset_pulse(low_cycles);
+    credit_pulses_in_reset = 0;
   endtask
 
   task automatic check_registers_after_clk_reset(int rings);
@@ -1570,7 +1694,7 @@ module manta_dre_tb;
     apb_first_access_after_reset(ADDR_CTRL, CTRL_RESET);
     offer_after_reset = 1'b0;
     check_registers_after_clk_reset(8);
-    wait_cycles(50);
+    expect_rings_silent(300);
 
     // new rings elsewhere while the stale data comes back
     spurious_snoop_pct = 0;
@@ -1581,18 +1705,25 @@ module manta_dre_tb;
     wait_cycles(1500);
     wait_reads_outstanding(4);
 
-    // a reset of the shortest length (four apb_pclk cycles), with no access near it
-    @(negedge clk);
-    rst_n = 1'b0;
-    wait_cycles(37);
-    @(negedge clk);
-    rst_n = 1'b1;
-    wait_cycles(40);
+    // a reset of the shortest length (four apb_pclk cycles), with no access near it,
+    // all 16 credits outstanding and credits pulsed while the engine is in reset
+    reset_with_credits_out(37, 8);
     check_registers_after_clk_reset(8);
+    expect_rings_silent(100);
+
+    // 16 credits again and not one more, then traffic without a stall
     setup_page_rings(REGION_C, 4, 16);
     for (int r = 0; r < 4; r++) begin
       start_producer(r, 12, 64, 1'b1);
     end
+    while (credits_sent < CREDITS) begin
+      wait_cycles(1);
+      if (cycle - reset_rise_edge > 20000) begin
+        fail($sformatf("%0d descriptors after the reset with 16 credits", credits_sent));
+      end
+    end
+    wait_cycles(300);
+    credit_mode = 0;
     wait_cycles(1000);
     stop_producers();
     wait_drained(4000);
@@ -1609,13 +1740,15 @@ module manta_dre_tb;
     apb_expect(ring_register(r, 12), 32'h1, {31'b0, ring_active[r]});
   endtask
 
-  // reset_apb: apb_presetn alone while descriptors flow
+  // reset_apb: apb_presetn alone while descriptors flow, after a clk reset has moved the generation
   task automatic run_reset_apb();
     logic [31:0] rdata;
     logic error;
     bit aborted;
     longint delivered_mark;
     power_on();
+    clk_reset_pulse(40);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'(generation));
     setup_page_rings(REGION_A, 8, 16);
     for (int r = 0; r < 8; r++) begin
       start_producer(r, 24, 64, 1'b0);
@@ -1623,6 +1756,7 @@ module manta_dre_tb;
     apb_write(ADDR_CTRL, 32'h0000_0A03);
     apb_write(ADDR_ECC_INJECT, 32'h0000_0030);
     wait_cycles(500);
+    wait_reads_outstanding(8);
 
     // abandon an access that writes the value already there
     delivered_mark = total_delivered;
@@ -1643,7 +1777,7 @@ module manta_dre_tb;
     end
     apb_expect(ADDR_CTRL, 32'h0000_FF03, 32'h0000_0A03);
     apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0000_0030);
-    apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'(generation));
     for (int r = 0; r < 8; r++) begin
       check_ring_registers(r);
     end
@@ -1659,8 +1793,22 @@ module manta_dre_tb;
     apb_first_access_after_reset(ADDR_CTRL, 32'h0000_0A02);
     apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
     wait_cycles(800);
+
+    // rst_n with reads outstanding must still move the generation on, so their data is dropped
+    wait_reads_outstanding(6);
+    stale_hold = 1'b1;
+    clk_reset_pulse(40);
+    apb_expect(ADDR_GENERATION, 32'h7, 32'(generation));
+    setup_page_rings(REGION_B, 8, 16);
+    for (int r = 0; r < 8; r++) begin
+      start_producer(r, 24, 64, 1'b0);
+    end
+    wait_cycles(800);
     stop_producers();
     wait_drained(4000);
+    if (reads.size() != 0 || data_offer_active) begin
+      fail("stale reads were never taken");
+    end
     finish_pass();
   endtask
 
@@ -1677,8 +1825,7 @@ module manta_dre_tb;
     apb_expect(ADDR_ECC_INJECT, 32'hFFFF_FFFF, 32'h0);
     apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
     apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
-    apb_expect(ring_register(0, 12), 32'h1, 32'h0);
-    apb_expect(ring_register(63, 12), 32'h1, 32'h0);
+    expect_rings_silent(200);
     apb_expect_unmapped(12'h014);
     apb_expect_unmapped(12'h100);
     apb_expect_unmapped(12'h3FC);
@@ -2164,10 +2311,247 @@ module manta_dre_tb;
     end
   endtask
 
+  // a ring whose head line is held, brought into the cache
+  task automatic hold_head(int r, line_t line, int size, string what);
+    longint mark;
+    ring_configure(r, line, size);
+    mark = cycle;
+    ring_enable(r);
+    wait_request(line, 1, mark, 500, what);
+    wait_data_returned(line, 500, what);
+  endtask
+
+  // every fill buffer of bank 0 waits on a refetch whose read the link holds back
+  task automatic occupy_bank_zero(int first_ring, line_t region, string what);
+    line_t holder;
+    longint mark;
+    for (int j = 0; j < 4; j++) begin
+      hold_head(first_ring + j, region + line_t'(32'(4 * (16 + j))), 2, what);
+    end
+    wait_cycles(40);
+    mark = cycle;
+    for (int j = 0; j < 4; j++) begin
+      holder = region + line_t'(32'(4 * (16 + j)));
+      held_lines[holder] = 1'b1;
+      snoop_queue.push_back('{line: holder, from_producer: 1'b0, burst: 1'b0});
+    end
+    for (int j = 0; j < 4; j++) begin
+      wait_request(region + line_t'(32'(4 * (16 + j))), 0, mark, 300, what);
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic free_bank_zero(line_t region, int count);
+    for (int j = 0; j < count; j++) begin
+      release_line(region + line_t'(32'(4 * (16 + j))));
+    end
+  endtask
+
+  // a head line snooped while every fill buffer is busy keeps its way against a fetch
+  // into the same set, so that its refetch still finds its address. Another line's
+  // refetch, in a set that the refetch order reaches first, takes the first free buffer
+  // and leaves the next one to the fetch into the set.
+  task automatic race_pending_victim();
+    line_t region;
+    line_t head;
+    line_t intruder;
+    line_t first;
+    longint mark;
+    logic hit;
+    logic pending;
+    int step;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    for (int round = 0; round < 4; round++) begin
+      region = REGION_D + 42'h2_0000 + (line_t'(32'(round)) << 15);
+      head = region + line_t'(32'(4 * (3 + round)));
+      intruder = head + (line_t'(32'd4) << 12);
+      first = region + line_t'(32'(4 * 25));
+
+      // head line in a set whose other ways hold head lines of three more rings
+      hold_head(24, head, 2, "pending way head");
+      for (int k = 1; k < 4; k++) begin
+        hold_head(24 + k, head + (line_t'(32'(k)) << 12), 2, "pending way set fill");
+      end
+      hold_head(33, first, 2, "pending way first refetch");
+      ring_configure(32, intruder, 2);
+      write_descriptors(32, 4);
+      occupy_bank_zero(28, region, "pending way holders");
+
+      // the fetch into the set is queued before or after the snoops
+      mark = cycle;
+      if (round % 2 == 1) begin
+        ring_enable(32);
+      end
+      held_lines[first] = 1'b1;
+      snoop_queue.push_back('{line: first, from_producer: 1'b0, burst: 1'b0});
+      write_descriptors(24, 4);
+      wait_response(head, mark, 100, "pending way", hit, pending);
+      if (!hit || pending) begin
+        fail($sformatf("pending way round %0d: snoop to held head line answered hit %0d pending %0d", round, hit, pending));
+      end
+      if (round % 2 == 0) begin
+        ring_enable(32);
+      end
+      wait_cycles(30 + 7 * round);
+
+      // buffers come free two at a time, then one at a time, then all at once
+      step = round < 2 ? 2 : (round == 2 ? 1 : 4);
+      for (int j = step; j <= 4; j += step) begin
+        free_bank_zero(region, j);
+        wait_cycles(25);
+      end
+      release_line(first);
+      wait_delivered(32, 4, 1000, "pending way descriptors of the line fetched into the set");
+      wait_delivered(24, 4, 1000, "pending way descriptors of the snooped head line");
+      if (requests_for(head, 0, mark) != 1 || requests_for(intruder, 0, mark) != 0) begin
+        fail($sformatf("pending way round %0d: %0d refetches of the head line and %0d of the line fetched into its set",
+                       round, requests_for(head, 0, mark), requests_for(intruder, 0, mark)));
+      end
+      retire_rings(24, 10);
+      wait_drained(3000);
+    end
+  endtask
+
+  // the next line of a ring is refetched at once while the head line's refetch
+  // waits for a fill buffer, and no further write comes
+  task automatic race_window_first();
+    line_t region;
+    line_t head;
+    longint mark;
+    apb_write(ADDR_CTRL, 32'h0000_0401);
+    for (int round = 0; round < 2; round++) begin
+      region = REGION_D + 42'h4_0000 + (line_t'(32'(round)) << 15);
+      head = region + line_t'(32'(4 * (5 + round)));
+      ring_configure(24, head, 2);
+      mark = cycle;
+      ring_enable(24);
+      wait_request(head, 1, mark, 500, "window first READ of the head line");
+      wait_request(head + 1, 2, mark, 500, "window first window FETCH of the next line");
+      wait_data_returned(head + 1, 500, "window first");
+      occupy_bank_zero(28, region, "window first holders");
+
+      // both lines written once
+      mark = cycle;
+      write_descriptors(24, 4);
+      write_descriptors(24, 4);
+      wait_request(head + 1, 0, mark, 300, "window first refetch of the next line");
+      wait_cycles(150 + 40 * round);
+      if (delivered[24] != 0) begin
+        fail("window first: descriptors delivered while the head line's refetch waits");
+      end
+      free_bank_zero(region, 4);
+      wait_delivered(24, 8, 1500, "window first descriptors of the head and next lines");
+      retire_rings(24, 1);
+      retire_rings(28, 4);
+      wait_drained(3000);
+    end
+  endtask
+
+  // the link holds back a snoop response while it takes read requests, and returns the
+  // line from before the write for a read taken ahead of that response
+  task automatic race_response_order();
+    line_t head;
+    longint mark;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    for (int round = 0; round < 2; round++) begin
+      head = REGION_D + 42'h5_0000 + line_t'(32'(round * 4 + 1));
+      hold_head(24, head, 2, "response order head");
+      wait_cycles(40);
+      host_write_waits = 1'b1;
+      rsp_ready_mode = 2;
+      mark = cycle;
+      write_descriptors(24, 4);
+      wait_cycles(20 + 20 * round);
+      rsp_ready_mode = 0;
+      wait_delivered(24, 4, 1000, "response order descriptors written while the response waited");
+      host_write_waits = 1'b0;
+      if (requests_for(head, 0, mark) == 0) begin
+        fail("response order: the snooped head line was delivered without a refetch");
+      end
+      retire_rings(24, 1);
+      wait_drained(3000);
+    end
+  endtask
+
+  // an evicted line answers a snoop with a miss from the moment its way is given away,
+  // while the read of the line that takes the way is still outstanding
+  task automatic race_eviction();
+    line_t base;
+    line_t intruder;
+    longint mark;
+    logic hit;
+    logic pending;
+    int misses;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    for (int bank = 0; bank < 4; bank++) begin
+      base = REGION_D + 42'h6_0000 + line_t'(32'(4 * (9 + bank) + bank));
+      intruder = base + (line_t'(32'd4) << 12);
+
+      // four lines of one set held, then released by their rings
+      for (int k = 0; k < 4; k++) begin
+        hold_head(24 + k, base + (line_t'(32'(k)) << 12), 2, "eviction set fill");
+      end
+      retire_rings(24, 4);
+
+      // the READ of a fifth line takes one of the ways
+      ring_configure(28, intruder, 2);
+      held_lines[intruder] = 1'b1;
+      mark = cycle;
+      ring_enable(28);
+      wait_request(intruder, 1, mark, 500, "eviction READ");
+      wait_cycles(10);
+      mark = cycle;
+      for (int k = 0; k < 4; k++) begin
+        snoop_queue.push_back('{line: base + (line_t'(32'(k)) << 12), from_producer: 1'b0, burst: 1'b0});
+      end
+      misses = 0;
+      for (int k = 0; k < 4; k++) begin
+        wait_response(base + (line_t'(32'(k)) << 12), mark, 100, "eviction", hit, pending);
+        if (pending) begin
+          fail($sformatf("eviction in bank %0d: snoop to a held line answered pending", bank));
+        end
+        misses += hit ? 0 : 1;
+      end
+      if (misses != 1) begin
+        fail($sformatf("eviction in bank %0d: %0d of the four lines of the set answered a miss, expected the one evicted",
+                       bank, misses));
+      end
+      release_line(intruder);
+      wait_data_returned(intruder, 200, "eviction");
+      retire_rings(28, 1);
+      wait_drained(3000);
+
+      // the round-robin pointer has moved past the way that the first eviction filled
+      ring_configure(28, base + (line_t'(32'd5) << 12), 2);
+      held_lines[base + (line_t'(32'd5) << 12)] = 1'b1;
+      mark = cycle;
+      ring_enable(28);
+      wait_request(base + (line_t'(32'd5) << 12), 1, mark, 500, "second eviction READ");
+      wait_cycles(10);
+      mark = cycle;
+      snoop_queue.push_back('{line: intruder, from_producer: 1'b0, burst: 1'b0});
+      wait_response(intruder, mark, 100, "second eviction", hit, pending);
+      if (!hit) begin
+        fail($sformatf("eviction in bank %0d: the second eviction in the set took the way that the first one filled", bank));
+      end
+      release_line(base + (line_t'(32'd5) << 12));
+      retire_rings(28, 1);
+      wait_drained(3000);
+    end
+  endtask
+
   task automatic run_races();
     power_on();
     latency_min = 8;
     latency_max = 8;
+    race_pending_victim();
+    race_window_first();
+    latency_min = LINK_LATENCY;
+    latency_max = LINK_LATENCY;
+    race_response_order();
+    latency_min = 8;
+    latency_max = 8;
+    race_eviction();
     race_owed_read();
     race_head_request();
     race_last_buffer();

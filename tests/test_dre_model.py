@@ -172,3 +172,78 @@ def test_page_aligned_rings_spread_over_sets():
     heads = [(m.bank_of(page * 64), m.set_of(page * 64)) for page in range(16)]
     assert len(set(heads)) == 16
     assert {bank for bank, _ in heads} == {0}
+
+
+def load_cases(name):
+    return json.loads((CASES / name).read_text())["cases"]
+
+
+@pytest.mark.parametrize("case", load_cases("reset_sequences.json"), ids=lambda case: case["name"])
+def test_reset_sequence(case):
+    engine = m.Engine()
+    for step in case["steps"]:
+        action = step[0]
+        if action == "reset":
+            if step[1] == "apb":
+                engine.reset_apb()
+            else:
+                engine.reset_clk(apb_too=step[1] == "both")
+        elif action == "generation":
+            assert engine.read(m.ADDR_GENERATION) == (step[1], 0)
+        elif action == "data":
+            assert engine.read_data_accepted(m.encode_tag(step[1], 0, 0)) == step[2]
+        elif action == "enable":
+            ring = engine.rings[step[1]]
+            ring.base, ring.size = 0x40 * (step[1] + 1), 4
+            ring.enable()
+        elif action == "enabled":
+            assert engine.rings[step[1]].enabled == step[2]
+            assert engine.read(m.RING_FIRST + 16 * step[1] + 12)[0] & 1 == int(step[2])
+        elif action == "send":
+            for _ in range(step[1]):
+                engine.credits.send()
+        elif action == "send_fails":
+            with pytest.raises(m.ProtocolError):
+                engine.credits.send()
+        elif action in ("enter", "leave"):
+            setattr(engine, f"{step[1]}_in_reset", action == "enter")
+        elif action == "credit":
+            for _ in range(step[1]):
+                engine.credit_returned()
+        elif action == "credits":
+            assert engine.credits.available == step[1]
+        else:
+            raise AssertionError(f"unknown step {step}")
+
+
+@pytest.mark.parametrize("case", load_cases("link_orderings.json"), ids=lambda case: case["name"])
+def test_read_never_overtakes_a_snoop_response(case):
+    order = m.SnoopOrder()
+    outcome = False
+    try:
+        for event in case["events"]:
+            if event[0] == "snoop":
+                order.snoop(event[1], event[2])
+            elif event[0] == "read":
+                order.read(event[1])
+            else:
+                order.response(event[1], event[2])
+    except m.ProtocolError:
+        outcome = True
+    assert outcome == case["error"]
+
+
+@pytest.mark.parametrize("case", load_cases("victim_choices.json"), ids=lambda case: case["name"])
+def test_victim_choice(case):
+    flags = [[bit == "1" for bit in case[name]] for name in ("valid", "pending", "reserved", "head")]
+    assert m.choose_victim(*flags, case["pointer"]) == case["way"]
+
+
+def test_head_line_is_asked_for_again_at_every_line_advance():
+    ring = m.Ring(base=0x200, size=2)
+    ring.enable()
+    assert ring.offer(0x201, make_line(1, "1111")) == []
+    assert len(ring.offer(0x200, make_line(0, "1111"))) == 4
+    assert ring.head_reads == [0x200, 0x201]
+    assert len(ring.offer(0x201, make_line(1, "1111"))) == 4
+    assert ring.head_reads[-1] == 0x200

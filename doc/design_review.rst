@@ -67,3 +67,50 @@ or the flow run that must show that the fix holds.
      - The ring partition's macros and about 0.12 um2 per cell fill only 37 to 42% of a 44 x 190 um outline, under its 50% target.
      - The ring partition is about 37 x 178 um, with its width set from the first synthesized area.
      - The placed-utilization check in CI.
+
+Second reading
+--------------
+
+The plan was read again for hazards in the line flow and the resets. Each row held
+against the plan as written. Where the specification already covered the case, the
+fix column says where, and the run named in the last column was added to show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A snooped head line waits for a fill buffer with only its pending bit set, so its address lives only in the tag macro. A fetch into the same set takes the invalid way, overwrites the tag, and the head line is never fetched again. The ring stops.
+     - Already in the specification: a way that is pending, reserved by a fill buffer or under a ring read is never a victim, and a request that finds no free way uses its line once without installing it.
+     - ``races``, pending-way phase: a head line snooped with every fill buffer busy, then a fetch into its full set.
+   * - S2
+     - high
+     - The head line's refetch waits for a fill buffer while the next line of the ring is fetched at once and reaches extraction first. Waiting blocks the line queue, and dropping it strands its descriptors, because nothing asks for the held line again.
+     - Already in the specification: a queued line that is not its ring's head is dropped, and every head move sends a READ for the new head line, which the bank answers from the cache. The ring partition now drops such lines without spending an extraction cycle on them.
+     - ``races``, window-first phase: all eight descriptors of a two-line ring delivered with no further write.
+   * - S3
+     - high
+     - With ``lnk_snp_rsp_ready`` low and ``lnk_rd_req_ready`` high, the refetch of a snooped line reaches the link before the snoop's response. The host can return the data from before the write, which is installed Shared, and later writes cause no snoop.
+     - A bank's read request waits in the top until every earlier snoop response of that bank has been transferred, unless the response is ``pending`` = 1, whose read data is never installed (Manta-DRE interface, section Where requests meet).
+     - ``races``, response-order phase, and ``backpressure`` and ``out_of_order`` with a host that serves old data until it takes the response. The phase failed on the design before the fix.
+   * - S4
+     - high
+     - An APB reset alone after a ``clk`` reset returns the read-tag generation to 0, so the data of every outstanding read is dropped and its fill buffer waits forever.
+     - The case as written was already handled. A window where ``rst_n`` falls within two ``apb_pclk`` cycles after ``apb_presetn`` rises cleared the generation, and was closed: the clear now comes from the overlap of the two pins through a synchronizer of its own. The link discards every read outstanding while both resets are low.
+     - ``reset_apb``: ``rst_n``, traffic with reads outstanding, then ``apb_presetn`` alone.
+   * - S5
+     - medium
+     - ``rst_n`` alone with all 16 descriptor credits outstanding. The engine restarts with 16 credits and overflows a receiver that still holds 16 descriptors, or, starting from zero, never starts against an empty receiver.
+     - Every ``rst_n`` restarts the credit loop on both sides: the receiver empties and cancels the credits it owes, both sides start from 16, and credits pulsed while the engine is in reset are ignored (Manta-DRE interface, section Descriptor output).
+     - ``reset_clk``, credit phase: all credits outstanding and credit pulses during the reset.
+   * - S6
+     - medium
+     - Ring enables kept in the context macros are random at power-up and survive ``rst_n``, so unprogrammed rings read random addresses and old rings stay active with no line held.
+     - Already in the specification: the 64 enables are flip-flops that ``rst_n`` clears, outside the context macros, and setting an enable restarts the head.
+     - ``registers``, started from random flop and macro contents, and ``reset_clk``: no read request or descriptor until a ring is enabled.

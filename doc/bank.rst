@@ -261,6 +261,16 @@ way and copies its ``head`` flag as the head request. A pending way is never res
 another buffer, because a snooped buffer clears its reservation only at the commit that
 sets ``pending``.
 
+A refetch waits for a free fill buffer, or for a commit in the slot or the lookup stage
+of a buffer that has no line left to forward, since that buffer is released at the edge
+at which the commit is applied. The refetch is then loaded into the slot behind the
+commit and allocates the buffer at the edge after its release, two edges earlier than
+a refetch that waits for the buffer to be free. A refetch holds its buffer for its read
+round trip and install, 62 cycles in the workload against 64 without the early load. A
+bank's share of one descriptor per cycle is one refetch every 16 cycles, which four
+buffers carry with margin only when these two edges are saved. A refetch that finds the
+buffer taken by a ring request keeps its pending flag and is tried again.
+
 The bank sends a refetch's read request without regard to the snoop response. The top
 holds it in its read-request queue until every response that the bank sent before it
 has left on ``lnk_snp_rsp`` (Top-level logic, section Queues and credits), so the

@@ -299,9 +299,12 @@ clears its marks in the next, reads the ring's head line address through the con
 read port, checks the queue for a copy of that line in the following cycle, and then
 offers the request. A READ whose line is queued is not sent and leaves a READ owed
 instead. A head move of the same ring while the request is prepared, or a disable of
-the ring, cancels the request, because the head it read is no longer current. The
-event sequencer has priority, and the mark server sends when the sequencer has nothing
-to send or lacks a credit for its bank.
+the ring, cancels the request, because the head it read is no longer current. A move
+in the cycle of the choice has already cleared the ring's marks, so the request is also
+cancelled when the chosen ring has nothing pending in the next cycle. Without that, the
+server would send a REREAD of the new head line, which the READ of the move already
+asks for. The event sequencer has priority, and the mark server sends when the
+sequencer has nothing to send or lacks a credit for its bank.
 
 Register access
 ~~~~~~~~~~~~~~~

@@ -132,6 +132,8 @@ module dre_bank_tag_pipe #(
   logic                      refetch_busy;
   logic                      commit_busy;
   logic                      refetch_cooldown;
+  logic                      slot_forward;
+  logic                      commit_frees;
   logic                      prefer_refetch;
   logic                      commit_ready;
   logic                      refetch_ready;
@@ -192,7 +194,11 @@ module dre_bank_tag_pipe #(
   assign commit_busy = (slot_valid && (slot_op == OP_COMMIT)) || (lookup_valid && (lookup_op == OP_COMMIT));
 
   assign commit_ready = buffer_commit_found && !commit_busy;
-  assign refetch_ready = refetch_valid && buffer_free_found && !refetch_busy;
+  // A commit of a buffer with no line left to forward frees that buffer at the edge it
+  // is applied. A refetch is loaded behind it, so that its allocation finds the buffer
+  // free one edge after the release. If the buffer is taken first, the refetch retries.
+  assign commit_frees = (slot_valid && (slot_op == OP_COMMIT) && !slot_forward) || (lookup_valid && (lookup_op == OP_COMMIT) && !lookup_forward);
+  assign refetch_ready = refetch_valid && (buffer_free_found || commit_frees) && !refetch_busy;
   // a request is looked up at once, and one that missed for want of a buffer waits for a free buffer before it tries again
   assign ring_ready = fetch_valid && !ring_busy && !(ring_wait_buffer && !buffer_free_found) && !((fetch_kind == KIND_READ || fetch_kind == KIND_REREAD) && read_busy);
 
@@ -302,6 +308,7 @@ module dre_bank_tag_pipe #(
   assign lookup_select = FILL_BUFFERS'(1) << lookup_buffer;
   assign lookup_snooped = |(buffer_snooped & lookup_select);
   assign lookup_forward = |(buffer_forward & lookup_select);
+  assign slot_forward = |(buffer_forward & (FILL_BUFFERS'(1) << slot_buffer));
   assign lookup_head = |(buffer_head & lookup_select);
 
   always_comb begin

@@ -310,8 +310,10 @@ module dre_ring_fetch (
   assign pick = server_start;
   assign pick_ring = server_ring;
 
-  // a head move or a disable of the ring makes the head read here stale
-  assign server_cancel = (moved && last_ring == server_ring) || !enable[server_ring];
+  // A head move or a disable of the ring makes the head read here stale. A move in the
+  // cycle of the choice has already cleared the marks, so it is seen in the next cycle
+  // as a ring with nothing pending, which would otherwise send a REREAD of the new head.
+  assign server_cancel = (moved && last_ring == server_ring) || !enable[server_ring] || (server_start && !pending[server_ring]);
   // a READ whose line is already queued is dropped and owed instead
   assign server_read = server_state == SERVER_READ && !server_cancel;
   assign server_query_line = server_line;

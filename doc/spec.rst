@@ -205,11 +205,15 @@ The ring partition sends fetch requests (``ftq_``) to the bank of their line:
      - 3
      - As READ, with reason 3 on a read request.
 
-A fill that finds the bank's line output register free goes straight to the ring partition whatever its reason, so window lines usually arrive ahead of their head move, which one ring at full rate needs. A fill that finds the register busy is forwarded later from its buffer only when a READ or REREAD asked for it or when it is a head line. Otherwise it stays in the cache until the READ that the ring partition sends at its head move. The bank serves fetch requests in
-the order sent, from a fetch queue of 4 entries, and applies at most one every three
-edges. A request is looked up whether or not a fill buffer is free, and only one that
-needs a fill buffer waits for one. The ring partition holds one credit per queue entry
-of each bank.
+A fill that finds the bank's line output register free goes straight to the ring
+partition whatever its reason, so window lines usually arrive ahead of their head
+move, which one ring at full rate needs. A fill that finds the register busy is
+forwarded later from its buffer only when a READ or REREAD asked for it or when it is
+a head line. Otherwise it stays in the cache until the READ that the ring partition
+sends at its head move. The bank serves fetch requests in the order sent, from a fetch
+queue of 4 entries, and applies at most one every three edges. A request is looked up
+whether or not a fill buffer is free, and only one that needs a fill buffer waits for
+one. The ring partition holds one credit per queue entry of each bank.
 
 A snooped line whose refetch finds no free fill buffer stays pending and is tried
 again. A request that takes the last free buffer ahead of a pending refetch in the

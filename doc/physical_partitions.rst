@@ -237,12 +237,121 @@ repeaters on the sites that are free, and its estimate is the least certain. The
 input delay is 20 ps, the top flip-flop's clock-to-output at FF less a margin, and the
 minimum output delay is 0. ``scan_en`` has 0 both ways, as above.
 
+Clock tree
+~~~~~~~~~~
+
+Each partition has one clock, ``clk``, with a tree of ``BUFx12_ASAP7_75t_L`` buffers
+built by the stock tree builder after placement. Clock wires are estimated as M5 wires
+(``set_wire_rc -clock -layer M5`` in ``flow/common/parasitics.tcl``), because the
+platform's default clock estimate of 51 ohm/um is almost three times the resistance
+of M5, where the tree is routed, and would make the builder insert far more delay than
+the routed tree has.
+
+The tree builder puts macros on a tree of their own, balanced apart from the
+registers. The SRAM clock pins are therefore taken off the clock net before the tree
+(``flow/common/pre_cts.tcl``) and connected after it to a leaf of the register tree
+(``flow/common/post_cts.tcl``): the leaf whose flip-flop lies nearest the macro's
+clock pin, among the leaves that reach ``clk`` through buffers alone, so that no macro
+is behind a clock gate. An SRAM is then clocked within a few tens of picoseconds of
+the flip-flops that write and read it.
+
+The SDC is read again after the tree with ``::clock_tree_built`` set, so that the port
+budgets count from the registers' mean clock arrival, and only then are setup and hold
+repaired (``SKIP_CTS_REPAIR_TIMING = 1``). The skew and insertion delay of each
+corner are written to ``4_clock_skew_<corner>.txt`` and ``4_clock_latency_<corner>.txt``
+in the level's reports.
+
+Hold and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at both corners with a margin of 10 ps (``HOLD_SLACK_MARGIN``). Flat
+timing at the top reads hold inside a partition 4 to 6 ps worse than the partition
+alone, and the flow's parasitics before the final extraction are estimates, which
+takes the rest. The fakeram inputs need about 50 ps of hold at every corner, which the
+repair meets with buffers in the rows beside each macro's pin edge, kept free of other
+cells by the 3 um row halo. Every scan flip-flop's ``SI`` pin is a hold endpoint in
+the flow, because ``scan_en`` is free there, so the repair may insert more buffers
+than the resizer's default share of the cells allows, and is given 40%.
+
+SLVT cells are not used by synthesis and come only from the repair's threshold swaps,
+which the limit of 25% of the cells per level bounds. The share is written with each
+stage's summary.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M6 and the clock on M4 to M6. The global route is judged
+first: its overflow, its per-layer usage and the congestion map
+(``<level>_congestion.png`` in the level's work folder), and the worst paths after its
+repair. Detailed routing follows with the stock iteration limit, then filler cells.
+ASAP7's technology LEF has no antenna rules, so the antenna check and repair in the
+stock route step find nothing to do.
+
+Repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/common/eco.tcl`` (``make <level>-eco``, part of ``make <level>-gds``) extracts
+the routed database, annotates the extraction at each corner and checks setup and
+hold. If setup is negative or hold is under 6 ps, the part of the margin that flat
+timing at the top can take, it takes the fillers out, repairs to those bounds,
+legalizes, removes the wires of every net of a new,
+moved or resized cell, routes those nets globally and in detail, fills again and
+replaces ``5_route.odb``, keeping the previous database as
+``5_route_before_eco.odb``. A clean database is left as it is.
+
+Supply feed and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top feeds each partition through its M6 supply pins from the top's M7 straps,
+which run north to south every 10.8 um, VSS and VDD 0.64 um apart, with vias at every
+crossing. Sign-off's static IR analysis is fed at those crossings
+(``power.sources`` in ``signoff/<level>.toml``), as they fall on ``u_bank0`` and
+``u_ring`` in the top's floorplan, and not at every strap, which would hide the drop
+along the M6 straps between two M7 straps. Power comes from the top bench's workload
+run, with the partition's activity taken from ``dut.u_bank0`` or ``dut.u_ring``, and
+each macro adds the power that the specification gives it. The limit is 1.5% of the
+supply for each partition, the top taking the other 1.5%.
+
+Views for the top
+~~~~~~~~~~~~~~~~~
+
+``make <level>-views`` writes the partition's abstract (LEF) and its Liberty views at
+the slow, typical and fast corners from the final database (``6_final.odb``) into
+``build/flow/manta_dre/views``, where the top's flow reads them. Each corner is written
+in an OpenROAD session of its own, with that corner's libraries alone, because with
+several corners loaded every view gets the slow corner's clock-to-output, which hides
+hold misses at the top. The views are written from the level's SDC without its
+``set_driving_cell`` lines, because ``write_timing_model`` would add the driver's delay
+(about 25 ps) to every arc, and on the final extraction (``6_final.spef``), read again
+after the SDC's loads.
+
 Settings by stage
 ~~~~~~~~~~~~~~~~~
 
 The settings shared by both partitions are in ``flow/common/settings.mk``, and the sizes
-in each level's ``config.mk``. ``flow/flow.mk`` runs the stages (``make dre_bank-place``,
-``make dre_ring-report`` and so on) with four threads.
+in each level's ``config.mk``. ``flow/flow.mk`` runs the stages with four threads, each
+target after the one before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make <level>-place``
+     - synthesis, floorplan and placement (``3_place.odb``)
+   * - ``make <level>-cts``
+     - clock tree and repair (``4_cts.odb``), with its summary
+   * - ``make <level>-route``
+     - global route and its congestion map, detailed route and fill (``5_route.odb``)
+   * - ``make <level>-eco``
+     - repair of the routed database, where it misses setup or hold
+   * - ``make <level>-gds``
+     - final database, extraction, GDS, the final summary and a picture
+       (``6_final.odb``, ``6_final.gds``)
+   * - ``make <level>-views``
+     - abstract and Liberty views for the top
+   * - ``make <level>-signoff``
+     - the whole sign-off run, into ``build/signoff/<level>``
 
 .. list-table::
    :header-rows: 1
@@ -294,10 +403,29 @@ in each level's ``config.mk``. ``flow/flow.mk`` runs the stages (``make dre_bank
      - ``PLACE_DENSITY = 0.55``
      - Slightly under the platform's 0.60, so that the cells keep room near them for
        the clock tree, the hold buffers and repair.
+   * - every stage
+     - ``SKIP_REPORT_METRICS = 1``
+     - The stock reports take minutes a stage at this size. ``report_stage.tcl`` writes
+       the figures that are read.
+   * - every stage
+     - ``LAYER_PARASITICS_FILE`` sets clock wires to M5
+     - The platform's clock wire estimate is far too resistive.
+   * - clock tree
+     - ``CTS_BUF_LIST = BUFx12_ASAP7_75t_L``
+     - Strong buffers keep the insertion delay and the clock slew low.
+   * - clock tree
+     - ``PRE_CTS_TCL`` and ``POST_CTS_TCL`` move the SRAM clock pins
+     - The SRAMs are clocked from leaves of the register tree.
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING = 1``, ``POST_CTS_TCL``
      - The SDC is read again once the tree exists, so that the port budgets count
        from the mean clock arrival, and timing is repaired only then.
+   * - clock tree on
+     - ``HOLD_SLACK_MARGIN = 10``
+     - Flat timing reads hold inside a partition up to 6 ps worse.
+   * - layout
+     - ``GDS_ALLOW_EMPTY = fake.*``
+     - The fakeram and fakeregfile macros have no layout.
 
 Placed results
 ~~~~~~~~~~~~~~
@@ -364,6 +492,74 @@ partition's worst path is now its fetch request output (``u_fetch.ftq_line``), a
      - ``build/flow/dre_ring/dre_ring_placed.png``
 
 The early sign-off (``make dre_bank-early``, ``make dre_ring-early``) passes its lock,
-taps, sdc, constrained and exceptions checks on both placed databases. Not yet run: the
-clock tree, routing, and the flat and hold timing that follow them. The SRAM figures
+taps, sdc, constrained and exceptions checks on both placed databases. The SRAM figures
 rest on typical-only views, so the placed slacks are estimates.
+
+Clock tree and route results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both partitions of the released RTL were built from synthesis through the clock tree
+and the global route. Timing after the tree is on placement parasitics with the tree
+propagated, at each corner alone. Utilization counts cells, taps and macros over the
+core, and the SLVT share counts logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dre_bank``
+     - ``dre_ring``
+   * - cells after the tree (taps aside)
+     - 34,381
+     - 35,304
+   * - hold buffers after the tree, after global route
+     - 3,843, 919
+     - 5,202, 136
+   * - cell area after the tree (um2)
+     - 4,643.6
+     - 4,905.0
+   * - utilization after the tree
+     - 54.6%
+     - 57.3%
+   * - SLVT cells
+     - 249 (0.7%)
+     - 315 (0.9%)
+   * - clock arrival at SS, registers and macros (ps)
+     - 206 to 294
+     - 274 to 369
+   * - clock arrival at FF (ps)
+     - 119 to 186
+     - 165 to 224
+   * - worst setup at SS after the tree (ps)
+     - +3.3
+     - +0.7
+   * - worst hold at SS and FF after the tree (ps)
+     - +11.3, +9.1
+     - +10.5, +9.9
+   * - global route usage, overflow
+     - 34.7%, 0
+     - 39.2%, 0
+   * - worst setup after the global route's repair (ps)
+     - +0.7
+     - +1.4
+   * - detailed route violations after the first iteration
+     - 12,183
+     - 10,609
+   * - detailed route violations at the end
+     - not reached
+     - 0, after four iterations
+   * - worst setup and hold on the routed, extracted database (ps)
+     - not reached
+     - -22.5, +3.0
+
+Detailed routing converges slowly on both partitions. Its first iteration takes 35
+to 45 minutes on four threads and leaves 10,000 to 12,000 violations, nearly all on
+M2 (end-of-line keep-outs and shorts at the cell pins). The bank's route of the
+released RTL was stopped in its second iteration. The ring partition's converged
+to no violation in four iterations, and its extracted database misses setup by
+22.5 ps and keeps only 3.0 ps of hold, which the ECO stage is there to repair.
+
+Not yet run on the released RTL: the bank's detailed route to the end, the ECO
+repair, the final extraction, GDS, the final views, static IR drop and the sign-off
+run's logic, timing, layout and deck checks. The views that the top reads now come
+from the global route.

@@ -6,11 +6,18 @@ FLOW_CORES = 4
 DONT_USE_PLACE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
 DONT_USE_SYNTH = $(DONT_USE_PLACE) SDFH* *_ASAP7_75t_SL
 
+# Views for the top come from each partition's final database, into the folder
+# that the top reads.
+PARTITION_VIEW_SOURCE = 6_final
+PARTITION_VIEW_DIR = build/flow/manta_dre/views
+VIEW_CORNERS ?= slow typical fast
+
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/flow/$(1) NUM_CORES=$(FLOW_CORES)
 
 define partition_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-report $(1)-congestion $(1)-early $(1)-clean
+.PHONY: $(1)-cts $(1)-route $(1)-gds $(1)-eco $(1)-views $(1)-signoff
 
 $(1)-synth:
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -20,6 +27,40 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-place: $(1)-floorplan
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" place
+
+$(1)-cts: $(1)-place
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" cts
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=4_cts RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=4_report run
+
+# global route, judged first with its congestion map, then detailed route and fill
+$(1)-route: $(1)-cts
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" grt
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
+
+# last setup and hold misses, repaired on the routed database
+$(1)-eco: $(1)-route
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+# final database, extraction, GDS and the final report
+$(1)-gds: $(1)-eco
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" finish
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=6_final RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_summary run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=6_final RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=6_image OPENROAD_CMD="openroad -gui -no_init" run
+
+build/flow/$(1)/results/asap7/$(1)/base/6_final.gds:
+	$(MAKE) --no-print-directory $(1)-gds
+
+# timing views and abstract for the top, one corner in each session
+$(1)-views: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds
+	for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" CORNERS=$$$$corner VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) \
+	    TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' PARTITION_VIEWS=$(abspath $(PARTITION_VIEW_DIR)) \
+	    RUN_SCRIPT=flow/common/partition_views.tcl RUN_LOG_NAME_STEM=view_$$$$corner run || exit 1; \
+	done
+
+$(1)-signoff: build/flow/$(1)/results/asap7/$(1)/base/6_final.gds
+	signoff run signoff/$(1).toml -j $(FLOW_CORES)
 
 # reports and the early sign-off read the last placed database and rebuild nothing
 $(1)-report:
@@ -38,8 +79,11 @@ endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_targets,$(partition))))
 
-.PHONY: partitions-place partitions-report
+.PHONY: partitions-place partitions-report partitions-gds partitions-views partitions-signoff
 partitions-place: $(addsuffix -place,$(PARTITIONS))
 partitions-report: $(addsuffix -report,$(PARTITIONS))
+partitions-gds: $(addsuffix -gds,$(PARTITIONS))
+partitions-views: $(addsuffix -views,$(PARTITIONS))
+partitions-signoff: $(addsuffix -signoff,$(PARTITIONS))
 
 -include flow/manta_dre/top.mk

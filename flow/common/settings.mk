@@ -2,6 +2,10 @@ export PLATFORM = asap7
 export FLOW_COMMON_DIR = $(DESIGN_DIR)/../common
 export LEVEL_SDC = $(SDC_FILE)
 
+# The stock reports after each stage take minutes at this size, and the flow's own
+# reports (report_stage.tcl) give the figures that are read.
+export SKIP_REPORT_METRICS = 1
+
 # synthesis
 # The RTL is SystemVerilog, read by slang. Synthesis maps at the slow corner, and the
 # adder map is left out because its FAx1 and HAxp5 chains are slow at this period.
@@ -35,9 +39,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON_DIR)/scan_stitch.tcl
 
 # clock tree
 # The SDC is read again after the tree, when the port budgets can count from the
-# registers' mean clock arrival, and timing is repaired only then.
+# registers' mean clock arrival, and timing is repaired only then. The SRAM clock
+# pins leave the clock net before the tree and join leaves of the register tree
+# after it. Clock wires are estimated as M5, where they are routed.
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON_DIR)/parasitics.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_COMMON_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
+
+# Hold is repaired 10 ps past zero at both corners. Flat timing at the top reads hold
+# inside a partition up to 6 ps worse than the partition alone, and the flow's
+# parasitics are estimates until the final extraction.
 export HOLD_SLACK_MARGIN = 10
 
 # layout

@@ -1,0 +1,126 @@
+Ring clock tree, routing and sign-off
+=====================================
+
+Run L1: clock tree and global route on the placed database
+----------------------------------------------------------
+
+The first pass took the placed database of run P4 (RTL of commit 48e953d) through the
+clock tree and global route. The eight clock pins of the four two-port macros were
+hung on leaves of the register tree 5.6 to 8.0 um from their buffers.
+
+With a hold margin of 15 ps the repair flagged 5,717 endpoints and stopped at the
+resizer's buffer limit, with every endpoint already met by at least 7.9 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5717 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 6185 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Every scan flip-flop's ``SI`` pin is a hold endpoint in the flow, where ``scan_en`` is
+free, and a chain link from ``QN`` to the next ``SI`` has a few picoseconds of hold
+slack before any margin. The margin became 10 ps (6 ps for flat timing, the rest for
+the estimate before extraction) and the repair was allowed 40% of the cells as
+buffers. The tree was built again:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 5117 hold buffers.
+   slow setup: worst 4.3 ps, total 0.0 ps
+   slow hold: worst 11.2 ps, total 0.0 ps
+   fast hold: worst 9.8 ps, total 0.0 ps
+   threshold voltage: LVT 10785, RVT 23032, SLVT 194 (0.6 %)
+
+The registers' clock arrival spread over 277 to 370 ps at SS (92.5 ps) and 167 to
+222 ps at FF (55.0 ps). The line queue's entry registers sit behind twelve clock gates
+and are the early end, the staging output registers the late one.
+
+The global route had no overflow, with 38.3% of the tracks used. M3 carries the
+most (64.4%), because the 512-bit line bus runs north to south from the pins to the
+line queue. M6 is nearly free (1.2%). The repair on global-route parasitics closed
+three setup endpoints (+2.4 ps) and 224 hold endpoints with 223 buffers.
+
+Detailed routing took 37 minutes for its first iteration and left 10,192 violations,
+again mostly end-of-line keep-outs (3,165) and shorts (1,007) on M2. The run was
+stopped when the RTL was released, and the ring partition was started again from
+synthesis.
+
+Run L2: the released RTL from synthesis
+---------------------------------------
+
+The ring partition was built again from synthesis on the released RTL (commit
+6f4b2d4). It now has 5,932 flip-flops in five chains of 1,186 and 1,187, and the
+two-port macros hang 4.2 to 5.6 um from the nearest flip-flop of their leaf.
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 246 endpoints with setup violations.
+   [INFO RSZ-0046] Found 4802 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5202 hold buffers.
+   slow setup: worst 0.7 ps, total 0.0 ps
+   slow hold: worst 10.5 ps, total 0.0 ps
+   fast hold: worst 9.9 ps, total 0.0 ps
+   threshold voltage: LVT 11165, RVT 23824, SLVT 315 (0.9 %)
+
+The hold buffers add 6.8% to the area and take the utilization to 57.3%, against
+50.1% placed. The clock reaches the registers 274 to 369 ps after the port at SS
+(94.9 ps of spread, the staging macros at the late end) and 165 to 224 ps at FF.
+
+The global route had no overflow, with 39.2% of the tracks used (M2 46.9%, M3 66.6%,
+M4 20.6%, M5 40.8%, M6 0.9%):
+
+.. image:: ring_congestion.png
+
+Its repair closed 22 setup endpoints (+1.4 ps, at the clock gate of a line queue
+entry) with 18 resized cells and inserted 136 hold buffers.
+
+Detailed routing converged in four iterations, in about two hours on four
+threads, the first one taking about 40 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+   * - 1
+     - 10,609
+   * - 2
+     - 1,451
+   * - 3
+     - 1,018
+   * - 4
+     - 0
+
+Fill followed and wrote ``5_route.odb``. The ECO stage then extracted it and read,
+over both corners:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup -22.5 ps, hold 3.0 ps.
+
+So the routed wires cost 24 ps of setup against the global route's estimate, and
+hold is 3 ps under the 6 ps that flat timing at the top may take. The ECO stage was
+stopped there, at the end of the time for this pass, before its repair. The paths
+behind both figures were not read. Not run: the ECO repair, the final extraction and
+report, GDS, the final views, IR drop and the logic, timing, layout and deck checks of
+sign-off.
+
+Sign-off on the released RTL
+----------------------------
+
+The function group ran on its own (``--only lock,design,bench,coverage,mutants``),
+with the ring partition tested as ``dut.u_ring`` in the top's bench:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 226 s
+   PASS  coverage     3 of 3 items passed, 228 s
+   FAIL  mutants      1 of 2 items passed, 432 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+
+The survivors (for example ``u_fetch.finished`` with ``fetch_left == 1 && fetch_go``
+stuck at 1, and ``u_marks.read_owed`` with its reset condition stuck at 0) are the
+bench's to answer. An early run on the placed database stopped before any check,
+because the project then held two pending lists (``tb/pending`` and
+``signoff/pending``), which sign-off refuses.

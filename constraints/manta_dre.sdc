@@ -34,6 +34,11 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
   # scan shift: resets are controlled from the pins, past the synchronizers
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The flow leaves both pins free, which times them into the apb_pclk domain as a
+  # clk crossing. They are static in each mode, as sign-off holds them, so only their
+  # hold paths stay.
+  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
 }
 
 # hardened banks
@@ -80,8 +85,16 @@ set_output_delay {*}$outside -max 555 $descriptor_outputs
 set_output_delay {*}$outside -min 0 $descriptor_outputs
 
 # scan chains of the clk domain
+# The tester drives and samples the scan pins only in shift, with 40% of the period
+# outside. In the other modes the pins carry functional data that nothing samples, so
+# they keep a nominal 10% there.
+if {$mode eq "shift"} {
+  set scan_share 0.4
+} else {
+  set scan_share 0.1
+}
 # every chain but scan_in[5] and scan_out[5], the apb_pclk chain
-set scan_budget [expr {0.4 * $clk_period}]
+set scan_budget [expr {$scan_share * $clk_period}]
 set clk_scan_inputs {}
 foreach port [get_ports {scan_in[*]}] {
   if {[get_full_name $port] ne {scan_in[5]}} {
@@ -114,9 +127,9 @@ set_output_delay {*}$outside -max 5000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
 # scan chain of the apb_pclk domain
-set_input_delay {*}$outside -max [expr {0.4 * $apb_period}] [get_ports {scan_in[5]}]
+set_input_delay {*}$outside -max [expr {$scan_share * $apb_period}] [get_ports {scan_in[5]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[5]}]
-set_output_delay {*}$outside -max [expr {0.4 * $apb_period}] [get_ports {scan_out[5]}]
+set_output_delay {*}$outside -max [expr {$scan_share * $apb_period}] [get_ports {scan_out[5]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[5]}]
 
 # resets

@@ -24,7 +24,7 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - Arithmetic
      - Value (um)
    * - width
-     - 10.368 west margin + 4 x 109.998 + 54.324 + 8.37 + 8.37 + 8.358 + 8.37 + 1.038 east margin
+     - 10.368 west margin + 4 x 109.998 + 54.324 + 8.37 + 8.37 + 8.316 + 8.37 + 1.08 east margin
      - 539.19
    * - height
      - 2.16 south margin + 194.4 partitions + 68.04 strip + 1.08 north margin
@@ -52,27 +52,30 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - 54.324 x 194.4
      - 247.104
      - R0
-     - 8.36
+     - 8.316
    * - ``u_bank2``
      - 109.998 x 194.4
-     - 309.786
-     - MY
+     - 309.744
+     - R0
      - 8.37
    * - ``u_bank3``
      - 109.998 x 194.4
-     - 428.154
-     - MY
-     - 1.04 to the die edge
+     - 428.112
+     - R0
+     - 1.08 to the die edge
 
-The banks east of the ring partition are mirrored, so that the line-return pins of every
-bank face the ring partition. An unmirrored partition is placed on a 0.432 um grid, which
-keeps its M3 and M5 pins and its cell rows on the top's tracks and sites. A mirrored bank
-cannot keep both M3 and M5 pins on track, because the two layers' track offsets differ, so
-its east edge is put on the M5 grid, which carries most of its pins. The channels are
-8.36 to 8.37 um, under the limit of 12 um. The row halo around the partitions is 4.32 um,
-so the channels and the 1.04 um east margin keep no rows: a row that narrow holds its two
-endcaps and little else, and logic placed there would crowd the mouths of the north
-channels.
+Every partition is placed unmirrored on a 0.432 um grid, which keeps its M3 and M5 pins
+and its cell rows on the top's tracks and sites. The banks east of the ring partition
+were first mirrored, so that their line-return pins would face the ring partition. A
+mirrored bank cannot keep both its M3 and its M5 pins on track, because the two layers'
+track offsets differ, and with its M3 pins 6 nm off track the router found no access
+point for ``u_bank2/cfg_ecc_corrected``. Unmirrored, the line-return pins of ``u_bank2``
+and ``u_bank3`` lie in the east half of each bank (58 to 99 um from its west edge), so
+their line buses run about 60 um further west over their own bank before the east merge.
+The channels are 8.32 to 8.37 um, under the limit of 12 um. The row halo around the
+partitions is 4.32 um, so the channels and the 1.08 um east margin keep no rows: a row
+that narrow holds its two endcaps and little else, and logic placed there would crowd
+the mouths of the north channels.
 
 The strip above the row is 68.04 um high (from 196.56 um to the core's north edge at
 264.6 um). The west margin, 10.4 um wide, is meant for the APB slave and its side of the
@@ -207,6 +210,63 @@ The static drop limit of 3% is split between the levels, because their drops add
 for each partition (their own limits) and 1.5% for the top, set in the top's sign-off
 configuration.
 
+The engine is fed from the chip's M8 grid above it. The drop is judged with a VDD and a
+VSS strap of that grid every 43.2 um (VDD at y = 10.8 + 43.2k um, VSS 21.6 um above),
+each joined by a via stack to every M7 strap of its net that it crosses, 300 feed
+points for each net. The drop in the chip's M8 and M9 and in its bumps belongs to the
+chip's own budget. The partitions' currents reach them through the same M7 straps, so
+the top's drop is read at the partitions' M6 pins as well as at its own cells.
+
+Clock tree
+~~~~~~~~~~
+
+A partition's registers are clocked at the arrival at its ``clk`` pin plus the
+insertion delay of its timing view, and every path between the levels runs from a
+register of one to a register of the other through the top. The partitions' registers
+must therefore be clocked with the top's own, which the tree builder does not do: with
+the partitions on its macro tree it balanced them through their views' insertion
+delay with several hundred delay buffers and clocked the top's registers at 5.4 ns.
+
+The partitions' clock pins are taken off the clock net before the tree is built
+(``flow/manta_dre/pre_cts.tcl``), and the tree builder clocks only the top's own
+registers and clock gates. After it, ``flow/manta_dre/post_cts.tcl`` builds a trunk for
+the partitions from the clock pin: BUFx12 repeaters at most 80 um apart run to the ring
+partition in the middle of the row, and from there to a node midway between the two banks
+of each side, with a branch to each bank. The partitions nearer the middle then get
+BUFx4 delay buffers at their clock pins, one in each round, until all of them are within
+12 ps of the latest. Last, BUFx12 buffers go ahead of the top's register tree at the
+clock pin until the partitions' registers are clocked within 12 ps of the mean of the
+top's own. Each offset is the partition's pin arrival plus the mean of its view's minimum
+and maximum insertion, less the top's mean, and is measured at the slow corner and
+reported at both (``FLW-0952`` in the clock tree log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (ps)
+     - Fast (ps)
+   * - mean clock arrival at the top's registers
+     - 660
+     - 409
+   * - partitions' clock pins
+     - 370 to 431
+     - 222 to 272
+   * - partitions' registers less the top's mean
+     - -14.5 to -7.5
+     - -7.3 to +2.4
+
+These figures are from the last pass, on placement parasitics and the views written from
+the partitions' clock tree databases. The top's arrival is set by the 480 um from the
+clock pin to the outer banks and by the partitions' own insertion. The port budgets count from it, but every input's minimum
+delay of 0 is then referred to a register whose clock path shares nothing with the port
+register's, so both are derated in full and each input needs about 60 ps of hold delay
+at the fast corner. Two thirds of the top's hold buffers are on input paths.
+
+Clock wires are estimated as M5 (``set_wire_rc -clock -layer M5``), because the
+platform's estimate of 51 ohm/um is far above the upper layers'. The trunk as globally
+routed came out two to three times slower than that estimate (see Results).
+
 Constraints
 ~~~~~~~~~~~
 
@@ -243,8 +303,11 @@ to the functional ones. Times are in ps and capacitances in fF.
      - 5000 against ``apb_pclk``
      - half the APB period
    * - scan chains
-     - 40% of the chain's clock period
-     - leaves the rest for the wire from the west pins to the farthest bank
+     - 40% of the chain's clock period in ``shift``, 10% in ``func`` and in the flow
+     - leaves the rest for the wire from the west pins to the farthest bank; outside shift the scan pins carry functional data that nothing samples, and at 40% of 1111 ps the 480 um from ``u_bank3`` to the west pins missed by 156 ps at global route
+   * - ``scan_en``, ``test_mode`` into the ``apb_pclk`` domain
+     - no setup check in the flow's own mode
+     - the flow leaves both pins free and would time them as a crossing from ``clk``; sign-off holds them constant in each mode
    * - ``scan_en``, ``test_mode``
      - input delay 0
      - static in each mode, so the fanout trees get the whole period
@@ -325,62 +388,63 @@ endpoints are below zero at the base budget, the worst at -47.3 ps, and revision
 611 ps misses by 158 ps. To reach 611 ps, the port register's enable must not depend on
 the pin in the same cycle, which is a change to the RTL.
 
-Placed results
-~~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-The top was synthesized from its RTL with the line-return select split into a west and
-an east half (``dre_top_line_half``) and the ready inputs registered, placed with the
-partitions' views written from their placed databases, and timed at both corners with
-placement parasitics, ideal clocks, scan flip-flops, clock gates, derates and
-uncertainty. ``make manta_dre-report`` writes the summary, the worst paths and a
-picture, and ``make manta_dre-congestion`` a trial global route. Cells exclude taps and
-the partitions, and utilization counts the partitions as macros.
+The last pass synthesized the top from the current RTL, placed it against views written
+from the partitions' clock tree databases of the same RTL, and carried it through the
+clock tree and global and detailed routing. Timing at the clock tree is on placement parasitics, at
+global route on the route's own. Cells exclude taps, fill and the partitions, and
+utilization counts the partitions as macros. The views with a clock tree are estimates
+of the routed partitions, whose views were not yet written.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``manta_dre``
-   * - cells at synthesis (partitions aside)
-     - 14,071
-   * - scan flip-flops, clock gates
-     - 4,320, 26
-   * - placed cells
-     - 18,418
-   * - placed cell area (um2)
-     - 2,797.2
+     - After the clock tree
+     - After global route
+   * - cells
+     - 24,832
+     - 24,832
+   * - scan flip-flops, clock tree cells
+     - 4,433, 737
+     - 4,433, 737
+   * - cell area (um2)
+     - 3,412.9
+     - 3,412.9
    * - utilization of the core
-     - 70.0%
+     - 70.4%
+     - 70.4%
    * - SLVT cells
-     - 1
+     - 162 (0.7%)
+     - 162 (0.7%)
    * - worst setup slack at SS (ps)
-     - -47.3
+     - +4.0
+     - -376.0
    * - total negative setup slack at SS (ps)
-     - -190.7
-   * - worst setup slack at FF (ps)
-     - +202.0
-   * - trial global route usage, overflow
+     - 0
+     - -293,817
+   * - worst hold slack at FF (ps)
+     - +9.8
+     - -181.7
+   * - global route usage, overflow
+     -
      - 25.5%, 0
 
-The trial global route needed five extra rounds to remove its first overflow and then
-left none. Its busiest layers are M4 (36.3%), M2 (34.7%) and M6 (33.8%), the layers of
-the strip's horizontal buses and the cell rows.
+The hold buffers at the clock tree number 3,560. On the global route's parasitics the
+partitions' clock trunk is far slower than its estimate (68 to 119 ps a stage against 35
+to 45), and the partitions' registers are then clocked 110 to 160 ps after the top's
+(the ring partition 21 ps). That one offset gives both the worst setup path, from
+``u_bank0/lin_valid`` into the east line-return clock gate, and the worst hold paths, into
+the banks' inputs. The global router laid the trunk in the full strip with detours and
+partly on M2 and M3. The trunk must therefore be balanced again on the global route's
+parasitics, before the repairs of that stage, and its nets kept on the upper layers.
+Until then the top does not meet timing, and its run records (``runs/top_clock_tree.rst``,
+``runs/top_route.rst``) give the figures.
 
-The top's own chains are five ``clk`` chains of 846 or 847 flip-flops and one
-``apb_pclk`` chain of 88. The placed check passes all 72 of its items, among them all 35
-chains, each partition chain through the partition and bit of the chain table.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Picture
-     - File
-   * - ``manta_dre``, placed
-     - ``build/flow/manta_dre/manta_dre_placed.png``
-
-The early sign-off (``make manta_dre-early``) passes its lock, taps, sdc, constrained and
-exceptions checks on the placed database, with no unconstrained endpoint. Not yet run:
-the clock tree, routing, and the flat and hold timing that follow them.
+The top's own chains are five ``clk`` chains and one ``apb_pclk`` chain, stitched by
+location in placement.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~
@@ -428,6 +492,31 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - ``GPL_ROUTABILITY_DRIVEN = 0``
      - the strip's demand comes from the buses that cross it, which cell inflation cannot move; with it on, placement looped for over 30 rounds at about 14% of its tiles over, so the strip is judged at global route
 
-The partition views are written by ``flow/manta_dre/partition_view.tcl`` from each
-partition's placed database, one corner (slow, typical, fast) in each session, from the
-partition's SDC without its driving cells.
+   * - clock tree
+     - ``PRE_CTS_TCL = flow/manta_dre/pre_cts.tcl``, ``POST_CTS_TCL = flow/manta_dre/post_cts.tcl``
+     - the partitions' clock pins leave the net before the tree and hang on their own trunk after it, as above
+   * - clock tree
+     - ``SKIP_CTS_REPAIR_TIMING = 1``, the SDC read again in ``post_cts.tcl``
+     - the port budgets count from the mean clock arrival once the tree exists, so timing is repaired only then
+   * - clock tree
+     - ``repair_timing -max_buffer_percent 40`` in ``post_cts.tcl``
+     - the input hold paths need more buffers than the default cap allows
+   * - clock tree
+     - ``CTS_BUF_LIST = BUFx12_ASAP7_75t_L``, clock wires estimated as M5, ``HOLD_SLACK_MARGIN = 10``
+     - shared with the partitions
+   * - every stage
+     - ``SKIP_REPORT_METRICS = 1``
+     - the stock metrics report took minutes at each stage
+   * - route
+     - ``flow/manta_dre/eco.tcl`` after detailed routing
+     - times the routed database on its extraction, one annotation for each corner, and repairs any setup or hold miss left there, routing again only the nets whose pins changed or moved
+   * - layout
+     - ``ADDITIONAL_GDS`` of both partitions
+     - their layouts are merged into the top's GDS
+
+The partition views are written by each partition's own ``-views`` target from its
+final database, one corner (slow, typical, fast) in each session, from the partition's
+SDC without its driving cells. Until the partitions are routed, ``make
+manta_dre-views-cts`` writes the same views from their clock tree databases
+(``flow/manta_dre/partition_view.tcl``), and a run takes them with
+``PARTITION_VIEWS=build/flow/manta_dre/views_cts``.

@@ -56,3 +56,15 @@ export SCAN_CHAIN_PORTS = clk {0 1 2 3 4} apb_pclk {5}
 # cells cannot move, so routability-driven placement only loops. The strip is judged at
 # global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# clock tree
+# The partitions' clock pins leave the net before the tree and are hung on it after,
+# each at the node that clocks its registers with the top's own (pre_cts.tcl,
+# post_cts.tcl).
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export SKIP_REPORT_METRICS = 1
+
+# layout
+# The partitions' own layouts are merged into the GDS.
+export ADDITIONAL_GDS = $(foreach partition,dre_bank dre_ring,build/flow/$(partition)/results/asap7/$(partition)/base/6_final.gds)

@@ -16,8 +16,6 @@ WEST_PIN_TOP_GAP_UM = 8.0
 # partition origins stay on the cell sites and on the M3, M4 and M5 tracks of both levels
 X_GRID_UM = 0.432
 Y_GRID_UM = 2.16
-M5_PITCH_UM = 0.048
-MIRRORED_EDGE_OFFSET_UM = 0.024
 
 NORTH_GROUPS = ["lnk_snp_req", "lnk_snp_rsp", "lnk_rd_req", "lnk_rd_dat", "dsc"]
 WEST_GROUPS = ["clk", "rst_n", "apb_pclk", "apb_presetn", "apb", "test_mode", "scan_en", "scan_in", "scan_out"]
@@ -63,22 +61,17 @@ if len(banks) != 4 or len(rings) != 1 or len(partitions) != 5:
     raise SystemExit(f"expected four dre_bank and one dre_ring instances, found {sorted(inst.getName() for inst in partitions)}")
 row = banks[:2] + rings + banks[2:]
 
-# The banks east of the ring partition are mirrored, so that every bank's line pins face
-# the ring. A mirrored bank cannot have both its M3 and M5 pins on the top's tracks, because
-# the two layers' track offsets differ, so its east edge is put on the M5 grid, which holds
-# most of its pins.
+# Every partition keeps its orientation. A mirrored bank cannot have both its M3 and M5
+# pins on the top's tracks, because the two layers' track offsets differ, and the
+# router then found no access point for one of its M3 pins.
 x = snap_up(to_um(die.xMin()) + WEST_MARGIN_UM, X_GRID_UM)
 y = snap_up(to_um(core.yMin()), Y_GRID_UM)
-mirrored = set(inst.getName() for inst in banks[2:])
 placed = []
 macro_plan = ["set block [ord::get_db_block]"]
 for inst in row:
     master = inst.getMaster()
     width = to_um(master.getWidth())
     orientation = "R0"
-    if inst.getName() in mirrored:
-        x = snap_up(x + width - MIRRORED_EDGE_OFFSET_UM, M5_PITCH_UM) + MIRRORED_EDGE_OFFSET_UM - width
-        orientation = "MY"
     macro_plan.append(f"place_macro -macro_name {inst.getName()} -location {{{x:.3f} {y:.3f}}} -orientation {orientation} -exact")
     macro_plan.append(f"[$block findInst {inst.getName()}] setPlacementStatus FIRM")
     placed.append((inst, x, x + width, y + to_um(master.getHeight())))

@@ -1,33 +1,31 @@
 TOP_WORK = build/flow/manta_dre
 TOP_RESULTS = $(TOP_WORK)/results/asap7/manta_dre/base
-TOP_PARTITION_VIEWS = $(abspath $(TOP_WORK)/views)
-VIEW_CORNERS = slow typical fast
 SIGNOFF_CORES = 4
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: manta_dre-netlist manta_dre-views manta_dre-synth manta_dre-floorplan manta_dre-place
+.PHONY: manta_dre-cts manta_dre-route manta_dre-gds manta_dre-signoff
 .PHONY: manta_dre-report manta_dre-congestion manta_dre-early manta_dre-early-netlist manta_dre-clean
 
 # synthesis alone, with the partitions as black boxes
 manta_dre-netlist:
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_SYNTH)" $(TOP_RESULTS)/1_2_yosys.v
 
-# partition views from their placed databases, one corner in each session
-manta_dre-views: $(TOP_PARTITION_VIEWS)/dre_bank.lef $(TOP_PARTITION_VIEWS)/dre_ring.lef
+# partition views from their final databases, one corner in each session
+manta_dre-views: $(addsuffix -views,$(PARTITIONS))
 
-define partition_views
-build/flow/$(1)/results/asap7/$(1)/base/3_place.odb:
-	$(MAKE) --no-print-directory $(1)-place
-
-$(TOP_PARTITION_VIEWS)/$(1).lef: build/flow/$(1)/results/asap7/$(1)/base/3_place.odb flow/manta_dre/partition_view.tcl
-	for corner in $(VIEW_CORNERS); do \
-	  $(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" CORNERS=$$$$corner \
-	    TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
-	    RUN_SCRIPT=flow/manta_dre/partition_view.tcl RUN_LOG_NAME_STEM=view_$$$$corner run || exit 1; \
+# Views from the partitions' clock tree databases, estimates of the routed ones, let the
+# top's clock tree and routing start before the partitions are routed. A run takes
+# them with PARTITION_VIEWS=$(TOP_WORK)/views_cts on make's command line.
+.PHONY: manta_dre-views-cts
+manta_dre-views-cts:
+	for partition in $(PARTITIONS); do \
+	  for corner in slow typical fast; do \
+	    $(call orfs,$$partition) DONT_USE_CELLS="$(DONT_USE_PLACE)" CORNERS=$$corner VIEW_SOURCE=4_cts \
+	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' PARTITION_VIEWS=$(abspath $(TOP_WORK)/views_cts) \
+	      RUN_SCRIPT=flow/manta_dre/partition_view.tcl RUN_LOG_NAME_STEM=top_view_cts_$$corner run || exit 1; \
+	  done; \
 	done
-endef
-
-$(foreach partition,dre_bank dre_ring,$(eval $(call partition_views,$(partition))))
 
 manta_dre-synth: manta_dre-views
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
@@ -38,6 +36,28 @@ manta_dre-floorplan: manta_dre-synth
 # global placement, repair and legalization
 manta_dre-place: manta_dre-floorplan
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" place
+
+# clock tree, the partitions' clock trunk and timing repair
+manta_dre-cts: manta_dre-place
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" cts
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=4_cts RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=4_report run
+
+# global route, judged first with its congestion map, then detailed route, the timing
+# fix on the routed wires and fill
+manta_dre-route: manta_dre-cts
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" grt
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+# final database, extraction, GDS with the partitions' layouts, summary and picture
+manta_dre-gds: manta_dre-route
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" finish
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=6_final RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_summary run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=6_final RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=6_image OPENROAD_CMD="openroad -gui -no_init" run
+
+manta_dre-signoff: manta_dre-gds
+	signoff run signoff/manta_dre.toml -j $(SIGNOFF_CORES)
 
 # summary, worst paths, picture and a trial global route of the last placed database
 manta_dre-report:
@@ -82,23 +102,42 @@ check-floorplan-case:
 	grep -qF "pass  pins/north_side:" build/check_floorplan_case.log
 
 # continuous integration
-CI_STEPS ?= model-test bench-lint check-floorplan-case signoff-function-manta_dre signoff-function-dre_bank signoff-function-dre_ring \
-	dre_bank-place check-floorplan-dre_bank dre_bank-early dre_ring-early-netlist manta_dre-early-netlist
+# Three groups run side by side, each step logged under build/ci: the quick checks,
+# the function sign-off of each level (bench, coverage and mutants, the longest), and
+# the bank's flow through placement with the early sign-off of every level.
+CI_QUICK = model-test bench-lint check-floorplan-case signoff-cases four-state four-state-case
+CI_FUNCTION = signoff-function-manta_dre signoff-function-dre_bank signoff-function-dre_ring
+CI_FLOW = dre_bank-place check-floorplan-dre_bank dre_bank-early dre_ring-early-netlist manta_dre-early-netlist
+CI_STEPS = $(CI_QUICK) $(CI_FUNCTION) $(CI_FLOW)
 
-.PHONY: ci dre_ring-early-netlist
+.PHONY: ci ci-group
+ci-group:
+	@for step in $(GROUP); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1 < /dev/null; then \
+	    echo "pass  $$step ($$(( $$(date +%s) - start )) s)" >> build/ci/$(NAME).status; \
+	  else \
+	    echo "FAIL  $$step ($$(( $$(date +%s) - start )) s)" >> build/ci/$(NAME).status; \
+	  fi; \
+	done
+
+ci:
+	@rm -rf build/ci/*.status; mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-group NAME=quick GROUP="$(CI_QUICK)" & \
+	for step in $(CI_FUNCTION); do $(MAKE) --no-print-directory ci-group NAME=$$step GROUP=$$step & done; \
+	$(MAKE) --no-print-directory ci-group NAME=flow GROUP="$(CI_FLOW)" & \
+	wait
+	@cat build/ci/*.status; \
+	for step in $(CI_STEPS); do \
+	  grep -q "^pass  $$step " build/ci/*.status || { echo "--- $$step"; tail -n 30 build/ci/$$step.log; }; \
+	done; \
+	passed=$$(cat build/ci/*.status | grep -c '^pass'); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: dre_ring-early-netlist
 dre_ring-early-netlist:
 	$(call orfs,dre_ring) DONT_USE_CELLS="$(DONT_USE_SYNTH)" build/flow/dre_ring/results/asap7/dre_ring/base/1_2_yosys.v
 	signoff run signoff/dre_ring.toml -j $(SIGNOFF_CORES) --early build/flow/dre_ring/results/asap7/dre_ring/base/1_2_yosys.v --out build/signoff_dre_ring_early
 
-ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1 < /dev/null; then \
-	    passed=$$((passed + 1)); echo "pass  $$step ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$step ($$(( $$(date +%s) - start )) s)"; tail -n 30 build/ci/$$step.log; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0

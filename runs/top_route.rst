@@ -1,0 +1,133 @@
+Top-level routing
+=================
+
+Global route
+------------
+
+The first global route of the top (run C3, before the last RTL) found no access point
+for one pin of a mirrored bank and stopped::
+
+    [ERROR DRT-0073] No access point for u_bank2/cfg_ecc_corrected (dre_bank).
+
+A mirrored bank keeps its M5 pins on the top's tracks but not its M3 pins, which land
+6 nm off track. The banks east of the ring partition are now placed unmirrored, like the
+others, and every pin then had an access point. With that floorplan the strip routed
+without overflow after four extra rounds, in both runs that reached it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage, run C3
+     - Usage, run F1
+   * - M2
+     - 34.3%
+     - 33.9%
+   * - M3
+     - 22.4%
+     - 22.4%
+   * - M4
+     - 36.5%
+     - 36.0%
+   * - M5
+     - 17.8%
+     - 18.1%
+   * - M6
+     - 34.1%
+     - 34.2%
+   * - M7
+     - 2.0%
+     - 2.8%
+   * - all, overflow
+     - 25.5%, 0
+     - 25.5%, 0
+
+The layer totals average over the whole strip and the margins. The congestion map of
+run F1 (``top_congestion.png``, the partitions drawn as full) shows where the demand
+is: the strip runs at 80 to 100% of its tracks from above ``u_bank1`` to above
+``u_bank2``, highest over the ring partition where the line-return buses of both sides
+meet the read-data bus, and falls off toward both ends. No gcell overflows, so the
+strip's height of 68 um holds the buses, with little to spare at the middle. The
+channels' mouths stay below the strip's own level.
+
+.. image:: top_congestion.png
+   :width: 100%
+
+Timing at global route
+----------------------
+
+The clock tree stage ended clean on placement parasitics (run F1: setup +4.0 ps at the
+slow corner, hold +9.8 ps at the fast corner). On the global route's parasitics the top
+missed setup by 376 ps and hold by 146 ps::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -375.956 |   -19736.7 |  -333268.5 |   2104 | u_line_return.u_east.u_half_gate.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1909 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -146.122 | -36187.965 | u_bank1/rdq_credit
+
+The setup repair stopped at -156 ps on ``scan_out[32]``, which then had 40% of the
+1111 ps period outside the engine for the 480 um from ``u_bank3`` to the west pins. The
+scan pins are read only in shift, so the 40% now holds in shift alone, and the
+functional mode keeps a nominal 10%. The worst functional path runs from ``u_bank0/lin_valid`` across the
+strip into the 146-load select of the east line-return half, 375 ps late on the trial
+pass's global route::
+
+    1    1.5   13.0  443.7 1123.2 v u_bank0/lin_valid (dre_bank)
+  146  103.6  141.0  130.9 1694.7 ^ place8003/Y (BUFx10_ASAP7_75t_L)
+    1   14.7  128.8  246.3 1941.0 ^ _15958_/Y (AND2x2_ASAP7_75t_R)
+                            -374.9   slack (VIOLATED)
+
+Hold repair on global route parasitics advanced ten steps in seven minutes, so run F1
+was routed again without the repairs of the global route stage, to reach detailed
+routing and the final extraction in the time left.
+
+The cause is the partitions' clock trunk. Timed on the global route, its stages took 68
+to 119 ps against the 35 to 45 ps estimated on M5 at the clock tree stage, and the
+partitions' registers were clocked 110 to 160 ps after the top's (``u_ring`` 21 ps)::
+
+    [INFO FLW-0952] u_bank0  slow  clk pin  665.9, view insertion  187.5 to  249.2, registers  884.2, top registers  724.2, offset +160.0 ps
+    [INFO FLW-0952] u_ring   slow  clk pin  463.0, view insertion  252.5 to  312.3, registers  745.5, top registers  724.2, offset  +21.2 ps
+         1   26.3   39.4  118.9  474.8 ^ partition_clock_trunk_6/Y (BUFx12_ASAP7_75t_L)
+
+A stage's load on the global route was 21 to 26 fF for 80 um, against about 15 fF of M4
+or M5 wire, so the router laid the trunk with detours through the full strip, and partly
+on M2 and M3 (about a seventh of the trunk's guides by length, on layers of 36 to 46
+ohm/um). Two changes follow: the trunk is balanced again on the global route's parasitics, ahead
+of that stage's repairs, and its nets are kept on M5 to M7, where M6 has two thirds of its
+tracks free and M7 nearly all.
+
+The first was tried on run F1's global route, with the clock tree stage's delay rounds
+and each round's buffers legalized and routed again incrementally. It diverged: after
+16 rounds the partitions' clock pins were at 1,240 to 1,329 ps (slow) and their
+registers 294 to 319 ps after the top's, with setup at -601.9 ps and hold at -363.8 ps.
+Each incremental route of a padded branch made the latest partition later again, so the
+rounds chased it. The balancing on the routed estimate needs a fixed target (the top's
+registers) and the trunk's nets routed first on the upper layers, and has not been
+written yet.
+
+Detailed route
+--------------
+
+Run F1 went on to detailed routing from the unrepaired global route. Its first
+iteration reported 1,952 violations at 20% and 4,415 at 30%, counts that the later
+iterations normally repair, and it was stopped there because its timing could not pass
+without the trunk balanced on the route. The scripted timing fix on the routed database
+(``flow/manta_dre/eco.tcl``), fill, the final report, the GDS and the whole sign-off run
+of the top have not been run. The GDS also needs the partitions' final layouts.
+
+Sign-off
+--------
+
+The whole sign-off run of the top has not been run, because the last pass has no final
+database or GDS. An early run on its clock tree database (``signoff run --early`` on ``4_cts.odb``)
+passes lock, taps, sdc, constrained and exceptions with the constraints
+as they now stand. In it, the scan pins first had a functional budget of 0, which the
+sdc check refused::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 32 more: [0, 0] ns as written at SS (max above 0)
+
+so the functional mode keeps a nominal 10% of the period at the scan pins. On the
+placed database the structure and crossings checks pass: 34 constant outputs and 14
+unread inputs, all listed, and 12 of 12 crossing items after the entries were brought to
+the reset synchronizers of the current RTL. Each check that needs the final database
+stands in ``signoff/pending``.

@@ -69,7 +69,7 @@ def gather(odb_path, settings):
     die, core = block.getDieArea(), block.getCoreArea()
     facts = {"level": block.getName(), "settings": settings, "die": box(die), "core": box(core),
              "manufacturing_grid_um": block.getTech().getManufacturingGrid() / dbu,
-             "macros": [], "pins": [], "cell_area_um2": 0.0, "cells": 0, "cells_in_macros": [],
+             "macros": [], "pins": [], "cell_area_um2": 0.0, "cells": 0, "spacers": 0, "cells_in_macros": [],
              "rows_in_keepouts": [], "unplaced": [], "unconnected_supply": [], "wire_layers": [], "chains": [], "port_flops": []}
 
     # Cells that repair added after the grid was built get their supply pins from
@@ -77,10 +77,14 @@ def gather(odb_path, settings):
     design.evalTclString("global_connect")
     facts["grid"] = {net: design.evalTclString(f"check_power_grid -net {net}").strip() for net in ("VDD", "VSS")}
 
+    # Filler and decap cells (LEF class CORE SPACER) fill the rows of a final database and
+    # count neither as cells nor toward utilization. Taps do count.
     macros, cells = [], []
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock():
+        if master.getType() == "CORE_SPACER":
+            facts["spacers"] += 1
+        elif master.isBlock():
             macros.append(inst)
         else:
             cells.append(inst)
@@ -282,7 +286,8 @@ def judge(level, facts):
         macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
         utilization = 100.0 * (facts["cell_area_um2"] + macro_area) / core_area
         item("utilization", abs(utilization - target["utilization_pct"]) <= UTILIZATION_BAND_PCT,
-             f"{utilization:.1f}% of the core against a target of {target['utilization_pct']:.0f}%")
+             f"{utilization:.1f}% of the core against a target of {target['utilization_pct']:.0f}%"
+             + (f", {facts['spacers']} filler and decap cells left out" if facts.get("spacers") else ""))
 
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     if level == "manta_dre":
@@ -300,10 +305,11 @@ def judge(level, facts):
                  f"{wires} nets cross, {tracks:.0f} M4 and M6 tracks in {strip['height_um']:.1f} um, {STRIP_USABLE * tracks:.0f} usable")
         if not strip["cuts"]:
             item("strip", False, "no cut between partitions was measured")
+        # Every partition stays unmirrored, because a mirrored bank cannot keep both its M3 and
+        # its M5 pins on the top's tracks.
         for macro in partitions:
-            wanted = "MY" if macro["name"] in ("u_bank2", "u_bank3") else "R0"
-            item(f"orientation/{macro['name']}", macro["orient"] == wanted and macro["pin_side"] == "north",
-                 f"{macro['orient']} (plan {wanted}), pins face {macro['pin_side']}")
+            item(f"orientation/{macro['name']}", macro["orient"] == "R0" and macro["pin_side"] == "north",
+                 f"{macro['orient']} (plan R0), pins face {macro['pin_side']}")
     else:
         middle = (core[0] + core[2]) / 2
         for macro in facts["macros"]:
@@ -427,10 +433,12 @@ def settings_of(config):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(LEVELS))
-    parser.add_argument("--odb", help="placed database")
+    parser.add_argument("--odb", help="placed or final database")
     parser.add_argument("--config", help="the level's flow config.mk")
     parser.add_argument("--facts", help="facts gathered earlier, in place of --odb")
     parser.add_argument("--save", help="write the gathered facts here")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--prefix", default="", help="put before every item's name, such as final/dre_bank/")
     arguments = parser.parse_args()
 
     if arguments.facts:
@@ -440,16 +448,18 @@ def main():
         if not (arguments.odb and arguments.config):
             raise SystemExit("give --odb and --config, or --facts")
         if not os.path.exists(arguments.odb):
-            raise SystemExit(f"{arguments.odb} does not exist")
+            print(f"FAIL  {arguments.prefix}database: {arguments.odb} does not exist")
+            return 1
         settings = settings_of(arguments.config)
         with tempfile.TemporaryDirectory() as folder:
             output = os.path.join(folder, "facts.json")
-            command = ["openroad", "-python", "-exit", "-no_splash", "-threads", "4", os.path.abspath(__file__),
+            command = ["openroad", "-python", "-exit", "-no_splash", "-threads", str(arguments.threads), os.path.abspath(__file__),
                        "--gather", arguments.odb, output, json.dumps(settings)]
             done = subprocess.run(command, capture_output=True, text=True, stdin=subprocess.DEVNULL, timeout=1800)
             if done.returncode or not os.path.exists(output):
                 sys.stdout.write(done.stdout[-3000:] + done.stderr[-3000:])
-                raise SystemExit("gathering the database facts failed")
+                print(f"FAIL  {arguments.prefix}database: gathering the facts of {arguments.odb} failed")
+                return 1
             with open(output) as handle:
                 facts = json.load(handle)
         if arguments.save:
@@ -459,7 +469,7 @@ def main():
     results = judge(arguments.level, facts)
     failed = [result for result in results if not result[1]]
     for name, passed, detail in results:
-        print(f"{'pass' if passed else 'FAIL'}  {name}: {detail}")
+        print(f"{'pass' if passed else 'FAIL'}  {arguments.prefix}{name}: {detail}")
     print(f"check_floorplan {arguments.level}: {len(results) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed or not results else 0
 

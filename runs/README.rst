@@ -90,6 +90,86 @@ core.
      - not run
      - 2,797.2
      - 70.0% with the partitions
+   * - C1
+     - ``manta_dre``, banks east of the ring mirrored
+     - clock tree; global route stopped at pin access
+     - +1.2
+     - 0
+     - +10.0
+     - not reached
+     - not run
+     - 3,251.2
+     - 70.3%, SLVT 0.8%
+   * - C2
+     - ``manta_dre``, all partitions unmirrored
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -31.2
+     - -31.2
+     - -21.8
+     - not run
+     - not run
+     - not written
+     - not written
+   * - C3
+     - ``manta_dre``, as C2
+     - global route, its repair stopped
+     - -33.7 (tree), -463 (route, before repair)
+     - -35.7 (tree)
+     - +9.4 (tree)
+     - 0
+     - not run
+     - 3,365.8
+     - 70.4%, SLVT 0.8%
+   * - F1
+     - ``manta_dre``, current RTL
+     - detailed route, stopped at 30% of its first iteration
+     - +4.0 (tree), -376.0 (route)
+     - 0 (tree), -293,817 (route)
+     - +9.8 (tree), -181.7 (route)
+     - 0
+     - 4,415 at 30% of the first iteration
+     - 3,412.9
+     - 70.4%, SLVT 0.7%
+   * - L1
+     - ``dre_bank``, RTL 48e953d
+     - detailed route, stopped in its second iteration
+     - +0.7 (route)
+     - 0
+     - +9.6 (route)
+     - 0
+     - 12,126 (first iteration)
+     - 4,777.2
+     - 55.3%, SLVT 0.7%
+   * - L1
+     - ``dre_ring``, RTL 48e953d
+     - detailed route, stopped in its second iteration
+     - +2.4 (route)
+     - 0
+     - +10.0 (route)
+     - 0
+     - 10,192 (first iteration)
+     - 4,705.7
+     - 55.4%, SLVT 0.6%
+   * - L2
+     - ``dre_bank``, RTL 6f4b2d4
+     - detailed route, stopped in its second iteration
+     - +3.3 (tree), +0.7 (route)
+     - 0
+     - +9.1 (tree), +10.0 (route)
+     - 0
+     - 12,183 (first iteration)
+     - 4,643.6
+     - 54.6%, SLVT 0.7%
+   * - L2
+     - ``dre_ring``, RTL 6f4b2d4
+     - detailed route and fill; ECO stage stopped
+     - +1.4 (global route), -22.5 (extracted)
+     - 0 (global route)
+     - +10.0 (global route), +3.0 (extracted)
+     - 0
+     - 0
+     - 4,905.0
+     - 57.3%, SLVT 0.9%
 
 Records
 -------
@@ -99,6 +179,10 @@ Records
 
    synthesis_counts
    partition_placement
+   bank_layout
+   ring_layout
    top_placement
+   top_clock_tree
+   top_route
    protocol_models
    throughput

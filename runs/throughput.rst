@@ -81,5 +81,83 @@ that is not the head in the same cycle as the next extraction, and forwarding a
 refetch only for a head line or a line that a READ asked for (which may cost the
 single-ring case its next line).
 
-The miss stands in ``tb/pending``. The ``single_ring``, ``line_burst`` and ``races``
-runs reach 1.0 or pass.
+The ``single_ring``, ``line_burst`` and ``races`` runs reached 1.0 or passed.
+
+Line queue drops and the refetch loop
+-------------------------------------
+
+The first untried fix was taken further in the ring partition's line queue and fetch
+engine (commit 6f4b2d4). A line marked for dropping gives its slot to an arriving
+line, stale copies behind a moving head leave with the front, the newest line gives
+its slot back at the tail in the cycle it is marked, and a head move goes to the
+request sequencer at once with the READ first. Each step was measured with the
+default start and the mean over seeds 1 to 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring change, cumulative
+     - ``desc_per_cycle``
+     - mean over seeds
+   * - four-entry queue as before
+     - 0.9233
+     - 0.914
+   * - line marked for dropping unless the line before it is queued
+     - 0.9556
+     - 0.947
+   * - READ first, each request waits only for its own bank's credit
+     - 0.9658
+     - 0.969
+   * - a marked line in a full queue gives its slot to the arriving line
+     - 0.9819
+     - 0.983
+   * - stale copies behind a moving head dropped with the front
+     - 0.9873
+     - 0.988
+   * - the newest line gives its slot back at the tail when marked
+     - 0.9966
+     - 0.996
+   * - a head move goes straight to the request sequencer
+     - 1.0000
+     - 0.9985
+
+The ring partition grew from 27,712 to 28,585 cells at synthesis. ``make bench`` then
+gave 1.0000, but the sign-off command's build, which starts every flop at a random
+value, gave 0.9980:
+
+.. code-block:: text
+
+   fail run/test=workload: BENCH FAIL sustained 0.9980 descriptors per cycle (test workload, cycle 6900)
+
+The four idle cycles were traced one by one. Two came from a fetch-credit stall at a
+head move, because a bank spent its ring-read slots on two needless REREADs sent by a
+race in the mark server (a head move in the cycle in which the server chose that
+ring). Two came from late lines reaching the front of a short queue. Underneath both,
+a fill buffer's cycle was 64 cycles (52 from read request to fill, 12 from fill to the
+next request), which carries exactly one bank's share of one descriptor per cycle and
+leaves no slack. Commit 985243c lets a refetch take the slot behind the commit that
+frees its buffer (fill to next request 10 cycles, a 62-cycle buffer cycle) and cancels
+the mark server's choice when its ring has nothing pending a cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off build
+     - Before
+     - After
+   * - ``desc_per_cycle``, default start
+     - 0.9980
+     - 1.0000
+   * - seeds 1 to 8
+     - 0.9980 to 1.0000, 4 of 8 below 1.0
+     - 1.0000 at all 8
+   * - READ to line out at the bank, median and worst (cycles)
+     - 11, 26
+     - 11, 14
+   * - ``snoop_latency_max``, ``data_latency_max``
+     - 7, 10
+     - 7, 10
+
+The margin is thin: 16 fill buffers over a 62-cycle loop carry about 1.03
+descriptors per cycle, and a late line can still cost an extraction cycle when the
+queue runs short. ``FILL_BUFFERS`` = 5 was not needed and was not tried.

@@ -10,46 +10,78 @@ level (`manta_dre`), with 40 SRAM macros.
 
 ![placed top level](runs/manta_dre_placed.png)
 
-The picture is the placed top level, 539 x 262 um: the partitions in one row along
-the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`) and the
-top's own logic in the north strip, gathered under the read-data pins.
+The picture is the placed top level of run P1, 539 x 262 um: the partitions in one row
+along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`)
+and the top's own logic in the north strip, gathered under the read-data pins.
 
 ## Status
 
-This is the trial netlist. All RTL, the testbench, the protocol models and the
-constraints are in, and every level is placed at full size with the clock at 1.111 ns.
-Nothing has been through a clock tree, routing or a whole sign-off run, so nothing is
-signed off. The figures below come from the commits named under Status figures at the end of
-this file; the runs that gave them are in [runs/](runs/README.rst).
+All RTL, the testbench, the protocol models, the constraints and the flow through
+routing are in, at full size with the clock at 1.111 ns. Nothing is signed off: no
+level has a final database, GDS or whole `signoff run` yet. The RTL is frozen at
+commit `985243c` (see RTL freeze below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptors per cycle, sustained | at least 1.0 | 0.923 in `make bench`, 0.893 in the sign-off build (open) | bench `workload` |
-| One ring at full rate | 1.0 | 1.0 | bench `single_ring` |
-| Snoop request to response | at most 8 cycles | 7 | every bench run |
-| Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst` |
-| Bench runs passing | 12 of 12 | 11 of 12 | `make bench` |
-| Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model` |
-| `dre_bank` setup slack at placement, SS | about -55 ps or better | -24.2 ps (estimate) | bank P3 |
-| `dre_ring` setup slack at placement, SS | about -55 ps or better | +21.9 ps (estimate) | ring P4 |
-| `manta_dre` setup slack at placement, SS | about -55 ps or better | -47.3 ps (estimate) | top P1 |
-| `dre_bank` utilization | 52% | 52.4% | bank P3 |
-| `dre_ring` utilization | 50% | 50.1% | ring P4 |
-| Outline | about 2:1 | 539 x 262 um, 2.06:1 | top P1 |
-| SLVT share | at most 25% | 0% at every level | bank P3, ring P4, top P1 |
-| Cells (bank, ring, top own) | 21,000, 19,000, 13,000 | 27,940, 27,712, 14,071 | flow synthesis |
-| Hold, routing, DRC, LVS, IR drop, clock tree | see the limits | not run | |
+| Descriptors per cycle, sustained | at least 1.0 | 1.0000 in `make bench` and in the sign-off build, also at seeds 1 to 8 | bench `workload`, `985243c` |
+| One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
+| Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
+| Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
+| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` and `signoff run --only bench`, `985243c` |
+| Coverage, lines and branches | at least 90% | 99.1% and 98.5% | `signoff run signoff/manta_dre.toml --only coverage`, `985243c` |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | `985243c` |
+| Mutants caught, bank and ring draws | 85% of 30, 70% of 20 | bank 24 of 30 (open), ring 22 of 30 (open) | `985243c` |
+| Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
+| `dre_bank` setup and hold | no negative slack | +0.7 ps and +10.0 ps at global route; detailed route stopped | run L2, RTL `6f4b2d4` |
+| `dre_ring` setup and hold | no negative slack | -22.5 ps and +3.0 ps extracted after detailed route, 0 router violations | run L2, RTL `6f4b2d4` |
+| `manta_dre` setup and hold | no negative slack | -376.0 ps and -181.7 ps at global route | run F1, RTL `6f4b2d4` |
+| `dre_bank` utilization | 52% | 54.6% | run L2 |
+| `dre_ring` utilization | 50% | 57.3% (open) | run L2 |
+| Outline | about 2:1 | 539 x 265 um, 2.03:1 | run F1 |
+| Channels between partitions | at most 12 um | 8.3 to 8.4 um | run F1 |
+| SLVT share | at most 25% | 0.7% (bank), 0.9% (ring), 0.7% (top own) | runs L2, F1 |
+| Global-route overflow | none | 0 at every level | runs L2, F1 |
+| Scan chains flushed | every chain | 35 of 35 | `make scan-flush` on the placed databases of `48e953d` |
+| Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
+| Static IR drop, DRC, LVS, antennas | see the limits | not run | |
 
-Slack figures rest on the SRAM macros' typical-only views and ideal clocks, so they
-are estimates. What is still open is listed, with its figure, in `tb/pending` and
-`signoff/pending`.
+Slack figures rest on the SRAM macros' typical-only views, so they are estimates.
+The physical runs used the RTL of commit `6f4b2d4`; the RTL has changed since in the
+bank's refetch slot and the ring's mark server (commit `985243c`), so every level must
+be built again from synthesis. Each open item stands in `signoff/pending` with its
+figure.
+
+## Open items
+
+- `dre_bank`: detailed routing does not converge (12,183 violations after the first
+  iteration, nearly all on M2), and the run was stopped.
+- `dre_ring`: routed with no violation, but 22.5 ps short of setup extracted, and over
+  its utilization target (57.3%) since the line-queue changes added 873 cells. Its
+  width must be set again from the synthesized area.
+- `manta_dre`: the partitions' clock trunk was balanced on placement parasitics, and
+  on global-route parasitics the partitions are clocked 110 to 160 ps after the top's
+  registers, which gives the setup and hold misses above. The north strip runs at 80
+  to 100% of its tracks between `u_bank1` and `u_bank2` (run record Top routing).
+- No GDS, partition views from a final database, power or IR-drop figure, DRC or LVS
+  at any level, so the flat timing, boundary skew and summed IR-drop scripts have run
+  only on placed and clock-tree databases.
+- The bench catches 24 of 30 of the bank draw's mutants and 22 of 30 of the ring
+  draw's, against 85%.
+- Revision B is not started.
+
+## RTL freeze
+
+The RTL is frozen at commit `985243c`. From there on an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message.
 
 ## Using it
 
-The test command, which CI runs, is `make ci`. It runs `signoff run --only
-lock,design,bench,mutants` at each level, the bank partition's flow through
-placement, `signoff run --early` on every level and the floorplan and scan target
-check (`scripts/check_floorplan.py`).
+The test command, which CI runs, is `make ci`. It runs, side by side, the quick checks
+(reference-model tests, bench lint, the floorplan check's bad case, the own sign-off
+scripts' bad cases, the four-state simulation and its bad case), `signoff run --only
+lock,design,bench,coverage,mutants` at each level, and the bank partition's flow
+through placement with `signoff run --early` on every level and the floorplan and
+scan target check (`scripts/check_floorplan.py`).
 
 | Command | What it does |
 |---|---|
@@ -57,7 +89,11 @@ check (`scripts/check_floorplan.py`).
 | `make model` | checks the two Murphi models with rumur (outside CI, about 5 minutes) |
 | `make model-test` | runs the Python reference model's tests |
 | `make dre_bank-place`, `make dre_ring-place` | synthesis, floorplan and placement of a partition |
-| `make manta_dre-views`, `make manta_dre-place` | the partitions' abstracts, then the top through placement |
+| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-gds` | clock tree, routing, ECO stage and GDS of a level |
+| `make LEVEL-views` | a partition's LEF and Liberty for the top, one corner per session |
+| `make LEVEL-signoff` | the whole `signoff run` of a level |
+| `make scan-flush`, `make four-state` | scan shift through every chain, four-state simulation |
+| `make signoff` | every level from a clean checkout to GDS, the command and the own scripts (hours, outside CI) |
 | `make check-floorplan-LEVEL` | floorplan and scan targets of a placed level |
 | `make ci` | what CI runs |
 
@@ -67,8 +103,9 @@ Builds go to `build/`, which should be a link to a folder outside the checkout.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform
-(`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Python 3 with pytest,
-KLayout, and rumur (Debian package `rumur`) for `make model`.
+(`FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, Python 3 with pytest, KLayout, and rumur (Debian package `rumur`) for
+`make model`.
 
 ## Contents
 
@@ -77,29 +114,11 @@ KLayout, and rumur (Debian package `rumur`) for `make model`.
 | `rtl/` | SystemVerilog: `lib/` wrappers, `bank/`, `ring/`, `top/` |
 | `macros/models/` | simulation models of the five SRAM macros, with the LEF pin names |
 | `tb/` | the self-checking testbench |
+| `dft/` | scan flush and four-state simulations |
 | `model/` | the Python reference model and the Murphi models |
 | `constraints/` | SDC of each level, for the modes `func` and `shift` |
 | `flow/` | flow configuration and hooks by level, shared scripts in `flow/common/` |
-| `scripts/` | floorplan generation, timing triage and the floorplan check |
+| `scripts/` | floorplan generation, timing triage, the floorplan check and the own sign-off scripts |
 | `signoff/` | sign-off configuration of each level and the locked limits |
 | `doc/` | the specification, the interface, the design review |
 | `runs/` | the runs table, run records and pictures |
-
-## Status figures
-
-The bench figures come from commit `a183a0f`, whose RTL this README's commit
-restores, and the protocol-model figures from commit `cda2a26`. The placement figures
-come from the RTL of commit `a183a0f` with the flow as committed with this README. An
-eight-entry line queue in the ring partition reached 0.985 descriptors per cycle and
-was reverted for its size (run record Workload throughput).
-
-## Open items
-
-- The workload reaches 0.923 descriptors per cycle (0.893 in the sign-off run's build)
-  against 1.0 (`tb/pending`), so the
-  mutant and coverage checks cannot run yet.
-- No level has been through a clock tree, routing, GDS or a whole `signoff run`.
-- The synthesized cell counts are over the estimates at the bank and ring partitions
-  (run record Synthesis cell counts).
-- The north strip has not been globally routed. The cut west of the ring partition
-  carries 1,846 nets against 1,860 usable tracks.

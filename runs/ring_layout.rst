@@ -124,3 +124,20 @@ stuck at 1, and ``u_marks.read_owed`` with its reset condition stuck at 0) are t
 bench's to answer. An early run on the placed database stopped before any check,
 because the project then held two pending lists (``tb/pending`` and
 ``signoff/pending``), which sign-off refuses.
+
+ECO stage on the routed database
+--------------------------------
+
+The ECO stage (``make dre_ring-eco``) was run once on run L2's routed database. It
+extracted the routed wires, found the misses and repaired them:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup -22.5 ps, hold 3.0 ps.
+   [INFO FLW-0953] ECO changed 40 cells and reroutes 103 nets.
+
+Its incremental detailed route did not converge. The router reported 553,736
+violations at 50% of its first pass and 894,218 at 70%, against 10,609 for the whole
+first iteration of the full route, so it was stopped. The ECO's wire handling (which
+nets lose their wires and which guides are kept) is the next thing to read before it
+runs again. No final database, GDS or picture of the routed ring exists yet.

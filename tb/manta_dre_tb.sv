@@ -164,6 +164,8 @@ module manta_dre_tb;
 
   // rings as the bench sees them
   bit     ring_active [MAX_RINGS];
+  int     ring_window [MAX_RINGS];
+  bit     ring_window_steady [MAX_RINGS];
   bit     ring_draining [MAX_RINGS];
   line_t  ring_base [MAX_RINGS];
   int     ring_size [MAX_RINGS];
@@ -187,6 +189,8 @@ module manta_dre_tb;
   int refetch_allowance [line_t];
   longint line_last_data [line_t];
   bit outstanding_tag [logic [7:0]];
+  bit requested_lines [line_t];
+  int ctrl_window = 2;
   line_t range_base [$];
   int range_size [$];
 
@@ -413,6 +417,8 @@ module manta_dre_tb;
     pending_checks.delete();
     range_base.delete();
     range_size.delete();
+    requested_lines.delete();
+    ctrl_window = int'(CTRL_RESET[1:0]);
     foreach (reads[i]) begin
       reads[i].stale = 1'b1;
     end
@@ -621,6 +627,7 @@ module manta_dre_tb;
     if (!line_in_epoch(line)) begin
       fail($sformatf("read request for line %h, which is in no ring configured since reset", line));
     end
+    check_first_read(line, lnk_rd_req_data[51:50]);
     // only a snoop answered with pending may see a read of its line before its response
     foreach (snoop_expect[i]) begin
       if (snoop_expect[i].line == line && !snoop_expect[i].read_before) begin
@@ -666,6 +673,19 @@ module manta_dre_tb;
     if (burst_oldest < 0) begin
       burst_oldest = cycle;
     end
+  endfunction
+
+  // The window fetch of a head move asks for a line before any head move can reach it,
+  // so the first read of a line that the engine has never read comes from a FETCH.
+  function automatic void check_first_read(line_t line, logic [1:0] reason);
+    int r;
+    r = ring_of_line(line);
+    if (r >= 0 && !requested_lines.exists(line) && line != ring_base[r]
+        && ring_window_steady[r] && ring_window[r] != 0 && reason != 2'd2) begin
+      fail($sformatf("first read of line %0d of ring %0d (line %h) has reason %0d, expected a window fetch (window %0d)",
+                     int'(line - ring_base[r]), r, line, reason, ring_window[r]));
+    end
+    requested_lines[line] = 1'b1;
   endfunction
 
   // a data transfer with nothing ahead of it starts a latency probe; only runs that
@@ -1039,6 +1059,12 @@ module manta_dre_tb;
     if (!aborted) begin
       apb_accesses++;
     end
+    if (write && address == ADDR_CTRL && !aborted && !error && int'(wdata[1:0]) != ctrl_window) begin
+      ctrl_window = int'(wdata[1:0]);
+      for (int r = 0; r < MAX_RINGS; r++) begin
+        ring_window_steady[r] = 1'b0;
+      end
+    end
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
@@ -1194,6 +1220,8 @@ module manta_dre_tb;
   endtask
 
   task automatic ring_enable(int r);
+    ring_window[r] = ctrl_window;
+    ring_window_steady[r] = 1'b1;
     ring_active[r] = 1'b1;
     ring_draining[r] = 1'b0;
     apb_write(ring_register(r, 12), 32'd1);
@@ -2540,10 +2568,112 @@ module manta_dre_tb;
     end
   endtask
 
+  // a set of one bank filled with the head lines of four rings, whose last read is
+  // still outstanding when a fifth ring asks for a head line in the same set, and
+  // whose ways are then freed one at a time for new head lines
+  task automatic race_head_set();
+    // The ways are freed in an order that puts the only evictable way at every
+    // distance from the round-robin pointer, which the previous eviction leaves one
+    // way past the way that it filled.
+    const int free_order [6] = '{0, 2, 2, 3, 1, 0};
+    line_t base;
+    line_t heads [5];
+    line_t line;
+    int way_ring [4];
+    int r;
+    longint mark;
+    logic hit;
+    logic pending;
+    int rereads;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    base = REGION_D + 42'h7_0000 + line_t'(32'(4 * 13 + 1));
+    for (int k = 0; k < 5; k++) begin
+      heads[k] = base + (line_t'(32'(k)) << 12);
+    end
+
+    // four head lines take the four ways of an empty set, their reads held by the link
+    for (int k = 0; k < 4; k++) begin
+      ring_configure(40 + k, heads[k], 2);
+      held_lines[heads[k]] = 1'b1;
+      mark = cycle;
+      ring_enable(40 + k);
+      wait_request(heads[k], 1, mark, 500, "head set READ");
+      way_ring[k] = 40 + k;
+    end
+    release_line(heads[0]);
+    wait_data_returned(heads[0], 200, "head set");
+    wait_cycles(40);
+
+    // a fifth head line finds every way taken by a head line or a pending read
+    ring_configure(44, heads[4], 2);
+    held_lines[heads[4]] = 1'b1;
+    mark = cycle;
+    ring_enable(44);
+    wait_request(heads[4], 1, mark, 500, "head set fifth READ");
+    for (int k = 1; k < 5; k++) begin
+      release_line(heads[k]);
+    end
+    for (int k = 1; k < 5; k++) begin
+      wait_data_returned(heads[k], 200, "head set");
+    end
+    wait_cycles(40);
+
+    // it is read again once every INTERVAL x 16 cycles (64 here)
+    mark = cycle;
+    wait_cycles(640);
+    rereads = requests_for(heads[4], 3, mark);
+    if (rereads < 8 || rereads > 12) begin
+      fail($sformatf("head set: a head line that cannot be held was read again %0d times in 640 cycles, expected 10",
+                     rereads));
+    end
+    retire_rings(44, 1);
+
+    // the only way that is not a head line is evicted for a new head line
+    foreach (free_order[k]) begin
+      r = 45 + k;
+      line = base + (line_t'(32'(5 + k)) << 12);
+      retire_rings(way_ring[free_order[k]], 1);
+      ring_configure(r, line, 2);
+      mark = cycle;
+      ring_enable(r);
+      wait_request(line, 1, mark, 500, "head set READ of a new head line");
+      mark = cycle;
+      snoop_queue.push_back('{line: ring_base[way_ring[free_order[k]]], from_producer: 1'b0, burst: 1'b0});
+      wait_response(ring_base[way_ring[free_order[k]]], mark, 100, "head set eviction", hit, pending);
+      if (hit || pending) begin
+        fail($sformatf("head set round %0d: the only line of its set that is not a head line answered hit %0d pending %0d after a new head line was read into the set",
+                       k, hit, pending));
+      end
+      wait_data_returned(line, 200, "head set");
+      way_ring[free_order[k]] = r;
+    end
+    wait_cycles(40);
+
+    // the new head lines are held, so a write to them is a doorbell
+    mark = cycle;
+    for (int w = 0; w < 4; w++) begin
+      write_descriptors(way_ring[w], 4);
+    end
+    for (int w = 0; w < 4; w++) begin
+      wait_response(ring_base[way_ring[w]], mark, 200, "head set doorbell", hit, pending);
+      if (!hit || pending) begin
+        fail($sformatf("head set: write to held head line %h answered hit %0d pending %0d", ring_base[way_ring[w]], hit, pending));
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      wait_delivered(way_ring[w], 4, 1000, "head set descriptors");
+    end
+    for (int w = 0; w < 4; w++) begin
+      retire_rings(way_ring[w], 1);
+    end
+    wait_drained(3000);
+  endtask
+
   task automatic run_races();
     power_on();
     latency_min = 8;
     latency_max = 8;
+    race_head_set();
     race_pending_victim();
     race_window_first();
     latency_min = LINK_LATENCY;
@@ -2568,6 +2698,8 @@ module manta_dre_tb;
     for (int r = 0; r < MAX_RINGS; r++) begin
       ring_active[r] = 1'b0;
       ring_draining[r] = 1'b0;
+      ring_window[r] = 0;
+      ring_window_steady[r] = 1'b0;
       ring_session[r] = 0;
       produced[r] = 0;
       delivered[r] = 0;

@@ -517,6 +517,7 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
 The partition views are written by each partition's own ``-views`` target from its
 final database, one corner (slow, typical, fast) in each session, from the partition's
 SDC without its driving cells. Until the partitions are routed, ``make
-manta_dre-views-cts`` writes the same views from their clock tree databases
-(``flow/manta_dre/partition_view.tcl``), and a run takes them with
-``PARTITION_VIEWS=build/flow/manta_dre/views_cts``.
+manta_dre-views-early`` writes the same views from their clock tree or global route
+databases (``EARLY_VIEW_SOURCE=4_cts`` or ``5_1_grt``), timed on the placement's or the
+global route's estimate, and a run takes them with
+``PARTITION_VIEWS=build/flow/manta_dre/views_4_cts TOP_VIEWS=manta_dre-views-early``.

@@ -35,6 +35,7 @@ $(1)-cts: $(1)-place
 # global route, judged first with its congestion map, then detailed route and fill
 $(1)-route: $(1)-cts
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" grt
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=5_1_grt RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_report run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
 

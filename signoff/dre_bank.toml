@@ -22,6 +22,7 @@ load_ff = 10
 # The top feeds the partition's M6 supply pins from its own M7 straps, VSS and VDD
 # 0.64 um apart every 10.8 um, through vias at every crossing. The points are those
 # crossings as they fall on u_bank0, at x = 10.368 um in the top's floorplan.
+# The lists below are written by scripts/power_sources.py --width 109.998 --height 194.4 --origin-x 10.368.
 [power]
 sources.VDD = [
   ["M6", 6.472, 1.437], ["M6", 17.272, 1.437], ["M6", 28.072, 1.437], ["M6", 38.872, 1.437], ["M6", 49.672, 1.437], ["M6", 60.472, 1.437], ["M6", 71.272, 1.437], ["M6", 82.072, 1.437], ["M6", 92.872, 1.437], ["M6", 103.672, 1.437],

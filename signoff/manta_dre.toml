@@ -30,70 +30,23 @@ sdc = ["constraints/manta_dre.sdc"]
 # which reaches the top's M7 straps through a via stack at each crossing of the same net.
 # The points are those crossings. The drop in the chip's M8 and M9 and in its bumps is
 # part of the chip's own budget.
+# The lists below are written by scripts/power_sources.py --width 547.182 --height 265.68.
 [power]
 sources.VDD = [
-  ["M7", 6.040, 10.800], ["M7", 16.840, 10.800], ["M7", 27.640, 10.800], ["M7", 38.440, 10.800], ["M7", 49.240, 10.800], ["M7", 60.040, 10.800], ["M7", 70.840, 10.800], ["M7", 81.640, 10.800], ["M7", 92.440, 10.800], ["M7", 103.240, 10.800],
-  ["M7", 114.040, 10.800], ["M7", 124.840, 10.800], ["M7", 135.640, 10.800], ["M7", 146.440, 10.800], ["M7", 157.240, 10.800], ["M7", 168.040, 10.800], ["M7", 178.840, 10.800], ["M7", 189.640, 10.800], ["M7", 200.440, 10.800], ["M7", 211.240, 10.800],
-  ["M7", 222.040, 10.800], ["M7", 232.840, 10.800], ["M7", 243.640, 10.800], ["M7", 254.440, 10.800], ["M7", 265.240, 10.800], ["M7", 276.040, 10.800], ["M7", 286.840, 10.800], ["M7", 297.640, 10.800], ["M7", 308.440, 10.800], ["M7", 319.240, 10.800],
-  ["M7", 330.040, 10.800], ["M7", 340.840, 10.800], ["M7", 351.640, 10.800], ["M7", 362.440, 10.800], ["M7", 373.240, 10.800], ["M7", 384.040, 10.800], ["M7", 394.840, 10.800], ["M7", 405.640, 10.800], ["M7", 416.440, 10.800], ["M7", 427.240, 10.800],
-  ["M7", 438.040, 10.800], ["M7", 448.840, 10.800], ["M7", 459.640, 10.800], ["M7", 470.440, 10.800], ["M7", 481.240, 10.800], ["M7", 492.040, 10.800], ["M7", 502.840, 10.800], ["M7", 513.640, 10.800], ["M7", 524.440, 10.800], ["M7", 535.240, 10.800],
-  ["M7", 6.040, 54.000], ["M7", 16.840, 54.000], ["M7", 27.640, 54.000], ["M7", 38.440, 54.000], ["M7", 49.240, 54.000], ["M7", 60.040, 54.000], ["M7", 70.840, 54.000], ["M7", 81.640, 54.000], ["M7", 92.440, 54.000], ["M7", 103.240, 54.000],
-  ["M7", 114.040, 54.000], ["M7", 124.840, 54.000], ["M7", 135.640, 54.000], ["M7", 146.440, 54.000], ["M7", 157.240, 54.000], ["M7", 168.040, 54.000], ["M7", 178.840, 54.000], ["M7", 189.640, 54.000], ["M7", 200.440, 54.000], ["M7", 211.240, 54.000],
-  ["M7", 222.040, 54.000], ["M7", 232.840, 54.000], ["M7", 243.640, 54.000], ["M7", 254.440, 54.000], ["M7", 265.240, 54.000], ["M7", 276.040, 54.000], ["M7", 286.840, 54.000], ["M7", 297.640, 54.000], ["M7", 308.440, 54.000], ["M7", 319.240, 54.000],
-  ["M7", 330.040, 54.000], ["M7", 340.840, 54.000], ["M7", 351.640, 54.000], ["M7", 362.440, 54.000], ["M7", 373.240, 54.000], ["M7", 384.040, 54.000], ["M7", 394.840, 54.000], ["M7", 405.640, 54.000], ["M7", 416.440, 54.000], ["M7", 427.240, 54.000],
-  ["M7", 438.040, 54.000], ["M7", 448.840, 54.000], ["M7", 459.640, 54.000], ["M7", 470.440, 54.000], ["M7", 481.240, 54.000], ["M7", 492.040, 54.000], ["M7", 502.840, 54.000], ["M7", 513.640, 54.000], ["M7", 524.440, 54.000], ["M7", 535.240, 54.000],
-  ["M7", 6.040, 97.200], ["M7", 16.840, 97.200], ["M7", 27.640, 97.200], ["M7", 38.440, 97.200], ["M7", 49.240, 97.200], ["M7", 60.040, 97.200], ["M7", 70.840, 97.200], ["M7", 81.640, 97.200], ["M7", 92.440, 97.200], ["M7", 103.240, 97.200],
-  ["M7", 114.040, 97.200], ["M7", 124.840, 97.200], ["M7", 135.640, 97.200], ["M7", 146.440, 97.200], ["M7", 157.240, 97.200], ["M7", 168.040, 97.200], ["M7", 178.840, 97.200], ["M7", 189.640, 97.200], ["M7", 200.440, 97.200], ["M7", 211.240, 97.200],
-  ["M7", 222.040, 97.200], ["M7", 232.840, 97.200], ["M7", 243.640, 97.200], ["M7", 254.440, 97.200], ["M7", 265.240, 97.200], ["M7", 276.040, 97.200], ["M7", 286.840, 97.200], ["M7", 297.640, 97.200], ["M7", 308.440, 97.200], ["M7", 319.240, 97.200],
-  ["M7", 330.040, 97.200], ["M7", 340.840, 97.200], ["M7", 351.640, 97.200], ["M7", 362.440, 97.200], ["M7", 373.240, 97.200], ["M7", 384.040, 97.200], ["M7", 394.840, 97.200], ["M7", 405.640, 97.200], ["M7", 416.440, 97.200], ["M7", 427.240, 97.200],
-  ["M7", 438.040, 97.200], ["M7", 448.840, 97.200], ["M7", 459.640, 97.200], ["M7", 470.440, 97.200], ["M7", 481.240, 97.200], ["M7", 492.040, 97.200], ["M7", 502.840, 97.200], ["M7", 513.640, 97.200], ["M7", 524.440, 97.200], ["M7", 535.240, 97.200],
-  ["M7", 6.040, 140.400], ["M7", 16.840, 140.400], ["M7", 27.640, 140.400], ["M7", 38.440, 140.400], ["M7", 49.240, 140.400], ["M7", 60.040, 140.400], ["M7", 70.840, 140.400], ["M7", 81.640, 140.400], ["M7", 92.440, 140.400], ["M7", 103.240, 140.400],
-  ["M7", 114.040, 140.400], ["M7", 124.840, 140.400], ["M7", 135.640, 140.400], ["M7", 146.440, 140.400], ["M7", 157.240, 140.400], ["M7", 168.040, 140.400], ["M7", 178.840, 140.400], ["M7", 189.640, 140.400], ["M7", 200.440, 140.400], ["M7", 211.240, 140.400],
-  ["M7", 222.040, 140.400], ["M7", 232.840, 140.400], ["M7", 243.640, 140.400], ["M7", 254.440, 140.400], ["M7", 265.240, 140.400], ["M7", 276.040, 140.400], ["M7", 286.840, 140.400], ["M7", 297.640, 140.400], ["M7", 308.440, 140.400], ["M7", 319.240, 140.400],
-  ["M7", 330.040, 140.400], ["M7", 340.840, 140.400], ["M7", 351.640, 140.400], ["M7", 362.440, 140.400], ["M7", 373.240, 140.400], ["M7", 384.040, 140.400], ["M7", 394.840, 140.400], ["M7", 405.640, 140.400], ["M7", 416.440, 140.400], ["M7", 427.240, 140.400],
-  ["M7", 438.040, 140.400], ["M7", 448.840, 140.400], ["M7", 459.640, 140.400], ["M7", 470.440, 140.400], ["M7", 481.240, 140.400], ["M7", 492.040, 140.400], ["M7", 502.840, 140.400], ["M7", 513.640, 140.400], ["M7", 524.440, 140.400], ["M7", 535.240, 140.400],
-  ["M7", 6.040, 183.600], ["M7", 16.840, 183.600], ["M7", 27.640, 183.600], ["M7", 38.440, 183.600], ["M7", 49.240, 183.600], ["M7", 60.040, 183.600], ["M7", 70.840, 183.600], ["M7", 81.640, 183.600], ["M7", 92.440, 183.600], ["M7", 103.240, 183.600],
-  ["M7", 114.040, 183.600], ["M7", 124.840, 183.600], ["M7", 135.640, 183.600], ["M7", 146.440, 183.600], ["M7", 157.240, 183.600], ["M7", 168.040, 183.600], ["M7", 178.840, 183.600], ["M7", 189.640, 183.600], ["M7", 200.440, 183.600], ["M7", 211.240, 183.600],
-  ["M7", 222.040, 183.600], ["M7", 232.840, 183.600], ["M7", 243.640, 183.600], ["M7", 254.440, 183.600], ["M7", 265.240, 183.600], ["M7", 276.040, 183.600], ["M7", 286.840, 183.600], ["M7", 297.640, 183.600], ["M7", 308.440, 183.600], ["M7", 319.240, 183.600],
-  ["M7", 330.040, 183.600], ["M7", 340.840, 183.600], ["M7", 351.640, 183.600], ["M7", 362.440, 183.600], ["M7", 373.240, 183.600], ["M7", 384.040, 183.600], ["M7", 394.840, 183.600], ["M7", 405.640, 183.600], ["M7", 416.440, 183.600], ["M7", 427.240, 183.600],
-  ["M7", 438.040, 183.600], ["M7", 448.840, 183.600], ["M7", 459.640, 183.600], ["M7", 470.440, 183.600], ["M7", 481.240, 183.600], ["M7", 492.040, 183.600], ["M7", 502.840, 183.600], ["M7", 513.640, 183.600], ["M7", 524.440, 183.600], ["M7", 535.240, 183.600],
-  ["M7", 6.040, 226.800], ["M7", 16.840, 226.800], ["M7", 27.640, 226.800], ["M7", 38.440, 226.800], ["M7", 49.240, 226.800], ["M7", 60.040, 226.800], ["M7", 70.840, 226.800], ["M7", 81.640, 226.800], ["M7", 92.440, 226.800], ["M7", 103.240, 226.800],
-  ["M7", 114.040, 226.800], ["M7", 124.840, 226.800], ["M7", 135.640, 226.800], ["M7", 146.440, 226.800], ["M7", 157.240, 226.800], ["M7", 168.040, 226.800], ["M7", 178.840, 226.800], ["M7", 189.640, 226.800], ["M7", 200.440, 226.800], ["M7", 211.240, 226.800],
-  ["M7", 222.040, 226.800], ["M7", 232.840, 226.800], ["M7", 243.640, 226.800], ["M7", 254.440, 226.800], ["M7", 265.240, 226.800], ["M7", 276.040, 226.800], ["M7", 286.840, 226.800], ["M7", 297.640, 226.800], ["M7", 308.440, 226.800], ["M7", 319.240, 226.800],
-  ["M7", 330.040, 226.800], ["M7", 340.840, 226.800], ["M7", 351.640, 226.800], ["M7", 362.440, 226.800], ["M7", 373.240, 226.800], ["M7", 384.040, 226.800], ["M7", 394.840, 226.800], ["M7", 405.640, 226.800], ["M7", 416.440, 226.800], ["M7", 427.240, 226.800],
-  ["M7", 438.040, 226.800], ["M7", 448.840, 226.800], ["M7", 459.640, 226.800], ["M7", 470.440, 226.800], ["M7", 481.240, 226.800], ["M7", 492.040, 226.800], ["M7", 502.840, 226.800], ["M7", 513.640, 226.800], ["M7", 524.440, 226.800], ["M7", 535.240, 226.800],
+  ["M7", 6.040, 10.800], ["M7", 16.840, 10.800], ["M7", 27.640, 10.800], ["M7", 38.440, 10.800], ["M7", 49.240, 10.800], ["M7", 60.040, 10.800], ["M7", 70.840, 10.800], ["M7", 81.640, 10.800], ["M7", 92.440, 10.800], ["M7", 103.240, 10.800], ["M7", 114.040, 10.800], ["M7", 124.840, 10.800], ["M7", 135.640, 10.800], ["M7", 146.440, 10.800], ["M7", 157.240, 10.800], ["M7", 168.040, 10.800], ["M7", 178.840, 10.800], ["M7", 189.640, 10.800], ["M7", 200.440, 10.800], ["M7", 211.240, 10.800], ["M7", 222.040, 10.800], ["M7", 232.840, 10.800], ["M7", 243.640, 10.800], ["M7", 254.440, 10.800], ["M7", 265.240, 10.800], ["M7", 276.040, 10.800], ["M7", 286.840, 10.800], ["M7", 297.640, 10.800], ["M7", 308.440, 10.800], ["M7", 319.240, 10.800], ["M7", 330.040, 10.800], ["M7", 340.840, 10.800], ["M7", 351.640, 10.800], ["M7", 362.440, 10.800], ["M7", 373.240, 10.800], ["M7", 384.040, 10.800], ["M7", 394.840, 10.800], ["M7", 405.640, 10.800], ["M7", 416.440, 10.800], ["M7", 427.240, 10.800], ["M7", 438.040, 10.800], ["M7", 448.840, 10.800], ["M7", 459.640, 10.800], ["M7", 470.440, 10.800], ["M7", 481.240, 10.800], ["M7", 492.040, 10.800], ["M7", 502.840, 10.800], ["M7", 513.640, 10.800], ["M7", 524.440, 10.800], ["M7", 535.240, 10.800], ["M7", 546.040, 10.800],
+  ["M7", 6.040, 54.000], ["M7", 16.840, 54.000], ["M7", 27.640, 54.000], ["M7", 38.440, 54.000], ["M7", 49.240, 54.000], ["M7", 60.040, 54.000], ["M7", 70.840, 54.000], ["M7", 81.640, 54.000], ["M7", 92.440, 54.000], ["M7", 103.240, 54.000], ["M7", 114.040, 54.000], ["M7", 124.840, 54.000], ["M7", 135.640, 54.000], ["M7", 146.440, 54.000], ["M7", 157.240, 54.000], ["M7", 168.040, 54.000], ["M7", 178.840, 54.000], ["M7", 189.640, 54.000], ["M7", 200.440, 54.000], ["M7", 211.240, 54.000], ["M7", 222.040, 54.000], ["M7", 232.840, 54.000], ["M7", 243.640, 54.000], ["M7", 254.440, 54.000], ["M7", 265.240, 54.000], ["M7", 276.040, 54.000], ["M7", 286.840, 54.000], ["M7", 297.640, 54.000], ["M7", 308.440, 54.000], ["M7", 319.240, 54.000], ["M7", 330.040, 54.000], ["M7", 340.840, 54.000], ["M7", 351.640, 54.000], ["M7", 362.440, 54.000], ["M7", 373.240, 54.000], ["M7", 384.040, 54.000], ["M7", 394.840, 54.000], ["M7", 405.640, 54.000], ["M7", 416.440, 54.000], ["M7", 427.240, 54.000], ["M7", 438.040, 54.000], ["M7", 448.840, 54.000], ["M7", 459.640, 54.000], ["M7", 470.440, 54.000], ["M7", 481.240, 54.000], ["M7", 492.040, 54.000], ["M7", 502.840, 54.000], ["M7", 513.640, 54.000], ["M7", 524.440, 54.000], ["M7", 535.240, 54.000], ["M7", 546.040, 54.000],
+  ["M7", 6.040, 97.200], ["M7", 16.840, 97.200], ["M7", 27.640, 97.200], ["M7", 38.440, 97.200], ["M7", 49.240, 97.200], ["M7", 60.040, 97.200], ["M7", 70.840, 97.200], ["M7", 81.640, 97.200], ["M7", 92.440, 97.200], ["M7", 103.240, 97.200], ["M7", 114.040, 97.200], ["M7", 124.840, 97.200], ["M7", 135.640, 97.200], ["M7", 146.440, 97.200], ["M7", 157.240, 97.200], ["M7", 168.040, 97.200], ["M7", 178.840, 97.200], ["M7", 189.640, 97.200], ["M7", 200.440, 97.200], ["M7", 211.240, 97.200], ["M7", 222.040, 97.200], ["M7", 232.840, 97.200], ["M7", 243.640, 97.200], ["M7", 254.440, 97.200], ["M7", 265.240, 97.200], ["M7", 276.040, 97.200], ["M7", 286.840, 97.200], ["M7", 297.640, 97.200], ["M7", 308.440, 97.200], ["M7", 319.240, 97.200], ["M7", 330.040, 97.200], ["M7", 340.840, 97.200], ["M7", 351.640, 97.200], ["M7", 362.440, 97.200], ["M7", 373.240, 97.200], ["M7", 384.040, 97.200], ["M7", 394.840, 97.200], ["M7", 405.640, 97.200], ["M7", 416.440, 97.200], ["M7", 427.240, 97.200], ["M7", 438.040, 97.200], ["M7", 448.840, 97.200], ["M7", 459.640, 97.200], ["M7", 470.440, 97.200], ["M7", 481.240, 97.200], ["M7", 492.040, 97.200], ["M7", 502.840, 97.200], ["M7", 513.640, 97.200], ["M7", 524.440, 97.200], ["M7", 535.240, 97.200], ["M7", 546.040, 97.200],
+  ["M7", 6.040, 140.400], ["M7", 16.840, 140.400], ["M7", 27.640, 140.400], ["M7", 38.440, 140.400], ["M7", 49.240, 140.400], ["M7", 60.040, 140.400], ["M7", 70.840, 140.400], ["M7", 81.640, 140.400], ["M7", 92.440, 140.400], ["M7", 103.240, 140.400], ["M7", 114.040, 140.400], ["M7", 124.840, 140.400], ["M7", 135.640, 140.400], ["M7", 146.440, 140.400], ["M7", 157.240, 140.400], ["M7", 168.040, 140.400], ["M7", 178.840, 140.400], ["M7", 189.640, 140.400], ["M7", 200.440, 140.400], ["M7", 211.240, 140.400], ["M7", 222.040, 140.400], ["M7", 232.840, 140.400], ["M7", 243.640, 140.400], ["M7", 254.440, 140.400], ["M7", 265.240, 140.400], ["M7", 276.040, 140.400], ["M7", 286.840, 140.400], ["M7", 297.640, 140.400], ["M7", 308.440, 140.400], ["M7", 319.240, 140.400], ["M7", 330.040, 140.400], ["M7", 340.840, 140.400], ["M7", 351.640, 140.400], ["M7", 362.440, 140.400], ["M7", 373.240, 140.400], ["M7", 384.040, 140.400], ["M7", 394.840, 140.400], ["M7", 405.640, 140.400], ["M7", 416.440, 140.400], ["M7", 427.240, 140.400], ["M7", 438.040, 140.400], ["M7", 448.840, 140.400], ["M7", 459.640, 140.400], ["M7", 470.440, 140.400], ["M7", 481.240, 140.400], ["M7", 492.040, 140.400], ["M7", 502.840, 140.400], ["M7", 513.640, 140.400], ["M7", 524.440, 140.400], ["M7", 535.240, 140.400], ["M7", 546.040, 140.400],
+  ["M7", 6.040, 183.600], ["M7", 16.840, 183.600], ["M7", 27.640, 183.600], ["M7", 38.440, 183.600], ["M7", 49.240, 183.600], ["M7", 60.040, 183.600], ["M7", 70.840, 183.600], ["M7", 81.640, 183.600], ["M7", 92.440, 183.600], ["M7", 103.240, 183.600], ["M7", 114.040, 183.600], ["M7", 124.840, 183.600], ["M7", 135.640, 183.600], ["M7", 146.440, 183.600], ["M7", 157.240, 183.600], ["M7", 168.040, 183.600], ["M7", 178.840, 183.600], ["M7", 189.640, 183.600], ["M7", 200.440, 183.600], ["M7", 211.240, 183.600], ["M7", 222.040, 183.600], ["M7", 232.840, 183.600], ["M7", 243.640, 183.600], ["M7", 254.440, 183.600], ["M7", 265.240, 183.600], ["M7", 276.040, 183.600], ["M7", 286.840, 183.600], ["M7", 297.640, 183.600], ["M7", 308.440, 183.600], ["M7", 319.240, 183.600], ["M7", 330.040, 183.600], ["M7", 340.840, 183.600], ["M7", 351.640, 183.600], ["M7", 362.440, 183.600], ["M7", 373.240, 183.600], ["M7", 384.040, 183.600], ["M7", 394.840, 183.600], ["M7", 405.640, 183.600], ["M7", 416.440, 183.600], ["M7", 427.240, 183.600], ["M7", 438.040, 183.600], ["M7", 448.840, 183.600], ["M7", 459.640, 183.600], ["M7", 470.440, 183.600], ["M7", 481.240, 183.600], ["M7", 492.040, 183.600], ["M7", 502.840, 183.600], ["M7", 513.640, 183.600], ["M7", 524.440, 183.600], ["M7", 535.240, 183.600], ["M7", 546.040, 183.600],
+  ["M7", 6.040, 226.800], ["M7", 16.840, 226.800], ["M7", 27.640, 226.800], ["M7", 38.440, 226.800], ["M7", 49.240, 226.800], ["M7", 60.040, 226.800], ["M7", 70.840, 226.800], ["M7", 81.640, 226.800], ["M7", 92.440, 226.800], ["M7", 103.240, 226.800], ["M7", 114.040, 226.800], ["M7", 124.840, 226.800], ["M7", 135.640, 226.800], ["M7", 146.440, 226.800], ["M7", 157.240, 226.800], ["M7", 168.040, 226.800], ["M7", 178.840, 226.800], ["M7", 189.640, 226.800], ["M7", 200.440, 226.800], ["M7", 211.240, 226.800], ["M7", 222.040, 226.800], ["M7", 232.840, 226.800], ["M7", 243.640, 226.800], ["M7", 254.440, 226.800], ["M7", 265.240, 226.800], ["M7", 276.040, 226.800], ["M7", 286.840, 226.800], ["M7", 297.640, 226.800], ["M7", 308.440, 226.800], ["M7", 319.240, 226.800], ["M7", 330.040, 226.800], ["M7", 340.840, 226.800], ["M7", 351.640, 226.800], ["M7", 362.440, 226.800], ["M7", 373.240, 226.800], ["M7", 384.040, 226.800], ["M7", 394.840, 226.800], ["M7", 405.640, 226.800], ["M7", 416.440, 226.800], ["M7", 427.240, 226.800], ["M7", 438.040, 226.800], ["M7", 448.840, 226.800], ["M7", 459.640, 226.800], ["M7", 470.440, 226.800], ["M7", 481.240, 226.800], ["M7", 492.040, 226.800], ["M7", 502.840, 226.800], ["M7", 513.640, 226.800], ["M7", 524.440, 226.800], ["M7", 535.240, 226.800], ["M7", 546.040, 226.800],
 ]
 sources.VSS = [
-  ["M7", 5.400, 32.400], ["M7", 16.200, 32.400], ["M7", 27.000, 32.400], ["M7", 37.800, 32.400], ["M7", 48.600, 32.400], ["M7", 59.400, 32.400], ["M7", 70.200, 32.400], ["M7", 81.000, 32.400], ["M7", 91.800, 32.400], ["M7", 102.600, 32.400],
-  ["M7", 113.400, 32.400], ["M7", 124.200, 32.400], ["M7", 135.000, 32.400], ["M7", 145.800, 32.400], ["M7", 156.600, 32.400], ["M7", 167.400, 32.400], ["M7", 178.200, 32.400], ["M7", 189.000, 32.400], ["M7", 199.800, 32.400], ["M7", 210.600, 32.400],
-  ["M7", 221.400, 32.400], ["M7", 232.200, 32.400], ["M7", 243.000, 32.400], ["M7", 253.800, 32.400], ["M7", 264.600, 32.400], ["M7", 275.400, 32.400], ["M7", 286.200, 32.400], ["M7", 297.000, 32.400], ["M7", 307.800, 32.400], ["M7", 318.600, 32.400],
-  ["M7", 329.400, 32.400], ["M7", 340.200, 32.400], ["M7", 351.000, 32.400], ["M7", 361.800, 32.400], ["M7", 372.600, 32.400], ["M7", 383.400, 32.400], ["M7", 394.200, 32.400], ["M7", 405.000, 32.400], ["M7", 415.800, 32.400], ["M7", 426.600, 32.400],
-  ["M7", 437.400, 32.400], ["M7", 448.200, 32.400], ["M7", 459.000, 32.400], ["M7", 469.800, 32.400], ["M7", 480.600, 32.400], ["M7", 491.400, 32.400], ["M7", 502.200, 32.400], ["M7", 513.000, 32.400], ["M7", 523.800, 32.400], ["M7", 534.600, 32.400],
-  ["M7", 5.400, 75.600], ["M7", 16.200, 75.600], ["M7", 27.000, 75.600], ["M7", 37.800, 75.600], ["M7", 48.600, 75.600], ["M7", 59.400, 75.600], ["M7", 70.200, 75.600], ["M7", 81.000, 75.600], ["M7", 91.800, 75.600], ["M7", 102.600, 75.600],
-  ["M7", 113.400, 75.600], ["M7", 124.200, 75.600], ["M7", 135.000, 75.600], ["M7", 145.800, 75.600], ["M7", 156.600, 75.600], ["M7", 167.400, 75.600], ["M7", 178.200, 75.600], ["M7", 189.000, 75.600], ["M7", 199.800, 75.600], ["M7", 210.600, 75.600],
-  ["M7", 221.400, 75.600], ["M7", 232.200, 75.600], ["M7", 243.000, 75.600], ["M7", 253.800, 75.600], ["M7", 264.600, 75.600], ["M7", 275.400, 75.600], ["M7", 286.200, 75.600], ["M7", 297.000, 75.600], ["M7", 307.800, 75.600], ["M7", 318.600, 75.600],
-  ["M7", 329.400, 75.600], ["M7", 340.200, 75.600], ["M7", 351.000, 75.600], ["M7", 361.800, 75.600], ["M7", 372.600, 75.600], ["M7", 383.400, 75.600], ["M7", 394.200, 75.600], ["M7", 405.000, 75.600], ["M7", 415.800, 75.600], ["M7", 426.600, 75.600],
-  ["M7", 437.400, 75.600], ["M7", 448.200, 75.600], ["M7", 459.000, 75.600], ["M7", 469.800, 75.600], ["M7", 480.600, 75.600], ["M7", 491.400, 75.600], ["M7", 502.200, 75.600], ["M7", 513.000, 75.600], ["M7", 523.800, 75.600], ["M7", 534.600, 75.600],
-  ["M7", 5.400, 118.800], ["M7", 16.200, 118.800], ["M7", 27.000, 118.800], ["M7", 37.800, 118.800], ["M7", 48.600, 118.800], ["M7", 59.400, 118.800], ["M7", 70.200, 118.800], ["M7", 81.000, 118.800], ["M7", 91.800, 118.800], ["M7", 102.600, 118.800],
-  ["M7", 113.400, 118.800], ["M7", 124.200, 118.800], ["M7", 135.000, 118.800], ["M7", 145.800, 118.800], ["M7", 156.600, 118.800], ["M7", 167.400, 118.800], ["M7", 178.200, 118.800], ["M7", 189.000, 118.800], ["M7", 199.800, 118.800], ["M7", 210.600, 118.800],
-  ["M7", 221.400, 118.800], ["M7", 232.200, 118.800], ["M7", 243.000, 118.800], ["M7", 253.800, 118.800], ["M7", 264.600, 118.800], ["M7", 275.400, 118.800], ["M7", 286.200, 118.800], ["M7", 297.000, 118.800], ["M7", 307.800, 118.800], ["M7", 318.600, 118.800],
-  ["M7", 329.400, 118.800], ["M7", 340.200, 118.800], ["M7", 351.000, 118.800], ["M7", 361.800, 118.800], ["M7", 372.600, 118.800], ["M7", 383.400, 118.800], ["M7", 394.200, 118.800], ["M7", 405.000, 118.800], ["M7", 415.800, 118.800], ["M7", 426.600, 118.800],
-  ["M7", 437.400, 118.800], ["M7", 448.200, 118.800], ["M7", 459.000, 118.800], ["M7", 469.800, 118.800], ["M7", 480.600, 118.800], ["M7", 491.400, 118.800], ["M7", 502.200, 118.800], ["M7", 513.000, 118.800], ["M7", 523.800, 118.800], ["M7", 534.600, 118.800],
-  ["M7", 5.400, 162.000], ["M7", 16.200, 162.000], ["M7", 27.000, 162.000], ["M7", 37.800, 162.000], ["M7", 48.600, 162.000], ["M7", 59.400, 162.000], ["M7", 70.200, 162.000], ["M7", 81.000, 162.000], ["M7", 91.800, 162.000], ["M7", 102.600, 162.000],
-  ["M7", 113.400, 162.000], ["M7", 124.200, 162.000], ["M7", 135.000, 162.000], ["M7", 145.800, 162.000], ["M7", 156.600, 162.000], ["M7", 167.400, 162.000], ["M7", 178.200, 162.000], ["M7", 189.000, 162.000], ["M7", 199.800, 162.000], ["M7", 210.600, 162.000],
-  ["M7", 221.400, 162.000], ["M7", 232.200, 162.000], ["M7", 243.000, 162.000], ["M7", 253.800, 162.000], ["M7", 264.600, 162.000], ["M7", 275.400, 162.000], ["M7", 286.200, 162.000], ["M7", 297.000, 162.000], ["M7", 307.800, 162.000], ["M7", 318.600, 162.000],
-  ["M7", 329.400, 162.000], ["M7", 340.200, 162.000], ["M7", 351.000, 162.000], ["M7", 361.800, 162.000], ["M7", 372.600, 162.000], ["M7", 383.400, 162.000], ["M7", 394.200, 162.000], ["M7", 405.000, 162.000], ["M7", 415.800, 162.000], ["M7", 426.600, 162.000],
-  ["M7", 437.400, 162.000], ["M7", 448.200, 162.000], ["M7", 459.000, 162.000], ["M7", 469.800, 162.000], ["M7", 480.600, 162.000], ["M7", 491.400, 162.000], ["M7", 502.200, 162.000], ["M7", 513.000, 162.000], ["M7", 523.800, 162.000], ["M7", 534.600, 162.000],
-  ["M7", 5.400, 205.200], ["M7", 16.200, 205.200], ["M7", 27.000, 205.200], ["M7", 37.800, 205.200], ["M7", 48.600, 205.200], ["M7", 59.400, 205.200], ["M7", 70.200, 205.200], ["M7", 81.000, 205.200], ["M7", 91.800, 205.200], ["M7", 102.600, 205.200],
-  ["M7", 113.400, 205.200], ["M7", 124.200, 205.200], ["M7", 135.000, 205.200], ["M7", 145.800, 205.200], ["M7", 156.600, 205.200], ["M7", 167.400, 205.200], ["M7", 178.200, 205.200], ["M7", 189.000, 205.200], ["M7", 199.800, 205.200], ["M7", 210.600, 205.200],
-  ["M7", 221.400, 205.200], ["M7", 232.200, 205.200], ["M7", 243.000, 205.200], ["M7", 253.800, 205.200], ["M7", 264.600, 205.200], ["M7", 275.400, 205.200], ["M7", 286.200, 205.200], ["M7", 297.000, 205.200], ["M7", 307.800, 205.200], ["M7", 318.600, 205.200],
-  ["M7", 329.400, 205.200], ["M7", 340.200, 205.200], ["M7", 351.000, 205.200], ["M7", 361.800, 205.200], ["M7", 372.600, 205.200], ["M7", 383.400, 205.200], ["M7", 394.200, 205.200], ["M7", 405.000, 205.200], ["M7", 415.800, 205.200], ["M7", 426.600, 205.200],
-  ["M7", 437.400, 205.200], ["M7", 448.200, 205.200], ["M7", 459.000, 205.200], ["M7", 469.800, 205.200], ["M7", 480.600, 205.200], ["M7", 491.400, 205.200], ["M7", 502.200, 205.200], ["M7", 513.000, 205.200], ["M7", 523.800, 205.200], ["M7", 534.600, 205.200],
-  ["M7", 5.400, 248.400], ["M7", 16.200, 248.400], ["M7", 27.000, 248.400], ["M7", 37.800, 248.400], ["M7", 48.600, 248.400], ["M7", 59.400, 248.400], ["M7", 70.200, 248.400], ["M7", 81.000, 248.400], ["M7", 91.800, 248.400], ["M7", 102.600, 248.400],
-  ["M7", 113.400, 248.400], ["M7", 124.200, 248.400], ["M7", 135.000, 248.400], ["M7", 145.800, 248.400], ["M7", 156.600, 248.400], ["M7", 167.400, 248.400], ["M7", 178.200, 248.400], ["M7", 189.000, 248.400], ["M7", 199.800, 248.400], ["M7", 210.600, 248.400],
-  ["M7", 221.400, 248.400], ["M7", 232.200, 248.400], ["M7", 243.000, 248.400], ["M7", 253.800, 248.400], ["M7", 264.600, 248.400], ["M7", 275.400, 248.400], ["M7", 286.200, 248.400], ["M7", 297.000, 248.400], ["M7", 307.800, 248.400], ["M7", 318.600, 248.400],
-  ["M7", 329.400, 248.400], ["M7", 340.200, 248.400], ["M7", 351.000, 248.400], ["M7", 361.800, 248.400], ["M7", 372.600, 248.400], ["M7", 383.400, 248.400], ["M7", 394.200, 248.400], ["M7", 405.000, 248.400], ["M7", 415.800, 248.400], ["M7", 426.600, 248.400],
-  ["M7", 437.400, 248.400], ["M7", 448.200, 248.400], ["M7", 459.000, 248.400], ["M7", 469.800, 248.400], ["M7", 480.600, 248.400], ["M7", 491.400, 248.400], ["M7", 502.200, 248.400], ["M7", 513.000, 248.400], ["M7", 523.800, 248.400], ["M7", 534.600, 248.400],
+  ["M7", 5.400, 32.400], ["M7", 16.200, 32.400], ["M7", 27.000, 32.400], ["M7", 37.800, 32.400], ["M7", 48.600, 32.400], ["M7", 59.400, 32.400], ["M7", 70.200, 32.400], ["M7", 81.000, 32.400], ["M7", 91.800, 32.400], ["M7", 102.600, 32.400], ["M7", 113.400, 32.400], ["M7", 124.200, 32.400], ["M7", 135.000, 32.400], ["M7", 145.800, 32.400], ["M7", 156.600, 32.400], ["M7", 167.400, 32.400], ["M7", 178.200, 32.400], ["M7", 189.000, 32.400], ["M7", 199.800, 32.400], ["M7", 210.600, 32.400], ["M7", 221.400, 32.400], ["M7", 232.200, 32.400], ["M7", 243.000, 32.400], ["M7", 253.800, 32.400], ["M7", 264.600, 32.400], ["M7", 275.400, 32.400], ["M7", 286.200, 32.400], ["M7", 297.000, 32.400], ["M7", 307.800, 32.400], ["M7", 318.600, 32.400], ["M7", 329.400, 32.400], ["M7", 340.200, 32.400], ["M7", 351.000, 32.400], ["M7", 361.800, 32.400], ["M7", 372.600, 32.400], ["M7", 383.400, 32.400], ["M7", 394.200, 32.400], ["M7", 405.000, 32.400], ["M7", 415.800, 32.400], ["M7", 426.600, 32.400], ["M7", 437.400, 32.400], ["M7", 448.200, 32.400], ["M7", 459.000, 32.400], ["M7", 469.800, 32.400], ["M7", 480.600, 32.400], ["M7", 491.400, 32.400], ["M7", 502.200, 32.400], ["M7", 513.000, 32.400], ["M7", 523.800, 32.400], ["M7", 534.600, 32.400], ["M7", 545.400, 32.400],
+  ["M7", 5.400, 75.600], ["M7", 16.200, 75.600], ["M7", 27.000, 75.600], ["M7", 37.800, 75.600], ["M7", 48.600, 75.600], ["M7", 59.400, 75.600], ["M7", 70.200, 75.600], ["M7", 81.000, 75.600], ["M7", 91.800, 75.600], ["M7", 102.600, 75.600], ["M7", 113.400, 75.600], ["M7", 124.200, 75.600], ["M7", 135.000, 75.600], ["M7", 145.800, 75.600], ["M7", 156.600, 75.600], ["M7", 167.400, 75.600], ["M7", 178.200, 75.600], ["M7", 189.000, 75.600], ["M7", 199.800, 75.600], ["M7", 210.600, 75.600], ["M7", 221.400, 75.600], ["M7", 232.200, 75.600], ["M7", 243.000, 75.600], ["M7", 253.800, 75.600], ["M7", 264.600, 75.600], ["M7", 275.400, 75.600], ["M7", 286.200, 75.600], ["M7", 297.000, 75.600], ["M7", 307.800, 75.600], ["M7", 318.600, 75.600], ["M7", 329.400, 75.600], ["M7", 340.200, 75.600], ["M7", 351.000, 75.600], ["M7", 361.800, 75.600], ["M7", 372.600, 75.600], ["M7", 383.400, 75.600], ["M7", 394.200, 75.600], ["M7", 405.000, 75.600], ["M7", 415.800, 75.600], ["M7", 426.600, 75.600], ["M7", 437.400, 75.600], ["M7", 448.200, 75.600], ["M7", 459.000, 75.600], ["M7", 469.800, 75.600], ["M7", 480.600, 75.600], ["M7", 491.400, 75.600], ["M7", 502.200, 75.600], ["M7", 513.000, 75.600], ["M7", 523.800, 75.600], ["M7", 534.600, 75.600], ["M7", 545.400, 75.600],
+  ["M7", 5.400, 118.800], ["M7", 16.200, 118.800], ["M7", 27.000, 118.800], ["M7", 37.800, 118.800], ["M7", 48.600, 118.800], ["M7", 59.400, 118.800], ["M7", 70.200, 118.800], ["M7", 81.000, 118.800], ["M7", 91.800, 118.800], ["M7", 102.600, 118.800], ["M7", 113.400, 118.800], ["M7", 124.200, 118.800], ["M7", 135.000, 118.800], ["M7", 145.800, 118.800], ["M7", 156.600, 118.800], ["M7", 167.400, 118.800], ["M7", 178.200, 118.800], ["M7", 189.000, 118.800], ["M7", 199.800, 118.800], ["M7", 210.600, 118.800], ["M7", 221.400, 118.800], ["M7", 232.200, 118.800], ["M7", 243.000, 118.800], ["M7", 253.800, 118.800], ["M7", 264.600, 118.800], ["M7", 275.400, 118.800], ["M7", 286.200, 118.800], ["M7", 297.000, 118.800], ["M7", 307.800, 118.800], ["M7", 318.600, 118.800], ["M7", 329.400, 118.800], ["M7", 340.200, 118.800], ["M7", 351.000, 118.800], ["M7", 361.800, 118.800], ["M7", 372.600, 118.800], ["M7", 383.400, 118.800], ["M7", 394.200, 118.800], ["M7", 405.000, 118.800], ["M7", 415.800, 118.800], ["M7", 426.600, 118.800], ["M7", 437.400, 118.800], ["M7", 448.200, 118.800], ["M7", 459.000, 118.800], ["M7", 469.800, 118.800], ["M7", 480.600, 118.800], ["M7", 491.400, 118.800], ["M7", 502.200, 118.800], ["M7", 513.000, 118.800], ["M7", 523.800, 118.800], ["M7", 534.600, 118.800], ["M7", 545.400, 118.800],
+  ["M7", 5.400, 162.000], ["M7", 16.200, 162.000], ["M7", 27.000, 162.000], ["M7", 37.800, 162.000], ["M7", 48.600, 162.000], ["M7", 59.400, 162.000], ["M7", 70.200, 162.000], ["M7", 81.000, 162.000], ["M7", 91.800, 162.000], ["M7", 102.600, 162.000], ["M7", 113.400, 162.000], ["M7", 124.200, 162.000], ["M7", 135.000, 162.000], ["M7", 145.800, 162.000], ["M7", 156.600, 162.000], ["M7", 167.400, 162.000], ["M7", 178.200, 162.000], ["M7", 189.000, 162.000], ["M7", 199.800, 162.000], ["M7", 210.600, 162.000], ["M7", 221.400, 162.000], ["M7", 232.200, 162.000], ["M7", 243.000, 162.000], ["M7", 253.800, 162.000], ["M7", 264.600, 162.000], ["M7", 275.400, 162.000], ["M7", 286.200, 162.000], ["M7", 297.000, 162.000], ["M7", 307.800, 162.000], ["M7", 318.600, 162.000], ["M7", 329.400, 162.000], ["M7", 340.200, 162.000], ["M7", 351.000, 162.000], ["M7", 361.800, 162.000], ["M7", 372.600, 162.000], ["M7", 383.400, 162.000], ["M7", 394.200, 162.000], ["M7", 405.000, 162.000], ["M7", 415.800, 162.000], ["M7", 426.600, 162.000], ["M7", 437.400, 162.000], ["M7", 448.200, 162.000], ["M7", 459.000, 162.000], ["M7", 469.800, 162.000], ["M7", 480.600, 162.000], ["M7", 491.400, 162.000], ["M7", 502.200, 162.000], ["M7", 513.000, 162.000], ["M7", 523.800, 162.000], ["M7", 534.600, 162.000], ["M7", 545.400, 162.000],
+  ["M7", 5.400, 205.200], ["M7", 16.200, 205.200], ["M7", 27.000, 205.200], ["M7", 37.800, 205.200], ["M7", 48.600, 205.200], ["M7", 59.400, 205.200], ["M7", 70.200, 205.200], ["M7", 81.000, 205.200], ["M7", 91.800, 205.200], ["M7", 102.600, 205.200], ["M7", 113.400, 205.200], ["M7", 124.200, 205.200], ["M7", 135.000, 205.200], ["M7", 145.800, 205.200], ["M7", 156.600, 205.200], ["M7", 167.400, 205.200], ["M7", 178.200, 205.200], ["M7", 189.000, 205.200], ["M7", 199.800, 205.200], ["M7", 210.600, 205.200], ["M7", 221.400, 205.200], ["M7", 232.200, 205.200], ["M7", 243.000, 205.200], ["M7", 253.800, 205.200], ["M7", 264.600, 205.200], ["M7", 275.400, 205.200], ["M7", 286.200, 205.200], ["M7", 297.000, 205.200], ["M7", 307.800, 205.200], ["M7", 318.600, 205.200], ["M7", 329.400, 205.200], ["M7", 340.200, 205.200], ["M7", 351.000, 205.200], ["M7", 361.800, 205.200], ["M7", 372.600, 205.200], ["M7", 383.400, 205.200], ["M7", 394.200, 205.200], ["M7", 405.000, 205.200], ["M7", 415.800, 205.200], ["M7", 426.600, 205.200], ["M7", 437.400, 205.200], ["M7", 448.200, 205.200], ["M7", 459.000, 205.200], ["M7", 469.800, 205.200], ["M7", 480.600, 205.200], ["M7", 491.400, 205.200], ["M7", 502.200, 205.200], ["M7", 513.000, 205.200], ["M7", 523.800, 205.200], ["M7", 534.600, 205.200], ["M7", 545.400, 205.200],
+  ["M7", 5.400, 248.400], ["M7", 16.200, 248.400], ["M7", 27.000, 248.400], ["M7", 37.800, 248.400], ["M7", 48.600, 248.400], ["M7", 59.400, 248.400], ["M7", 70.200, 248.400], ["M7", 81.000, 248.400], ["M7", 91.800, 248.400], ["M7", 102.600, 248.400], ["M7", 113.400, 248.400], ["M7", 124.200, 248.400], ["M7", 135.000, 248.400], ["M7", 145.800, 248.400], ["M7", 156.600, 248.400], ["M7", 167.400, 248.400], ["M7", 178.200, 248.400], ["M7", 189.000, 248.400], ["M7", 199.800, 248.400], ["M7", 210.600, 248.400], ["M7", 221.400, 248.400], ["M7", 232.200, 248.400], ["M7", 243.000, 248.400], ["M7", 253.800, 248.400], ["M7", 264.600, 248.400], ["M7", 275.400, 248.400], ["M7", 286.200, 248.400], ["M7", 297.000, 248.400], ["M7", 307.800, 248.400], ["M7", 318.600, 248.400], ["M7", 329.400, 248.400], ["M7", 340.200, 248.400], ["M7", 351.000, 248.400], ["M7", 361.800, 248.400], ["M7", 372.600, 248.400], ["M7", 383.400, 248.400], ["M7", 394.200, 248.400], ["M7", 405.000, 248.400], ["M7", 415.800, 248.400], ["M7", 426.600, 248.400], ["M7", 437.400, 248.400], ["M7", 448.200, 248.400], ["M7", 459.000, 248.400], ["M7", 469.800, 248.400], ["M7", 480.600, 248.400], ["M7", 491.400, 248.400], ["M7", 502.200, 248.400], ["M7", 513.000, 248.400], ["M7", 523.800, 248.400], ["M7", 534.600, 248.400], ["M7", 545.400, 248.400],
 ]
 
 [[timing.port]]

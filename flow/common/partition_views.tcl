@@ -5,17 +5,19 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set corner [lindex $::env(CORNERS) 0]
 
 # parasitics
-# The final database has its extraction. An earlier one that holds a global route,
-# written so that the top can start ahead of the detailed route, is timed on the
-# route's estimate.
+# The final database has its extraction. Earlier ones, from which the top can start
+# ahead of the partition's detailed route, are timed on the global route's or the
+# placement's estimate.
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 proc annotate {spef} {
   if {[file exists $spef]} {
     read_spef $spef
   } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
+  } elseif {$::env(VIEW_SOURCE) ne "6_final"} {
+    estimate_parasitics -placement
   } else {
-    utl::error FLW 971 "no extraction and no global route in $::env(VIEW_SOURCE).odb"
+    utl::error FLW 971 "no extraction in $::env(VIEW_SOURCE)"
   }
 }
 source $::env(LAYER_PARASITICS_FILE)

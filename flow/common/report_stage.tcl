@@ -10,6 +10,8 @@ if {$stage eq "6_final"} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -87,3 +89,9 @@ foreach corner $::env(CORNERS) {
   report_clock_latency -scenes $corner -digits 1 > $::env(REPORTS_DIR)/${stage}_clock_latency_$corner.txt
 }
 puts [exec cat $::env(REPORTS_DIR)/${stage}_summary.txt]
+
+# the partitions' registers against the top's own
+if {[file exists $::env(DESIGN_DIR)/partition_clocks.tcl]} {
+  source $::env(DESIGN_DIR)/partition_clocks.tcl
+  report_partition_clocks
+}

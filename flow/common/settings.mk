@@ -53,6 +53,10 @@ export POST_CTS_TCL = $(FLOW_COMMON_DIR)/post_cts.tcl
 # parasitics are estimates until the final extraction.
 export HOLD_SLACK_MARGIN = 10
 
+# Setup is repaired 25 ps past zero, because the ring partition's routed wires cost it
+# 24 ps against the global route's estimate (run L2).
+export SETUP_SLACK_MARGIN = 25
+
 # layout
 # The fakeregfile and fakeram macros have no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*

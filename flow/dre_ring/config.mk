@@ -9,14 +9,16 @@ RING_MACROS = fakeregfile_64x64 fakeregfile_128x64
 include flow/common/settings.mk
 
 # floorplan
-# The core height is the bank's, and the width, 1004 sites, is set from the
-# synthesized area for 50% utilization (scripts/floorplan_size.py).
+# The core height is the bank's. The width, 1152 sites, is set for 50% utilization
+# of the routed partition: run L2 routed 5,989 um2 of cells and macros in 1004 sites
+# (57.3%), since the tree and the hold repair add about a seventh to the area that
+# scripts/floorplan_size.py counts from synthesis.
 # The core leaves out one site at the west and east edges, so that the rails end
 # inside the die and the supply pins are the M6 straps alone, two rows at the south
 # edge, so that the lowest rail keeps its vias, and four rows at the north edge, so
 # that the M5 straps stop short of the pins.
-export DIE_AREA = 0 0 54.324 194.4
-export CORE_AREA = 0.054 0.54 54.27 193.32
+export DIE_AREA = 0 0 62.316 194.4
+export CORE_AREA = 0.054 0.54 62.262 193.32
 
 # placement
 export PLACE_DENSITY = 0.55

@@ -23,18 +23,23 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 	$(wildcard $(PARTITION_VIEWS)/dre_bank_fast.lib $(PARTITION_VIEWS)/dre_ring_fast.lib)
 
 # floorplan
-# The width holds the partition row (4 x 109.998 + 54.324 um), four channels of about
-# 8.4 um, the west margin of 10.4 um and about 1 um east of the last bank: 539.19 um is
-# 9985 sites. The height holds the partitions (194.4 um) and the strip of 68.04 um
+# The width holds the partition row (4 x 109.998 + 62.316 um), four channels of about
+# 8.4 um, the west margin of 10.4 um and about 1.3 um east of the last bank: 547.182 um
+# is 10133 sites. The height holds the partitions (194.4 um) and the strip of 68.04 um
 # above them: 265.68 um is 984 rows. The core leaves out eight rows at the south
 # edge, so that the lowest rail keeps its vias and the partitions stand on the 2.16 um
 # grid of the core, and four at the north edge, so that the M5 straps stop short of the
 # north pins. pins.tcl runs the Python floorplan and places the pins, macros.tcl places
 # the partitions from the same plan.
-export DIE_AREA = 0 0 539.19 265.68
-export CORE_AREA = 0 2.16 539.19 264.6
+export DIE_AREA = 0 0 547.182 265.68
+export CORE_AREA = 0 2.16 547.182 264.6
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
+
+# Clock nets are routed on M5 to M7. With M4 allowed, the global router laid the
+# partitions' trunk partly on M2 to M4 through the crowded strip, and its stages took
+# 68 to 119 ps against 35 to 45 estimated (run F1).
+export MIN_CLK_ROUTING_LAYER = M5
 
 # The row halo is half a channel or more, so that the channels between partitions (8.36
 # to 8.37 um) and the east margin keep no rows. Rows that narrow would get endcaps but no

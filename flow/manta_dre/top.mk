@@ -14,20 +14,24 @@ manta_dre-netlist:
 # partition views from their final databases, one corner in each session
 manta_dre-views: $(addsuffix -views,$(PARTITIONS))
 
-# Views from the partitions' clock tree databases, estimates of the routed ones, let the
-# top's clock tree and routing start before the partitions are routed. A run takes
-# them with PARTITION_VIEWS=$(TOP_WORK)/views_cts on make's command line.
-.PHONY: manta_dre-views-cts
-manta_dre-views-cts:
+# Views from the partitions' clock tree (4_cts) or global route (5_1_grt) databases,
+# estimates of the routed ones, let the top start before the partitions are routed. A
+# run takes them with PARTITION_VIEWS=$(TOP_WORK)/views_$(EARLY_VIEW_SOURCE) and
+# TOP_VIEWS=manta_dre-views-early on make's command line.
+EARLY_VIEW_SOURCE ?= 4_cts
+TOP_VIEWS ?= manta_dre-views
+
+.PHONY: manta_dre-views-early
+manta_dre-views-early:
 	for partition in $(PARTITIONS); do \
 	  for corner in slow typical fast; do \
-	    $(call orfs,$$partition) DONT_USE_CELLS="$(DONT_USE_PLACE)" CORNERS=$$corner VIEW_SOURCE=4_cts \
-	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' PARTITION_VIEWS=$(abspath $(TOP_WORK)/views_cts) \
-	      RUN_SCRIPT=flow/manta_dre/partition_view.tcl RUN_LOG_NAME_STEM=top_view_cts_$$corner run || exit 1; \
+	    $(call orfs,$$partition) DONT_USE_CELLS="$(DONT_USE_PLACE)" CORNERS=$$corner VIEW_SOURCE=$(EARLY_VIEW_SOURCE) \
+	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' PARTITION_VIEWS=$(abspath $(TOP_WORK)/views_$(EARLY_VIEW_SOURCE)) \
+	      RUN_SCRIPT=flow/common/partition_views.tcl RUN_LOG_NAME_STEM=top_view_$(EARLY_VIEW_SOURCE)_$$corner run || exit 1; \
 	  done; \
 	done
 
-manta_dre-synth: manta_dre-views
+manta_dre-synth: $(TOP_VIEWS)
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
 
 manta_dre-floorplan: manta_dre-synth
@@ -46,6 +50,7 @@ manta_dre-cts: manta_dre-place
 # fix on the routed wires and fill
 manta_dre-route: manta_dre-cts
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" grt
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=5_1_grt RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_report run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run

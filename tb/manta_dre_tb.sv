@@ -1998,12 +1998,12 @@ module manta_dre_tb;
   localparam int RACE_ROUNDS = 24;
   localparam int RACE_FIRST_OFFSET = 0;
 
+  // the log is in time order, so the scan stops at the first request before since
   function automatic int requests_for(line_t line, int reason, longint since);
     int count;
     count = 0;
-    foreach (request_log[i]) begin
-      if (request_log[i].line == line && request_log[i].edge_at >= since
-          && (reason < 0 || int'(request_log[i].reason) == reason)) begin
+    for (int i = request_log.size() - 1; i >= 0 && request_log[i].edge_at >= since; i--) begin
+      if (request_log[i].line == line && (reason < 0 || int'(request_log[i].reason) == reason)) begin
         count++;
       end
     end
@@ -2107,6 +2107,29 @@ module manta_dre_tb;
     end
   endtask
 
+  // a ring with more descriptors than the credits and the staging queue hold, enabled
+  // with credits withheld, leaves its line stalled at the front of the line queue
+  task automatic stall_on_filler(int r, line_t filler, string what);
+    int waited;
+    ring_configure(r, filler, 48);
+    for (int k = 0; k < 48; k++) begin
+      write_descriptors(r, 4);
+    end
+    credit_mode = 2;
+    ring_enable(r);
+    waited = 0;
+    while (credits_sent - credits_returned < CREDITS || cycle - last_request_edge() < 200) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("%s: the filler ring never stalled on credits", what));
+      end
+    end
+    if (requests_for(filler + 47, -1, 0) != 0) begin
+      fail($sformatf("%s: the filler ring was read to its end with no descriptor credit returned", what));
+    end
+  endtask
+
   // P1: the copy of B+1 waits behind B while descriptor credits are withheld, so that
   // the eviction of B+1 and its snoop both come before the head moves onto it
   task automatic race_owed_read();
@@ -2116,32 +2139,15 @@ module manta_dre_tb;
     longint mark;
     logic hit;
     logic pending;
-    int waited;
     base = REGION_D + 42'h3;
     next = base + 1;
     filler = REGION_D + 42'h2800;
 
-    // filler ring, more descriptors than credits and staging hold
+    // filler ring stalled
     // It runs without a window, so only its stalled line sits in the line queue and
     // the copies of B and B+1 both find room behind it.
     apb_write(ADDR_CTRL, 32'h0000_0400);
-    ring_configure(1, filler, 48);
-    for (int k = 0; k < 48; k++) begin
-      write_descriptors(1, 4);
-    end
-    credit_mode = 2;
-    ring_enable(1);
-    waited = 0;
-    while (credits_sent < CREDITS || cycle - last_request_edge() < 200) begin
-      wait_cycles(1);
-      waited++;
-      if (waited > 5000) begin
-        fail("P1: the filler ring never stalled on credits");
-      end
-    end
-    if (requests_for(filler + 47, -1, 0) != 0) begin
-      fail("P1: the filler ring was read to its end with no descriptor credit returned");
-    end
+    stall_on_filler(1, filler, "P1");
 
     // B new, B+1 old, queued behind B
     apb_write(ADDR_CTRL, 32'h0000_0401);
@@ -2669,11 +2675,139 @@ module manta_dre_tb;
     wait_drained(3000);
   endtask
 
+  // head lines of the given rings read again in a window holding two interval ticks
+  task automatic count_rereads(int first_ring, int count, string what);
+    longint mark;
+    int rereads;
+    wait_cycles(100);
+    mark = cycle;
+    wait_cycles(1024);
+    for (int r = first_ring; r < first_ring + count; r++) begin
+      rereads = requests_for(ring_base[r], 3, mark);
+      if (rereads < 1 || rereads > 3) begin
+        fail($sformatf("%s: ring %0d read its head line %h again %0d times in 1024 cycles, expected 2",
+                       what, r, ring_base[r], rereads));
+      end
+    end
+  endtask
+
+  // every ring in turn finds the set of its head line full of other rings' head lines,
+  // and reads the line again once at each interval tick
+  // INTERVAL is 32 (a tick every 512 cycles), so that the REREADs of sixty rings into
+  // one bank all leave between two ticks.
+  task automatic race_unheld_heads();
+    line_t base;
+    apb_write(ADDR_CTRL, 32'h0000_2000);
+    base = REGION_D + 42'h8_0000 + line_t'(32'(4 * 7 + 2));
+
+    // rings 60 to 63 hold the set
+    for (int k = 0; k < 4; k++) begin
+      hold_head(60 + k, base + (line_t'(32'(k)) << 12), 2, "unheld heads holder");
+    end
+    wait_cycles(40);
+    for (int r = 0; r < 60; r++) begin
+      ring_configure(r, base + (line_t'(32'(4 + r)) << 12), 2);
+      ring_enable(r);
+    end
+    count_rereads(0, 60, "unheld heads");
+
+    // the holders give their ways to the next REREADs, then are refused in turn
+    retire_rings(60, 4);
+    wait_cycles(800);
+    for (int r = 60; r < 64; r++) begin
+      ring_enable(r);
+    end
+    count_rereads(60, 4, "unheld heads, former holders");
+    retire_rings(0, 64);
+    wait_drained(3000);
+  endtask
+
+  // a line queued for a ring that is disabled and enabled again in place is dropped,
+  // and only the copy read for the new head is extracted
+  task automatic race_disable_queued();
+    line_t filler;
+    line_t base;
+    longint mark;
+    filler = REGION_D + 42'hC_2800;
+    base = REGION_D + 42'hC_0005;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    stall_on_filler(6, filler, "disable queued");
+
+    // old session queued behind the stall
+    ring_configure(7, base, 2);
+    write_descriptors(7, 4);
+    mark = cycle;
+    ring_enable(7);
+    wait_request(base, 1, mark, 500, "disable queued READ");
+    wait_data_returned(base, 200, "disable queued");
+    wait_cycles(20);
+
+    // new session on a cleared line
+    ring_disable(7);
+    ring_retire_and_clear(7);
+    if (delivered[7] != 0) begin
+      fail("disable queued: the line of the old session left the queue before the disable");
+    end
+    ring_session[7]++;
+    produced[7] = 0;
+    delivered[7] = 0;
+    ring_enable(7);
+    wait_cycles(150);
+
+    // credits back
+    credit_mode = 0;
+    wait_delivered(6, 4 * 48, 6000, "disable queued filler ring");
+    wait_cycles(100);
+    write_descriptors(7, 4);
+    wait_delivered(7, 4, 1000, "disable queued descriptors of the new session");
+    retire_rings(6, 2);
+    wait_drained(3000);
+  endtask
+
+  // a head line dropped on a full line queue while an older copy of it is queued owes
+  // its READ, which is sent when that copy leaves with the head still on the line
+  task automatic race_server_owed_read();
+    line_t filler;
+    line_t head;
+    longint mark;
+    filler = REGION_D + 42'hD_2800;
+    head = REGION_D + 42'hD_0009;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    stall_on_filler(6, filler, "server owed");
+
+    // queue filled behind an old copy
+    // The head lines of three more rings follow the copy of ring 39's head line, which
+    // holds nothing new, so that no entry is free or doomed.
+    ring_configure(39, head, 2);
+    ring_enable(39);
+    wait_data_returned(head, 300, "server owed");
+    for (int k = 0; k < 3; k++) begin
+      ring_configure(40 + k, head + line_t'(32'(4 * (k + 1))), 2);
+      ring_enable(40 + k);
+    end
+    wait_cycles(60);
+
+    // refetched line dropped
+    mark = cycle;
+    write_descriptors(39, 4);
+    wait_request(head, 0, mark, 300, "server owed refetch");
+    wait_cycles(100);
+
+    // credits back
+    credit_mode = 0;
+    wait_delivered(6, 4 * 48, 6000, "server owed filler ring");
+    wait_delivered(39, 4, 1000, "server owed descriptors of the dropped head line");
+    retire_rings(6, 1);
+    retire_rings(39, 4);
+    wait_drained(3000);
+  endtask
+
   task automatic run_races();
     power_on();
     latency_min = 8;
     latency_max = 8;
     race_head_set();
+    race_unheld_heads();
     race_pending_victim();
     race_window_first();
     latency_min = LINK_LATENCY;
@@ -2682,6 +2816,8 @@ module manta_dre_tb;
     latency_min = 8;
     latency_max = 8;
     race_eviction();
+    race_disable_queued();
+    race_server_owed_read();
     race_owed_read();
     race_head_request();
     race_last_buffer();

@@ -29,9 +29,9 @@ commit `985243c` (see RTL freeze below).
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
 | Bench runs passing | 12 of 12 | 12 of 12 | `make bench` and `signoff run --only bench`, `985243c` |
 | Coverage, lines and branches | at least 90% | 99.1% and 98.5% | `signoff run signoff/manta_dre.toml --only coverage`, `985243c` |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 26 of 30, 16 of 20 | `985243c` |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | RTL `985243c`, bench as committed with this README |
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | RTL `985243c`, bench as committed with this README |
-| Mutants caught, ring draw | 85% of 30, 70% of 20 | 23 of 30 (open), 18 of 20 | RTL `985243c`, bench as committed with this README |
+| Mutants caught, ring draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | RTL `985243c`, bench as committed with this README |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +0.7 ps and +10.0 ps at global route; detailed route stopped | run L2, RTL `6f4b2d4` |
 | `dre_ring` setup and hold | no negative slack | -22.5 ps and +3.0 ps extracted after detailed route, 0 router violations | run L2, RTL `6f4b2d4` |
@@ -66,9 +66,6 @@ figure.
 - No GDS, partition views from a final database, power or IR-drop figure, DRC or LVS
   at any level, so the flat timing, boundary skew and summed IR-drop scripts have run
   only on placed and clock-tree databases.
-- The bench catches 23 of 30 of the ring draw's mutants, against 85%. Three
-  survivors are the re-read marks of single rings that the bench's unholdable-head
-  phase exercises for one ring only.
 - The ring's ECO stage repaired 40 cells on the routed database, but its incremental
   route did not converge (894,218 violations at 70% of the first pass).
 - Revision B is not started.

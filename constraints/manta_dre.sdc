@@ -35,10 +35,11 @@ if {$mode eq "func"} {
   # scan shift: resets are controlled from the pins, past the synchronizers
   set_case_analysis 1 [get_ports test_mode]
 } else {
-  # The flow leaves both pins free, which times them into the apb_pclk domain as a
-  # clk crossing. They are static in each mode, as sign-off holds them, so only their
-  # hold paths stay.
-  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks apb_pclk]
+  # The flow leaves both pins free, so that shift paths get hold repair, and would time
+  # them against the 1.111 ns period, into the far banks and into the apb_pclk domain
+  # as a clk crossing. Both are constant in the functional mode and timed at 10 ns in
+  # shift, as sign-off holds them, so only their hold paths stay here.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # hardened banks

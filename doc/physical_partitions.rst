@@ -41,9 +41,9 @@ Utilization counts standard cells, taps and macros over the core.
      - 6,857.9
      - 52%
    * - ``dre_ring``
-     - 54.324 x 194.4
-     - 54.216 x 192.78
-     - 10,452
+     - 62.316 x 194.4
+     - 62.208 x 192.78
+     - 11,993
      - 1,030.0
      - 50%
 
@@ -54,11 +54,13 @@ for the target. The first placement, 176.58 um of core, came out at 57.1%, that 
 multiple of the 2.16 um macro grid, which gives 192.78 um of core and 52.3% for the
 same cells.
 
-The ring partition has the same height, and its core width is set for 50% from its
-synthesized area (``scripts/floorplan_size.py``). Synthesis gives 27,708 cells of
-3,698.4 um2, the scan flip-flops add 428.7 um2, the macros 1,030.0 um2 and the taps
-about 64 um2, and (3,698.4 + 428.7 + 1,030.0 + 64) / (0.50 x 192.78) gives 54.2 um,
-1004 sites. The plan's 37 um assumed 19,000 cells at 0.12 um2 each.
+The ring partition has the same height. Its first core width was set for 50% from its
+synthesized area (``scripts/floorplan_size.py``): 27,708 cells of 3,698.4 um2, 428.7
+um2 for the scan flip-flops, 1,030.0 um2 of macros and about 64 um2 of taps gave 54.2
+um, 1004 sites. The clock tree and the hold buffers add about a seventh to that area,
+and the routed partition of run L2 (RTL 6f4b2d4, 28,585 cells) stood at 57.3%. Its
+routed area, 0.573 x 54.216 x 192.78 = 5,989 um2, sets the width now: 5,989 / (0.50 x
+192.78) = 62.1 um, 1152 sites. The plan's 37 um assumed 19,000 cells at 0.12 um2 each.
 
 Macro placement
 ~~~~~~~~~~~~~~~

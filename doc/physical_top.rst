@@ -11,7 +11,7 @@ and port lists are taken from the design rather than typed in.
 Outline and partition row
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 539.19 x 265.68 um (9985 sites by 984 rows, 2.03:1). Its width follows the
+The die is 547.182 x 265.68 um (10133 sites by 984 rows, 2.06:1). Its width follows the
 partition row and its height the partitions and the strip above them. The core has the
 same width. It starts 2.16 um above the south edge, so that its lowest rail keeps its
 vias, and stops 1.08 um below the north edge, so that no strap runs under the north
@@ -24,8 +24,8 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - Arithmetic
      - Value (um)
    * - width
-     - 10.368 west margin + 4 x 109.998 + 54.324 + 8.37 + 8.37 + 8.316 + 8.37 + 1.08 east margin
-     - 539.19
+     - 10.368 west margin + 4 x 109.998 + 62.316 + 8.37 + 8.37 + 8.1 + 8.37 + 1.296 east margin
+     - 547.182
    * - height
      - 2.16 south margin + 194.4 partitions + 68.04 strip + 1.08 north margin
      - 265.68
@@ -49,20 +49,20 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - R0
      - 8.37
    * - ``u_ring``
-     - 54.324 x 194.4
+     - 62.316 x 194.4
      - 247.104
      - R0
-     - 8.316
+     - 8.1
    * - ``u_bank2``
      - 109.998 x 194.4
-     - 309.744
+     - 317.52
      - R0
      - 8.37
    * - ``u_bank3``
      - 109.998 x 194.4
-     - 428.112
+     - 435.888
      - R0
-     - 1.08 to the die edge
+     - 1.296 to the die edge
 
 Every partition is placed unmirrored on a 0.432 um grid, which keeps its M3 and M5 pins
 and its cell rows on the top's tracks and sites. The banks east of the ring partition
@@ -72,7 +72,7 @@ track offsets differ, and with its M3 pins 6 nm off track the router found no ac
 point for ``u_bank2/cfg_ecc_corrected``. Unmirrored, the line-return pins of ``u_bank2``
 and ``u_bank3`` lie in the east half of each bank (58 to 99 um from its west edge), so
 their line buses run about 60 um further west over their own bank before the east merge.
-The channels are 8.32 to 8.37 um, under the limit of 12 um. The row halo around the
+The channels are 8.1 to 8.37 um, under the limit of 12 um. The row halo around the
 partitions is 4.32 um, so the channels and the 1.08 um east margin keep no rows: a row
 that narrow holds its two endcaps and little else, and logic placed there would crowd
 the mouths of the north channels.
@@ -118,9 +118,9 @@ then the tag or ring field, then the data from the highest bit down.
      - 376.044
 
 The pitch is 0.384 um, eight M5 tracks, so the 824 pins span 823 x 0.384 = 316.0 um from
-the first M5 track past 60 um. That leaves 539.19 - 376.044 = 163.1 um of free edge
+the first M5 track past 60 um. That leaves 547.182 - 376.044 = 171.1 um of free edge
 east of the descriptor group. Revision B moves the descriptor group 80 um east to
-404.204 to 456.044 um, which still leaves 83.1 um to the corner. Each M5 strap of the
+404.204 to 456.044 um, which still leaves 91.1 um to the corner. Each M5 strap of the
 strip stands midway between two pins, VDD and VSS in neighboring gaps and a pair every
 4.608 um (twelve gaps), so that no pin's track runs into a strap.
 

@@ -1,6 +1,11 @@
 PARTITIONS = dre_bank dre_ring
 FLOW_CORES = 4
 
+# The ECO stage repairs setup and hold misses on the routed database. With
+# ECO_REPAIR=0 it only extracts and reports them, because its incremental detailed
+# route has not converged yet (runs L2 and L3).
+ECO_REPAIR ?= 1
+
 # The platform sets DONT_USE_CELLS itself, so the list is passed on make's command
 # line. DFFHQx4 has no scan twin, and SLVT is kept for repair, out of synthesis.
 DONT_USE_PLACE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
@@ -41,7 +46,7 @@ $(1)-route: $(1)-cts
 
 # last setup and hold misses, repaired on the routed database
 $(1)-eco: $(1)-route
-	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 # final database, extraction, GDS and the final report
 $(1)-gds: $(1)-eco

@@ -119,3 +119,91 @@ bench runs and coverage passed, and the workload run printed one descriptor per 
 The early run on the placed database of run L2 passed lock, placement, sdc,
 constrained and exceptions. The mutant survivors are the bench's to answer. Every
 other check waits for the routed database and stands in the pending list.
+
+Run L3: the frozen RTL to GDS
+-----------------------------
+
+The bank was built from synthesis on the frozen RTL (commit 985243c), with setup now
+repaired to 25 ps past zero at the clock tree and the global route, because the ring
+partition had lost 24 ps from the global route's estimate to extraction in its run L2.
+Synthesis gave 27,598 cells. The stages, at the slow corner for setup and the fast
+corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization
+   * - clock tree (4,045 hold buffers)
+     - +29.7
+     - +9.2
+     - 34,556
+     - 54.7%
+   * - global route (638 more hold buffers)
+     - +25.3
+     - +9.4
+     - 35,198
+     - 54.9%
+   * - routed, extracted by the ECO stage
+     - +11.3
+     - +5.8
+     - 35,198
+     - 54.9%
+   * - sign-off run
+     - +9.2
+     - +5.2
+     - 35,198
+     - 54.9%
+
+The global route had no overflow (33.3% of the tracks, M3 the fullest at 51.8%).
+Detailed routing, at eight threads this time, converged in seven iterations and 73
+minutes, where run L2 had been stopped after its first:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11554.
+   [INFO DRT-0199]   Number of violations = 1689.
+   [INFO DRT-0199]   Number of violations = 1089.
+   [INFO DRT-0199]   Number of violations = 41.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO stage then still asked for 6 ps of hold, and with 5.8 ps it resized two cells
+and destroyed the wires of their four nets. Its incremental detailed route diverged
+exactly as the ring's had in run L2:
+
+.. code-block:: text
+
+   [INFO FLW-0953] ECO changed 2 cells and reroutes 4 nets.
+       Completing 20% with 0 violations.
+       Completing 30% with 652506 violations.
+
+It was stopped there. The ECO stage now repairs only a real setup or hold miss, so
+the routed database went on unchanged to fill, extraction and GDS. Why the router
+finds hundreds of thousands of violations in one band of the die after four nets
+lose their wires is not known yet, and until it is, ``ECO_REPAIR=0`` keeps the stage
+to its report.
+
+The whole ``signoff run`` on this database passed every check but three (after the
+pending list was brought up to date and the tied ``rdq_buffer[2]`` was listed under
+``[[allow]]``):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst place5429/A 0.3311 ns (at most 0.32)
+   OPEN  ir           1 of 2 items passed
+           fail drop/VDD: 2.1086 % (at most 1.5), 14.8 mV at u_tag_pipe.g_way[3].u_tag.u_macro (58.012, 158.784)
+   OPEN  record       0 of 1 items passed
+
+LVS, DRC (0 violations), equivalence, crossings, gate-level simulation, both modes'
+slack at every corner, the bench, coverage (99.1% and 98.6%) and mutants (26 of 30
+and 15 of 20) passed. The power of the workload was 45.5 mW, 39.7 mW of it in the
+macros, whose figure is only what their typical views state. The slew misses come from
+the final extraction, past the flow's repair on the global route's estimate. The IR
+drop sits at the tag macros under the north pins, far from the feed points of the top's
+M7 straps and with the macros' current on the partition's M5 and M6 straps alone.

@@ -141,3 +141,41 @@ violations at 50% of its first pass and 894,218 at 70%, against 10,609 for the w
 first iteration of the full route, so it was stopped. The ECO's wire handling (which
 nets lose their wires and which guides are kept) is the next thing to read before it
 runs again. No final database, GDS or picture of the routed ring exists yet.
+
+Run L3: the frozen RTL to GDS
+-----------------------------
+
+The ring partition was built from synthesis on the frozen RTL (commit 985243c), 1152
+sites wide instead of 1004, a width set from run L2's routed area so that the routed
+partition stands at 50%. Synthesis gave 28,802 cells, and setup was repaired to 25 ps
+past zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization
+   * - clock tree (4,970 hold buffers)
+     - +27.5
+     - +9.5
+     - 35,383
+     - 50.0%
+   * - global route (180 more hold buffers)
+     - +25.7
+     - +9.8
+     - 35,563
+     - 50.1%
+   * - routed, extracted by the ECO stage
+     - +13.5
+     - +2.1
+     - 35,563
+     - 50.1%
+
+The global route had no overflow (30.4%, M3 at 52.7%). Detailed routing at four
+threads converged in seven iterations and 131 minutes (11,270, 1,684, 1,140, 67, 3, 3
+and 0 violations). The routed database met setup and hold, so the ECO stage left it as
+it was, and fill, extraction and GDS followed. The routed wires cost 12 ps of setup
+against the global route, half of run L2's 24 ps, so the 25 ps of margin held.

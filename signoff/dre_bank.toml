@@ -138,3 +138,8 @@ model = ["macros/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/models/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "constant_output"
+names = ["rdq_buffer[2]"]
+reason = "with four fill buffers a buffer number never sets bit 2, so the bank drives it low; the top states the constant on every u_bank*/rdq_buffer[2]"

@@ -137,3 +137,8 @@ model = ["macros/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/models/fakeram7_128x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the configuration registers are 32-bit words, so the byte offset within a word is never decoded"

@@ -12,14 +12,19 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# The routed database keeps 6 ps of hold, which flat timing at the top can take
-# from a partition. The flow's larger margin allowed for estimated parasitics.
+# Only a setup or hold miss is repaired, because the incremental detailed route
+# below has not converged on a partition (run L3 of the bank). A repair leaves 6 ps
+# of hold, which flat timing at the top can take from a partition.
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set hold_margin 6
 utl::info FLW 951 "Routed database: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps."
-if {$setup_before >= 0 && $hold_before >= $hold_margin} {
+if {$setup_before >= 0 && $hold_before >= 0} {
   utl::info FLW 952 "Nothing to repair; the routed database stays as it is."
+  exit
+}
+if {!$::env(ECO_REPAIR)} {
+  utl::warn FLW 954 "The misses stay: ECO_REPAIR is 0, and the routed database is not changed."
   exit
 }
 

@@ -91,7 +91,12 @@ foreach corner $::env(CORNERS) {
 puts [exec cat $::env(REPORTS_DIR)/${stage}_summary.txt]
 
 # the partitions' registers against the top's own
+# The stage's own SDC is written out flat, without the clock arrival procedures that
+# the level's SDC loads.
 if {[file exists $::env(DESIGN_DIR)/partition_clocks.tcl]} {
+  if {![namespace exists ::clock_arrival]} {
+    source /opt/signoff/sdc.tcl
+  }
   source $::env(DESIGN_DIR)/partition_clocks.tcl
   report_partition_clocks
 }

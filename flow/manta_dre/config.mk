@@ -70,6 +70,12 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
 
+# global route
+# The partitions' clocks are balanced again on the route's parasitics ahead of the
+# repairs, which global_route.tcl then runs itself.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
 # layout
 # The partitions' own layouts are merged into the GDS.
 export ADDITIONAL_GDS = $(foreach partition,dre_bank dre_ring,build/flow/$(partition)/results/asap7/$(partition)/base/6_final.gds)

@@ -34,6 +34,10 @@ if {!$violated} {
   utl::info FLW 971 "no setup or hold violation on the routed database, which stays as it is"
   exit
 }
+if {!$::env(ECO_REPAIR)} {
+  utl::warn FLW 974 "The misses stay: ECO_REPAIR is 0, and the routed database is not changed."
+  exit
+}
 
 # repair
 # The fill cells give way, the repaired cells are legalized, and only the nets whose

@@ -67,12 +67,15 @@ proc report_partition_clocks {} {
 # until every partition's registers are clocked within 12 ps of the latest. A buffer
 # also unloads the trunk, which moves the others, so each round measures again. The
 # script in refresh brings the parasitics up to date after each round.
-proc pad_partitions {refresh} {
+# With fixed set, the target stays the latest partition of the first round, so that
+# a branch that a new route makes later is not chased.
+proc pad_partitions {refresh {fixed 0}} {
   set block [ord::get_db_block]
   set means [top_register_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values [partition_offsets $means]]]
   for {set round 0} {$round < 16} {incr round} {
     set offsets [partition_offsets $means]
-    set latest [tcl::mathfunc::max {*}[dict values $offsets]]
+    set latest [expr {$fixed ? $target : [tcl::mathfunc::max {*}[dict values $offsets]]}]
     set early [dict filter $offsets script {inst_name offset} {expr {$latest - $offset > 12.0}}]
     if {![dict size $early]} {
       break

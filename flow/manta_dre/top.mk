@@ -4,7 +4,7 @@ SIGNOFF_CORES = 4
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: manta_dre-netlist manta_dre-views manta_dre-synth manta_dre-floorplan manta_dre-place
-.PHONY: manta_dre-cts manta_dre-route manta_dre-gds manta_dre-signoff
+.PHONY: manta_dre-cts manta_dre-route manta_dre-eco manta_dre-gds manta_dre-signoff
 .PHONY: manta_dre-report manta_dre-congestion manta_dre-early manta_dre-early-netlist manta_dre-clean
 
 # synthesis alone, with the partitions as black boxes
@@ -46,17 +46,19 @@ manta_dre-cts: manta_dre-place
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" cts
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=4_cts RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=4_report run
 
-# global route, judged first with its congestion map, then detailed route, the timing
-# fix on the routed wires and fill
+# global route, judged first with its congestion map, then detailed route and fill
 manta_dre-route: manta_dre-cts
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" grt
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=5_1_grt RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_report run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+# the timing fix on the routed wires
+manta_dre-eco: manta_dre-route
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 # final database, extraction, GDS with the partitions' layouts, summary and picture
-manta_dre-gds: manta_dre-route
+manta_dre-gds: manta_dre-eco
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" finish
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=6_final RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_summary run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=6_final RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=6_image OPENROAD_CMD="openroad -gui -no_init" run

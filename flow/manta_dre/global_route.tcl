@@ -34,7 +34,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing_helper -max_buffer_percent 40
+
+# Setup only. Hold repair on the route's estimate mended 10 of 1,371 endpoints in three
+# minutes (run F2), so the hold misses that the route adds are left to the ECO stage.
+repair_timing_helper -setup -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

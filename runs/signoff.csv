@@ -1,0 +1,18 @@
+name,figure,value
+dre_bank,bench_burst_desc_per_cycle,1
+dre_bank,bench_data_latency_max,10
+dre_bank,bench_desc_per_cycle,1
+dre_bank,bench_single_ring_desc_per_cycle,1
+dre_bank,bench_snoop_latency_max,7
+dre_bank,cell_area_um2,4699.6
+dre_bank,core_area_um2,21184.6
+dre_bank,die_area_um2,21383.6
+dre_bank,excepted_endpoints,0
+dre_bank,exceptions,2
+dre_bank,hold_slack_ns,0.005169
+dre_bank,period_ns,1.111
+dre_bank,power_mw,45.5392
+dre_bank,setup_slack_ns,0.0092
+dre_bank,synth_cells,27589
+dre_bank,timed_endpoints,24520
+dre_bank,wire_length_um,393110

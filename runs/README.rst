@@ -170,6 +170,36 @@ core.
      - 0
      - 4,905.0
      - 57.3%, SLVT 0.9%
+   * - L3
+     - ``dre_bank``, RTL 985243c
+     - GDS and a whole sign-off run (open: IR drop, slew)
+     - +25.3 (route), +9.2 (sign-off)
+     - 0
+     - +9.4 (route), +5.2 (sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 4,699.6
+     - 54.9%, SLVT 0.7%
+   * - L3
+     - ``dre_ring``, RTL 985243c, 62.3 um wide
+     - GDS and a whole sign-off run (open: clock slew)
+     - +25.7 (route), +13.5 (sign-off)
+     - 0
+     - +9.8 (route), +2.1 (sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 4,914.8
+     - 50.1%, SLVT 1.0%
+   * - F2
+     - ``manta_dre``, RTL 985243c, 547 x 266 um
+     - global route; detailed route started
+     - +25.3 (tree), -10.2 (route)
+     - -18.6 (route)
+     - +9.9 (tree), -53.1 (route)
+     - 0
+     - not reached
+     - 3,595.4
+     - SLVT 2.7%
 
 Records
 -------

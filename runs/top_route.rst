@@ -131,3 +131,78 @@ placed database the structure and crossings checks pass: 34 constant outputs and
 unread inputs, all listed, and 12 of 12 crossing items after the entries were brought to
 the reset synchronizers of the current RTL. Each check that needs the final database
 stands in ``signoff/pending``.
+
+Run F2: the frozen RTL, the trunk balanced on the global route
+--------------------------------------------------------------
+
+Run F2 took the frozen RTL (commit 985243c) with the partitions of runs L3: the ring
+partition 62.316 um wide, so the die is 547.182 x 265.68 um (2.06:1), and timing
+views written from the partitions' global routes. The clock nets were kept on M5 to
+M7 (``MIN_CLK_ROUTING_LAYER``), and the flow's own mode no longer timed the setup of
+``scan_en`` and ``test_mode`` against the 1.111 ns period. That path had been the
+worst of the first global route (``u_bank3/scan_en``, -212.6 ps), although sign-off
+holds the pin constant in the functional mode and times it at 10 ns in shift.
+
+The clock tree stage balanced the trunk on placement parasitics as before (partition
+offsets -7.8 to +0.8 ps, top registers at 701.9 ps) and ended at +25.3 ps of setup and
++9.9 ps of hold. On the global route's parasitics the partitions were late again, by
+55 ps (``u_ring``) to 201 ps (``u_bank1``), although the trunk now lay on M5 to M7. A
+script on the routed estimate showed why. Each 80 um stage of the trunk runs along the
+south edge of the strip, the densest part of the route (the picture below), and the
+router took 26 fF for it against the 15 fF estimated, so each stage's input slew grew
+to 61 to 90 ps and each stage took about 20 ps more::
+
+    INST partition_clock_trunk_2 BUFx12_ASAP7_75t_L at 101.844 199.53
+    Pi model C2=3.5 Rpi=1.2 C1=22.6, Ceff=11.2
+    ------- input_net_transition = 61.3
+    Delay = 41.0
+
+``u_bank1`` hangs ten stages from the clock pin, ``u_ring`` five, so the error grows
+with the distance along the trunk. The global route stage now balances the trunk again
+on the route's parasitics, before any repair (``flow/manta_dre/global_route.tcl``).
+The early partitions are padded to the first round's latest, a fixed target, so that a
+branch that the incremental route makes later is not chased, and the top's registers are
+then led by buffers at the clock pin. Each round's buffers are legalized and routed
+before the next measurement. Two rounds sufficed:
+
+.. code-block:: text
+
+   [INFO FLW-0952] u_bank1  slow  clk pin  606.2, ..., registers  871.2, top registers  722.4, offset +148.8 ps
+   [INFO FLW-0952] u_bank1  slow  clk pin  600.1, ..., registers  865.1, top registers  858.4, offset   +6.8 ps
+   [INFO FLW-0952] u_ring   slow  clk pin  594.0, ..., registers  870.5, top registers  858.4, offset  +12.1 ps
+
+All five partitions ended 5.5 to 13.9 ps after the top's registers. The top's registers
+are now clocked at 858 ps, 136 ps later than before, which the port budgets follow
+from the mean arrival. Setup repair then took the worst path from -117.7 ps to
+-10.8 ps, into the east line-return clock gate (``u_line_return.u_east.u_half_gate``),
+whose enable comes from all four banks' ``lin_valid`` through the round-robin choice.
+Hold repair on the route's estimate mended 10 of its 1,371 endpoints in three minutes,
+so this stage now repairs setup alone. The route had no overflow (26.2% of the tracks
+after ten extra rounds).
+
+.. image:: top_congestion_f2.png
+   :width: 100%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Partition offsets, SS (ps)
+     - Cells
+   * - clock tree
+     - +25.3
+     - +9.9
+     - -7.8 to +0.8
+     - 25,127
+   * - global route, before balancing
+     - not repaired
+     - not repaired
+     - +45.0 to +197.5
+     - 25,127
+   * - global route, balanced and setup repaired
+     - -10.2
+     - -53.1 (total -7.9 ns)
+     - +5.5 to +13.9
+     - 25,781

@@ -8,18 +8,22 @@ by their phase bit and delivers them on a credit-based port. It is built in ASAP
 900 MHz as four bank partitions (`dre_bank`), a ring partition (`dre_ring`) and a top
 level (`manta_dre`), with 40 SRAM macros.
 
-![placed top level](runs/manta_dre_placed.png)
+![global route of the top level](runs/top_congestion_f2.png)
 
-The picture is the placed top level of run P1, 539 x 262 um: the partitions in one row
-along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`)
-and the top's own logic in the north strip, gathered under the read-data pins.
+The picture is the congestion map of the top level's global route (run F2), 547 x 266
+um: the partitions in one row along the south (west to east `u_bank0`, `u_bank1`,
+`u_ring`, `u_bank2`, `u_bank3`, drawn full) and the top's own logic and buses in the
+north strip. The routed partitions are in `runs/dre_bank_routed.png` and
+`runs/dre_ring_routed.png`.
 
 ## Status
 
-All RTL, the testbench, the protocol models, the constraints and the flow through
-routing are in, at full size with the clock at 1.111 ns. Nothing is signed off: no
-level has a final database, GDS or whole `signoff run` yet. The RTL is frozen at
-commit `985243c` (see RTL freeze below).
+Both partitions are routed to GDS from the frozen RTL and judged by a whole `signoff
+run` (runs L3). Neither is signed off: the bank is open on static IR drop and on slew
+at 5 pins, the ring partition on clock slew at 13 pins at the typical corner. The top
+level (run F2) reached global route with no overflow and was in its detailed route
+when these figures were written, so it has no GDS and no whole run yet. The figures
+below come from commit `af1bd9c` and the runs named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,47 +31,49 @@ commit `985243c` (see RTL freeze below).
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` and `signoff run --only bench`, `985243c` |
-| Coverage, lines and branches | at least 90% | 99.1% and 98.5% | `signoff run signoff/manta_dre.toml --only coverage`, `985243c` |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | RTL `985243c`, bench as committed with this README |
-| Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | RTL `985243c`, bench as committed with this README |
-| Mutants caught, ring draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | RTL `985243c`, bench as committed with this README |
+| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` and every level's `signoff run`, `af1bd9c` |
+| Coverage, lines and branches | at least 90% | 99.1% and 98.6% (bank view), 100% and 100% (ring view) | whole runs L3 |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, bench of `7db6432` |
+| Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | whole run L3 |
+| Mutants caught, ring draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole run L3 |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
-| `dre_bank` setup and hold | no negative slack | +0.7 ps and +10.0 ps at global route; detailed route stopped | run L2, RTL `6f4b2d4` |
-| `dre_ring` setup and hold | no negative slack | -22.5 ps and +3.0 ps extracted after detailed route, 0 router violations | run L2, RTL `6f4b2d4` |
-| `manta_dre` setup and hold | no negative slack | -376.0 ps and -181.7 ps at global route | run F1, RTL `6f4b2d4` |
-| `dre_bank` utilization | 52% | 54.6% | run L2 |
-| `dre_ring` utilization | 50% | 57.3% (open) | run L2 |
-| Outline | about 2:1 | 539 x 265 um, 2.03:1 | run F1 |
-| Channels between partitions | at most 12 um | 8.3 to 8.4 um | run F1 |
-| SLVT share | at most 25% | 0.7% (bank), 0.9% (ring), 0.7% (top own) | runs L2, F1 |
-| Global-route overflow | none | 0 at every level | runs L2, F1 |
+| `dre_bank` setup and hold | no negative slack | +9.2 ps and +5.2 ps | whole run L3 |
+| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps | whole run L3 |
+| `manta_dre` setup and hold | no negative slack | -10.2 ps and -53.1 ps at global route | run F2 |
+| `dre_bank` utilization | 52% | 54.9% | run L3 |
+| `dre_ring` utilization | 50% | 50.1% | run L3 |
+| Outline | about 2:1 | 547 x 266 um, 2.06:1 | run F2 |
+| Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top at global route) | runs L3, F2 |
+| Global-route overflow | none | 0 at every level | runs L3, F2 |
+| Router violations, DRC | none | 0 and 0 (bank, ring) | runs L3 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass (bank, ring) | whole runs L3 |
+| Static IR drop | at most 1.5% a level, 3% summed | 2.11% (bank, open), 1.38% (ring) | whole runs L3 |
+| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (open), ring clock 79 ps at TT on 13 pins (open) | whole runs L3 |
 | Scan chains flushed | every chain | 35 of 35 | `make scan-flush` on the placed databases of `48e953d` |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
-| Static IR drop, DRC, LVS, antennas | see the limits | not run | |
 
-Slack figures rest on the SRAM macros' typical-only views, so they are estimates.
-The physical runs used the RTL of commit `6f4b2d4`; the RTL has changed since in the
-bank's refetch slot and the ring's mark server (commit `985243c`), so every level must
-be built again from synthesis. Each open item stands in `signoff/pending` with its
-figure.
+Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
+are estimates. Each open item stands in `signoff/pending` with its figure.
+`runs/signoff.csv` holds both partitions' recorded figures.
 
 ## Open items
 
-- `dre_bank`: detailed routing does not converge (12,183 violations after the first
-  iteration, nearly all on M2), and the run was stopped.
-- `dre_ring`: routed with no violation, but 22.5 ps short of setup extracted, and over
-  its utilization target (57.3%) since the line-queue changes added 873 cells. Its
-  width must be set again from the synthesized area.
-- `manta_dre`: the partitions' clock trunk was balanced on placement parasitics, and
-  on global-route parasitics the partitions are clocked 110 to 160 ps after the top's
-  registers, which gives the setup and hold misses above. The north strip runs at 80
-  to 100% of its tracks between `u_bank1` and `u_bank2` (run record Top routing).
-- No GDS, partition views from a final database, power or IR-drop figure, DRC or LVS
-  at any level, so the flat timing, boundary skew and summed IR-drop scripts have run
-  only on placed and clock-tree databases.
-- The ring's ECO stage repaired 40 cells on the routed database, but its incremental
-  route did not converge (894,218 violations at 70% of the first pass).
+- `manta_dre`: no detailed route, GDS or whole run yet (run F2). At its global route
+  the partitions' trunk was balanced again on the route's parasitics (partitions 5.5
+  to 13.9 ps after the top's registers), setup misses by 10.2 ps into the east
+  line-return clock gate, whose enable depends on all four banks, and hold misses by up
+  to 53.1 ps, left for the ECO stage.
+- The ECO stage's incremental detailed route diverges (652,506 violations after four
+  nets of the bank lost their wires, 894,218 on the ring before). The stage therefore
+  repairs only real setup or hold misses, and `ECO_REPAIR=0` keeps it to its report.
+  Until the cause is found, slew, clock slew and the top's hold have no repair on a
+  routed database.
+- `dre_bank`: static IR drop 2.11% at the tag macros, and slew 0.331 ns on 5 pins.
+- `dre_ring`: clock slew 79 ps at the typical corner on 13 flops behind one of the
+  configuration's clock gates.
+- Flat timing, boundary skew, the summed IR drop and the design-wide SLVT share need
+  the top's whole run. The scan flush last ran on placed databases of `48e953d`.
 - Revision B is not started.
 
 ## RTL freeze
@@ -90,8 +96,9 @@ scan target check (`scripts/check_floorplan.py`).
 | `make model` | checks the two Murphi models with rumur (outside CI, about 5 minutes) |
 | `make model-test` | runs the Python reference model's tests |
 | `make dre_bank-place`, `make dre_ring-place` | synthesis, floorplan and placement of a partition |
-| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-gds` | clock tree, routing, ECO stage and GDS of a level |
-| `make LEVEL-views` | a partition's LEF and Liberty for the top, one corner per session |
+| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-gds` | clock tree, routing, the ECO stage (`ECO_REPAIR=0` to report only) and GDS of a level |
+| `make LEVEL-views` | a partition's LEF and Liberty for the top from its final database, one corner per session |
+| `make manta_dre-views-early EARLY_VIEW_SOURCE=5_1_grt` | the same views from the partitions' global routes, so that the top can start early (with `PARTITION_VIEWS=build/flow/manta_dre/views_5_1_grt TOP_VIEWS=`) |
 | `make LEVEL-signoff` | the whole `signoff run` of a level |
 | `make scan-flush`, `make four-state` | scan shift through every chain, four-state simulation |
 | `make signoff` | every level from a clean checkout to GDS, the command and the own scripts (hours, outside CI) |

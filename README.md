@@ -50,7 +50,7 @@ below come from commit `af1bd9c` and the runs named.
 | LVS, equivalence, crossings, gate-level simulation | pass | pass (bank, ring) | whole runs L3 |
 | Static IR drop | at most 1.5% a level, 3% summed | 2.11% (bank, open), 1.38% (ring) | whole runs L3 |
 | Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (open), ring clock 79 ps at TT on 13 pins (open) | whole runs L3 |
-| Scan chains flushed | every chain | 35 of 35 | `make scan-flush` on the placed databases of `48e953d` |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (top with both partitions) | `make scan-flush` on the final partition databases of runs L3 and the placed top of run F2, `af1bd9c` |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
@@ -73,7 +73,7 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 - `dre_ring`: clock slew 79 ps at the typical corner on 13 flops behind one of the
   configuration's clock gates.
 - Flat timing, boundary skew, the summed IR drop and the design-wide SLVT share need
-  the top's whole run. The scan flush last ran on placed databases of `48e953d`.
+  the top's whole run. The top's scan flush ran on its placed database.
 - Revision B is not started.
 
 ## RTL freeze

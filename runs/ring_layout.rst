@@ -179,3 +179,21 @@ threads converged in seven iterations and 131 minutes (11,270, 1,684, 1,140, 67,
 and 0 violations). The routed database met setup and hold, so the ECO stage left it as
 it was, and fill, extraction and GDS followed. The routed wires cost 12 ps of setup
 against the global route, half of run L2's 24 ps, so the 25 ps of margin held.
+
+The whole ``signoff run`` on this database passed 27 checks, among them LVS, DRC (0
+violations), equivalence, crossings, gate-level simulation, slack in both modes at
+every corner (+13.5 ps setup, +2.1 ps hold), IR drop (1.38%), coverage and mutants (28
+of 30 and 18 of 20). It left one check open:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 78.986 ps (at most 60), u_config.access_data[2]$_DFFE_PP_/CLK; 13 of 5932 pins over
+
+All 13 pins hang on one leaf, ``clknet_leaf_40_clk_regs``. Besides its 14 flip-flops it
+drives the write and read clock pins of the staging macro ``u_staging.u_high``, which
+the flow hangs on the leaf with the nearest flip-flop after the tree is built
+(``flow/common/post_cts.tcl``). The tree had sized that leaf for its flip-flops alone,
+so the macro's pins slow its edge for everything on it. The fix is to give each hung
+macro a buffer of its own on the leaf, ahead of the timing repair, and it needs a new
+clock tree stage. The ECO stage cannot mend it, since it repairs only setup and hold.

@@ -174,8 +174,12 @@ before the next measurement. Two rounds sufficed:
 All five partitions ended 5.5 to 13.9 ps after the top's registers. The top's registers
 are now clocked at 858 ps, 136 ps later than before, which the port budgets follow
 from the mean arrival. Setup repair then took the worst path from -117.7 ps to
--10.8 ps, into the east line-return clock gate (``u_line_return.u_east.u_half_gate``),
-whose enable comes from all four banks' ``lin_valid`` through the round-robin choice.
+-10.2 ps. Three paths were left short. Two run from ``u_snoop.ready_seen`` through 16
+cells into the read-request output register (``lnk_rd_req_data[9]`` and ``[37]``),
+whose clock arrives 111 ps before the launching flip-flop's (797 against 908 ps), and
+the third (-1.4 ps) runs from ``u_bank0`` into the east line-return clock gate
+(``u_line_return.u_east.u_half_gate``), whose enable comes from all four banks'
+``lin_valid`` through the round-robin choice.
 Hold repair on the route's estimate mended 10 of its 1,371 endpoints in three minutes,
 so this stage now repairs setup alone. The route had no overflow (26.2% of the tracks
 after ten extra rounds).

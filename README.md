@@ -61,9 +61,9 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 - `manta_dre`: no detailed route, GDS or whole run yet (run F2). At its global route
   the partitions' trunk was balanced again on the route's parasitics (partitions 5.5
-  to 13.9 ps after the top's registers), setup misses by 10.2 ps into the east
-  line-return clock gate, whose enable depends on all four banks, and hold misses by up
-  to 53.1 ps, left for the ECO stage.
+  to 13.9 ps after the top's registers), setup misses by 10.2 ps on a 16-cell path
+  into the read-request output register, clocked 111 ps before its launching flop, and
+  hold misses by up to 53.1 ps, left for the ECO stage.
 - The ECO stage's incremental detailed route diverges (652,506 violations after four
   nets of the bank lost their wires, 894,218 on the ring before). The stage therefore
   repairs only real setup or hold misses, and `ECO_REPAIR=0` keeps it to its report.

@@ -207,3 +207,12 @@ macros, whose figure is only what their typical views state. The slew misses com
 the final extraction, past the flow's repair on the global route's estimate. The IR
 drop sits at the tag macros under the north pins, far from the feed points of the top's
 M7 straps and with the macros' current on the partition's M5 and M6 straps alone.
+
+A first look at the divergence: the routed bank database, read in a session of its own
+with its fill removed and nothing else changed, was routed again by ``detailed_route``
+for one iteration at three threads. The router ran track assignment over every net
+from the stored guides and reported 0 violations at 20% and 44 at 30% of the pass, the
+point where the ECO's run had jumped to 652,506. The router therefore takes a routed
+database as it stands, and the divergence comes from what the ECO stage does before it
+(the incremental global route, the repair, the legalization or the wires it destroys).
+The next trial adds these steps one at a time.

@@ -210,3 +210,9 @@ after ten extra rounds).
      - -53.1 (total -7.9 ns)
      - +5.5 to +13.9
      - 25,781
+
+Detailed routing of run F2 started from this global route at 14 threads. Its first
+four iterations left 14,080, 2,412, 1,811 and 52 violations, in about 85 minutes, and
+it was still running when this record was written. Its end, the ECO stage, fill, the
+GDS with the partitions' layouts, the final extraction and the whole sign-off run of
+the top have not been run.

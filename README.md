@@ -21,9 +21,10 @@ north strip. The routed partitions are in `runs/dre_bank_routed.png` and
 Both partitions are routed to GDS from the frozen RTL and judged by a whole `signoff
 run` (runs L3). Neither is signed off: the bank is open on static IR drop and on slew
 at 5 pins, the ring partition on clock slew at 13 pins at the typical corner. The top
-level (run F2) reached global route with no overflow and was in its detailed route
-when these figures were written, so it has no GDS and no whole run yet. The figures
-below come from commit `af1bd9c` and the runs named.
+level (run F2) routed globally with no overflow, and its detailed route had 52
+violations after four iterations and was still running when these figures were
+written, so it has no GDS and no whole run yet. The figures
+below come from the runs named, made with the RTL and scripts of commit `fc4d2ef`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,7 +32,7 @@ below come from commit `af1bd9c` and the runs named.
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` and every level's `signoff run`, `af1bd9c` |
+| Bench runs passing | 12 of 12 | 12 of 12 | `make ci` at every level, `fc4d2ef`, and the whole runs L3 |
 | Coverage, lines and branches | at least 90% | 99.1% and 98.6% (bank view), 100% and 100% (ring view) | whole runs L3 |
 | Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, bench of `7db6432` |
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | whole run L3 |
@@ -50,7 +51,7 @@ below come from commit `af1bd9c` and the runs named.
 | LVS, equivalence, crossings, gate-level simulation | pass | pass (bank, ring) | whole runs L3 |
 | Static IR drop | at most 1.5% a level, 3% summed | 2.11% (bank, open), 1.38% (ring) | whole runs L3 |
 | Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (open), ring clock 79 ps at TT on 13 pins (open) | whole runs L3 |
-| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (top with both partitions) | `make scan-flush` on the final partition databases of runs L3 and the placed top of run F2, `af1bd9c` |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (top with both partitions) | `make scan-flush` on the final partition databases of runs L3 and the placed top of run F2, `fc4d2ef` |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
@@ -59,7 +60,8 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- `manta_dre`: no detailed route, GDS or whole run yet (run F2). At its global route
+- `manta_dre`: no finished detailed route, GDS or whole run yet (run F2: 52 router
+  violations after four iterations). At its global route
   the partitions' trunk was balanced again on the route's parasitics (partitions 5.5
   to 13.9 ps after the top's registers), setup misses by 10.2 ps on a 16-cell path
   into the read-request output register, clocked 111 ps before its launching flop, and
@@ -67,7 +69,8 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 - The ECO stage's incremental detailed route diverges (652,506 violations after four
   nets of the bank lost their wires, 894,218 on the ring before). The stage therefore
   repairs only real setup or hold misses, and `ECO_REPAIR=0` keeps it to its report.
-  Until the cause is found, slew, clock slew and the top's hold have no repair on a
+  The routed bank, routed again with nothing changed, showed no such jump, so the cause
+  lies in the stage's own steps before the router. Until it is found, slew, clock slew and the top's hold have no repair on a
   routed database.
 - `dre_bank`: static IR drop 2.11% at the tag macros, and slew 0.331 ns on 5 pins.
 - `dre_ring`: clock slew 79 ps at the typical corner on 13 flops behind one of the

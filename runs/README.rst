@@ -192,12 +192,12 @@ core.
      - 50.1%, SLVT 1.0%
    * - F2
      - ``manta_dre``, RTL 985243c, 547 x 266 um
-     - detailed route, 52 violations after its fourth iteration, still running
+     - detailed route, 7 violations after its sixth iteration, still running
      - +25.3 (tree), -10.2 (route)
      - -18.6 (route)
      - +9.9 (tree), -53.1 (route)
      - 0
-     - 52 (router, fourth iteration)
+     - 7 (router, sixth iteration)
      - 3,595.4
      - SLVT 2.7%
 

@@ -212,7 +212,7 @@ after ten extra rounds).
      - 25,781
 
 Detailed routing of run F2 started from this global route at 14 threads. Its first
-four iterations left 14,080, 2,412, 1,811 and 52 violations, in about 85 minutes, and
-it was still running when this record was written. Its end, the ECO stage, fill, the
+six iterations left 14,080, 2,412, 1,811, 52, 7 and 7 violations, in about 90 minutes,
+and it was still running when this record was written. Its end, the ECO stage, fill, the
 GDS with the partitions' layouts, the final extraction and the whole sign-off run of
 the top have not been run.

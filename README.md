@@ -21,8 +21,8 @@ north strip. The routed partitions are in `runs/dre_bank_routed.png` and
 Both partitions are routed to GDS from the frozen RTL and judged by a whole `signoff
 run` (runs L3). Neither is signed off: the bank is open on static IR drop and on slew
 at 5 pins, the ring partition on clock slew at 13 pins at the typical corner. The top
-level (run F2) routed globally with no overflow, and its detailed route had 52
-violations after four iterations and was still running when these figures were
+level (run F2) routed globally with no overflow, and its detailed route had 7
+violations after six iterations and was still running when these figures were
 written, so it has no GDS and no whole run yet. The figures
 below come from the runs named, made with the RTL and scripts of commit `fc4d2ef`.
 
@@ -60,8 +60,8 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- `manta_dre`: no finished detailed route, GDS or whole run yet (run F2: 52 router
-  violations after four iterations). At its global route
+- `manta_dre`: no finished detailed route, GDS or whole run yet (run F2: 7 router
+  violations after six iterations). At its global route
   the partitions' trunk was balanced again on the route's parasitics (partitions 5.5
   to 13.9 ps after the top's registers), setup misses by 10.2 ps on a 16-cell path
   into the read-request output register, clocked 111 ps before its launching flop, and

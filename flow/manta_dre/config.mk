@@ -76,6 +76,11 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 
+# The router stops after 16 iterations. In run F2 it held 7 violations from the fifth
+# on, and the stock limit of 64 would spend hours on them. What is left goes to the ECO
+# stage's router.
+export DETAILED_ROUTE_END_ITERATION = 16
+
 # layout
 # The partitions' own layouts are merged into the GDS.
 export ADDITIONAL_GDS = $(foreach partition,dre_bank dre_ring,build/flow/$(partition)/results/asap7/$(partition)/base/6_final.gds)

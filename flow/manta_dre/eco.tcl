@@ -4,11 +4,35 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 
+# net names that clash with a cell
+# Run F2's clock trunk gave each buffer's output net the buffer's own name, which a
+# Verilog reader rejects in the final netlist. Such a net takes the name that the
+# clock tree stage now gives it.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_out
+    incr renamed
+  }
+}
+if {$renamed} {
+  utl::info FLW 975 "$renamed nets renamed, away from the names of cells"
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
+
 # timing on the extracted wires, each corner annotated on its own
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extraction runs in a session that writes no database after it, because a DEF
+# written after it had lost most of the router's patches (the bank's run L3).
 set spef $::env(OBJECTS_DIR)/5_route_eco.spef
-write_spef $spef
+if {[env_var_equals ECO_STEP extract]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -31,11 +55,11 @@ dict for {corner slacks} $before {
   }
 }
 if {!$violated} {
-  utl::info FLW 971 "no setup or hold violation on the routed database, which stays as it is"
+  utl::info FLW 971 "no setup or hold violation on the routed database, so nothing is repaired"
   exit
 }
-if {!$::env(ECO_REPAIR)} {
-  utl::warn FLW 974 "The misses stay: ECO_REPAIR is 0, and the routed database is not changed."
+if {[env_var_equals ECO_REPAIR 0]} {
+  utl::warn FLW 974 "The misses stay: ECO_REPAIR is 0, and nothing is repaired."
   exit
 }
 
@@ -77,12 +101,17 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+if {!$renamed} {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
 }
-utl::info FLW 973 "worst setup and hold slack by corner after the fix: [worst_slacks]"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# figures of the written database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_route_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_route_eco_after.spef
+}
+utl::info FLW 973 "worst setup and hold slack by corner after the fix: [worst_slacks]"

@@ -18,7 +18,7 @@ proc trunk_buffer {x y input} {
   set block [ord::get_db_block]
   set name partition_clock_trunk_[incr ::trunk_count]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

@@ -55,6 +55,7 @@ manta_dre-route: manta_dre-cts
 
 # the timing fix on the routed wires
 manta_dre-eco: manta_dre-route
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" ECO_STEP=extract RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 # final database, extraction, GDS with the partitions' layouts, summary and picture

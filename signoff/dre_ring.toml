@@ -1,10 +1,14 @@
 include = "signoff/dre_ring.limits.toml"
 design = "designs/dre_ring.json"
 
+# work names another flow folder (-D work=...) for a trial run of the flow
+[vars]
+work = "build/flow/dre_ring"
+
 [files]
-synth = "build/flow/dre_ring/results/asap7/dre_ring/base/1_2_yosys.v"
-odb = "build/flow/dre_ring/results/asap7/dre_ring/base/6_final.odb"
-gds = "build/flow/dre_ring/results/asap7/dre_ring/base/6_final.gds"
+synth = "$work/results/asap7/dre_ring/base/1_2_yosys.v"
+odb = "$work/results/asap7/dre_ring/base/6_final.odb"
+gds = "$work/results/asap7/dre_ring/base/6_final.gds"
 
 # One hop through the top: a port register inside the partition on each side, and a
 # flip-flop of the top between them.

@@ -136,6 +136,13 @@ top joins from M7. Over every macro, a macro grid adds M5 straps every 2.7 um th
 all of the macro's M4 supply bars and connect to them and to the M6 straps above.
 Signals route on M2 to M6.
 
+The bank sets the macro straps 1.08 um apart (``MACRO_STRAP_PITCH``). Its tag macros
+are 6.08 um wide, so the common pitch gave each only two or three M5 straps, and run L3
+dropped 2.11% at them against 1.5%. The bank also repairs slew 10% inside the limit
+(``SLEW_MARGIN``), because run L3's extraction read 5 pins up to 0.331 ns after the
+flow had met 0.32 ns on the global route's estimate. No finished run has these two
+settings yet.
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -292,14 +299,24 @@ stock route step find nothing to do.
 Repair on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/common/eco.tcl`` (``make <level>-eco``, part of ``make <level>-gds``) extracts
-the routed database, annotates the extraction at each corner and checks setup and
-hold. If setup is negative or hold is under 6 ps, the part of the margin that flat
-timing at the top can take, it takes the fillers out, repairs to those bounds,
-legalizes, removes the wires of every net of a new,
-moved or resized cell, routes those nets globally and in detail, fills again and
-replaces ``5_route.odb``, keeping the previous database as
-``5_route_before_eco.odb``. A clean database is left as it is.
+``flow/common/eco.tcl`` (``make <level>-eco``, part of ``make <level>-gds``) runs in
+two sessions. The first extracts the routed database and writes only the SPEF, because
+a database written after extraction loses most of the router's patches, and a
+detailed route that starts from it diverges. The second reads that SPEF at the slow,
+fast and typical corners and measures slew, flip-flop clock pin slew at the typical
+corner (60 ps), setup and hold. With ``ECO_REPAIR=1`` it then takes the fillers out
+and repairs what misses: slew by ``repair_design``, a clock leaf that also drives macro
+clock pins by a buffer of their own beside them (a leaf of flip-flops alone by a
+stronger driver), setup and hold by ``repair_timing`` with 6 ps of hold left, the part
+of the margin that flat timing at the top can take. Unchanged cells are locked while
+the new and resized ones are legalized, only nets whose pins changed or whose cells
+were added, resized or moved lose their wires, and those are routed globally and in
+detail, filled again and written over ``5_route.odb``, keeping the previous database
+as ``5_route_before_eco.odb``. A clean database is left as it is.
+
+``ECO_REPAIR`` is 0 by default, so the stage only reports. On the bank its
+incremental route stopped with DRT-1231 on a pin whose net had not been touched, and
+the stage does not yet recover from that.
 
 Supply feed and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,8 +18,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
 # The SRAM supply pins are M4 bars across the whole macro. M5 straps over each macro
-# cross every bar and join the M6 straps above.
+# cross every bar and join the M6 straps above. A level can set the straps closer
+# (MACRO_STRAP_PITCH), which the bank's small tag macros need for their IR drop.
+set macro_strap_pitch 2.7
+if {[info exists ::env(MACRO_STRAP_PITCH)]} {
+  set macro_strap_pitch $::env(MACRO_STRAP_PITCH)
+}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

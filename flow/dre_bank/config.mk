@@ -18,6 +18,14 @@ include flow/common/settings.mk
 export DIE_AREA = 0 0 109.998 194.4
 export CORE_AREA = 0.054 0.54 109.944 193.32
 
+# The tag macros are 6 um wide, so straps at the common 2.7 um pitch gave each only
+# two or three M5 straps, and run L3 dropped 2.11% there.
+export MACRO_STRAP_PITCH = 1.08
+
 # placement
 export PLACE_DENSITY = 0.55
+
+# Slew is repaired 10% inside its limit, because run L3's extraction read 5 pins up to
+# 0.331 ns after a repair that had met 0.32 ns on the route's estimate.
+export SLEW_MARGIN = 10
 export SCAN_CHAIN_PORTS = clk {0 1 2 3 4 5}

@@ -508,8 +508,11 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - ``SKIP_REPORT_METRICS = 1``
      - the stock metrics report took minutes at each stage
    * - route
+     - ``DETAILED_ROUTE_END_ITERATION = 16``
+     - run F2's first attempt held 7 violations for two iterations, and the stock 64 iterations would take hours; the second cleared them in the sixth
+   * - route
      - ``flow/manta_dre/eco.tcl`` after detailed routing
-     - times the routed database on its extraction, one annotation for each corner, and repairs any setup or hold miss left there, routing again only the nets whose pins changed or moved
+     - renames nets that share a cell's name, extracts in a session of its own, times the routed database on that extraction at each corner and, with ``ECO_REPAIR=1``, repairs any setup or hold miss left there, routing again only the nets whose pins changed or moved
    * - layout
      - ``ADDITIONAL_GDS`` of both partitions
      - their layouts are merged into the top's GDS

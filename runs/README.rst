@@ -192,14 +192,14 @@ core.
      - 50.1%, SLVT 1.0%
    * - F2
      - ``manta_dre``, RTL 985243c, 547 x 266 um
-     - detailed route, 7 violations after its sixth iteration, still running
-     - +25.3 (tree), -10.2 (route)
-     - -18.6 (route)
-     - +9.9 (tree), -53.1 (route)
+     - GDS and a whole sign-off run, DRC unfinished (open: slack, slew, clock slew, IR drop)
+     - +25.3 (tree), -10.2 (route), -71.6 (sign-off), -134.2 (flat)
+     - -18.6 (route), -4,279 (sign-off)
+     - +9.9 (tree), -53.1 (route), -85.5 (sign-off), -89.0 (flat)
      - 0
-     - 7 (router, sixth iteration)
+     - 0 (router), sign-off deck unfinished
      - 3,595.4
-     - SLVT 2.7%
+     - 70.6%, SLVT 2.7%
 
 Records
 -------

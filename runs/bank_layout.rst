@@ -216,3 +216,64 @@ point where the ECO's run had jumped to 652,506. The router therefore takes a ro
 database as it stands, and the divergence comes from what the ECO stage does before it
 (the incremental global route, the repair, the legalization or the wires it destroys).
 The next trial adds these steps one at a time.
+
+The ECO stage's divergence
+--------------------------
+
+The stage's steps were then replayed one at a time on a copy of the routed bank, with
+a DEF written after each. The incremental global route, two resized cells,
+``detailed_placement`` (which moved nothing) and the wire destroy changed only the two
+cells, their four nets and the removed fill. The extraction at the start of the stage
+changed the rest. The DEF of the loaded database held 57,497 of the router's patches
+and the DEF written after ``extract_parasitics`` in the same session held 1,271,
+with 763,280 lines different. A detailed route after the extraction alone was not run,
+so the link to the 652,506 violations rests on this comparison and on the runs below.
+
+The stage now extracts in a session of its own that writes no database
+(``ECO_STEP=extract``), and the repair session reads that SPEF. It also measures slew,
+clock pin slew at the typical corner, setup and hold, and repairs what misses: slew by
+``repair_design``, a clock leaf that also drives macro clock pins by a buffer of their
+own, setup and hold by ``repair_timing``. Unchanged cells are locked around
+``detailed_placement``, and only nets whose pins changed or whose cells were added,
+resized or moved lose their wires. Two trials on the copy, with the bank's 5 slew
+misses repaired by 10 buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router's first pass, violations at
+     - 20%
+     - 30%
+     - 50%
+     - 70%
+     - 90%
+   * - run L3's ECO stage
+     - 0
+     - 652,506
+     - stopped
+     -
+     -
+   * - E1, 19 nets routed again
+     - 0
+     - 121
+     - 121
+     - 191
+     - 278
+   * - E2, as E1 with the abutting cells' nets, 42 nets
+     - 0
+     - 192
+     - 192
+     - 302
+     - 413
+
+The divergence is gone, but both trials stopped late in the first pass on a pin whose
+net had not been touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_fill_buffers.g_buffer\[2\].data\[238\]$_DFF_P_/SE does not have access point
+
+E2 showed that routing the neighbours' nets again does not help. Until the stage
+survives this error, ``ECO_REPAIR`` defaults to 0, so that ``make signoff`` keeps the
+routed database as it is. The slew misses of run L3 have no repaired database, and no
+sign-off run followed either trial.

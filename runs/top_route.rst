@@ -211,8 +211,150 @@ after ten extra rounds).
      - +5.5 to +13.9
      - 25,781
 
-Detailed routing of run F2 started from this global route at 14 threads. Its first
-six iterations left 14,080, 2,412, 1,811, 52, 7 and 7 violations, in about 90 minutes,
-and it was still running when this record was written. Its end, the ECO stage, fill, the
-GDS with the partitions' layouts, the final extraction and the whole sign-off run of
-the top have not been run.
+Detailed route, GDS and the whole run
+-------------------------------------
+
+The detailed route of run F2 was started again from this global route at 12 threads,
+with the router now stopped after 16 iterations (``DETAILED_ROUTE_END_ITERATION``), since
+the first attempt had held 7 violations for two iterations and the stock limit of 64
+would have spent hours on them. This time the sixth iteration cleared them:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14080.
+   [INFO DRT-0199]   Number of violations = 2412.
+   [INFO DRT-0199]   Number of violations = 1811.
+   [INFO DRT-0199]   Number of violations = 52.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 16:29:45, elapsed time = 01:38:50, memory = 14235.96 (MB), peak = 17710.65 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The first whole run stopped on the final netlist. The clock tree stage had given each
+trunk buffer's output net the buffer's own name, which the sign-off netlist reader
+rejects:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\partition_clock_trunk_1' because a signal with the same
+   name was already created
+
+The tree stage now names these nets with ``_out``, and the ECO stage renames any net
+that shares a cell's name, which it did for the 14 trunk nets of this database. The
+ECO stage ran as a report (``ECO_REPAIR=0``), because the partitions' incremental
+detailed route does not complete yet (see the bank's record), and the database went on
+to fill, GDS and the whole run.
+
+The whole ``signoff run`` started on this database at 4 cores. Every check but the DRC
+had reported after 53 minutes; the DRC splits the top's GDS, partitions included, into
+297 windows, of which 55 had finished after 45 minutes, so it was still running when
+this record was written, and the run's verdict and its report file are not written
+yet. The lines it printed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 849 s
+   FAIL  electrical   1 of 13 items passed, 1463 s
+           fail slew/func/SS: 721 pins over; worst place9651/Y 0.4761 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst place9366/Y 92.46 fF (at most 92.16)
+   OPEN  slack        23 of 30 items passed, 1471 s
+           fail setup/func/SS: -0.071648 ns (at least 0), u_bank3/lin_valid to u_line_return.u_west.half_line[21]$_DFF_P_/D; 220 of 12026 endpoints miss
+           fail hold/func/FF: -0.085456 ns (at least 0), u_snoop.snp_line[24]$_DFF_P_/QN to u_bank0/snp_line[24]; 1039 of 11973 endpoints miss
+   FAIL  clocks       14 of 16 items passed, 2003 s
+           fail slew/func/TT: 160.87 ps (at most 60), u_apb.request_wdata[19]$_DFF_P_/CLK; 43 of 4433 pins over
+   FAIL  ir           0 of 2 items passed, 2643 s
+           fail drop/VDD: 2.1393 % (at most 1.5), 15 mV at u_bank0 (65.354, 99.557)
+           fail drop/VSS: 2.3811 % (at most 1.5), 16.7 mV at u_bank1 (183.735, 97.713)
+   PASS  lvs          7 of 7 items passed, 2793 s
+   PASS  gatesim      24 of 24 items passed, 3106 s
+
+Lock, design, size, structure, placement, grid, parasitics, corners, crossings,
+coverage, power, the bench, exceptions, constrained, sdc, routing, rtl and macros
+passed as well. Mutants, antenna, levels, goals, faults and record had not reported.
+
+The slack misses come from the clock, not from the logic. The partitions' trunk
+(``partition_clock_trunk_*``, stages of 60 to 110 ps along the strip) was balanced on
+the global route's parasitics against a chain of 18 ``register_clock_lead`` buffers
+(about 21 ps each) in front of the top's own tree. After detailed routing the trunk
+reached the banks' clock pins 24 to 31 ps later and the top's registers 33 ps earlier,
+so the banks' registers are now clocked 48 to 57 ps after the top's at SS. The lead
+chain is gate delay and the trunk largely wire, so the fast corner scales them apart:
+77 to 91 ps at FF. Paths from the banks lose that much setup and paths into them gain
+it as a hold requirement. The report on the final views, with the routed trunk:
+
+.. code-block:: text
+
+   [INFO FLW-0952] u_bank1  slow  clk pin  628.8, view insertion  206.6 to  299.1, registers  881.7, top registers  825.1, offset  +56.5 ps
+   [INFO FLW-0952] u_bank1  fast  clk pin  434.5, view insertion  127.6 to  198.1, registers  597.3, top registers  506.6, offset  +90.8 ps
+   [INFO FLW-0952] u_ring   slow  clk pin  589.9, view insertion  222.6 to  279.8, registers  841.1, top registers  825.1, offset  +15.9 ps
+
+The slew misses were already in the global route stage's own report (``place9122/Y``
+at 414 ps), after its ``repair_design`` had ended with none left on its estimate,
+ahead of the incremental route and the setup repair. The clock slew misses sit on the
+gated APB request clock (``clknet_2_1__leaf_u_apb.request_clk``, 160.9 ps at TT); the
+other 42 pins over the limit were not traced. The IR drop is highest over the banks,
+whose 216 mW reach them through the top's M7 straps.
+
+Flat timing in sta (``make signoff-flat-timing``) on the three levels' netlists and
+parasitics from the whole runs confirms the clock skew across the partition ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, functional mode
+     - SS
+     - FF
+   * - setup
+     - -134.2 ps (``u_snoop.snp_line[27]`` to ``u_bank3/snp_line_q[27]``)
+     - met
+   * - hold
+     - -58.4 ps (scan path into ``u_line_return.u_east``)
+     - -89.0 ps (``u_snoop.snp_line[24]`` to ``u_bank0/snp_line_q[24]``)
+   * - boundary skew, banks (at most 55.6 ps)
+     - 85.0 to 95.3 ps
+     - 93.3 to 108.5 ps
+   * - boundary skew, ring
+     - 70.7 ps
+     - 44.6 ps
+   * - insertion delay, banks' port flops and top's flops
+     - 857 to 867 and 834 ps
+     - 568 to 583 and 515 ps
+
+The SLVT share (``make signoff-targets``) is 2.7% at the top and 1.0% over the whole
+design (2,058 of 202,136 cells). The summed IR drop was not judged by the script,
+which reads the top's report file, not written yet; the drops printed add up to about
+4.3% against 3%. The floorplan check on the final databases passed at every level, and
+the scan flush passed through all 35 chains of the routed top with the partitions'
+final netlists (1,283 shift cycles, 1,122 s of simulation).
+
+What the next top run needs, in order: a trunk whose delay scales with the corner like
+the top's tree, so that one balance holds at SS and FF (fewer and shorter wire stages,
+and the balancing moved onto the tree's buffers rather than a chain in front of it);
+the balance and the setup and hold repair on the extracted routed database, which
+waits for the ECO stage's incremental route; ``repair_design`` after the global route's
+incremental routing; a wider grid over the banks, or feed points closer to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - Bank offsets, SS and FF (ps)
+   * - global route, balanced and setup repaired
+     - -10.2
+     - -53.1
+     - +5.5 to +13.9, +47 to +55
+   * - routed, final views (ECO stage's report)
+     - -71.6
+     - -85.5
+     - +48 to +57, +77 to +91
+   * - whole sign-off run
+     - -71.6
+     - -85.5
+     - not reported
+   * - flat timing
+     - -134.2
+     - -89.0
+     - boundary skew 85 to 95, 93 to 109

@@ -8,23 +8,25 @@ by their phase bit and delivers them on a credit-based port. It is built in ASAP
 900 MHz as four bank partitions (`dre_bank`), a ring partition (`dre_ring`) and a top
 level (`manta_dre`), with 40 SRAM macros.
 
-![global route of the top level](runs/top_congestion_f2.png)
+![routed top level](runs/manta_dre_routed.png)
 
-The picture is the congestion map of the top level's global route (run F2), 547 x 266
-um: the partitions in one row along the south (west to east `u_bank0`, `u_bank1`,
-`u_ring`, `u_bank2`, `u_bank3`, drawn full) and the top's own logic and buses in the
-north strip. The routed partitions are in `runs/dre_bank_routed.png` and
-`runs/dre_ring_routed.png`.
+The picture is the routed top level (run F2), 547 x 266 um: the partitions in one row
+along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
+drawn as their abstracts) and the top's own logic and buses in the north strip. The
+routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.png`.
 
 ## Status
 
-Both partitions are routed to GDS from the frozen RTL and judged by a whole `signoff
-run` (runs L3). Neither is signed off: the bank is open on static IR drop and on slew
-at 5 pins, the ring partition on clock slew at 13 pins at the typical corner. The top
-level (run F2) routed globally with no overflow, and its detailed route had 7
-violations after six iterations and was still running when these figures were
-written, so it has no GDS and no whole run yet. The figures
-below come from the runs named, made with the RTL and scripts of commit `fc4d2ef`.
+Every level is routed to GDS with no router violation and judged by a whole `signoff
+run` and the project's own scripts, and no level is signed off. The partitions (runs
+L3) are open on static IR drop and slew (bank) and on clock slew at 13 pins (ring).
+The top (run F2) passes equivalence, LVS, gate-level simulation, crossings, the bench
+and coverage, and is open on slack, slew, clock slew and IR drop; its DRC was still
+running when these figures were written, because the deck's 297 windows take hours at
+four cores. The top's timing misses come from its clock trunk to the partitions, which
+was balanced on the global route's estimate and came out 48 to 57 ps late at SS and 77
+to 91 ps at FF after detailed routing. The partitions' figures come from the flow of
+commit `fc4d2ef`, the top's from commit `7f5e3a4`, both with the RTL of `985243c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,7 +34,7 @@ below come from the runs named, made with the RTL and scripts of commit `fc4d2ef
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `make ci` at every level, `fc4d2ef`, and the whole runs L3 |
+| Bench runs passing | 12 of 12 | 12 of 12 | `make ci` at every level, `fc4d2ef`, and the whole runs L3 and F2 |
 | Coverage, lines and branches | at least 90% | 99.1% and 98.6% (bank view), 100% and 100% (ring view) | whole runs L3 |
 | Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, bench of `7db6432` |
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | whole run L3 |
@@ -40,43 +42,51 @@ below come from the runs named, made with the RTL and scripts of commit `fc4d2ef
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +9.2 ps and +5.2 ps | whole run L3 |
 | `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps | whole run L3 |
-| `manta_dre` setup and hold | no negative slack | -10.2 ps and -53.1 ps at global route | run F2 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) | whole run F2 |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) | `make signoff-flat-timing`, F2 with L3 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 95.3 ps (banks, SS), 93.3 to 108.5 ps (banks, FF), 70.7 ps (ring, SS) | flat timing, F2 with L3 |
 | `dre_bank` utilization | 52% | 54.9% | run L3 |
 | `dre_ring` utilization | 50% | 50.1% | run L3 |
 | Outline | about 2:1 | 547 x 266 um, 2.06:1 | run F2 |
-| Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2 |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top at global route) | runs L3, F2 |
+| Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design) | `make signoff-targets`, L3 and F2 |
 | Global-route overflow | none | 0 at every level | runs L3, F2 |
-| Router violations, DRC | none | 0 and 0 (bank, ring) | runs L3 |
-| LVS, equivalence, crossings, gate-level simulation | pass | pass (bank, ring) | whole runs L3 |
-| Static IR drop | at most 1.5% a level, 3% summed | 2.11% (bank, open), 1.38% (ring) | whole runs L3 |
-| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (open), ring clock 79 ps at TT on 13 pins (open) | whole runs L3 |
-| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (top with both partitions) | `make scan-flush` on the final partition databases of runs L3 and the placed top of run F2, `fc4d2ef` |
+| Router violations | none | 0 at every level | runs L3, F2 |
+| DRC | clean | 0 (bank, ring), top unfinished | whole runs L3, F2 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2 |
+| Static IR drop | at most 1.5% a level, 3% summed | 2.11% (bank, open), 1.38% (ring), 2.14% VDD and 2.38% VSS (top, open), about 4.3% summed | whole runs L3, F2 |
+| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins, ring clock 79 ps at TT on 13 pins, top 0.476 ns on 721 pins and clock 160.9 ps at TT on 43 pins (all open) | whole runs L3, F2 |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top with both partitions) | `make scan-flush` on the final databases of runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
-`runs/signoff.csv` holds both partitions' recorded figures.
+`runs/signoff.csv` holds both partitions' recorded figures; the top's run had not
+ended, so it has no row there.
 
 ## Open items
 
-- `manta_dre`: no finished detailed route, GDS or whole run yet (run F2: 7 router
-  violations after six iterations). At its global route
-  the partitions' trunk was balanced again on the route's parasitics (partitions 5.5
-  to 13.9 ps after the top's registers), setup misses by 10.2 ps on a 16-cell path
-  into the read-request output register, clocked 111 ps before its launching flop, and
-  hold misses by up to 53.1 ps, left for the ECO stage.
-- The ECO stage's incremental detailed route diverges (652,506 violations after four
-  nets of the bank lost their wires, 894,218 on the ring before). The stage therefore
-  repairs only real setup or hold misses, and `ECO_REPAIR=0` keeps it to its report.
-  The routed bank, routed again with nothing changed, showed no such jump, so the cause
-  lies in the stage's own steps before the router. Until it is found, slew, clock slew and the top's hold have no repair on a
-  routed database.
-- `dre_bank`: static IR drop 2.11% at the tag macros, and slew 0.331 ns on 5 pins.
-- `dre_ring`: clock slew 79 ps at the typical corner on 13 flops behind one of the
-  configuration's clock gates.
-- Flat timing, boundary skew, the summed IR drop and the design-wide SLVT share need
-  the top's whole run. The top's scan flush ran on its placed database.
+- `manta_dre` timing: the trunk to the partitions must be rebuilt so that one balance
+  holds at both corners (it is wire-dominated, while the lead chain in front of the
+  top's tree is gate delay), and balanced and repaired again on the routed database.
+  The slew misses (721 pins at SS) were already in the global route stage's own report.
+  The clock slew misses sit on the gated APB request clock. The top's IR drop is
+  highest over the banks.
+- `manta_dre` DRC: the whole run's DRC had finished 55 of its 297 windows after 45
+  minutes at four cores, so the top has no DRC figure yet.
+- The ECO stage extracts in a session of its own now, which removed the divergence of
+  its incremental detailed route (a database written after extraction had lost most of
+  the router's patches). Its route then stopped with DRT-1231 on an untouched pin of the
+  bank, so `ECO_REPAIR` defaults to 0 and slew, clock slew and the top's timing still
+  have no repair on a routed database.
+- `dre_bank`: static IR drop 2.11% at the 6 um wide tag macros, which the common macro
+  grid reaches with two or three M5 straps, and slew 0.331 ns on 5 pins. The flow now
+  gives the bank closer macro straps (`MACRO_STRAP_PITCH`) and a 10% slew margin; no
+  finished run of that configuration exists yet.
+- `dre_ring`: clock slew 79 ps at the typical corner on 13 flops of the leaf that also
+  drives the staging macro's clock pins.
+- The summed IR drop is judged by `make signoff-targets` from the top's report file,
+  which the unfinished run has not written.
 - Revision B is not started.
 
 ## RTL freeze
@@ -99,7 +109,7 @@ scan target check (`scripts/check_floorplan.py`).
 | `make model` | checks the two Murphi models with rumur (outside CI, about 5 minutes) |
 | `make model-test` | runs the Python reference model's tests |
 | `make dre_bank-place`, `make dre_ring-place` | synthesis, floorplan and placement of a partition |
-| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-gds` | clock tree, routing, the ECO stage (`ECO_REPAIR=0` to report only) and GDS of a level |
+| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-gds` | clock tree, routing, the ECO stage (a report, or a repair with `ECO_REPAIR=1`) and GDS of a level |
 | `make LEVEL-views` | a partition's LEF and Liberty for the top from its final database, one corner per session |
 | `make manta_dre-views-early EARLY_VIEW_SOURCE=5_1_grt` | the same views from the partitions' global routes, so that the top can start early (with `PARTITION_VIEWS=build/flow/manta_dre/views_5_1_grt TOP_VIEWS=`) |
 | `make LEVEL-signoff` | the whole `signoff run` of a level |

@@ -1,10 +1,13 @@
 PARTITIONS = dre_bank dre_ring
 FLOW_CORES = 4
 
-# The ECO stage repairs setup and hold misses on the routed database. With
-# ECO_REPAIR=0 it only extracts and reports them, because its incremental detailed
-# route has not converged yet (runs L2 and L3).
-ECO_REPAIR ?= 1
+# The ECO stage repairs slew, clock slew, setup and hold misses on the routed
+# database, and with ECO_REPAIR=0 only extracts and reports them. It adds the typical
+# corner, at which clock pin slew is judged. The default stays 0, because the bank's
+# incremental detailed route stopped with DRT-1231 on a pin whose net was not touched,
+# and the stage's retry around such a pin has not met a real failure yet.
+ECO_REPAIR ?= 0
+ECO_CORNERS = CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # The platform sets DONT_USE_CELLS itself, so the list is passed on make's command
 # line. DFFHQx4 has no scan twin, and SLVT is kept for repair, out of synthesis.
@@ -44,9 +47,10 @@ $(1)-route: $(1)-cts
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
 	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
 
-# last setup and hold misses, repaired on the routed database
+# last misses, measured on the extracted routed database and repaired there
 $(1)-eco: $(1)-route
-	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" $$(ECO_CORNERS) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" $$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 
 # final database, extraction, GDS and the final report
 $(1)-gds: $(1)-eco

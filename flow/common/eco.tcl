@@ -2,76 +2,288 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# extraction, annotated once for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/5_eco_before.spef
-write_spef $spef
+
+# Extraction runs in a session of its own that writes no database. After it, a DEF of
+# the routed bank held 1,271 of the router's 57,497 patches, and a detailed route
+# started in that session diverged (run L3).
+if {[env_var_equals ECO_STEP extract]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# Only a setup or hold miss is repaired, because the incremental detailed route
-# below has not converged on a partition (run L3 of the bank). A repair leaves 6 ps
-# of hold, which flat timing at the top can take from a partition.
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-set hold_margin 6
-utl::info FLW 951 "Routed database: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps."
-if {$setup_before >= 0 && $hold_before >= 0} {
+# Flip-flop clock pins are held to the specification's 60 ps at the typical corner.
+# Macro clock pins are not judged.
+set clock_slew_limit 60.0
+set typical [list [sta::find_scene typical]]
+
+proc clock_pins_over {typical limit} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set slew 0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $typical max 0 3])}]
+      }
+    }
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] $slew]
+    }
+  }
+  return $over
+}
+
+proc report_state {label typical limit} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set clock_pins [clock_pins_over $typical $limit]
+  set worst 0
+  foreach item $clock_pins {
+    set worst [expr {max($worst, [lindex $item 2])}]
+  }
+  utl::info FLW 951 "$label: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps,\
+    [format %d $slews] slew misses, [llength $clock_pins] flip-flop clock pins over $limit ps at typical\
+    (worst [format %.1f $worst] ps)."
+  return [list $setup $hold $slews $clock_pins]
+}
+
+lassign [report_state "Routed database" $typical $clock_slew_limit] setup hold slews clock_pins
+if {$slews > 0} {
+  report_check_types -max_slew -violators -digits 1
+}
+set repairs {}
+if {$slews > 0} {
+  lappend repairs "slew"
+}
+if {[llength $clock_pins]} {
+  lappend repairs "clock slew"
+}
+if {$setup < 0 || $hold < 0} {
+  lappend repairs "timing"
+}
+if {![llength $repairs]} {
   utl::info FLW 952 "Nothing to repair; the routed database stays as it is."
   exit
 }
-if {!$::env(ECO_REPAIR)} {
-  utl::warn FLW 954 "The misses stay: ECO_REPAIR is 0, and the routed database is not changed."
+if {[env_var_equals ECO_REPAIR 0]} {
+  utl::warn FLW 954 "The misses stay ([join $repairs {, }]): ECO_REPAIR is 0, and the routed database is not changed."
   exit
 }
 
-# cells as they stand
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# cells and connections as they stand
+proc cell_state {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
 }
 
-# repair on the extracted parasitics
-global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $hold_margin -repair_tns 100 -verbose
-detailed_placement
-check_placement -verbose
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 
-# Every net of a new, resized or moved cell loses its wires, so that the router
-# connects its pins again.
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+remove_fillers
+set cells_before [cell_state $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+
+# signal slew on the extracted wires
+if {"slew" in $repairs} {
+  repair_design -verbose
+}
+
+# A clock leaf that also drives macro clock pins gives them a buffer of its own, of the
+# leaf's size, beside the pins. A leaf of flip-flops alone gets a stronger driver.
+set clock_nets {}
+foreach item $clock_pins {
+  dict set clock_nets [lindex $item 1] 1
+}
+foreach net_name [dict keys $clock_nets] {
+  set net [$block findNet $net_name]
+  set driver "NULL"
+  set macro_pins {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+  }
+  if {$driver eq "NULL"} {
+    utl::warn FLW 955 "Clock net $net_name has no driving cell and is left as it is."
     continue
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
+  set buffer_cell [[$driver getMaster] getName]
+  if {[llength $macro_pins]} {
+    set count [llength $macro_pins]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $macro_pins \
+      -location $location -buffer_name eco_macro_clkbuf -net_name eco_macro_clknet
+    utl::info FLW 956 "Clock net $net_name: $count macro clock pins moved onto a $buffer_cell of their own."
+  } else {
+    replace_cell [$driver getName] BUFx24_ASAP7_75t_L
+    utl::info FLW 957 "Clock net $net_name: driver [$driver getName] resized from $buffer_cell to BUFx24_ASAP7_75t_L."
+  }
+}
+
+# setup and hold, with 6 ps of hold left, which flat timing at the top can take from a partition
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup < 0 || $hold < 0} {
+  repair_timing -setup_margin 0 -hold_margin 6 -repair_tns 100 -verbose
+}
+
+# Only new and resized cells may move, so every other cell is locked while the
+# placement is legalized. New cells keep a site clear on either side, so that the
+# pins of the cells beside them keep the access that the router found for them.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added]} {
+  set_placement_padding -instances $added -left 1 -right 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[llength $added]} {
+  set_placement_padding -instances $added -left 0 -right 0
+}
+check_placement -verbose
+
+# A net is routed again when its pins changed or one of its cells was resized or
+# moved. The others keep their wires.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
+set reroute {}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set reroute $name 1
+  }
+}
+foreach name [dict keys $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+      dict set reroute [$net getName] 1
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
+foreach name [dict keys $reroute] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 953 "ECO changed $changed cells and reroutes [dict size $nets] nets."
+utl::info FLW 953 "ECO ([join $repairs {, }]) added, resized or moved [dict size $moved] cells and reroutes [dict size $reroute] nets."
 global_route -end_incremental
 
-# detailed route, fill and supplies
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a net that
+# kept its wires. The wires of that pin's net and of the nets on the cells around it
+# are then destroyed, and the route is started again, three times at most.
+proc destroy_wires_near {block inst} {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - [ord::microns_to_dbu 1.0]}]
+  set right [expr {[$box xMax] + [ord::microns_to_dbu 1.0]}]
+  set bottom [expr {[$box yMin] - [$box getDY]}]
+  set top [expr {[$box yMax] + [$box getDY]}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= $left || [$other_box xMin] >= $right
+        || [$other_box yMax] <= $bottom || [$other_box yMin] >= $top} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  return [dict size $nets]
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 5]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  set pin [lindex [regexp -inline {Pin (\S+) does not have access point} $route_log] 1]
+  if {$pin eq "" || $attempt == 3} {
+    utl::error FLW 958 "Detailed route stopped on attempt $attempt: $message"
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 959 "Detailed route stopped on pin $pin, whose cell is not in the database."
+  }
+  set count [destroy_wires_near $block $inst]
+  utl::warn FLW 960 "Pin $pin had no access point: $count nets around [$inst getName] lose their wires,\
+    and detailed route starts again."
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  utl::error FLW 962 "Detailed route left [drt::detailed_route_num_drvs] violations."
+}
+
+# fill and supplies
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# figures of the written database, which the extraction below no longer matches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco_after.spef
+}
+report_state "Repaired database" $typical $clock_slew_limit

@@ -190,6 +190,26 @@ core.
      - 0 (router and sign-off deck)
      - 4,914.8
      - 50.1%, SLVT 1.0%
+   * - L3 + ECO
+     - ``dre_ring``, copy of run L3
+     - one ECO round and a whole sign-off run (open: hold)
+     - +13.4 (sign-off)
+     - 0
+     - -4.8 (sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - not read
+     - 50.1%
+   * - L4
+     - ``dre_bank``, RTL 985243c, macro straps 1.08 um apart
+     - GDS and a whole sign-off run (open: setup on one output, hold margin)
+     - +27.1 (route), -0.4 (sign-off)
+     - -0.4 (sign-off)
+     - +10.0 (route), +0.3 (sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - 4,689.2
+     - 54.9%, SLVT 0.8%
    * - F2
      - ``manta_dre``, RTL 985243c, 547 x 266 um
      - GDS and a whole sign-off run, DRC unfinished (open: slack, slew, clock slew, IR drop)

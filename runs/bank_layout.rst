@@ -277,3 +277,64 @@ E2 showed that routing the neighbours' nets again does not help. Until the stage
 survives this error, ``ECO_REPAIR`` defaults to 0, so that ``make signoff`` keeps the
 routed database as it is. The slew misses of run L3 have no repaired database, and no
 sign-off run followed either trial.
+
+Run L4: closer macro straps and a slew margin
+---------------------------------------------
+
+Run L3's drop sat on the four tag macros (``fakeram_32x46``, 6.08 x 11.2 um), at 0.8 mW
+each, while the 3 mW data macros next to them dropped far less. The voltage file of the
+IR check placed the four lowest nodes on the tag macros themselves (0.685 to 0.693 V)
+and the nearest cells at 0.697 V, so the drop lay between the macros' M4 supply bars and
+the grid. The common macro grid puts an M5 strap every 2.7 um, which gave a tag macro
+two or three straps per net. Run L4 sets them 1.08 um apart on the bank
+(``MACRO_STRAP_PITCH``), and repairs slew 10% inside the limit (``SLEW_MARGIN``). It ran
+from synthesis at 6 threads in a folder of its own, with the same RTL.
+
+The tree and the global route came out as in run L3 (+26.2 and +27.1 ps of setup, +9.7
+and +10.0 ps of hold at FF, no overflow, 54.9%). Detailed routing left 12,446, 1,740,
+1,269, 52, 17, 17 and 0 violations in 83 minutes. The whole run on this database
+(``signoff run signoff/dre_bank.toml -D work=...``) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row dre_bank:electrical: remove the row
+   FAIL  slack        35 of 36 items passed
+           fail output_setup/func/SS: -0.000404 ns (at least 0), u_line_out.low_data[139]$_DFF_P_/QN to lin_data[139]; 1 of 629 endpoints miss
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row dre_bank:ir: remove the row
+   SIGNOFF FAIL dre_bank (not signed off): 26 passed; failed: ir, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run L3
+     - run L4
+   * - IR drop, VDD and VSS
+     - 2.11% and under 1.5%
+     - 0.95% and 0.87%
+   * - slew misses at SS
+     - 5 pins, worst 0.331 ns
+     - none
+   * - setup, SS
+     - +9.2 ps
+     - -0.4 ps (one output against its budget)
+   * - hold, FF
+     - +5.2 ps
+     - +0.3 ps
+   * - clock slew at TT
+     - under 60 ps
+     - 58.6 ps
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - cells, utilization, power
+     - 35,198, 54.9%, 45.5 mW
+     - 34,989, 54.9%, 45.6 mW
+
+Both the IR drop and the slew are closed; their pending rows described run L3 and now
+fail as stale. The new misses are small but real: one output 0.4 ps short of its
+budget, and hold at FF with 0.3 ps where the flow aimed at 10 and flat timing at the top
+can take up to 6. The ECO stage, which would repair both, was not run on this database.
+The top still holds run L3's bank, so none of this reaches the top's figures yet.

@@ -197,3 +197,59 @@ the flow hangs on the leaf with the nearest flip-flop after the tree is built
 so the macro's pins slow its edge for everything on it. The fix is to give each hung
 macro a buffer of its own on the leaf, ahead of the timing repair, and it needs a new
 clock tree stage. The ECO stage cannot mend it, since it repairs only setup and hold.
+
+ECO trial on the routed database
+--------------------------------
+
+The reworked ECO stage (see the bank's record) was run with ``ECO_REPAIR=1`` on a copy
+of run L3's routed database, at the slow, fast and typical corners. It measured 13
+flip-flop clock pins over 60 ps at the typical corner and found three leaves that also
+drive macro clock pins over the limit (``clknet_leaf_40_clk_regs``, ``_30_`` and
+``_99_``). Each macro's pins got a ``BUFx12`` of their own beside them. The later macro
+clocks then opened 43 hold misses, which took 36 hold buffers. Those nets had no wires
+yet, so their hold was timed on wire-load estimates. The stage reported:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup 13.5 ps, hold 2.1 ps, 0 slew misses, 13 flip-flop clock pins over 60.0 ps at typical (worst 79.0 ps).
+   [INFO FLW-0953] ECO (clock slew) added, resized or moved 39 cells and reroutes 78 nets.
+   [INFO FLW-0951] Repaired database: setup 13.4 ps, hold -4.8 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+
+The incremental route found pin access in 8 minutes and left 257, 131, 131 and 0
+violations in about 45 minutes, with no DRT-1231. Fill and GDS followed
+(``do-finish``, ``do-gds``), and the whole run on the copy
+(``signoff run signoff/dre_ring.toml -D work=...``) ended:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.004828 ns (at least 0), u_config.access_data[4]$_DFFE_PP_/QN to u_context.u_base.u_macro/wdata_in[47]; 4 of 12229 endpoints miss
+   FAIL  clocks       fail pending/*: nothing fails under the pending row dre_ring:clocks: remove the row
+   SIGNOFF FAIL dre_ring (not signed off): 27 passed; failed: slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run L3
+     - L3 with one ECO round
+   * - clock slew at TT
+     - 79.0 ps, 13 pins over
+     - 53.2 ps, 0 over
+   * - setup, SS
+     - +13.5 ps
+     - +13.4 ps
+   * - hold, FF
+     - +2.1 ps
+     - -4.8 ps (4 endpoints, into ``u_context.u_base``)
+   * - DRC, LVS, IR drop
+     - 0, pass, 1.38%
+     - 0, pass, 1.38%
+   * - cells, utilization
+     - 35,563, 50.06%
+     - 35,602, 50.10%
+
+The clocks check failed only on its pending row, which still describes run L3, the
+database that the top holds. The hold miss is on a capture clock behind the new buffer
+on ``clknet_leaf_30_clk_regs``. A second ECO round, which times those nets on their
+extracted wires, was started on a further copy; its result is below if it finished
+before this record was written. The top still holds run L3's ring.

@@ -18,15 +18,20 @@ routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.pn
 ## Status
 
 Every level is routed to GDS with no router violation and judged by a whole `signoff
-run` and the project's own scripts, and no level is signed off. The partitions (runs
-L3) are open on static IR drop and slew (bank) and on clock slew at 13 pins (ring).
+run` and the project's own scripts, and no level is signed off. The partitions in the
+top (runs L3) are open on static IR drop and slew (bank) and on clock slew at 13 pins
+(ring). The bank's run L4, with closer macro straps and a slew margin, closed both of
+its misses (IR drop 0.95%) but misses setup by 0.4 ps on one output and keeps only 0.3
+ps of hold. One ECO round on a copy of the ring closed its clock slew (53.2 ps) and
+left hold 4.8 ps short at FF. Neither is in the top yet.
 The top (run F2) passes equivalence, LVS, gate-level simulation, crossings, the bench
 and coverage, and is open on slack, slew, clock slew and IR drop; its DRC was still
 running when these figures were written, because the deck's 297 windows take hours at
 four cores. The top's timing misses come from its clock trunk to the partitions, which
 was balanced on the global route's estimate and came out 48 to 57 ps late at SS and 77
 to 91 ps at FF after detailed routing. The partitions' figures come from the flow of
-commit `fc4d2ef`, the top's from commit `7f5e3a4`, both with the RTL of `985243c`.
+commit `fc4d2ef` (run L4 and the ring's ECO trial from `9bfae75`), the top's from
+commit `7f5e3a4`, all with the RTL of `985243c`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,8 +45,8 @@ commit `fc4d2ef`, the top's from commit `7f5e3a4`, both with the RTL of `985243c
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | whole run L3 |
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole run L3 |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
-| `dre_bank` setup and hold | no negative slack | +9.2 ps and +5.2 ps | whole run L3 |
-| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps | whole run L3 |
+| `dre_bank` setup and hold | no negative slack | +9.2 ps and +5.2 ps (L3), -0.4 ps and +0.3 ps (L4) | whole runs L3, L4 |
+| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps (L3), +13.4 ps and -4.8 ps (L3 with one ECO round) | whole runs |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) | whole run F2 |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) | `make signoff-flat-timing`, F2 with L3 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 95.3 ps (banks, SS), 93.3 to 108.5 ps (banks, FF), 70.7 ps (ring, SS) | flat timing, F2 with L3 |
@@ -54,8 +59,8 @@ commit `fc4d2ef`, the top's from commit `7f5e3a4`, both with the RTL of `985243c
 | Router violations | none | 0 at every level | runs L3, F2 |
 | DRC | clean | 0 (bank, ring), top unfinished | whole runs L3, F2 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2 |
-| Static IR drop | at most 1.5% a level, 3% summed | 2.11% (bank, open), 1.38% (ring), 2.14% VDD and 2.38% VSS (top, open), about 4.3% summed | whole runs L3, F2 |
-| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins, ring clock 79 ps at TT on 13 pins, top 0.476 ns on 721 pins and clock 160.9 ps at TT on 43 pins (all open) | whole runs L3, F2 |
+| Static IR drop | at most 1.5% a level, 3% summed | bank 2.11% (L3, open) and 0.95% (L4), ring 1.38%, top 2.14% VDD and 2.38% VSS (open), summed about 4.3% with L3 and 3.3% with L4 | whole runs L3, L4, F2 |
+| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (L3, open) and none (L4), ring clock 79 ps at TT on 13 pins (L3, open) and 53.2 ps (with one ECO round), top 0.476 ns on 721 pins and clock 160.9 ps at TT on 43 pins (open) | whole runs |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top with both partitions) | `make scan-flush` on the final databases of runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 
@@ -76,15 +81,18 @@ ended, so it has no row there.
   minutes at four cores, so the top has no DRC figure yet.
 - The ECO stage extracts in a session of its own now, which removed the divergence of
   its incremental detailed route (a database written after extraction had lost most of
-  the router's patches). Its route then stopped with DRT-1231 on an untouched pin of the
-  bank, so `ECO_REPAIR` defaults to 0 and slew, clock slew and the top's timing still
-  have no repair on a routed database.
-- `dre_bank`: static IR drop 2.11% at the 6 um wide tag macros, which the common macro
-  grid reaches with two or three M5 straps, and slew 0.331 ns on 5 pins. The flow now
-  gives the bank closer macro straps (`MACRO_STRAP_PITCH`) and a 10% slew margin; no
-  finished run of that configuration exists yet.
+  the router's patches). On the ring it routed 78 nets clean in 45 minutes. On the bank
+  its route stopped with DRT-1231 on an untouched pin, and the retry added for that has
+  not met a real failure yet, so `ECO_REPAIR` defaults to 0 and no repaired database is
+  in the top.
+- `dre_bank`: run L4 (closer macro straps, `MACRO_STRAP_PITCH`, and a 10% slew margin)
+  misses setup by 0.4 ps on `lin_data[139]` and keeps 0.3 ps of hold at FF, where flat
+  timing at the top can take up to 6 ps. The top still holds run L3's bank, open on IR
+  drop (2.11%) and slew.
 - `dre_ring`: clock slew 79 ps at the typical corner on 13 flops of the leaf that also
-  drives the staging macro's clock pins.
+  drives the staging macro's clock pins (run L3, in the top). The ECO stage mended it on
+  a copy and left hold 4.8 ps short on 4 endpoints into `u_context.u_base`; a second
+  round was running at this stop.
 - The summed IR drop is judged by `make signoff-targets` from the top's report file,
   which the unfinished run has not written.
 - Revision B is not started.

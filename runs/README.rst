@@ -212,12 +212,12 @@ core.
      - 54.9%, SLVT 0.8%
    * - F2
      - ``manta_dre``, RTL 985243c, 547 x 266 um
-     - GDS and a whole sign-off run, DRC unfinished (open: slack, slew, clock slew, IR drop)
+     - GDS and a whole sign-off run (open: slack, slew, clock slew, IR drop)
      - +25.3 (tree), -10.2 (route), -71.6 (sign-off), -134.2 (flat)
      - -18.6 (route), -4,279 (sign-off)
      - +9.9 (tree), -53.1 (route), -85.5 (sign-off), -89.0 (flat)
      - 0
-     - 0 (router), sign-off deck unfinished
+     - 0 (router and sign-off deck)
      - 3,595.4
      - 70.6%, SLVT 2.7%
 

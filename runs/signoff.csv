@@ -33,3 +33,21 @@ dre_ring,setup_slack_ns,0.013488
 dre_ring,synth_cells,28798
 dre_ring,timed_endpoints,24908
 dre_ring,wire_length_um,253035
+manta_dre,bench_burst_desc_per_cycle,1
+manta_dre,bench_data_latency_max,10
+manta_dre,bench_desc_per_cycle,1
+manta_dre,bench_single_ring_desc_per_cycle,1
+manta_dre,bench_snoop_latency_max,7
+manta_dre,cell_area_um2,3595.38
+manta_dre,core_area_um2,143602
+manta_dre,die_area_um2,145375
+manta_dre,excepted_endpoints,478
+manta_dre,exceptions,13
+manta_dre,hold_slack_ns,-0.085456
+manta_dre,max_delays_ns,11.111
+manta_dre,period_ns,1.111
+manta_dre,power_mw,223.158
+manta_dre,setup_slack_ns,-0.071648
+manta_dre,synth_cells,14732
+manta_dre,timed_endpoints,24590
+manta_dre,wire_length_um,1.04679e+06

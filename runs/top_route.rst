@@ -246,11 +246,9 @@ ECO stage ran as a report (``ECO_REPAIR=0``), because the partitions' incrementa
 detailed route does not complete yet (see the bank's record), and the database went on
 to fill, GDS and the whole run.
 
-The whole ``signoff run`` started on this database at 4 cores. Every check but the DRC
-had reported after 53 minutes; the DRC splits the top's GDS, partitions included, into
-297 windows, of which 55 had finished after 45 minutes, so it was still running when
-this record was written, and the run's verdict and its report file are not written
-yet. The lines it printed:
+The whole ``signoff run`` on this database took 3 hours 5 minutes at 4 cores, most of
+it in the DRC, which ran the deck on 297 windows of the top's GDS with the partitions'
+layouts merged. Its lines:
 
 .. code-block:: text
 
@@ -268,10 +266,16 @@ yet. The lines it printed:
            fail drop/VSS: 2.3811 % (at most 1.5), 16.7 mV at u_bank1 (183.735, 97.713)
    PASS  lvs          7 of 7 items passed, 2793 s
    PASS  gatesim      24 of 24 items passed, 3106 s
+   PASS  mutants      2 of 2 items passed, 6386 s
+   PASS  drc          3 of 3 items passed, 11070 s
+   OPEN  levels       0 of 2 items passed, 0 s
+   SIGNOFF FAIL manta_dre (not signed off): 24 passed; failed: ir, clocks, electrical; open: slack, levels
 
 Lock, design, size, structure, placement, grid, parasitics, corners, crossings,
-coverage, power, the bench, exceptions, constrained, sdc, routing, rtl and macros
-passed as well. Mutants, antenna, levels, goals, faults and record had not reported.
+coverage, power, the bench, exceptions, constrained, sdc, routing, rtl, macros and
+goals passed as well. The IR drop, clock and electrical checks failed rather than
+stayed open because their pending rows, which described the global route, had been
+taken out before the run; they stand in the pending list again with these figures.
 
 The slack misses come from the clock, not from the logic. The partitions' trunk
 (``partition_clock_trunk_*``, stages of 60 to 110 ps along the strip) was balanced on
@@ -322,9 +326,8 @@ parasitics from the whole runs confirms the clock skew across the partition port
      - 568 to 583 and 515 ps
 
 The SLVT share (``make signoff-targets``) is 2.7% at the top and 1.0% over the whole
-design (2,058 of 202,136 cells). The summed IR drop was not judged by the script,
-which reads the top's report file, not written yet; the drops printed add up to about
-4.3% against 3%. The floorplan check on the final databases passed at every level, and
+design (2,058 of 202,136 cells). The summed IR drop misses: 4.25% VDD and 3.61% VSS
+through a bank, 3.52% and 3.56% through the ring, against 3%. The floorplan check on the final databases passed at every level, and
 the scan flush passed through all 35 chains of the routed top with the partitions'
 final netlists (1,283 shift cycles, 1,122 s of simulation).
 

@@ -24,10 +24,8 @@ top (runs L3) are open on static IR drop and slew (bank) and on clock slew at 13
 its misses (IR drop 0.95%) but misses setup by 0.4 ps on one output and keeps only 0.3
 ps of hold. One ECO round on a copy of the ring closed its clock slew (53.2 ps) and
 left hold 4.8 ps short at FF. Neither is in the top yet.
-The top (run F2) passes equivalence, LVS, gate-level simulation, crossings, the bench
-and coverage, and is open on slack, slew, clock slew and IR drop; its DRC was still
-running when these figures were written, because the deck's 297 windows take hours at
-four cores. The top's timing misses come from its clock trunk to the partitions, which
+The top (run F2) passes DRC, equivalence, LVS, gate-level simulation, crossings, the
+bench, coverage and mutants, and is open on slack, slew, clock slew and IR drop. The top's timing misses come from its clock trunk to the partitions, which
 was balanced on the global route's estimate and came out 48 to 57 ps late at SS and 77
 to 91 ps at FF after detailed routing. The partitions' figures come from the flow of
 commit `fc4d2ef` (run L4 and the ring's ECO trial from `9bfae75`), the top's from
@@ -57,17 +55,16 @@ commit `7f5e3a4`, all with the RTL of `985243c`.
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design) | `make signoff-targets`, L3 and F2 |
 | Global-route overflow | none | 0 at every level | runs L3, F2 |
 | Router violations | none | 0 at every level | runs L3, F2 |
-| DRC | clean | 0 (bank, ring), top unfinished | whole runs L3, F2 |
+| DRC | clean | pass at every level | whole runs L3, L4, F2 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2 |
-| Static IR drop | at most 1.5% a level, 3% summed | bank 2.11% (L3, open) and 0.95% (L4), ring 1.38%, top 2.14% VDD and 2.38% VSS (open), summed about 4.3% with L3 and 3.3% with L4 | whole runs L3, L4, F2 |
+| Static IR drop | at most 1.5% a level, 3% summed | bank 2.11% (L3, open) and 0.95% (L4), ring 1.38%, top 2.14% VDD and 2.38% VSS (open); summed 3.52% to 4.25% (open) | whole runs L3, L4, F2, `make signoff-targets` |
 | Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (L3, open) and none (L4), ring clock 79 ps at TT on 13 pins (L3, open) and 53.2 ps (with one ECO round), top 0.476 ns on 721 pins and clock 160.9 ps at TT on 43 pins (open) | whole runs |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top with both partitions) | `make scan-flush` on the final databases of runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
-`runs/signoff.csv` holds both partitions' recorded figures; the top's run had not
-ended, so it has no row there.
+`runs/signoff.csv` holds the recorded figures of the runs L3 and F2.
 
 ## Open items
 
@@ -77,8 +74,6 @@ ended, so it has no row there.
   The slew misses (721 pins at SS) were already in the global route stage's own report.
   The clock slew misses sit on the gated APB request clock. The top's IR drop is
   highest over the banks.
-- `manta_dre` DRC: the whole run's DRC had finished 55 of its 297 windows after 45
-  minutes at four cores, so the top has no DRC figure yet.
 - The ECO stage extracts in a session of its own now, which removed the divergence of
   its incremental detailed route (a database written after extraction had lost most of
   the router's patches). On the ring it routed 78 nets clean in 45 minutes. On the bank
@@ -93,8 +88,8 @@ ended, so it has no row there.
   drives the staging macro's clock pins (run L3, in the top). The ECO stage mended it on
   a copy and left hold 4.8 ps short on 4 endpoints into `u_context.u_base`; a second
   round was running at this stop.
-- The summed IR drop is judged by `make signoff-targets` from the top's report file,
-  which the unfinished run has not written.
+- The summed IR drop is 3.52% to 4.25% against 3%, most of it the top's own 2.14% and
+  2.38%.
 - Revision B is not started.
 
 ## RTL freeze

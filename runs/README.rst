@@ -200,6 +200,16 @@ core.
      - 0 (router and sign-off deck)
      - not read
      - 50.1%
+   * - L3 + 2 ECO
+     - ``dre_ring``, copy of run L3
+     - two ECO rounds and a whole sign-off run (only the stale clocks row fails)
+     - +14.1 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 (router and sign-off deck)
+     - not read
+     - 50.2%
    * - L4
      - ``dre_bank``, RTL 985243c, macro straps 1.08 um apart
      - GDS and a whole sign-off run (open: setup on one output, hold margin)

@@ -250,6 +250,30 @@ violations in about 45 minutes, with no DRT-1231. Fill and GDS followed
 
 The clocks check failed only on its pending row, which still describes run L3, the
 database that the top holds. The hold miss is on a capture clock behind the new buffer
-on ``clknet_leaf_30_clk_regs``. A second ECO round, which times those nets on their
-extracted wires, was started on a further copy; its result is below if it finished
-before this record was written. The top still holds run L3's ring.
+on ``clknet_leaf_30_clk_regs``. A second ECO round ran on a further copy, with those
+nets now timed on their extracted wires. It found 80 endpoints under the 6 ps hold
+margin, added 43 hold buffers and routed 134 nets again, leaving 168, 79, 67, 3 and 0
+violations in 55 minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup 13.4 ps, hold -4.8 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+   [INFO FLW-0953] ECO (timing) added, resized or moved 67 cells and reroutes 134 nets.
+   [INFO FLW-0951] Repaired database: setup 14.1 ps, hold 5.4 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+
+Fill and GDS followed, and the whole run on this copy ended with every check passed
+but one, the clocks check on its stale pending row:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       10 of 11 items passed
+           fail pending/*: nothing fails under the pending row dre_ring:clocks: remove the row
+   SIGNOFF FAIL dre_ring (not signed off): 28 passed; failed: clocks
+
+Setup is +14.1 ps, hold +5.4 ps at FF, clock slew 53.2 ps, IR drop 1.38%, DRC 0, with
+35,669 cells at 50.2%. The row stays, because it describes run L3, whose database the
+top holds and whose clock slew is still 79 ps. Once the top takes this database, the
+row goes and the partition can pass. The hold left (5.4 ps) is just under the 6 ps that
+flat timing at the top can take.
+The top still holds run L3's ring.

@@ -22,11 +22,12 @@ run` and the project's own scripts, and no level is signed off. The partitions i
 top (runs L3) are open on static IR drop and slew (bank) and on clock slew at 13 pins
 (ring). The bank's run L4, with closer macro straps and a slew margin, closed both of
 its misses (IR drop 0.95%) but misses setup by 0.4 ps on one output and keeps only 0.3
-ps of hold. One ECO round on a copy of the ring closed its clock slew (53.2 ps) and
-left hold 4.8 ps short at FF. Neither is in the top yet.
-The top (run F2) passes DRC, equivalence, LVS, gate-level simulation, crossings, the
-bench, coverage and mutants, and is open on slack, slew, clock slew and IR drop. The top's timing misses come from its clock trunk to the partitions, which
-was balanced on the global route's estimate and came out 48 to 57 ps late at SS and 77
+ps of hold. Two ECO rounds on a copy of the ring closed its clock slew (53.2 ps) and
+then the hold they had opened (+5.4 ps), and its whole run passed every check but the
+one whose pending row still describes run L3. Neither is in the top yet. The top (run
+F2) passes DRC, equivalence, LVS, gate-level simulation, crossings, the bench, coverage
+and mutants, and is open on slack, slew, clock slew and IR drop. The top's timing
+misses come from its clock trunk to the partitions, which was balanced on the global route's estimate and came out 48 to 57 ps late at SS and 77
 to 91 ps at FF after detailed routing. The partitions' figures come from the flow of
 commit `fc4d2ef` (run L4 and the ring's ECO trial from `9bfae75`), the top's from
 commit `7f5e3a4`, all with the RTL of `985243c`.
@@ -44,7 +45,7 @@ commit `7f5e3a4`, all with the RTL of `985243c`.
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole run L3 |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +9.2 ps and +5.2 ps (L3), -0.4 ps and +0.3 ps (L4) | whole runs L3, L4 |
-| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps (L3), +13.4 ps and -4.8 ps (L3 with one ECO round) | whole runs |
+| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps (L3), +14.1 ps and +5.4 ps (L3 with two ECO rounds) | whole runs |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) | whole run F2 |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) | `make signoff-flat-timing`, F2 with L3 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 95.3 ps (banks, SS), 93.3 to 108.5 ps (banks, FF), 70.7 ps (ring, SS) | flat timing, F2 with L3 |
@@ -58,7 +59,7 @@ commit `7f5e3a4`, all with the RTL of `985243c`.
 | DRC | clean | pass at every level | whole runs L3, L4, F2 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2 |
 | Static IR drop | at most 1.5% a level, 3% summed | bank 2.11% (L3, open) and 0.95% (L4), ring 1.38%, top 2.14% VDD and 2.38% VSS (open); summed 3.52% to 4.25% (open) | whole runs L3, L4, F2, `make signoff-targets` |
-| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (L3, open) and none (L4), ring clock 79 ps at TT on 13 pins (L3, open) and 53.2 ps (with one ECO round), top 0.476 ns on 721 pins and clock 160.9 ps at TT on 43 pins (open) | whole runs |
+| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (L3, open) and none (L4), ring clock 79 ps at TT on 13 pins (L3, open) and 53.2 ps (with the ECO rounds), top 0.476 ns on 721 pins and clock 160.9 ps at TT on 43 pins (open) | whole runs |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top with both partitions) | `make scan-flush` on the final databases of runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 
@@ -76,7 +77,7 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   highest over the banks.
 - The ECO stage extracts in a session of its own now, which removed the divergence of
   its incremental detailed route (a database written after extraction had lost most of
-  the router's patches). On the ring it routed 78 nets clean in 45 minutes. On the bank
+  the router's patches). On the ring two rounds routed 78 and 134 nets clean in 45 and 55 minutes. On the bank
   its route stopped with DRT-1231 on an untouched pin, and the retry added for that has
   not met a real failure yet, so `ECO_REPAIR` defaults to 0 and no repaired database is
   in the top.
@@ -85,9 +86,8 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   timing at the top can take up to 6 ps. The top still holds run L3's bank, open on IR
   drop (2.11%) and slew.
 - `dre_ring`: clock slew 79 ps at the typical corner on 13 flops of the leaf that also
-  drives the staging macro's clock pins (run L3, in the top). The ECO stage mended it on
-  a copy and left hold 4.8 ps short on 4 endpoints into `u_context.u_base`; a second
-  round was running at this stop.
+  drives the staging macro's clock pins (run L3, in the top). Two ECO rounds mended it
+  on a copy (53.2 ps, hold +5.4 ps), which is not in the top yet.
 - The summed IR drop is 3.52% to 4.25% against 3%, most of it the top's own 2.14% and
   2.38%.
 - Revision B is not started.

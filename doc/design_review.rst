@@ -114,3 +114,46 @@ fix column says where, and the run named in the last column was added to show it
      - Ring enables kept in the context macros are random at power-up and survive ``rst_n``, so unprogrammed rings read random addresses and old rings stay active with no line held.
      - Already in the specification: the 64 enables are flip-flops that ``rst_n`` clears, outside the context macros, and setting an enable restarts the head.
      - ``registers``, started from random flop and macro contents, and ``reset_clk``: no read request or descriptor until a ring is enabled.
+
+Top clock distribution
+----------------------
+
+The clock distribution that replaced run F2's trunk (``doc/physical_top.rst``, Clock
+distribution) was reviewed before it was built, against the requirements and the plan
+alone, with the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Pads are gate delay (SS to FF about 1.8) and the banks' stub and port-register insertion is not (278 ps at SS against 185 at FF, 1.5). Balanced exactly at SS, the top's group is 31 ps early at FF. Balanced to the partition's mean, a bank range of 0 to 49 ps with its mean at 39 leaves the top's group at 50 to 70 ps, a spread of 70 ps against 55.6.
+     - Elements are balanced on the middle of their range, not the mean, and the last pad is chosen to make the larger of the SS and FF offsets least. The residual (about 10 ps) is in the skew budget, with the partitions' recorded port-register spread.
+     - Flat timing, ``boundary_skew`` at SS, TT and FF for every partition, and the balance report (``FLW-1063``) after the tree, the global route and the ECO stage.
+   * - C2
+     - high
+     - Registers are assigned to taps by x and each tap was balanced to its own partition, so the east line-return registers west of 328.4 um would follow the ring partition's target and the rest the bank's: two targets on one bus, and a skew of 24.5 + the difference + 10 ps at ``u_bank2``'s pins.
+     - One target for every element: the latest one at SS. The ring partition's stub and every group are padded to it, so the tap a register hangs on sets only its common path.
+     - Flat timing, ``boundary_skew`` at ``u_bank2`` and ``u_ring``, and the balance report.
+   * - C3
+     - medium
+     - Gates rejoined to the tap by a hand-built net: a copy at (230, 250) is about 100 um from ``u_bank1``'s tap, which gives about 107 ps of slew on the net against 60 ps at TT.
+     - Each tap's gates hang on a gate root that the tree builder buffers with 30 um clusters, and a gate's pads stand at the gate.
+     - Clock slew at TT in the ECO stage's report and in the whole sign-off run.
+   * - C4
+     - medium
+     - Revision B moves the descriptor pins 80 um east with the tree frozen. A register that follows its pin hangs 110 um from its leaf (about 107 ps of clock slew); one that stays adds 14 fF, about 74 ps of clock to output at SS.
+     - The descriptor port registers stand 40 um east of their base pins, so each revision drives 40 um of wire, and the descriptor outputs keep at least 40 ps of slack at SS in the base.
+     - Placed check ``pins/port_flops``, and revision B's whole sign-off run.
+   * - C5
+     - low
+     - A row halo of 4.32 um around the partitions would leave no rows up to y = 200.88 um, so the spine at y = 199.8 um could not be placed there.
+     - No change: the halo is 4.32 um beside the partitions and 1.08 um above them, so rows start at 197.64 um and the spine row is on a row boundary. The plan now says so.
+     - ``check_placement`` after the clock tree.
+

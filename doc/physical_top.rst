@@ -72,8 +72,9 @@ track offsets differ, and with its M3 pins 6 nm off track the router found no ac
 point for ``u_bank2/cfg_ecc_corrected``. Unmirrored, the line-return pins of ``u_bank2``
 and ``u_bank3`` lie in the east half of each bank (58 to 99 um from its west edge), so
 their line buses run about 60 um further west over their own bank before the east merge.
-The channels are 8.1 to 8.37 um, under the limit of 12 um. The row halo around the
-partitions is 4.32 um, so the channels and the 1.08 um east margin keep no rows: a row
+The channels are 8.1 to 8.37 um, under the limit of 12 um. The row halo beside the
+partitions is 4.32 um (1.08 um above them, where the strip's rows start at y = 197.64 um),
+so the channels and the 1.08 um east margin keep no rows: a row
 that narrow holds its two endcaps and little else, and logic placed there would crowd
 the mouths of the north channels.
 
@@ -199,73 +200,292 @@ Power grid
 ~~~~~~~~~~
 
 Each partition has M1 and M2 rails, M5 and M6 straps and its supply pins on its M6
-straps. The top repeats the rails and the M5 and M6 straps in the strip and the west
-margin, and adds M7 straps of 0.544 um every 10.8 um over the whole die. The M7 straps are
-the top's supply pins and are joined to the partitions' M6 pins by a macro grid. The V6
-cuts are drawn 0.34 um by 0.08 um apart, because the default array breaks the deck's via
-spacing. The M6 straps of the strip are 8.64 um apart, against 5.4 um in the partitions,
-because M6 carries the strip's horizontal buses.
+straps, a VSS and a VDD strap every 5.4 um. The top repeats the rails and the M5 and M6
+straps in the strip and the west margin. Its M7 straps are 0.544 um wide, with VSS 0.64
+um west of VDD, and run north to south as a pair every 10.8 um over the whole die and as
+a pair every 1.8 um over the partitions, where they span the partitions' pin rows (y =
+3.1 to 192.7 um). Every M7 strap is joined to each partition supply pin that it crosses
+by an array of V6 cuts, 3 x 2 where the strap lies wholly over the pin, drawn 0.34 um by
+0.08 um apart, because the default array breaks the deck's via spacing. The M6 straps of
+the strip are 8.64 um apart, against 5.4 um in the partitions, because M6 carries the
+strip's horizontal buses.
+
+The partitions draw 216 mW of the engine's 223 mW (run F2), all of it through the M7
+straps above them. M7 over the partitions carries no signal, since every partition pin
+is on its north edge or on the upper part of a side, so the dense straps there cost no
+routing. The strip keeps the 10.8 um pitch, which leaves 88% of its M7 tracks to the
+buses and to the clock spine along its south edge (y = 196 to 205 um).
+``flow/manta_dre/pdn.tcl`` adds the partitions' straps in a second pass of ``pdngen``,
+after the top grid, because a macro grid's M7 straps cut the top grid's M7 straps over
+the instance and would leave the partitions' straps apart from the strip's. The
+partitions' straps then join the top's M7 block pins, because the chip reaches the block
+at its pins alone.
+
+Sign-off draws each partition's whole current at the midpoint of each of its M6 supply
+pins, so the top's drop to a partition includes the run along those pins from the
+nearest M7 strap, and each M7 strap over the partition carries its share from the
+nearest feed point, up to 21.6 um away. With a pair every 10.8 um, each bank pin carried
+1.8 mA up to 5.4 um along 0.288 um of M6, and the top dropped 2.14% on VDD and 2.38% on
+VSS (run F2). With a pair every 1.8 um the same database drops 0.75% and 0.88%
+(``runs/top_power_grid.rst``).
 
 The static drop limit of 3% is split between the levels, because their drops add: 1.5%
 for each partition (their own limits) and 1.5% for the top, set in the top's sign-off
 configuration.
 
-The engine is fed from the chip's M8 grid above it. The drop is judged with a VDD and a
-VSS strap of that grid every 43.2 um (VDD at y = 10.8 + 43.2k um, VSS 21.6 um above),
-each joined by a via stack to every M7 strap of its net that it crosses, 300 feed
-points for each net. The drop in the chip's M8 and M9 and in its bumps belongs to the
-chip's own budget. The partitions' currents reach them through the same M7 straps, so
-the top's drop is read at the partitions' M6 pins as well as at its own cells.
+Feed points
+~~~~~~~~~~~
 
-Clock tree
-~~~~~~~~~~
-
-A partition's registers are clocked at the arrival at its ``clk`` pin plus the
-insertion delay of its timing view, and every path between the levels runs from a
-register of one to a register of the other through the top. The partitions' registers
-must therefore be clocked with the top's own, which the tree builder does not do: with
-the partitions on its macro tree it balanced them through their views' insertion
-delay with several hundred delay buffers and clocked the top's registers at 5.4 ns.
-
-The partitions' clock pins are taken off the clock net before the tree is built
-(``flow/manta_dre/pre_cts.tcl``), and the tree builder clocks only the top's own
-registers and clock gates. After it, ``flow/manta_dre/post_cts.tcl`` builds a trunk for
-the partitions from the clock pin: BUFx12 repeaters at most 80 um apart run to the ring
-partition in the middle of the row, and from there to a node midway between the two banks
-of each side, with a branch to each bank. The partitions nearer the middle then get
-BUFx4 delay buffers at their clock pins, one in each round, until all of them are within
-12 ps of the latest. Last, BUFx12 buffers go ahead of the top's register tree at the
-clock pin until the partitions' registers are clocked within 12 ps of the mean of the
-top's own. Each offset is the partition's pin arrival plus the mean of its view's minimum
-and maximum insertion, less the top's mean, and is measured at the slow corner and
-reported at both (``FLW-0952`` in the clock tree log).
+The engine is fed from the chip's M8 grid above it, and sign-off feeds the top at the
+places where that grid reaches the top's M7 straps (``power.sources`` in
+``signoff/manta_dre.toml``, written by ``scripts/power_sources.py``). The drop in the
+chip's M8 and M9 and in its bumps belongs to the chip's own budget.
 
 .. list-table::
    :header-rows: 1
 
+   * - Item
+     - Assumed
+     - Reason
+   * - chip straps over the block
+     - one VDD and one VSS strap on M8, 1.6 um wide, every 43.2 um, running east to
+       west (VDD at y = 10.8 + 43.2k um, VSS at y = 32.4 + 43.2k um)
+     - This is the feed of run F2, kept so that the figures before and after compare.
+       The top meets its share with it, so the chip needs no denser M8 over the block.
+   * - feed points of the top
+     - a V7 via stack at each crossing of a chip strap with a top M7 strap of its net,
+       1,456 for VDD and 1,226 for VSS
+     - Every M7 strap is a supply pin of the block, over the partitions too. Each
+       crossing is fed over the M7 strap's own width, so the chip strap's width does
+       not enter the figure.
+   * - feed points of a partition
+     - each crossing of a top M7 strap with a partition M6 supply pin of its net, every
+       1.8 um along each pin row (as they fall on ``u_bank0`` and ``u_ring``)
+     - The V6 arrays of the partitions' macro grids stand there.
+
+With these feed points, run F2's database with the new grid (run G1) and the
+partitions' own databases give these static drops, summed by
+``scripts/signoff_targets.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Run
+   * - top
+     - 0.754% at ``u_bank2``
+     - 0.876% at ``u_bank0``
+     - G1
+   * - bank
+     - 0.426%
+     - 0.406%
+     - L4 database, new feed points
+   * - ring partition
+     - 0.941%
+     - 0.867%
+     - L3 database, new feed points
+   * - sum through a bank
+     - 1.181%
+     - 1.282%
+     - G1 and L4
+   * - sum through the ring partition
+     - 1.696%
+     - 1.743%
+     - G1 and L3
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Every path between the levels runs from a register of one level to a register of the
+other, and a partition's registers are clocked at the arrival at its ``clk`` pin plus its
+own insertion delay. The clock is therefore distributed so that each partition and the
+top's registers next to it share one clock path until shortly before the registers: a
+buffered spine runs from the clock pin along the south edge of the strip to a tap above
+each partition's clock pin, and each tap drives both that partition and a local tree for
+the top's registers around it. Run F2 had instead a trunk for the partitions and the
+tree builder's tree for the top, parted at the clock pin, and lost about 85 ps to the 5%
+derates on every path across a partition port (run record Top-level routing).
+
+Spine
+^^^^^
+
+The spine is built by ``flow/manta_dre/pre_cts.tcl`` before the tree, from positions
+that it computes from the partitions' clock pins, found by query. Its stages are
+BUFx12 buffers (LVT, the flavor of the flip-flops and the tree) at most 40 um apart, so
+that each stage's delay is mostly the buffer's and scales between corners as the
+partitions' own trees do. Its nets carry a non-default rule of double width and double
+spacing and are routed on M6 (east to west) and M7 (north to south). The global router
+routes clock nets ahead of the signal nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - From, to
+     - Length (um)
+     - Stages
+   * - trunk
+     - clock pin (0, 257.7) down the west margin to the spine row (y = 199.8), then east to the center node C at x = 270.9, midway between the outer banks' clock pins
+     - 329
+     - 9
+   * - west and east branch
+     - C to the node W at x = 117.4 (midway between ``u_bank0`` and ``u_bank1``), and C to E at x = 424.5
+     - 153.6 each
+     - 4
+   * - bank branches
+     - W to the taps of ``u_bank0`` and ``u_bank1``, E to those of ``u_bank2`` and ``u_bank3``
+     - 59.2 each
+     - 2
+   * - ring branch
+     - C to the tap of ``u_ring`` at x = 291.6
+     - 20.7
+     - 6
+
+The four banks have branches of identical length and stage count, so they are balanced
+by construction at every corner. The ring partition's branch has the same six stages on
+a shorter wire and arrives early by the wire delay that it lacks, which its tap's pad
+takes out (see Balance).
+
+Taps and local trees
+^^^^^^^^^^^^^^^^^^^^
+
+Each tap drives two buffers. A stub buffer at the partition's clock pin drives that pin
+alone. A local root buffer drives the top's registers whose nearest tap, by x, it is.
+The tree builder then builds a tree below each local root, and the clock gates' trees
+below the gates, with ``clock_tree_synthesis -clk_nets`` naming exactly these nets, so
+that the spine is not buffered again.
+
+In the placement of run F2, the top's ``clk`` domain has 1,153 flip-flops on the clock
+net and 26 clock gates with 3,293 flip-flops behind them. By nearest tap, the ungated
+flip-flops fall 60 at ``u_bank0``, 593 at ``u_bank1``, 368 at ``u_ring``, 132 at
+``u_bank2`` and none at ``u_bank3``. Several gates clock registers in more than one
+region (the read-data crossbar gate, for one, clocks 516 flip-flops along the whole
+strip). Such a gate is cloned, one copy for each region where it has flip-flops, placed
+at their center, with the same enable and test enable. The copies are equivalent to the
+gate, and sign-off proves clock gates as enables.
+
+The gates of a region hang on a gate root of their own at the tap, which the tree
+builder also buffers, with the same 30 um clusters, so that no hand-built net runs from
+the tap to a distant gate. A gate as a sink of the local tree would put the gate's delay
+and its own tree after the local tree's last level, and in run F2 the flip-flops behind
+the line-return gates were clocked about 100 ps after the other registers of the top.
+With a root of their own, each gate and its registers are balanced like any other group.
+
+Balance
+^^^^^^^
+
+Every partition's port registers and every group of the top's registers (a local tree,
+or one gate's tree) is an element, and all of them are balanced to one target, the
+latest element at SS. An element's arrival is the middle of its earliest and latest
+register, because the skew across a boundary pin is set by the ends of both ranges. For
+a partition that is the arrival at its ``clk`` pin plus the middle of its port registers'
+insertion, which each partition's view carries (``<partition>_<corner>_port_clock.txt``
+beside its Liberty, written by ``flow/common/port_insertion.tcl``). Each early element
+gets BUFx4 pads at its root while it is more than 40 ps early, then one last pad whose
+cell is chosen from eleven buffers by trial so that the larger of its SS and FF offsets
+is least. A partition's pads go between its stub and its pin, a local tree's after its
+local root and a gate's ahead of the gate.
+
+The pads and the local trees are almost all gate delay, with an SS to FF ratio of about
+1.8, while the banks' port-register insertion has a ratio of about 1.6 (212 to 258 ps
+at SS and 130 to 163 ps at FF in run L3's views), because part of it is wire. An element
+balanced exactly at SS is then about 20 ps early at FF, so the pads split the difference
+and leave up to about 10 ps at both corners. That residual is part of the skew budget
+below.
+
+Balance is measured three times: after the tree on placement parasitics
+(``post_cts.tcl``), after global routing on its parasitics (``global_route.tcl``), and on
+the routed and extracted database in the ECO stage, which then repairs setup and hold.
+
+.. list-table:: Derived figures
+   :header-rows: 1
+
    * - Figure
-     - Slow (ps)
-     - Fast (ps)
-   * - mean clock arrival at the top's registers
-     - 660
-     - 409
-   * - partitions' clock pins
-     - 370 to 431
-     - 222 to 272
-   * - partitions' registers less the top's mean
-     - -14.5 to -7.5
-     - -7.3 to +2.4
+     - SS (ps)
+     - FF (ps)
+     - Derivation
+   * - spine stage
+     - 32
+     - 20
+     - BUFx12 into 36 um of M6 (about 7 fF) and the next input (1.2 fF): 27.7 to 31.2 ps at SS and 17.8 to 19.5 ps at FF for 5.8 to 11.5 fF in the library tables, and about 2 ps of wire
+   * - trunk, clock pin to C
+     - 288
+     - 180
+     - 9 stages
+   * - C to a tap
+     - 192
+     - 120
+     - 6 stages
+   * - tap arrival
+     - 480
+     - 300
+     -
+   * - stub and port-register insertion of a bank
+     - 278
+     - 185
+     - BUFx12 at the pin, and about 250 (SS) and 165 (FF) inside, from the range of the bank's views of run L3 (207 to 299 at SS, 128 to 198 at FF); the routed partitions' recorded figures replace these
+   * - insertion at the bank's port registers
+     - about 760
+     - about 485
+     - 857 and 575 in run F2
+   * - common path, same tap
+     - 480
+     - 300
+     - the spine to the tap
+   * - common path, worst setup path of run F2 (``u_bank3/lin_valid`` to the west line-return half at ``u_bank1``'s tap)
+     - 288
+     - 180
+     - the trunk
+   * - OCV cost on that path
+     - 47
+     - 
+     - 5% of the 470 ps after C on each side, against about 85 in run F2
+   * - OCV cost on a path at one tap
+     - 28
+     - 18
+     - 5% of 278 (SS) or 183 (FF) on each side
+   * - OCV cost on the worst hold path of run F2 (``u_snoop`` at ``u_bank1``'s tap to ``u_bank0``)
+     - 
+     - 22
+     - the common path ends at W, 5% of about 223 on each side
 
-These figures are from the last pass, on placement parasitics and the views written from
-the partitions' clock tree databases. The top's arrival is set by the 480 um from the
-clock pin to the outer banks and by the partitions' own insertion. The port budgets count from it, but every input's minimum
-delay of 0 is then referred to a register whose clock path shares nothing with the port
-register's, so both are derated in full and each input needs about 60 ps of hold delay
-at the fast corner. Two thirds of the top's hold buffers are on input paths.
+Boundary skew is judged in flat timing on the arrivals themselves (the middle of the
+early and late arrival), so the derates do not enter it. With the element arrivals
+balanced, the skew at a pin is half the spread of the partition's port registers, half
+the spread of the top's group, and the residual offset.
 
-Clock wires are estimated as M5 (``set_wire_rc -clock -layer M5``), because the
-platform's estimate of 51 ohm/um is far above the upper layers'. The trunk as globally
-routed came out two to three times slower than that estimate (see Results).
+.. list-table:: Skew budget at a bank boundary
+   :header-rows: 1
+
+   * - Part
+     - SS (ps)
+     - FF (ps)
+   * - half the banks' port-register spread (run L3: 46.5 at SS, 33.1 at FF)
+     - 23
+     - 17
+   * - half the top's group spread (a local tree of a few hundred sinks)
+     - 10
+     - 7
+   * - residual offset after the pads
+     - 10
+     - 10
+   * - sum, against 55.6
+     - 43
+     - 34
+
+The partitions' port-register spread is the largest part and is recorded for every
+routed partition (``doc/physical_partitions.rst``). Cross-tap paths (a register of the
+top at one tap, a partition at another) have the same target, so the skew does not
+depend on the region that a register falls in, only the common path does.
+
+The ``apb_pclk`` tree is small (11 flip-flops and two gates with 79 behind them) and
+stays with the tree builder, its gated nets named in ``-clk_nets`` with the others. In run
+F2 the leaf ``clknet_2_1__leaf_u_apb.request_clk`` reached 160.9 ps of slew at TT, over the
+60 ps limit, because its BUFx12 at x = 71 um drove nine flip-flops spread from 64 to
+151 um along the strip. The tree builder's sink clusters are therefore held to a
+diameter of 30 um, and every clock pin to 60 ps at TT, which the ECO stage measures.
 
 Constraints
 ~~~~~~~~~~~
@@ -338,9 +558,10 @@ Global placement alone pulls these flip-flops toward the crossbars they feed, th
 data registers to a median of about 50 um and up to 176 um from their pins. After global
 placement ``flow/manta_dre/port_flops.tcl`` therefore moves each link and descriptor port
 register, with any buffer between it and its pin, back under its pin, and detailed
-placement legalizes them in the rows below the north edge. In the placement below
-the 776 link and descriptor ports all have their flip-flop within 30 um of the pin,
-which is what the placed check allows.
+placement legalizes them in the rows below the north edge. The descriptor port registers stand 40 um east of their pins instead, halfway to
+where revision B moves the pins. With the clock tree frozen, revision B cannot move a
+register away from its clock leaf, so each revision drives 40 um of wire between the
+register and its pin, and the placed check measures their distance from that point.
 
 An input path is then the port buffer, a few um of wire and the flip-flop's setup, and
 an output path the register's clock to output, an inverter and the port buffer. The
@@ -475,7 +696,7 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - no rows in the channels or the east margin
    * - floorplan
      - ``PDN_TCL = flow/manta_dre/pdn.tcl``
-     - the M7 grid and the partition connections
+     - the M7 grid, a pair every 10.8 um and every 1.8 um over the partitions, and its vias to the partitions' pins
    * - floorplan
      - ``MAX_ROUTING_LAYER = M7``
      - the top routes on M1 to M7, the partitions on M1 to M6

@@ -39,6 +39,7 @@ read_sdc $view_sdc
 annotate $spef
 
 file mkdir $::env(PARTITION_VIEWS)
+source $::env(FLOW_COMMON_DIR)/port_insertion.tcl
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(PARTITION_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(PARTITION_VIEWS)/$::env(DESIGN_NAME).lef

@@ -93,10 +93,10 @@ puts [exec cat $::env(REPORTS_DIR)/${stage}_summary.txt]
 # the partitions' registers against the top's own
 # The stage's own SDC is written out flat, without the clock arrival procedures that
 # the level's SDC loads.
-if {[file exists $::env(DESIGN_DIR)/partition_clocks.tcl]} {
+if {[file exists $::env(DESIGN_DIR)/clock_balance.tcl]} {
   if {![namespace exists ::clock_arrival]} {
     source /opt/signoff/sdc.tcl
   }
-  source $::env(DESIGN_DIR)/partition_clocks.tcl
-  report_partition_clocks
+  source $::env(DESIGN_DIR)/clock_balance.tcl
+  report_clock_balance $stage
 }

@@ -13,7 +13,7 @@ include flow/common/settings.mk
 # Liberty cells would clash with the black boxes' parameters.
 export SYNTH_BLACKBOXES = dre_bank dre_ring
 export SYNTH_CANONICALIZE_TCL = $(DESIGN_DIR)/synth_canonicalize.tcl
-PARTITION_VIEWS = build/flow/manta_dre/views
+PARTITION_VIEWS = $(WORK_HOME)/views
 export ADDITIONAL_LIBS = $(foreach macro,fakeram_32x46 fakeram7_64x256 fakeram7_128x64 fakeregfile_64x64 fakeregfile_128x64,\
 	$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(wildcard $(PARTITION_VIEWS)/dre_bank.lef $(PARTITION_VIEWS)/dre_ring.lef)
@@ -63,9 +63,8 @@ export SCAN_CHAIN_PORTS = clk {0 1 2 3 4} apb_pclk {5}
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
-# The partitions' clock pins leave the net before the tree and are hung on it after,
-# each at the node that clocks its registers with the top's own (pre_cts.tcl,
-# post_cts.tcl).
+# pre_cts.tcl builds the spine to a tap above each partition's clock pin and names the
+# nets that the tree builder may buffer. post_cts.tcl balances the taps' elements.
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
@@ -83,4 +82,4 @@ export DETAILED_ROUTE_END_ITERATION = 16
 
 # layout
 # The partitions' own layouts are merged into the GDS.
-export ADDITIONAL_GDS = $(foreach partition,dre_bank dre_ring,build/flow/$(partition)/results/asap7/$(partition)/base/6_final.gds)
+export ADDITIONAL_GDS = $(foreach partition,dre_bank dre_ring,$(WORK_HOME)/../$(partition)/results/asap7/$(partition)/base/6_final.gds)

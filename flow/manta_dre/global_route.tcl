@@ -1,32 +1,32 @@
-# partition clocks on the global route
-# On the route's parasitics the partitions' trunk is slower than its placement estimate,
-# by about 20 ps a stage (run F2), so the partitions are balanced again here, before
-# any repair. The stage's SDC is written flat, without the clock arrival procedures.
+# clock balance on the global route
+# The taps are balanced again on the route's parasitics, before any repair. The stage's
+# SDC is written flat, without the clock arrival procedures.
 source /opt/signoff/sdc.tcl
-source $::env(DESIGN_DIR)/partition_clocks.tcl
+source $::env(DESIGN_DIR)/clock_balance.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_partition_clocks
+report_clock_balance "on the global route"
 
 # Each round's buffers are legalized and routed before the next measurement.
-set refresh {
+global_route -start_incremental
+balance_clocks {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
-global_route -start_incremental
-pad_partitions $refresh 1
-lead_registers $refresh
 detailed_placement
 global_route -end_incremental
 
 # the reference registers of the port budgets move with the tree
+# A cell swapped while the route's parasitics are loaded leaves the estimator in a
+# state that repair_design rejects (EST-0104), until it estimates from placement once.
 read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
 estimate_parasitics -global_routing
-report_partition_clocks
+report_clock_balance "balanced on the global route"
 
 # repair, as the stage does when it is not skipped
 repair_design_helper
@@ -42,4 +42,4 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-report_partition_clocks
+report_clock_balance "after repair on the global route"

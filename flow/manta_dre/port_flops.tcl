@@ -29,6 +29,11 @@ proc port_cells {port} {
   return {}
 }
 
+# Revision B moves the descriptor pins 80 um east with the clock tree frozen, so its
+# registers cannot follow them. They stand halfway, 40 um east of the base pins, and
+# each revision drives 40 um of wire.
+set descriptor_offset [ord::microns_to_dbu 40.0]
+
 set core_top [[$block getCoreArea] yMax]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
@@ -38,9 +43,14 @@ foreach port [$block getBTerms] {
   }
   set box [$port getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach inst [port_cells $port] {
+  set cells [port_cells $port]
+  foreach inst $cells {
+    set x $pin_x
+    if {[string match dsc_* [$port getName]] && $inst eq [lindex $cells end]} {
+      incr x $descriptor_offset
+    }
     set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$pin_x - $width / 2}] [expr {$core_top - $row_height}]
+    $inst setLocation [expr {$x - $width / 2}] [expr {$core_top - $row_height}]
     $inst setPlacementStatus PLACED
     incr moved
   }

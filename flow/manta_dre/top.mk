@@ -1,4 +1,4 @@
-TOP_WORK = build/flow/manta_dre
+TOP_WORK = $(FLOW_WORK)/manta_dre
 TOP_RESULTS = $(TOP_WORK)/results/asap7/manta_dre/base
 SIGNOFF_CORES = 4
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
@@ -95,7 +95,7 @@ check-floorplan-manta_dre: manta_dre-place
 	python3 scripts/check_floorplan.py manta_dre --odb $(TOP_RESULTS)/3_place.odb --config flow/manta_dre/config.mk
 
 check-floorplan-dre_bank check-floorplan-dre_ring: check-floorplan-%: %-place
-	python3 scripts/check_floorplan.py $* --odb build/flow/$*/results/asap7/$*/base/3_place.odb --config flow/$*/config.mk
+	python3 scripts/check_floorplan.py $* --odb $(FLOW_WORK)/$*/results/asap7/$*/base/3_place.odb --config flow/$*/config.mk
 
 # The committed case misses the targets one by one, and the check must report each
 # miss. Its north pins are on their edge, which must still pass.

@@ -1,0 +1,101 @@
+Top-level clock distribution
+============================
+
+Run F2's partitions were clocked on a trunk of their own and the top's registers on the
+tree builder's tree, parted at the clock pin. The runs below build the spine, taps and
+local trees of ``doc/physical_top.rst`` (Clock distribution) on the same RTL (985243c)
+and the same partition views (runs L3), so that the structure is judged alone. The
+views now carry the port registers' insertion, written from the same L3 databases by
+``flow/common/port_insertion.tcl``.
+
+.. list-table:: Port register insertion of the views (ps, from the partition's ``clk`` pin)
+   :header-rows: 1
+
+   * - Partition
+     - SS
+     - TT
+     - FF
+   * - ``dre_bank`` (run L3), 1,247 registers
+     - 211.7 to 258.2
+     - 160.0 to 196.1
+     - 130.3 to 163.4
+   * - ``dre_ring`` (run L3), 840 registers
+     - 226.8 to 262.3
+     - 173.4 to 201.3
+     - 141.9 to 166.3
+
+Run F3, clock tree and global route
+-----------------------------------
+
+The spine came out as planned::
+
+    [INFO FLW-1054] spine: 9 trunk stages to x = 270.9 um, 4 to each side node, 2 to each tap, row at y = 199.9 um
+    [INFO FLW-1058] registers nearest each tap: u_bank0 2 u_ring 2404 u_bank2 929 u_bank1 594 u_bank3 443; local trees at u_bank1 u_ring u_bank2 u_bank3
+    [INFO FLW-1055] 26 clock gates, 17 copies for further regions
+
+Only two of the top's registers lie nearest ``u_bank0``'s tap, so that tap drives its
+partition alone and the two registers join ``u_bank1``'s tree. A first attempt gave the
+two a local tree of their own, which was all pad buffers and became the latest element.
+
+After the tree the four banks were within 9.9 ps of each other at SS, as their identical
+branches predict, and the ring partition 40 ps early. The top's groups were 50 to 142 ps
+early, since a local tree of a few hundred sinks has less insertion than a spine branch
+plus a partition. The pads then brought all 52 elements within 13.2 ps at SS and 9.0 ps
+at FF, with 255 pad buffers::
+
+    [INFO FLW-1063] after the tree: 52 elements, target u_bank3, largest offset slow 141.6 fast 87.3 ps
+    [INFO FLW-1063] balanced: 52 elements, target u_registers.u_access_gate.cell, largest offset slow 13.2 fast 9.0 ps
+
+On the global route's parasitics every element moved later, and unevenly::
+
+    [INFO FLW-1063] on the global route: 52 elements, target u_line_return.u_east.u_half_gate.cell_u_bank2, largest offset slow 87.3 fast 69.9 ps
+    [INFO FLW-1063] balanced on the global route: 52 elements, target u_line_return.u_east.u_half_gate.cell, largest offset slow 24.8 fast 17.7 ps
+
+The arrivals along the spine show why. The trunk's stages took 32 to 49 ps at SS (37.5
+on average) against 32 estimated, and the west branch's four stages took 191 ps against
+168 for the east branch, so the west banks arrived about 20 ps after the east ones
+although their branches are identical. Each local root and gate root had also been
+moved by the tree builder toward the center of its sinks, up to 90 um from its tap
+(``clock_local_u_ring`` from x = 293.6 to 234.2 um), so that the tap's net ran that far
+on the route. The spine, stubs and roots are now legalized and held (``FIRM``) before the
+tree is built, and the spine's nets carry a rule of double width and spacing, which
+run F3 did not have.
+
+.. list-table:: Run F3 against run F2
+   :header-rows: 1
+
+   * - Figure
+     - Run F2
+     - Run F3
+   * - clock insertion at the banks' port registers, SS and FF (ps)
+     - 857 and 575 (sign-off)
+     - 775 and 472 (tree), about 915 and 565 (global route)
+   * - largest element offset after balance, SS and FF (ps)
+     - 23 to 33 (banks' mean against the top's, sign-off)
+     - 13.2 and 9.0 (tree), 24.8 and 17.7 (global route)
+   * - hold buffers at the tree
+     - 5,351
+     - 5,561
+   * - setup, SS, global route (ps)
+     - -10.2
+     - -0.3
+   * - hold, SS and FF, global route (ps)
+     - -53.1 (FF)
+     - +4.2 and -28.9
+   * - global route overflow, usage
+     - 0, 26.2%
+     - 0, 26.4%
+   * - SLVT cells
+     - 0.7% (global route)
+     - 3.1% (global route)
+
+The hold buffers did not fall. Of the 5,561, 1,929 are on the ``lnk_rd_dat_data`` inputs
+(1,502 in run F2): an input's reference register is the register nearest the mean
+arrival, which now sits in another element, and the common path then ends at the tap or
+at the spine's center. Between the top's own registers the common path also ends earlier
+than in the tree builder's single tree, while the crossings between the levels gained.
+These counts come from tracing each hold buffer back to its source in the database.
+
+Not done in run F3: detailed routing, extraction and flat timing, so the boundary skew
+at sign-off and the routed balance are not measured. The run used the power grid of
+run F2.

@@ -65,3 +65,15 @@ max = 8
 [[goal]]
 figure = "bench_data_latency_max"
 max = 11
+
+# outline from the partitions at 52% and 50% utilization, channels and the north strip
+[[goal]]
+figure = "die_area_um2"
+max = 147000
+
+# outline about 2:1
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1

@@ -1,0 +1,654 @@
+Manta-DRE integration notes
+===========================
+
+Manta-DRE is the coherent descriptor ring engine of one SmartNIC host port, and the
+chip holds two of them, one per coherent host port. It is delivered as the hard macro
+``manta_dre``, which contains four ``dre_bank`` partitions, one ``dre_ring`` partition
+and the top's own logic, and runs ``clk`` at 900 MHz at the SS corner. Both revisions
+of the block ship, and revision B differs from the base in its link budget and in the
+place of the descriptor pins (section Revision B).
+
+No level is signed off yet. The figures below come from the last whole runs, the top
+of run F2 holding the partitions of runs L3, and each table names its run. A new top
+clock distribution and a new top power grid are being built, and figures that depend
+on them are marked as to be filled from the final run. Slack, power and IR drop rest
+on the SRAM macros' typical-only views, so they are estimates.
+
+Outline
+-------
+
+The outline is read from the final database of run F2. The revision B script keeps
+the outline and the partitions' places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cell
+     - ``manta_dre`` (both revisions)
+   * - die
+     - 547.182 x 265.68 um, origin at the south-west corner
+   * - area, aspect ratio
+     - 145,375.3 um2, 2.06:1
+   * - core
+     - 0 to 547.182 um by 2.16 to 264.6 um
+   * - routing layers used
+     - M1 to M7, all blocked in the abstract except at the pins
+   * - supply pins
+     - ``VDD`` and ``VSS`` straps on M7, running north to south, 0.544 um wide, a pair every 10.8 um (``VDD`` centered at x = 6.04 + 10.8k um, ``VSS`` 0.64 um west of it) in run F2, to be filled from the new top grid
+   * - partitions inside
+     - ``u_bank0``, ``u_bank1``, ``u_ring``, ``u_bank2``, ``u_bank3`` from west to east along the south edge, 194.4 um high
+
+Pins
+----
+
+The link and descriptor pins are on the north edge, in the order of the host-interface
+neighbor. The clock, reset, APB, test and scan pins are on the west edge. The east and
+south edges have no signal pins. The pins are placed by ``flow/manta_dre/floorplan.py``
+at the floorplan and read back here from the final database of run F2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pitch (um)
+     - Pin shape (um)
+     - Span (um)
+   * - north
+     - 824
+     - M5
+     - 0.384 (eight M5 tracks)
+     - 0.024 wide, 0.096 deep
+     - x = 60.012 to 376.044
+   * - west
+     - 157
+     - M4
+     - 0.768 (sixteen M4 tracks)
+     - 0.096 deep, 0.024 high
+     - y = 257.676 down to 137.868
+
+Coordinates are pin centers.
+
+North pin order
+~~~~~~~~~~~~~~~
+
+From west to east the groups are ``lnk_snp_req``, ``lnk_snp_rsp``, ``lnk_rd_req``,
+``lnk_rd_dat`` and ``dsc``. Within a group the valid pin comes first, then the ready or
+credit pin, then the tag or ring field and last the data, each field from its highest
+bit down. The group spans of revision B come from its ECO script, which shifts the
+descriptor group by 208 pitches (79.872 um, the whole number of pitches nearest to
+80 um) in the same order, and are to be confirmed from its final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - First pin
+     - Last pin
+     - Base (um)
+     - Revision B (um)
+   * - ``lnk_snp_req``
+     - 66
+     - ``lnk_snp_req_valid``
+     - ``lnk_snp_req_data[0]``
+     - 60.012 to 84.972
+     - unchanged
+   * - ``lnk_snp_rsp``
+     - 18
+     - ``lnk_snp_rsp_valid``
+     - ``lnk_snp_rsp_data[0]``
+     - 85.356 to 91.884
+     - unchanged
+   * - ``lnk_rd_req``
+     - 82
+     - ``lnk_rd_req_valid``
+     - ``lnk_rd_req_data[0]``
+     - 92.268 to 123.372
+     - unchanged
+   * - ``lnk_rd_dat``
+     - 522
+     - ``lnk_rd_dat_valid``
+     - ``lnk_rd_dat_data[0]``
+     - 123.756 to 323.820
+     - unchanged
+   * - ``dsc``
+     - 136
+     - ``dsc_valid``
+     - ``dsc_data[0]``
+     - 324.204 to 376.044
+     - 404.076 to 455.916
+
+The second pin of each group is its ready or credit pin (``lnk_snp_req_ready``,
+``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``, ``lnk_rd_dat_ready``, ``dsc_credit``). The
+tag and ring fields follow it (``lnk_rd_dat_tag[7:0]``, ``dsc_ring[5:0]``). The free
+north edge east of the descriptor group is 171.1 um in the base and 91.3 um in
+revision B.
+
+West pin order
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins, north to south
+     - Count
+     - Span (um)
+   * - ``clk``, ``rst_n``, ``apb_pclk``, ``apb_presetn``
+     - 4
+     - 257.676 to 255.372
+   * - ``apb_paddr[11:0]``
+     - 12
+     - 254.604 to 246.156
+   * - ``apb_penable``
+     - 1
+     - 245.388
+   * - ``apb_prdata[31:0]``
+     - 32
+     - 244.620 to 220.812
+   * - ``apb_pready``, ``apb_psel``, ``apb_pslverr``
+     - 3
+     - 220.044 to 218.508
+   * - ``apb_pwdata[31:0]``
+     - 32
+     - 217.740 to 193.932
+   * - ``apb_pwrite``, ``test_mode``, ``scan_en``
+     - 3
+     - 193.164 to 191.628
+   * - ``scan_in[34:0]``
+     - 35
+     - 190.860 to 164.748
+   * - ``scan_out[34:0]``
+     - 35
+     - 163.980 to 137.868
+
+Every link and descriptor port is a flip-flop at the boundary, and the ready outputs
+come from flip-flops. The ready inputs of the two output ports (``lnk_snp_rsp_ready``,
+``lnk_rd_req_ready``) also enable their own port's valid and data flip-flops in the
+same cycle (Manta-DRE interface, section Ports), so they have the longest paths inside
+the block of any link input.
+
+Clock
+-----
+
+``clk`` reaches every register of the top and of the partitions from the ``clk`` pin.
+The port budgets count from the mean clock arrival at the block's registers, so the
+chip must clock the neighbors' port registers at the arrival at the ``clk`` pin plus the
+insertion delay below. Any difference is the chip's own and comes out of the
+neighbor's side of the budget.
+
+The figures below are those of run F2 and are to be filled from the final run. The
+top's clock distribution is being rebuilt, because the flat timing of run F2 with the
+partitions of runs L3 found a skew of 85.0 to 95.3 ps at SS and 93.3 to 108.5 ps at FF
+at the banks' boundaries, against the one-hop budget of 5% of the period (55.6 ps) at
+every boundary.
+
+.. list-table:: Insertion delay from the clk pin (run F2, functional mode)
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - mean arrival at the top's registers
+     - 825.1
+     - 621.1
+     - 506.6
+   * - largest distance of a port register from that mean
+     - 37.9
+     - 32.9
+     - 30.0
+   * - one-hop budget (5% of 1111 ps) less that distance
+     - 17.7
+     - 22.6
+     - 25.6
+   * - mean arrival at the ``apb_pclk`` registers
+     - 249.7
+     - 191.8
+     - 160.2
+   * - largest distance of an APB port register from that mean
+     - 30.2
+     - 30.0
+     - 29.9
+
+The specification holds the 786 ``clk`` port registers within 5% of the period of
+the mean. Where the chip holds its own boundary to the same one-hop budget, the third
+row is what is left to the chip between the neighbor's registers and the block's
+mean. At SS the flat timing of run F2 puts the banks' port registers at 857 to 867 ps
+and the top's at 834 ps. The worst clock skew among the top's own registers is 153.3
+ps in the whole run of F2.
+
+Port budgets
+------------
+
+The budgets are set in the SDC of each mode (``constraints/manta_dre.sdc``, and
+``constraints/manta_dre_revb.sdc`` for revision B), and the specification's limits stand
+in the top's locked limits. An input delay is the time outside the block before the
+active edge, an output delay the time outside after it, both from the mean clock
+arrival. Every minimum delay is 0, so each port is also checked for hold against the
+neighbor's registers at that mean.
+
+.. list-table:: Maximum input and output delay (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, base
+     - ``func``, revision B
+     - ``shift``
+     - Inside the block at 1111 ps
+   * - ``lnk_*``
+     - ``clk``
+     - 500
+     - 611
+     - 500
+     - 576 (base), 465 (revision B)
+   * - ``dsc_valid``, ``dsc_ring``, ``dsc_data``, ``dsc_credit``
+     - ``clk``
+     - 555
+     - 555
+     - 555
+     - 521
+   * - ``apb_*`` other than ``apb_pclk`` and ``apb_presetn``
+     - ``apb_pclk``
+     - 5000
+     - 5000
+     - 5000
+     -
+   * - ``scan_in``, ``scan_out`` of the ``clk`` chains (every bit other than 5)
+     - ``clk``
+     - 111.1 (10%)
+     - 111.1 (10%)
+     - 4000 (40%)
+     -
+   * - ``scan_in[5]``, ``scan_out[5]``
+     - ``apb_pclk``
+     - 1000 (10%)
+     - 1000 (10%)
+     - 4000 (40%)
+     -
+
+The inside figure is the period less the outside delay and the 35 ps of setup
+uncertainty. The specification's limits are 500 ps for the link ports (611 ps in
+revision B), 555 ps for the descriptor port and 5 ns for APB, each in the functional
+mode. In ``shift`` both clocks run at 10 ns and the link, descriptor and APB ports keep
+their functional delays. In ``func`` the scan pins carry nothing that is sampled and
+keep a nominal 10%.
+
+.. list-table:: Other port constraints
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     - held at 1
+   * - ``rst_n``, ``apb_presetn``
+     - asynchronous, every path bounded to one period of their clock, no hold check
+     - the same
+   * - inputs
+     - driven by ``BUFx4_ASAP7_75t_L``
+     - the same
+   * - outputs
+     - 10 fF of load
+     - the same
+
+Uncertainty is 35 ps for setup and 8 ps for hold on both clocks, and the derates are
+5% early and late on cells and nets (10% on the SRAM macros). ``clk`` and ``apb_pclk``
+are asynchronous to each other.
+
+Power
+-----
+
+The power below is that of the testbench's workload run (``+test=workload``, one
+descriptor per cycle sustained) in the power check of the last whole run of the top,
+run F2, at the typical corner in the functional mode. Each partition counts with the
+power of its own whole run (runs L3). Activity comes from a run without cell delays,
+so glitch power is left out. The SRAM macros' power is what their Liberty and the
+specification's macro power figures state, so these figures are estimates.
+
+.. list-table:: Workload power (run F2, TT, ``func``)
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - ``manta_dre`` in all
+     - 223.2
+   * - four ``dre_bank``, 45.54 each (runs L3)
+     - 182.2
+   * - ``dre_ring`` (run L3)
+     - 34.5
+   * - the top's own cells
+     - 6.5
+   * - of which clock
+     - 2.4
+   * - of which leakage
+     - 0.04
+
+Feed points and chip straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The IR figures assume that the block is fed from the chip's grid above it, and the
+drop in the chip's own layers and bumps belongs to the chip's budget. The chip straps
+are those that run F2 assumed, so that the figures compare, and the top meets its share
+with them. The new grid's figure is from run G1 (run F2's database with the grid
+rebuilt by the current ``flow/manta_dre/pdn.tcl``), and no routed top carries it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - New top grid (run G1)
+     - Run F2
+   * - chip straps over the block
+     - one ``VDD`` and one ``VSS`` strap on M8, 1.6 um wide, every 43.2 um, running east to west (``VDD`` at y = 10.8 + 43.2k um, ``VSS`` at y = 32.4 + 43.2k um)
+     - the same straps
+   * - feed points
+     - a via stack at each crossing of a chip strap with a top M7 strap of its net, 1,456 for ``VDD`` and 1,226 for ``VSS``
+     - the same rule, 306 for each net
+   * - block pins reached
+     - the top's M7 straps, 0.544 um wide, a pair every 10.8 um over the die and a pair every 1.8 um over the partitions (y = 3.1 to 192.7 um), all of them block pins
+     - the top's M7 straps, a pair every 10.8 um
+   * - static drop of the top, ``VDD`` and ``VSS``
+     - 0.754% and 0.876%
+     - 2.14% and 2.38%
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail. Because the drops of the
+levels add, it is shared out as 1.5% to each partition and 1.5% to the top. The sum
+is taken along the worst path, through a partition and the top above it.
+
+.. list-table:: Static drop (whole runs)
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``dre_bank``
+     - 1.5%
+     - 2.11%
+     - 1.23%
+     - L3
+   * - ``dre_ring``
+     - 1.5%
+     - 1.38%
+     - 1.18%
+     - L3
+   * - ``manta_dre`` (top's own grid)
+     - 1.5%
+     - 2.14%
+     - 2.38%
+     - F2
+   * - through a bank and the top
+     - 3%
+     - 4.25%
+     - 3.61%
+     - L3 and F2
+   * - through the ring partition and the top
+     - 3%
+     - 3.52%
+     - 3.56%
+     - L3 and F2
+   * - ``dre_bank``, run L4, fed by the new top grid
+     - 1.5%
+     - 0.43%
+     - 0.41%
+     - L4 with G1's feed points
+   * - ``dre_ring``, fed by the new top grid
+     - 1.5%
+     - 0.94%
+     - 0.87%
+     - L3 with G1's feed points
+   * - ``manta_dre``, new top grid
+     - 1.5%
+     - 0.754%
+     - 0.876%
+     - G1
+   * - through a bank and the top, new grid
+     - 3%
+     - 1.18%
+     - 1.28%
+     - L4 and G1
+   * - through the ring partition and the top, new grid
+     - 3%
+     - 1.70%
+     - 1.74%
+     - L3 and G1
+
+With run F2's grid the drop through a bank and the top used 142% (``VDD``) and 120%
+(``VSS``) of the 3% budget, most of it the top's own. With the new grid it uses 39% and
+43% through a bank and 57% and 58% through the ring partition. The new grid's figures
+rest on run G1, which keeps run F2's signal wiring, and on the typical-only SRAM views,
+so they are estimates until a routed top carries the grid.
+
+Reset rules
+-----------
+
+``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the APB domain. Both are
+asynchronous at the pins and synchronized inside. The neighbors must keep these rules,
+which the Manta-DRE interface states in full (section Resets, and section Descriptor
+port for the credits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - What the chip and the neighbors must do
+   * - reset length
+     - Each reset is held low for at least four ``apb_pclk`` cycles (40 ns) and four ``clk`` cycles, with both clocks running. At power-on both are asserted together for at least as long.
+   * - both resets low together
+     - The read-tag generation is cleared, so the link controller must discard every read that is outstanding while both resets are low and return no data for it.
+   * - ``rst_n`` alone
+     - Reads issued before it keep their old generation. The link returns their data as usual, and the block accepts and drops it. Snoops accepted before it get no response, and the link controller completes them as misses.
+   * - descriptor credits
+     - The descriptor receiver is reset with ``rst_n``. It empties its buffer, cancels the credits that it owes, and returns no credit from the fall of ``rst_n`` until it has taken out a descriptor received after the reset. The block ignores ``dsc_credit`` while ``rst_n`` is low and leaves reset with 16 credits.
+   * - descriptor at the fall of ``rst_n``
+     - A descriptor on the port in that cycle may or may not be taken, and is discarded with the rest of the receiver's buffer.
+   * - end of ``rst_n``
+     - The ready outputs rise within 8 ``clk`` cycles after ``rst_n`` rises, and a transfer offered in the first cycle waits for them.
+   * - APB during either reset
+     - An access completes at once with ``apb_pslverr`` = 1 and has no effect. An access that starts in the first cycle after a reset ends may complete with this error, and the same access repeated then completes normally.
+
+``apb_presetn`` alone changes nothing in the ``clk`` domain, and traffic goes on.
+
+Scan
+----
+
+Scan is full and mux-D, with one clock domain per chain. In scan shift both
+``scan_en`` and ``test_mode`` are 1 and ``clk`` and ``apb_pclk`` run at 10 ns (100 MHz).
+``test_mode`` = 1 takes the reset synchronizers out of the reset paths, so both resets
+act from their pins, and every clock gate passes the clock while ``scan_en`` is 1. The
+35 chains each run from ``scan_in[k]`` to ``scan_out[k]`` (Manta-DRE specification,
+section Clocks, resets and scan).
+
+Every scan flip-flop has only an inverting output, so a chain inverts once for each
+flip-flop on it. A chain with an odd count delivers its data inverted at ``scan_out``.
+The table is from ``make scan-flush`` on the final databases of run F2 and runs L3,
+which shifted a pattern through every chain in 1,283 cycles at 10 ns and passed all
+35. The lengths change with every rebuilt partition and are to be filled from the
+final run.
+
+.. list-table:: Scan chains (run F2 with runs L3)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Through
+     - Flip-flops
+     - Output
+   * - 0 to 4
+     - ``clk``
+     - the top
+     - 869 each
+     - inverted
+   * - 5
+     - ``apb_pclk``
+     - the top
+     - 88
+     - not inverted
+   * - 6 to 11
+     - ``clk``
+     - ``u_bank0`` chains 0 to 5
+     - 858, 857, 858, 857, 858, 857
+     - not inverted at 858, inverted at 857
+   * - 12 to 17
+     - ``clk``
+     - ``u_bank1`` chains 0 to 5
+     - as for ``u_bank0``
+     - as for ``u_bank0``
+   * - 18 to 22
+     - ``clk``
+     - ``u_ring`` chains 0 to 4
+     - 1187, 1186, 1187, 1186, 1186
+     - inverted at 1187, not inverted at 1186
+   * - 23 to 28
+     - ``clk``
+     - ``u_bank2`` chains 0 to 5
+     - as for ``u_bank0``
+     - as for ``u_bank0``
+   * - 29 to 34
+     - ``clk``
+     - ``u_bank3`` chains 0 to 5
+     - as for ``u_bank0``
+     - as for ``u_bank0``
+
+The chains of a partition pass through the top only on their way between the west
+pins and the partition's north edge. Only the functional and scan shift modes are
+constrained and timed.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of every level and revision, and ``make
+handoff-LEVEL`` those of one level (``dre_bank``, ``dre_ring``, ``manta_dre``,
+``manta_dre_revb``), into ``build/handoff/LEVEL/`` (``HANDOFF_DIR=folder`` writes them
+elsewhere). The views are taken from the level's final database in the flow's build
+folder, ``FLOW_WORK``, and for revision B from the results folder that its ECO flow
+writes. The top's sessions read the partitions' views from the folder that the top is
+built with (``FLOW_WORK/manta_dre/views``, written by ``make partitions-views``).
+
+A target stops with an error when a database, GDS, netlist, extraction, sign-off
+configuration or, at the top, a partition view that it reads is missing, or when the
+extraction or the netlist is older than the database, and never rebuilds one, because
+the flow's rules for them would start a whole build. ``make handoff-cases`` shows both
+stops on bad inputs. Every file is named after the cell, so revision B's are
+``manta_dre.*`` as well, in their own folder. Each folder ends with ``SHA256SUMS``, and
+the GDS's sum can be compared with the one that the level's whole sign-off run recorded
+for its input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - How it is made
+   * - ``CELL.gds``
+     - layout
+     - A copy of the final GDS (``6_final.gds``). The top's holds the partitions' layouts. The kit's SRAM macros have no layout of their own, so their cells are empty.
+   * - ``CELL.lef``
+     - abstract
+     - Written by ``write_abstract_lef -bloat_occupied_layers`` from the final database, in the slow corner's session.
+   * - ``CELL_slow.lib``, ``CELL_typical.lib``, ``CELL_fast.lib``
+     - Liberty at SS, TT and FF
+     - Written by ``write_timing_model`` from the final database and extraction, one corner in each session, from the level's SDC without driving cells, by the partitions' own view script.
+   * - ``CELL.v``
+     - netlist
+     - A copy of the final netlist (``6_final.v``) as the flow writes it, without supply pins and without physical-only cells.
+   * - ``CELL_slow.spef``, ``CELL_typical.spef``, ``CELL_fast.spef``
+     - parasitics
+     - A copy of the final extraction (``6_final.spef``) for each corner.
+   * - ``CELL_func.sdc``, ``CELL_shift.sdc``
+     - constraints of each mode
+     - Each mode of the level's sign-off configuration is read as sign-off reads it (``SIGNOFF_MODE`` set) on the final database with all three corners, and written out by ``write_sdc``.
+   * - ``CELL_slow_port_clock.txt``, and the same at typical and fast
+     - port register insertion
+     - Written by the view script in each Liberty session: the count of the registers that the ports reach and their clock insertion from the clock pins (least, mean and largest).
+
+The kit has one set of RC rules, so the three SPEF files hold the same extraction,
+which is the one that the flow's final stage makes. For run L3's bank it matches the
+parasitics of the bank's whole sign-off run byte for byte but for the date line.
+
+The Liberty views are written in the flow's own constraint mode, in which the
+functional clock periods hold and ``scan_en`` and ``test_mode`` are free. That mode
+checks ``scan_en`` and ``test_mode`` for hold alone at the top, so they have hold arcs
+only, and ``rst_n`` and ``apb_presetn``, which have no hold check, have setup arcs only.
+Each view is written in a session with its corner alone, because with several corners
+loaded every view gets the slow corner's clock-to-output. Without the driving cells,
+no input arc carries a driver's delay. The arcs count from the ``clk`` and
+``apb_pclk`` pins, so they include the clock insertion.
+
+The committed SDC files compute the port budgets in the session, from the mean clock
+arrival on the layout, with a helper of the sign-off tool. The hand-off SDC files hold
+the result as plain commands: each port delay names the register nearest the mean at
+all three corners as its reference pin, and clocks are propagated. They name
+instances of the final netlist, so they serve a flat run with that netlist and its
+SPEF, and are written again with every new database. Times are in ps and capacitances
+in fF, the units of the kit's Liberty.
+
+Revision B
+----------
+
+Revision B is a script on the base's final routed database of the top, and its sign-off
+configuration holds the base's limits with the link budget tightened to 611 ps
+(Revision B, section What may change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Revision B
+   * - link input and output delay, ``func``
+     - 500 ps
+     - 611 ps, which leaves 465 ps inside
+   * - descriptor pins
+     - 324.204 to 376.044 um
+     - 404.076 to 455.916 um, same order and pitch
+   * - descriptor port buffers
+     - at their pins
+     - moved with their pins, with at most one repeater added on each net
+   * - descriptor port flip-flops
+     - as placed
+     - where the base placed them
+   * - logic from a link input that misses 611 ps
+     - as built
+     - resized and buffered up to its first register or clock gate
+   * - clock tree
+     - the base's
+     - unchanged, no clock cell added, removed, moved or resized
+   * - banks, ring partition and its pins, outline, other pins
+     - the base's
+     - unchanged
+   * - function
+     - the RTL
+     - the base's RTL, to be proved equivalent by its sign-off
+   * - views
+     - ``make handoff-manta_dre``
+     - ``make handoff-manta_dre_revb``
+
+Both revisions have the cell name ``manta_dre``, so a chip instantiates one of them.
+The scan chains, the power and the IR drop of revision B are to be taken from its own
+final run, which has not been made yet.
+
+What is not final
+-----------------
+
+- No level is signed off. The top of run F2 is open on setup and hold slack, slew,
+  clock slew and IR drop, and holds partitions (runs L3) that are open on IR drop and
+  slew (bank) and clock slew (ring).
+- The clock insertion, the port-register distances and the scan chain lengths are
+  those of run F2 and runs L3, and are to be filled from the final run with the new
+  top clock distribution.
+- The feed points and chip straps are to be filled from the new top power grid, and
+  the IR figures with them.
+- Revision B's views can be written only once its final database exists, and its pin
+  spans are the ECO script's, to be confirmed from that database.
+- Every slack, power and IR figure rests on the SRAM macros' typical-only views.

@@ -14,7 +14,7 @@ BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps --top-module $(BENCH_T
 # style warnings do not apply to the bench, and its clock delay is set at run time
 BENCH_LINT_FLAGS := -Wall -Wno-style -Wno-ZERODLY
 
-.PHONY: bench bench-build bench-lint model-test
+.PHONY: bench bench-build bench-lint bench-mutants model-test
 
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -58,3 +58,38 @@ bench-lint: | $(BENCH_DIR)
 
 model-test:
 	python3 -m pytest -q tests
+
+# Each case in tests/cases is a mutant of the sign-off draw written into the RTL, with
+# the bench run that must fail on it. The copies are built outside CI, a few minutes each.
+BENCH_MUTANTS := $(wildcard tests/cases/mutant_*.patch)
+
+bench-mutants: | $(BENCH_DIR)
+	@failed=0; \
+	for case in $(BENCH_MUTANTS); do \
+		name=$$(basename $$case .patch); \
+		copy=$(BENCH_DIR)/$$name; \
+		test=$$(sed -n 's/^run: //p' $$case | head -n 1); \
+		rm -rf $$copy; \
+		mkdir -p $$copy; \
+		cp -r rtl macros $$copy/; \
+		if ! patch -s -d $$copy -p1 < $$case; then \
+			echo "$$name: the case does not apply to the RTL"; \
+			failed=1; \
+			continue; \
+		fi; \
+		if ! $(MAKE) --no-print-directory bench-build BENCH_DIR=$$copy \
+			BENCH_RTL="$$(ls $$copy/rtl/*/*.sv $$copy/macros/models/*.sv | tr '\n' ' ')" > $$copy/make.log 2>&1; then \
+			echo "$$name: the bench does not build"; \
+			failed=1; \
+			continue; \
+		fi; \
+		timeout 300 $$copy/obj/V$(BENCH_TOP) +test=$$test +period_ns=$(BENCH_PERIOD) > $$copy/$$test.log 2>&1; \
+		if grep -q "BENCH FAIL" $$copy/$$test.log; then \
+			printf "%-16s caught  %s\n" $$name "$$(grep -m1 'BENCH FAIL' $$copy/$$test.log)"; \
+		else \
+			failed=1; \
+			printf "%-16s MISSED  %s\n" $$name "$$(grep -v '^- ' $$copy/$$test.log | tail -n 1)"; \
+		fi; \
+	done; \
+	[ -n "$(BENCH_MUTANTS)" ] || { echo "bench-mutants: no case in tests/cases"; failed=1; }; \
+	exit $$failed

@@ -2606,8 +2606,10 @@ module manta_dre_tb;
       wait_request(heads[k], 1, mark, 500, "head set READ");
       way_ring[k] = 40 + k;
     end
-    release_line(heads[0]);
-    wait_data_returned(heads[0], 200, "head set");
+
+    // the third read returns first, so that the fifth line does not take the first fill buffer
+    release_line(heads[2]);
+    wait_data_returned(heads[2], 200, "head set");
     wait_cycles(40);
 
     // a fifth head line finds every way taken by a head line or a pending read
@@ -2616,10 +2618,10 @@ module manta_dre_tb;
     mark = cycle;
     ring_enable(44);
     wait_request(heads[4], 1, mark, 500, "head set fifth READ");
-    for (int k = 1; k < 5; k++) begin
+    foreach (heads[k]) begin
       release_line(heads[k]);
     end
-    for (int k = 1; k < 5; k++) begin
+    foreach (heads[k]) begin
       wait_data_returned(heads[k], 200, "head set");
     end
     wait_cycles(40);
@@ -2692,8 +2694,9 @@ module manta_dre_tb;
   endtask
 
   // every ring in turn finds the set of its head line full of other rings' head lines,
-  // and reads the line again once at each interval tick
-  // INTERVAL is 32 (a tick every 512 cycles), so that the REREADs of sixty rings into
+  // and reads the line again once at each interval tick, while one more ring delivers
+  // lines that are held
+  // INTERVAL is 32 (a tick every 512 cycles), so that the REREADs of 59 rings into
   // one bank all leave between two ticks.
   task automatic race_unheld_heads();
     line_t base;
@@ -2705,11 +2708,16 @@ module manta_dre_tb;
       hold_head(60 + k, base + (line_t'(32'(k)) << 12), 2, "unheld heads holder");
     end
     wait_cycles(40);
-    for (int r = 0; r < 60; r++) begin
+    ring_configure(59, page_line(REGION_A, 59), 8);
+    ring_enable(59);
+    start_producer(59, 40, 16, 1'b0);
+    for (int r = 0; r < 59; r++) begin
       ring_configure(r, base + (line_t'(32'(4 + r)) << 12), 2);
       ring_enable(r);
     end
-    count_rereads(0, 60, "unheld heads");
+    count_rereads(0, 59, "unheld heads");
+    stop_producers();
+    wait_delivered(59, produced[59], 1000, "unheld heads, ring of held lines");
 
     // the holders give their ways to the next REREADs, then are refused in turn
     retire_rings(60, 4);
@@ -2802,6 +2810,233 @@ module manta_dre_tb;
     wait_drained(3000);
   endtask
 
+  // a ring disabled while it owes the READ of its head line starts its next session
+  // owing nothing, so the new head line, which cannot be held, is asked for by the one
+  // READ of the enable and afterwards only read again
+  task automatic race_owed_cleared();
+    line_t filler;
+    line_t head;
+    line_t set_line;
+    line_t unheld;
+    longint mark;
+    filler = REGION_D + 42'hE_2800;
+    head = REGION_D + 42'hE_0009;
+    set_line = REGION_D + 42'hE_4000 + line_t'(32'(4 * 11 + 1));
+    unheld = set_line + (line_t'(32'd4) << 12);
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    stall_on_filler(6, filler, "owed cleared");
+
+    // refetched head line dropped behind an old copy, as in the case before
+    ring_configure(38, head, 2);
+    ring_enable(38);
+    wait_data_returned(head, 300, "owed cleared");
+    for (int k = 0; k < 3; k++) begin
+      ring_configure(40 + k, head + line_t'(32'(4 * (k + 1))), 2);
+      ring_enable(40 + k);
+    end
+    wait_cycles(60);
+    mark = cycle;
+    write_descriptors(38, 4);
+    wait_request(head, 0, mark, 300, "owed cleared refetch");
+    wait_cycles(100);
+
+    // disabled while the READ is owed
+    retire_rings(38, 1);
+    credit_mode = 0;
+    wait_delivered(6, 4 * 48, 6000, "owed cleared filler ring");
+    retire_rings(6, 1);
+    retire_rings(40, 3);
+    wait_drained(3000);
+
+    // next session on a head line whose set holds four other head lines
+    for (int k = 0; k < 4; k++) begin
+      hold_head(44 + k, set_line + (line_t'(32'(k)) << 12), 2, "owed cleared holder");
+    end
+    wait_cycles(40);
+    ring_configure(38, unheld, 2);
+    mark = cycle;
+    ring_enable(38);
+    wait_request(unheld, 1, mark, 500, "owed cleared READ of the new head line");
+    wait_cycles(200);
+    if (requests_for(unheld, 1, mark) != 1) begin
+      fail($sformatf("owed cleared: %0d READ requests for the head line of a ring enabled again, expected one",
+                     requests_for(unheld, 1, mark)));
+    end
+    retire_rings(38, 1);
+    retire_rings(44, 4);
+    wait_drained(3000);
+  endtask
+
+  // a line that finds the line queue full takes the entry of a queued line that is to
+  // be dropped, so a head line that cannot be held is not dropped and read again
+  task automatic race_queue_replace();
+    line_t filler;
+    line_t set_line;
+    line_t first_old;
+    line_t disabled_line;
+    line_t second_old;
+    line_t unheld;
+    longint mark;
+    filler = REGION_D + 42'hF_2800;
+    set_line = REGION_D + 42'hF_4000 + line_t'(32'(4 * 11 + 1));
+    first_old = REGION_D + 42'hF_0009;
+    disabled_line = REGION_D + 42'hF_0012;
+    second_old = REGION_D + 42'hF_0017;
+    unheld = set_line + (line_t'(32'd4) << 12);
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+
+    // a set full of head lines, then the filler ring stalled
+    for (int k = 0; k < 4; k++) begin
+      hold_head(44 + k, set_line + (line_t'(32'(k)) << 12), 2, "queue replace holder");
+    end
+    wait_cycles(40);
+    stall_on_filler(6, filler, "queue replace");
+
+    // behind the stall an old head line, a line of a disabled ring and another old head line
+    // The last two return back to back, so that the line to be dropped is not at the tail.
+    ring_configure(40, first_old, 2);
+    ring_enable(40);
+    wait_data_returned(first_old, 300, "queue replace");
+    ring_configure(41, disabled_line, 2);
+    held_lines[disabled_line] = 1'b1;
+    mark = cycle;
+    ring_enable(41);
+    wait_request(disabled_line, 1, mark, 500, "queue replace READ of the disabled ring");
+    ring_configure(42, second_old, 2);
+    held_lines[second_old] = 1'b1;
+    mark = cycle;
+    ring_enable(42);
+    wait_request(second_old, 1, mark, 500, "queue replace READ of the second old head line");
+    ring_disable(41);
+    wait_cycles(20);
+    release_line(disabled_line);
+    release_line(second_old);
+    wait_data_returned(second_old, 100, "queue replace");
+    wait_cycles(40);
+
+    // the head line that cannot be held finds the queue full
+    ring_configure(43, unheld, 2);
+    mark = cycle;
+    ring_enable(43);
+    wait_request(unheld, 1, mark, 500, "queue replace READ of the head line that cannot be held");
+    wait_cycles(200);
+    if (requests_for(unheld, 1, mark) != 1) begin
+      fail($sformatf("queue replace: %0d READ requests for a head line that found the line queue full with a line to be dropped, expected one",
+                     requests_for(unheld, 1, mark)));
+    end
+
+    // credits back
+    credit_mode = 0;
+    wait_delivered(6, 4 * 48, 6000, "queue replace filler ring");
+    retire_rings(6, 1);
+    retire_rings(40, 8);
+    wait_drained(3000);
+  endtask
+
+  // the set of the head set case, at the end of the run: four lines read as head lines
+  // and released, then four more head lines, which take every way of the set
+  task automatic race_head_refill();
+    line_t base;
+    logic hit;
+    logic pending;
+    longint mark;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    base = REGION_D + 42'h7_0000 + line_t'(32'(4 * 13 + 1));
+    for (int k = 0; k < 4; k++) begin
+      hold_head(51 + k, base + (line_t'(32'(11 + k)) << 12), 2, "head refill");
+    end
+    retire_rings(51, 4);
+    for (int k = 0; k < 4; k++) begin
+      hold_head(55 + k, base + (line_t'(32'(15 + k)) << 12), 2, "head refill");
+    end
+    wait_cycles(40);
+    mark = cycle;
+    for (int k = 0; k < 4; k++) begin
+      write_descriptors(55 + k, 4);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_response(ring_base[55 + k], mark, 200, "head refill doorbell", hit, pending);
+      if (!hit || pending) begin
+        fail($sformatf("head refill: write to head line %h, read into a set of released lines, answered hit %0d pending %0d",
+                       ring_base[55 + k], hit, pending));
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_delivered(55 + k, 4, 1000, "head refill descriptors");
+    end
+    retire_rings(55, 4);
+    wait_drained(3000);
+  endtask
+
+  // a window FETCH that meets a snooped head line of its set, which waits for its
+  // refetch, installs a line that is no head line, so later head lines of the set evict
+  // it
+  task automatic race_pending_window();
+    line_t head;
+    line_t window_line;
+    longint mark;
+    logic hit;
+    logic pending;
+
+    // an empty cache, so that the lines below take the lowest free way of their set
+    wait_drained(3000);
+    clk_reset_pulse(40);
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    head = REGION_D + 42'h11_0000 + line_t'(32'(4 * 13));
+    hold_head(56, head, 2, "pending window head line");
+    wait_cycles(40);
+
+    // The snoop is swept over the cycles in which the FETCH of the enable reaches the
+    // bank, about 20 cycles after the access starts, because it must meet the FETCH there.
+    for (int offset = 16; offset < 28; offset++) begin
+      window_line = head + (line_t'(32'(offset)) << 12);
+      apb_write(ADDR_CTRL, 32'h0000_0401);
+      ring_configure(55, window_line - 1, 2);
+      @(negedge apb_pclk);
+      fork
+        ring_enable(55);
+        begin
+          wait_cycles(offset);
+          snoop_queue.push_back('{line: head, from_producer: 1'b0, burst: 1'b0});
+        end
+      join
+      wait_data_returned(window_line, 500, "pending window FETCH");
+      wait_cycles(30);
+      ring_disable(55);
+      wait_cycles(60);
+      ring_draining[55] = 1'b0;
+
+      // the head line snooped once more, so that its refetch is the last install
+      mark = cycle;
+      snoop_queue.push_back('{line: head, from_producer: 1'b0, burst: 1'b0});
+      wait_request(head, 0, mark, 300, "pending window refetch of the head line");
+      wait_cycles(40);
+    end
+
+    // three head lines read into the set, each of which must find a victim
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    for (int k = 0; k < 3; k++) begin
+      hold_head(49 + k, head + (line_t'(32'(1 + k)) << 12), 2, "pending window set fill");
+    end
+    wait_cycles(40);
+    mark = cycle;
+    for (int k = 0; k < 3; k++) begin
+      write_descriptors(49 + k, 4);
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_response(ring_base[49 + k], mark, 200, "pending window doorbell", hit, pending);
+      if (!hit || pending) begin
+        fail($sformatf("pending window: write to head line %h, read into a set of one head line and window lines, answered hit %0d pending %0d",
+                       ring_base[49 + k], hit, pending));
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_delivered(49 + k, 4, 1000, "pending window descriptors");
+    end
+    retire_rings(49, 8);
+    wait_drained(3000);
+  endtask
+
   task automatic run_races();
     power_on();
     latency_min = 8;
@@ -2818,9 +3053,13 @@ module manta_dre_tb;
     race_eviction();
     race_disable_queued();
     race_server_owed_read();
+    race_owed_cleared();
+    race_queue_replace();
     race_owed_read();
     race_head_request();
     race_last_buffer();
+    race_head_refill();
+    race_pending_window();
     wait_drained(3000);
     finish_pass();
   endtask

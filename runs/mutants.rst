@@ -1,0 +1,409 @@
+Mutant survivors
+================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each level,
+from the RTL as Yosys reads it, and the top-level bench must fail on each one. The draw
+follows the text of the RTL, so it was the same before and after this work, which
+changed only the testbench. This record takes every survivor of the last draws and
+names the bench phase that now fails on it, or gives the reason why none does.
+
+Each survivor was read in the mutated netlist of its draw. A scratch copy of the bench,
+with a trace of every output port added, was then built on that netlist, and each of
+the twelve runs was compared cycle by cycle with the same run without the mutant.
+Survivors whose traces never differ were analysed for equivalence. For the others the
+first differing cycle showed what the mutant does, and a check was written from the
+Manta-DRE interface for the rule that it breaks. Every new check was seen to fail on
+its mutant in the mutated netlist of the draw, five of them also with the mutant
+written into a copy of the RTL, and to pass on the unchanged design.
+
+New checks
+----------
+
+All of them are in the bench run ``races``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Change
+     - Rule checked
+   * - head set
+     - the read of the third of the four head lines returns first, so that the fifth head line takes another fill buffer
+     - a head line that cannot be held is read again every ``INTERVAL`` x 16 cycles (Manta-DRE interface, section Rings)
+   * - unheld heads
+     - ring 59 delivers lines that are held while the re-reads of rings 0 to 58 are counted
+     - each ring reads its own head line again until a copy of that line arrives held, whatever other rings deliver
+   * - owed cleared (new)
+     - ring 38 is disabled while it owes the READ of its refetched head line, then enabled on a head line whose set holds four other head lines
+     - the enable asks for the new head line with one READ, and afterwards it is only read again (Manta-DRE specification, section Ring partition)
+   * - queue replace (new)
+     - behind a stalled line queue wait two old head lines and a line of a disabled ring, then a head line that cannot be held arrives
+     - a line that finds the queue full takes the entry of a queued line that is to be dropped, so the head line is asked for once
+   * - head refill (new)
+     - at the end of the run, four head lines are read into the set of the head set case and released, then four more
+     - a line that is no longer a head line is a victim (Manta-DRE specification, section Addresses and cache organization), so the four new head lines are held and a write to each is a doorbell
+   * - pending window (new)
+     - after a reset of the ``clk`` domain, the snoop of a head line is swept, one cycle a step, across the window FETCH of another ring into the same set
+     - a window line is installed without the head flag, so three later head lines of the set all find a victim, are held, and a write to each is a doorbell
+
+The run ``races`` grew from 89 us to 113 us of simulated time, and the twelve runs
+together from 191 us to 215 us (13%). The bench's watchdog stops a run at 120 us, so
+``races`` now keeps only 7 us of it. In the bench runs of the mutant checks the twelve
+runs took 3.8 s and 5.9 s of wall time before and 4.5 s and 6.3 s after, at
+``dre_ring`` and ``dre_bank``. Each mutant check took about as long as before (table
+below), since most of its time goes to the proofs and to building the mutated netlist,
+so CI, which runs the three levels side by side, is longer by well under a minute.
+
+The mutants that the new checks catch are kept in ``tests/cases`` as patches of the RTL
+(``mutant_top_94``, ``mutant_top_106``, ``mutant_bank_1``, ``mutant_ring_20``,
+``mutant_ring_94``), each with the run that must fail on it, and ``make bench-mutants``
+builds the bench on a patched copy of the RTL for each and checks that the run fails.
+Mutant 20 of the bank draw, an inverted bit of a Yosys cell with no single line of RTL
+behind it, was shown on the mutated netlist of the draw only.
+
+Results
+-------
+
+Each level was run alone with ``signoff run signoff/LEVEL.toml --only mutants -j 3``, on
+the same RTL as the runs before (runs M1 to M3 here, with the final bench). The figures
+before come from the last runs of the mutant check on the earlier bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - All modules, after
+     - Control logic, before
+     - Control logic, after
+     - Check time, before
+     - Check time, after
+     - Run
+   * - ``manta_dre``
+     - 27 of 30
+     - 27 of 30
+     - 16 of 20
+     - 18 of 20
+     - 888 s
+     - 765 s
+     - M3
+   * - ``dre_bank``
+     - 26 of 30
+     - 28 of 30
+     - 15 of 20
+     - 15 of 20
+     - 414 s
+     - 400 s
+     - M2
+   * - ``dre_ring``
+     - 28 of 30
+     - 29 of 30
+     - 18 of 20
+     - 19 of 20
+     - 269 s
+     - 268 s
+     - M1
+
+.. code-block:: text
+
+   M1  PASS  mutants      2 of 2 items passed, 268 s
+   M1        all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   M1        control pass 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   M2  PASS  mutants      2 of 2 items passed, 400 s
+   M2        all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   M2        control pass 75 % (at least 70), 15 of 20 caught (1 others proved equivalent, 1 set aside)
+   M3  PASS  mutants      2 of 2 items passed, 765 s
+   M3        all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   M3        control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The mutants caught now all fail in ``races``:
+
+.. code-block:: text
+
+   manta_dre 94   BENCH FAIL head set: a head line that cannot be held was read again 0 times in 640 cycles, expected 10
+   manta_dre 106  BENCH FAIL unheld heads: ring 54 read its head line 168f017a01e again 0 times in 1024 cycles, expected 2
+   dre_bank 1     BENCH FAIL pending window: write to head line 168f01d1034, read into a set of one head line and window lines, answered hit 0 pending 1
+   dre_bank 20    BENCH FAIL head refill: write to head line 168f0142035, read into a set of released lines, answered hit 0 pending 0
+   dre_ring 20    BENCH FAIL owed cleared: 2 READ requests for the head line of a ring enabled again, expected one
+   dre_ring 94    BENCH FAIL queue replace: 8 READ requests for a head line that found the line queue full with a line to be dropped, expected one
+
+Survivors at the top level
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Before
+     - After
+     - Phase or reason
+   * - 7
+     - ``dre_secded_decode.sv:56``, ``u_bank3``, code 2
+     - ``~single_error`` inverted in ``uncorrectable``
+     - survived
+     - survived
+     - equivalent (E1)
+   * - 8
+     - ``dre_bank_fill_buffers.sv:178``, ``u_bank3``
+     - ``request_sent`` set in every busy cycle
+     - survived
+     - survived
+     - equivalent (E2)
+   * - 30
+     - ``dre_sync.sv:14``, ``u_reset.u_clk_reset_echo_to_clk``
+     - ``sync_out`` stuck at 1
+     - survived
+     - survived
+     - equivalent under the reset rules (E3)
+   * - 91
+     - ``dre_bank_tag_pipe.sv:200``, ``u_bank3``
+     - ``lookup_op == OP_COMMIT`` inverted in ``commit_frees``
+     - survived
+     - survived
+     - timing only (T1)
+   * - 94
+     - ``dre_bank_fill_buffers.sv:156``, ``u_bank1``
+     - ``buffer_has_way`` of buffer 2 loaded only in reset
+     - survived
+     - caught
+     - head set
+   * - 97
+     - ``dre_ring_config.sv:128``
+     - ``enable_now`` stuck at 0 in ``ring_clear``
+     - survived
+     - survived
+     - not reached (N1)
+   * - 106
+     - ``dre_ring_marks.sv:88``, ring 54
+     - ``seen && last_hit`` stuck at 1 for ``reread_mark``
+     - survived
+     - caught
+     - unheld heads
+
+Survivors at ``dre_bank``
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Before
+     - After
+     - Phase or reason
+   * - 1
+     - ``dre_bank_tag_pipe.sv:439``
+     - match of the refetch item stuck at 1 for ``allocate_head``
+     - survived
+     - caught
+     - pending window
+   * - 10
+     - ``dre_secded_decode.sv:50``, code 2
+     - bit 0 of the constant ``8'h40`` inverted in the check-bit compare
+     - survived
+     - survived
+     - equivalent (E1)
+   * - 20
+     - ``dre_bank_line_state.sv``, ``head_rise``
+     - bit 55 (set 13, way 3) of an AND inverted
+     - survived
+     - caught
+     - head refill
+   * - 22
+     - ``dre_bank_tag_pipe.sv:374``
+     - match of the snoop item inverted for ``head_off``
+     - survived
+     - survived
+     - equivalent (E4)
+   * - 93
+     - ``dre_bank_tag_pipe.sv:497``
+     - ``!(|hit_valid)`` stuck at 1 in ``response_pending``
+     - survived
+     - survived
+     - equivalent (E5)
+   * - 94
+     - ``dre_bank_tag_pipe.sv:193``
+     - ``lookup_valid`` stuck at 0 in ``refetch_busy``
+     - survived
+     - survived
+     - order only (T2)
+   * - 96
+     - ``dre_bank_data_array.sv:216``
+     - ``check_enable`` stuck at 1 in the install and idle branches
+     - survived
+     - survived
+     - equivalent (E6)
+   * - 98
+     - ``dre_bank_tag_pipe.sv:193``
+     - ``lookup_op == OP_REFETCH`` inverted in ``refetch_busy``
+     - survived
+     - survived
+     - timing and order only (T2)
+   * - 108
+     - ``dre_bank_fill_buffers.sv:154``
+     - ``committed[1]`` stuck at 0
+     - survived
+     - survived
+     - not reached (N2)
+
+Survivors at ``dre_ring``
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+     - Before
+     - After
+     - Phase or reason
+   * - 20
+     - ``dre_ring_marks.sv:74``, ring 38
+     - reset and ring clear of ``read_owed`` stuck at 0
+     - survived
+     - caught
+     - owed cleared
+   * - 27
+     - ``dre_ring_marks.sv:70``, ring 27
+     - ``tail_missing`` term stuck at 1 in ``dropped``
+     - survived
+     - survived
+     - timing only (T3)
+   * - 94
+     - ``dre_ring_line_queue.sv:173``
+     - ``!replace_found`` stuck at 1 in ``full``
+     - survived
+     - caught
+     - queue replace
+   * - 101
+     - ``dre_ring_line_queue.sv:215``
+     - ``!head_known[k]`` stuck at 1 in ``head_load``
+     - survived
+     - survived
+     - timing only (T4)
+
+Equivalent survivors
+--------------------
+
+No trace of these differs from the design in any run.
+
+E1 (top 7, bank 10). The decoder of code 2 checks data bits [191:128] of each half line
+against their check bits. Every install writes the check bits computed from the data it
+writes, and only installed ways are read, so the syndrome can be nonzero only for a
+stored bit that was changed. The only change the ports can make is ``ECC_INJECT``, which
+flips data bits 0 and 1, in code 0. The syndrome of code 2 is therefore always zero. Then
+``uncorrectable`` is 0 with ``single_error`` either way, and the check-bit compare
+against ``8'h41`` in place of ``8'h40`` is false like the one it replaces.
+
+E2 (top 8). A fill buffer's read request is sent in the cycle after the buffer is
+allocated. The bank holds four read-request credits for its four fill buffers, the top
+returns a credit when it sends the request on ``lnk_rd_req``, and the data that frees a
+buffer comes only after that, so a newly allocated buffer always finds a credit.
+Allocations come from the lookup stage, one per cycle, so two buffers never wait for
+the request port together. The flag is therefore 1 from the second busy cycle on, with
+or without the mutant.
+
+E3 (top 30). The echo reaches the ``clk`` side at most 36 ns after ``rst_n`` falls (two
+``clk`` edges to the synchronized reset, one to the level, two ``apb_pclk`` edges across,
+one for the echo and two ``clk`` edges back), and it stays 1 while the level is 1. The
+level is cleared only at the first edge after the synchronized reset ends, and the
+Manta-DRE interface (section Resets) requires ``rst_n`` to stay low for at least 40 ns,
+so the echo is already 1 there. Only a shorter ``rst_n`` pulse, whose outcome is not
+specified, tells the two apart, so no test applies one.
+
+E4 (bank 22). In the multiplexer of ``head_off`` the snoop item is the last choice, so
+inverting its match changes ``head_off`` only for a snoop (from ``corrupt`` to 0) and
+for a refetch (from 0 to ``corrupt``). ``corrupt`` is a valid way whose tag entry fails
+its parity. Every entry is written at install with the parity of its tag, and ``valid``
+is set only by that install, so ``corrupt`` is always 0.
+
+E5 (bank 93). The two differ only when a snoop finds a valid tag and a fill buffer
+that still answers lookups for the same line. A buffer stops answering at the edge of
+its commit, the edge that sets ``valid``. A ring request allocates a buffer only after
+it missed the tags and the buffers, and a refetch only for a pending way, whose
+``valid`` is 0. No line is valid while a buffer answers for it, so both give hit
+without pending.
+
+E6 (bank 96). The mutant enables the check-bit macro in idle cycles with the write
+enable, address and data of the last command. After an install that rewrites the row
+just written with the check bits it already holds, and after a ring read it reads the
+same row again, into registers that take the same value. A row changes only in the
+third cycle of an install, which also sets the address, so no row takes another value.
+At power-up the first command comes before any row is read.
+
+Survivors that differ only in timing
+------------------------------------
+
+T1 (top 91). A refetch is tried while no fill buffer is free whenever another
+operation is in the lookup stage, finds none and stays pending. Refetch requests leave
+up to one cycle later (in ``single_ring`` at cycle 1240 instead of 1239), in the same
+order and number. The specification gives no cycle for a refetch.
+
+T2 (bank 94 and 98). A second refetch can be loaded while the first is in the lookup
+stage, from the candidate chosen before the round-robin pointer moved. It is either a
+second try of the same line, which finds the way no longer pending, or a line of a
+lower set that became pending in those two cycles, taken ahead of a pending line of a
+higher set (in ``workload`` bank 0 refetches set 1 before set 3 at cycle 1930). Mutant 98
+also holds refetches back while other operations are in the lookup stage. Each line is
+still refetched once, after its response, and no descriptor changes. The ports learn
+that a line is pending only from its response, three or more cycles after the bank
+knows it, so the round-robin order within such a window cannot be checked at the ports.
+
+T3 (ring 27). Ring 27 sends the READ that it owes at once. The request meets the queued
+copy of the head line and is owed again, so the READ leaves when the copy leaves,
+three cycles later than in the design. In a trial bench that ran the case of the owed
+READ on ring 27 it left at cycle 81819 instead of 81816, and ``single_ring`` on ring 27
+still sustained one descriptor per cycle. The specification gives no cycle for it.
+
+T4 (ring 101). A line that enters the line queue at the edge of an update of its ring,
+behind a line of another ring, takes its head from the context read, which is one
+update old. At the front it is then not the head, is dropped and read again from the
+cache (in ``many_rings`` four descriptors of ring 18 leave later, and the output is
+idle in cycle 8085). No descriptor is lost, repeated or reordered. The specification
+bounds latency only with empty queues, and the sustained workloads never meet such a
+line.
+
+Survivors not reached
+---------------------
+
+N1 (top 97). The marks of a ring are cleared when it is disabled, and are set while it
+is disabled only by a check or extraction of its line that was already under way in
+the cycle of the disable. Only then does the missing clear at the next enable leave a
+mark, and it shows at the ports only if the new head line cannot be held. No phase
+times a disable to the cycle, and no run differs.
+
+N2 (bank 108). Fill buffer 1 never records its commit. That shows only when its line is
+installed before the line output register has sent it, which needs a ring read from
+the cache to hold the register when the data arrives. The buffer then installs the line
+again until it is sent, and a snoop in those few cycles leaves the line valid after its
+hit. No run differs.
+
+No ``[mutants] keep`` entry is proposed for the equivalent survivors, because such an
+entry exempts a whole module, and ``dre_secded_decode``, ``dre_bank_fill_buffers``,
+``dre_sync``, ``dre_bank_tag_pipe`` and ``dre_bank_data_array`` all carry mutants that
+the bench catches.
+
+What was not done
+-----------------
+
+Besides the seven equivalent survivors, seven are not answered: top 91 and 97, bank 94,
+98 and 108, ring 27 and 101.
+Two attempts were dropped. For bank 1, a first phase held every fill buffer of bank 0
+and freed them so that a window FETCH into the set of a pending head line would take a
+buffer. The waiting request retried in the cycle in which each buffer came free, failed,
+and left the buffer to the refetch, so it never took one while the line was pending.
+The phase kept instead times the snoop against the FETCH with every buffer free. For
+ring 101, a burst with two lines of one ring behind lines of two other rings did not
+give its 16 descriptors in 16 cycles on the design itself (it took 25), so no such
+rule holds for it.
+
+Only the mutant check was run at each level. It runs every bench run without a mutant
+first, and all twelve passed at each level. The bench, coverage, lock and design
+groups were not run on their own, and coverage was not measured again. ``make bench``
+passed its twelve runs on the unchanged design, built with ``--output-groups 12`` and
+``-O0`` in place of the default compile, whose single large file had not finished in
+15 minutes. ``make ci`` was not run.

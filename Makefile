@@ -6,6 +6,8 @@ all: test
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/signoff.mk
+-include eco/revb.mk
 -include dft/dft.mk
+-include flow/handoff.mk
 
 test: bench-lint model-test

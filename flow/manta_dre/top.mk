@@ -53,10 +53,18 @@ manta_dre-route: manta_dre-cts
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
 
-# the timing fix on the routed wires
+# the last misses on the routed wires, with the taps balanced again on the extraction
+ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(abspath $(TOP_WORK))/views/dre_bank_typical.lib $(abspath $(TOP_WORK))/views/dre_ring_typical.lib'
 manta_dre-eco: manta_dre-route
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" ECO_STEP=extract RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/manta_dre/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	for attempt in 2 3; do \
+	  test -f $(TOP_RESULTS)/5_eco_retry.odb || exit 0; \
+	  $(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=route ECO_ATTEMPT=$$attempt \
+	    RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route$$attempt run || exit 1; \
+	done; \
+	test ! -f $(TOP_RESULTS)/5_eco_retry.odb
 
 # final database, extraction, GDS with the partitions' layouts, summary and picture
 manta_dre-gds: manta_dre-eco
@@ -113,7 +121,7 @@ check-floorplan-case:
 # Three groups run side by side, each step logged under build/ci: the quick checks,
 # the function sign-off of each level (bench, coverage and mutants, the longest), and
 # the bank's flow through placement with the early sign-off of every level.
-CI_QUICK = model-test bench-lint check-floorplan-case signoff-cases four-state four-state-case
+CI_QUICK = model-test bench-lint check-floorplan-case signoff-cases four-state four-state-case check-eco-budget-case handoff-cases
 CI_FUNCTION = signoff-function-manta_dre signoff-function-dre_bank signoff-function-dre_ring
 CI_FLOW = dre_bank-place check-floorplan-dre_bank dre_bank-early dre_ring-early-netlist manta_dre-early-netlist
 CI_STEPS = $(CI_QUICK) $(CI_FUNCTION) $(CI_FLOW)

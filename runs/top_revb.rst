@@ -1,0 +1,200 @@
+Revision B trial on run F2
+==========================
+
+The revision B script was run on a copy of run F2's final database of the top, with
+the partitions of runs L3, at three and four threads, to prove it before the final base
+exists. F2 itself misses timing (its pending rows), so the trial is judged by what
+revision B changes: the link ports' slack at both budgets, the descriptor outputs'
+slack, the ``[frozen]`` figures and the added and moved cells. The detailed route of
+the trial did not finish in the time given to it, so no routed database, extraction,
+GDS or sign-off timing of revision B exists yet.
+
+Link budget on the base
+-----------------------
+
+``make manta_dre_revb-link-budget`` on F2's extraction (one session per corner and SDC,
+about a minute each) found that only the two ready inputs miss 611 ps::
+
+    [INFO FLW-0982] manta_dre_revb   lnk_snp_rsp  input   slow  setup     -39.2 ps     2 of    3 endpoints missed  lnk_snp_rsp_ready to u_snoop.lnk_snp_rsp_valid$_SDFFE_PP0P_/D
+    [INFO FLW-0982] manta_dre_revb   lnk_rd_req   input   slow  setup     -67.8 ps     2 of    3 endpoints missed  lnk_rd_req_ready to u_read_request.u_port_gate.cell/ENA
+
+Each ready pin reaches its port's clock gate and valid register through its input
+buffer (a BUFx2 driving 26 fF of wire, 178 ps of slew), a NOR or OR gate and a long
+wire. The gate's enable is checked against the gate's own clock, 183 ps ahead of the
+registers' mean at SS. The other link groups keep 76 ps or more at 611 ps, and hold
+does not change, since the minimum delay stays 0. The full table is in the revision B
+document.
+
+Script faults found on the way
+------------------------------
+
+The first three attempts stopped before routing, each on a fault of the script, and
+each took under three minutes. ``all_fanout`` is not a command of this OpenROAD, so the
+fanout of a late input is now walked in the database. A placement estimate taken ahead
+of the extraction gave ``EST-0104 inconsistent parasitics state`` in ``repair_design``,
+so the link repair now runs on the extraction alone, and the placement estimate is
+taken only for the descriptor repair after it. The setup repair stopped with
+``ODB-0373 Attempt to connect iterm to dont_touch net`` when it cloned a gate whose
+other inputs stay dont_touch, so gate cloning and pin swaps are left out.
+
+The edit
+--------
+
+The fourth and fifth attempts made the same edit, in about five minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0965] Link inputs over the 611 ps budget: lnk_rd_req_ready lnk_snp_rsp_ready; 20 cells in their fanout may be repaired.
+   [INFO RSZ-0051] Resized 10 instances: 3 up, 0 up match, 0 down, 7 VT
+   [INFO FLW-0971] lnk_rd_req_ready after the repair: setup 1.3 ps to u_read_request.u_port_gate.cell/ENA
+   [INFO FLW-0971] lnk_snp_rsp_ready after the repair: setup 3.1 ps to u_snoop.lnk_snp_rsp_valid$_SDFFE_PP0P_/D
+   [INFO FLW-0961] 136 descriptor pins move 79.872 um east (208 pitches of 0.384 um).
+   [INFO FLW-0964] 136 descriptor port buffers move with their pins.
+   [INFO FLW-0970] Design repair added 0 cells.
+   [INFO FLW-0966] Revision B added 0, moved 137 and resized 7 cells, and routes 285 nets again. Moved besides the port buffers: input611
+
+The repair upsized both ready inputs' buffers (``input611`` and ``input663`` to BUFx3)
+and swapped the gates and wire buffers behind them to SLVT. No repeater was needed on
+the descriptor nets on the placement estimate. The link repair reached only +1.3 and +3.1 ps on the extraction,
+because ``repair_timing`` leaves an endpoint once it meets the margin, which was 0. The
+script now repairs these paths to 10 ps past zero. Its edit was run once more up to
+the edited database, at one thread, and stopped there:
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 14 instances: 7 up, 0 up match, 0 down, 7 VT
+   [INFO FLW-0971] lnk_rd_req_ready after the repair: setup 13.2 ps to u_read_request.lnk_rd_req_valid$_SDFFE_PP0P_/D
+   [INFO FLW-0971] lnk_snp_rsp_ready after the repair: setup 11.0 ps to u_snoop.lnk_snp_rsp_valid$_SDFFE_PP0P_/D
+   [INFO FLW-0966] Revision B added 0, moved 138 and resized 7 cells, and routes 285 nets again. Moved besides the port buffers: input663, input611
+
+Both edited and globally routed databases (``5_eco_retry.odb``) were judged as they
+stood before detailed routing, by the budget check, by the link budget on the placement
+estimate against the base on the same estimate, and by sign-off checks at one job. The
+first got ``--only frozen`` (pass, 127 s) and ``--only equiv`` (pass, 43 s). The second,
+from the script as it now stands, got ``frozen,equiv``, then
+``sdc,constrained,exceptions``, then ``structure,placement,macros,grid`` and last
+``crossings``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       5 of 5 items passed, 122 s
+   PASS  exceptions   3 of 3 items passed, 1227 s
+   PASS  constrained  19 of 19 items passed, 1228 s
+   PASS  sdc          21 of 21 items passed, 1229 s
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 154 s
+   PASS  placement    4 of 4 items passed, 158 s
+   PASS  macros       11 of 11 items passed, 165 s
+   PASS  crossings    12 of 12 items passed, 86 s
+   pass  eco_budget/top/added_moved: 0 added and 138 moved of 25781 cells, 0.54% (at most 3%, 773 cells); 7 resized, 0 removed
+   pass  eco_budget/ring/added_moved: 0 added and 0 moved, the ring partition is the base's
+
+The first database had 137 cells moved, without ``input663``. The ``sdc`` check holds
+revision B's SDC to the tighter link entry of its configuration.
+
+The ``[frozen]`` items ports, logic, clock_tree, pin_order and outline each had 0
+changes, so the order check accepts the descriptor group moved along its edge, and no
+``except`` is needed. Its figures, without and with the margin: cells_added 0 and 0,
+cells_removed 0 and 0, cells_resized 7 and 7, cells_moved 137 and 138, nets_rerouted
+285 and 285 (the nets whose wires the script destroyed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, placement estimate
+     - Base at 500 ps (ps)
+     - Base at 611 ps (ps)
+     - Revision B, no margin (ps)
+     - Revision B, 10 ps margin (ps)
+   * - ``lnk_snp_rsp_ready`` setup, SS
+     - +57.9
+     - -53.1
+     - -6.7
+     - +3.1
+   * - ``lnk_rd_req_ready`` setup, SS
+     - +65.6
+     - -45.4
+     - +13.0
+     - +12.3
+   * - other link groups setup, SS
+     - +216.9 or more
+     - +105.9 or more
+     - unchanged
+     - unchanged
+   * - descriptor outputs setup at 555 ps, SS
+     - +282.2
+     - +282.2
+     - +124.3
+     - +124.3
+   * - ``dsc_credit`` setup at 555 ps, SS
+     - +206.0
+     - +206.0
+     - +127.3
+     - +127.3
+   * - ``lnk_snp_rsp_ready`` hold, FF
+     - +4.8
+     - +4.8
+     - -4.6
+     - -7.7
+   * - ``lnk_rd_req_ready`` hold, FF
+     - +4.5
+     - +4.5
+     - -5.3
+     - -5.2
+
+On F2's extraction the same base paths read -39.2 and -67.8 ps at setup and +25.9 and
++28.0 ps at hold, so the estimate is 14 ps pessimistic on the first and 22 ps
+optimistic on the second, and 21 and 24 ps pessimistic on hold. The descriptor outputs
+lose 158 ps on the estimate, where the inverter after each flip-flop now drives 80 um
+of wire (``_20739_``, INVx1, 14.4 fF, 192 ps of slew, 148.5 ps against 35.0). The plan
+allowed about 40 ps for it. They keep 124 ps on the estimate, and the routed extraction
+was not read.
+
+The route
+---------
+
+The first session of the detailed route stopped 16 minutes into its first pass, in
+both attempts, with DRT-1231 on a pin that the ECO had not touched, the scan enable of
+a read-request flip-flop at (307.0, 217.6) um, 100 um from the nearest moved cell::
+
+    [ERROR DRT-1231] Pin u_read_request.g_bank\[3\].g_slot\[0\].entry\[4\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0960] Attempt 1: pin ... had no access point. 30 nets on and around ... lost their wires ..., and attempt 2 routes again in a new session.
+
+The second session routed past that pin, and its first pass reached 80% of the die
+(461 violations open) in 53 minutes at four threads, the rest being the crowded north
+strip. There the kernel stopped it for want of memory (14 GB, on a machine shared with
+two other detailed routes of 12 and 14 GB), and the edited database was lost with it.
+The script now writes the edited database before each detailed route and removes it
+only after the last, and the make target routes it again in a new session however the
+previous one ended. The fifth attempt, at three threads, met the same DRT-1231, and its
+second session had reached 90% of the first pass (487 violations open) after 71
+minutes when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Stopped at
+     - Time
+   * - 1 to 3
+     - script faults, before routing
+     - under 3 minutes each
+   * - 4
+     - DRT-1231 (first session), out of memory at 80% of the first pass (second)
+     - 82 minutes
+   * - 5
+     - edit in 5 minutes, DRT-1231 after 16 minutes (first session), 90% of the first pass (second)
+     - routing after 110 minutes
+
+Not done
+--------
+
+The trial has no routed database, so the fill, the final report and extraction, the
+GDS merge, the hand-off views and the sign-off's timing, routing, DRC and LVS of
+revision B were not run, and the link slack after routing is not known. The margin
+of 1 to 3 ps that the trial's link repair left on the extraction is thin, and the
+10 ps margin that the script now asks for was run only up to the edited database. Hold on the two ready inputs
+reads 5 to 8 ps short on the placement estimate, which was 21 and 24 ps pessimistic
+on the base, and was not read on an extraction after the edit. The script's own hold test
+on the base's extraction, which asks for 8 ps, did not call for a repair.

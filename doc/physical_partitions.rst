@@ -23,7 +23,13 @@ than about 14 um between a macro and the edge gets no tap cell. At the south edg
 bank's data macros start at 2.16 um, the first point of the macro grid, and the two rows
 under them run the full width, so they keep their taps.
 
-Utilization counts standard cells, taps and macros over the core.
+Utilization counts standard cells, taps and macros over the core. The targets, 52% for
+the bank and 50% for the ring partition, apply to the placed partition
+(``3_place.odb``), before the clock tree and the hold repair, and
+``scripts/check_floorplan.py`` holds the placed figure within 1 point of its target. On
+a routed database, which carries the tree and the repairs on top, the script only
+requires that the figure is not more than 1 point under the target. The routed figures
+are recorded beside the placed ones (see the results below).
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +146,8 @@ The bank sets the macro straps 1.08 um apart (``MACRO_STRAP_PITCH``). Its tag ma
 are 6.08 um wide, so the common pitch gave each only two or three M5 straps, and run L3
 dropped 2.11% at them against 1.5%. The bank also repairs slew 10% inside the limit
 (``SLEW_MARGIN``), because run L3's extraction read 5 pins up to 0.331 ns after the
-flow had met 0.32 ns on the global route's estimate. No finished run has these two
-settings yet.
+flow had met 0.32 ns on the global route's estimate. Run L4 was the first with both,
+and closed the drop (0.95%) and the slew.
 
 Scan chains
 ~~~~~~~~~~~
@@ -246,6 +252,19 @@ repeaters on the sites that are free, and its estimate is the least certain. The
 input delay is 20 ps, the top flip-flop's clock-to-output at FF less a margin, and the
 minimum output delay is 0. ``scan_en`` has 0 both ways, as above.
 
+The inside estimate holds for a port flip-flop near its pin. Global placement pulls
+the bank's output registers toward the fill buffers and the SEC-DED decoder that feed
+them, and in run L4 it left 525 of them more than 40 um from their pins, up to 140 um.
+``u_line_out.low_data[139]`` stood 107 um from ``lin_data[139]``, and its path through
+an ``SDFHx1``, an ``INVx1`` and two ``BUFx2`` took 324 of its 326 ps. Moving the
+registers to within 30 um of their pins crowded the rows above the tag macros with the
+fill data's wires to them, and the global route kept 643 overflows (run L5). The
+registers therefore stay where placement puts them, and after global placement the path
+from each output register to its pin is sized for its wire
+(``flow/dre_bank/output_paths.tcl``, ``POST_GLOBAL_PLACE_TCL``): the register becomes
+an ``SDFHx3``, each inverter an ``INVx4`` and each buffer a ``BUFx4``, all LVT, where
+they were weaker. The ring partition's output paths are left as synthesized.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -258,11 +277,23 @@ the routed tree has.
 
 The tree builder puts macros on a tree of their own, balanced apart from the
 registers. The SRAM clock pins are therefore taken off the clock net before the tree
-(``flow/common/pre_cts.tcl``) and connected after it to a leaf of the register tree
-(``flow/common/post_cts.tcl``): the leaf whose flip-flop lies nearest the macro's
-clock pin, among the leaves that reach ``clk`` through buffers alone, so that no macro
-is behind a clock gate. An SRAM is then clocked within a few tens of picoseconds of
-the flip-flops that write and read it.
+(``flow/common/pre_cts.tcl``) and hung on the register tree after it
+(``flow/common/post_cts.tcl``). For each macro the script finds the leaf whose
+flip-flop lies nearest the macro's clock pins, among the leaves that reach ``clk``
+through buffers alone, so that no macro is behind a clock gate. The macro then gets a
+leaf buffer of its own (``clkbuf_macro_<n>``, a ``BUFx12``), placed beside that leaf's
+buffer and fed by the same net, and its clock pins move to the new buffer's net. The
+macro is clocked at the depth of the flip-flops that write and read it, and its clock
+pins, 25 fF each, load only its own buffer.
+
+In run L3 the pins had been connected to the leaf itself, which the tree had sized for
+its flip-flops alone, and the ring's staging macro took the 14 flip-flops of its leaf to
+79 ps of clock slew at TT against 60. In a trial of the tree stage on run L4's placed
+bank, a buffer placed by the macro's pins instead of beside the leaf left the wire to
+the pins, up to 50 um for the west data macros, on the feeding net and took its slew
+from 47 to 68 ps. The driver of each feeding net is
+then sized for its new load: it is changed to ``BUFx16f`` and then ``BUFx24`` until the
+slew at its sinks at the slow corner is again within 3 ps of what the tree built.
 
 The SDC is read again after the tree with ``::clock_tree_built`` set, so that the port
 budgets count from the registers' mean clock arrival, and only then are setup and hold
@@ -300,23 +331,39 @@ Repair on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/common/eco.tcl`` (``make <level>-eco``, part of ``make <level>-gds``) runs in
-two sessions. The first extracts the routed database and writes only the SPEF, because
-a database written after extraction loses most of the router's patches, and a
-detailed route that starts from it diverges. The second reads that SPEF at the slow,
-fast and typical corners and measures slew, flip-flop clock pin slew at the typical
-corner (60 ps), setup and hold. With ``ECO_REPAIR=1`` it then takes the fillers out
-and repairs what misses: slew by ``repair_design``, a clock leaf that also drives macro
-clock pins by a buffer of their own beside them (a leaf of flip-flops alone by a
-stronger driver), setup and hold by ``repair_timing`` with 6 ps of hold left, the part
-of the margin that flat timing at the top can take. Unchanged cells are locked while
-the new and resized ones are legalized, only nets whose pins changed or whose cells
-were added, resized or moved lose their wires, and those are routed globally and in
-detail, filled again and written over ``5_route.odb``, keeping the previous database
-as ``5_route_before_eco.odb``. A clean database is left as it is.
+two sessions, and in one or two more where the router needs them. The first extracts
+the routed database and writes only the SPEF, because a database written after
+extraction loses most of the router's patches, and a detailed route that starts from it
+diverges. The second reads that SPEF at the slow, fast and typical corners and measures
+slew, flip-flop clock pin slew at the typical corner (60 ps), setup and hold. With
+``ECO_REPAIR=1`` it then takes the fillers out and repairs what misses:
+slew by ``repair_design``, a clock leaf that also drives macro clock pins by a buffer of
+their own beside them (a leaf of flip-flops alone by a stronger driver), setup and hold
+by ``repair_timing``. Unchanged cells are locked while the new and resized ones are
+legalized, only nets whose pins changed or whose cells were added, resized or moved
+lose their wires, and those are routed globally and in detail, filled again and written
+over ``5_route.odb``, keeping the previous database as ``5_route_before_eco.odb``. A
+database that meets every margin is left as it is.
 
-``ECO_REPAIR`` is 0 by default, so the stage only reports. On the bank its
-incremental route stopped with DRT-1231 on a pin whose net had not been touched, and
-the stage does not yet recover from that.
+Setup is repaired to 5 ps and hold to 8 ps past zero. Sign-off read the bank's worst
+output 4 ps worse than the flow's own extraction in run L4 (-0.4 ps against +3.8 ps),
+flat timing at the top takes up to 6 ps of hold from a partition, and the repair's new
+wires are timed on estimates until they are routed. Hold was 0.3 ps on the bank and
+2.1 ps on the ring partition after their routes of runs L4 and L3, so the stage repairs
+both.
+
+The incremental detailed route can stop with DRT-1231, a pin without an access point,
+on a net that kept its wires (on the bank's copy of run L3, at the ``SE`` pin of a fill
+buffer flip-flop). The stage then destroys the wires of that pin's net and of every net
+on the cells within 1 um and one row of the pin's cell, writes the database as
+``5_eco_retry.odb`` and ends. ``flow/flow.mk`` starts a new session on that database
+(``ECO_STEP=route``), which routes again, so that the router starts from the written
+database and not from whatever the failed attempt left in memory. The third attempt
+that stops ends the stage with an error. No run has met DRT-1231 since this retry was
+written (runs L6 and L5), so it has not yet been seen to recover. ``ECO_REPAIR`` is 0 by
+default until the stage's incremental route has completed on both partitions. Runs L6
+and L5 started with it at 1. On the ring partition the route converged in four
+iterations and 52 minutes, and on the bank it had not ended when the run was stopped.
 
 Supply feed and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,6 +390,86 @@ hold misses at the top. The views are written from the level's SDC without its
 ``set_driving_cell`` lines, because ``write_timing_model`` would add the driver's delay
 (about 25 ps) to every arc, and on the final extraction (``6_final.spef``), read again
 after the SDC's loads.
+
+In the same loop, ``flow/common/port_clocks.tcl`` measures at each corner the clock
+insertion delay from the partition's ``clk`` pin to the clock pins of its port
+registers, the flip-flops that reach a port through buffers and inverters alone
+(``scan_en`` and ``clk`` aside), and of all its flip-flops. The delay of each pin is
+taken midway between its early and late arrival, as the port budgets count it, and the
+figures go to ``port_clocks_<corner>.txt`` in the level's reports. The view session
+itself writes the port registers' range and mean beside each Liberty
+(``<partition>_<corner>_port_clock.txt``, by ``flow/common/port_insertion.tcl``), and the
+top's clock distribution is balanced against those.
+
+The figures below were measured on the routed databases of runs L6 (bank) and L5
+(ring) with the extraction that the ECO stage read (``5_eco_before.spef``), before its
+repair. That repair adds hold and slew buffers on data nets and leaves the clock tree
+as it is, so the final databases clock their registers the same way. Insertion delay
+in ps, from the ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, corner
+     - Port registers
+     - Min
+     - Mean
+     - Max
+     - Spread
+     - Mean of all flip-flops
+   * - ``dre_bank``, SS
+     - 1,246
+     - 235.6
+     - 261.2
+     - 295.8
+     - 60.2
+     - 264.6
+   * - ``dre_bank``, TT
+     - 1,246
+     - 173.7
+     - 194.6
+     - 225.1
+     - 51.4
+     - 197.1
+   * - ``dre_bank``, FF
+     - 1,246
+     - 138.8
+     - 157.5
+     - 186.3
+     - 47.5
+     - 159.2
+   * - ``dre_ring``, SS
+     - 843
+     - 254.7
+     - 263.0
+     - 292.1
+     - 37.4
+     - 275.6
+   * - ``dre_ring``, TT
+     - 843
+     - 189.4
+     - 196.3
+     - 218.8
+     - 29.4
+     - 205.7
+   * - ``dre_ring``, FF
+     - 843
+     - 152.3
+     - 158.4
+     - 177.8
+     - 25.5
+     - 166.4
+
+Both spreads at SS are over 30 ps, and gated branches of the tree set them. In the bank
+the earliest and the latest port registers are the two halves of the line output
+register, each behind its own clock gate (``u_line_out.u_low_gate`` and
+``u_high_gate``): ``low_data`` is clocked from 235.6 ps and ``high_data`` up to
+295.8 ps at SS. The tree builder balances the two gated branches against each other only
+coarsely, and the 512 ``lin_data`` registers are 41% of the bank's port registers. In
+the ring partition the line input registers (``line_data_q``) are the earliest, the
+fetch request registers (``u_fetch``) reach 277.6 ps, and one line queue entry
+register (``u_line_queue.g_entry[1].entry_data[287]``), which a port reaches through
+buffers alone, is clocked behind its entry's clock gate at 292.1 ps.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~
@@ -418,6 +545,10 @@ target after the one before it:
      - ``POST_GLOBAL_PLACE_SKIP_IO_TCL`` stitches the chains
      - The chains follow a first placement, and the timing-driven placement that
        follows sees them.
+   * - placement (bank)
+     - ``POST_GLOBAL_PLACE_TCL`` sizes the output register paths
+     - The registers stand up to 140 um from their pins, where the port budget
+       assumes 40 um.
    * - placement
      - ``PLACE_DENSITY = 0.55``
      - Slightly under the platform's 0.60, so that the cells keep room near them for
@@ -434,7 +565,8 @@ target after the one before it:
      - Strong buffers keep the insertion delay and the clock slew low.
    * - clock tree
      - ``PRE_CTS_TCL`` and ``POST_CTS_TCL`` move the SRAM clock pins
-     - The SRAMs are clocked from leaves of the register tree.
+     - Each SRAM is clocked from a leaf buffer of its own, at the depth of the register
+       tree's leaves.
    * - clock tree
      - ``SKIP_CTS_REPAIR_TIMING = 1``, ``POST_CTS_TCL``
      - The SDC is read again once the tree exists, so that the port budgets count
@@ -442,6 +574,10 @@ target after the one before it:
    * - clock tree on
      - ``HOLD_SLACK_MARGIN = 10``
      - Flat timing reads hold inside a partition up to 6 ps worse.
+   * - routed database
+     - ``ECO_REPAIR`` (``flow/flow.mk``, 0 by default), margins of 5 ps (setup) and
+       8 ps (hold)
+     - Misses of the final extraction are repaired on the routed database.
    * - layout
      - ``GDS_ALLOW_EMPTY = fake.*``
      - The fakeram and fakeregfile macros have no layout.
@@ -582,3 +718,63 @@ Not yet run on the released RTL: the bank's detailed route to the end, the ECO
 repair, the final extraction, GDS, the final views, static IR drop and the sign-off
 run's logic, timing, layout and deck checks. The views that the top reads now come
 from the global route.
+
+Results of runs L6 (bank) and L5 (ring)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both partitions were built from synthesis on the frozen RTL (commit 985243c) with the
+flow described above: the bank's output paths sized after global placement, a leaf
+buffer of its own for every SRAM, and the ECO stage repairing to 5 ps of setup and
+8 ps of hold (``ECO_REPAIR=1``, the default when they started). Timing after the tree and the global route is on the flow's estimates,
+the rest on extracted wires. The SRAM views are typical only, so every slack is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dre_bank`` (L6)
+     - ``dre_ring`` (L5)
+   * - utilization placed, target
+     - 52.7%, 52%
+     - 45.3%, 50% (misses by 4.7 points)
+   * - utilization after the global route
+     - 55.2%
+     - 50.0%
+   * - hold buffers after the tree, after global route
+     - 3,763, 708
+     - 4,899, 158
+   * - worst setup and hold (FF) after the tree (ps)
+     - +29.1, +9.5
+     - +27.5, +10.0
+   * - worst setup and hold (FF) after the global route (ps)
+     - +26.9, +9.6
+     - +25.1, +10.0
+   * - global route usage, overflow
+     - 33.1%, 0
+     - 30.4%, 0
+   * - detailed route, iterations and time at four threads
+     - 7, 2 h 21 min
+     - 7, 2 h 12 min
+   * - routed and extracted: setup, hold (ps)
+     - +17.8, +4.0
+     - +5.3, +4.4
+   * - routed and extracted: slew misses, flip-flop clock pins over 60 ps at TT
+     - 2, 0
+     - 0, 0
+   * - ECO repair
+     - 11 slew and 32 hold buffers, 84 nets routed again (route not finished)
+     - 20 hold buffers, 76 nets routed again in 52 min
+   * - repaired and extracted: setup, hold (ps)
+     - not reached
+     - +5.6, +6.7
+   * - flip-flop clock slew at TT (run L3 and L4 before: 79.0 and 58.6 ps)
+     - 27.0 ps
+     - 29.5 ps
+
+The ring partition was widened to 1152 sites in run L3 so that its routed database
+stands at 50%, and it does (50.0% after the global route), but its placed figure, to
+which the target applies, is 4.7 points under it. Narrowing it back to about 1004 sites
+would change the outline that the top's floorplan holds, and was not done. The bank
+meets its target at placement and stands 3.2 points above it after the tree and the hold
+repair.

@@ -338,3 +338,142 @@ fail as stale. The new misses are small but real: one output 0.4 ps short of its
 budget, and hold at FF with 0.3 ps where the flow aimed at 10 and flat timing at the top
 can take up to 6. The ECO stage, which would repair both, was not run on this database.
 The top still holds run L3's bank, so none of this reaches the top's figures yet.
+
+Run L5: output registers at their pins
+--------------------------------------
+
+Run L4's miss was on ``lin_data[139]``, whose register ``u_line_out.low_data[139]``
+global placement had left at (10.7, 165.5) um, 107 um from its pin at (88.8, 194.1).
+Its path (``SDFHx1``, ``INVx1``, two ``BUFx2``) took 324 of the 326 ps that the port
+budget leaves inside the partition, which assumes a register within 40 um of its pin. On
+run L4's placed database, 525 of the bank's output registers stood more than 40 um from
+their pins and 389 of its input registers did too.
+
+Run L5 moved each output register farther than 30 um, with the inverters and buffers
+between it and its pin, toward the pin until it was 30 um away, right after global
+placement (folder ``/var/cache/manta-dre/part/flow/dre_bank``, at four threads, beside
+the ring partition):
+
+.. code-block:: text
+
+   [INFO FLW-0915] Moved 592 output registers and 1369 cells to within 30.0 um of their pins.
+
+The tree stage met its margins, but the global route could not clear the rows above and
+beside the tag macros (x 40 to 60 um, y 150 to 194 um), which now carried the fill
+buffers' data west to east to the moved registers. Overflow stood at 1,686, 732 and 643
+after 5, 10 and 15 extra iterations, mostly horizontal:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+           comment: capacity:23 usage:25 overflow:2
+           bbox = (49.0200, 169.2900) - (49.5900, 169.8600) on Layer -
+
+The run was stopped there, and the bank started again from global placement.
+
+Run L6: output paths sized for their wires
+------------------------------------------
+
+The registers stay where placement puts them, and after global placement
+``flow/dre_bank/output_paths.tcl`` sizes the path from each output register to its
+pin: the register becomes an ``SDFHx3``, each inverter an ``INVx4`` and each buffer a
+``BUFx4``, all LVT, where they were weaker. The same run has the tree stage's new macro
+clock buffers (see the ring partition's run L5) and the reworked ECO stage with
+``ECO_REPAIR=1``, then the default.
+
+.. code-block:: text
+
+   [INFO FLW-0915] Sized 2155 cells on the paths of 629 output registers.
+   [INFO FLW-0943] u_data_array.g_way\[0\].u_data.u_macro (clk) on clkbuf_macro_1, fed by clknet_4_0__leaf_clk_regs beside the leaf clknet_leaf_213_clk_regs, whose nearest sink is 47.9 um from the pins.
+   [INFO FLW-0944] clknet_4_11__leaf_clk_regs: sink slew 48.8 ps before its macro buffers and 44.3 ps after, driver BUFx12_ASAP7_75t_L now BUFx16f_ASAP7_75t_L.
+
+Two of the five feeding nets got a ``BUFx16f``. After the tree no output port was among
+the 50 worst setup paths (the 50th at +39.3 ps), where ``lin_data`` had been the worst
+in run L4 (+26.2 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization
+   * - placed
+     -
+     -
+     -
+     - 52.7%
+   * - clock tree (3,763 hold buffers)
+     - +29.1
+     - +9.5
+     - 34,254
+     - 54.9%
+   * - global route (708 more hold buffers)
+     - +26.9
+     - +9.6
+     - 34,969
+     - 55.2%
+   * - routed, extracted by the ECO stage
+     - +17.8
+     - +4.0
+     - 34,969
+     - 55.2%
+
+The global route had no overflow after three extra iterations (33.1% of the tracks,
+M3 the fullest at 50.9%). Detailed routing at four threads converged in seven
+iterations and 2 h 21 min (12,368, 1,820, 1,347, 41, 2, 2 and 0 violations), beside the
+ring partition's.
+
+The ECO stage's extraction read the output paths 14 ps better than run L4's final
+figure (+17.8 ps against +3.8 ps in the flow, -0.4 ps at sign-off), no flip-flop clock
+pin over 60 ps at TT, and hold and slew still to mend:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup 17.8 ps, hold 4.0 ps, 2 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+   [INFO RSZ-0038] Inserted 11 buffers in 9 nets.
+   [INFO RSZ-0046] Found 39 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 32 hold buffers.
+   [INFO FLW-0953] ECO (slew, timing) added, resized or moved 43 cells and reroutes 84 nets.
+
+Read at TT on the same extraction in a session of its own, the worst flip-flop clock pin
+is at 27.0 ps (``u_fill_buffers.g_buffer[2].data[5]``), where the same reading of run L4
+gave 58.6 ps, its sign-off figure. The west data macros' own buffers drive their 48 and
+50 um of wire, and the worst macro clock pin is at 83.4 ps (115.5 ps in run L4), which
+no limit judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run L4
+     - run L6
+   * - worst setup, flow's extraction of the routed database
+     - +3.8 ps (``lin_data[139]``, -0.4 ps at sign-off)
+     - +17.8 ps
+   * - worst hold before the ECO stage's repair
+     - +0.3 ps (not repaired)
+     - +4.0 ps (32 hold buffers aimed at 8 ps)
+   * - flip-flop clock slew at TT
+     - 58.6 ps
+     - 27.0 ps
+   * - hold buffers at the tree and the global route
+     - 3,963 and 549
+     - 3,763 and 708
+   * - utilization, placed and after the global route
+     - 52.4%, 54.9%
+     - 52.7%, 55.2%
+
+Not finished in this run: the ECO stage's incremental route of the 84 nets (still in
+its first iteration, 263 violations at 80% of it, with no DRT-1231, when this record
+was written), so the repaired hold, fill, GDS, the final views and the whole ``signoff
+run`` are not measured. The ring partition's ECO session of the same flow stopped on a
+Tcl error after its last report (see its run L5), which this session is likely to meet
+too. The port registers' clock insertion in the physical
+implementation document comes from this routed database, whose clock tree the ECO stage
+leaves as it is. ``runs/dre_bank_routed.png`` still shows run L3. Neither this run nor the ring
+partition's run L5 met DRT-1231, so the stage's new retry (a new session on
+``5_eco_retry.odb``) has still not met a real failure. ``make dre_bank-gds
+FLOW_WORK=/var/cache/manta-dre/part/flow FLOW_CORES=4`` starts the ECO stage again from
+the routed database and goes on to GDS.

@@ -277,3 +277,126 @@ top holds and whose clock slew is still 79 ps. Once the top takes this database,
 row goes and the partition can pass. The hold left (5.4 ps) is just under the 6 ps that
 flat timing at the top can take.
 The top still holds run L3's ring.
+
+Run L5: a clock buffer for each macro
+-------------------------------------
+
+Run L3's clock slew came from the tree stage, so run L5 fixes it there and builds the
+ring partition again from synthesis (RTL of commit 985243c, folder
+``/var/cache/manta-dre/part/flow/dre_ring``, ``make dre_ring-gds
+FLOW_WORK=/var/cache/manta-dre/part/flow FLOW_CORES=4``). ``flow/common/post_cts.tcl``
+no longer connects a macro's clock pins to the leaf with the nearest flip-flop. It gives
+each macro a ``BUFx12`` of its own beside that leaf's buffer, fed by the same net, so the
+macro is clocked at the depth of the leaf's flip-flops and its two 25 fF clock pins load
+only the new buffer. The feeding net's driver is made stronger where its sinks' slew
+rises by more than 3 ps, which none of the ring's four needed:
+
+.. code-block:: text
+
+   [INFO FLW-0943] u_staging.u_high.u_macro (wclk, rclk) on clkbuf_macro_3, fed by clknet_5_21__leaf_clk_regs beside the leaf clknet_leaf_40_clk_regs, whose nearest sink is 5.4 um from the pins.
+   [INFO FLW-0944] clknet_5_21__leaf_clk_regs: sink slew 26.6 ps before its macro buffers and 28.2 ps after, driver BUFx12_ASAP7_75t_L now BUFx12_ASAP7_75t_L.
+
+An ECO round that hung a buffer by the macro's pins on the leaf itself (the trial on
+run L3's copy) clocked the macros a buffer later than their flip-flops and opened 43
+hold misses into them. Here the tree stage's hold repair sees the final clock, and no
+later round is needed for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Cells
+     - Utilization
+   * - placed
+     -
+     -
+     -
+     - 45.3%
+   * - clock tree (4,899 hold buffers)
+     - +27.5
+     - +10.0
+     - 35,316
+     - 49.9%
+   * - global route (158 more hold buffers)
+     - +25.1
+     - +10.0
+     - 35,475
+     - 50.0%
+   * - routed, extracted by the ECO stage
+     - +5.3
+     - +4.4
+     - 35,475
+     - 50.0%
+
+The global route had no overflow (30.4% of the tracks). Detailed routing at four
+threads converged in seven iterations and 2 h 12 min (10,854, 1,641, 1,090, 48, 2, 2
+and 0 violations). The ECO stage's extraction then read no flip-flop clock pin over
+60 ps at TT, where run L3 had 13 at up to 79 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup 5.3 ps, hold 4.4 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+
+Read at TT on the same extraction, in a session of its own, the worst flip-flop clock
+pin is at 29.5 ps (``u_line_queue.g_entry[3].head_address[33]``), and the worst macro
+clock pin at 46.7 ps. The same reading on the bank of run L4 gave 58.6 ps, the figure of
+its sign-off run, so it measures what sign-off measures. The ECO stage adds no clock
+cell here, so the final database keeps these slews.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run L3
+     - run L5, routed
+   * - flip-flop clock slew at TT
+     - 79.0 ps, 13 pins over 60 ps
+     - 29.5 ps, none over
+   * - setup, hold (extracted by the ECO stage)
+     - +13.5 ps, +2.1 ps
+     - +5.3 ps, +4.4 ps routed, +5.6 ps, +6.7 ps repaired
+   * - utilization, placed and after the global route
+     - 50.1% (routed)
+     - 45.3%, 50.0%
+
+Setup is 8 ps less than run L3's +13.5 ps and still above the ECO stage's 5 ps margin.
+Hold was under its 8 ps margin, so the stage repaired it (``ECO_REPAIR`` was 1 by
+default when the run started, and is 0 again until a run completes the stage on both
+partitions):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 42 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   [INFO FLW-0953] ECO (timing) added, resized or moved 38 cells and reroutes 76 nets.
+
+Its incremental detailed route found pin access in 8 min 52 s and converged in four
+iterations and 52 min (197, 135, 135 and 0 violations), with no DRT-1231. The stage
+filled the database, wrote it over ``5_route.odb`` and extracted it again:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Repaired database: setup 5.6 ps, hold 6.7 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+   Error: eco.tcl, 326 Invalid method. Must be one of: configure cget -acquire -disown -delete getName ...
+
+The session then stopped on a Tcl error after its last report, on a method called on a
+net object, so ``make dre_ring-gds`` ended there although the repaired database had
+been written. The stage's script had been changed by other work on the top's clock
+balance while this run was going, and the line that failed was not traced. The
+remaining steps of the ``dre_ring-gds`` target (``finish``, the final summary and the
+picture) were run with the same commands by hand.
+
+Hold at 6.7 ps is under the 8 ps that the stage aims for, because the repair timed the
+new buffers' nets on estimates, but over the 6 ps that flat timing at the top can take.
+The final database has 35,513 cells at 50.0%, setup +5.6 ps at SS and hold +6.7 ps at
+FF on its final extraction (``6_final_summary.txt``), and ``runs/dre_ring_routed.png``
+now shows it. Not done by the end of this run: the views from the final database and
+the whole ``signoff run`` (started, not finished), so the ring partition has no
+sign-off verdict from run L5.
+
+The flip-flop clock slew of run L3 is closed in the tree stage, as the routed database
+shows. What stays open is the sign-off run, the ECO stage's error after its report,
+and the placed utilization (45.3% against 50%, see the physical implementation
+document).

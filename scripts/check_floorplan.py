@@ -13,11 +13,12 @@ LEVELS = {
     "manta_dre": {"top_layer": "M7", "chains": 35, "own_chains": 6},
 }
 PARTITION_CHAINS = [("u_bank0", 6), ("u_bank1", 6), ("u_ring", 5), ("u_bank2", 6), ("u_bank3", 6)]
-UTILIZATION_BAND_PCT = 5.0
+UTILIZATION_BAND_PCT = 1.0
 CHANNEL_MAX_UM = 12.0
 ASPECT_RANGE = (1.8, 2.2)
 CHAIN_MAX_FLOPS = 1300
 PORT_FLOP_MAX_UM = 30.0
+DESCRIPTOR_OFFSET_UM = 40.0
 NORTH_PIN_PITCH_UM = 0.384
 NORTH_PIN_START_UM = (55.0, 65.0)
 EAST_RESERVE_UM = 80.0
@@ -264,7 +265,9 @@ def gather(odb_path, settings):
         if not flops:
             facts["port_flops"].append({"port": name, "flop": None, "distance_um": None})
             continue
-        distances = [abs(center(flop)[0] - (x0 + x1) / 2) + abs(center(flop)[1] - (y0 + y1) / 2) for flop in flops]
+        # a descriptor register stands halfway to its revision B pin
+        pin_x = (x0 + x1) / 2 + (DESCRIPTOR_OFFSET_UM if name.startswith("dsc_") else 0.0)
+        distances = [abs(center(flop)[0] - pin_x) + abs(center(flop)[1] - (y0 + y1) / 2) for flop in flops]
         facts["port_flops"].append({"port": name, "flop": flops[0].getName(), "distance_um": max(distances)})
 
     return facts
@@ -282,12 +285,19 @@ def judge(level, facts):
     die, core = facts["die"], facts["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
+    # The target is the placed partition's. A filled database carries the clock tree and
+    # the repairs on top, so there the figure may only not fall short of the target.
     if "utilization_pct" in target:
         macro_area = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in facts["macros"])
         utilization = 100.0 * (facts["cell_area_um2"] + macro_area) / core_area
-        item("utilization", abs(utilization - target["utilization_pct"]) <= UTILIZATION_BAND_PCT,
-             f"{utilization:.1f}% of the core against a target of {target['utilization_pct']:.0f}%"
-             + (f", {facts['spacers']} filler and decap cells left out" if facts.get("spacers") else ""))
+        goal = target["utilization_pct"]
+        if facts.get("spacers"):
+            item("utilization", utilization >= goal - UTILIZATION_BAND_PCT,
+                 f"{utilization:.1f}% of the core after routing, {facts['spacers']} filler and decap cells left out,"
+                 f" against a placed target of {goal:.0f}%")
+        else:
+            item("utilization", abs(utilization - goal) <= UTILIZATION_BAND_PCT,
+                 f"{utilization:.1f}% of the placed core against a target of {goal:.0f}% within {UTILIZATION_BAND_PCT:.0f} point")
 
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     if level == "manta_dre":

@@ -1,5 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set retry $::env(RESULTS_DIR)/5_eco_retry.odb
+if {[env_var_equals ECO_STEP route]} {
+  load_design 5_eco_retry.odb 5_route.sdc
+} else {
+  load_design 5_route.odb 5_route.sdc
+}
+file delete -force $retry
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $::env(OBJECTS_DIR)/5_eco_before.spef
@@ -13,8 +19,10 @@ if {[env_var_equals ECO_STEP extract]} {
   write_spef $spef
   exit
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+if {![env_var_equals ECO_STEP route]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Flip-flop clock pins are held to the specification's 60 ps at the typical corner.
@@ -56,6 +64,49 @@ proc report_state {label typical limit} {
   return [list $setup $hold $slews $clock_pins]
 }
 
+# Setup is repaired 5 ps past zero and hold 8 ps past zero. Sign-off read the bank's
+# output 4 ps worse than the flow's extraction (run L4), flat timing at the top takes up
+# to 6 ps of hold from a partition, and the wires that the repair adds are timed on
+# estimates until they are routed.
+set setup_margin 5.0
+set hold_margin 8.0
+
+source $::env(FLOW_COMMON_DIR)/eco_route.tcl
+
+# fill, supplies, the database and its figures
+proc finish_routed {typical limit} {
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+  # figures of the written database, which the extraction below no longer matches
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/5_eco_after.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco_after.spef
+  }
+  report_state "Repaired database" $typical $limit
+}
+
+if {[env_var_equals ECO_STEP route]} {
+  route_changed_nets $block $retry
+  finish_routed $typical $clock_slew_limit
+  exit
+}
+
+# A level with a clock balance of its own (ECO_CLOCK_TCL) defines eco_clock_offset and
+# eco_clock_balance, and its elements are balanced again on the extracted wires first.
+set clock_offset 0.0
+if {[env_var_exists_and_non_empty ECO_CLOCK_TCL]} {
+  source $::env(ECO_CLOCK_TCL)
+  set clock_offset [eco_clock_offset]
+}
+
 lassign [report_state "Routed database" $typical $clock_slew_limit] setup hold slews clock_pins
 if {$slews > 0} {
   report_check_types -max_slew -violators -digits 1
@@ -67,8 +118,11 @@ if {$slews > 0} {
 if {[llength $clock_pins]} {
   lappend repairs "clock slew"
 }
-if {$setup < 0 || $hold < 0} {
+if {$setup < $setup_margin || $hold < $hold_margin} {
   lappend repairs "timing"
+}
+if {$clock_offset > 12.0} {
+  lappend repairs "clock balance"
 }
 if {![llength $repairs]} {
   utl::info FLW 952 "Nothing to repair; the routed database stays as it is."
@@ -107,6 +161,10 @@ remove_fillers
 set cells_before [cell_state $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
+
+if {"clock balance" in $repairs} {
+  eco_clock_balance
+}
 
 # signal slew on the extracted wires
 if {"slew" in $repairs} {
@@ -152,11 +210,11 @@ foreach net_name [dict keys $clock_nets] {
   }
 }
 
-# setup and hold, with 6 ps of hold left, which flat timing at the top can take from a partition
+# setup and hold
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < 0 || $hold < 0} {
-  repair_timing -setup_margin 0 -hold_margin 6 -repair_tns 100 -verbose
+if {$setup < $setup_margin || $hold < $hold_margin} {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 }
 
 # Only new and resized cells may move, so every other cell is locked while the
@@ -221,69 +279,5 @@ foreach name [dict keys $reroute] {
 utl::info FLW 953 "ECO ([join $repairs {, }]) added, resized or moved [dict size $moved] cells and reroutes [dict size $reroute] nets."
 global_route -end_incremental
 
-# The router can stop with DRT-1231 (a pin without an access point) on a net that
-# kept its wires. The wires of that pin's net and of the nets on the cells around it
-# are then destroyed, and the route is started again, three times at most.
-proc destroy_wires_near {block inst} {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - [ord::microns_to_dbu 1.0]}]
-  set right [expr {[$box xMax] + [ord::microns_to_dbu 1.0]}]
-  set bottom [expr {[$box yMin] - [$box getDY]}]
-  set top [expr {[$box yMax] + [$box getDY]}]
-  set nets {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] <= $left || [$other_box xMin] >= $right
-        || [$other_box yMax] <= $bottom || [$other_box yMin] >= $top} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  return [dict size $nets]
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -drc_report_iter_step 5]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    break
-  }
-  set pin [lindex [regexp -inline {Pin (\S+) does not have access point} $route_log] 1]
-  if {$pin eq "" || $attempt == 3} {
-    utl::error FLW 958 "Detailed route stopped on attempt $attempt: $message"
-  }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 959 "Detailed route stopped on pin $pin, whose cell is not in the database."
-  }
-  set count [destroy_wires_near $block $inst]
-  utl::warn FLW 960 "Pin $pin had no access point: $count nets around [$inst getName] lose their wires,\
-    and detailed route starts again."
-}
-if {[drt::detailed_route_num_drvs] > 0} {
-  utl::error FLW 962 "Detailed route left [drt::detailed_route_num_drvs] violations."
-}
-
-# fill and supplies
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# figures of the written database, which the extraction below no longer matches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_eco_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco_after.spef
-}
-report_state "Repaired database" $typical $clock_slew_limit
+route_changed_nets $block $retry
+finish_routed $typical $clock_slew_limit

@@ -25,6 +25,9 @@ export MACRO_STRAP_PITCH = 1.08
 # placement
 export PLACE_DENSITY = 0.55
 
+# The paths from the output registers to their pins are sized after global placement.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/output_paths.tcl
+
 # Slew is repaired 10% inside its limit, because run L3's extraction read 5 pins up to
 # 0.331 ns after a repair that had met 0.32 ns on the route's estimate.
 export SLEW_MARGIN = 10

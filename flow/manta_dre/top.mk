@@ -116,6 +116,8 @@ check-floorplan-case:
 	  grep -qF "FAIL  $$item:" build/check_floorplan_case.log || { echo "the bad case passed $$item"; exit 1; }; \
 	done
 	grep -qF "pass  pins/north_side:" build/check_floorplan_case.log
+	! python3 scripts/check_floorplan.py dre_bank --facts tests/cases/floorplan_bank_bad.json > build/check_floorplan_bank_case.log
+	grep -qF "FAIL  utilization:" build/check_floorplan_bank_case.log
 
 # continuous integration
 # Three groups run side by side, each step logged under build/ci: the quick checks,

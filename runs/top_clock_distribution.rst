@@ -99,3 +99,49 @@ These counts come from tracing each hold buffer back to its source in the databa
 Not done in run F3: detailed routing, extraction and flat timing, so the boundary skew
 at sign-off and the routed balance are not measured. The run used the power grid of
 run F2.
+
+Run F4, held roots and passes
+-----------------------------
+
+Run F4 took the new power grid (run G1's ``pdn.tcl``), a rule of double width and
+spacing on the spine's nets, the roots held at their taps (``FIRM``), and a balance that
+runs again, up to three passes, when a last pad overshoots. Held at the tap, the local
+trees came out later than the partitions, where the tree builder had pulled the roots
+toward their sinks in run F3::
+
+    [INFO FLW-1063] after the tree: 52 elements, target u_bank1, largest offset slow 123.5 fast 76.0 ps
+    [INFO FLW-1063] balanced: 52 elements, target local_u_bank3, largest offset slow 22.5 fast 22.1 ps
+    [INFO FLW-1063] on the global route: 52 elements, target local_u_bank1, largest offset slow 120.8 fast 85.5 ps
+    [INFO FLW-1066] balance pass 0: latest element local_u_ring, the earliest 49.4 ps before it at SS
+    [INFO FLW-1066] balance pass 1: latest element u_snoop.u_port_gate.cell_u_bank1, the earliest 51.7 ps before it at SS
+    [INFO FLW-1066] balance pass 2: latest element local_u_bank3, the earliest 33.4 ps before it at SS
+
+The banks' spread on the global route fell from 27 ps (run F3) to 17 ps, which the
+rule on the spine may explain; the run does not separate it from the other changes. The
+passes on the global route did not converge: the last pads are chosen by trial on
+parasitics that the incremental route then changes, so each pass overshot and made a new
+target. With the pads it added, the setup repair on the global route started from -212
+ps (run F3: -34 ps), and the run was stopped there. Hold buffers at the tree: 5,401.
+
+The roots are therefore left to the tree builder again, the global route keeps a single
+pass, and the tree stage keeps up to three passes, where the trials are timed on the
+same placement parasitics that follow them. Run F5 repeats run F4 with these settings.
+
+.. list-table:: Balance by run (largest offset of an element from the latest, SS and FF, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Run F3
+     - Run F4
+   * - after the tree, before pads
+     - 141.6 and 87.3
+     - 123.5 and 76.0
+   * - after the tree's pads
+     - 13.2 and 9.0
+     - 22.5 and 22.1
+   * - global route, before pads
+     - 87.3 and 69.9
+     - 120.8 and 85.5
+   * - global route, after pads
+     - 24.8 and 17.7
+     - 33.4 and 26.0

@@ -235,10 +235,28 @@ proc add_pad {name element cell} {
 # Coarse pads of BUFx4 while an element is more than a pad early, then one last pad for
 # each element still over the tolerance, its cell chosen from a list by trial so that
 # the larger of the slow and fast offsets is least.
-proc balance_clocks {refresh {tolerance 8.0}} {
+proc balance_clocks {refresh {tolerance 8.0} {passes 3}} {
   if {![info exists ::clock_pad_count]} {
     set ::clock_pad_count [llength [get_cells -quiet clock_pad_*]]
   }
+  # A last pad that overshoots makes its element the new target, so the balance can run
+  # again against it.
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    balance_pass $refresh $tolerance
+    set arrivals [measure_elements [clock_elements]]
+    set target [clock_target $arrivals]
+    set early 0.0
+    dict for {name corners} $arrivals {
+      set early [expr {max($early, [dict get $arrivals $target slow] - [dict get $corners slow])}]
+    }
+    utl::info FLW 1066 [format "balance pass %d: latest element %s, the earliest %.1f ps before it at SS" $pass $target $early]
+    if {$early <= $tolerance + 4.0} {
+      break
+    }
+  }
+}
+
+proc balance_pass {refresh tolerance} {
   set elements [clock_elements]
   for {set round 0} {$round < 16} {incr round} {
     set arrivals [measure_elements $elements]

@@ -10,19 +10,24 @@ estimate_parasitics -global_routing
 report_clock_balance "on the global route"
 
 # Each round's buffers are legalized and routed before the next measurement.
+# One pass only: the last pads are chosen by trial on parasitics that the incremental
+# route then changes, and further passes chased their overshoot (49, 52 and 33 ps in
+# run F4).
 global_route -start_incremental
 balance_clocks {
   detailed_placement
   global_route -end_incremental
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   global_route -start_incremental
-}
+} 8.0 1
 detailed_placement
 global_route -end_incremental
 
 # the reference registers of the port budgets move with the tree
 # A cell swapped while the route's parasitics are loaded leaves the estimator in a
-# state that repair_design rejects (EST-0104), until it estimates from placement once.
+# state that rejects the next estimate or repair (EST-0104), until it estimates from
+# placement once, as the balance's refresh above also does.
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 estimate_parasitics -global_routing

@@ -281,11 +281,13 @@ foreach iterm [$clock_net getITerms] {
 }
 utl::info FLW 1056 "registers by tap: $moved"
 
-# The spine, stubs and roots are legalized and then held, because the tree builder
-# moved each root toward the center of its sinks, up to 90 um from its tap (run F3).
+# The spine and the stubs are legalized and then held. The roots are left to the tree
+# builder, which moves each toward the center of its sinks: held at the tap, their trees
+# came out up to 60 ps later than the partitions and the balance needed far more pads
+# (run F4).
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|west|east|branch|stub|local|gates)_} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|west|east|branch|stub)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

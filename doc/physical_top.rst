@@ -316,8 +316,9 @@ that it computes from the partitions' clock pins, found by query. Its stages are
 BUFx12 buffers (LVT, the flavor of the flip-flops and the tree) at most 40 um apart, so
 that each stage's delay is mostly the buffer's and scales between corners as the
 partitions' own trees do. Its nets carry a non-default rule of double width and double
-spacing and are routed on M6 (east to west) and M7 (north to south). The global router
-routes clock nets ahead of the signal nets.
+spacing (``create_ndr``, ``assign_ndr``), and clock nets are routed on M5 to M7 ahead of
+the signal nets. The spine's buffers and the stubs are legalized and then held
+(``FIRM``), so that neither the tree builder nor a later legalization moves them.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +397,11 @@ and leave up to about 10 ps at both corners. That residual is part of the skew b
 below.
 
 Balance is measured three times: after the tree on placement parasitics
-(``post_cts.tcl``), after global routing on its parasitics (``global_route.tcl``), and on
-the routed and extracted database in the ECO stage, which then repairs setup and hold.
+(``post_cts.tcl``, up to three passes, since a last pad that overshoots makes a new
+target), after global routing on its parasitics (``global_route.tcl``, one pass, because
+the incremental route changes the parasitics on which the last pads were chosen), and
+on the routed and extracted database in the ECO stage, which then repairs setup and
+hold. Runs F3 and F4 (run record Top-level clock distribution) measured the first two.
 
 .. list-table:: Derived figures
    :header-rows: 1
@@ -732,8 +736,8 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - ``DETAILED_ROUTE_END_ITERATION = 16``
      - run F2's first attempt held 7 violations for two iterations, and the stock 64 iterations would take hours; the second cleared them in the sixth
    * - route
-     - ``flow/manta_dre/eco.tcl`` after detailed routing
-     - renames nets that share a cell's name, extracts in a session of its own, times the routed database on that extraction at each corner and, with ``ECO_REPAIR=1``, repairs any setup or hold miss left there, routing again only the nets whose pins changed or moved
+     - the partitions' ECO stage (``flow/common/eco.tcl``) with ``ECO_CLOCK_TCL = flow/manta_dre/eco_clock.tcl`` and the typical corner with the partitions' typical views
+     - extracts in a session of its own, balances the taps again on the extraction when an element is more than 12 ps off, then repairs slew, clock slew, setup and hold, routing again only the nets whose pins changed or moved; this form has not yet run on a routed top
    * - layout
      - ``ADDITIONAL_GDS`` of both partitions
      - their layouts are merged into the top's GDS

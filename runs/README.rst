@@ -230,6 +230,66 @@ core.
      - 0 (router and sign-off deck)
      - 3,595.4
      - 70.6%, SLVT 2.7%
+   * - L6
+     - ``dre_bank``, flow of ``02a6495``
+     - detailed route, ECO repair routing at this commit
+     - +17.8 (extraction, before the ECO)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (router)
+     - 4,759.6
+     - 52.7% placed, 55.2% routed
+   * - L5
+     - ``dre_ring``, flow of ``02a6495``
+     - GDS after the ECO stage; whole run not ended
+     - +5.6 (after the ECO)
+     - 0
+     - +6.7 (after the ECO)
+     - 0
+     - 0 (router)
+     - 4,912.9
+     - 45.3% placed, 50.0% routed
+   * - G1
+     - ``manta_dre``, run F2's database with the new grid
+     - IR drop only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3,595.4
+     - 70.6%
+   * - F3
+     - ``manta_dre``, spine and taps, L3 views
+     - global route
+     - +24.6 (tree), -0.3 (route)
+     - -0.3 (route)
+     - +9.9 (tree), -28.9 (route, FF)
+     - 0
+     - not run
+     - 3,639.9
+     - 70.6%, SLVT 3.1%
+   * - F4
+     - ``manta_dre``, new grid, held roots, balance passes
+     - global route, stopped in its setup repair
+     - -212 at the start of the route's repair
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - B1
+     - ``manta_dre`` revision B on run F2
+     - edited and globally routed; detailed route not finished
+     - +13.2 and +11.0 on the two link ready inputs at 611 ps (extraction of the base)
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - 0 added, 138 moved, 7 resized
+     - as run F2
 
 Records
 -------
@@ -244,5 +304,9 @@ Records
    top_placement
    top_clock_tree
    top_route
+   top_power_grid
+   top_clock_distribution
+   top_revb
+   mutants
    protocol_models
    throughput

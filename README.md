@@ -10,27 +10,43 @@ level (`manta_dre`), with 40 SRAM macros.
 
 ![routed top level](runs/manta_dre_routed.png)
 
-The picture is the routed top level (run F2), 547 x 266 um: the partitions in one row
+The picture is the routed top level of the first full pass (run F2), 547 x 266 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
 routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.png`.
 
 ## Status
 
-Every level is routed to GDS with no router violation and judged by a whole `signoff
-run` and the project's own scripts, and no level is signed off. The partitions in the
-top (runs L3) are open on static IR drop and slew (bank) and on clock slew at 13 pins
-(ring). The bank's run L4, with closer macro straps and a slew margin, closed both of
-its misses (IR drop 0.95%) but misses setup by 0.4 ps on one output and keeps only 0.3
-ps of hold. Two ECO rounds on a copy of the ring closed its clock slew (53.2 ps) and
-then the hold they had opened (+5.4 ps), and its whole run passed every check but the
-one whose pending row still describes run L3. Neither is in the top yet. The top (run
-F2) passes DRC, equivalence, LVS, gate-level simulation, crossings, the bench, coverage
-and mutants, and is open on slack, slew, clock slew and IR drop. The top's timing
-misses come from its clock trunk to the partitions, which was balanced on the global route's estimate and came out 48 to 57 ps late at SS and 77
-to 91 ps at FF after detailed routing. The partitions' figures come from the flow of
-commit `fc4d2ef` (run L4 and the ring's ECO trial from `9bfae75`), the top's from
-commit `7f5e3a4`, all with the RTL of `985243c`.
+No level is signed off. Every level was routed to GDS and judged by a whole `signoff
+run` in the first full pass (runs L3 and F2, flow of commit `7f5e3a4`, RTL `985243c`),
+and that pass's misses were traced to their causes. The current flow fixes them at the
+causes, and its runs have reached the stages below; none of them is yet a whole run.
+
+- Top clock distribution (runs F3 to F5, flow of commits `a290b41` to `71c3f3c`): a
+  spine of short BUFx12 stages from the clock pin to a tap above each partition's clock
+  pin, with a stub to the partition and local trees for the top's registers at each tap,
+  replaces run F2's separate trunk. The plan was reviewed before it was built (design
+  review C1 to C5). Every partition's port registers and every group of the top's
+  registers are balanced to one target within 13.2 ps (SS) and 9.0 ps (FF) after the tree
+  and 24.8 and 17.7 ps on the global route, where setup is -0.3 ps and hold -28.9 ps at
+  FF (run F3; run F2 had -10.2 and -53.1 there). It has not been routed in detail.
+- Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
+  On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
+  against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
+- Partitions (commit `02a6495`): ring run L5 routed clean, its clock slew is 29.5 ps at
+  TT (79.0 in L3), and its ECO stage routed its repair with setup +5.6 ps and hold +6.7
+  ps. Bank run L6 routed clean with setup +17.8 ps and hold +4.0 ps before its ECO repair,
+  which was still routing at this commit. Neither has a whole run yet, and the top still
+  holds runs L3.
+- Revision B (commit `2a6ac46`): the ECO script, its SDC, sign-off configuration and
+  budget check are written. On run F2 its edit passed the frozen, equivalence, SDC,
+  structure, grid, placement and crossings checks (0 cells added, 138 moved, 7 resized,
+  0.54% of 3%), but its detailed route did not finish, so it has no GDS or verdict.
+- Hand-off views of every level (`make handoff`) and the integration notes
+  (`doc/integration.rst`) are written and tested on runs L3 and F2.
+- Mutants: the bench now catches 27 of 30 and 18 of 20 at the top, 28 of 30 and 15 of 20
+  at the bank and 29 of 30 and 19 of 20 at the ring; the other survivors are argued in
+  `runs/mutants.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,30 +54,31 @@ commit `7f5e3a4`, all with the RTL of `985243c`.
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `make ci` at every level, `fc4d2ef`, and the whole runs L3 and F2 |
+| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` on the bench of `b058273` |
 | Coverage, lines and branches | at least 90% | 99.1% and 98.6% (bank view), 100% and 100% (ring view) | whole runs L3 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | `signoff run --only mutants`, bench of `7db6432` |
-| Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | whole run L3 |
-| Mutants caught, ring draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole run L3 |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | run M3, bench of `b058273` |
+| Mutants caught, bank draw | 85% of 30, 70% of 20 | 28 of 30, 15 of 20 | run M2, bench of `b058273` |
+| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
-| `dre_bank` setup and hold | no negative slack | +9.2 ps and +5.2 ps (L3), -0.4 ps and +0.3 ps (L4) | whole runs L3, L4 |
-| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps (L3), +14.1 ps and +5.4 ps (L3 with two ECO rounds) | whole runs |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) | whole run F2 |
-| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) | `make signoff-flat-timing`, F2 with L3 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 95.3 ps (banks, SS), 93.3 to 108.5 ps (banks, FF), 70.7 ps (ring, SS) | flat timing, F2 with L3 |
-| `dre_bank` utilization | 52% | 54.9% | run L3 |
-| `dre_ring` utilization | 50% | 50.1% | run L3 |
-| Outline | about 2:1 | 547 x 266 um, 2.06:1 | run F2 |
+| `dre_bank` setup and hold | no negative slack | -0.4 ps and +0.3 ps (L4, whole run); +17.8 ps and +4.0 ps (L6, flow's extraction, open) | L4, L6 |
+| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps (L3, whole run); +5.6 ps and +6.7 ps (L5 after its ECO, flow's extraction) | L3, L5 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run); -0.3 ps and -28.9 ps at global route with the new clock distribution (open) | F2, F3 |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 24.8 ps (SS) and 17.7 ps (FF) on the global route, not yet routed | flat timing F2, run F3 |
+| `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
+| `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open) | L5 |
+| Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design) | `make signoff-targets`, L3 and F2 |
-| Global-route overflow | none | 0 at every level | runs L3, F2 |
-| Router violations | none | 0 at every level | runs L3, F2 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); top 3.1% at global route | `make signoff-targets`, L3 and F2; F3 |
+| Global-route overflow | none | 0 at every level | L3, L5, L6, F2, F3 |
+| Router violations | none | 0 at every level | L3, L5, L6, F2 |
 | DRC | clean | pass at every level | whole runs L3, L4, F2 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2 |
-| Static IR drop | at most 1.5% a level, 3% summed | bank 2.11% (L3, open) and 0.95% (L4), ring 1.38%, top 2.14% VDD and 2.38% VSS (open); summed 3.52% to 4.25% (open) | whole runs L3, L4, F2, `make signoff-targets` |
-| Clock and pin slew | see the limits | bank 0.331 ns on 5 pins (L3, open) and none (L4), ring clock 79 ps at TT on 13 pins (L3, open) and 53.2 ps (with the ECO rounds), top 0.476 ns on 721 pins and clock 160.9 ps at TT on 43 pins (open) | whole runs |
-| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top with both partitions) | `make scan-flush` on the final databases of runs L3 and F2 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% and ring 0.94% fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L4, L3 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); ring clock 29.5 ps (L5), bank 27.0 ps (L6) at TT | F2, L5, L6 |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
+| Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0; routed figures not measured | revision B on run F2 |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
@@ -69,28 +86,26 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- `manta_dre` timing: the trunk to the partitions must be rebuilt so that one balance
-  holds at both corners (it is wire-dominated, while the lead chain in front of the
-  top's tree is gate delay), and balanced and repaired again on the routed database.
-  The slew misses (721 pins at SS) were already in the global route stage's own report.
-  The clock slew misses sit on the gated APB request clock. The top's IR drop is
-  highest over the banks.
-- The ECO stage extracts in a session of its own now, which removed the divergence of
-  its incremental detailed route (a database written after extraction had lost most of
-  the router's patches). On the ring two rounds routed 78 and 134 nets clean in 45 and 55 minutes. On the bank
-  its route stopped with DRT-1231 on an untouched pin, and the retry added for that has
-  not met a real failure yet, so `ECO_REPAIR` defaults to 0 and no repaired database is
-  in the top.
-- `dre_bank`: run L4 (closer macro straps, `MACRO_STRAP_PITCH`, and a 10% slew margin)
-  misses setup by 0.4 ps on `lin_data[139]` and keeps 0.3 ps of hold at FF, where flat
-  timing at the top can take up to 6 ps. The top still holds run L3's bank, open on IR
-  drop (2.11%) and slew.
-- `dre_ring`: clock slew 79 ps at the typical corner on 13 flops of the leaf that also
-  drives the staging macro's clock pins (run L3, in the top). Two ECO rounds mended it
-  on a copy (53.2 ps, hold +5.4 ps), which is not in the top yet.
-- The summed IR drop is 3.52% to 4.25% against 3%, most of it the top's own 2.14% and
-  2.38%.
-- Revision B is not started.
+- The top has not been rebuilt on final partition databases. Next: the bank's ECO
+  repair and both partitions' whole runs, then their views, then the top from
+  synthesis on them (run F5 of the current flow reached global route on the views of
+  runs L3), detailed route, the ECO stage with its clock balance on the extraction, and
+  the whole runs, flat timing and targets. `make signoff` takes longer than one working
+  session at this machine's size and must be started early.
+- Boundary skew: the banks' port registers spread 60.2 ps at SS in run L6 (the two
+  halves of the line output register sit behind their own clock gates), more than the
+  46.5 ps the skew budget assumes; the partitions' gated port registers need balancing
+  in the partition's own tree.
+- Top hold: the hold buffers did not fall with the new clock distribution (5,401 to
+  5,561 at the tree, 5,351 in run F2); 1,929 sit on the read-data inputs, whose reference
+  register lies in another element.
+- `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after
+  routing in run L3.
+- `ECO_REPAIR` stays 0 until the bank's repair completes; the ECO stage's DRT-1231 retry
+  has not met a real DRT-1231 in a partition (the revision B trial met it and routed past
+  it once).
+- Revision B needs the final base database, then its route, GDS, views and whole run.
+- Release 1.0 is not made.
 
 ## RTL freeze
 
@@ -119,17 +134,23 @@ scan target check (`scripts/check_floorplan.py`).
 | `make scan-flush`, `make four-state` | scan shift through every chain, four-state simulation |
 | `make signoff` | every level from a clean checkout to GDS, the command and the own scripts (hours, outside CI) |
 | `make check-floorplan-LEVEL` | floorplan and scan targets of a placed level |
+| `make handoff`, `make handoff-LEVEL` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) of every level and of revision B, into `build/handoff/` |
+| `make manta_dre_revb-gds`, `make manta_dre_revb-signoff` | revision B from the base's final database, and its whole run |
+| `make manta_dre_revb-budget`, `make manta_dre_revb-link-budget` | revision B's added and moved cells against 3%, and the link ports' slack at 500 and 611 ps |
+| `make bench-mutants` | the bench on RTL copies with the kept mutants applied, each of which must fail |
 | `make ci` | what CI runs |
 
-Builds go to `build/`, which should be a link to a folder outside the checkout.
+Builds go to `build/`, which should be a link to a folder outside the checkout. A trial
+build can go elsewhere with `FLOW_WORK=folder`, and `signoff run` then takes
+`-D work=folder/LEVEL`.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its ASAP7 platform
 (`FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog, Python 3 with pytest, KLayout, and rumur (Debian package `rumur`) for
-`make model`.
+Verilog, Python 3 with pytest, KLayout, rumur (Debian package `rumur`) for `make
+model`, and `patch` for `make bench-mutants`.
 
 ## Contents
 
@@ -140,9 +161,10 @@ Verilog, Python 3 with pytest, KLayout, and rumur (Debian package `rumur`) for
 | `tb/` | the self-checking testbench |
 | `dft/` | scan flush and four-state simulations |
 | `model/` | the Python reference model and the Murphi models |
-| `constraints/` | SDC of each level, for the modes `func` and `shift` |
+| `constraints/` | SDC of each level, for the modes `func` and `shift`, and revision B's |
+| `eco/` | revision B: the ECO script on the base's routed database, the link budget report and its make targets |
 | `flow/` | flow configuration and hooks by level, shared scripts in `flow/common/` |
 | `scripts/` | floorplan generation, timing triage, the floorplan check and the own sign-off scripts |
-| `signoff/` | sign-off configuration of each level and the locked limits |
-| `doc/` | the specification, the interface, the design review |
+| `signoff/` | sign-off configuration of each level and of revision B, and the locked limits |
+| `doc/` | the specification, the interface, the design review, the physical implementation, revision B and the integration notes |
 | `runs/` | the runs table, run records and pictures |

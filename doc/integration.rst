@@ -180,11 +180,14 @@ chip must clock the neighbors' port registers at the arrival at the ``clk`` pin 
 insertion delay below. Any difference is the chip's own and comes out of the
 neighbor's side of the budget.
 
-The figures below are those of run F2 and are to be filled from the final run. The
-top's clock distribution is being rebuilt, because the flat timing of run F2 with the
-partitions of runs L3 found a skew of 85.0 to 95.3 ps at SS and 93.3 to 108.5 ps at FF
-at the banks' boundaries, against the one-hop budget of 5% of the period (55.6 ps) at
-every boundary.
+The figures below are those of run F2, the last routed top, and are to be filled from
+the final run. The flat timing of run F2 with the partitions of runs L3 found a skew of
+85.0 to 95.3 ps at SS and 93.3 to 108.5 ps at FF at the banks' boundaries, against the
+one-hop budget of 5% of the period (55.6 ps). The clock distribution that replaces it
+(a spine to a tap above each partition, ``doc/physical_top.rst``, Clock distribution)
+has reached global route only: in run F3 the registers of both levels arrive at about
+775 ps (SS) and 472 ps (FF) after the tree, and about 915 ps and 565 ps on the global
+route's parasitics, each figure an estimate until the top is routed and extracted.
 
 .. list-table:: Insertion delay from the clk pin (run F2, functional mode)
    :header-rows: 1

@@ -589,7 +589,7 @@ no input arc carries a driver's delay. The arcs count from the ``clk`` and
 ``apb_pclk`` pins, so they include the clock insertion.
 
 The committed SDC files compute the port budgets in the session, from the mean clock
-arrival on the layout, with a helper of the sign-off tool. The hand-off SDC files hold
+arrival on the layout, with a procedure that the sign-off tool provides. The hand-off SDC files hold
 the result as plain commands: each port delay names the register nearest the mean at
 all three corners as its reference pin, and clocks are propagated. They name
 instances of the final netlist, so they serve a flat run with that netlist and its

@@ -242,7 +242,7 @@ core.
      - 52.7% placed, 55.2% routed
    * - L5
      - ``dre_ring``, flow of ``02a6495``
-     - GDS after the ECO stage; whole run not ended
+     - GDS and a whole run (28 pass; clocks failed only on a stale pending row, removed)
      - +5.6 (after the ECO)
      - 0
      - +6.7 (after the ECO)

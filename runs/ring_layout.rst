@@ -400,3 +400,43 @@ The flip-flop clock slew of run L3 is closed in the tree stage, as the routed da
 shows. What stays open is the sign-off run, the ECO stage's error after its report,
 and the placed utilization (45.3% against 50%, see the physical implementation
 document).
+
+Run L5, whole sign-off run
+--------------------------
+
+The whole ``signoff run`` of the final database of run L5 (``-j 3``, 43 minutes) passed
+28 checks and failed one item, the pending row that still described run L3's clock
+slew::
+
+    FAIL  clocks       10 of 11 items passed, 2141 s
+            fail pending/*: nothing fails under the pending row dre_ring:clocks: remove the row
+    SIGNOFF FAIL dre_ring (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The row is removed. Its figures, against run L3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run L3
+     - run L5
+   * - setup, hold (sign-off)
+     - +13.5 ps, +2.1 ps
+     - +5.6 ps, +6.7 ps
+   * - flip-flop clock slew at TT
+     - 79.0 ps
+     - 29.5 ps
+   * - port register skew, SS, TT, FF
+     - not recorded
+     - 20.8, 16.3, 14.1 ps (at most 55.6)
+   * - clock arrival at the registers, SS, TT, FF
+     - not recorded
+     - 276.0, 206.0, 166.8 ps
+   * - static drop, VDD and VSS, fed by the top's new grid
+     - 1.38%, 1.18% (old grid)
+     - 1.07%, 0.81%
+   * - DRC, LVS, equivalence, gate-level simulation, mutants
+     - pass
+     - pass (mutants 29 of 30 and 19 of 20)
+
+A second whole run with the row removed was started at this commit and had not ended.

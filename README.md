@@ -33,11 +33,13 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
-- Partitions (commit `02a6495`): ring run L5 routed clean, its clock slew is 29.5 ps at
-  TT (79.0 in L3), and its ECO stage routed its repair with setup +5.6 ps and hold +6.7
-  ps. Bank run L6 routed clean with setup +17.8 ps and hold +4.0 ps before its ECO repair,
-  which was still routing at this commit. Neither has a whole run yet, and the top still
-  holds runs L3.
+- Partitions (commit `02a6495`): ring run L5's whole run passed 28 checks (setup +5.6
+  ps, hold +6.7 ps, clock slew 29.5 ps at TT against 79.0 in L3, IR drop 1.07% with the
+  top's new feed points, DRC, LVS) and failed only on its pending row for run L3's clock
+  slew, which is now removed; a run without the row had not ended at this commit. Bank
+  run L6 routed clean with setup +17.8 ps and hold +4.0 ps before its ECO repair, whose
+  incremental route met a real DRT-1231 and was routing again in a new session at this
+  commit. The top still holds runs L3.
 - Revision B (commit `2a6ac46`): the ECO script, its SDC, sign-off configuration and
   budget check are written. On run F2 its edit passed the frozen, equivalence, SDC,
   structure, grid, placement and crossings checks (0 cells added, 138 moved, 7 resized,
@@ -61,7 +63,7 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | -0.4 ps and +0.3 ps (L4, whole run); +17.8 ps and +4.0 ps (L6, flow's extraction, open) | L4, L6 |
-| `dre_ring` setup and hold | no negative slack | +13.5 ps and +2.1 ps (L3, whole run); +5.6 ps and +6.7 ps (L5 after its ECO, flow's extraction) | L3, L5 |
+| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps | whole run L5 |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run); -0.3 ps and -28.9 ps at global route with the new clock distribution (open) | F2, F3 |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 24.8 ps (SS) and 17.7 ps (FF) on the global route, not yet routed | flat timing F2, run F3 |
@@ -74,8 +76,8 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
 | Router violations | none | 0 at every level | L3, L5, L6, F2 |
 | DRC | clean | pass at every level | whole runs L3, L4, F2 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% and ring 0.94% fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L4, L3 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); ring clock 29.5 ps (L5), bank 27.0 ps (L6) at TT | F2, L5, L6 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% (L4) and ring 1.07% and 0.81% (whole run L5) fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L4, L5 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT (L6, flow's extraction) | F2, L5, L6 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0; routed figures not measured | revision B on run F2 |

@@ -280,6 +280,16 @@ core.
      - not run
      - not recorded
      - not recorded
+   * - F5
+     - ``manta_dre``, committed settings (new grid, spine rule, one pass on the route), L3 views
+     - global route, repair running at this commit
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

@@ -145,3 +145,31 @@ same placement parasitics that follow them. Run F5 repeats run F4 with these set
    * - global route, after pads
      - 24.8 and 17.7
      - 33.4 and 26.0
+
+Run F5, the committed settings
+------------------------------
+
+Run F5 is run F4's database from synthesis with the settings as committed: the new
+grid, the spine's rule of double width and spacing, the spine and stubs held, the roots
+left to the tree builder, up to three passes at the tree and one on the global route::
+
+    [INFO FLW-1063] after the tree: 52 elements, target u_bank3, largest offset slow 146.0 fast 89.3 ps
+    [INFO FLW-1066] balance pass 0: latest element u_read_request.g_bank\[1\].g_slot\[2\].u_entry_gate.cell, the earliest 13.0 ps before it at SS
+    [INFO FLW-1066] balance pass 2: latest element u_read_request.g_bank\[3\].g_slot\[3\].u_entry_gate.cell, the earliest 14.8 ps before it at SS
+    [INFO FLW-1063] balanced: 52 elements, target u_read_request.g_bank\[3\].g_slot\[3\].u_entry_gate.cell, largest offset slow 14.8 fast 8.1 ps
+    [INFO FLW-1063] on the global route: 52 elements, target u_read_request.g_bank\[0\].g_slot\[3\].u_entry_gate.cell_u_bank1, largest offset slow 107.8 fast 79.4 ps
+    [INFO FLW-1063] balanced on the global route: 52 elements, target u_read_request.g_bank\[0\].g_slot\[1\].u_entry_gate.cell_u_bank1, largest offset slow 19.1 fast 26.2 ps
+
+On the global route before its pads, the four banks arrived within 14.7 ps of each other
+(914.7 to 929.4 ps at SS), against 27 ps in run F3 without the rule, so the rule does
+make the identical branches behave alike. The ring partition's branch was again the
+earliest, 108 ps at SS and 79 ps at FF, and most of the pads on the global route go to
+it and to the elements around it. After one pass the largest offset is 19.1 ps at SS
+and 26.2 ps at FF, the fast corner now the worse, because the ring partition's pads are
+gate delay and its lag on the route is partly wire. Hold buffers at the tree: 5,523.
+
+The next step is the ring partition's branch: it has the same six stages on a 20.7 um
+run, which the placement estimate balances by construction but the route does not. A
+branch with wire like the banks' (a detour of about 190 um, or stages of the banks'
+length) would keep that balance on the route at both corners. Not done in run F5:
+detailed route, extraction and flat timing.

@@ -29,7 +29,11 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
   review C1 to C5). Every partition's port registers and every group of the top's
   registers are balanced to one target within 13.2 ps (SS) and 9.0 ps (FF) after the tree
   and 24.8 and 17.7 ps on the global route, where setup is -0.3 ps and hold -28.9 ps at
-  FF (run F3; run F2 had -10.2 and -53.1 there). It has not been routed in detail.
+  FF (run F3; run F2 had -10.2 and -53.1 there). With the committed settings (run F5,
+  new grid, a double-width rule on the spine) the banks arrive within 14.7 ps of each
+  other on the global route, and the ring partition's short branch is the element that
+  the route leaves furthest behind (19.1 and 26.2 ps after its pads). It has not been
+  routed in detail.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.

@@ -282,14 +282,14 @@ core.
      - not recorded
    * - F5
      - ``manta_dre``, committed settings (new grid, spine rule, one pass on the route), L3 views
-     - global route, repair running at this commit
-     - not recorded
-     - not recorded
-     - not recorded
+     - global route
+     - -37.0 (route)
+     - -158 (route)
+     - -6.4 (SS), -29.1 (FF), route
      - 0
      - not run
-     - not recorded
-     - not recorded
+     - 3,658.4
+     - 70.6%, SLVT 3.0%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

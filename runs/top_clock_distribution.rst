@@ -168,6 +168,12 @@ it and to the elements around it. After one pass the largest offset is 19.1 ps a
 and 26.2 ps at FF, the fast corner now the worse, because the ring partition's pads are
 gate delay and its lag on the route is partly wire. Hold buffers at the tree: 5,523.
 
+The global route stage then repaired and reported (``5_1_grt_summary.txt``): setup
+-37.0 ps at SS (-158 ps in all), hold -6.4 ps at SS and -29.1 ps at FF, 3.0% SLVT, no
+overflow, the elements within 19.2 ps (SS) and 19.3 ps (FF). Setup is worse than run
+F3's -0.3 ps, which the larger pads of the ring partition's region and the new grid's
+straps may each explain; the paths were not read before this record was written.
+
 The next step is the ring partition's branch: it has the same six stages on a 20.7 um
 run, which the placement estimate balances by construction but the route does not. A
 branch with wire like the banks' (a detour of about 190 um, or stages of the banks'

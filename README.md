@@ -32,7 +32,8 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
   FF (run F3; run F2 had -10.2 and -53.1 there). With the committed settings (run F5,
   new grid, a double-width rule on the spine) the banks arrive within 14.7 ps of each
   other on the global route, and the ring partition's short branch is the element that
-  the route leaves furthest behind (19.1 and 26.2 ps after its pads). It has not been
+  the route leaves furthest behind (19.1 and 26.2 ps after its pads); its global route
+  ends at setup -37.0 ps and hold -29.1 ps (FF), worse than run F3. It has not been
   routed in detail.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)

@@ -170,9 +170,10 @@ gate delay and its lag on the route is partly wire. Hold buffers at the tree: 5,
 
 The global route stage then repaired and reported (``5_1_grt_summary.txt``): setup
 -37.0 ps at SS (-158 ps in all), hold -6.4 ps at SS and -29.1 ps at FF, 3.0% SLVT, no
-overflow, the elements within 19.2 ps (SS) and 19.3 ps (FF). Setup is worse than run
-F3's -0.3 ps, which the larger pads of the ring partition's region and the new grid's
-straps may each explain; the paths were not read before this record was written.
+overflow, the elements within 19.2 ps (SS) and 19.3 ps (FF). The worst setup path
+is the ``rst_n`` pin into ``u_snoop.lnk_snp_req_ready`` under its one-period
+``set_max_delay``, so the miss is on the reset input's path; the other paths of the
+report were not read before this record was written.
 
 The next step is the ring partition's branch: it has the same six stages on a 20.7 um
 run, which the placement estimate balances by construction but the route does not. A

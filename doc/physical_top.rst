@@ -340,14 +340,17 @@ the signal nets. The spine's buffers and the stubs are legalized and then held
      - 59.2 each
      - 2
    * - ring branch
-     - C to the tap of ``u_ring`` at x = 291.6
-     - 20.7
+     - C up 4 um, east along a row above the spine to x = 383.7, down and back west to the tap of ``u_ring`` at x = 291.6
+     - 212.8
      - 6
 
 The four banks have branches of identical length and stage count, so they are balanced
-by construction at every corner. The ring partition's branch has the same six stages on
-a shorter wire and arrives early by the wire delay that it lacks, which its tap's pad
-takes out (see Balance).
+by construction at every corner. The ring partition's tap lies 20.7 um from C, and a
+branch of six stages on that run arrived 108 ps (SS) and 79 ps (FF) before the banks on
+the global route of run F5, a lag of wire that a pad of gate delay matches at one corner
+only. Its branch is therefore a loop with the banks' mean branch length, out along a
+row 4 um above the spine and back, so that it carries the same wire and the same stages
+(``FLW-1067`` reports it).
 
 Taps and local trees
 ^^^^^^^^^^^^^^^^^^^^

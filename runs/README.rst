@@ -242,7 +242,7 @@ core.
      - 52.7% placed, 55.2% routed
    * - L5
      - ``dre_ring``, flow of ``02a6495``
-     - GDS and a whole run (28 pass; clocks failed only on a stale pending row, removed)
+     - GDS and whole runs: 28 pass and a stale pending row (removed), then SIGNOFF PASS (29 pass)
      - +5.6 (after the ECO)
      - 0
      - +6.7 (after the ECO)

@@ -439,4 +439,21 @@ The row is removed. Its figures, against run L3:
      - pass
      - pass (mutants 29 of 30 and 19 of 20)
 
-A second whole run with the row removed was started at this commit and had not ended.
+The second whole run on the same database, with the row removed (``signoff run
+signoff/dre_ring.toml -j 4``, 1,969 s), passed every check::
+
+    PASS  clocks       10 of 10 items passed, 1596 s
+    PASS  ir           2 of 2 items passed, 1750 s
+    PASS  drc          3 of 3 items passed, 1905 s
+    PASS  mutants      2 of 2 items passed, 1964 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    SIGNOFF PASS dre_ring: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``setup_slack_ns=0.005559``, ``hold_slack_ns=0.00668``, ``power_mw=34.478`` and
+``cell_area_um2=4912.9`` among its figures (``runs/signoff.csv``). Run L5 is the ring
+partition's final database, and its views (one corner a session, from the SDC without a
+driving cell) were written from it for the top's run F6. The port registers' clock
+arrival in those views is 143.0 to 160.9 ps at FF, 174.6 to 194.0 at TT and 228.3 to
+251.2 at SS, measured from the partition's ``clk`` pin (``dre_ring_CORNER_port_clock.txt``).
+The placed utilization, 45.3% against 50%, stays open (see the physical implementation
+document).

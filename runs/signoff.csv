@@ -21,18 +21,18 @@ dre_ring,bench_data_latency_max,10
 dre_ring,bench_desc_per_cycle,1
 dre_ring,bench_single_ring_desc_per_cycle,1
 dre_ring,bench_snoop_latency_max,7
-dre_ring,cell_area_um2,4914.77
-dre_ring,core_area_um2,11992.5
-dre_ring,die_area_um2,12114.2
+dre_ring,cell_area_um2,4912.9
+dre_ring,core_area_um2,11992
+dre_ring,die_area_um2,12114
 dre_ring,excepted_endpoints,0
 dre_ring,exceptions,2
-dre_ring,hold_slack_ns,0.002081
+dre_ring,hold_slack_ns,0.00668
 dre_ring,period_ns,1.111
-dre_ring,power_mw,34.4628
-dre_ring,setup_slack_ns,0.013488
+dre_ring,power_mw,34.478
+dre_ring,setup_slack_ns,0.005559
 dre_ring,synth_cells,28798
 dre_ring,timed_endpoints,24908
-dre_ring,wire_length_um,253035
+dre_ring,wire_length_um,2.5275e+05
 manta_dre,bench_burst_desc_per_cycle,1
 manta_dre,bench_data_latency_max,10
 manta_dre,bench_desc_per_cycle,1

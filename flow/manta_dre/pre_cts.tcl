@@ -39,6 +39,36 @@ proc spine_run {prefix net x y to_x to_y stages} {
   return $net
 }
 
+# stages evenly along a path of points, the last one at its end
+proc path_length {points} {
+  set length 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+proc spine_path {prefix net points stages} {
+  set length [path_length $points]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set along [expr {$length * $stage / double($stages)}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $segment + 1e-6 || $to eq [lindex $points end]} {
+        set fraction [expr {$segment > 0 ? min(1.0, $along / $segment) : 1.0}]
+        set stage_x [expr {$x0 + ($x1 - $x0) * $fraction}]
+        set stage_y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        break
+      }
+      set along [expr {$along - $segment}]
+    }
+    set net [clock_buffer ${prefix}_$stage $stage_x $stage_y $net]
+  }
+  return $net
+}
+
 proc stages_for {length} {
   return [expr {max(1, int(ceil($length / $::stage_um - 1e-6)))}]
 }
@@ -122,10 +152,38 @@ dict for {side members} $sides {
     dict set tap_nets $name [spine_run clock_branch_$name $node $node_x $spine_y $x $spine_y $tap_stages]
   }
 }
+# A tap near the center gets a branch with as much wire as the others: a loop out along a
+# row above the spine and back to the tap. With the same stages on a 20.7 um run, the ring
+# partition's branch was balanced on the placement estimate but arrived 108 ps (SS) and
+# 79 ps (FF) early on the global route, a lag of wire that gate pads match at one corner
+# only (run F5).
+set branch_lengths {}
+dict for {side members} $sides {
+  foreach tap $members {
+    set node_x [dict get $nodes $side]
+    lappend branch_lengths [expr {abs($node_x - $center_x) + abs([lindex $tap 1] - $node_x)}]
+  }
+}
+set loop_rise 4.0
 foreach tap $near {
   lassign $tap name x
-  dict set tap_nets $name [spine_run clock_branch_$name $center $center_x $spine_y $x $spine_y \
-    [expr {$side_stages + $tap_stages}]]
+  set stages [expr {$side_stages + $tap_stages}]
+  if {![llength $branch_lengths]} {
+    dict set tap_nets $name [spine_run clock_branch_$name $center $center_x $spine_y $x $spine_y $stages]
+    continue
+  }
+  set length [expr {[tcl::mathop::+ {*}$branch_lengths] / double([llength $branch_lengths])}]
+  # the loop turns on the side of the tap, far enough out to give the branch its length
+  set direction [expr {$x >= $center_x ? 1 : -1}]
+  set turn_x [expr {($length - 2 * $loop_rise + $center_x + $x) / 2.0}]
+  if {$direction < 0} {
+    set turn_x [expr {$center_x + $x - $turn_x}]
+  }
+  set points [list [list $center_x $spine_y] [list $center_x [expr {$spine_y + $loop_rise}]] \
+    [list $turn_x [expr {$spine_y + $loop_rise}]] [list $turn_x $spine_y] [list $x $spine_y]]
+  dict set tap_nets $name [spine_path clock_branch_$name $center $points $stages]
+  utl::info FLW 1067 [format "branch to %s: %d stages on a loop of %.1f um turning at x = %.1f um" \
+    $name $stages [path_length $points] $turn_x]
 }
 utl::info FLW 1054 [format "spine: %d trunk stages to x = %.1f um, %d to each side node, %d to each tap, row at y = %.1f um" \
   $trunk_stages $center_x $side_stages $tap_stages $spine_y]

@@ -1,6 +1,11 @@
 TOP_WORK = $(FLOW_WORK)/manta_dre
 TOP_RESULTS = $(TOP_WORK)/results/asap7/manta_dre/base
 SIGNOFF_CORES = 4
+# The top's flow steps run on a thread count of their own, fixed so that a run repeats:
+# its detailed route takes about 100 minutes at 12 threads and would take most of a day at
+# the partitions' four.
+TOP_CORES = 8
+manta_dre-% manta_dre_revb-%: FLOW_CORES = $(TOP_CORES)
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: manta_dre-netlist manta_dre-views manta_dre-synth manta_dre-floorplan manta_dre-place

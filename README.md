@@ -38,10 +38,9 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
-- Partitions (commit `02a6495`): ring run L5's whole run passed 28 checks (setup +5.6
-  ps, hold +6.7 ps, clock slew 29.5 ps at TT against 79.0 in L3, IR drop 1.07% with the
-  top's new feed points, DRC, LVS) and failed only on its pending row for run L3's clock
-  slew, which is now removed; a run without the row had not ended at this commit. Bank
+- Partitions (commit `02a6495`): `dre_ring` is signed off: run L5's whole run gives
+  SIGNOFF PASS, 29 checks passed (setup +5.6 ps, hold +6.7 ps, clock slew 29.5 ps at TT
+  against 79.0 in L3, IR drop 1.07% with the top's new feed points, DRC, LVS). Bank
   run L6 routed clean with setup +17.8 ps and hold +4.0 ps before its ECO repair, whose
   incremental route met a real DRT-1231 and was routing again in a new session at this
   commit. The top still holds runs L3.
@@ -68,7 +67,7 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | -0.4 ps and +0.3 ps (L4, whole run); +17.8 ps and +4.0 ps (L6, flow's extraction, open) | L4, L6 |
-| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps | whole run L5 |
+| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS | whole run L5, `02a6495` |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run); -0.3 ps and -28.9 ps at global route with the new clock distribution (open) | F2, F3 |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 24.8 ps (SS) and 17.7 ps (FF) on the global route, not yet routed | flat timing F2, run F3 |
@@ -89,7 +88,7 @@ causes, and its runs have reached the stages below; none of them is yet a whole 
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
-`runs/signoff.csv` holds the recorded figures of the runs L3 and F2.
+`runs/signoff.csv` holds the recorded figures of the whole runs L3 (bank), L5 (ring) and F2 (top).
 
 ## Open items
 

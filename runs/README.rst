@@ -290,6 +290,16 @@ core.
      - not run
      - 3,658.4
      - 70.6%, SLVT 3.0%
+   * - F6
+     - ``manta_dre``, ring branch loop, views of L5 and L6 (bank before its ECO), ``77bbe81``
+     - global route, then detailed route
+     - +26.4 (tree), -62.2 (route)
+     - -1,089 (route)
+     - +16.1 and +9.4 (tree), -6.9 (SS) and -22.5 (FF) (route)
+     - 0
+     - not read at this commit
+     - 3,556.4
+     - 70.6%, SLVT 2.7%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

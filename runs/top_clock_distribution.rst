@@ -180,3 +180,68 @@ run, which the placement estimate balances by construction but the route does no
 branch with wire like the banks' (a detour of about 190 um, or stages of the banks'
 length) would keep that balance on the route at both corners. Not done in run F5:
 detailed route, extraction and flat timing.
+
+Run F6, the ring partition's loop, on final partition views
+-----------------------------------------------------------
+
+Run F6 builds the top from synthesis (flow of commit ``77bbe81``, folder
+``/var/cache/manta-dre/top6``, the top's steps at eight threads) with two changes against
+run F5. The ring partition's branch is a loop of the banks' mean branch length, 212.8
+um, out along a row 4 um above the spine and back to its tap. And the partitions' views
+are those of their current databases, one corner a session, from the SDC without a
+driving cell: the ring partition's final database (run L5, SIGNOFF PASS) and the bank's
+routed database of run L6 before its ECO repair, whose extraction the ECO stage had
+written (the repair adds 43 cells and changes no clock cell, and its final views
+replace these before the top's ECO stage)::
+
+    [INFO FLW-1067] branch to u_ring: 6 stages on a loop of 212.8 um turning at x = 383.7 um
+    [INFO FLW-1054] spine: 9 trunk stages to x = 270.9 um, 4 to each side node, 2 to each tap, row at y = 199.9 um
+    [INFO FLW-1063] after the tree: 55 elements, target u_bank3, largest offset slow 145.8 fast 90.7 ps
+    [INFO FLW-1063] balanced: 55 elements, target u_bank0, largest offset slow 15.5 fast 23.5 ps
+    [INFO FLW-1063] on the global route: 55 elements, target u_line_return.u_west.u_half_gate.cell, largest offset slow 63.1 fast 34.9 ps
+    [INFO FLW-1063] balanced on the global route: 55 elements, target u_read_request.g_bank\[1\].g_slot\[1\].u_entry_gate.cell_u_bank1, largest offset slow 19.5 fast 23.5 ps
+    [INFO FLW-1063] after repair on the global route: 55 elements, target u_read_request.g_bank\[1\].g_slot\[1\].u_entry_gate.cell_u_bank1, largest offset slow 18.8 fast 22.7 ps
+
+On the global route before its pads, the ring partition arrived 63.1 ps (SS) and 33.7 ps
+(FF) before the latest element, against 108 and 79 ps in run F5, so the loop took out
+about two thirds of its lag. The banks now part by side: ``u_bank0`` and ``u_bank1`` at
+949.3 and 953.2 ps (SS), ``u_bank2`` and ``u_bank3`` at 927.2 and 912.1 ps, where run F5
+had them within 14.7 ps. The cause of that 41 ps between the west and east branches was
+not traced in this run. After the pads every element lies within 19.5 ps at SS and
+23.5 ps at FF; at FF the top's gate trees are the early ones, so the pads chosen at SS
+leave a spread of gate delay against wire at the fast corner.
+
+.. list-table:: Global route, runs F5 and F6
+   :header-rows: 1
+
+   * - Figure
+     - Run F5
+     - Run F6
+   * - largest offset before the route's pads, SS and FF
+     - 107.8 and 79.4 ps
+     - 63.1 and 34.9 ps
+   * - after pads and repair, SS and FF
+     - 19.2 and 19.3 ps
+     - 18.8 and 22.7 ps
+   * - setup at SS, worst and total
+     - -37.0 and -158 ps
+     - -62.2 and -1,089 ps
+   * - hold at SS and FF
+     - -6.4 and -29.1 ps
+     - -6.9 and -22.5 ps
+   * - hold buffers at the tree
+     - 5,523
+     - 5,746
+   * - overflow
+     - 0
+     - 0 (26.4% of the tracks)
+
+Setup is worse, and on one cone of the top's own logic: the 45 failing paths of the
+report all start at ``u_snoop.ready_seen``, near the link ports on the north edge at
+x = 86 um, and end at the link read-request data register ``u_read_request.lnk_rd_req_data``.
+The worst has 1,067 ps of logic and wire: the cone's select logic sits 100 to 230 um
+east of both registers (``place8123`` at x = 311 um), and the launching register, on the
+local tree of ``u_bank1``, is clocked 113 ps after the capturing one, of which 72 ps
+is common path. The hold buffers did not fall. The run goes on to detailed route with
+these figures, since the miss is on one cone that the routed ECO stage repairs with
+the real wires.

@@ -300,6 +300,16 @@ core.
      - not read at this commit
      - 3,556.4
      - 70.6%, SLVT 2.7%
+   * - F7
+     - ``manta_dre``, run F6's placement with the trunk on its own row
+     - global route
+     - -27.2 (route)
+     - -174.5 (route)
+     - -3.8 (SS) and -22.8 (FF) (route)
+     - 0
+     - not run
+     - 3,558.5
+     - 70.6%, SLVT 2.6%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

@@ -245,3 +245,59 @@ local tree of ``u_bank1``, is clocked 113 ps after the capturing one, of which 7
 is common path. The hold buffers did not fall. The run goes on to detailed route with
 these figures, since the miss is on one cone that the routed ECO stage repairs with
 the real wires.
+
+Run F7, the trunk on a row of its own
+-------------------------------------
+
+In run F6 the spine's stages were read at SS on the global route, at the input of each
+buffer: from the center node, the west branch's four stages took 45.0, 45.9 and 60.0 ps
+and the east branch's 48.1, 41.0 and 42.8 ps, and the branches to the taps left ``W``
+58 ps after its last input against 47 ps at ``E``. The trunk ran the same row from the
+clock pin to the center, beside the whole west branch, with its stages among the west
+branch's. Run F7 takes run F6's placed database (the same placement and views) and
+builds the tree and the global route again with the trunk on a row 4 um above the spine
+(``trunk_rise``, commit after ``fd04071``)::
+
+    [INFO FLW-1063] after the tree: 55 elements, target u_bank3, largest offset slow 146.0 fast 90.9 ps
+    [INFO FLW-1063] balanced: 55 elements, target u_bank1, largest offset slow 15.1 fast 20.2 ps
+    [INFO FLW-1063] on the global route: 55 elements, target u_read_request.g_bank\[2\].g_slot\[0\].u_entry_gate.cell, largest offset slow 77.0 fast 51.7 ps
+    [INFO FLW-1063] balanced on the global route: 55 elements, target u_read_request.g_bank\[3\].g_slot\[3\].u_entry_gate.cell, largest offset slow 17.2 fast 10.8 ps
+
+The west and east branches are now alike: their last stages' inputs at 513.6 and 514.6
+ps, and the first tap stage of all four banks at 561.9 to 564.2 ps. The banks part
+later, at the stubs: 635.1, 639.9 and 639.8 ps for ``u_bank0``, ``u_bank1`` and
+``u_bank3``, and 670.3 ps for ``u_bank2``, whose two tap stages (x = 395.0 and 365.4 um)
+lie where the ring partition's loop turns (x = 383.7 um) and comes back along the spine
+row. The ring partition's stub input is at 608.0 ps. So the loop is moved off the spine
+row as well: out along a row 8 um above it and back along the trunk's row, which lies
+west of the center only. Run F7 was not routed in detail, since run F6 was routing and
+a third route would not fit in memory.
+
+.. list-table:: Global route, runs F6 and F7 (same placement)
+   :header-rows: 1
+
+   * - Figure
+     - Run F6
+     - Run F7
+   * - largest offset after the tree's pads, SS and FF
+     - 15.5 and 23.5 ps
+     - 15.1 and 20.2 ps
+   * - largest offset before the route's pads, SS and FF
+     - 63.1 and 34.9 ps
+     - 77.0 and 51.7 ps
+   * - after the route's pads, SS and FF
+     - 19.5 and 23.5 ps
+     - 17.2 and 10.8 ps
+   * - setup at SS, worst and total
+     - -62.2 and -1,089 ps
+     - -27.2 and -174.5 ps
+   * - hold at SS and FF
+     - -6.9 and -22.5 ps
+     - -3.8 and -22.8 ps
+   * - hold buffers at the tree
+     - 5,746
+     - 5,602
+
+The worst setup path is the same cone in both (``u_snoop.ready_seen`` to
+``u_read_request.lnk_rd_req_data``), and its launching register is again clocked about
+114 ps after the capturing one.

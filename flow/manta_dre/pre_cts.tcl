@@ -136,8 +136,14 @@ dict for {side members} $sides {
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [ord::dbu_to_microns [$port_box xMax]]
 set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set trunk_stages [stages_for [expr {abs($port_y - $spine_y) + abs($center_x - $port_x)}]]
-set center [spine_run clock_trunk $clock_net [expr {$port_x + 2.0}] $port_y $center_x $spine_y $trunk_stages]
+# The trunk runs a row of its own, above the west branch: on the spine row itself, its
+# stages and wires shared the run from the clock pin to W with the west branch, whose
+# stages then took 60 ps where the east branch's took 43, and the west banks arrived 41
+# ps after the east ones on the global route (run F6).
+set trunk_rise 4.0
+set trunk_y [expr {$spine_y + $trunk_rise}]
+set trunk_stages [stages_for [expr {abs($port_y - $trunk_y) + abs($center_x - $port_x)}]]
+set center [spine_run clock_trunk $clock_net [expr {$port_x + 2.0}] $port_y $center_x $trunk_y $trunk_stages]
 
 # branches to the taps
 set tap_nets {}
@@ -153,10 +159,12 @@ dict for {side members} $sides {
   }
 }
 # A tap near the center gets a branch with as much wire as the others: a loop out along a
-# row above the spine and back to the tap. With the same stages on a 20.7 um run, the ring
-# partition's branch was balanced on the placement estimate but arrived 108 ps (SS) and
-# 79 ps (FF) early on the global route, a lag of wire that gate pads match at one corner
-# only (run F5).
+# row above the spine and back along another to the tap. With the same stages on a 20.7
+# um run, the ring partition's branch was balanced on the placement estimate but arrived
+# 108 ps (SS) and 79 ps (FF) early on the global route, a lag of wire that gate pads match
+# at one corner only (run F5). The loop keeps off the spine row, where its way back ran
+# beside the branch to u_bank2 and left that bank 30 ps late (run F7), and off the
+# trunk's row, which lies on the other side of the center.
 set branch_lengths {}
 dict for {side members} $sides {
   foreach tap $members {
@@ -164,7 +172,8 @@ dict for {side members} $sides {
     lappend branch_lengths [expr {abs($node_x - $center_x) + abs([lindex $tap 1] - $node_x)}]
   }
 }
-set loop_rise 4.0
+set loop_rise 8.0
+set loop_return [expr {$spine_y + $trunk_rise}]
 foreach tap $near {
   lassign $tap name x
   set stages [expr {$side_stages + $tap_stages}]
@@ -180,7 +189,8 @@ foreach tap $near {
     set turn_x [expr {$center_x + $x - $turn_x}]
   }
   set points [list [list $center_x $spine_y] [list $center_x [expr {$spine_y + $loop_rise}]] \
-    [list $turn_x [expr {$spine_y + $loop_rise}]] [list $turn_x $spine_y] [list $x $spine_y]]
+    [list $turn_x [expr {$spine_y + $loop_rise}]] [list $turn_x $loop_return] [list $x $loop_return] \
+    [list $x $spine_y]]
   dict set tap_nets $name [spine_path clock_branch_$name $center $points $stages]
   utl::info FLW 1067 [format "branch to %s: %d stages on a loop of %.1f um turning at x = %.1f um" \
     $name $stages [path_length $points] $turn_x]

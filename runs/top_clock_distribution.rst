@@ -256,7 +256,7 @@ and the east branch's 48.1, 41.0 and 42.8 ps, and the branches to the taps left 
 clock pin to the center, beside the whole west branch, with its stages among the west
 branch's. Run F7 takes run F6's placed database (the same placement and views) and
 builds the tree and the global route again with the trunk on a row 4 um above the spine
-(``trunk_rise``, commit after ``fd04071``)::
+(``trunk_rise``; the flow of commit ``efc147f`` without its change to the loop)::
 
     [INFO FLW-1063] after the tree: 55 elements, target u_bank3, largest offset slow 146.0 fast 90.9 ps
     [INFO FLW-1063] balanced: 55 elements, target u_bank1, largest offset slow 15.1 fast 20.2 ps

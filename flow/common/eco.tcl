@@ -162,6 +162,16 @@ set cells_before [cell_state $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
 
+# The resizer times the nets that it makes or changes on its own wire estimate. Without
+# one it took each new buffer's net as free of wire, and the bank's first ECO of run L6
+# left 21 slew misses of up to 485 ps at SS where it had found 2. So the placement
+# estimate is made first, and the extraction is read over it: the nets that stay as they
+# are keep their extracted wires, and those that the repairs touch are estimated again.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
 if {"clock balance" in $repairs} {
   eco_clock_balance
 }

@@ -477,3 +477,52 @@ partition's run L5 met DRT-1231, so the stage's new retry (a new session on
 ``5_eco_retry.odb``) has still not met a real failure. ``make dre_bank-gds
 FLOW_WORK=/var/cache/manta-dre/part/flow FLOW_CORES=4`` starts the ECO stage again from
 the routed database and goes on to GDS.
+
+Run L6, the ECO stage: a real DRT-1231, and its slew repair
+-----------------------------------------------------------
+
+The ECO stage was run again from the routed database (``5_route.odb`` of run L6, flow
+of commit ``77bbe81``, ``ECO_REPAIR=1``, four threads). It measured and repaired::
+
+    [INFO FLW-0951] Routed database: setup 17.8 ps, hold 4.0 ps, 2 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+    [INFO RSZ-0038] Inserted 11 buffers in 9 nets.
+    [INFO RSZ-0046] Found 39 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    [INFO FLW-0953] ECO (slew, timing) added, resized or moved 43 cells and reroutes 84 nets.
+
+Its incremental detailed route found pin access in 6 min 34 s, left 324 and 112
+violations after two iterations (24 and 26 min), and stopped in the third on a pin that
+it had not touched::
+
+    [ERROR DRT-1231] Pin u_data_array.raw_data\[123\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0960] Attempt 1: pin u_data_array.raw_data\[123\]$_DFF_P_/SE had no access point. 16 nets on and around u_data_array.raw_data\[123\]$_DFF_P_ lost their wires (net6945, _16687_, _16688_, clknet_leaf_23_u_data_array.raw_clock, _05573_, _00024_, net7103, _04900_), and attempt 2 routes again in a new session.
+
+This is the first real DRT-1231 that the stage has met. Attempt 2 (``ECO_STEP=route``, a
+new session on ``5_eco_retry.odb``) found pin access in 8 min 56 s and converged in six
+iterations and 69 min (461, 118, 110, 1, 1 and 0 violations), then filled, wrote
+``5_route.odb`` and extracted it again. So the retry does what it was written for, in
+one further session. An earlier start of the same attempt had been stopped at the end of
+the previous working session, after the session had deleted the retry database on
+reading it, so the whole stage had to run again here; a retry session now deletes it
+only once its route has ended.
+
+The repair itself fell short::
+
+    [INFO FLW-0951] Repaired database: setup 18.0 ps, hold 7.9 ps, 21 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+
+Setup and hold are as aimed, but the two slew misses became 21, up to 484.7 ps at SS
+against 320 ps (``place6224/A``, behind ``load_slew11803``). Each of the 11 buffers that
+``repair_design`` added drives the far part of a long net, and the resizer had timed those
+new nets with no wire at all: it reported ``EST-0027 no estimated parasitics. Using wire
+load models.``, and the kit has no wire load. The stage now makes the placement
+estimate first and reads the extraction over it (commit ``422eaa7``). Read on the
+repaired database in a session of its own, the extraction alone, the estimate alone and
+the estimate with the extraction read over it gave::
+
+    spef only: 21 slew misses, setup 18.02302758687387 hold 7.939399169848078
+    estimate only: 24 slew misses, setup 45.317416667136484 hold 1.448452474864941
+    estimate then spef: 21 slew misses, setup 18.02302758687387 hold 7.939399169848078
+
+so the extraction still times every net that it holds, and only the nets that a repair
+makes or changes are timed on the estimate. A second ECO round with this stage runs on
+the repaired database.

@@ -1,11 +1,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set retry $::env(RESULTS_DIR)/5_eco_retry.odb
+# A retry session keeps its database until its route has ended, so that a session
+# stopped from outside can be followed by another on the same database.
 if {[env_var_equals ECO_STEP route]} {
   load_design 5_eco_retry.odb 5_route.sdc
 } else {
   load_design 5_route.odb 5_route.sdc
+  file delete -force $retry
 }
-file delete -force $retry
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $::env(OBJECTS_DIR)/5_eco_before.spef
@@ -75,6 +77,7 @@ source $::env(FLOW_COMMON_DIR)/eco_route.tcl
 
 # fill, supplies, the database and its figures
 proc finish_routed {typical limit} {
+  file delete -force $::env(RESULTS_DIR)/5_eco_retry.odb
   check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
   filler_placement $::env(FILL_CELLS)
   global_connect

@@ -292,7 +292,7 @@ core.
      - 70.6%, SLVT 3.0%
    * - F6
      - ``manta_dre``, ring branch loop, views of L5 and L6 (bank before its ECO), ``77bbe81``
-     - global route, then detailed route
+     - global route; detailed route stopped in its second iteration
      - +26.4 (tree), -62.2 (route)
      - -1,089 (route)
      - +16.1 and +9.4 (tree), -6.9 (SS) and -22.5 (FF) (route)
@@ -310,6 +310,16 @@ core.
      - not run
      - 3,558.5
      - 70.6%, SLVT 2.6%
+   * - F8
+     - ``manta_dre``, run F6's placement, trunk and ring loop off the spine row, ``a143da4``
+     - global route
+     - +19.9 (route)
+     - 0 (route)
+     - +8.2 (SS) and -11.4 (FF) (route)
+     - 0
+     - not run
+     - 3,557.7
+     - 70.6%, SLVT 2.5%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

@@ -301,3 +301,55 @@ a third route would not fit in memory.
 The worst setup path is the same cone in both (``u_snoop.ready_seen`` to
 ``u_read_request.lnk_rd_req_data``), and its launching register is again clocked about
 114 ps after the capturing one.
+
+Run F8, the ring partition's loop off the spine row
+---------------------------------------------------
+
+Run F8 takes run F6's placed database again, with the flow of commit ``a143da4``: the
+trunk on its own row and the ring partition's loop out along a row 8 um above the spine
+and back along the trunk's row::
+
+    [INFO FLW-1067] branch to u_ring: 6 stages on a loop of 212.8 um turning at x = 379.7 um
+    [INFO FLW-1063] after the tree: 55 elements, target u_bank3, largest offset slow 145.7 fast 90.8 ps
+    [INFO FLW-1063] balanced: 55 elements, target u_bank0, largest offset slow 15.6 fast 23.7 ps
+    [INFO FLW-1063] on the global route: 55 elements, target u_registers.u_access_gate.cell, largest offset slow 54.5 fast 39.6 ps
+    [INFO FLW-1063] balanced on the global route: 55 elements, target u_bank1, largest offset slow 25.5 fast 25.7 ps
+
+Read at SS on the global route, the spine's stubs now take the clock at 611.8, 624.9,
+610.6 and 601.2 ps for the four banks and 587.1 ps for the ring partition, and the west
+and east branches' last inputs at 491.6 and 478.2 ps. With identical geometry the banks
+still spread 24 ps, and by other margins in each run (runs F6, F7 and F8: 41, 35 and 24
+ps at the stubs), so the global router's choices on the spine's nets, not the plan,
+decide the rest; the pads take it out. The ring partition's branch, at 14 to 38 ps
+before the banks' stubs, no longer stands out from them.
+
+.. list-table:: Global route, runs F6 to F8 (same placement)
+   :header-rows: 1
+
+   * - Figure
+     - Run F6
+     - Run F7
+     - Run F8
+   * - largest offset before the route's pads, SS and FF
+     - 63.1 and 34.9 ps
+     - 77.0 and 51.7 ps
+     - 54.5 and 39.6 ps
+   * - after the route's pads and repair, SS and FF
+     - 18.8 and 22.7 ps
+     - 17.2 and 10.8 ps
+     - 25.5 and 25.7 ps
+   * - setup at SS, worst
+     - -62.2 ps
+     - -27.2 ps
+     - +19.9 ps
+   * - hold at SS and FF, worst
+     - -6.9 and -22.5 ps
+     - -3.8 and -22.8 ps
+     - +8.2 and -11.4 ps (-57.7 ps in all)
+
+Run F8 is the first global route of the spine with setup met and hold within 11.4 ps
+at FF. Run F6's detailed route was stopped in its second iteration (16,739 violations
+after the first, 6,355 at 80% of the second after 75 minutes at eight threads), since
+its clock is the superseded one and it would not have ended in this working session;
+run F6 was therefore never routed in detail. Run F9 builds the top from synthesis with
+run F8's flow on the partitions' final views.

@@ -359,11 +359,19 @@ on the cells within 1 um and one row of the pin's cell, writes the database as
 ``5_eco_retry.odb`` and ends. ``flow/flow.mk`` starts a new session on that database
 (``ECO_STEP=route``), which routes again, so that the router starts from the written
 database and not from whatever the failed attempt left in memory. The third attempt
-that stops ends the stage with an error. No run has met DRT-1231 since this retry was
-written (runs L6 and L5), so it has not yet been seen to recover. ``ECO_REPAIR`` is 0 by
-default until the stage's incremental route has completed on both partitions. Runs L6
-and L5 started with it at 1. On the ring partition the route converged in four
-iterations and 52 minutes, and on the bank it had not ended when the run was stopped.
+that stops ends the stage with an error. A retry session keeps ``5_eco_retry.odb`` until
+its route has ended, so that a session stopped from outside can be followed by another.
+The bank's ECO of run L6 met a real DRT-1231 (at ``u_data_array.raw_data[123]``'s
+``SE`` pin) after two iterations; the second session routed clean in six iterations and
+69 minutes. On the ring partition (run L5) the route converged in four iterations and
+52 minutes without one. ``ECO_REPAIR`` is 1 by default.
+
+The resizer times the nets that it adds or changes on its own wire estimate, and with
+none it takes a new buffer's net as free of wire: the bank's first ECO round of run L6
+turned 2 slew misses into 21, up to 485 ps at SS, because each of its 11 slew buffers
+drove the far part of a long net. The stage therefore makes the placement estimate and
+reads the extraction over it before any repair, so that unchanged nets keep their
+extracted wires and the repaired ones are estimated.
 
 Supply feed and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,7 +583,7 @@ target after the one before it:
      - ``HOLD_SLACK_MARGIN = 10``
      - Flat timing reads hold inside a partition up to 6 ps worse.
    * - routed database
-     - ``ECO_REPAIR`` (``flow/flow.mk``, 0 by default), margins of 5 ps (setup) and
+     - ``ECO_REPAIR`` (``flow/flow.mk``, 1 by default), margins of 5 ps (setup) and
        8 ps (hold)
      - Misses of the final extraction are repaired on the routed database.
    * - layout

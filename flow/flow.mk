@@ -7,9 +7,10 @@ FLOW_WORK ?= build/flow
 # The ECO stage repairs slew, clock slew, setup and hold misses on the routed
 # database, and with ECO_REPAIR=0 only extracts and reports them. It adds the typical
 # corner, at which clock pin slew is judged. A detailed route that stops with DRT-1231
-# leaves 5_eco_retry.odb, which a new session routes again, twice at most. The default
-# stays 0 until the stage's incremental route has completed on both partitions.
-ECO_REPAIR ?= 0
+# leaves 5_eco_retry.odb, which a new session routes again, twice at most. The stage's
+# incremental route has completed on both partitions (runs L5 and L6, the bank's after a
+# DRT-1231), so the repair is on by default.
+ECO_REPAIR ?= 1
 ECO_CORNERS = CORNERS="slow fast typical" TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 # The platform sets DONT_USE_CELLS itself, so the list is passed on make's command

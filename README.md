@@ -107,9 +107,9 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   register lies in another element.
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after
   routing in run L3.
-- `ECO_REPAIR` stays 0 until the bank's repair completes; the ECO stage's DRT-1231 retry
-  has not met a real DRT-1231 in a partition (the revision B trial met it and routed past
-  it once).
+- `ECO_REPAIR` is now 1 by default: the bank's ECO met a real DRT-1231 and its retry
+  session routed clean (run L6). The top's ECO stage, with its clock balance on the
+  extraction, has not yet run on a routed top.
 - Revision B needs the final base database, then its route, GDS, views and whole run.
 - Release 1.0 is not made.
 
@@ -133,7 +133,7 @@ scan target check (`scripts/check_floorplan.py`).
 | `make model` | checks the two Murphi models with rumur (outside CI, about 5 minutes) |
 | `make model-test` | runs the Python reference model's tests |
 | `make dre_bank-place`, `make dre_ring-place` | synthesis, floorplan and placement of a partition |
-| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-gds` | clock tree, routing, the ECO stage (a report, or a repair with `ECO_REPAIR=1`) and GDS of a level |
+| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-gds` | clock tree, routing, the ECO stage (a repair, or only a report with `ECO_REPAIR=0`) and GDS of a level |
 | `make LEVEL-views` | a partition's LEF and Liberty for the top from its final database, one corner per session |
 | `make manta_dre-views-early EARLY_VIEW_SOURCE=5_1_grt` | the same views from the partitions' global routes, so that the top can start early (with `PARTITION_VIEWS=build/flow/manta_dre/views_5_1_grt TOP_VIEWS=`) |
 | `make LEVEL-signoff` | the whole `signoff run` of a level |

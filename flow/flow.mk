@@ -61,6 +61,8 @@ $(1)-eco: $(1)-route
 	    RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route$$$$attempt run || exit 1; \
 	done; \
 	test ! -f $(FLOW_WORK)/$(1)/results/asap7/$(1)/base/5_eco_retry.odb
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" $$(ECO_CORNERS) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract_swap run
+	$(call orfs,$(1)) DONT_USE_CELLS="$(DONT_USE_PLACE)" $$(ECO_CORNERS) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
 
 # final database, extraction, GDS and the final report
 $(1)-gds: $(1)-eco

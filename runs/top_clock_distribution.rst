@@ -353,3 +353,30 @@ after the first, 6,355 at 80% of the second after 75 minutes at eight threads), 
 its clock is the superseded one and it would not have ended in this working session;
 run F6 was therefore never routed in detail. Run F9 builds the top from synthesis with
 run F8's flow on the partitions' final views.
+
+Run F9, from synthesis on the final partition views
+---------------------------------------------------
+
+Run F9 builds the top from synthesis with the flow of commit ``f928d0f`` (run F8's clock)
+on the partitions' final views: the bank's from its final database after its first ECO
+round (run L6, whose port registers' insertion is the same as before the ECO to within
+0.2 ps) and the ring partition's from run L5 (folder ``/var/cache/manta-dre/top9``). After
+the tree, setup is +27.7 ps and hold +14.2 ps (SS) and +9.7 ps (FF), with 5,835 hold
+buffers, and the elements lie within 14.6 and 21.8 ps. The global route then went wrong
+in its balance::
+
+    [INFO FLW-1063] on the global route: 56 elements, target u_line_return.u_return_gate.cell, largest offset slow 77.4 fast 57.8 ps
+    [INFO FLW-1066] balance pass 0: latest element u_read_request.g_bank\[0\].g_slot\[0\].u_entry_gate.cell_u_bank1, the earliest 55.7 ps before it at SS
+    [INFO FLW-1063] balanced on the global route: 56 elements, target u_read_request.g_bank\[0\].g_slot\[0\].u_entry_gate.cell_u_bank1, largest offset slow 55.7 fast 29.9 ps
+
+The gate copy ``u_read_request.g_bank[0].g_slot[0].u_entry_gate.cell_u_bank1`` was 68.2 ps
+before the latest element and got a coarse pad and a last pad; after the route's
+refresh it stood at 1001.9 ps, 14 ps after the old target and 21.5 ps after the next
+element (``u_registers.u_access_gate.cell``), so every other element was now early by up
+to 55.7 ps. The last pad's cell is chosen by trial on the parasitics from before the
+refresh, and this time the refresh moved it by more than the tolerance. The stage
+ended at setup -18.1 ps and hold -46.6 ps (SS) and -72.2 ps (FF, -5,818 ps in all), so
+run F9 was not routed. The balance now checks the latest element after the refresh:
+where it is a padded element more than the tolerance after the next, its last pad is
+chosen again on the refreshed parasitics against that next element, twice at most
+(``FLW-1068``).

@@ -258,13 +258,14 @@ proc balance_clocks {refresh {tolerance 8.0} {passes 3}} {
 
 proc balance_pass {refresh tolerance} {
   set elements [clock_elements]
+  set last_pads {}
   for {set round 0} {$round < 16} {incr round} {
     set arrivals [measure_elements $elements]
     set target [clock_target $arrivals]
     set padded 0
     dict for {name corners} $arrivals {
       if {[dict get $arrivals $target slow] - [dict get $corners slow] > 40.0} {
-        add_pad $name [dict get $elements $name] BUFx4_ASAP7_75t_L
+        dict set last_pads $name [add_pad $name [dict get $elements $name] BUFx4_ASAP7_75t_L]
         incr padded
       }
     }
@@ -281,26 +282,56 @@ proc balance_pass {refresh tolerance} {
   dict for {name corners} $arrivals {
     if {[dict get $arrivals $target slow] - [dict get $corners slow] > $tolerance} {
       dict set trims $name [add_pad $name [dict get $elements $name] BUFx4_ASAP7_75t_L]
+      dict set last_pads $name [dict get $trims $name]
     }
   }
   uplevel #0 $refresh
   set elements [clock_elements]
-  set cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
   dict for {name buffer} $trims {
-    set best ""
-    foreach cell $cells {
-      replace_cell $buffer $cell
-      set arrivals [measure_elements [dict create $name [dict get $elements $name] $target [dict get $elements $target]]]
-      set cost 0.0
-      foreach corner [corners] {
-        set cost [expr {max($cost, abs([dict get $arrivals $name $corner] - [dict get $arrivals $target $corner]))}]
-      }
-      if {$best eq "" || $cost < [lindex $best 1]} {
-        set best [list $cell $cost]
-      }
-    }
-    replace_cell $buffer [lindex $best 0]
+    choose_pad $name $buffer $elements $target
   }
   uplevel #0 $refresh
+
+  # Pads placed on the parasitics from before a refresh can overshoot, and their element
+  # then becomes the latest by more than the tolerance: in run F9 an element 68.2 ps
+  # early came out 14 ps after the old target and 21.5 ps after the next element. The
+  # cell of such an element's last pad, coarse or not, is chosen again on the refreshed
+  # parasitics against the next latest element, twice at most.
+  for {set fix 0} {$fix < 2} {incr fix} {
+    set elements [clock_elements]
+    set arrivals [measure_elements $elements]
+    set latest [clock_target $arrivals]
+    set rest [dict remove $arrivals $latest]
+    if {![dict exists $last_pads $latest] || ![dict size $rest]} {
+      break
+    }
+    set next [clock_target $rest]
+    set over [expr {[dict get $arrivals $latest slow] - [dict get $arrivals $next slow]}]
+    if {$over <= $tolerance} {
+      break
+    }
+    utl::info FLW 1068 [format "pad of %s chosen again: %.1f ps after %s at SS" $latest $over $next]
+    choose_pad $latest [dict get $last_pads $latest] $elements $next
+    uplevel #0 $refresh
+  }
+}
+
+# the cell of an element's last pad, by trial, so that the larger of its slow and fast
+# offsets from the target is least
+proc choose_pad {name buffer elements target} {
+  set cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+  set best ""
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    set arrivals [measure_elements [dict create $name [dict get $elements $name] $target [dict get $elements $target]]]
+    set cost 0.0
+    foreach corner [corners] {
+      set cost [expr {max($cost, abs([dict get $arrivals $name $corner] - [dict get $arrivals $target $corner]))}]
+    }
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $cell $cost]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
 }

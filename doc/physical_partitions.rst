@@ -373,6 +373,13 @@ drove the far part of a long net. The stage therefore makes the placement estima
 reads the extraction over it before any repair, so that unchanged nets keep their
 extracted wires and the repaired ones are estimated.
 
+A slew miss that the routed repair leaves is mended without routing: after the stage's
+route, a session extracts the database and ``flow/common/eco_swap.tcl`` swaps the driver
+of each net still over the limit to the next faster flavor of the same cell (RVT to
+LVT, LVT to SLVT, twice at most). The flavors share footprint and pins, so the wires
+stay as they are. On the bank's second round of run L6 this took the last three misses
+(one net, 334 ps against 320) to none.
+
 Supply feed and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -328,8 +328,8 @@ the signal nets. The spine's buffers and the stubs are legalized and then held
      - Length (um)
      - Stages
    * - trunk
-     - clock pin (0, 257.7) down the west margin to the spine row (y = 199.8), then east to the center node C at x = 270.9, midway between the outer banks' clock pins
-     - 329
+     - clock pin (0, 257.7) down the west margin to a row 4 um above the spine row (y = 203.8), then east to the center node C at x = 270.9, midway between the outer banks' clock pins
+     - 325
      - 9
    * - west and east branch
      - C to the node W at x = 117.4 (midway between ``u_bank0`` and ``u_bank1``), and C to E at x = 424.5
@@ -340,7 +340,7 @@ the signal nets. The spine's buffers and the stubs are legalized and then held
      - 59.2 each
      - 2
    * - ring branch
-     - C up 4 um, east along a row above the spine to x = 383.7, down and back west to the tap of ``u_ring`` at x = 291.6
+     - C up 8 um, east along that row to x = 379.7, down to the trunk's row (4 um above the spine, east of C) and back west along it to x = 291.6, down to the tap of ``u_ring``
      - 212.8
      - 6
 
@@ -348,9 +348,13 @@ The four banks have branches of identical length and stage count, so they are ba
 by construction at every corner. The ring partition's tap lies 20.7 um from C, and a
 branch of six stages on that run arrived 108 ps (SS) and 79 ps (FF) before the banks on
 the global route of run F5, a lag of wire that a pad of gate delay matches at one corner
-only. Its branch is therefore a loop with the banks' mean branch length, out along a
-row 4 um above the spine and back, so that it carries the same wire and the same stages
-(``FLW-1067`` reports it).
+only. Its branch is therefore a loop with the banks' mean branch length, so that it
+carries the same wire and the same stages (``FLW-1067`` reports it). No segment shares a
+row with another: on the spine row itself the trunk ran beside the whole west branch
+and left the west banks 41 ps after the east ones (run F6), and the loop's way back ran
+beside the branch to ``u_bank2`` and left it 30 ps late (run F7). The trunk therefore runs
+a row 4 um above the spine west of C, and the loop goes out 8 um above the spine and
+comes back along the trunk's row east of C.
 
 Taps and local trees
 ^^^^^^^^^^^^^^^^^^^^

@@ -524,5 +524,42 @@ the estimate with the extraction read over it gave::
     estimate then spef: 21 slew misses, setup 18.02302758687387 hold 7.939399169848078
 
 so the extraction still times every net that it holds, and only the nets that a repair
-makes or changes are timed on the estimate. A second ECO round with this stage runs on
-the repaired database.
+makes or changes are timed on the estimate.
+
+The whole ``signoff run`` of that database (``-j 4``, 3,094 s) passed 27 checks, with
+setup +18.0 ps and hold +4.7 ps (``setup_slack_ns=0.018023``, ``hold_slack_ns=0.004731``),
+and failed two: ``electrical`` on the 21 slew misses (``place6224/A`` 0.4847 ns against
+0.32) and ``slack`` on its pending row, which no longer had a miss under it and is
+removed.
+
+Second ECO round, with the estimate
+-----------------------------------
+
+The stage of commit ``422eaa7`` ran on the repaired database::
+
+    [INFO FLW-0951] Routed database: setup 18.0 ps, hold 7.9 ps, 21 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+    [INFO RSZ-0034] Found 9 slew violations.
+    [INFO RSZ-0038] Inserted 13 buffers in 9 nets.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    [INFO FLW-0953] ECO (slew, timing) added, resized or moved 21 cells and reroutes 32 nets.
+
+Pin access took 8 min 11 s and the route converged in six iterations and 65 min (272,
+63, 61, 3, 3 and 0 violations), with no DRT-1231::
+
+    [INFO FLW-0951] Repaired database: setup 17.8 ps, hold 8.1 ps, 3 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+
+The three misses left are one net, ``load_slew11796`` (a buffer of the first round) to
+``place6142`` and ``place6143``, at 328.1 to 334.2 ps against 320 ps. Another round would
+cost another hour of routing for 14 ps, so the stage now ends with a step of its own
+(``flow/common/eco_swap.tcl``, after an extraction in a session of its own): the driver
+of each net still over the limit is swapped to the next faster flavor of the same cell.
+The flavors share footprint and pins, so the routed wires stay as they are::
+
+    [INFO FLW-1071] load_slew11796: HB1xp67_ASAP7_75t_R to HB1xp67_ASAP7_75t_L
+    [INFO FLW-1072] slew misses: 3 before, 0 after 1 flavor swaps
+
+The driver is an ``HB1xp67`` cell, which the flow's list of cells not to use names
+(``*xp*``). The flow's load script leaves that list to each stage's own script, and the
+ECO stage did not apply it, so the first round's ``repair_design`` could place the cell;
+the stage now applies it (``set_dont_use``). The cell stays in run L6's database, where
+the sign-off command does not judge the list.

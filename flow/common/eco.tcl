@@ -10,6 +10,9 @@ if {[env_var_equals ECO_STEP route]} {
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+# The flow's load script leaves the list of cells not to use to each stage's script,
+# and without it the first ECO round of run L6 placed an HB1xp67 cell.
+set_dont_use $::env(DONT_USE_CELLS)
 set spef $::env(OBJECTS_DIR)/5_eco_before.spef
 
 # Extraction runs in a session of its own that writes no database. After it, a DEF of

@@ -17,41 +17,46 @@ routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.pn
 
 ## Status
 
-No level is signed off. Every level was routed to GDS and judged by a whole `signoff
-run` in the first full pass (runs L3 and F2, flow of commit `7f5e3a4`, RTL `985243c`),
-and that pass's misses were traced to their causes. The current flow fixes them at the
-causes, and its runs have reached the stages below; none of them is yet a whole run.
+`dre_ring` is signed off: run L5's whole `signoff run` gives SIGNOFF PASS (flow of commit
+`02a6495`, RTL `985243c`). `dre_bank` and the top are not signed off. The first full
+pass (runs L3 and F2, flow of commit `7f5e3a4`) routed every level to GDS and its misses
+were traced to their causes; the current flow fixes them there, and its runs stand as
+follows.
 
-- Top clock distribution (runs F3 to F5, flow of commits `a290b41` to `71c3f3c`): a
-  spine of short BUFx12 stages from the clock pin to a tap above each partition's clock
-  pin, with a stub to the partition and local trees for the top's registers at each tap,
-  replaces run F2's separate trunk. The plan was reviewed before it was built (design
-  review C1 to C5). Every partition's port registers and every group of the top's
-  registers are balanced to one target within 13.2 ps (SS) and 9.0 ps (FF) after the tree
-  and 24.8 and 17.7 ps on the global route, where setup is -0.3 ps and hold -28.9 ps at
-  FF (run F3; run F2 had -10.2 and -53.1 there). With the committed settings (run F5,
-  new grid, a double-width rule on the spine) the banks arrive within 14.7 ps of each
-  other on the global route, and the ring partition's short branch is the element that
-  the route leaves furthest behind (19.1 and 26.2 ps after its pads); its global route
-  ends at setup -37.0 ps and hold -29.1 ps (FF), worse than run F3. It has not been
-  routed in detail.
+- `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
+  slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
+  feed points, DRC and LVS clean. Placed utilization 45.3% against 50% stays open.
+- `dre_bank` (run L6): routed clean at setup +17.8 ps and hold +4.0 ps; its ECO stage met
+  a real DRT-1231 and the retry session routed clean. Its whole run read setup +18.0 ps
+  and hold +4.7 ps but 21 slew misses, which the ECO's own slew buffers had made (the
+  resizer timed their nets with no wire). The stage now estimates those nets, and a
+  second round left 3 misses on one net, which a footprint-equal flavor swap of the
+  driver closed without routing. BANK_RESULT
+- Top clock distribution (runs F3 to F9, `doc/physical_top.rst`): a spine of short BUFx12
+  stages from the clock pin to a tap above each partition's clock pin, a stub to each
+  partition and local trees for the top's registers at each tap, balanced by pads to one
+  target for every partition's port registers and every group of the top's registers.
+  The ring partition's short branch became a loop of the banks' branch length (run F6),
+  the trunk moved to a row of its own (run F7, the west and east branches then within 1
+  ps) and the loop off the spine row (run F8). Run F8 is the first global route of this
+  clock with setup met: +19.9 ps, hold +8.2 ps (SS) and -11.4 ps (FF), elements within
+  25.5 and 25.7 ps. Run F9 rebuilt the top from synthesis on the final partition views;
+  its global-route balance overshot on one element (55.7 ps left), which the balance
+  now corrects (run F9c). TOP_RESULT No top of the current flow has been routed in
+  detail, so the routed skew, flat timing and the top's whole run are not measured.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
-- Partitions (commit `02a6495`): `dre_ring` is signed off: run L5's whole run gives
-  SIGNOFF PASS, 29 checks passed (setup +5.6 ps, hold +6.7 ps, clock slew 29.5 ps at TT
-  against 79.0 in L3, IR drop 1.07% with the top's new feed points, DRC, LVS). Bank
-  run L6 routed clean with setup +17.8 ps and hold +4.0 ps before its ECO repair, whose
-  incremental route met a real DRT-1231 and was routing again in a new session at this
-  commit. The top still holds runs L3.
+- ECO stage: on by default (`ECO_REPAIR=1`), with its DRT-1231 retry seen to recover, the
+  estimate under the resizer, and the flavor swap for the last slew misses.
 - Revision B (commit `2a6ac46`): the ECO script, its SDC, sign-off configuration and
   budget check are written. On run F2 its edit passed the frozen, equivalence, SDC,
   structure, grid, placement and crossings checks (0 cells added, 138 moved, 7 resized,
   0.54% of 3%), but its detailed route did not finish, so it has no GDS or verdict.
 - Hand-off views of every level (`make handoff`) and the integration notes
   (`doc/integration.rst`) are written and tested on runs L3 and F2.
-- Mutants: the bench now catches 27 of 30 and 18 of 20 at the top, 28 of 30 and 15 of 20
-  at the bank and 29 of 30 and 19 of 20 at the ring; the other survivors are argued in
+- Mutants: the bench catches 27 of 30 and 18 of 20 at the top, 28 of 30 and 15 of 20 at
+  the bank and 29 of 30 and 19 of 20 at the ring; the other survivors are argued in
   `runs/mutants.rst`.
 
 | Target | Specification | Measured | Run |
@@ -92,24 +97,23 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- The top has not been rebuilt on final partition databases. Next: the bank's ECO
-  repair and both partitions' whole runs, then their views, then the top from
-  synthesis on them (run F5 of the current flow reached global route on the views of
-  runs L3), detailed route, the ECO stage with its clock balance on the extraction, and
-  the whole runs, flat timing and targets. `make signoff` takes longer than one working
-  session at this machine's size and must be started early.
-- Boundary skew: the banks' port registers spread 60.2 ps at SS in run L6 (the two
+- The top of the current flow has not been routed in detail. Next: the detailed route
+  of run F9's database with the corrected balance (or a rebuild with `make`), the ECO
+  stage with its clock balance on the extraction (never yet run on a routed top), the
+  final views and the whole run, flat timing, boundary skew, targets and scan flush.
+  `make signoff` from a clean checkout takes longer than one working session at this
+  machine's size (the partitions about 4 hours each at four threads, the top's detailed
+  route about 3 hours at eight) and must be started early.
+- Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 (the two
   halves of the line output register sit behind their own clock gates), more than the
-  46.5 ps the skew budget assumes; the partitions' gated port registers need balancing
-  in the partition's own tree.
-- Top hold: the hold buffers did not fall with the new clock distribution (5,401 to
-  5,561 at the tree, 5,351 in run F2); 1,929 sit on the read-data inputs, whose reference
-  register lies in another element.
+  46.5 ps that the skew budget assumes; the partitions' gated port registers need
+  balancing in the partition's own tree.
+- Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
+  5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after
-  routing in run L3.
-- `ECO_REPAIR` is now 1 by default: the bank's ECO met a real DRT-1231 and its retry
-  session routed clean (run L6). The top's ECO stage, with its clock balance on the
-  extraction, has not yet run on a routed top.
+  routing in run L3, and a narrower one needs the top's partition row to move.
+- The bank's database of run L6 holds one `HB1xp67` cell, which the flow does not use,
+  placed by the ECO stage before it applied the list of cells not to use.
 - Revision B needs the final base database, then its route, GDS, views and whole run.
 - Release 1.0 is not made.
 

@@ -320,6 +320,16 @@ core.
      - not run
      - 3,557.7
      - 70.6%, SLVT 2.5%
+   * - F9
+     - ``manta_dre`` from synthesis, final views of L5 and L6, ``f928d0f``; F9c the same global route with ``06b5517``
+     - global route (balance left 55.7 ps); not routed
+     - +27.7 (tree), -18.1 (route)
+     - -134.2 (route)
+     - +14.2 and +9.7 (tree), -46.6 (SS) and -72.2 (FF) (route)
+     - 0
+     - not run
+     - not read
+     - 70.7%, SLVT 1.9%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

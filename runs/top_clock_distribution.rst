@@ -376,7 +376,20 @@ element (``u_registers.u_access_gate.cell``), so every other element was now ear
 to 55.7 ps. The last pad's cell is chosen by trial on the parasitics from before the
 refresh, and this time the refresh moved it by more than the tolerance. The stage
 ended at setup -18.1 ps and hold -46.6 ps (SS) and -72.2 ps (FF, -5,818 ps in all), so
-run F9 was not routed. The balance now checks the latest element after the refresh:
-where it is a padded element more than the tolerance after the next, its last pad is
-chosen again on the refreshed parasitics against that next element, twice at most
-(``FLW-1068``).
+run F9 was not routed.
+
+The balance was then given a correction: where, after the refresh, the latest element
+is a padded one more than the tolerance after the next, its last pad is chosen again on
+the refreshed parasitics against that next element (``FLW-1068``, commit ``06b5517``).
+Run F9c repeated run F9's global route from its tree database with it, and came out
+the same to the tenth of a picosecond, without ``FLW-1068``: the guess was wrong. After
+the refresh the six latest elements lie within 5.9 ps of each other (1001.9 ps down to
+996.0 ps for ``u_bank1``), so no single pad overshot. The elements left early are three
+copies of the entry gates of ``g_bank[1]`` at ``u_bank1`` (946.1 to 947.1 ps), which were
+32.4 ps early before the pass and got a last pad by trial; they came out 55 ps early
+after the refresh, while the gates around them came out late. So the trial on the
+parasitics from before the refresh misjudges some pads by tens of picoseconds. The
+correction stays in the script, since it does no harm, but it has not yet acted in any
+run. The next step is to measure the early elements again after the refresh and pad
+them in a second, bounded round, which run F4's several passes did without the spine's
+present rows.

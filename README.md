@@ -40,10 +40,13 @@ follows.
   the trunk moved to a row of its own (run F7, the west and east branches then within 1
   ps) and the loop off the spine row (run F8). Run F8 is the first global route of this
   clock with setup met: +19.9 ps, hold +8.2 ps (SS) and -11.4 ps (FF), elements within
-  25.5 and 25.7 ps. Run F9 rebuilt the top from synthesis on the final partition views;
-  its global-route balance overshot on one element (55.7 ps left), which the balance
-  now corrects (run F9c). TOP_RESULT No top of the current flow has been routed in
-  detail, so the routed skew, flat timing and the top's whole run are not measured.
+  25.5 and 25.7 ps. Run F9 rebuilt the top from synthesis on the final partition views:
+  after the tree, setup +27.7 ps and hold +14.2/+9.7 ps (SS/FF), elements within 14.6 and
+  21.8 ps; but its global-route balance left three gate copies 55 ps early (last pads
+  chosen by trial before the route's refresh), and the stage ended at setup -18.1 ps and
+  hold -72.2 ps (FF), so it was not routed. A correction written for it did not act (run
+  F9c). No top of the current flow has been routed in detail, so the routed skew, flat
+  timing and the top's whole run are not measured.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.

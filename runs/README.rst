@@ -231,15 +231,15 @@ core.
      - 3,595.4
      - 70.6%, SLVT 2.7%
    * - L6
-     - ``dre_bank``, flow of ``02a6495``
-     - detailed route, ECO repair routing at this commit
-     - +17.8 (extraction, before the ECO)
+     - ``dre_bank``, flow of ``02a6495``, ECO stage of ``422eaa7`` and ``06b5517``
+     - GDS, two ECO rounds (a DRT-1231 retried), a flavor swap, whole run SIGNOFF PASS
+     - +17.8 (sign-off)
      - 0
-     - +4.0 (FF)
+     - +5.0 (sign-off)
      - 0
-     - 0 (router)
-     - 4,759.6
-     - 52.7% placed, 55.2% routed
+     - 0 (router and sign-off deck)
+     - 4,765.4
+     - 52.7% placed, 55.2% routed, SLVT 0.8%
    * - L5
      - ``dre_ring``, flow of ``02a6495``
      - GDS and whole runs: 28 pass and a stale pending row (removed), then SIGNOFF PASS (29 pass)

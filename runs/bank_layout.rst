@@ -563,3 +563,50 @@ The driver is an ``HB1xp67`` cell, which the flow's list of cells not to use nam
 ECO stage did not apply it, so the first round's ``repair_design`` could place the cell;
 the stage now applies it (``set_dont_use``). The cell stays in run L6's database, where
 the sign-off command does not judge the list.
+
+Whole run of the final database
+-------------------------------
+
+After the swap, ``finish`` wrote the final database (``6_final_summary.txt``: setup +17.8
+ps at SS, hold +8.1 ps at FF on the flow's extraction, no pin over its slew limit), and
+the views were written from it one corner a session. The whole ``signoff run`` (``-j 6``,
+1,848 s) passed every check::
+
+    PASS  electrical   13 of 13 items passed, 598 s
+    PASS  slack        36 of 36 items passed, 599 s
+    PASS  clocks       10 of 10 items passed, 1129 s
+    PASS  ir           2 of 2 items passed, 1736 s
+    PASS  mutants      2 of 2 items passed, 1848 s
+    SIGNOFF PASS dre_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run L4 (whole run)
+     - run L6 (whole run, final)
+   * - setup and hold
+     - -0.4 ps and +0.3 ps
+     - +17.8 ps and +5.0 ps
+   * - flip-flop clock slew at TT
+     - 58.6 ps
+     - 27.0 ps (``u_fill_buffers.g_buffer[2].data[5]``)
+   * - port register skew at SS, TT and FF (at most 55.6 ps)
+     - not recorded
+     - 30.8, 28.0 and 27.1 ps
+   * - static drop, VDD and VSS
+     - 0.43% (old feed points)
+     - 0.43% and 0.37% (the top's new feed points)
+   * - cell area
+     - 4,689.2 um2
+     - 4,765.4 um2
+   * - power (the workload, typical)
+     - not recorded
+     - 45.6 mW
+
+Hold at sign-off is 3.1 ps under the flow's own extraction (+8.1 ps), so the 8 ps that
+the ECO stage aims for leaves +5.0 ps, 1 ps under the 6 ps that flat timing at the top
+may take from a partition. This is listed as open until the flat timing of a routed top
+measures it. The port registers' insertion delay in the views of this database is
+207.0 to 266.9 ps at SS, 157.0 to 208.4 ps at TT and 128.1 to 175.6 ps at FF from the
+partition's ``clk`` pin.

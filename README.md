@@ -17,8 +17,9 @@ routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.pn
 
 ## Status
 
-`dre_ring` is signed off: run L5's whole `signoff run` gives SIGNOFF PASS (flow of commit
-`02a6495`, RTL `985243c`). `dre_bank` and the top are not signed off. The first full
+Both partitions are signed off: the whole `signoff run` gives SIGNOFF PASS for `dre_ring`
+(run L5, flow of commit `02a6495`) and `dre_bank` (run L6, its ECO stage of commits
+`422eaa7` and `06b5517`), RTL `985243c`. The top is not signed off. The first full
 pass (runs L3 and F2, flow of commit `7f5e3a4`) routed every level to GDS and its misses
 were traced to their causes; the current flow fixes them there, and its runs stand as
 follows.
@@ -31,7 +32,9 @@ follows.
   and hold +4.7 ps but 21 slew misses, which the ECO's own slew buffers had made (the
   resizer timed their nets with no wire). The stage now estimates those nets, and a
   second round left 3 misses on one net, which a footprint-equal flavor swap of the
-  driver closed without routing. BANK_RESULT
+  driver closed without routing. The whole run then gave SIGNOFF PASS with 29 checks:
+  setup +17.8 ps, hold +5.0 ps, clock slew 27.0 ps at TT, port register skew 30.8 ps
+  at SS, static drop 0.43% and 0.37%, DRC and LVS clean.
 - Top clock distribution (runs F3 to F9, `doc/physical_top.rst`): a spine of short BUFx12
   stages from the clock pin to a tap above each partition's clock pin, a stub to each
   partition and local trees for the top's registers at each tap, balanced by pads to one
@@ -74,29 +77,29 @@ follows.
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 28 of 30, 15 of 20 | run M2, bench of `b058273` |
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
-| `dre_bank` setup and hold | no negative slack | -0.4 ps and +0.3 ps (L4, whole run); +17.8 ps and +4.0 ps (L6, flow's extraction, open) | L4, L6 |
+| `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS | whole run L6, `06b5517` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS | whole run L5, `02a6495` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run); -0.3 ps and -28.9 ps at global route with the new clock distribution (open) | F2, F3 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); not routed (open) | F2; F8 `a143da4`; F9 `f928d0f` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 24.8 ps (SS) and 17.7 ps (FF) on the global route, not yet routed | flat timing F2, run F3 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 25.5 ps (SS) and 25.7 ps (FF) on the global route (F8), not yet routed | flat timing F2; run F8 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open) | L5 |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); top 3.1% at global route | `make signoff-targets`, L3 and F2; F3 |
-| Global-route overflow | none | 0 at every level | L3, L5, L6, F2, F3 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route | `make signoff-targets`, L3 and F2; L6; F3 to F9 |
+| Global-route overflow | none | 0 at every level | L3, L5, L6, F2, F3 to F9 |
 | Router violations | none | 0 at every level | L3, L5, L6, F2 |
-| DRC | clean | pass at every level | whole runs L3, L4, F2 |
-| LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% (L4) and ring 1.07% and 0.81% (whole run L5) fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L4, L5 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT (L6, flow's extraction) | F2, L5, L6 |
+| DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% and 0.37% (whole run L6) and ring 1.07% and 0.81% (whole run L5) fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L5, L6 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole run L6) | F2, L5, L6 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0; routed figures not measured | revision B on run F2 |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
-`runs/signoff.csv` holds the recorded figures of the whole runs L3 (bank), L5 (ring) and F2 (top).
+`runs/signoff.csv` holds the recorded figures of the whole runs L6 (bank), L5 (ring) and F2 (top).
 
 ## Open items
 
@@ -115,6 +118,8 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after
   routing in run L3, and a narrower one needs the top's partition row to move.
+- Bank hold is +5.0 ps at sign-off (run L6), 1 ps under the 6 ps that flat timing at
+  the top may take from a partition; flat timing of a routed top will tell.
 - The bank's database of run L6 holds one `HB1xp67` cell, which the flow does not use,
   placed by the ECO stage before it applied the list of cells not to use.
 - Revision B needs the final base database, then its route, GDS, views and whole run.

@@ -330,8 +330,12 @@ proc choose_pad {name buffer elements target} {
       set cost [expr {max($cost, abs([dict get $arrivals $name $corner] - [dict get $arrivals $target $corner]))}]
     }
     if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $cell $cost]
+      set best [list $cell $cost [dict map {corner ps} [dict get $arrivals $name] {
+        format %.1f [expr {$ps - [dict get $arrivals $target $corner]}]
+      }]]
     }
   }
   replace_cell $buffer [lindex $best 0]
+  # the offset that the trial expects, to hold against the measure after the refresh
+  utl::info FLW 1069 "last pad of $name: [lindex $best 0], expected offset [lindex $best 2] ps from $target"
 }

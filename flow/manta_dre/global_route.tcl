@@ -10,9 +10,12 @@ estimate_parasitics -global_routing
 report_clock_balance "on the global route"
 
 # Each round's buffers are legalized and routed before the next measurement.
-# One pass only: the last pads are chosen by trial on parasitics that the incremental
-# route then changes, and further passes chased their overshoot (49, 52 and 33 ps in
-# run F4).
+# Two passes: the last pads are chosen by trial on parasitics that the incremental
+# route then changes. In run F9 one pass left three gate copies 55 ps early after the
+# refresh, so a second pass measures on the refreshed route and pads what is still
+# early. Run F4's further passes chased an overshoot (49, 52 and 33 ps), which the
+# pass now corrects itself (FLW-1068); the second pass runs only while an element is
+# more than 12 ps early.
 global_route -start_incremental
 balance_clocks {
   detailed_placement
@@ -20,7 +23,7 @@ balance_clocks {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   global_route -start_incremental
-} 8.0 1
+} 8.0 2
 detailed_placement
 global_route -end_incremental
 

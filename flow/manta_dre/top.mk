@@ -70,6 +70,8 @@ manta_dre-eco: manta_dre-route
 	    RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route$$attempt run || exit 1; \
 	done; \
 	test ! -f $(TOP_RESULTS)/5_eco_retry.odb
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract_swap run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
 
 # final database, extraction, GDS with the partitions' layouts, summary and picture
 manta_dre-gds: manta_dre-eco

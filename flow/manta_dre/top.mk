@@ -6,6 +6,10 @@ SIGNOFF_CORES = 4
 # the partitions' four.
 TOP_CORES = 8
 manta_dre-% manta_dre_revb-%: FLOW_CORES = $(TOP_CORES)
+# The detailed route alone runs at twelve threads, also fixed: at eight, run F6's first
+# two iterations took 48 and over 63 minutes, against 24 and 35 at twelve in run F2. It
+# peaks near 18 GB, and nothing else runs beside it.
+TOP_ROUTE_CORES = 12
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: manta_dre-netlist manta_dre-views manta_dre-synth manta_dre-floorplan manta_dre-place
@@ -56,7 +60,7 @@ manta_dre-route: manta_dre-cts
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" grt
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=5_1_grt RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=5_report run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=5_1_grt RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=5_image OPENROAD_CMD="openroad -gui -no_init" run
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
+	$(call orfs,manta_dre) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
 
 # the last misses on the routed wires, with the taps balanced again on the extraction
 ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl \

@@ -405,8 +405,9 @@ below.
 
 Balance is measured three times: after the tree on placement parasitics
 (``post_cts.tcl``, up to three passes, since a last pad that overshoots makes a new
-target), after global routing on its parasitics (``global_route.tcl``, one pass, because
-the incremental route changes the parasitics on which the last pads were chosen), and
+target), after global routing on its parasitics (``global_route.tcl``, two passes, because
+the incremental route that places a pass's pads also moves the shared leaf nets above
+them, and the second pass measures on the route so changed), and
 on the routed and extracted database in the ECO stage, which then repairs setup and
 hold. Runs F3 and F4 (run record Top-level clock distribution) measured the first two.
 

@@ -330,6 +330,16 @@ core.
      - not run
      - not read
      - 70.7%, SLVT 1.9%
+   * - F10
+     - ``manta_dre``, run F9's tree database, global route of ``a7a40c5``, detailed route at twelve threads (``b6c2583``)
+     - global route (balance left 29.9 ps); detailed route cut off in its second iteration
+     - +8.0 (route)
+     - not read
+     - -34.1 (SS) and -66.0 (FF) (route)
+     - 0
+     - not run (router at 12,956 violations when cut off)
+     - not read
+     - 70.7%, SLVT 1.7%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

@@ -393,3 +393,68 @@ correction stays in the script, since it does no harm, but it has not yet acted 
 run. The next step is to measure the early elements again after the refresh and pad
 them in a second, bounded round, which run F4's several passes did without the spine's
 present rows.
+
+Run F10, a second balance pass on the global route
+--------------------------------------------------
+
+Run F10 repeats run F9's global route from its tree database (folder
+``/var/cache/manta-dre/top10``) with two changes to the balance (commit ``a7a40c5``):
+each last pad's cell now logs the offset that its trial expects (``FLW-1069``), and a
+second pass runs while an element is over 12 ps early after the first. The log shows
+that the guess recorded for run F9c was wrong as well: the trials did not misjudge.
+The three gate copies of ``g_bank[1]`` at ``u_bank1`` were already 42 ps early when
+their last pad was chosen, and no cell of the list could make that up::
+
+    [INFO FLW-1069] last pad of u_read_request.g_bank\[1\].g_slot\[1\].u_entry_gate.cell_u_bank1: BUFx4_ASAP7_75t_R, expected offset slow -42.2 fast -41.3 ps from u_line_return.u_return_gate.cell
+    [INFO FLW-1069] last pad of u_line_return.u_west.u_half_gate.cell_u_bank1: BUFx4_ASAP7_75t_R, expected offset slow -34.7 fast -36.4 ps from u_line_return.u_return_gate.cell
+
+They were 32.4 ps early when the pass chose which elements to trim, and the refresh that
+routed the trim pads moved them by a further 10 to 20 ps. They hang, with the other gate
+copies at ``u_bank1``, from the leaf nets of that tap's local tree (for example
+``clknet_1_1__leaf_clock_gates_u_bank1_out``, eight loads from 140.9 to 175.7 um), and
+the incremental route that legalizes and routes the new pads routes those shared nets
+again. A pad chosen for one element cannot foresee that. The second pass measures on the
+route as changed, and brings the elements together::
+
+    [INFO FLW-1066] balance pass 0: latest element u_read_request.g_bank\[0\].g_slot\[0\].u_entry_gate.cell_u_bank1, the earliest 55.7 ps before it at SS
+    [INFO FLW-1066] balance pass 1: latest element u_read_request.g_bank\[3\].g_slot\[3\].u_entry_gate.cell_u_bank2, the earliest 29.4 ps before it at SS
+    [INFO FLW-1063] after repair on the global route: 56 elements, target u_read_request.g_bank\[3\].g_slot\[3\].u_entry_gate.cell_u_bank2, largest offset slow 29.9 fast 13.9 ps
+
+Only one element stays more than 16.5 ps early at SS:
+``u_read_request.g_bank[1].g_slot[2].u_entry_gate.cell``, 29.9 ps (13.9 ps at FF). The
+second pass's trims were chosen against a target 10 to 20 ps later at FF than at SS, so
+that most of the other elements sit 0 to 15 ps early at SS and up to 11 ps late at FF.
+
+.. list-table:: Global route, runs F9 and F10 (same tree database)
+   :header-rows: 1
+
+   * - Figure
+     - Run F9
+     - Run F10
+   * - largest offset after the balance, SS and FF
+     - 55.7 and 29.9 ps
+     - 29.9 and 13.9 ps
+   * - setup at SS, worst
+     - -18.1 ps
+     - +8.0 ps
+   * - hold at SS, worst and total
+     - -46.6 ps
+     - -34.1 ps, -254.7 ps
+   * - hold at FF, worst and total
+     - -72.2 ps, -5,818 ps
+     - -66.0 ps, -5,824.6 ps
+   * - stage time at eight threads
+     - 47 min
+     - 49 min
+
+Setup is met on the route's estimate, with no overflow on any layer, so run F10 went on to
+its detailed route. Hold at FF barely moved with the balance; its misses are left to the
+ECO stage, which repairs hold on the extraction.
+
+The detailed route started at twelve threads (commit ``b6c2583``). Its first iteration
+ended at 18,991 violations after 30 minutes (run F6: 16,739; run F2: 14,080), and its
+second had reached 12,956 at 40% of the iteration when the machine that ran it was shut
+down, about 50 minutes in. The build folder went with it, so run F10 has no routed
+database and no log beyond these lines; its figures above are the global route's, read
+from the stage log before the shutdown. The top must be rebuilt from synthesis on
+partitions rebuilt from the committed flow.

@@ -48,8 +48,13 @@ follows.
   21.8 ps; but its global-route balance left three gate copies 55 ps early (last pads
   chosen by trial before the route's refresh), and the stage ended at setup -18.1 ps and
   hold -72.2 ps (FF), so it was not routed. A correction written for it did not act (run
-  F9c). No top of the current flow has been routed in detail, so the routed skew, flat
-  timing and the top's whole run are not measured.
+  F9c). Run F10 found why: the route's refresh that places a pass's pads reroutes the
+  shared leaf nets above them. A second pass on the refreshed route left one element
+  29.9 ps early (13.9 ps at FF), with setup +8.0 ps and hold -34.1 ps (SS) and -66.0 ps
+  (FF) on the global route before the ECO stage's repair; its detailed route was cut off
+  in its second iteration when the machine was shut down, and its build was lost. No top
+  of the current flow has been routed in detail, so the routed skew, flat timing and the
+  top's whole run are not measured.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -79,7 +84,7 @@ follows.
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS | whole run L6, `06b5517` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS | whole run L5, `02a6495` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); not routed (open) | F2; F8 `a143da4`; F9 `f928d0f` |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); not routed (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 25.5 ps (SS) and 25.7 ps (FF) on the global route (F8), not yet routed | flat timing F2; run F8 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |

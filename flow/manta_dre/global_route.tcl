@@ -10,10 +10,11 @@ estimate_parasitics -global_routing
 report_clock_balance "on the global route"
 
 # Each round's buffers are legalized and routed before the next measurement.
-# Two passes: the last pads are chosen by trial on parasitics that the incremental
-# route then changes. In run F9 one pass left three gate copies 55 ps early after the
-# refresh, so a second pass measures on the refreshed route and pads what is still
-# early. Run F4's further passes chased an overshoot (49, 52 and 33 ps), which the
+# Up to three passes: the last pads are chosen by trial on parasitics that the
+# incremental route then changes, since it routes again the shared leaf nets above the
+# new pads. In run F9 one pass left three gate copies 55 ps early after the refresh; in
+# run F10 a second pass on the refreshed route brought that to 29.4 ps, on one element,
+# so a third pass measures once more and pads what is still early. Run F4's further passes chased an overshoot (49, 52 and 33 ps), which the
 # pass now corrects itself (FLW-1068); the second pass runs only while an element is
 # more than 12 ps early.
 global_route -start_incremental
@@ -23,7 +24,7 @@ balance_clocks {
   estimate_parasitics -placement
   estimate_parasitics -global_routing
   global_route -start_incremental
-} 8.0 2
+} 8.0 3
 detailed_placement
 global_route -end_incremental
 

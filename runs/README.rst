@@ -340,6 +340,16 @@ core.
      - not run (router at 12,956 violations when cut off)
      - not read
      - 70.7%, SLVT 1.7%
+   * - F11
+     - ``manta_dre`` rebuilt from synthesis on a new machine, on the views of the partitions' global routes, global route of ``f06c6db`` (three balance passes)
+     - global route (balance left 15.0 ps); detailed route started
+     - +27.1 (tree), +1.8 (route)
+     - 0 (route)
+     - +14.6 and +9.9 (tree), +1.7 (SS) and -17.3 (FF) (route)
+     - 0
+     - not yet
+     - 3,564.2 (route)
+     - 70.6%, SLVT 1.5%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

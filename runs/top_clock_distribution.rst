@@ -458,3 +458,72 @@ down, about 50 minutes in. The build folder went with it, so run F10 has no rout
 database and no log beyond these lines; its figures above are the global route's, read
 from the stage log before the shutdown. The top must be rebuilt from synthesis on
 partitions rebuilt from the committed flow.
+
+Run F11, the top rebuilt with a third balance pass
+--------------------------------------------------
+
+The build folder of run F10 was lost with its machine, so run F11 rebuilt every level
+from the committed flow on a new machine. The partitions (``make dre_bank-gds`` and
+``make dre_ring-gds``, four threads each) repeat runs L6 and L5 so far: 3,763 and 708 hold
+buffers at the bank's tree and global route, and first router iterations of 12,368
+(bank) and 10,854 (ring) violations, as in those runs. The top started ahead of them,
+from views of their global routes (``make manta_dre-views-early
+EARLY_VIEW_SOURCE=5_1_grt``, then ``make manta_dre-route`` with
+``PARTITION_VIEWS=build/flow/manta_dre/views_5_1_grt TOP_VIEWS=``), so its tree and its
+global route are timed on those views; its ECO stage reads the final ones. Its global
+route runs up to three balance passes (commit ``f06c6db``).
+
+The views of the global routes give the port registers a spread of 55.2 ps at SS in the
+bank (218.2 to 273.4 ps from the clock pin) and 20.3 ps in the ring (256.7 to 277.0 ps).
+
+.. code-block:: text
+
+   [INFO FLW-1063] balanced: 55 elements, target u_read_request.g_bank\[2\].g_slot\[0\].u_entry_gate.cell, largest offset slow 16.5 fast 13.7 ps
+   [INFO RSZ-0032] Inserted 5774 hold buffers.
+   [INFO FLW-1063] on the global route: 55 elements, target u_line_return.u_east.u_half_gate.cell_u_bank3, largest offset slow 47.7 fast 36.2 ps
+   [INFO FLW-1066] balance pass 0: latest element u_read_request.u_port_gate.cell, the earliest 30.4 ps before it at SS
+   [INFO FLW-1066] balance pass 1: latest element u_line_return.u_west.u_half_gate.cell, the earliest 20.0 ps before it at SS
+   [INFO FLW-1066] balance pass 2: latest element u_read_request.g_bank\[0\].g_slot\[0\].u_entry_gate.cell, the earliest 15.0 ps before it at SS
+   [INFO FLW-1063] after repair on the global route: 55 elements, target u_read_request.g_bank\[0\].g_slot\[0\].u_entry_gate.cell, largest offset slow 15.0 fast 10.6 ps
+
+Each pass narrowed the spread (30.4, 20.0 and 15.0 ps), and every element ended within
+15.0 ps at SS and 10.6 ps at FF. The partitions' port registers sit 937 to 945 ps after
+the clock pin at SS and 571 to 575 ps at FF. The global route has no overflow (M4 the
+fullest at 38.2%); its congestion picture (``runs/top_congestion.png``, now of this run)
+shows the north strip as before.
+
+.. list-table:: Global route, runs F10 and F11
+   :header-rows: 1
+
+   * - Figure
+     - Run F10 (final views)
+     - Run F11 (views of the global routes)
+   * - largest offset after the balance, SS and FF
+     - 29.9 and 13.9 ps
+     - 15.0 and 10.6 ps
+   * - setup at SS, worst
+     - +8.0 ps
+     - +1.8 ps
+   * - hold at SS, worst
+     - -34.1 ps
+     - +1.7 ps
+   * - hold at FF, worst and total
+     - -66.0 ps, -5,824.6 ps
+     - -17.3 ps, -943.1 ps
+   * - setup at FF, worst
+     - +161.9 ps
+     - +202.6 ps
+   * - hold buffers at the tree
+     - 5,835 (run F9's tree)
+     - 5,774
+   * - cells, utilization, SLVT
+     - 26,019, 70.7%, 1.7%
+     - 25,273, 70.6%, 1.5%
+   * - stage time at eight threads
+     - 49 min
+     - 39 min
+
+The two runs differ in the partition views as well as in the third pass, so the table
+does not apportion the gain between them. The hold misses left at FF (1,229 setup
+endpoints were repaired, hold was not) start mostly in the APB block's scan shift paths
+and its inputs; the ECO stage repairs them on the extraction.

@@ -340,6 +340,16 @@ core.
      - not run (router at 12,956 violations when cut off)
      - not read
      - 70.7%, SLVT 1.7%
+   * - L8
+     - ``dre_ring`` rebuilt from the committed flow on a new machine, ``e76c9e8``
+     - GDS, ECO stage, views
+     - +5.6 (flow's extraction)
+     - 0
+     - +7.8 (flow's extraction)
+     - 0
+     - router 0
+     - 4,911.9
+     - 50.0% (routed)
    * - F11
      - ``manta_dre`` rebuilt from synthesis on a new machine, on the views of the partitions' global routes, global route of ``f06c6db`` (three balance passes)
      - global route (balance left 15.0 ps); detailed route started

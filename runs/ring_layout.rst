@@ -457,3 +457,29 @@ arrival in those views is 143.0 to 160.9 ps at FF, 174.6 to 194.0 at TT and 228.
 251.2 at SS, measured from the partition's ``clk`` pin (``dre_ring_CORNER_port_clock.txt``).
 The placed utilization, 45.3% against 50%, stays open (see the physical implementation
 document).
+
+Run L8, the ring rebuilt from the committed flow
+------------------------------------------------
+
+The build folder of run L5 was lost with its machine, so ``make dre_ring-gds`` rebuilt
+the ring partition on a new machine at four threads, from the flow of commit
+``e76c9e8`` (the flow of run L5 with the ECO stage's later changes: the resizer's wire
+estimate, the retry and the flavor swap step), beside the bank's rebuild and the top's
+detailed route. The router repeated run L5's iterations (10,854 violations in the
+first, then 1,090 in the third, 48, 2, 2 and 0), in 2 h 10 min. The ECO stage:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup 5.3 ps, hold 4.4 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+   [INFO RSZ-0032] Inserted 39 hold buffers.
+   [INFO FLW-0953] ECO (timing) added, resized or moved 39 cells and reroutes 78 nets.
+   [INFO FLW-0951] Repaired database: setup 5.6 ps, hold 7.8 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+   [INFO FLW-1072] slew misses: 0 before, 0 after 0 flavor swaps
+
+Its incremental route (207, 142, 140 and 0 violations) met no DRT-1231. The final
+database holds 35,514 cells at 50.0% of the core after routing, 1.1% of them SLVT. The
+views of the final database (``make dre_ring-views``) give the port registers the same
+clock arrival as run L5's, within 0.1 ps: 228.2 to 251.2 ps at SS and 143.0 to 160.9 ps
+at FF. The views of the global route, from which the top's run F11 started, put them
+26.6 ps later at SS (mean 263.1 against 236.5 ps) and 17.3 ps later at FF; the top's
+ECO stage balances on the final views.

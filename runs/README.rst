@@ -340,24 +340,34 @@ core.
      - not run (router at 12,956 violations when cut off)
      - not read
      - 70.7%, SLVT 1.7%
-   * - L8
-     - ``dre_ring`` rebuilt from the committed flow on a new machine, ``e76c9e8``
-     - GDS, ECO stage, views
-     - +5.6 (flow's extraction)
+   * - L7
+     - ``dre_bank`` rebuilt from the committed flow on a new machine, ``e76c9e8``
+     - routed; ECO stage in its DRT-1231 retry
+     - +17.8 (flow's extraction, before the ECO)
      - 0
-     - +7.8 (flow's extraction)
+     - +4.0 (before the ECO)
      - 0
      - router 0
+     - not read
+     - 55.2% (global route)
+   * - L8
+     - ``dre_ring`` rebuilt from the committed flow on a new machine, ``e76c9e8``
+     - GDS, views, whole run SIGNOFF PASS
+     - +5.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - pass
      - 4,911.9
      - 50.0% (routed)
    * - F11
      - ``manta_dre`` rebuilt from synthesis on a new machine, on the views of the partitions' global routes, global route of ``f06c6db`` (three balance passes)
-     - global route (balance left 15.0 ps); detailed route started
+     - global route (balance left 15.0 ps); detailed route stopped by the out-of-memory killer in its sixth iteration
      - +27.1 (tree), +1.8 (route)
      - 0 (route)
      - +14.6 and +9.9 (tree), +1.7 (SS) and -17.3 (FF) (route)
      - 0
-     - not yet
+     - not run (router at 472 violations when stopped)
      - 3,564.2 (route)
      - 70.6%, SLVT 1.5%
    * - B1

@@ -610,3 +610,26 @@ may take from a partition. This is listed as open until the flat timing of a rou
 measures it. The port registers' insertion delay in the views of this database is
 207.0 to 266.9 ps at SS, 157.0 to 208.4 ps at TT and 128.1 to 175.6 ps at FF from the
 partition's ``clk`` pin.
+
+Run L7, the bank rebuilt from the committed flow
+------------------------------------------------
+
+The build folder of run L6 was lost with its machine, so ``make dre_bank-gds`` rebuilt
+the bank partition on a new machine at four threads, from the flow of commit
+``e76c9e8``, beside the ring's rebuild (run L8) and the top's detailed route. Up to the
+routed database it repeated run L6: 3,763 and 708 hold buffers at the tree and the
+global route, router iterations of 12,368, 1,820, 1,347, 41, 2, 2 and 0 violations (2 h
+23 min), and the same reading on the extraction::
+
+    [INFO FLW-0951] Routed database: setup 17.8 ps, hold 4.0 ps, 2 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+    [INFO RSZ-0038] Inserted 17 buffers in 9 nets.
+    [INFO RSZ-0032] Inserted 32 hold buffers.
+    [INFO FLW-0953] ECO (slew, timing) added, resized or moved 49 cells and reroutes 90 nets.
+    [WARNING FLW-0960] Attempt 1: pin u_data_array.raw_data\[123\]$_DFF_P_/SE had no access point. 16 nets on and around u_data_array.raw_data\[123\]$_DFF_P_ lost their wires (net6945, _16687_, _16688_, clknet_leaf_23_u_data_array.raw_clock, _05573_, _00024_, net7103, _04900_), and attempt 2 routes again in a new session.
+
+The ECO stage now estimates the new nets' wires before its slew repair, so it inserted
+17 slew buffers where run L6's first round inserted 11 (and then needed a second round
+and a flavor swap). Its incremental route met the same DRT-1231 on the same pin as run
+L6, and the retry session was routing again when this record was written; the final
+database, its views and the whole run of this rebuild are not yet measured. Run L6's
+figures stand as the bank's sign-off until this rebuild's whole run replaces them.

@@ -483,3 +483,19 @@ clock arrival as run L5's, within 0.1 ps: 228.2 to 251.2 ps at SS and 143.0 to 1
 at FF. The views of the global route, from which the top's run F11 started, put them
 26.6 ps later at SS (mean 263.1 against 236.5 ps) and 17.3 ps later at FF; the top's
 ECO stage balances on the final views.
+
+Its whole run (``make dre_ring-signoff``, ``signoff run signoff/dre_ring.toml -j 4``,
+signoff 1.6d, 41 minutes beside the bank's ECO stage and the top's detailed route)
+passed every check::
+
+    PASS  lvs          7 of 7 items passed, 254 s
+    PASS  slack        36 of 36 items passed, 1566 s
+    PASS  ir           2 of 2 items passed, 1985 s
+    PASS  clocks       10 of 10 items passed, 2040 s
+    PASS  drc          3 of 3 items passed, 2352 s
+    SIGNOFF PASS dre_ring: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``setup_slack_ns=0.005577``, ``hold_slack_ns=0.007763``, ``power_mw=34.478`` and
+``cell_area_um2=4911.9``: run L5's figures within 0.1 ps of setup, and hold 1.1 ps better
+(the ECO stage's hold repair now aims at 8 ps). The ring partition's sign-off thus
+rebuilds from the committed files.

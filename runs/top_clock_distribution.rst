@@ -527,3 +527,28 @@ The two runs differ in the partition views as well as in the third pass, so the 
 does not apportion the gain between them. The hold misses left at FF (1,229 setup
 endpoints were repaired, hold was not) start mostly in the APB block's scan shift paths
 and its inputs; the ECO stage repairs them on the extraction.
+
+The detailed route of run F11 (twelve threads) ran beside the partitions' detailed
+routes and ECO stages, and converged more slowly than run F2's:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16907.
+   [INFO DRT-0267] cpu time = 05:24:29, elapsed time = 00:39:33, memory = 12698.03 (MB), peak = 16165.80 (MB)
+   [INFO DRT-0199]   Number of violations = 3762.
+   [INFO DRT-0199]   Number of violations = 2910.
+   [INFO DRT-0199]   Number of violations = 695.
+   [INFO DRT-0199]   Number of violations = 491.
+   [INFO DRT-0267] cpu time = 01:01:29, elapsed time = 00:10:52, memory = 13027.55 (MB), peak = 18115.18 (MB)
+       Completing 50% with 472 violations.
+   Command terminated by signal 9
+
+Run F2's fourth iteration had left 52 violations; this one left 695, and the fifth 491.
+In the sixth iteration, 2 h 50 min in, the kernel's out-of-memory killer stopped the
+router (18.1 GB peak; ``Out of memory: Killed process ... (openroad.bin)``), when a
+check build of the repository had started beside it while the bank's ECO retry and the
+ring's whole run were also running. The top's detailed route needs the machine to
+itself, as the flow's comment on ``TOP_ROUTE_CORES`` says; this run broke that rule. It
+has no routed database, so the routed clock balance, the ECO stage on a routed top and
+the whole run are still not measured. Which rules the remaining violations break was
+not read (the router writes its report only at the end).

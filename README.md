@@ -22,7 +22,11 @@ Both partitions are signed off: the whole `signoff run` gives SIGNOFF PASS for `
 `422eaa7` and `06b5517`), RTL `985243c`. The top is not signed off. The first full
 pass (runs L3 and F2, flow of commit `7f5e3a4`) routed every level to GDS and its misses
 were traced to their causes; the current flow fixes them there, and its runs stand as
-follows.
+follows. The build folders of those runs were lost with their machine on 2026-12-21;
+on a new machine the partitions were rebuilt from the committed flow (commit `e76c9e8`):
+the ring's rebuild (run L8) repeated run L5 and its whole run gives SIGNOFF PASS again
+(setup +5.6 ps, hold +7.8 ps); the bank's (run L7) repeated run L6 up to its ECO stage,
+met the same DRT-1231 there, and its retry had not finished when this was written.
 
 - `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
   slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
@@ -54,7 +58,13 @@ follows.
   (FF) on the global route before the ECO stage's repair; its detailed route was cut off
   in its second iteration when the machine was shut down, and its build was lost. No top
   of the current flow has been routed in detail, so the routed skew, flat timing and the
-  top's whole run are not measured.
+  top's whole run are not measured. Run F11 rebuilt the top on the new machine from
+  views of the partitions' global routes, with a third balance pass (commit `f06c6db`):
+  every element within 15.0 ps (SS) and 10.6 ps (FF) on the global route, setup +1.8 ps
+  and hold +1.7 ps (SS) and -17.3 ps (FF) before the ECO stage. Its detailed route
+  converged more slowly than run F2's (16,907, 3,762, 2,910, 695 and 491 violations) and
+  was stopped by the out-of-memory killer in its sixth iteration, when other runs had
+  been started beside it.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -83,17 +93,17 @@ follows.
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS | whole run L6, `06b5517` |
-| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS | whole run L5, `02a6495` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); not routed (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5` |
+| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8` |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); not routed (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 25.5 ps (SS) and 25.7 ps (FF) on the global route (F8), not yet routed | flat timing F2; run F8 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 25.5 ps (SS) and 25.7 ps (FF) on the global route (F8), 15.0 and 10.6 ps (F11), not yet routed | flat timing F2; runs F8, F11 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open) | L5 |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route | `make signoff-targets`, L3 and F2; L6; F3 to F9 |
-| Global-route overflow | none | 0 at every level | L3, L5, L6, F2, F3 to F9 |
-| Router violations | none | 0 at every level | L3, L5, L6, F2 |
+| Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
+| Router violations | none | 0 at every level (the top's current flow not yet routed) | L3, L5, L6, L7, L8, F2 |
 | DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6 |
 | Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% and 0.37% (whole run L6) and ring 1.07% and 0.81% (whole run L5) fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L5, L6 |
@@ -109,12 +119,15 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 ## Open items
 
 - The top of the current flow has not been routed in detail. Next: the detailed route
-  of run F9's database with the corrected balance (or a rebuild with `make`), the ECO
-  stage with its clock balance on the extraction (never yet run on a routed top), the
-  final views and the whole run, flat timing, boundary skew, targets and scan flush.
-  `make signoff` from a clean checkout takes longer than one working session at this
-  machine's size (the partitions about 4 hours each at four threads, the top's detailed
-  route about 3 hours at eight) and must be started early.
+  of run F11's global route (or a rebuild with `make`) with the machine to itself, the
+  ECO stage with its clock balance on the extraction and the final partition views
+  (never yet run on a routed top), the whole run, flat timing, boundary skew, targets
+  and scan flush. On the new machine the ring partition took 4 h 23 min to GDS at
+  four threads and the bank over 5 hours (its ECO stage's retry), side by side, the top about 40 minutes to its tree and 40 more to
+  its global route, and its detailed route over 3 hours at twelve threads when it shared
+  the machine. The top's whole run took 3 hours in run F2. `make signoff` from a clean
+  checkout therefore takes longer than one working session at this machine's size, and
+  a build that outlives the session is needed to finish it.
 - Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 (the two
   halves of the line output register sit behind their own clock gates), more than the
   46.5 ps that the skew budget assumes; the partitions' gated port registers need

@@ -341,15 +341,15 @@ core.
      - not read
      - 70.7%, SLVT 1.7%
    * - L7
-     - ``dre_bank`` rebuilt from the committed flow on a new machine, ``e76c9e8``
-     - routed; ECO stage in its DRT-1231 retry
-     - +17.8 (flow's extraction, before the ECO)
+     - ``dre_bank`` rebuilt from the committed flow on a new machine, ``e76c9e8``; ECO retry resumed in a second session
+     - GDS, views, whole run SIGNOFF PASS
+     - +18.0 (sign-off)
      - 0
-     - +4.0 (before the ECO)
+     - +5.4 (sign-off)
      - 0
-     - router 0
-     - not read
-     - 55.2% (global route)
+     - pass
+     - 4,765.6
+     - 55.2% (routed)
    * - L8
      - ``dre_ring`` rebuilt from the committed flow on a new machine, ``e76c9e8``
      - GDS, views, whole run SIGNOFF PASS

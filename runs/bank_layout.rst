@@ -630,6 +630,55 @@ global route, router iterations of 12,368, 1,820, 1,347, 41, 2, 2 and 0 violatio
 The ECO stage now estimates the new nets' wires before its slew repair, so it inserted
 17 slew buffers where run L6's first round inserted 11 (and then needed a second round
 and a flavor swap). Its incremental route met the same DRT-1231 on the same pin as run
-L6, and the retry session was routing again when this record was written; the final
-database, its views and the whole run of this rebuild are not yet measured. Run L6's
-figures stand as the bank's sign-off until this rebuild's whole run replaces them.
+L6. That session was stopped from outside with the end of its working session, and the
+retry database (``5_eco_retry.odb``) that the stage keeps until a route ends was routed
+again in a new session (attempt 2, at four threads beside the top's detailed route):
+426, 134, 121, 1, 1 and 0 violations in 61 minutes, peak 14.3 GB::
+
+    [INFO FLW-0951] Repaired database: setup 18.0 ps, hold 7.9 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+    [INFO FLW-1072] slew misses: 0 before, 0 after 0 flavor swaps
+
+The estimate under the resizer left no slew miss, so the flavor swap had nothing to do.
+``finish`` wrote the final database (``6_final_summary.txt``: setup +18.0 ps at SS, hold
++7.9 ps at FF on the flow's extraction, 35,018 cells, SLVT 0.8%), the views were written
+one corner a session, and the whole ``signoff run`` (``make dre_bank-signoff``, four
+threads, 2,562 s) passed every check::
+
+    PASS  slack        36 of 36 items passed, 1240 s
+    PASS  clocks       10 of 10 items passed, 1909 s
+    PASS  ir           2 of 2 items passed, 2038 s
+    PASS  drc          3 of 3 items passed, 2400 s
+    PASS  mutants      2 of 2 items passed, 2562 s
+    SIGNOFF PASS dre_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run L6 (whole run, final)
+     - run L7 (whole run, final)
+   * - setup and hold
+     - +17.8 ps and +5.0 ps
+     - +18.0 ps (SS) and +5.4 ps (FF)
+   * - flip-flop clock slew at TT
+     - 27.0 ps
+     - 27.0 ps (``u_fill_buffers.g_buffer[2].data[5]``)
+   * - port register skew at SS, TT and FF (at most 55.6 ps)
+     - 30.8, 28.0 and 27.1 ps
+     - 31.1, 27.9 and 27.1 ps
+   * - static drop, VDD and VSS
+     - 0.43% and 0.37%
+     - 0.43% and 0.37%
+   * - cell area
+     - 4,765.4 um2
+     - 4,765.6 um2
+   * - power (the workload, typical)
+     - 45.6 mW
+     - 45.6 mW
+
+The DRC check ran the kit's deck on 44 of the die's 220 windows, as in run L6. The port
+registers' insertion delay in the views of this database is 207.0 to 266.9 ps at SS,
+157.1 to 208.3 ps at TT and 128.3 to 175.6 ps at FF from the partition's ``clk`` pin,
+within 0.2 ps of run L6. Hold at sign-off (+5.4 ps) stays under the 6 ps that flat
+timing at the top may take from a partition. Run L7 replaces run L6 as the bank's
+sign-off figure; its database has no ``HB1xp67`` cell.

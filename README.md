@@ -26,7 +26,9 @@ follows. The build folders of those runs were lost with their machine on 2026-12
 on a new machine the partitions were rebuilt from the committed flow (commit `e76c9e8`):
 the ring's rebuild (run L8) repeated run L5 and its whole run gives SIGNOFF PASS again
 (setup +5.6 ps, hold +7.8 ps); the bank's (run L7) repeated run L6 up to its ECO stage,
-met the same DRT-1231 there, and its retry had not finished when this was written.
+met the same DRT-1231 there, routed clean in its retry session and its whole run gives
+SIGNOFF PASS (setup +18.0 ps, hold +5.4 ps). Runs L7 and L8 are the partitions' current
+sign-off figures.
 
 - `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
   slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
@@ -38,7 +40,9 @@ met the same DRT-1231 there, and its retry had not finished when this was writte
   second round left 3 misses on one net, which a footprint-equal flavor swap of the
   driver closed without routing. The whole run then gave SIGNOFF PASS with 29 checks:
   setup +17.8 ps, hold +5.0 ps, clock slew 27.0 ps at TT, port register skew 30.8 ps
-  at SS, static drop 0.43% and 0.37%, DRC and LVS clean.
+  at SS, static drop 0.43% and 0.37%, DRC and LVS clean. Run L7 (flow of `e76c9e8`)
+  repeats it: SIGNOFF PASS with 29 checks, setup +18.0 ps, hold +5.4 ps, port register
+  skew 31.1 ps at SS, no `HB1xp67` cell.
 - Top clock distribution (runs F3 to F9, `doc/physical_top.rst`): a spine of short BUFx12
   stages from the clock pin to a tap above each partition's clock pin, a stub to each
   partition and local trees for the top's registers at each tap, balanced by pads to one
@@ -92,7 +96,7 @@ met the same DRT-1231 there, and its retry had not finished when this was writte
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 28 of 30, 15 of 20 | run M2, bench of `b058273` |
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
-| `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS | whole run L6, `06b5517` |
+| `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8` |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); not routed (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
@@ -104,8 +108,8 @@ met the same DRT-1231 there, and its retry had not finished when this was writte
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route | `make signoff-targets`, L3 and F2; L6; F3 to F9 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
 | Router violations | none | 0 at every level (the top's current flow not yet routed) | L3, L5, L6, L7, L8, F2 |
-| DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6 |
-| LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6 |
+| DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6, L7, L8 |
+| LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
 | Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% and 0.37% (whole run L6) and ring 1.07% and 0.81% (whole run L5) fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L5, L6 |
 | Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole run L6) | F2, L5, L6 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
@@ -128,18 +132,16 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   the machine. The top's whole run took 3 hours in run F2. `make signoff` from a clean
   checkout therefore takes longer than one working session at this machine's size, and
   a build that outlives the session is needed to finish it.
-- Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 (the two
-  halves of the line output register sit behind their own clock gates), more than the
-  46.5 ps that the skew budget assumes; the partitions' gated port registers need
-  balancing in the partition's own tree.
+- Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 and 59.9 ps in
+  run L7 (the two halves of the line output register sit behind their own clock gates),
+  more than the 46.5 ps that the skew budget assumes; the partitions' gated port
+  registers need balancing in the partition's own tree.
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after
   routing in run L3, and a narrower one needs the top's partition row to move.
-- Bank hold is +5.0 ps at sign-off (run L6), 1 ps under the 6 ps that flat timing at
-  the top may take from a partition; flat timing of a routed top will tell.
-- The bank's database of run L6 holds one `HB1xp67` cell, which the flow does not use,
-  placed by the ECO stage before it applied the list of cells not to use.
+- Bank hold is +5.4 ps at sign-off (run L7; +5.0 ps in run L6), under the 6 ps that flat
+  timing at the top may take from a partition; flat timing of a routed top will tell.
 - Revision B needs the final base database, then its route, GDS, views and whole run.
 - Release 1.0 is not made.
 

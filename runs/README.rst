@@ -370,6 +370,16 @@ core.
      - not run (router at 472 violations when stopped)
      - 3,564.2 (route)
      - 70.6%, SLVT 1.5%
+   * - L9
+     - ``dre_bank`` with the port registers balanced after the tree (``PORT_BALANCE``), trial build
+     - global route; port registers 226.1 to 268.7 ps at SS (L7: 218.2 to 273.4)
+     - +25.8 (route)
+     - 0 (route)
+     - +9.7 (FF, route)
+     - 0
+     - not run
+     - 4,758.6 (route)
+     - 55.2%, SLVT 0.8%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

@@ -682,3 +682,72 @@ registers' insertion delay in the views of this database is 207.0 to 266.9 ps at
 within 0.2 ps of run L6. Hold at sign-off (+5.4 ps) stays under the 6 ps that flat
 timing at the top may take from a partition. Run L7 replaces run L6 as the bank's
 sign-off figure; its database has no ``HB1xp67`` cell.
+
+Run L9, the port registers balanced after the tree (trial to the global route)
+-----------------------------------------------------------------------------
+
+The banks' port registers spread 55.2 ps at SS in the views of run L7's global route and
+59.9 ps in its final views, and the top balances its registers at each bank against the
+middle of that range. Grouped by the clock gate above them, on run L7's tree
+(placement estimate, SS), they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - SS, ps
+     - FF, ps
+   * - no gate (every input port register and 111 output registers)
+     - 735
+     - 251.7 to 268.4
+     - 148.7 to 160.5
+   * - ``u_line_out.u_high_gate``
+     - 256
+     - 255.4 to 270.1
+     - 148.9 to 163.5
+   * - ``u_line_out.u_low_gate``
+     - 256
+     - 232.3 to 247.4
+     - 135.9 to 150.0
+
+The tree builder balances each gate's tree apart from the rest, and the lower half's
+came out 23 ps early. The tree stage now pads every gated group that is more than 6 ps
+before the latest group ahead of its gate's clock pin (``flow/common/port_balance.tcl``,
+on for the bank with ``PORT_BALANCE``), the pad's cell chosen by trial against the slow
+and fast offsets. Run L9 built the bank with it from synthesis to the global route, at
+four threads in a build folder of its own, beside the top's detailed route:
+
+.. code-block:: text
+
+   [INFO FLW-0948] u_line_out.u_low_gate.cell was 23.0 ps before u_line_out.u_high_gate.cell at SS: pad port_pad_17315 of BUFx2_ASAP7_75t_L, offsets slow +0.7, fast -0.1 ps
+   [INFO FLW-0947] Port registers after the pads: port registers slow 251.7 to 269.6 (17.9), fast 148.0 to 162.6 (14.6) ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - run L7
+     - run L9
+   * - port registers in the views, SS
+     - 218.2 to 273.4 ps (55.2)
+     - 226.1 to 268.7 ps (42.6)
+   * - port registers in the views, FF
+     - 136.6 to 181.7 ps (45.1)
+     - 141.9 to 177.7 ps (35.8)
+   * - setup and hold (flow's estimate)
+     - +26.9 ps and +9.6 ps (FF)
+     - +25.8 ps and +9.7 ps (FF)
+   * - hold buffers, tree and global route
+     - 3,763 and 708
+     - 3,797 and 660
+
+The range falls by 12.6 ps at SS, not the 19.9 ps of the placement estimate. On the
+global route's parasitics (same grouping, SDC with the driving cell, so about 40 ps later
+than the views) the gated groups now come out about 13 ps after the ungated ones, and
+the upper half alone spreads 28.6 ps (274.8 to 303.4 ps), against 21.3 ps for the
+ungated registers: the gated trees are wire-dominated, and the placement estimate under
+which they are built and padded reads their wires short. The rest of the range is
+therefore the gated trees' own spread and their offset on routed wires, which a balance
+at the tree cannot see; a second balance on the global route, as the top's, is the next
+step. Run L9 was not routed, and run L7 stays the bank's sign-off.

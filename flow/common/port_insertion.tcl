@@ -2,38 +2,10 @@
 # The top balances its own registers against the partition's port registers, so the
 # view carries their clock insertion from the clk pin: the middle of the early and late
 # arrival at each register that a port reaches without another register between.
-proc port_register_clock {pin} {
-  if {[get_property $pin is_port]} {
-    return ""
-  }
-  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
-    if {[get_property $other is_register_clock]} {
-      return $other
-    }
-  }
-  return ""
-}
+source $::env(FLOW_COMMON_DIR)/port_registers.tcl
 
 set_propagated_clock [all_clocks]
-set port_clocks {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set direction [get_property $port direction]
-  if {[string match scan_* $name] || $name in {clk scan_en test_mode} || $direction ni {input output}} {
-    continue
-  }
-  if {$direction eq "input"} {
-    set ends [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set ends [get_fanin -to $port -startpoints_only -flat]
-  }
-  foreach pin $ends {
-    set clock_pin [port_register_clock $pin]
-    if {$clock_pin ne ""} {
-      dict set port_clocks [get_full_name $clock_pin] $clock_pin
-    }
-  }
-}
+set port_clocks [port_register_clocks]
 
 set insertions {}
 dict for {name pin} $port_clocks {

@@ -169,6 +169,11 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+# port registers behind clock gates of their own, balanced to the others (PORT_BALANCE)
+if {[env_var_equals PORT_BALANCE 1]} {
+  source $::env(FLOW_COMMON_DIR)/port_balance.tcl
+}
+
 # tree figures, one corner at a time
 foreach corner $::env(CORNERS) {
   report_clock_skew -scenes $corner -digits 1 > $::env(REPORTS_DIR)/4_clock_skew_$corner.txt

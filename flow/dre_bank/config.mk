@@ -28,6 +28,12 @@ export PLACE_DENSITY = 0.55
 # The paths from the output registers to their pins are sized after global placement.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/output_paths.tcl
 
+# clock tree
+# The two halves of the line output register sit behind clock gates of their own, and
+# on the tree of run L7 the lower half was clocked 23 ps before the upper one at SS. The
+# gated port registers are padded to the latest group after the tree (port_balance.tcl).
+export PORT_BALANCE = 1
+
 # Slew is repaired 10% inside its limit, because run L3's extraction read 5 pins up to
 # 0.331 ns after a repair that had met 0.32 ns on the route's estimate.
 export SLEW_MARGIN = 10

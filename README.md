@@ -134,8 +134,12 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   a build that outlives the session is needed to finish it.
 - Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 and 59.9 ps in
   run L7 (the two halves of the line output register sit behind their own clock gates),
-  more than the 46.5 ps that the skew budget assumes; the partitions' gated port
-  registers need balancing in the partition's own tree.
+  more than the 46.5 ps that the skew budget assumes. The bank's tree stage now pads the
+  gated halves to the other port registers (`flow/common/port_balance.tcl`); a trial
+  build to the global route (run L9) brought the range from 55.2 to 42.6 ps at SS there,
+  the rest being the gated trees' own spread on routed wires, which needs a second
+  balance on the global route. The bank has not been routed with this flow; its sign-off
+  figures are run L7's (flow of commit `e76c9e8`).
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after

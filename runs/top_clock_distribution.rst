@@ -552,3 +552,24 @@ itself, as the flow's comment on ``TOP_ROUTE_CORES`` says; this run broke that r
 has no routed database, so the routed clock balance, the ECO stage on a routed top and
 the whole run are still not measured. Which rules the remaining violations break was
 not read (the router writes its report only at the end).
+
+The detailed route was started again from run F11's global route in a new session, with
+the bank's ECO retry (four threads) its only neighbor for the first hour. It repeated
+the first iterations exactly and then stalled:
+
+.. code-block:: text
+
+   16907 3762 2910 695 491 418 385 368 350 344 332 326 314 308 299 293   (iterations 0 to 15)
+   [INFO DRT-0199]   Number of violations = 281.
+   [INFO DRT-0267] cpu time = 30:28:05, elapsed time = 03:43:05, memory = 12595.20 (MB), peak = 24249.79 (MB)
+
+The flow stops the router after 16 iterations. Its report (``5_route_drc.rpt``) holds
+279 Rect Only violations (216 on M5, 60 on M4, 3 on M2) and 2 of metal spacing, and 267
+of the 281 lie on the clock spine's nets (``clock_trunk_*`` 84, ``clock_branch_*`` 102,
+``clock_east_*`` 39, ``clock_west_*`` 36, ``clk`` 6), each a marker of about 25 nm
+square at a via landing. The spine's non-default rule doubled width and spacing on every layer,
+so the short M4 and M5 segments between the spine's M6 and M7 runs and its buffers were
+double-width wires, whose via landings the router could not make rectangular; run F2,
+which had no such rule, routed clean. The rule now applies to M6 and M7 only, where the
+spine runs (``flow/manta_dre/pre_cts.tcl``). The peak memory, 24.2 GB, is above the 18
+GB that the flow's comment gives.

@@ -8,7 +8,7 @@ TOP_CORES = 8
 manta_dre-% manta_dre_revb-%: FLOW_CORES = $(TOP_CORES)
 # The detailed route alone runs at twelve threads, also fixed: at eight, run F6's first
 # two iterations took 48 and over 63 minutes, against 24 and 35 at twelve in run F2. It
-# peaks near 18 GB, and nothing else runs beside it.
+# peaked at 24.2 GB in run F11, and nothing else runs beside it.
 TOP_ROUTE_CORES = 12
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 

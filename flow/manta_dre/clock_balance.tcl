@@ -5,8 +5,9 @@
 # partitions' own trees, so a balance made at the slow corner holds at the fast one.
 
 # port register insertion of a partition view, in ps, written beside its Liberty
+# The ECO stage also loads the typical corner, whose views only it lists.
 proc port_insertion {master corner {field mean}} {
-  set variable [expr {$corner eq "fast" ? "FAST_LIB_FILES" : "SLOW_LIB_FILES"}]
+  set variable [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TYPICAL_LIB_FILES} $corner]
   foreach file $::env($variable) {
     if {[file tail $file] eq "${master}_${corner}.lib"} {
       set path [file join [file dirname $file] ${master}_${corner}_port_clock.txt]

@@ -361,15 +361,25 @@ core.
      - 4,911.9
      - 50.0% (routed)
    * - F11
-     - ``manta_dre`` rebuilt from synthesis on a new machine, on the views of the partitions' global routes, global route of ``f06c6db`` (three balance passes)
-     - global route (balance left 15.0 ps); detailed route stopped by the out-of-memory killer in its sixth iteration
-     - +27.1 (tree), +1.8 (route)
-     - 0 (route)
-     - +14.6 and +9.9 (tree), +1.7 (SS) and -17.3 (FF) (route)
+     - ``manta_dre`` rebuilt from synthesis on a new machine, on the views of the partitions' global routes, global route of ``f06c6db`` (three balance passes); routed again in a second session, read on the final views of L7 and L8
+     - routed to the router's limit, final database without ECO; ``signoff run --only timing,layout``
+     - +27.1 (tree), +1.8 (route), -36.2 (routed, sign-off)
+     - not read
+     - +14.6 and +9.9 (tree), +1.7 (SS) and -17.3 (FF) (route), -10.4 (SS) and -26.9 (FF) (routed, sign-off)
      - 0
-     - not run (router at 472 violations when stopped)
-     - 3,564.2 (route)
+     - 281 router violations (Rect Only on the clock spine); DRC not run
+     - 3,564.2
      - 70.6%, SLVT 1.5%
+   * - F12
+     - ``manta_dre`` rebuilt from synthesis on the final views of L7 and L8, spine rule on M6 and M7 only, ``3fd0e44``
+     - global route (balance left 20.7 ps at SS, 22.3 ps at FF); detailed route running at the session's end
+     - +9.2 (route)
+     - 0 (route)
+     - -23.0 (SS) and -28.0 (FF) (route)
+     - 0
+     - not run
+     - 3,607.7 (route)
+     - 70.6%, SLVT 4.2%
    * - L9
      - ``dre_bank`` with the port registers balanced after the tree (``PORT_BALANCE``), trial build
      - global route; port registers 226.1 to 268.7 ps at SS (L7: 218.2 to 273.4)

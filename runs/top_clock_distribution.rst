@@ -573,3 +573,78 @@ double-width wires, whose via landings the router could not make rectangular; ru
 which had no such rule, routed clean. The rule now applies to M6 and M7 only, where the
 spine runs (``flow/manta_dre/pre_cts.tcl``). The peak memory, 24.2 GB, is above the 18
 GB that the flow's comment gives.
+
+Run F11 on the routed database, without the ECO stage
+-----------------------------------------------------
+
+The ECO stage routes its changes with the router and fails while any violation remains,
+so it cannot repair run F11's routed database (281 violations). Its reading
+(``ECO_REPAIR=0``) on the extraction, with the final views of runs L7 and L8 that the
+stage reads in place of the global-route views on which run F11 was built, was the first
+on a routed top of the current flow. It first stopped with FLW-1060: the clock balance
+looked up the typical corner's port-register insertion among the slow views, and now
+takes it from the typical ones. Then::
+
+    [INFO FLW-1062] u_bank0    partition slow  916.7 ( -29.9) fast  576.6 ( -11.1)
+    [INFO FLW-1062] u_bank1    partition slow  911.9 ( -34.7) fast  571.8 ( -15.9)
+    [INFO FLW-1062] u_ring     partition slow  895.9 ( -50.7) fast  558.6 ( -29.2)
+    [INFO FLW-1063] routed: 55 elements, target u_read_request.g_bank\[2\].g_slot\[3\].u_entry_gate.cell, largest offset slow 50.7 fast 29.2 ps
+    [INFO FLW-0951] Routed database: setup -36.2 ps, hold -27.3 ps, 838 slew misses, 38 flip-flop clock pins over 60.0 ps at typical (worst 188.2 ps).
+
+The partitions come out early. Part of it is the views: from the global route's views
+to the final ones, the middle of the port-register range moved 8.8 ps earlier for the
+bank (245.8 to 237.0 ps at SS) and 27.2 ps for the ring (266.9 to 239.7 ps). The rest,
+about 21 to 26 ps, is the routed wires, which lengthen the top's own local and gate
+trees more than the partitions' short stubs. The top's own elements lie within 24 ps
+of each other. The stage's balance on the extraction (``eco_clock_balance``) is there
+for this, but did not run.
+
+``finish`` then wrote the final database and GDS of the routed database as it stood
+(run directly with the flow's ``do-finish`` and ``do-gds``, because ``make
+manta_dre-gds`` saw the final views newer than run F11's synthesis and began to rebuild
+the top; it was stopped in the global route, before it overwrote the routed database).
+``signoff run --only timing,layout`` on it (six threads, 1,052 s):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 202 s
+   OPEN  slack        23 of 30 items passed, 202 s
+   OPEN  clocks       14 of 16 items passed, 540 s
+   FAIL  routing      5 of 10 items passed, 988 s
+   FAIL  ir           2 of 3 items passed, 1052 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run F11, routed, no ECO
+   * - setup, SS
+     - -36.2 ps, 49 endpoints (``u_snoop.bank_seen[1]`` to ``u_read_request.lnk_rd_req_data[7]``)
+   * - hold, SS, TT and FF
+     - -10.4, -21.3 and -26.9 ps; 35, 155 and 398 endpoints (``u_read_data.fil_data`` to ``data_line`` scan inputs)
+   * - slew over 0.32 ns
+     - 837 pins at SS (worst ``place8513/Y`` 0.512 ns), 132 at TT, 118 at FF
+   * - flip-flop clock slew at TT
+     - 188.2 ps on 38 pins (``u_apb.request_wdata[27]``)
+   * - port register skew, ``clk``, SS, TT and FF
+     - 38.2, 32.3 and 28.7 ps (at most 55.6)
+   * - insertion delay at the ``clk`` pin, SS, TT and FF
+     - 938.7, 711.8 and 581.1 ps (mean of the port registers)
+   * - static drop, VDD and VSS
+     - 0.756% and 0.878% (at most 1.5%)
+   * - router violations
+     - 281 (the spine's Rect Only markers above)
+   * - power (the workload, typical)
+     - 224.2 mW
+
+The static drop passes at the top for the first time on a routed top, with the grid of
+run G1, and the sign-off command failed its check only because the pending row still
+listed it; the row is removed. ``scripts/signoff_targets.py`` on runs F11, L7 and L8
+gives the summed drop 1.18% (VDD) and 1.25% (VSS) through a bank and 1.83% and 1.69%
+through the ring, against 3%, and SLVT 0.94% over the design.
+
+The worst of the 38 clock pins over 60 ps is on a leaf of the APB block's gated request
+clock: ``clkbuf_2_0__f_u_apb.request_clk`` (BUFx12) drives nine flip-flops of
+``u_apb.request_wdata`` spread over 101.5 um of one row, as in run F2 (87 um). The tree
+stage's 30 um sink clusters did not split it. The other 37 pins were not traced. Setup, hold and slew are what the ECO stage repairs, and were not
+repaired here.

@@ -68,7 +68,17 @@ sign-off figures.
   and hold +1.7 ps (SS) and -17.3 ps (FF) before the ECO stage. Its detailed route
   converged more slowly than run F2's (16,907, 3,762, 2,910, 695 and 491 violations) and
   was stopped by the out-of-memory killer in its sixth iteration, when other runs had
-  been started beside it.
+  been started beside it. Started again, it stopped at its iteration limit with 281
+  violations, 267 of them Rect Only at via landings of the clock spine's double-width
+  M4 and M5 segments; the spine's non-default rule now applies to M6 and M7 only
+  (commit `41ef2fb`). That routed database, read with the final views of runs L7 and L8
+  and with no ECO (which its violations prevent), is the first routed top of this flow
+  (`runs/manta_dre_f11_routed.png`, markers as crosses along the spine's row): setup
+  -36.2 ps (SS), hold -26.9 ps (FF), 837 slew misses, the partitions 30 to 51 ps early
+  at SS, port register skew 38.2 ps, and static drop 0.756% (VDD) and 0.878% (VSS),
+  which passes. Run F12, the top rebuilt from synthesis on the final views with the
+  narrower rule, reached its global route (setup +9.2 ps, hold -28.0 ps at FF, elements
+  within 20.7 and 22.3 ps) and was in detailed route when this was written.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -98,7 +108,7 @@ sign-off figures.
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); not routed (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db` |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (open) | `make signoff-flat-timing`, F2 with L3 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); elements balanced within 25.5 ps (SS) and 25.7 ps (FF) on the global route (F8), 15.0 and 10.6 ps (F11), not yet routed | flat timing F2; runs F8, F11 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
@@ -107,11 +117,11 @@ sign-off figures.
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route | `make signoff-targets`, L3 and F2; L6; F3 to F9 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
-| Router violations | none | 0 at every level (the top's current flow not yet routed) | L3, L5, L6, L7, L8, F2 |
+| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule, open) | L3, L5, L6, L7, L8, F2; F11 |
 | DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6, L7, L8 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 2.14% and 2.38% (F2, open), 0.754% and 0.876% with the new grid (G1); bank 0.43% and 0.37% (whole run L6) and ring 1.07% and 0.81% (whole run L5) fed by it; summed 1.18% to 1.74% (G1) | F2, G1, L5, L6 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole run L6) | F2, L5, L6 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7) | F2, F11, L5, L6, L7 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0; routed figures not measured | revision B on run F2 |
@@ -122,8 +132,9 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- The top of the current flow has not been routed in detail. Next: the detailed route
-  of run F11's global route (or a rebuild with `make`) with the machine to itself, the
+- The top of the current flow has not been routed without violations (run F11: 281 on
+  the clock spine). Next: run F12's detailed route with the spine's narrower rule, with the
+  machine to itself, the
   ECO stage with its clock balance on the extraction and the final partition views
   (never yet run on a routed top), the whole run, flat timing, boundary skew, targets
   and scan flush. On the new machine the ring partition took 4 h 23 min to GDS at
@@ -140,6 +151,10 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   the rest being the gated trees' own spread on routed wires, which needs a second
   balance on the global route. The bank has not been routed with this flow; its sign-off
   figures are run L7's (flow of commit `e76c9e8`).
+- Top clock slew: on the routed top of run F11, 38 flip-flop clock pins exceed 60 ps at
+  TT (188.2 ps); the worst is a BUFx12 leaf of the APB block's gated request clock that
+  drives nine flip-flops over 101.5 um of one row, which the tree stage's 30 um sink
+  clusters did not split.
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after

@@ -648,3 +648,49 @@ clock: ``clkbuf_2_0__f_u_apb.request_clk`` (BUFx12) drives nine flip-flops of
 ``u_apb.request_wdata`` spread over 101.5 um of one row, as in run F2 (87 um). The tree
 stage's 30 um sink clusters did not split it. The other 37 pins were not traced. Setup, hold and slew are what the ECO stage repairs, and were not
 repaired here.
+
+Flat timing of run F11, before any ECO
+--------------------------------------
+
+``scripts/signoff_flat_timing.py --runs`` on the sign-off folders of runs F11 (timing and
+layout above), L7 and L8, two threads in each of four sessions (seven minutes): 23
+passed, 15 failed.
+
+.. code-block:: text
+
+   FAIL  flat_timing/setup/func/SS: -208.9 ps, u_snoop.snp_line[24]$_DFF_P_/QN to u_bank3/snp_line_q[24]$_DFF_P_/D
+   FAIL  flat_timing/hold/func/SS: -10.4 ps, u_read_data.fil_data[245]$_DFF_P_/QN to u_read_data.data_line[234]$_DFF_P_/SI
+   FAIL  flat_timing/hold/func/FF: -37.1 ps, lnk_rd_dat_data[228] to u_read_data.data_line[228]$_DFF_P_/D
+   FAIL  flat_timing/boundary_skew/func/SS/u_bank1: 73.2 ps (at most 55.6) between u_registers.cfg_inject_valid[1]$_SDFF_PN0_/CLK and u_bank1/cfg_inject_valid_q$_SDFF_PN0_/CLK at u_bank1/cfg_inject_valid; insertion delay 907.4 ps at 1247 port flops, 934.1 ps at ...
+   FAIL  flat_timing/boundary_skew/func/SS/u_ring: 66.9 ps (at most 55.6) between u_registers.state[0]$_DFF_P_/CLK and u_ring/u_config.cfg_done$_SDFF_PN0_/CLK at u_ring/cfg_done; insertion delay 894.3 ps at 840 port flops, 938.6 ps at 845 flops of the top
+   pass  flat_timing/boundary_skew/func/FF/u_bank1: 42.0 ps (at most 55.6) ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary skew (at most 55.6 ps)
+     - SS, run F2
+     - SS, run F11
+     - FF, run F2
+     - FF, run F11
+   * - ``u_bank0`` to ``u_bank3``
+     - 85.0 to 95.3 ps
+     - 63.8 to 73.2 ps
+     - 93.3 to 108.5 ps
+     - 36.8 to 42.0 ps
+   * - ``u_ring``
+     - 70.7 ps
+     - 66.9 ps
+     - not recorded
+     - 35.2 ps
+
+At FF every boundary now passes. At SS the partitions' port registers are clocked 21 to
+27 ps (banks) and 44 ps (ring) before the top's registers, the offsets that the ECO
+stage's reading showed and that its balance on the extraction was to remove; with that
+offset removed, half of the banks' own 60 ps port-register range (about 30 ps, an
+estimate not measured here) would still remain at SS.
+The setup miss (-208.9 ps, on the snoop line into ``u_bank3``) is far larger than the
+top's own reading on the partitions' views (-36.2 ps), as it was in run F2 (-134.2 ps
+on the same kind of path); why the views read this path so much more kindly was not
+found in this session. The FF hold miss is on a link input port, which the ECO stage
+repairs.

@@ -60,9 +60,7 @@ sign-off figures.
   shared leaf nets above them. A second pass on the refreshed route left one element
   29.9 ps early (13.9 ps at FF), with setup +8.0 ps and hold -34.1 ps (SS) and -66.0 ps
   (FF) on the global route before the ECO stage's repair; its detailed route was cut off
-  in its second iteration when the machine was shut down, and its build was lost. No top
-  of the current flow has been routed in detail, so the routed skew, flat timing and the
-  top's whole run are not measured. Run F11 rebuilt the top on the new machine from
+  in its second iteration when the machine was shut down, and its build was lost. Run F11 rebuilt the top on the new machine from
   views of the partitions' global routes, with a third balance pass (commit `f06c6db`):
   every element within 15.0 ps (SS) and 10.6 ps (FF) on the global route, setup +1.8 ps
   and hold +1.7 ps (SS) and -17.3 ps (FF) before the ECO stage. Its detailed route
@@ -76,7 +74,10 @@ sign-off figures.
   (`runs/manta_dre_f11_routed.png`, markers as crosses along the spine's row): setup
   -36.2 ps (SS), hold -26.9 ps (FF), 837 slew misses, the partitions 30 to 51 ps early
   at SS, port register skew 38.2 ps, and static drop 0.756% (VDD) and 0.878% (VSS),
-  which passes. Run F12, the top rebuilt from synthesis on the final views with the
+  which passes. Its flat timing with runs L7 and L8 gives boundary skew 63.8 to 73.2 ps
+  at SS (open) and 35.2 to 42.0 ps at FF, setup -208.9 ps on three bits of the snoop line
+  into the east banks and hold -37.1 ps at FF. The top's whole run (DRC, LVS, equivalence,
+  gate-level simulation) was not run on it. Run F12, the top rebuilt from synthesis on the final views with the
   narrower rule, reached its global route (setup +9.2 ps, hold -28.0 ps at FF, elements
   within 20.7 and 22.3 ps) and was in detailed route when this was written.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.

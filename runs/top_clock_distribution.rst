@@ -691,6 +691,10 @@ offset removed, half of the banks' own 60 ps port-register range (about 30 ps, a
 estimate not measured here) would still remain at SS.
 The setup miss (-208.9 ps, on the snoop line into ``u_bank3``) is far larger than the
 top's own reading on the partitions' views (-36.2 ps), as it was in run F2 (-134.2 ps
-on the same kind of path); why the views read this path so much more kindly was not
-found in this session. The FF hold miss is on a link input port, which the ECO stage
+on the same kind of path). In the routed database, bit 24 leaves ``u_snoop`` at x = 80
+um through an INVx4 and one BUFx5 (``place8288``, at x = 86 um) that drives the pins of
+``u_bank1``, ``u_bank2`` and ``u_bank3`` at x = 172, 361 and 479 um, about 400 um of wire
+on one small buffer, unrepaired because no ECO ran. Why the partitions' views read this
+path so much more kindly than the flat netlist (for example, an input slew beyond the
+views' tables) was not checked in this session. The FF hold miss is on a link input port, which the ECO stage
 repairs.

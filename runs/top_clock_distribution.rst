@@ -694,7 +694,12 @@ top's own reading on the partitions' views (-36.2 ps), as it was in run F2 (-134
 on the same kind of path). In the routed database, bit 24 leaves ``u_snoop`` at x = 80
 um through an INVx4 and one BUFx5 (``place8288``, at x = 86 um) that drives the pins of
 ``u_bank1``, ``u_bank2`` and ``u_bank3`` at x = 172, 361 and 479 um, about 400 um of wire
-on one small buffer, unrepaired because no ECO ran. Why the partitions' views read this
-path so much more kindly than the flat netlist (for example, an input slew beyond the
-views' tables) was not checked in this session. The FF hold miss is on a link input port, which the ECO stage
+on one small buffer, unrepaired because no ECO ran. The partitions' views read this path
+much more kindly than the flat netlist because their setup and hold constraints on input
+pins are scalars: ``dre_bank_slow.lib`` gives ``snp_line[24]`` a setup of -135.3 ps
+(rise) and -143.3 ps (fall) against ``clk`` whatever the pin's slew, so the top's own
+timing does not see what a slow edge costs the bank's first cells inside the pin; flat
+timing does. The top therefore needs the slew at every partition input held well inside
+its limit (the ECO stage's slew repair, 10% inside 0.32 ns), and flat timing stays the
+judge of these paths. The FF hold miss is on a link input port, which the ECO stage
 repairs.

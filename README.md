@@ -156,6 +156,11 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   TT (188.2 ps); the worst is a BUFx12 leaf of the APB block's gated request clock that
   drives nine flip-flops over 101.5 um of one row, which the tree stage's 30 um sink
   clusters did not split.
+- The partitions' views hold scalar setup and hold constraints on their input pins, so
+  the top's own timing does not see what a slow edge at a partition input costs inside
+  the partition (run F11: -36.2 ps on the views, -208.9 ps flat on a snoop-line bit
+  driven to three banks by one BUFx5). Flat timing judges these paths; the top's slew
+  repair must hold partition inputs well inside the limit.
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after

@@ -188,7 +188,121 @@ if {"slew" in $repairs} {
 }
 
 # A clock leaf that also drives macro clock pins gives them a buffer of its own, of the
-# leaf's size, beside the pins. A leaf of flip-flops alone gets a stronger driver.
+# leaf's size, beside the pins. A leaf of flip-flops alone gets a stronger driver, or,
+# where its flip-flops spread wider than a stronger driver can serve, a copy of its
+# driver for each further group of them. A BUFx12 leaf of the top's gated APB request clock drove nine
+# flip-flops over 101.5 um and reached 188.2 ps at TT (run F11), mostly in the wire. The
+# copies hang from the same net as the driver, so that every group keeps the leaf's
+# insertion, and each stands at the center of its flip-flops.
+set clone_spread 40.0
+
+# the larger side of the box around a net's sinks, in um
+proc sink_spread {net driver} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [ord::dbu_to_microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+
+# the mean position of sinks along one axis (1 for x, 2 for y), in database units
+proc center {sinks axis} {
+  set values [lmap sink $sinks {lindex $sink $axis}]
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Sinks ({iterm x y} each) in groups no wider than limit um, split again and again
+# along the longer side of their box at the gap that leaves the narrower halves.
+proc sink_groups {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || [ord::dbu_to_microns [expr {max($width, $height)}]] <= $limit} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set first [lindex $sinks 0 $axis]
+  set last [lindex $sinks end $axis]
+  set best 1
+  set best_width ""
+  for {set split 1} {$split < [llength $sinks]} {incr split} {
+    set wider [expr {max([lindex $sinks [expr {$split - 1}] $axis] - $first, $last - [lindex $sinks $split $axis])}]
+    if {$best_width eq "" || $wider < $best_width} {
+      set best $split
+      set best_width $wider
+    }
+  }
+  return [concat [sink_groups [lrange $sinks 0 [expr {$best - 1}]] $limit] \
+    [sink_groups [lrange $sinks $best end] $limit]]
+}
+
+proc clone_clock_driver {block net driver limit} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [sink_groups $sinks $limit]
+  # the driver keeps the group whose center lies nearest to it
+  lassign [$driver getLocation] driver_x driver_y
+  set kept 0
+  set nearest ""
+  set index 0
+  foreach group $groups {
+    set distance [expr {abs([center $group 1] - $driver_x) + abs([center $group 2] - $driver_y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set kept $index
+      set nearest $distance
+    }
+    incr index
+  }
+  set output "NULL"
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    if {$index != $kept} {
+      set name [$driver getName]_eco_copy$index
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      foreach iterm [$driver getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ne $output && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm $output] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {round([center $group 1])}] [expr {round([center $group 2])}]
+      $copy setPlacementStatus PLACED
+    }
+    incr index
+  }
+  utl::info FLW 963 "Clock net [$net getName]: [llength $sinks] sinks in [llength $groups] groups of at most\
+    $limit um, [expr {[llength $groups] - 1}] of them on copies of its driver [$driver getName]."
+}
+
 set clock_nets {}
 foreach item $clock_pins {
   dict set clock_nets [lindex $item 1] 1
@@ -220,6 +334,8 @@ foreach net_name [dict keys $clock_nets] {
     insert_buffer -buffer_cell $buffer_cell -net [get_nets $net_name] -load_pins $macro_pins \
       -location $location -buffer_name eco_macro_clkbuf -net_name eco_macro_clknet
     utl::info FLW 956 "Clock net $net_name: $count macro clock pins moved onto a $buffer_cell of their own."
+  } elseif {[sink_spread $net $driver] > $clone_spread} {
+    clone_clock_driver $block $net $driver $clone_spread
   } else {
     replace_cell [$driver getName] BUFx24_ASAP7_75t_L
     utl::info FLW 957 "Clock net $net_name: driver [$driver getName] resized from $buffer_cell to BUFx24_ASAP7_75t_L."

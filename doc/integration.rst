@@ -588,6 +588,16 @@ loaded every view gets the slow corner's clock-to-output. Without the driving ce
 no input arc carries a driver's delay. The arcs count from the ``clk`` and
 ``apb_pclk`` pins, so they include the clock insertion.
 
+The views' setup and hold checks are single values, with no input slew index. Every
+data input of a partition's view therefore carries a ``max_transition`` of 100 ps,
+which the parent must keep at the pin at every corner, and its setup check is
+characterized with a 100 ps edge at the pin, its hold check with a sharp edge: within
+the limit, each check is the stricter of the two ends. The top's flow and sign-off read
+the limit from the view like any cell pin's. A parent that drove a partition input
+with a slower edge would be timed too kindly on the view: the first routed top of the
+current flow drove some with edges of almost 1.9 ns at SS before the limit was in the
+views (run record Top-level clock distribution, section Partition input edges).
+
 The committed SDC files compute the port budgets in the session, from the mean clock
 arrival on the layout, with a procedure that the sign-off tool provides. The hand-off SDC files hold
 the result as plain commands: each port delay names the register nearest the mean at

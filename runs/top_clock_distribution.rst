@@ -703,3 +703,59 @@ timing does. The top therefore needs the slew at every partition input held well
 its limit (the ECO stage's slew repair, 10% inside 0.32 ns), and flat timing stays the
 judge of these paths. The FF hold miss is on a link input port, which the ECO stage
 repairs.
+
+Partition input edges (runs F11 and F12)
+----------------------------------------
+
+The slew at every data input pin of the five partitions, at SS, read by ``make
+manta_dre-partition-inputs`` (``flow/manta_dre/partition_inputs.tcl``) on run F11's
+final database (its extraction) and on run F12's global route (the route's estimate),
+with the views of runs L7 and L8, 3,152 connected pins in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slew at the partition pin
+     - F11 routed
+     - F12 global route
+   * - under 100 ps
+     - 523
+     - 556
+   * - 100 to 320 ps
+     - 770
+     - 783
+   * - 320 ps and over
+     - 1,859
+     - 1,813
+   * - worst
+     - 1,882 ps (``u_bank3/snp_line[30]``)
+     - 2,273 ps (``u_bank3/snp_line[19]``)
+
+The drivers of these nets stay within the cells' 320 ps (run F12's worst driver output
+is 376 ps at global route); the edge degrades along several hundred um of wire to the
+far partitions, and the views' input pins had no ``max_transition``, so neither the
+flow's slew repair nor the sign-off's electrical check judged them. Inside the
+partitions those edges meet the first cells after each pin, which the partitions'
+scalar setup and hold values (characterized with no input slew) leave out: this is the
+gap between run F11's -36.2 ps on the views and -208.9 ps flat.
+
+Fix (commit ``7f03713``): the view script gives every data input a ``max_transition``
+of 100 ps and writes the view twice, once with sharp input edges and once with 100 ps
+edges; the setup checks come from the second, the hold checks from the first. Each
+check is then the worse of the two ends of the range that the top may drive. The
+views of runs L7 and L8 written again:
+
+.. code-block:: text
+
+   [INFO FLW-0975] dre_bank slow: 631 data inputs limited to 100 ps, 631 setup checks at that edge
+   [INFO FLW-0975] dre_ring slow: 628 data inputs limited to 100 ps, 626 setup checks at that edge
+
+Against the earlier views, the slow setup checks are 10.5 to 30.0 ps (mean 24.2 ps,
+bank) and 7.1 to 30.0 ps (mean 23.4 ps, ring) stricter; the hold checks are unchanged,
+which also shows that the earlier views were characterized at sharp edges. The two
+inputs of the ring without a setup check have none in either view.
+
+Run F12 was globally routed and its detailed route started on the earlier views; its
+ECO stage reads the new ones, so that the stage's slew repair buffers these nets on the
+routed database. Run F13 rebuilds the top from synthesis on the new views, so that the
+placement's repair keeps them from the start.

@@ -91,6 +91,13 @@ manta_dre-report:
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_report run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/placed_image.tcl RUN_LOG_NAME_STEM=3_image OPENROAD_CMD="openroad -gui -no_init" run
 
+# slew at the partitions' input pins on the global route (REPORT_STAGE=6_final for the
+# final database)
+PARTITION_INPUT_STAGE ?= 5_1_grt
+.PHONY: manta_dre-partition-inputs
+manta_dre-partition-inputs:
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=$(PARTITION_INPUT_STAGE) RUN_SCRIPT=flow/manta_dre/partition_inputs.tcl RUN_LOG_NAME_STEM=partition_inputs run
+
 manta_dre-congestion:
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" RUN_SCRIPT=flow/common/report_congestion.tcl RUN_LOG_NAME_STEM=3_congestion run
 

@@ -1,20 +1,8 @@
 # Slew at every connected data input pin of the partitions, at SS, on a stage's
 # database (REPORT_STAGE): the final one on its extraction, a global route on the
-# route's estimate. Written to reports/<stage>_partition_inputs.txt as a histogram in
-# 20 ps bins and the worst pins.
-source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(REPORT_STAGE)
-load_design $stage.odb [expr {$stage eq "6_final" ? "6_final.sdc" : "$stage.sdc"}]
-set_propagated_clock [all_clocks]
-if {$stage eq "6_final"} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
-} elseif {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-} else {
-  utl::error FLW 976 "$stage has no global route"
-}
+# route's estimate, an earlier one on the placement's. Written to
+# reports/<stage>_partition_inputs.txt as a histogram in 20 ps bins and the worst pins.
+source $::env(FLOW_COMMON_DIR)/load_stage.tcl
 set block [ord::get_db_block]
 set slow [list [sta::find_scene slow]]
 set bins {}

@@ -372,14 +372,24 @@ core.
      - 70.6%, SLVT 1.5%
    * - F12
      - ``manta_dre`` rebuilt from synthesis on the final views of L7 and L8, spine rule on M6 and M7 only, ``3fd0e44``
-     - global route (balance left 20.7 ps at SS, 22.3 ps at FF); detailed route running at the session's end
+     - global route (balance left 20.7 ps at SS, 22.3 ps at FF); detailed route in a new session: 0 violations after 9 iterations, 1 h 59 min at 12 threads
      - +9.2 (route)
      - 0 (route)
      - -23.0 (SS) and -28.0 (FF) (route)
      - 0
-     - not run
+     - 0 router violations; DRC not run
      - 3,607.7 (route)
      - 70.6%, SLVT 4.2%
+   * - F13
+     - ``manta_dre`` rebuilt from synthesis on the views with 100 ps input limits (``7f03713``), three threads
+     - global route: 1,535 buffers on 1,116 nets for slew; partition inputs 153.0 ps worst (2,273 ps in F12); detailed route started
+     - +27.2 (tree), +24.6 (route)
+     - 0 (route)
+     - +14.4 and +9.9 (tree), -11.3 (SS) and -38.0 (FF) (route)
+     - 0
+     - not run
+     - 4,064.2 (route)
+     - 70.9%, SLVT 1.1%
    * - L9
      - ``dre_bank`` with the port registers balanced after the tree (``PORT_BALANCE``), trial build
      - global route; port registers 226.1 to 268.7 ps at SS (L7: 218.2 to 273.4)

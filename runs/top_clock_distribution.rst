@@ -759,3 +759,72 @@ Run F12 was globally routed and its detailed route started on the earlier views;
 ECO stage reads the new ones, so that the stage's slew repair buffers these nets on the
 routed database. Run F13 rebuilds the top from synthesis on the new views, so that the
 placement's repair keeps them from the start.
+
+Run F12, the spine's rule on M6 and M7 only
+-------------------------------------------
+
+Run F12 rebuilt the top from synthesis on the final views of runs L7 and L8 (the views
+before the input limits), with the spine's non-default rule on M6 and M7 only (commit
+``41ef2fb``). After the tree: setup +26.6 ps, hold +20.6 ps (SS) and +9.8 ps (FF),
+24,754 cells. On the global route the balance left every element within 20.7 ps (SS)
+and 22.3 ps (FF); setup +9.2 ps, hold -23.0 ps (SS) and -28.0 ps (FF) before the ECO
+stage, no overflow, 25,591 cells, SLVT 4.2%.
+
+Its detailed route, started again in a new session from the global route at twelve
+threads with nothing else on the machine for its first half hour, converged where run
+F11's had stalled:
+
+.. code-block:: text
+
+   15042 2748 1797 113 16 4 2 2 0   (iterations 0 to 8)
+   [INFO DRT-0267] cpu time = 18:10:24, elapsed time = 01:58:47, memory = 12763.32 (MB), peak = 17627.63 (MB)
+   Total wire length = 1058477 um.
+   Total number of vias = 378254.
+
+This is the first routed top of the current clock distribution with no router
+violation, in 1 h 59 min against run F11's 3 h 43 min to its iteration limit, at a peak
+of 17.6 GB against 24.2 GB. Besides the rule, run F12 differs from run F11 in the
+partitions' views (final instead of global-route views) and so in its placement and
+tree; no router violation lies on the spine's M4 and M5 landings any more, where 267 of
+run F11's 281 did.
+
+Run F13, the top on the views with input limits
+-----------------------------------------------
+
+Run F13 rebuilt the top from synthesis on the views of runs L7 and L8 written again
+with the 100 ps input limits (commit ``7f03713``), at three threads beside run F12's
+detailed route. The placement's and the tree stage's repairs now buffer the nets into
+the partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - F12
+     - F13
+   * - cells after the tree
+     - 24,754
+     - 28,336
+   * - setup, hold SS, hold FF after the tree (ps)
+     - +26.6, +20.6, +9.8
+     - +27.2, +14.4, +9.9
+   * - global route balance (largest offset, SS and FF)
+     - 20.7 and 22.3 ps
+     - 22.9 and 23.0 ps
+   * - global route repair
+     - not recorded
+     - 1,535 buffers on 1,116 nets (slew), 46 cells resized
+   * - setup, hold SS, hold FF at global route (ps)
+     - +9.2, -23.0, -28.0
+     - +24.6, -11.3, -38.0
+   * - cells, SLVT share at global route
+     - 25,591, 4.2%
+     - 30,156, 1.1%
+   * - partition input slew at SS, worst (``make manta_dre-partition-inputs``)
+     - 2,273 ps; 1,813 pins at 320 ps or more
+     - 153.0 ps; 14 pins over 100 ps
+
+Eighteen slew misses remain on the global route (``5_1_grt_electrical.txt``), 14 of
+them at bank inputs of the fill data bus (153.0 ps worst) and four at 320 ps inputs of
+top cells (348.5 ps worst), for the ECO stage. Its detailed route started when run
+F12's ended.

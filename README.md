@@ -77,9 +77,17 @@ sign-off figures.
   which passes. Its flat timing with runs L7 and L8 gives boundary skew 63.8 to 73.2 ps
   at SS (open) and 35.2 to 42.0 ps at FF, setup -208.9 ps on three bits of the snoop line
   into the east banks and hold -37.1 ps at FF. The top's whole run (DRC, LVS, equivalence,
-  gate-level simulation) was not run on it. Run F12, the top rebuilt from synthesis on the final views with the
-  narrower rule, reached its global route (setup +9.2 ps, hold -28.0 ps at FF, elements
-  within 20.7 and 22.3 ps) and was in detailed route when this was written.
+  gate-level simulation) was not run on it. Run F12, the top rebuilt from synthesis on
+  the final views with the narrower rule, reached its global route (setup +9.2 ps, hold
+  -28.0 ps at FF, elements within 20.7 and 22.3 ps) and its detailed route ended with no
+  violation after nine iterations in 1 h 59 min (commit `3fd0e44`'s flow). The views'
+  input pins had no slew limit, so the top drove 1,813 of the partitions' 3,152 input
+  pins with edges of 320 ps or more at SS on run F12's global route (2.27 ns worst), which
+  the views' single-valued setup checks do not charge; the views now carry a 100 ps
+  limit on every data input and setup checks made at that edge (commit `7f03713`). Run
+  F12's ECO stage reads the new views; run F13, rebuilt from synthesis on them, reached
+  its global route with 18 slew misses left (153.0 ps worst at a partition pin), setup
+  +24.6 ps and hold -11.3 ps (SS) and -38.0 ps (FF) before the ECO stage, 30,156 cells.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -118,7 +126,7 @@ sign-off figures.
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route | `make signoff-targets`, L3 and F2; L6; F3 to F9 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
-| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule, open) | L3, L5, L6, L7, L8, F2; F11 |
+| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44` |
 | DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6, L7, L8 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
 | Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8 |
@@ -133,17 +141,16 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- The top of the current flow has not been routed without violations (run F11: 281 on
-  the clock spine). Next: run F12's detailed route with the spine's narrower rule, with the
-  machine to itself, the
-  ECO stage with its clock balance on the extraction and the final partition views
-  (never yet run on a routed top), the whole run, flat timing, boundary skew, targets
-  and scan flush. On the new machine the ring partition took 4 h 23 min to GDS at
-  four threads and the bank over 5 hours (its ECO stage's retry), side by side, the top about 40 minutes to its tree and 40 more to
-  its global route, and its detailed route over 3 hours at twelve threads when it shared
-  the machine. The top's whole run took 3 hours in run F2. `make signoff` from a clean
-  checkout therefore takes longer than one working session at this machine's size, and
-  a build that outlives the session is needed to finish it.
+- The top of the current flow routed without violations for the first time in run F12;
+  its ECO stage (the clock balance on the extraction, slew, clock slew, setup and hold
+  repair, never yet run on a routed top) runs on it with the new views. Still to run on
+  a routed top: the whole run, flat timing on the ECO's database, boundary skew,
+  targets and scan flush. On the new machine the ring partition took 4 h 23 min to GDS at
+  four threads and the bank over 5 hours (its ECO stage's retry), side by side, the top
+  about 40 minutes to its tree and 40 more to its global route, and its detailed route 2
+  hours at twelve threads (run F12). The top's whole run took 3 hours in run F2. `make
+  signoff` from a clean checkout therefore takes longer than one working session at this
+  machine's size, and a build that outlives the session is needed to finish it.
 - Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 and 59.9 ps in
   run L7 (the two halves of the line output register sit behind their own clock gates),
   more than the 46.5 ps that the skew budget assumes. The bank's tree stage now pads the
@@ -155,12 +162,14 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 - Top clock slew: on the routed top of run F11, 38 flip-flop clock pins exceed 60 ps at
   TT (188.2 ps); the worst is a BUFx12 leaf of the APB block's gated request clock that
   drives nine flip-flops over 101.5 um of one row, which the tree stage's 30 um sink
-  clusters did not split.
-- The partitions' views hold scalar setup and hold constraints on their input pins, so
-  the top's own timing does not see what a slow edge at a partition input costs inside
-  the partition (run F11: -36.2 ps on the views, -208.9 ps flat on a snoop-line bit
-  driven to three banks by one BUFx5). Flat timing judges these paths; the top's slew
-  repair must hold partition inputs well inside the limit.
+  clusters did not split. The ECO stage now gives such a leaf copies of its driver, one
+  for each group of flip-flops within 40 um (commit `7f03713`); it has not yet acted on
+  a routed top.
+- The partitions' views hold single-valued setup and hold checks on their input pins,
+  so a slow edge at a partition input went uncharged on the views (run F11: -36.2 ps on
+  the views, -208.9 ps flat, with edges of up to 1.88 ns at SS at the banks' pins). The
+  views now limit every data input to 100 ps and make their setup checks at that edge
+  (commit `7f03713`); flat timing on a top routed with them is still to come.
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after

@@ -826,5 +826,51 @@ the partitions:
 
 Eighteen slew misses remain on the global route (``5_1_grt_electrical.txt``), 14 of
 them at bank inputs of the fill data bus (153.0 ps worst) and four at 320 ps inputs of
-top cells (348.5 ps worst), for the ECO stage. Its detailed route started when run
-F12's ended.
+top cells (348.5 ps worst), for the ECO stage. Its detailed route, at twelve threads
+from when run F12's ended, shared the machine with run F12's ECO stage for its first
+1 h 43 min and with a check build of the repository for 50 minutes of them:
+
+.. code-block:: text
+
+   17194 3506 2515 148 11 1 1 0   (iterations 0 to 7)
+   [INFO DRT-0267] cpu time = 19:39:28, elapsed time = 01:56:47, memory = 13233.25 (MB), peak = 18335.66 (MB)
+   Total wire length = 1103853 um.
+   Total number of vias = 446535.
+
+The second routed top of this clock distribution with no router violation, with 4.3%
+more wire and 18% more vias than run F12 for its 4,565 more cells.
+
+Run F12's ECO stage
+-------------------
+
+Run F12's ECO stage read the routed database with the new views (limits on the
+partitions' inputs), the first reading of a routed top of this clock distribution with
+its own extraction:
+
+.. code-block:: text
+
+   [INFO FLW-1063] routed: 53 elements, target u_read_request.g_bank\[0\].g_slot\[3\].u_entry_gate.cell, largest offset slow 24.8 fast 23.7 ps
+   [INFO FLW-0951] Routed database: setup -42.3 ps, hold -28.7 ps, 3185 slew misses, 22 flip-flop clock pins over 60.0 ps at typical (worst 192.1 ps).
+   [INFO FLW-1063] balanced on the routed database: 53 elements, target u_line_return.u_east.u_half_gate.cell_u_ring, largest offset slow 14.7 fast 18.5 ps
+   [INFO RSZ-0034] Found 1420 slew violations.
+   [INFO RSZ-0038] Inserted 3528 buffers in 1420 nets.
+   [INFO FLW-0963] Clock net clknet_2_3__leaf_u_apb.request_clk: 11 sinks in 2 groups of at most 40.0 um, 1 of them on copies of its driver clkbuf_2_3__f_u_apb.request_clk.
+   [INFO FLW-0963] Clock net clknet_leaf_8_u_line_return.u_east.half_clk: 26 sinks in 2 groups of at most 40.0 um, 1 of them on copies of its driver clkbuf_leaf_8_u_line_return.u_east.half_clk.
+   [INFO FLW-0957] Clock net clknet_4_3__leaf_clock_local_u_bank2_out: driver clkbuf_4_3__f_clock_local_u_bank2_out resized from BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L.
+   [INFO FLW-0957] Clock net clknet_leaf_6_clock_local_u_bank1_out: driver clkbuf_leaf_6_clock_local_u_bank1_out resized from BUFx12_ASAP7_75t_L to BUFx24_ASAP7_75t_L.
+   [INFO RSZ-0046] Found 1703 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 152 hold buffers.
+   [INFO FLW-0953] ECO (slew, clock slew, timing, clock balance) added, resized or moved 6049 cells and reroutes 9390 nets.
+
+On the extraction every element of the clock distribution was within 24.8 ps (SS) and
+23.7 ps (FF) of the latest, and the balance brought that to 14.7 and 18.5 ps. The 3,185
+slew misses include the partitions' input pins under their new limit (2,596 of them
+were at 100 ps or more on the global route; the routed figure was not read), and the
+repair's 3,528 buffers on 1,420 nets made this ECO larger than the placement's whole
+repair. Its incremental global route (``global_route -end_incremental`` over 9,390
+nets) then ran single-threaded in FastRoute's maze routing
+(``grt::FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental`` in a
+stack sample) for 1 h 29 min without a line of output, and it was stopped to leave the
+session time for a measurement: the routed database stays as the router left it. An
+ECO that buffers thousands of nets is the wrong place for this repair; run F13 makes it
+in the placement, where the routes are still to come.

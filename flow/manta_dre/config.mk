@@ -81,5 +81,6 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 16
 
 # layout
-# The partitions' own layouts are merged into the GDS.
+# The partitions' own layouts are merged into the GDS. A trial top in another FLOW_WORK
+# finds them there too, so links to the partitions' folders go beside it.
 export ADDITIONAL_GDS = $(foreach partition,dre_bank dre_ring,$(WORK_HOME)/../$(partition)/results/asap7/$(partition)/base/6_final.gds)

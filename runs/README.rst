@@ -372,17 +372,17 @@ core.
      - 70.6%, SLVT 1.5%
    * - F12
      - ``manta_dre`` rebuilt from synthesis on the final views of L7 and L8, spine rule on M6 and M7 only, ``3fd0e44``
-     - global route (balance left 20.7 ps at SS, 22.3 ps at FF); detailed route in a new session: 0 violations after 9 iterations, 1 h 59 min at 12 threads
-     - +9.2 (route)
-     - 0 (route)
-     - -23.0 (SS) and -28.0 (FF) (route)
+     - global route (balance left 20.7 ps at SS, 22.3 ps at FF); detailed route in a new session: 0 violations after 9 iterations, 1 h 59 min at 12 threads; ECO stage stopped in its incremental global route (9,390 nets); final database without ECO, ``signoff run --only timing,layout`` and flat timing on the views with input limits
+     - +9.2 (route), -42.3 (routed, sign-off), -242.7 (flat)
+     - -949.8 (routed, flow report)
+     - -23.0 (SS) and -28.0 (FF) (route), -28.7 (SS) and -22.6 (FF) (routed, sign-off and flat)
      - 0
-     - 0 router violations; DRC not run
+     - 0 router violations, router check passes; DRC not run
      - 3,607.7 (route)
      - 70.6%, SLVT 4.2%
    * - F13
      - ``manta_dre`` rebuilt from synthesis on the views with 100 ps input limits (``7f03713``), three threads
-     - global route: 1,535 buffers on 1,116 nets for slew; partition inputs 153.0 ps worst (2,273 ps in F12); detailed route started
+     - global route: 1,535 buffers on 1,116 nets for slew; partition inputs 153.0 ps worst (2,273 ps in F12); detailed route: 0 violations after 8 iterations, 1 h 57 min at 12 threads; ECO stage running at the session's end
      - +27.2 (tree), +24.6 (route)
      - 0 (route)
      - +14.4 and +9.9 (tree), -11.3 (SS) and -38.0 (FF) (route)

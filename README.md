@@ -78,16 +78,23 @@ sign-off figures.
   at SS (open) and 35.2 to 42.0 ps at FF, setup -208.9 ps on three bits of the snoop line
   into the east banks and hold -37.1 ps at FF. The top's whole run (DRC, LVS, equivalence,
   gate-level simulation) was not run on it. Run F12, the top rebuilt from synthesis on
-  the final views with the narrower rule, reached its global route (setup +9.2 ps, hold
-  -28.0 ps at FF, elements within 20.7 and 22.3 ps) and its detailed route ended with no
-  violation after nine iterations in 1 h 59 min (commit `3fd0e44`'s flow). The views'
+  the final views with the narrower rule, routed with no violation in nine iterations
+  and 1 h 59 min (flow of commit `3fd0e44`; `runs/manta_dre_f12_routed.png`). The views'
   input pins had no slew limit, so the top drove 1,813 of the partitions' 3,152 input
   pins with edges of 320 ps or more at SS on run F12's global route (2.27 ns worst), which
   the views' single-valued setup checks do not charge; the views now carry a 100 ps
   limit on every data input and setup checks made at that edge (commit `7f03713`). Run
-  F12's ECO stage reads the new views; run F13, rebuilt from synthesis on them, reached
-  its global route with 18 slew misses left (153.0 ps worst at a partition pin), setup
-  +24.6 ps and hold -11.3 ps (SS) and -38.0 ps (FF) before the ECO stage, 30,156 cells.
+  F12's ECO stage, on the new views, balanced the clock elements from 24.8 to 14.7 ps
+  (SS) but its incremental global route over the 9,390 nets that its 3,528 slew buffers
+  touched did not end in 1 h 29 min and was stopped. Read without ECO (`signoff run
+  --only timing,layout` and flat timing with runs L7 and L8): the router check passes,
+  setup -42.3 ps and hold -28.7 ps (SS) and -22.6 ps (FF) on the views, 3,185 slew
+  misses (2,607 at partition inputs), 22 clock pins over 60 ps at TT (192.1 ps), static
+  drop 0.76% and 0.88%; flat setup -242.7 ps behind a 2.07 ns edge at a bank's input,
+  boundary skew 48.9 to 58.3 ps at SS (only `u_bank0` over 55.6) and 23.0 to 50.2 ps at
+  FF. Run F13, rebuilt from synthesis on the new views, buffers those nets in placement
+  and on the global route (1,535 buffers there; 153.0 ps worst at a partition pin, setup
+  +24.6 ps, 30,156 cells) and routed with no violation in eight iterations (1 h 57 min).
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -117,9 +124,9 @@ sign-off figures.
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44` |
-| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS) | flat timing F2; flat timing F11 with L7 and L8 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout` |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open) | L5 |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
@@ -129,8 +136,8 @@ sign-off figures.
 | Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44` |
 | DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6, L7, L8 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7) | F2, F11, L5, L6, L7 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open) | F2, F11, L5, L6, L7; F12 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0; routed figures not measured | revision B on run F2 |
@@ -141,16 +148,22 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- The top of the current flow routed without violations for the first time in run F12;
-  its ECO stage (the clock balance on the extraction, slew, clock slew, setup and hold
-  repair, never yet run on a routed top) runs on it with the new views. Still to run on
-  a routed top: the whole run, flat timing on the ECO's database, boundary skew,
-  targets and scan flush. On the new machine the ring partition took 4 h 23 min to GDS at
-  four threads and the bank over 5 hours (its ECO stage's retry), side by side, the top
-  about 40 minutes to its tree and 40 more to its global route, and its detailed route 2
-  hours at twelve threads (run F12). The top's whole run took 3 hours in run F2. `make
-  signoff` from a clean checkout therefore takes longer than one working session at this
-  machine's size, and a build that outlives the session is needed to finish it.
+- The top of the current flow now routes without violations (runs F12 and F13). Run
+  F13 (views with input limits) is the candidate: its ECO stage (the clock balance on
+  the extraction, slew, clock slew, setup and hold repair) was running at the end of
+  this session, and after it the whole run, flat timing, boundary skew, targets and scan
+  flush on its final database. On this machine the top takes about 40 minutes to its
+  tree and 40 more to its global route at eight threads, its detailed route 2 hours at
+  twelve, and its ECO stage over an hour; the partitions took 4 to 5 hours each to GDS
+  at four threads, and the top's whole run took 3 hours in run F2. `make signoff` from a
+  clean checkout therefore takes longer than one working session at this machine's
+  size, and a build that outlives the session is needed to finish it.
+- The ECO stage reroutes every net of a resized or moved cell, and its incremental
+  global route grows with that count: over 9,390 nets (run F12, after 3,528 slew
+  buffers) it had not ended after 1 h 29 min. Run F13's stage, with 363 slew buffers,
+  248 hold buffers and its setup resizing, reroutes 6,679 nets. Flavor swaps keep a
+  cell's footprint and pins and need no new wires; the stage does not yet tell them
+  apart.
 - Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 and 59.9 ps in
   run L7 (the two halves of the line output register sit behind their own clock gates),
   more than the 46.5 ps that the skew budget assumes. The bank's tree stage now pads the
@@ -158,13 +171,16 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   build to the global route (run L9) brought the range from 55.2 to 42.6 ps at SS there,
   the rest being the gated trees' own spread on routed wires, which needs a second
   balance on the global route. The bank has not been routed with this flow; its sign-off
-  figures are run L7's (flow of commit `e76c9e8`).
+  figures are run L7's (flow of commit `e76c9e8`). On run F12's routed top, before any
+  ECO, four boundaries pass at SS (35.9 to 51.0 ps) and `u_bank0` misses by 2.7 ps;
+  all five pass at FF.
 - Top clock slew: on the routed top of run F11, 38 flip-flop clock pins exceed 60 ps at
   TT (188.2 ps); the worst is a BUFx12 leaf of the APB block's gated request clock that
   drives nine flip-flops over 101.5 um of one row, which the tree stage's 30 um sink
   clusters did not split. The ECO stage now gives such a leaf copies of its driver, one
-  for each group of flip-flops within 40 um (commit `7f03713`); it has not yet acted on
-  a routed top.
+  for each group of flip-flops within 40 um (commit `7f03713`); it split two leaves in
+  run F12's ECO stage and three in run F13's, neither routed yet. Run F12 without ECO:
+  22 pins over, 192.1 ps worst.
 - The partitions' views hold single-valued setup and hold checks on their input pins,
   so a slow edge at a partition input went uncharged on the views (run F11: -36.2 ps on
   the views, -208.9 ps flat, with edges of up to 1.88 ns at SS at the banks' pins). The

@@ -94,7 +94,14 @@ sign-off figures.
   boundary skew 48.9 to 58.3 ps at SS (only `u_bank0` over 55.6) and 23.0 to 50.2 ps at
   FF. Run F13, rebuilt from synthesis on the new views, buffers those nets in placement
   and on the global route (1,535 buffers there; 153.0 ps worst at a partition pin, setup
-  +24.6 ps, 30,156 cells) and routed with no violation in eight iterations (1 h 57 min).
+  +24.6 ps, 30,156 cells) and routed with no violation in eight iterations (1 h 57 min;
+  `runs/manta_dre_f13_routed.png`). Read without ECO: setup -61.6 ps, hold -17.7 ps (SS)
+  and -28.8 ps (FF) on the views, 652 slew misses (0.425 ns, none at a partition input
+  among the worst), 33 clock pins over 60 ps at TT (150.7 ps), static drop 0.76% and
+  0.88%; flat setup -103.8 ps on `u_bank3`'s `lin_valid` output into the west half line
+  (no flat miss behind a partition input), boundary skew 37.1 to 63.5 ps at SS (only
+  `u_bank2` over) and 26.8 to 41.5 ps at FF. Its ECO stage was routing at the end of
+  the session.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -124,20 +131,20 @@ sign-off figures.
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout` |
-| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout` |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open) | L5 |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route | `make signoff-targets`, L3 and F2; L6; F3 to F9 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
-| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44` |
+| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713` |
 | DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6, L7, L8 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open) | F2, F11, L5, L6, L7; F12 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open) | F2, F11, L5, L6, L7; F12; F13 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0; routed figures not measured | revision B on run F2 |
@@ -185,7 +192,10 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   so a slow edge at a partition input went uncharged on the views (run F11: -36.2 ps on
   the views, -208.9 ps flat, with edges of up to 1.88 ns at SS at the banks' pins). The
   views now limit every data input to 100 ps and make their setup checks at that edge
-  (commit `7f03713`); flat timing on a top routed with them is still to come.
+  (commit `7f03713`). On run F13, routed with them, no flat miss lies behind a partition
+  input; but its worst path, from `u_bank3`'s `lin_valid` output into the top, reads
+  -61.6 ps on the views and -103.8 ps flat, a gap on a partition output that is not yet
+  traced.
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
 - `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after

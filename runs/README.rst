@@ -400,6 +400,16 @@ core.
      - not run
      - 4,758.6 (route)
      - 55.2%, SLVT 0.8%
+   * - L10
+     - ``dre_bank`` with each output's last buffer at its pin (``OUTPUT_BUFFERS_AT_PINS=1``), trial build from L7's floorplan
+     - global route; 236 buffers moved, 0 of 630 outputs driven from over 20 um (L7: 162)
+     - +26.0 (route)
+     - 0 (route)
+     - +14.6 (SS) and +9.6 (FF) (route)
+     - 0
+     - not run
+     - 4,730.8 (route)
+     - 55.1%, SLVT 0.7%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

@@ -751,3 +751,66 @@ which they are built and padded reads their wires short. The rest of the range i
 therefore the gated trees' own spread and their offset on routed wires, which a balance
 at the tree cannot see; a second balance on the global route, as the top's, is the next
 step. Run L9 was not routed, and run L7 stays the bank's sign-off.
+
+Run L10, output buffers at their pins (trial to the global route)
+-----------------------------------------------------------------
+
+Run F13's worst path left the bank on ``lin_valid``, whose last buffer sat 84.8 um from
+its pin (run record Top clock distribution, section "Run F13's worst path, on the views
+and flat"). On run L7's final database 162 of the bank's 630 outputs were driven from
+more than 20 um away. ``flow/dre_bank/output_paths.tcl`` now has an option,
+``OUTPUT_BUFFERS_AT_PINS=1`` (off by default), that moves each output's last buffer to
+its pin after the path sizing, leaving the register and the rest of the path where
+placement put them. Run L10 built the bank with it from run L7's floorplan to the
+global route (four threads, a build folder of its own, the flow of run L9 otherwise):
+
+.. code-block:: text
+
+   [INFO FLW-0915] Sized 2155 cells on the paths of 629 output registers.
+   [INFO FLW-0990] Trial: moved 236 output buffers to their pins (236 over 10 um away).
+
+The trial's script was then folded into ``output_paths.tcl`` as it stands, and the
+placement stage run again with the option from the same floorplan (message FLW-0916).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - run L9
+     - run L10
+   * - outputs driven from over 20 um
+     - not counted (run L7: 162)
+     - 0
+   * - setup and hold at SS (flow's estimate)
+     - +25.8 and +12.0 ps
+     - +26.0 and +14.6 ps
+   * - hold at FF
+     - +9.7 ps
+     - +9.6 ps
+   * - cells, utilization
+     - 34,955, 55.2%
+     - 34,577, 55.1%
+   * - hold buffers, tree and global route
+     - 3,797 and 660
+     - 3,628 and 471
+   * - overflow
+     - 0
+     - 0
+   * - port registers after the pads, SS (placement estimate)
+     - 251.7 to 269.6 ps (17.9)
+     - 231.4 to 270.3 ps (38.9)
+   * - port registers in the slow view of the global route
+     - 226.1 to 268.7 ps (42.6)
+     - 207.4 to 260.9 ps (53.5)
+   * - clock-to-output of ``lin_valid`` at 46 fF, slow view of the global route
+     - 476.6 ps (run L7)
+     - 481.6 ps
+
+The move costs the bank nothing that the global route can see, and no output is left
+behind a long line of its own. The views of a global route give the output pins no
+capacitance, so what the move does to the views and to flat timing shows only on a
+routed bank. The port registers' spread came out wider than run L9's: the pad chosen
+for the lower half (BUFx3 against BUFx2) closed the gated halves' offset, but the
+earliest registers (231.4 ps) are not in the lower half, and why they moved was not
+traced. Run L10 was not routed; the option stays off, and run L7 stays the bank's
+sign-off.

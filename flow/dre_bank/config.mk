@@ -27,6 +27,8 @@ export PLACE_DENSITY = 0.55
 
 # The paths from the output registers to their pins are sized after global placement.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/output_paths.tcl
+# A trial option there moves each output's last buffer to its pin (trial L10).
+export OUTPUT_BUFFERS_AT_PINS ?= 0
 
 # clock tree
 # The two halves of the line output register sit behind clock gates of their own, and

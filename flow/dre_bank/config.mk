@@ -27,8 +27,11 @@ export PLACE_DENSITY = 0.55
 
 # The paths from the output registers to their pins are sized after global placement.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/output_paths.tcl
-# A trial option there moves each output's last buffer to its pin (trial L10).
-export OUTPUT_BUFFERS_AT_PINS ?= 0
+# Each output's last buffer is then moved to its pin, so that no output drives the
+# top's wire from behind a long line of the bank's own (trial L10: 0 of 630 outputs
+# driven from over 20 um, against 162 in run L7, with the global route's timing
+# unchanged).
+export OUTPUT_BUFFERS_AT_PINS ?= 1
 
 # clock tree
 # The two halves of the line output register sit behind clock gates of their own, and

@@ -62,14 +62,13 @@ foreach port [$block getBTerms] {
 }
 utl::info FLW 915 "Sized $resized cells on the paths of $registers output registers."
 
-# output buffers at their pins (OUTPUT_BUFFERS_AT_PINS=1, off by default)
+# output buffers at their pins (OUTPUT_BUFFERS_AT_PINS=1, the default in config.mk)
 # The last buffer of an output path then drives the top's wire alone, and the bank's own
 # line from the register ends at that buffer's input. Without it the buffer sits near
 # the register: run L7 drove 162 of its 630 outputs from over 20 um (lin_valid from
 # 84.8 um), the view folds that line into its arc, and flat timing of run F13 read the
 # far end of lin_valid's line at 455.8 ps where the views read 214.4 ps. The trial L10
-# moved 236 buffers this way with the bank's timing at global route unchanged; no routed
-# bank has carried it yet, so it stays off until one does.
+# moved 236 buffers this way with the bank's timing at global route unchanged.
 if {[env_var_equals OUTPUT_BUFFERS_AT_PINS 1]} {
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

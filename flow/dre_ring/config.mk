@@ -9,16 +9,15 @@ RING_MACROS = fakeregfile_64x64 fakeregfile_128x64
 include flow/common/settings.mk
 
 # floorplan
-# The core height is the bank's. The width, 1152 sites, is set for 50% utilization
-# of the routed partition: run L2 routed 5,989 um2 of cells and macros in 1004 sites
-# (57.3%), since the tree and the hold repair add about a seventh to the area that
-# scripts/floorplan_size.py counts from synthesis.
+# The core height is the bank's. The width, 1044 sites, is set for 50% placed
+# utilization, the stage at which the specification holds the target: run L8 placed
+# 45.3% of a core of 1152 sites, and 45.3% x 1152 / 1044 is 50.0%.
 # The core leaves out one site at the west and east edges, so that the rails end
 # inside the die and the supply pins are the M6 straps alone, two rows at the south
 # edge, so that the lowest rail keeps its vias, and four rows at the north edge, so
 # that the M5 straps stop short of the pins.
-export DIE_AREA = 0 0 62.316 194.4
-export CORE_AREA = 0.054 0.54 62.262 193.32
+export DIE_AREA = 0 0 56.484 194.4
+export CORE_AREA = 0.054 0.54 56.430 193.32
 
 # placement
 export PLACE_DENSITY = 0.55

@@ -23,9 +23,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 	$(wildcard $(PARTITION_VIEWS)/dre_bank_fast.lib $(PARTITION_VIEWS)/dre_ring_fast.lib)
 
 # floorplan
-# The width holds the partition row (4 x 109.998 + 62.316 um), four channels of about
-# 8.4 um, the west margin of 10.4 um and about 1.3 um east of the last bank: 547.182 um
-# is 10133 sites. The height holds the partitions (194.4 um) and the strip of 68.04 um
+# The width holds the partition row (4 x 109.998 + 56.484 um), four channels of 8.3 to
+# 8.4 um, the west margin of 10.4 um and 6.9 um east of the last bank: 547.182 um is
+# 10133 sites. It was set for a ring partition of 62.316 um, which has since been
+# narrowed for its placed utilization; the die was kept, so that the north pins and the
+# spare room east of them stay where they are. The height holds the partitions (194.4 um) and the strip of 68.04 um
 # above them: 265.68 um is 984 rows. The core leaves out eight rows at the south
 # edge, so that the lowest rail keeps its vias and the partitions stand on the 2.16 um
 # grid of the core, and four at the north edge, so that the M5 straps stop short of the

@@ -8,17 +8,17 @@ and the top's own logic, and runs ``clk`` at 900 MHz at the SS corner. Both revi
 of the block ship, and revision B differs from the base in its link budget and in the
 place of the descriptor pins (section Revision B).
 
-No level is signed off yet. The figures below come from the last whole runs, the top
-of run F2 holding the partitions of runs L3, and each table names its run. A new top
-clock distribution and a new top power grid are being built, and figures that depend
-on them are marked as to be filled from the final run. Slack, power and IR drop rest
-on the SRAM macros' typical-only views, so they are estimates.
+The partitions are signed off, ``dre_bank`` in run L7 and ``dre_ring`` in run L8. The
+top is not signed off, so neither revision of the block is. The figures below come
+from run F13, the current top, routed and read before its ECO stage, with the
+partitions of runs L7 and L8, and each table names its run. Slack, power and IR drop
+rest on the SRAM macros' typical-only views, so they are estimates.
 
 Outline
 -------
 
-The outline is read from the final database of run F2. The revision B script keeps
-the outline and the partitions' places.
+The outline is read from the final database of run F13 (routed, before its ECO stage).
+The revision B script keeps the outline and the partitions' places.
 
 .. list-table::
    :header-rows: 1
@@ -36,9 +36,41 @@ the outline and the partitions' places.
    * - routing layers used
      - M1 to M7, all blocked in the abstract except at the pins
    * - supply pins
-     - ``VDD`` and ``VSS`` straps on M7, running north to south, 0.544 um wide, a pair every 10.8 um (``VDD`` centered at x = 6.04 + 10.8k um, ``VSS`` 0.64 um west of it) in run F2, to be filled from the new top grid
+     - ``VDD`` and ``VSS`` straps on M7 (section Supply pins)
    * - partitions inside
-     - ``u_bank0``, ``u_bank1``, ``u_ring``, ``u_bank2``, ``u_bank3`` from west to east along the south edge, 194.4 um high
+     - ``u_bank0``, ``u_bank1``, ``u_ring``, ``u_bank2``, ``u_bank3`` from west to east along the south edge, each from y = 2.16 to 196.56 um
+
+Supply pins
+~~~~~~~~~~~
+
+The chip connects to the block at its M7 straps. They run north to south, are 0.544 um
+wide and stand in pairs, with ``VSS`` 0.64 um west of ``VDD`` (east of it in the two
+channel pairs). Each net has 283 straps, and every one is a block pin. The database
+also marks the ends of the M1 and M2 rails and of the top's M6 straps on the west and
+east edges as supply pins, but the IR figures assume feeds on the M7 straps alone.
+
+.. list-table:: M7 supply straps (run F13, routed, before its ECO stage)
+   :header-rows: 1
+
+   * - Straps
+     - Per net
+     - ``VDD`` centers (um)
+     - Span in y (um)
+   * - a pair every 10.8 um over the whole die
+     - 51
+     - x = 6.04 + 10.8k
+     - 2.15 to 264.61
+   * - a pair every 1.8 um over the partitions
+     - 230
+     - x = 6.04 + 1.8k, over each partition
+     - 3.45 to 192.74 (``VDD``), 3.07 to 192.36 (``VSS``)
+   * - a pair in the channels east of ``u_ring`` and of ``u_bank2``
+     - 2
+     - x = 313.17 and 431.38
+     - 2.15 to 203.57
+
+Each bank lies under 61 straps of each net (60 of ``VDD`` over ``u_bank3``), and
+``u_ring`` under 34.
 
 Pins
 ----
@@ -46,7 +78,8 @@ Pins
 The link and descriptor pins are on the north edge, in the order of the host-interface
 neighbor. The clock, reset, APB, test and scan pins are on the west edge. The east and
 south edges have no signal pins. The pins are placed by ``flow/manta_dre/floorplan.py``
-at the floorplan and read back here from the final database of run F2.
+at the floorplan and read back here from the final database of run F13, where they
+stand as in run F2.
 
 .. list-table::
    :header-rows: 1
@@ -78,9 +111,10 @@ North pin order
 From west to east the groups are ``lnk_snp_req``, ``lnk_snp_rsp``, ``lnk_rd_req``,
 ``lnk_rd_dat`` and ``dsc``. Within a group the valid pin comes first, then the ready or
 credit pin, then the tag or ring field and last the data, each field from its highest
-bit down. The group spans of revision B come from its ECO script, which shifts the
-descriptor group by 208 pitches (79.872 um, the whole number of pitches nearest to
-80 um) in the same order, and are to be confirmed from its final database.
+bit down. Revision B shifts the descriptor group east by 208 pitches (79.872 um, the
+whole number of pitches nearest to 80 um) in the same order. Its spans below are read
+from the final database of a trial of revision B on run F13 before its ECO stage, in
+which every other signal and supply pin stands as in the base.
 
 .. list-table::
    :header-rows: 1
@@ -174,55 +208,133 @@ the block of any link input.
 Clock
 -----
 
-``clk`` reaches every register of the top and of the partitions from the ``clk`` pin.
-The port budgets count from the mean clock arrival at the block's registers, so the
-chip must clock the neighbors' port registers at the arrival at the ``clk`` pin plus the
-insertion delay below. Any difference is the chip's own and comes out of the
-neighbor's side of the budget.
+``clk`` reaches every register of the top and of the partitions from the ``clk`` pin,
+on a spine with a tap above each partition that drives both the partition and the top's
+registers around it (Top-level implementation, section Clock distribution). The port
+budgets count from the mean clock arrival at the block's 786 ``clk`` port registers,
+so the chip must clock the neighbors' port registers at the arrival at the ``clk`` pin
+plus that mean. Any difference is the chip's own and comes out of the neighbor's side
+of the budget.
 
-The figures below are those of run F2, the last routed top, and are to be filled from
-the final run. The flat timing of run F2 with the partitions of runs L3 found a skew of
-85.0 to 95.3 ps at SS and 93.3 to 108.5 ps at FF at the banks' boundaries, against the
-one-hop budget of 5% of the period (55.6 ps). The clock distribution that replaces it
-(a spine to a tap above each partition, ``doc/physical_top.rst``, Clock distribution)
-has reached global route only: in run F3 the registers of both levels arrive at about
-775 ps (SS) and 472 ps (FF) after the tree, and about 915 ps and 565 ps on the global
-route's parasitics, each figure an estimate until the top is routed and extracted.
-
-.. list-table:: Insertion delay from the clk pin (run F2, functional mode)
+.. list-table:: Insertion delay at the port registers (run F13, routed, before its ECO stage, functional mode)
    :header-rows: 1
 
    * - Figure
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - mean arrival at the top's registers
-     - 825.1
-     - 621.1
-     - 506.6
-   * - largest distance of a port register from that mean
-     - 37.9
-     - 32.9
-     - 30.0
-   * - one-hop budget (5% of 1111 ps) less that distance
-     - 17.7
-     - 22.6
-     - 25.6
-   * - mean arrival at the ``apb_pclk`` registers
-     - 249.7
-     - 191.8
-     - 160.2
+   * - mean arrival at the 786 ``clk`` port registers, from the ``clk`` pin
+     - 1092.0
+     - 842.1
+     - 696.7
+   * - largest distance of a ``clk`` port register from that mean
+     - 21.6
+     - 22.3
+     - 23.0
+   * - one-hop budget (5% of 1111 ps, 55.55 ps) less that distance
+     - 34.0
+     - 33.3
+     - 32.5
+   * - mean arrival at the 81 ``apb_pclk`` port registers, from the ``apb_pclk`` pin
+     - 239.0
+     - 183.9
+     - 153.5
    * - largest distance of an APB port register from that mean
-     - 30.2
-     - 30.0
-     - 29.9
+     - 61.1
+     - 55.8
+     - 53.4
 
-The specification holds the 786 ``clk`` port registers within 5% of the period of
-the mean. Where the chip holds its own boundary to the same one-hop budget, the third
-row is what is left to the chip between the neighbor's registers and the block's
-mean. At SS the flat timing of run F2 puts the banks' port registers at 857 to 867 ps
-and the top's at 834 ps. The worst clock skew among the top's own registers is 153.3
-ps in the whole run of F2.
+The specification holds the ``clk`` port registers within 5% of the period of their
+mean, and the APB port registers within 5% of 10 ns. Where the chip holds its own
+boundary to the same one-hop budget, the third row is what is left to the chip between
+the neighbor's registers and the block's mean.
+
+Inside the block, a partition's registers are clocked at the arrival at its ``clk`` pin
+plus its own insertion delay. Flat timing with the partitions' netlists and extractions
+gives the arrival from the block's ``clk`` pin at the partitions' port registers and at
+the top's registers across each boundary. The skew across a boundary is the largest
+difference, at one partition pin, between the latest register on one side and the
+earliest on the other, and its budget is the same 55.55 ps. At SS it is exceeded at
+``u_bank2`` by about 8 ps, which keeps the top open. The SS and FF figures are those of
+the project's flat timing, and the TT figures come from a flat session at the typical
+corner with the same netlists, extractions and constraints.
+
+.. list-table:: Partition boundaries (run F13, routed, before its ECO stage, flat with runs L7 and L8)
+   :header-rows: 1
+
+   * - Registers
+     - Mean insertion, SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew across the boundary, SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``u_bank0``, 1,247 port registers
+     - 1073.1
+     - 838.9
+     - 702.5
+     - 55.2
+     - 31.7
+     - 29.9
+   * - ``u_bank1``, 1,247 port registers
+     - 1080.6
+     - 838.1
+     - 698.0
+     - 47.7
+     - 32.5
+     - 26.8
+   * - ``u_ring``, 840 port registers
+     - 1098.7
+     - 840.8
+     - 691.4
+     - 37.1
+     - 24.2
+     - 31.8
+   * - ``u_bank2``, 1,247 port registers
+     - 1119.0
+     - 843.2
+     - 686.8
+     - 63.5
+     - 36.4
+     - 41.5
+   * - ``u_bank3``, 1,247 port registers
+     - 1086.5
+     - 835.9
+     - 691.4
+     - 52.3
+     - 43.0
+     - 36.8
+   * - the top's 3,419 registers at these boundaries
+     - 1093.7
+     - 843.2
+     - 697.7
+     -
+     -
+     -
+
+Over all five partitions the port registers arrive from 1048.7 to 1153.1 ps at SS,
+815.0 to 872.8 ps at TT and 668.0 to 731.2 ps at FF, and the top's registers at the
+boundaries from 1070.9 to 1115.2 ps, 824.8 to 861.8 ps and 677.9 to 720.7 ps.
+
+A partition's own views carry its port registers' insertion from its ``clk`` pin (the
+``port_clock`` files of the hand-off views), and the top's flow balances its taps
+against them.
+
+.. list-table:: Port register insertion from the partition's clk pin (views of runs L7 and L8)
+   :header-rows: 1
+
+   * - Partition
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``dre_bank``, 1,247 registers
+     - 207.0 to 266.9, mean 230.8
+     - 157.1 to 208.3, mean 177.6
+     - 128.3 to 175.6, mean 146.9
+   * - ``dre_ring``, 840 registers
+     - 228.2 to 251.2, mean 236.5
+     - 174.6 to 194.0, mean 181.5
+     - 143.0 to 160.9, mean 149.2
 
 Port budgets
 ------------
@@ -308,27 +420,28 @@ Power
 -----
 
 The power below is that of the testbench's workload run (``+test=workload``, one
-descriptor per cycle sustained) in the power check of the last whole run of the top,
-run F2, at the typical corner in the functional mode. Each partition counts with the
-power of its own whole run (runs L3). Activity comes from a run without cell delays,
-so glitch power is left out. The SRAM macros' power is what their Liberty and the
-specification's macro power figures state, so these figures are estimates.
+descriptor per cycle sustained) in the sign-off power check of run F13 (routed, before
+its ECO stage), at the typical corner in the functional mode. Each partition counts
+with the power of its own whole run (run L7 for ``dre_bank``, run L8 for
+``dre_ring``). Activity comes from a run without cell delays, so glitch power is left
+out. The SRAM macros' power comes from their typical-only Liberty views, so these
+figures are estimates.
 
-.. list-table:: Workload power (run F2, TT, ``func``)
+.. list-table:: Workload power (run F13, routed, before its ECO stage, TT, ``func``)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - ``manta_dre`` in all
-     - 223.2
-   * - four ``dre_bank``, 45.54 each (runs L3)
-     - 182.2
-   * - ``dre_ring`` (run L3)
+     - 224.6
+   * - four ``dre_bank``, 45.61 each (run L7)
+     - 182.5
+   * - ``dre_ring`` (run L8)
      - 34.5
    * - the top's own cells
-     - 6.5
+     - 7.6
    * - of which clock
-     - 2.4
+     - 3.3
    * - of which leakage
      - 0.04
 
@@ -337,28 +450,24 @@ Feed points and chip straps
 
 The IR figures assume that the block is fed from the chip's grid above it, and the
 drop in the chip's own layers and bumps belongs to the chip's budget. The chip straps
-are those that run F2 assumed, so that the figures compare, and the top meets its share
-with them. The new grid's figure is from run G1 (run F2's database with the grid
-rebuilt by the current ``flow/manta_dre/pdn.tcl``), and no routed top carries it yet.
+are the ones assumed since run F2. The top meets its share with them, so the chip needs
+no denser M8 over the block.
 
-.. list-table::
+.. list-table:: Feeds assumed by the static drop (run F13, routed, before its ECO stage)
    :header-rows: 1
 
    * - Item
-     - New top grid (run G1)
-     - Run F2
+     - Value
    * - chip straps over the block
-     - one ``VDD`` and one ``VSS`` strap on M8, 1.6 um wide, every 43.2 um, running east to west (``VDD`` at y = 10.8 + 43.2k um, ``VSS`` at y = 32.4 + 43.2k um)
-     - the same straps
-   * - feed points
+     - one ``VDD`` and one ``VSS`` strap on M8 every 43.2 um, running east to west (``VDD`` at y = 10.8 + 43.2k um, ``VSS`` at y = 32.4 + 43.2k um)
+   * - feed points of the top
      - a via stack at each crossing of a chip strap with a top M7 strap of its net, 1,456 for ``VDD`` and 1,226 for ``VSS``
-     - the same rule, 306 for each net
    * - block pins reached
-     - the top's M7 straps, 0.544 um wide, a pair every 10.8 um over the die and a pair every 1.8 um over the partitions (y = 3.1 to 192.7 um), all of them block pins
-     - the top's M7 straps, a pair every 10.8 um
-   * - static drop of the top, ``VDD`` and ``VSS``
-     - 0.754% and 0.876%
-     - 2.14% and 2.38%
+     - the 283 M7 straps of each net (section Supply pins)
+   * - feed points of a partition in its own run
+     - each crossing of a top M7 strap with a partition M6 supply pin of its net, 2,196 for each net in ``dre_bank`` and 1,224 in ``dre_ring``
+   * - static drop of the top
+     - 0.756% on ``VDD`` (at ``u_bank2``) and 0.878% on ``VSS`` (at ``u_bank0``)
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -367,70 +476,49 @@ The specification allows a static drop of 3% on each rail. Because the drops of 
 levels add, it is shared out as 1.5% to each partition and 1.5% to the top. The sum
 is taken along the worst path, through a partition and the top above it.
 
-.. list-table:: Static drop (whole runs)
+.. list-table:: Static drop
    :header-rows: 1
 
    * - Level
-     - Share of the 3%
+     - Limit
      - ``VDD``
      - ``VSS``
+     - Share of the limit used (``VDD``, ``VSS``)
      - Run
    * - ``dre_bank``
      - 1.5%
-     - 2.11%
-     - 1.23%
-     - L3
+     - 0.426%
+     - 0.373%
+     - 28%, 25%
+     - L7
    * - ``dre_ring``
      - 1.5%
-     - 1.38%
-     - 1.18%
-     - L3
+     - 1.073%
+     - 0.813%
+     - 72%, 54%
+     - L8
    * - ``manta_dre`` (top's own grid)
      - 1.5%
-     - 2.14%
-     - 2.38%
-     - F2
+     - 0.756%
+     - 0.878%
+     - 50%, 59%
+     - F13, routed, before its ECO stage
    * - through a bank and the top
      - 3%
-     - 4.25%
-     - 3.61%
-     - L3 and F2
+     - 1.182%
+     - 1.250%
+     - 39%, 42%
+     - L7 and F13
    * - through the ring partition and the top
      - 3%
-     - 3.52%
-     - 3.56%
-     - L3 and F2
-   * - ``dre_bank``, run L4, fed by the new top grid
-     - 1.5%
-     - 0.43%
-     - 0.41%
-     - L4 with G1's feed points
-   * - ``dre_ring``, fed by the new top grid
-     - 1.5%
-     - 0.94%
-     - 0.87%
-     - L3 with G1's feed points
-   * - ``manta_dre``, new top grid
-     - 1.5%
-     - 0.754%
-     - 0.876%
-     - G1
-   * - through a bank and the top, new grid
-     - 3%
-     - 1.18%
-     - 1.28%
-     - L4 and G1
-   * - through the ring partition and the top, new grid
-     - 3%
-     - 1.70%
-     - 1.74%
-     - L3 and G1
+     - 1.829%
+     - 1.691%
+     - 61%, 56%
+     - L8 and F13
 
-With run F2's grid the drop through a bank and the top used 142% (``VDD``) and 120%
-(``VSS``) of the 3% budget, most of it the top's own. With the new grid it uses 39% and
-43% through a bank and 57% and 58% through the ring partition. The new grid's figures
-rest on run G1, which keeps run F2's signal wiring, and on the typical-only SRAM views,
-so they are estimates until a routed top carries the grid.
+The partitions' figures are from their own whole runs, fed at the points above, and
+the top's from run F13 with the workload power of the table above. All of them rest on
+the typical-only SRAM views, so they are estimates.
 
 Reset rules
 -----------
@@ -474,12 +562,12 @@ section Clocks, resets and scan).
 
 Every scan flip-flop has only an inverting output, so a chain inverts once for each
 flip-flop on it. A chain with an odd count delivers its data inverted at ``scan_out``.
-The table is from ``make scan-flush`` on the final databases of run F2 and runs L3,
-which shifted a pattern through every chain in 1,283 cycles at 10 ns and passed all
-35. The lengths change with every rebuilt partition and are to be filled from the
-final run.
+The lengths below are those that scan insertion reported for run F13 and for runs L7
+and L8, and they equal those of run F2 and runs L3. ``make scan-flush`` shifted a
+pattern through all 35 chains of run F2 with runs L3 and passed. It has not been run on
+run F13.
 
-.. list-table:: Scan chains (run F2 with runs L3)
+.. list-table:: Scan chains (run F13 with runs L7 and L8)
    :header-rows: 1
 
    * - Chains
@@ -576,8 +664,9 @@ for its input.
      - Written by the view script in each Liberty session: the count of the registers that the ports reach and their clock insertion from the clock pins (least, mean and largest).
 
 The kit has one set of RC rules, so the three SPEF files hold the same extraction,
-which is the one that the flow's final stage makes. For run L3's bank it matches the
-parasitics of the bank's whole sign-off run byte for byte but for the date line.
+which is the one that the flow's final stage makes. For runs L7 and L8 it matches the
+parasitics of the partition's whole sign-off run byte for byte but for the date line,
+and for run F13 before its ECO stage those of its timing and layout sign-off.
 
 The Liberty views are written in the flow's own constraint mode, in which the
 functional clock periods hold and ``scan_en`` and ``test_mode`` are free. That mode
@@ -648,20 +737,36 @@ configuration holds the base's limits with the link budget tightened to 611 ps
      - ``make handoff-manta_dre_revb``
 
 Both revisions have the cell name ``manta_dre``, so a chip instantiates one of them.
-The scan chains, the power and the IR drop of revision B are to be taken from its own
-final run, which has not been made yet.
+Revision B has been built as a trial on run F13 before its ECO stage, and routed with
+no router violation. Its budget check counts 2 cells added and 137 moved of the top's
+30,156 (0.46% against 3%) and 7 resized, with the banks and the ring partition where
+the base placed them and no cell of the ring partition added or moved. Its whole
+sign-off run has no verdict yet. Of its checks, the frozen clock tree and equivalence
+pass, and its setup, hold, slew and clock slew misses are close to the base's (676
+slew misses at SS against 652). At 611 ps the link input ``lnk_rd_req_ready`` misses
+setup at SS by 19.1 ps, and ``lnk_snp_rsp_ready`` meets it by 4.3 ps. The scan chains,
+the power and the IR drop of revision B are to be taken from its final run on the base
+after its ECO stage, which has not been made yet.
 
 What is not final
 -----------------
 
-- No level is signed off. The top of run F2 is open on setup and hold slack, slew,
-  clock slew and IR drop, and holds partitions (runs L3) that are open on IR drop and
-  slew (bank) and clock slew (ring).
-- The clock insertion, the port-register distances and the scan chain lengths are
-  those of run F2 and runs L3, and are to be filled from the final run with the new
-  top clock distribution.
-- The feed points and chip straps are to be filled from the new top power grid, and
-  the IR figures with them.
-- Revision B's views can be written only once its final database exists, and its pin
-  spans are the ECO script's, to be confirmed from that database.
+- The top is not signed off, so neither revision of the block is. Read before its ECO
+  stage, run F13 misses setup by 61.6 ps at SS on the partitions' views and by 103.8 ps
+  in flat timing, and hold by 17.7 ps at SS and 28.8 ps at FF. It has 652 pins over
+  their slew limit at SS (0.425 ns at worst against 0.32 ns), 33 clock pins over 60 ps
+  at TT (150.7 ps at worst), and 63.5 ps of skew across the boundary of ``u_bank2`` at
+  SS. Its ECO stage (clock balance, slew, setup and hold repair) had not finished when
+  these figures were read.
+- The top's whole run (DRC, LVS, equivalence, gate-level simulation) and the scan flush
+  have not been run on run F13.
+- Revision B exists only as the trial on run F13 before its ECO stage, and is not
+  signed off. Its link input ``lnk_rd_req_ready`` misses the 611 ps budget by 19.1 ps
+  at SS, and its views are to be written again from its final run on the base after
+  its ECO stage.
+- The ring partition's core has since been narrowed from 62.316 to 56.484 um for its
+  placed utilization, so ``u_bank2`` and ``u_bank3`` move 5.616 um west in the next
+  top. The block's outline, its pins and its own M7 straps stay; the M7 pairs over the
+  partitions and the feed points follow the partitions, and the tables above that
+  depend on them are those of run F13.
 - Every slack, power and IR figure rests on the SRAM macros' typical-only views.

@@ -47,8 +47,8 @@ are recorded beside the placed ones (see the results below).
      - 6,857.9
      - 52%
    * - ``dre_ring``
-     - 62.316 x 194.4
-     - 62.208 x 192.78
+     - 56.484 x 194.4
+     - 56.376 x 192.78
      - 11,993
      - 1,030.0
      - 50%
@@ -67,6 +67,9 @@ um, 1004 sites. The clock tree and the hold buffers add about a seventh to that 
 and the routed partition of run L2 (RTL 6f4b2d4, 28,585 cells) stood at 57.3%. Its
 routed area, 0.573 x 54.216 x 192.78 = 5,989 um2, sets the width now: 5,989 / (0.50 x
 192.78) = 62.1 um, 1152 sites. The plan's 37 um assumed 19,000 cells at 0.12 um2 each.
+At that width the partition placed at 45.3% (runs L5 and L8), and the specification
+holds the target at placement, so the core is now 1044 sites (56.376 um): 45.3% x 1152
+/ 1044 = 50.0%. Run L11 placed at 49.9% with it.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -24,7 +24,7 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - Arithmetic
      - Value (um)
    * - width
-     - 10.368 west margin + 4 x 109.998 + 62.316 + 8.37 + 8.37 + 8.1 + 8.37 + 1.296 east margin
+     - 10.368 west margin + 4 x 109.998 + 56.484 + 8.37 + 8.37 + 8.316 + 8.37 + 6.912 east margin (the die was set for a ring partition of 62.316 um, with 8.1 um east of it and 1.296 um east of ``u_bank3``)
      - 547.182
    * - height
      - 2.16 south margin + 194.4 partitions + 68.04 strip + 1.08 north margin
@@ -49,20 +49,20 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - R0
      - 8.37
    * - ``u_ring``
-     - 62.316 x 194.4
+     - 56.484 x 194.4
      - 247.104
      - R0
-     - 8.1
+     - 8.316
    * - ``u_bank2``
      - 109.998 x 194.4
-     - 317.52
+     - 311.904
      - R0
      - 8.37
    * - ``u_bank3``
      - 109.998 x 194.4
-     - 435.888
+     - 430.272
      - R0
-     - 1.296 to the die edge
+     - 6.912 to the die edge
 
 Every partition is placed unmirrored on a 0.432 um grid, which keeps its M3 and M5 pins
 and its cell rows on the top's tracks and sites. The banks east of the ring partition

@@ -382,7 +382,7 @@ core.
      - 70.6%, SLVT 4.2%
    * - F13
      - ``manta_dre`` rebuilt from synthesis on the views with 100 ps input limits (``7f03713``), three threads
-     - global route: 1,535 buffers on 1,116 nets for slew; partition inputs 153.0 ps worst (2,273 ps in F12); detailed route: 0 violations after 8 iterations, 1 h 57 min at 12 threads; ECO stage running at the session's end
+     - global route: 1,535 buffers on 1,116 nets for slew; partition inputs 153.0 ps worst (2,273 ps in F12); detailed route: 0 violations after 8 iterations, 1 h 57 min at 12 threads; ECO stage run twice, the same repairs (3,516 cells, 6,679 nets), the second met DRT-1231 and its retry's route was lost with the machine
      - +27.2 (tree), +24.6 (route)
      - 0 (route)
      - +14.4 and +9.9 (tree), -11.3 (SS) and -38.0 (FF) (route)
@@ -410,6 +410,26 @@ core.
      - not run
      - 4,730.8 (route)
      - 55.1%, SLVT 0.7%
+   * - L11
+     - ``dre_ring`` with a core of 1044 sites, ``8077f91``, seven threads
+     - placement (49.9%); clock tree running when recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - 49.9% placed
+   * - L12
+     - ``dre_bank`` with output buffers at their pins and the port balance, ``8077f91``, seven threads
+     - placement (236 buffers moved); clock tree running when recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - 52.7% placed
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished
@@ -420,6 +440,16 @@ core.
      - not run
      - 0 added, 138 moved, 7 resized
      - as run F2
+   * - B2
+     - ``manta_dre`` revision B on run F13 without ECO, views of L7 and L8, ``b6c84ff``
+     - routed (0 violations after 8 iterations, eight threads), GDS; whole sign-off run cut off by the machine's shutdown before DRC and LVS
+     - -61.4 (sign-off, the base's ``lin_valid``); link inputs at 611 ps: -19.1 (``lnk_rd_req``), +4.3 (``lnk_snp_rsp``)
+     - not recorded
+     - -17.6 (SS) and -28.5 (FF) (sign-off)
+     - 0
+     - router 0; DRC not ended
+     - 2 added, 137 moved, 7 resized (0.46% of 3%)
+     - as run F13
 
 Records
 -------

@@ -814,3 +814,22 @@ for the lower half (BUFx3 against BUFx2) closed the gated halves' offset, but th
 earliest registers (231.4 ps) are not in the lower half, and why they moved was not
 traced. Run L10 was not routed; the option stays off, and run L7 stays the bank's
 sign-off.
+
+Run L12, the bank with its output buffers at their pins and its port balance
+----------------------------------------------------------------------------
+
+The committed flow now has ``OUTPUT_BUFFERS_AT_PINS=1`` by default (commit
+``8077f91``), beside the port balance of run L9, and neither has been routed. ``make
+dre_bank-gds FLOW_CORES=7`` builds the bank from synthesis with both on a new machine,
+beside run L11. Its placement repeated trial L10's:
+
+.. code-block:: text
+
+   [INFO FLW-0915] Sized 2155 cells on the paths of 629 output registers.
+   [INFO FLW-0916] Moved 236 output buffers to their pins.
+   pass  utilization: 52.7% of the placed core against a target of 52% within 1 point
+
+The run was in its clock tree stage when this was written. Its routed figures, the
+port registers' spread in its final views (53.5 ps at the global route of trial L10,
+whose cause was not traced), its views and its whole sign-off run are not known yet,
+and run L7 remains the bank's sign-off.

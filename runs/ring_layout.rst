@@ -499,3 +499,28 @@ with ``setup_slack_ns=0.005577``, ``hold_slack_ns=0.007763``, ``power_mw=34.478`
 ``cell_area_um2=4911.9``: run L5's figures within 0.1 ps of setup, and hold 1.1 ps better
 (the ECO stage's hold repair now aims at 8 ps). The ring partition's sign-off thus
 rebuilds from the committed files.
+
+Run L11, a core of 1044 sites for 50% placed utilization
+--------------------------------------------------------
+
+Runs L5 and L8 placed the ring partition at 45.3% of a core of 1152 sites, whose width
+was set for 50% of the routed partition, while the specification holds the target at
+placement. The core is now 1044 sites (die 56.484 x 194.4 um, core 56.376 x 192.78 um,
+commit ``8077f91``): 45.3% x 1152 / 1044 = 50.0%. The ring partition stays at x =
+247.104 um in the top's row, so only ``u_bank2`` and ``u_bank3`` move, 5.616 um west;
+the feed points of the ring's and the top's sign-off configurations were written again
+with ``scripts/power_sources.py`` for the new row. A trial to placement on the last
+machine (lost with it) had shown that the macros and the 854 pins fit (the north pins
+end at 44.9 um).
+
+``make dre_ring-gds FLOW_CORES=7`` on a new machine, from synthesis, beside run L12:
+
+.. code-block:: text
+
+   [INFO GPL-0019] Utilization:                    49.217 %
+   pass  utilization: 49.9% of the placed core against a target of 50% within 1 point
+
+(the second line from ``scripts/check_floorplan.py`` on ``3_place.odb``, which passes
+all 20 of its checks). The run was in its clock tree stage when this was written; its
+routed figures, views and whole sign-off run are not known yet, and runs L5 and L8
+remain the ring partition's sign-off.

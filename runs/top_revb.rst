@@ -198,3 +198,82 @@ of 1 to 3 ps that the trial's link repair left on the extraction is thin, and th
 reads 5 to 8 ps short on the placement estimate, which was 21 and 24 ps pessimistic
 on the base, and was not read on an extraction after the edit. The script's own hold test
 on the base's extraction, which asks for 8 ps, did not call for a repair.
+
+Run B2, revision B on run F13 before its ECO stage
+--------------------------------------------------
+
+Run F13's ECO stage did not end (run record Top clock distribution, section "Run F13's
+ECO stage again, and a DRT-1231"), so revision B was run on a copy of run F13's routed
+database without ECO, with the views of runs L7 and L8 and the script of commit
+``b6c84ff``, to see it through routing and sign-off once. Run F13 misses timing without
+its ECO, so run B2 is judged, like run B1, by what revision B changes.
+
+The edit added 2 cells, moved 137 (the 136 descriptor pins' buffers and one buffer of
+the link repair) and resized 7, and routes 289 nets again. The 136 descriptor pins
+moved 79.872 um east in their order, and every clock net kept its wires and cells
+(message FLW-0968). The link repair read, on the placement estimate, -8.1 ps on
+``lnk_rd_req_ready`` and +14.9 ps on ``lnk_snp_rsp_ready`` at 611 ps. The detailed
+route met no DRT-1231 and converged in eight iterations (1,623, 534, 524, 36, 17, 2, 2
+and 0 violations) in about 2 h 30 min at eight threads; fill and the GDS merge followed.
+The project's budget check counted 2 added and 137 moved of the base's 30,156 cells
+(0.46% of the 3% allowed), no cell of the ring partition or the banks added or moved,
+and passed.
+
+``make manta_dre_revb-link-budget`` on the final database of run B2, at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS, 611 ps
+     - Setup at SS, 500 ps
+     - Hold at FF, both budgets
+   * - ``lnk_rd_req`` input
+     - -19.1 ps, 2 of 3 endpoints (``lnk_rd_req_ready`` to ``u_read_request.ready_seen``)
+     - +91.9 ps
+     - met
+   * - ``lnk_snp_rsp`` input
+     - +4.3 ps
+     - met
+     - met
+   * - ``lnk_snp_req`` input
+     - 56 ps or more
+     - met
+     - -19.4 ps, 51 of 51 endpoints
+   * - ``lnk_rd_dat`` input
+     - 56 ps or more
+     - met
+     - -27.3 ps, 321 of 521 endpoints
+   * - the other link groups
+     - 56 ps or more
+     - met
+     - met
+
+The hold misses are the base's own (run F13 reads -28.8 ps at FF without ECO) and do
+not change with the budget. The ``lnk_rd_req_ready`` miss at 611 ps is revision B's:
+the repair reached -8.1 ps on the placement estimate, and the route read 11 ps worse.
+
+The whole ``signoff run`` of revision B on this database (``signoff/manta_dre_revb.toml``)
+was running when the session ended and the machine was shut down, and its report was
+lost. Its checks that had ended then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - pass
+     - lock, design, size, structure, frozen, placement, equiv, grid, crossings, parasitics, corners, bench, coverage, power, routing, constrained, exceptions, rtl, sdc, macros, gatesim, ir
+   * - fail
+     - electrical (676 slew misses at SS, 0.425 ns at worst), slack (setup -61.4 ps on ``u_bank3``'s ``lin_valid`` path, hold -17.6 ps at SS and -28.5 ps at FF), clocks (150.74 ps at TT on 33 flip-flop clock pins)
+   * - not ended
+     - drc, lvs
+
+The three failures are run F13's own misses without ECO (652 slew misses, setup
+-61.6 ps, hold -17.7 and -28.8 ps, 150.7 ps of clock slew on 33 pins), moved by at
+most 24 slew misses and 0.3 ps by the edit. The frozen check passed with the clock
+tree, the logic, the pin order and the outline kept as its ``except`` rows allow; its
+figures ``cells_added``, ``cells_moved``, ``cells_resized`` and ``nets_rerouted`` in
+the report were not read before it was lost, so the figures above are the budget
+check's. Revision B on run F13 has no verdict, and its link input ``lnk_rd_req_ready``
+misses 611 ps by 19.1 ps at SS.

@@ -28,7 +28,9 @@ the ring's rebuild (run L8) repeated run L5 and its whole run gives SIGNOFF PASS
 (setup +5.6 ps, hold +7.8 ps); the bank's (run L7) repeated run L6 up to its ECO stage,
 met the same DRT-1231 there, routed clean in its retry session and its whole run gives
 SIGNOFF PASS (setup +18.0 ps, hold +5.4 ps). Runs L7 and L8 are the partitions' current
-sign-off figures.
+sign-off figures. Since commit `8077f91` the committed flow builds the partitions of
+runs L11 and L12 (a narrower ring core and the bank's output buffers at its pins),
+which are not signed off yet; the flow of commit `e76c9e8` rebuilds runs L7 and L8.
 
 - `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
   slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
@@ -100,8 +102,19 @@ sign-off figures.
   among the worst), 33 clock pins over 60 ps at TT (150.7 ps), static drop 0.76% and
   0.88%; flat setup -103.8 ps on `u_bank3`'s `lin_valid` output into the west half line
   (no flat miss behind a partition input), boundary skew 37.1 to 63.5 ps at SS (only
-  `u_bank2` over) and 26.8 to 41.5 ps at FF. Its ECO stage was routing at the end of
-  the session.
+  `u_bank2` over) and 26.8 to 41.5 ps at FF. Its ECO stage, run twice with the same
+  repairs (3,516 cells, 6,679 nets), met the top's first DRT-1231 in its detailed
+  route; the retry session was routing when the machine was shut down, and the build
+  was lost (`runs/top_clock_distribution.rst`). Its worst path was traced: 39.6 of the
+  41.8 ps between flat timing and the views is the bank's `lin_valid` line, driven from
+  a buffer 84.8 um inside the bank, which the views fold into their arc.
+- Partitions rebuilt (commit `8077f91`, seven threads each, started on a new machine):
+  run L11 builds the ring with its core narrowed from 1152 to 1044 sites, placed at
+  49.9% against 50% (`scripts/check_floorplan.py` passes), and run L12 builds the bank
+  with each output's last buffer at its pin (236 moved, trial L10) and the port
+  balance of run L9, placed at 52.7%. Both were in their clock tree stage when these
+  figures were taken; they have no routed database or verdict yet, and runs L7 and L8
+  stay the partitions' sign-off.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -111,6 +124,12 @@ sign-off figures.
   budget check are written. On run F2 its edit passed the frozen, equivalence, SDC,
   structure, grid, placement and crossings checks (0 cells added, 138 moved, 7 resized,
   0.54% of 3%), but its detailed route did not finish, so it has no GDS or verdict.
+  Run B2 put it on run F13 without ECO: 2 cells added, 137 moved and 7 resized (0.46%
+  of 3%, no partition cell touched), routed with no violation, GDS written. Its whole
+  run, cut off by the machine's shutdown before DRC and LVS, passed frozen, equiv, rtl,
+  sdc, structure, placement, crossings, gatesim and ir, and failed slack, electrical and
+  clocks on the base's own misses; at 611 ps `lnk_rd_req_ready` misses setup by 19.1 ps
+  at SS (`runs/top_revb.rst`).
 - Hand-off views of every level (`make handoff`) and the integration notes
   (`doc/integration.rst`) are written and tested on runs L3 and F2.
 - Mutants: the bench catches 27 of 30 and 18 of 20 at the top, 28 of 30 and 15 of 20 at
@@ -135,7 +154,7 @@ sign-off figures.
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
-| `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open) | L5 |
+| `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open); 49.9% placed with the narrower core, not yet routed | L5; L11 placement, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13 |
@@ -147,7 +166,7 @@ sign-off figures.
 | Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open) | F2, F11, L5, L6, L7; F12; F13 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
-| Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0; routed figures not measured | revision B on run F2 |
+| Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
@@ -198,11 +217,18 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   traced.
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
-- `dre_ring` is placed at 45.3% against 50%; its outline was widened for 50% after
-  routing in run L3, and a narrower one needs the top's partition row to move.
+- `dre_ring` is placed at 45.3% against 50% in its signed-off runs; the narrower core
+  of run L11 places at 49.9%, and moves `u_bank2` and `u_bank3` 5.616 um west in the
+  top's row (the die, pins and feed points written again for it). No top has been built
+  on it.
+- The build of every level from a clean checkout takes longer than a working session
+  on this machine (partitions about 4 hours, the top about 6 more), and the machine was
+  replaced between sessions twice, each time with every build folder. Results here are
+  therefore from runs that ended within one session.
 - Bank hold is +5.4 ps at sign-off (run L7; +5.0 ps in run L6), under the 6 ps that flat
   timing at the top may take from a partition; flat timing of a routed top will tell.
 - Revision B needs the final base database, then its route, GDS, views and whole run.
+- Revision B's link input `lnk_rd_req_ready` misses 611 ps by 19.1 ps at SS (run B2).
 - Release 1.0 is not made.
 
 ## RTL freeze

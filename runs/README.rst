@@ -412,23 +412,23 @@ core.
      - 55.1%, SLVT 0.7%
    * - L11
      - ``dre_ring`` with a core of 1044 sites, ``8077f91``, seven threads
-     - placement (49.9%); clock tree running when recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not run
-     - not recorded
+     - GDS, views, whole run: 28 checks pass, ``record`` fails on the two changed outline areas (recorded again, run again)
+     - +8.1
+     - 0
+     - +7.9
+     - 0
+     - pass
+     - 4,915.1
      - 49.9% placed
    * - L12
      - ``dre_bank`` with output buffers at their pins and the port balance, ``8077f91``, seven threads
-     - placement (236 buffers moved); clock tree running when recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not recorded
-     - not run
-     - not recorded
+     - GDS, views, whole run SIGNOFF PASS (29 checks)
+     - +21.6
+     - 0
+     - +8.0
+     - 0
+     - pass
+     - 4,732.6
      - 52.7% placed
    * - B1
      - ``manta_dre`` revision B on run F2

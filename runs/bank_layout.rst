@@ -829,7 +829,27 @@ beside run L11. Its placement repeated trial L10's:
    [INFO FLW-0916] Moved 236 output buffers to their pins.
    pass  utilization: 52.7% of the placed core against a target of 52% within 1 point
 
-The run was in its clock tree stage when this was written. Its routed figures, the
-port registers' spread in its final views (53.5 ps at the global route of trial L10,
-whose cause was not traced), its views and its whole sign-off run are not known yet,
-and run L7 remains the bank's sign-off.
+The global route read setup +26.0 ps and hold +14.6 ps (SS) and +9.6 ps (FF), trial
+L10's figures, with 3,628 hold buffers from the tree stage; the port balance read
+``slow 231.4 to 270.3 (38.9)`` after its pads. The detailed route converged in seven
+iterations (12,057, 1,752, 1,260, 40, 1, 1 and 0 violations) in about 25 minutes. The
+ECO stage:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup 21.5 ps, hold 4.0 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+   [INFO FLW-0953] ECO (timing) added, resized or moved 24 cells and reroutes 48 nets.
+   [INFO FLW-0951] Repaired database: setup 21.6 ps, hold 8.0 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+
+Its incremental route met no DRT-1231 (141, 88, 86 and 0 violations). The views were
+written one corner a session, and the whole ``signoff run`` (``make dre_bank-signoff
+FLOW_CORES=7``, 654 s) passed every check::
+
+    PASS  slack        36 of 36 items passed, 194 s
+    PASS  clocks       10 of 10 items passed, 503 s
+    PASS  drc          3 of 3 items passed, 572 s
+    SIGNOFF PASS dre_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +21.6 ps, hold +8.0 ps, cell area 4,732.6 um2, power 45.6 mW at TT.
+Run L12 is the bank's sign-off from commit ``8077f91`` on. Its port registers' spread
+in the final views was not read in this session, and no top has been built on it.

@@ -521,6 +521,27 @@ end at 44.9 um).
    pass  utilization: 49.9% of the placed core against a target of 50% within 1 point
 
 (the second line from ``scripts/check_floorplan.py`` on ``3_place.odb``, which passes
-all 20 of its checks). The run was in its clock tree stage when this was written; its
-routed figures, views and whole sign-off run are not known yet, and runs L5 and L8
-remain the ring partition's sign-off.
+all 20 of its checks). The global route read setup +24.7 ps and hold +10.1 ps (SS) and
++9.8 ps (FF), with 5,075 hold buffers from the tree stage. The detailed route converged
+in seven iterations (10,846, 1,613, 1,168, 33, 1, 1 and 0 violations) in about 25
+minutes. The ECO stage:
+
+.. code-block:: text
+
+   [INFO FLW-0951] Routed database: setup -8.0 ps, hold -2.0 ps, 3 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+   [INFO FLW-0953] ECO (slew, timing) added, resized or moved 22 cells and reroutes 43 nets.
+   [INFO FLW-0951] Repaired database: setup 8.1 ps, hold 7.9 ps, 0 slew misses, 0 flip-flop clock pins over 60.0 ps at typical (worst 0.0 ps).
+
+Its incremental route met no DRT-1231 (247, 147, 147 and 0 violations). The views were
+written one corner a session. The whole ``signoff run`` (``make dre_ring-signoff
+FLOW_CORES=7``) passed 28 checks and failed one, ``record``, on the two figures that
+the narrower core changes by design::
+
+    fail core_area_um2: 10868, recorded as 11992 (within 240)
+    fail die_area_um2: 10980, recorded as 12114 (within 242)
+    SIGNOFF FAIL dre_ring (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +8.1 ps, hold +7.9 ps, cell area 4,915.1 um2, power 34.4 mW at TT.
+The two recorded areas in ``runs/signoff.csv`` were set to run L11's, and the whole run
+was started again on the same database; it had not ended when this was written, so run
+L11 has no verdict yet and runs L5 and L8 remain the ring partition's sign-off.

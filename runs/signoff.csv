@@ -22,8 +22,8 @@ dre_ring,bench_desc_per_cycle,1
 dre_ring,bench_single_ring_desc_per_cycle,1
 dre_ring,bench_snoop_latency_max,7
 dre_ring,cell_area_um2,4912.9
-dre_ring,core_area_um2,11992
-dre_ring,die_area_um2,12114
+dre_ring,core_area_um2,10868
+dre_ring,die_area_um2,10980
 dre_ring,excepted_endpoints,0
 dre_ring,exceptions,2
 dre_ring,hold_slack_ns,0.00668

@@ -27,10 +27,10 @@ on a new machine the partitions were rebuilt from the committed flow (commit `e7
 the ring's rebuild (run L8) repeated run L5 and its whole run gives SIGNOFF PASS again
 (setup +5.6 ps, hold +7.8 ps); the bank's (run L7) repeated run L6 up to its ECO stage,
 met the same DRT-1231 there, routed clean in its retry session and its whole run gives
-SIGNOFF PASS (setup +18.0 ps, hold +5.4 ps). Runs L7 and L8 are the partitions' current
-sign-off figures. Since commit `8077f91` the committed flow builds the partitions of
-runs L11 and L12 (a narrower ring core and the bank's output buffers at its pins),
-which are not signed off yet; the flow of commit `e76c9e8` rebuilds runs L7 and L8.
+SIGNOFF PASS (setup +18.0 ps, hold +5.4 ps). Since commit `8077f91` the committed flow
+builds the partitions of runs L11 and L12 (a narrower ring core and the bank's output
+buffers at its pins): run L12 gives SIGNOFF PASS, and run L11 has no verdict yet (see
+below); the flow of commit `e76c9e8` rebuilds runs L7 and L8.
 
 - `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
   slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
@@ -112,9 +112,13 @@ which are not signed off yet; the flow of commit `e76c9e8` rebuilds runs L7 and 
   run L11 builds the ring with its core narrowed from 1152 to 1044 sites, placed at
   49.9% against 50% (`scripts/check_floorplan.py` passes), and run L12 builds the bank
   with each output's last buffer at its pin (236 moved, trial L10) and the port
-  balance of run L9, placed at 52.7%. Both were in their clock tree stage when these
-  figures were taken; they have no routed database or verdict yet, and runs L7 and L8
-  stay the partitions' sign-off.
+  balance of run L9, placed at 52.7%. Each reached GDS in about an hour. Run L12's whole
+  run gives SIGNOFF PASS with 29 checks (setup +21.6 ps, hold +8.0 ps), and it is the
+  bank's sign-off from this commit on. Run L11's whole run passed 28 checks (setup +8.1
+  ps, hold +7.9 ps, DRC and LVS clean) and failed `record` on the two outline areas that
+  the narrower core changes by design; the recorded areas were set to run L11's and the
+  whole run was started again, without a verdict at the time of writing, so run L8
+  stays the ring partition's sign-off. No top has been built on runs L11 and L12.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -148,8 +152,8 @@ which are not signed off yet; the flow of commit `e76c9e8` rebuilds runs L7 and 
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 28 of 30, 15 of 20 | run M2, bench of `b058273` |
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
-| `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8` |
-| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8` |
+| `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
+| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps (whole run without verdict, `record` on the changed areas) | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13 |
@@ -221,10 +225,9 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   of run L11 places at 49.9%, and moves `u_bank2` and `u_bank3` 5.616 um west in the
   top's row (the die, pins and feed points written again for it). No top has been built
   on it.
-- The build of every level from a clean checkout takes longer than a working session
-  on this machine (partitions about 4 hours, the top about 6 more), and the machine was
-  replaced between sessions twice, each time with every build folder. Results here are
-  therefore from runs that ended within one session.
+- The machine was replaced between sessions twice, each time with every build folder.
+  On the current machine a partition took about an hour to GDS at seven threads (runs
+  L11 and L12); the top has not been built on it.
 - Bank hold is +5.4 ps at sign-off (run L7; +5.0 ps in run L6), under the 6 ps that flat
   timing at the top may take from a partition; flat timing of a routed top will tell.
 - Revision B needs the final base database, then its route, GDS, views and whole run.

@@ -412,7 +412,7 @@ core.
      - 55.1%, SLVT 0.7%
    * - L11
      - ``dre_ring`` with a core of 1044 sites, ``8077f91``, seven threads
-     - GDS, views, whole run: 28 checks pass, ``record`` fails on the two changed outline areas (recorded again, run again)
+     - GDS, views, whole run: 28 checks pass, ``record`` fails on the two changed outline areas; recorded again, the whole run gives SIGNOFF PASS (29 checks)
      - +8.1
      - 0
      - +7.9

@@ -543,5 +543,9 @@ the narrower core changes by design::
 
 Its figures: setup +8.1 ps, hold +7.9 ps, cell area 4,915.1 um2, power 34.4 mW at TT.
 The two recorded areas in ``runs/signoff.csv`` were set to run L11's, and the whole run
-was started again on the same database; it had not ended when this was written, so run
-L11 has no verdict yet and runs L5 and L8 remain the ring partition's sign-off.
+on the same database gave::
+
+    SIGNOFF PASS dre_ring: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run L11 is the ring partition's sign-off from commit ``8077f91`` on, at 49.9% placed
+utilization.

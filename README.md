@@ -29,12 +29,12 @@ the ring's rebuild (run L8) repeated run L5 and its whole run gives SIGNOFF PASS
 met the same DRT-1231 there, routed clean in its retry session and its whole run gives
 SIGNOFF PASS (setup +18.0 ps, hold +5.4 ps). Since commit `8077f91` the committed flow
 builds the partitions of runs L11 and L12 (a narrower ring core and the bank's output
-buffers at its pins): run L12 gives SIGNOFF PASS, and run L11 has no verdict yet (see
-below); the flow of commit `e76c9e8` rebuilds runs L7 and L8.
+buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
+`e76c9e8` rebuilds runs L7 and L8.
 
 - `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
   slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
-  feed points, DRC and LVS clean. Placed utilization 45.3% against 50% stays open.
+  feed points, DRC and LVS clean. Placed utilization 45.3% against 50%, closed by run L11.
 - `dre_bank` (run L6): routed clean at setup +17.8 ps and hold +4.0 ps; its ECO stage met
   a real DRT-1231 and the retry session routed clean. Its whole run read setup +18.0 ps
   and hold +4.7 ps but 21 slew misses, which the ECO's own slew buffers had made (the
@@ -116,9 +116,10 @@ below); the flow of commit `e76c9e8` rebuilds runs L7 and L8.
   run gives SIGNOFF PASS with 29 checks (setup +21.6 ps, hold +8.0 ps), and it is the
   bank's sign-off from this commit on. Run L11's whole run passed 28 checks (setup +8.1
   ps, hold +7.9 ps, DRC and LVS clean) and failed `record` on the two outline areas that
-  the narrower core changes by design; the recorded areas were set to run L11's and the
-  whole run was started again, without a verdict at the time of writing, so run L8
-  stays the ring partition's sign-off. No top has been built on runs L11 and L12.
+  the narrower core changes by design; with the recorded areas set to run L11's, the
+  whole run on the same database
+  gave SIGNOFF PASS with 29 checks. Runs L11 and L12 are the partitions' sign-off from
+  this commit on. No top has been built on them.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -153,12 +154,12 @@ below); the flow of commit `e76c9e8` rebuilds runs L7 and L8.
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
-| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps (whole run without verdict, `record` on the changed areas) | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
+| `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
-| `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed, open); 49.9% placed with the narrower core, not yet routed | L5; L11 placement, `8077f91` |
+| `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13 |
@@ -221,8 +222,7 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   traced.
 - Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
   5,835 at the tree in runs F6 to F9, 5,351 in run F2).
-- `dre_ring` is placed at 45.3% against 50% in its signed-off runs; the narrower core
-  of run L11 places at 49.9%, and moves `u_bank2` and `u_bank3` 5.616 um west in the
+- The ring partition's narrower core (run L11, 49.9% placed, SIGNOFF PASS) moves `u_bank2` and `u_bank3` 5.616 um west in the
   top's row (the die, pins and feed points written again for it). No top has been built
   on it.
 - The machine was replaced between sessions twice, each time with every build folder.

@@ -7,9 +7,11 @@ follows the text of the RTL, so it was the same before and after this work, whic
 changed only the testbench. This record takes every survivor of the last draws and
 names the bench phase that now fails on it, or gives the reason why none does.
 
-Each survivor was read in the mutated netlist of its draw. A scratch copy of the bench,
-with a trace of every output port added, was then built on that netlist, and each of
-the twelve runs was compared cycle by cycle with the same run without the mutant.
+The work was done in two rounds, and the second answered five of the seven survivors
+that the first had left open (section Second round). In the first round each survivor
+was read in the mutated netlist of its draw. A scratch copy of the bench, with a trace
+of every output port added, was then built on that netlist, and each of the twelve
+runs was compared cycle by cycle with the same run without the mutant.
 Survivors whose traces never differ were analysed for equivalence. For the others the
 first differing cycle showed what the mutant does, and a check was written from the
 Manta-DRE interface for the rule that it breaks. Every new check was seen to fail on
@@ -19,7 +21,7 @@ written into a copy of the RTL, and to pass on the unchanged design.
 New checks
 ----------
 
-All of them are in the bench run ``races``.
+The checks of the first round are all in the bench run ``races``.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +63,8 @@ builds the bench on a patched copy of the RTL for each and checks that the run f
 Mutant 20 of the bank draw, an inverted bit of a Yosys cell with no single line of RTL
 behind it, was shown on the mutated netlist of the draw only.
 
-Results
--------
+Results of the first round
+--------------------------
 
 Each level was run alone with ``signoff run signoff/LEVEL.toml --only mutants -j 3``, on
 the same RTL as the runs before (runs M1 to M3 here, with the final bench). The figures
@@ -116,7 +118,7 @@ before come from the last runs of the mutant check on the earlier bench.
    M3        all pass 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
    M3        control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
 
-The mutants caught now all fail in ``races``:
+The mutants caught in the first round all fail in ``races``:
 
 .. code-block:: text
 
@@ -127,8 +129,125 @@ The mutants caught now all fail in ``races``:
    dre_ring 20    BENCH FAIL owed cleared: 2 READ requests for the head line of a ring enabled again, expected one
    dre_ring 94    BENCH FAIL queue replace: 8 READ requests for a head line that found the line queue full with a line to be dropped, expected one
 
+Second round
+------------
+
+The seven survivors that the first round left open (top 91 and 97, bank 94, 98 and
+108, ring 27 and 101) were taken up again on the RTL written with each mutant, with a
+scratch copy of the bench that also printed the enables and line inputs of the ring
+partition and the ring reads, fills, commits and lookups of bank 3. That showed the
+cycle in which each mutant acts. Each new check below follows a rule of the
+specification that the mutant breaks there, and passes on the unchanged design in all
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Check
+     - Change
+     - Rule checked
+   * - every run
+     - refetch order (new check)
+     - each refetch request is compared with the lines of its bank that a snoop hit earlier and that still wait for their refetch
+     - after a refetch in set s the bank takes the first pending set after s (Manta-DRE specification, section Refetch), and a hit sets the pending flag four edges after the snoop's transfer (section Pipelines), so a line hit earlier and nearer in that order goes first
+   * - ``snoop_burst``
+     - refetch order (new phase)
+     - held lines of sets 2, 8 and 12 of bank 3 are snooped on consecutive cycles and one of set 4 one to eight cycles later
+     - as above, and the phase fails if no refetch met a line that was pending before it
+   * - ``snoop_burst``
+     - refetch behind commit (new phase)
+     - every fill buffer of bank 3 waits on a held refetch, the refetch of a snooped head line waits for a buffer, one read returns, and a snoop of an unheld line of the bank is sent from three cycles before to two cycles after that data
+     - the waiting refetch takes the buffer at the edge after the commit frees it (section Refetch), which a snoop that has passed the tag port before the commit is loaded cannot move, so the refetch leaves as long after the data as without the snoop
+   * - ``snoop_burst``
+     - snoop behind ring read (new phase)
+     - the head move of ring 30 starts a ring read in bank 3 while the head lines of fill buffers 1 and 0 return, swept over seven cycles, then the line of buffer 1 is snooped, and snooped again while its refetch is held
+     - a snoop that finds a line installed undoes the install (Manta-DRE interface, section Where requests meet), so the second snoop answers pending and never hit
+   * - ``registers``
+     - enable over old head (new phase)
+     - ring 10 is disabled while the READ of its head line is held, moved and enabled again, and the old head line is returned at each of ten cycles around the restart
+     - lines of a disabled ring are dropped and the head restarts at line 0 (Manta-DRE interface, section Where requests meet), so the new session delivers no descriptor of the old one
+
+Five of the seven are now caught. Bank 94 and 98 fail the refetch order check already
+in ``backpressure`` and ``workload``. The first round had taken the order within a few
+cycles to be invisible at the ports, since a response leaves three or more cycles
+after the bank sets the flag, but the snoop's transfer edge fixes that flag's edge.
+Ring 27 and 101 remain, for the reasons given below.
+
+Each level was run alone with ``signoff run signoff/LEVEL.toml --only mutants -j 3``
+(runs M4 to M6, on the same RTL and draw as M1 to M3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, M1 to M3
+     - All modules, now
+     - Control logic, M1 to M3
+     - Control logic, now
+     - Check time, now
+     - Run
+   * - ``manta_dre``
+     - 27 of 30
+     - 27 of 30
+     - 18 of 20
+     - 20 of 20
+     - 510 s
+     - M6
+   * - ``dre_bank``
+     - 28 of 30
+     - 28 of 30
+     - 15 of 20
+     - 18 of 20
+     - 228 s
+     - M4
+   * - ``dre_ring``
+     - 29 of 30
+     - 29 of 30
+     - 19 of 20
+     - 19 of 20
+     - 153 s
+     - M5
+
+.. code-block:: text
+
+   M4  PASS  mutants      2 of 2 items passed, 228 s
+   M4        all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   M4        control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   M5  PASS  mutants      2 of 2 items passed, 153 s
+   M5        all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   M5        control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   M6  PASS  mutants      2 of 2 items passed, 510 s
+   M6        all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   M6        control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+The check times are shorter than in M1 to M3 on the same draw, which was not looked
+into. The mutants caught now fail with these lines:
+
+.. code-block:: text
+
+   manta_dre 91   BENCH FAIL refetch behind commit: with a snoop 1 cycles after the data that frees a buffer, the refetch left 16 cycles after the data, against 14 without it (test snoop_burst)
+   manta_dre 97   BENCH FAIL ring 10 delivered a descriptor that was never written (payload index 4, 0 delivered) (test registers)
+   dre_bank 94    BENCH FAIL refetch of line 168f0000041 (set 16) left ahead of line 168f0000101 (set 2), pending since earlier, after a refetch in set 17 of bank 1 (test backpressure)
+   dre_bank 98    BENCH FAIL refetch of line 168f0000080 (set 1) left ahead of line 168f0000040 (set 16), pending since earlier, after a refetch in set 2 of bank 0 (test workload)
+   dre_bank 108   BENCH FAIL snoop hit on line 168f00e400b, which the engine cannot hold (2 hits, 1 fills) (test snoop_burst)
+
+The new phases add 10 us to ``registers`` (17 us to 27 us) and 15 us to ``snoop_burst``
+(11 us to 26 us), so the twelve runs take 240 us in place of 215 us. In the bench runs
+of M4, M5 and M6 they took 5.8 s, 2.6 s and 4.4 s of wall time. ``races`` is unchanged
+at 113 us, against its watchdog of 120 us.
+
+The five mutants are kept in ``tests/cases`` as patches of the RTL (``mutant_top_91``,
+``mutant_top_97``, ``mutant_bank_94``, ``mutant_bank_98``, ``mutant_bank_108``), each with
+the run that must fail on it. Top 91 lives in ``u_bank3`` only, so its patch gives
+``dre_bank`` and ``dre_bank_tag_pipe`` a ``MUTATE`` parameter that only ``u_bank3`` sets,
+as the patch of top 94 does.
+
 Survivors at the top level
 --------------------------
+
+In the tables below, Before is the outcome with the bench before the first round and
+After the outcome with the final bench.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +280,8 @@ Survivors at the top level
      - ``dre_bank_tag_pipe.sv:200``, ``u_bank3``
      - ``lookup_op == OP_COMMIT`` inverted in ``commit_frees``
      - survived
-     - survived
-     - timing only (T1)
+     - caught
+     - refetch behind commit
    * - 94
      - ``dre_bank_fill_buffers.sv:156``, ``u_bank1``
      - ``buffer_has_way`` of buffer 2 loaded only in reset
@@ -173,8 +292,8 @@ Survivors at the top level
      - ``dre_ring_config.sv:128``
      - ``enable_now`` stuck at 0 in ``ring_clear``
      - survived
-     - survived
-     - not reached (N1)
+     - caught
+     - enable over old head
    * - 106
      - ``dre_ring_marks.sv:88``, ring 54
      - ``seen && last_hit`` stuck at 1 for ``reread_mark``
@@ -228,8 +347,8 @@ Survivors at ``dre_bank``
      - ``dre_bank_tag_pipe.sv:193``
      - ``lookup_valid`` stuck at 0 in ``refetch_busy``
      - survived
-     - survived
-     - order only (T2)
+     - caught
+     - refetch order
    * - 96
      - ``dre_bank_data_array.sv:216``
      - ``check_enable`` stuck at 1 in the install and idle branches
@@ -240,14 +359,14 @@ Survivors at ``dre_bank``
      - ``dre_bank_tag_pipe.sv:193``
      - ``lookup_op == OP_REFETCH`` inverted in ``refetch_busy``
      - survived
-     - survived
-     - timing and order only (T2)
+     - caught
+     - refetch order
    * - 108
      - ``dre_bank_fill_buffers.sv:154``
      - ``committed[1]`` stuck at 0
      - survived
-     - survived
-     - not reached (N2)
+     - caught
+     - snoop behind ring read
 
 Survivors at ``dre_ring``
 -------------------------
@@ -335,52 +454,66 @@ same row again, into registers that take the same value. A row changes only in t
 third cycle of an install, which also sets the address, so no row takes another value.
 At power-up the first command comes before any row is read.
 
+Survivors caught in the second round
+------------------------------------
+
+Top 91. With ``lookup_op == OP_COMMIT`` inverted, ``commit_frees`` is true for any
+other operation in the lookup stage, so a snoop there loads a refetch that waits for
+a buffer, and the refetch finds none. Its retry keeps it busy in the cycle in which
+the commit that frees a buffer is in the slot, and once the commit is in the lookup
+stage the inverted term no longer holds. The refetch then waits for the buffer to be
+free and allocates it late. In ``refetch behind commit`` a snoop one cycle after the
+data made the refetch leave 16 cycles after the data instead of 14.
+
+Top 97. An enable clears the marks of its ring and marks as stale the queued lines of
+the ring and a line of it entering the queue at that edge. The first round saw only the
+marks. A line entering at that edge takes its head copy from the context read of the
+same edge, which returns the head word from before the restart. Without the stale mark, a
+copy of the old session's head line that reaches the ring partition in that cycle is
+extracted against the old head, and its descriptors leave on the new session. The
+phase returns the held head line in each of ten cycles around the restart.
+
+Bank 94 and 98. Both let a second refetch be loaded while the first is in the lookup
+stage, from the candidate chosen before the round-robin pointer moved. When a line of
+a lower set became pending in those cycles it is refetched ahead of an older pending
+line that the pointer reaches first. The refetch order check sees this in the existing
+runs, since it dates each hit from its snoop.
+
+Bank 108. Fill buffer 1 never records its commit, so it commits again at every turn
+until its line has left. That needs buffer 1 to install before its line is sent. A
+ring read of the bank holds the line output register and buffer 0, whose line goes
+first, also waits for it. A snoop between the first and the last commit clears
+``valid``, the next commit sets it again, and a later snoop hits a line whose refetch
+is still outstanding.
+
 Survivors that differ only in timing
 ------------------------------------
 
-T1 (top 91). A refetch is tried while no fill buffer is free whenever another
-operation is in the lookup stage, finds none and stays pending. Refetch requests leave
-up to one cycle later (in ``single_ring`` at cycle 1240 instead of 1239), in the same
-order and number. The specification gives no cycle for a refetch.
+Ring 27 (T3). Ring 27 sends the READ that it owes at once. The request meets the
+queued copy of the head line and is owed again, so the READ leaves when the copy
+leaves, three cycles later than in the design. In a trial bench that ran the case of
+the owed READ on ring 27 it left at cycle 81819 instead of 81816, and ``single_ring``
+on ring 27 still sustained one descriptor per cycle. The specification states only
+that the owed READ is marked and sent once the copy leaves the queue without moving
+the head (Manta-DRE specification, section Fetch engine). It bounds neither that delay
+nor the latency of a line that has another line ahead of it in the queue, and the READ
+of a held line is answered from the cache, so the ports see nothing but a later
+descriptor that no bound covers.
 
-T2 (bank 94 and 98). A second refetch can be loaded while the first is in the lookup
-stage, from the candidate chosen before the round-robin pointer moved. It is either a
-second try of the same line, which finds the way no longer pending, or a line of a
-lower set that became pending in those two cycles, taken ahead of a pending line of a
-higher set (in ``workload`` bank 0 refetches set 1 before set 3 at cycle 1930). Mutant 98
-also holds refetches back while other operations are in the lookup stage. Each line is
-still refetched once, after its response, and no descriptor changes. The ports learn
-that a line is pending only from its response, three or more cycles after the bank
-knows it, so the round-robin order within such a window cannot be checked at the ports.
-
-T3 (ring 27). Ring 27 sends the READ that it owes at once. The request meets the queued
-copy of the head line and is owed again, so the READ leaves when the copy leaves,
-three cycles later than in the design. In a trial bench that ran the case of the owed
-READ on ring 27 it left at cycle 81819 instead of 81816, and ``single_ring`` on ring 27
-still sustained one descriptor per cycle. The specification gives no cycle for it.
-
-T4 (ring 101). A line that enters the line queue at the edge of an update of its ring,
+Ring 101 (T4). A line that enters the line queue at the edge of an update of its ring,
 behind a line of another ring, takes its head from the context read, which is one
 update old. At the front it is then not the head, is dropped and read again from the
 cache (in ``many_rings`` four descriptors of ring 18 leave later, and the output is
-idle in cycle 8085). No descriptor is lost, repeated or reordered. The specification
-bounds latency only with empty queues, and the sustained workloads never meet such a
-line.
-
-Survivors not reached
----------------------
-
-N1 (top 97). The marks of a ring are cleared when it is disabled, and are set while it
-is disabled only by a check or extraction of its line that was already under way in
-the cycle of the disable. Only then does the missing clear at the next enable leave a
-mark, and it shows at the ports only if the new head line cannot be held. No phase
-times a disable to the cycle, and no run differs.
-
-N2 (bank 108). Fill buffer 1 never records its commit. That shows only when its line is
-installed before the line output register has sent it, which needs a ring read from
-the cache to hold the register when the data arrives. The buffer then installs the line
-again until it is sent, and a snoop in those few cycles leaves the line valid after its
-hit. No run differs.
+idle in cycle 8085). No descriptor is lost, repeated or reordered. The 11-cycle bound
+applies only with nothing ahead of the line in the line or staging queue, and the
+throughput bound is measured on the workload runs, which never bring two lines of one
+ring around a line of another within one extraction. A burst built for it did not give its
+16 descriptors in 16 cycles on the design itself (it took 25). A scratch run with
+two, three and four rings on consecutive pages sharing the full rate after a priming
+lap gave 1.0 descriptor per cycle with two rings, with and without the mutant, and
+0.55 to 0.74 on the design itself with three and four rings (0.71 against 0.74 with
+the mutant in one case). That shortfall of the design was not looked into further.
+So no rule of the specification tells the mutant apart.
 
 No ``[mutants] keep`` entry is proposed for the equivalent survivors, because such an
 entry exempts a whole module, and ``dre_secded_decode``, ``dre_bank_fill_buffers``,
@@ -390,20 +523,37 @@ the bench catches.
 What was not done
 -----------------
 
-Besides the seven equivalent survivors, seven are not answered: top 91 and 97, bank 94,
-98 and 108, ring 27 and 101.
-Two attempts were dropped. For bank 1, a first phase held every fill buffer of bank 0
-and freed them so that a window FETCH into the set of a pending head line would take a
-buffer. The waiting request retried in the cycle in which each buffer came free, failed,
-and left the buffer to the refetch, so it never took one while the line was pending.
-The phase kept instead times the snoop against the FETCH with every buffer free. For
-ring 101, a burst with two lines of one ring behind lines of two other rings did not
-give its 16 descriptors in 16 cycles on the design itself (it took 25), so no such
-rule holds for it.
+Besides the seven equivalent survivors, two are not answered: ring 27 and 101. Each
+only delays a descriptor in a case that no bound of the specification covers (section
+Survivors that differ only in timing), so no check at the ports can tell it apart
+without inventing a bound.
 
-Only the mutant check was run at each level. It runs every bench run without a mutant
-first, and all twelve passed at each level. The bench, coverage, lock and design
-groups were not run on their own, and coverage was not measured again. ``make bench``
-passed its twelve runs on the unchanged design, built with ``--output-groups 12`` and
-``-O0`` in place of the default compile, whose single large file had not finished in
-15 minutes. ``make ci`` was not run.
+Two attempts of the first round were dropped. For bank 1, a first phase held every
+fill buffer of bank 0 and freed them so that a window FETCH into the set of a pending
+head line would take a buffer. The waiting request retried in the cycle in which each
+buffer came free, failed, and left the buffer to the refetch, so it never took one
+while the line was pending. The phase kept instead times the snoop against the FETCH
+with every buffer free. For ring 101, a burst with two lines of one ring behind lines
+of two other rings did not give its 16 descriptors in 16 cycles on the design itself
+(it took 25), so no such rule holds for it.
+
+Two first versions of the second round missed their mutants. ``refetch behind commit``
+first held head lines in the fill buffers. Their forward flag was still set, and the
+lookup stage still named one of those buffers from the last commit, so top 91 did not
+load its false retry and the refetch left on time. The holders are now lines whose
+rings were disabled. ``snoop behind ring read`` first swept the fills over 0 to 14 cycles
+after the head line of ring 30, while the ring read starts 20 cycles after it, so
+buffer 1 always found the line output register free.
+
+Only the mutant check was run at each level (M4 to M6). It runs every bench run
+without a mutant first, and all twelve passed at each level. The bench, coverage, lock
+and design groups were not run on their own, and coverage was not measured again.
+``make bench-lint`` passed. ``make bench`` passed its twelve runs on the unchanged
+design in 15.9 s of run time, built with three threads, ``--output-groups 12`` and the
+C++ compile at ``-O0`` (``OPT_FAST``, ``OPT_SLOW``, ``OPT_GLOBAL``). A first build at
+``-O1`` with four output groups was stopped after several minutes on one file.
+``make bench-mutants``, with the same build settings, built the bench on a patched copy
+of the RTL for each of the ten cases in ``tests/cases``, and each named run failed. Four
+comment lines were added to the bench after M4 to M6 and the ``bench-mutants`` run, and
+``make bench`` was run again on the final file (15.6 s). The scratch copies of the bench and the RTL
+used to find the cycles are not kept. ``make ci`` was not run.

@@ -241,12 +241,21 @@ module manta_dre_tb;
     longint  edge_at;
   } response_record_t;
 
+  typedef struct packed {
+    line_t   line;
+    longint  snoop_edge;
+  } hit_record_t;
+
   snoop_item_t snoop_queue [$];
   snoop_expect_t snoop_expect [$];
   read_t reads [$];
   pending_check_t pending_checks [$];
   request_record_t request_log [$];
   response_record_t response_log [$];
+  hit_record_t refetch_owed [$];
+  int last_refetch_set [4] = '{-1, -1, -1, -1};
+  int refetch_order_checks = 0;
+  longint snoop_edge_of [line_t];
 
   logic [7:0] snoop_id = '0;
   bit snoop_offer_from_producer = 1'b0;
@@ -417,6 +426,10 @@ module manta_dre_tb;
     pending_checks.delete();
     range_base.delete();
     range_size.delete();
+    refetch_owed.delete();
+    for (int b = 0; b < 4; b++) begin
+      last_refetch_set[b] = -1;
+    end
     requested_lines.delete();
     ctrl_window = int'(CTRL_RESET[1:0]);
     foreach (reads[i]) begin
@@ -481,6 +494,7 @@ module manta_dre_tb;
       return;
     end
     line = lnk_snp_req_data[41:0];
+    snoop_edge_of[line] = cycle;
     snoop_expect.push_back('{
       line: line,
       id: lnk_snp_req_data[49:42],
@@ -581,6 +595,9 @@ module manta_dre_tb;
       directory.delete(front.line);
     end
     response_log.push_back('{line: front.line, hit: lnk_snp_rsp_data[8], pending: lnk_snp_rsp_data[9], edge_at: cycle});
+    if (lnk_snp_rsp_data[8]) begin
+      refetch_owed.push_back('{line: front.line, snoop_edge: front.edge_at});
+    end
     if (front.burst) begin
       burst_snoops++;
       if (lnk_snp_rsp_data[8]) begin
@@ -637,6 +654,7 @@ module manta_dre_tb;
     end
     // a refetch follows a snoop answered with hit or pending, or an uncorrectable error
     if (lnk_rd_req_data[51:50] == 2'd0) begin
+      check_refetch_order(line);
       if (line == ecc_watch_line) begin
         ecc_refetch_seen = 1'b1;
       end else if (count_of(refetch_allowance, line) == 0) begin
@@ -673,6 +691,46 @@ module manta_dre_tb;
     if (burst_oldest < 0) begin
       burst_oldest = cycle;
     end
+  endfunction
+
+  function automatic int set_of(line_t line);
+    logic [4:0] set;
+    set = line[6:2] ^ line[11:7];
+    return int'(set);
+  endfunction
+
+  // A hit sets the pending flag four edges after the snoop, so of two lines hit in one
+  // bank the one snooped first was pending first. After a refetch in set s the bank
+  // takes the first pending set after s, so such a line that is nearer in that order
+  // must be refetched first.
+  function automatic void check_refetch_order(line_t line);
+    int bank;
+    int own;
+    int found;
+    bank = int'(line[1:0]);
+    found = -1;
+    foreach (refetch_owed[i]) begin
+      if (found < 0 && refetch_owed[i].line == line) begin
+        found = i;
+      end
+    end
+    if (found >= 0 && last_refetch_set[bank] >= 0) begin
+      own = (set_of(line) - last_refetch_set[bank] - 1) & 31;
+      foreach (refetch_owed[i]) begin
+        if (refetch_owed[i].line[1:0] == line[1:0] && refetch_owed[i].snoop_edge < refetch_owed[found].snoop_edge
+            && set_of(refetch_owed[i].line) != set_of(line)) begin
+          refetch_order_checks++;
+          if (((set_of(refetch_owed[i].line) - last_refetch_set[bank] - 1) & 31) < own) begin
+            fail($sformatf("refetch of line %h (set %0d) left ahead of line %h (set %0d), pending since earlier, after a refetch in set %0d of bank %0d",
+                           line, set_of(line), refetch_owed[i].line, set_of(refetch_owed[i].line), last_refetch_set[bank], bank));
+          end
+        end
+      end
+    end
+    if (found >= 0) begin
+      refetch_owed.delete(found);
+    end
+    last_refetch_set[bank] = set_of(line);
   endfunction
 
   // The window fetch of a head move asks for a line before any head move can reach it,
@@ -1461,7 +1519,8 @@ module manta_dre_tb;
     finish_pass();
   endtask
 
-  // snoop_burst: the head lines of sixteen rings all sit in bank 0 and are written together
+  // snoop_burst: the head lines of sixteen rings all sit in bank 0 and are written together,
+  // then refetches of bank 3 meet other traffic of the bank
   task automatic run_snoop_burst();
     int bank_zero;
     power_on();
@@ -1494,6 +1553,13 @@ module manta_dre_tb;
       fail($sformatf("bank 0 bursts gave %0d hits in %0d snoops (%0d lines held)", burst_hits, burst_snoops, bank_zero));
     end
     $display("bank 0 bursts: %0d snoops, %0d hits", burst_snoops, burst_hits);
+
+    // refetches of bank 3 against other traffic of the bank
+    latency_min = 8;
+    latency_max = 8;
+    refetch_order();
+    refetch_behind_commit();
+    snoop_behind_ring_read();
     finish_pass();
   endtask
 
@@ -1947,7 +2013,56 @@ module manta_dre_tb;
     read_ring_head(0);
     apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
     apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
+    enable_over_old_head();
     finish_pass();
+  endtask
+
+  // A ring is disabled with the READ of its head line held, moved and enabled again.
+  // The old head line is a line of a disabled ring and must be dropped, so it is
+  // returned at every cycle around the one in which the enable restarts the head.
+  localparam int ENABLE_SWEEP_FIRST = 10;
+  localparam int ENABLE_SWEEP_LAST = 19;
+
+  task automatic enable_over_old_head();
+    line_t old_base;
+    line_t new_base;
+    longint mark;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    for (int offset = ENABLE_SWEEP_FIRST; offset <= ENABLE_SWEEP_LAST; offset++) begin
+      old_base = REGION_C + line_t'(32'(16 * offset));
+      new_base = old_base + 42'h8;
+
+      // head of the old session on line 1, its READ held
+      ring_configure(10, old_base, 2);
+      write_descriptors(10, 4);
+      write_descriptors(10, 4);
+      held_lines[old_base + 1] = 1'b1;
+      mark = cycle;
+      ring_enable(10);
+      wait_delivered(10, 4, 1000, "enable over old head, first line");
+      wait_request(old_base + 1, 1, mark, 500, "enable over old head, READ of line 1");
+      ring_disable(10);
+      wait_cycles(60);
+      ring_draining[10] = 1'b0;
+
+      // new session, with the old head line returned during the enable
+      ring_configure(10, new_base, 2);
+      @(negedge apb_pclk);
+      fork
+        ring_enable(10);
+        begin
+          wait_cycles(offset);
+          release_line(old_base + 1);
+        end
+      join
+      wait_data_returned(old_base + 1, 300, "enable over old head");
+      wait_cycles(60);
+      write_descriptors(10, 4);
+      wait_delivered(10, 4, 1000, "enable over old head, new session");
+      ring_disable(10);
+      wait_cycles(60);
+      ring_draining[10] = 1'b0;
+    end
   endtask
 
   // ecc: one- and two-bit errors in a line installed by a window fetch and later read from the cache
@@ -3035,6 +3150,216 @@ module manta_dre_tb;
     end
     retire_rings(49, 8);
     wait_drained(3000);
+  endtask
+
+  function automatic longint last_request_at(line_t line, int reason);
+    for (int i = request_log.size() - 1; i >= 0; i--) begin
+      if (request_log[i].line == line && int'(request_log[i].reason) == reason) begin
+        return request_log[i].edge_at;
+      end
+    end
+    return -1;
+  endfunction
+
+  // held lines of sets 2, 8 and 12 of bank 3 snooped together, and one of set 4 later
+  localparam int ORDER_SWEEP_LAST = 8;
+
+  task automatic refetch_order();
+    line_t base;
+    line_t lines [4];
+    int checks;
+    longint mark;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    base = REGION_D + 42'h3;
+    lines = '{base + 42'd8, base + 42'd32, base + 42'd48, base + 42'd16};
+    for (int k = 0; k < 4; k++) begin
+      hold_head(20 + k, lines[k], 2, "refetch order");
+    end
+    wait_cycles(40);
+    checks = refetch_order_checks;
+    for (int offset = 1; offset <= ORDER_SWEEP_LAST; offset++) begin
+      mark = cycle;
+      @(negedge clk);
+      for (int k = 0; k < 3; k++) begin
+        snoop_queue.push_back('{line: lines[k], from_producer: 1'b0, burst: 1'b0});
+      end
+      wait_cycles(offset);
+      snoop_queue.push_back('{line: lines[3], from_producer: 1'b0, burst: 1'b0});
+      for (int k = 0; k < 4; k++) begin
+        wait_request(lines[k], 0, mark, 300, "refetch order");
+      end
+      wait_cycles(40);
+    end
+    if (refetch_order_checks == checks) begin
+      fail("refetch order: no refetch met a line that was pending before it");
+    end
+    retire_rings(20, 4);
+    wait_drained(3000);
+  endtask
+
+  // A refetch that waits for a fill buffer takes the buffer at the edge after the commit
+  // that frees it. A snoop of another line that passes the tag port before that commit
+  // is loaded must not move the edge, so the refetch leaves as long after the data that
+  // frees the buffer as it does without the snoop.
+  task automatic refetch_behind_commit();
+    line_t base;
+    line_t holder [4];
+    line_t target;
+    line_t other;
+    longint mark;
+    longint data_edge;
+    logic hit;
+    logic pending;
+    int delay;
+    int reference;
+    int offset;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    base = REGION_D + 42'h1_0003;
+    for (int j = 0; j < 4; j++) begin
+      holder[j] = base + line_t'(32'(4 * (16 + j)));
+      hold_head(24 + j, holder[j], 2, "refetch behind commit");
+    end
+    retire_rings(24, 4);
+    target = base + line_t'(32'(4 * 20));
+    other = base + line_t'(32'(4 * 21));
+    hold_head(28, target, 2, "refetch behind commit");
+    wait_cycles(40);
+    reference = -1;
+
+    // the first round has no snoop
+    for (int round = 0; round <= 6; round++) begin
+      offset = round - 4;
+
+      // every fill buffer of bank 3 busy
+      mark = cycle;
+      for (int j = 0; j < 4; j++) begin
+        held_lines[holder[j]] = 1'b1;
+        snoop_queue.push_back('{line: holder[j], from_producer: 1'b0, burst: 1'b0});
+      end
+      for (int j = 0; j < 4; j++) begin
+        wait_request(holder[j], 0, mark, 300, "refetch behind commit, holders");
+      end
+      wait_cycles(20);
+
+      // refetch of the target waits for a buffer
+      mark = cycle;
+      snoop_queue.push_back('{line: target, from_producer: 1'b0, burst: 1'b0});
+      wait_response(target, mark, 100, "refetch behind commit", hit, pending);
+      wait_cycles(20);
+      if (!hit || requests_for(target, 0, mark) != 0) begin
+        fail($sformatf("refetch behind commit: snoop of the held line answered hit %0d, and %0d refetches left with every fill buffer busy",
+                       hit, requests_for(target, 0, mark)));
+      end
+
+      // one buffer freed, the other line snooped around its data
+      @(negedge clk);
+      if (round > 0 && offset < 0) begin
+        snoop_queue.push_back('{line: other, from_producer: 1'b0, burst: 1'b0});
+        wait_cycles(-offset);
+      end
+      release_line(holder[0]);
+      if (round > 0 && offset >= 0) begin
+        wait_cycles(offset);
+        snoop_queue.push_back('{line: other, from_producer: 1'b0, burst: 1'b0});
+      end
+      wait_request(target, 0, mark, 300, "refetch behind commit, refetch");
+
+      // same delay as without the snoop
+      data_edge = line_last_data[holder[0]];
+      delay = int'(last_request_at(target, 0) - data_edge);
+      if (round == 0) begin
+        reference = delay;
+      end else if (delay != reference) begin
+        fail($sformatf("refetch behind commit: with a snoop %0d cycles after the data that frees a buffer, the refetch left %0d cycles after the data, against %0d without it",
+                       int'(snoop_edge_of[other] - data_edge), delay, reference));
+      end
+
+      for (int j = 1; j < 4; j++) begin
+        release_line(holder[j]);
+      end
+      wait_drained(3000);
+      wait_cycles(20);
+    end
+    retire_rings(28, 1);
+    wait_drained(3000);
+  endtask
+
+  // A ring read in bank 3 keeps the line output register while the head lines of fill
+  // buffers 1 and 0 return, so buffer 1 installs before its line has left. A snoop that
+  // finds the line installed undoes the install (Manta-DRE interface, section Where
+  // requests meet), so a second snoop while the refetch is held must not hit. The
+  // returns are swept against the ring read, which follows the first line of ring 30.
+  localparam int RING_READ_SWEEP_FIRST = 14;
+  localparam int RING_READ_SWEEP_LAST = 20;
+
+  task automatic snoop_behind_ring_read();
+    line_t base;
+    line_t first;
+    line_t second;
+    line_t early;
+    line_t late;
+    longint mark;
+    logic hit;
+    logic pending;
+    apb_write(ADDR_CTRL, 32'h0000_0401);
+    for (int offset = RING_READ_SWEEP_FIRST; offset <= RING_READ_SWEEP_LAST; offset++) begin
+      base = REGION_D + 42'h2_0000 + (line_t'(32'(offset - RING_READ_SWEEP_FIRST)) << 12);
+      second = base + 42'd3;
+      first = second - 1;
+      early = base + 42'd7;
+      late = base + 42'd11;
+
+      // ring 30 holds its second line, its first line is held by the link
+      ring_configure(30, first, 2);
+      write_descriptors(30, 4);
+      held_lines[first] = 1'b1;
+      mark = cycle;
+      ring_enable(30);
+      wait_request(first, 1, mark, 500, "snoop behind ring read, READ of the first line");
+      wait_request(second, 2, mark, 500, "snoop behind ring read, FETCH of the second line");
+      wait_data_returned(second, 300, "snoop behind ring read");
+      wait_cycles(20);
+
+      // fill buffers 0 and 1 of bank 3 wait on held READs
+      ring_configure(31, early, 2);
+      held_lines[early] = 1'b1;
+      mark = cycle;
+      ring_enable(31);
+      wait_request(early, 1, mark, 500, "snoop behind ring read, READ into buffer 0");
+      ring_configure(32, late, 2);
+      held_lines[late] = 1'b1;
+      mark = cycle;
+      ring_enable(32);
+      wait_request(late, 1, mark, 500, "snoop behind ring read, READ into buffer 1");
+      wait_cycles(40);
+
+      // head move of ring 30 onto its second line, then the two fills
+      @(negedge clk);
+      release_line(first);
+      wait_cycles(offset);
+      release_line(late);
+      held_lines[late] = 1'b1;
+      wait_cycles(3);
+      release_line(early);
+      wait_cycles(4);
+      mark = cycle;
+      snoop_queue.push_back('{line: late, from_producer: 1'b0, burst: 1'b0});
+      wait_response(late, mark, 100, "snoop behind ring read", hit, pending);
+      wait_cycles(40);
+
+      // the refetch is held, so a second snoop finds it outstanding
+      mark = cycle;
+      snoop_queue.push_back('{line: late, from_producer: 1'b0, burst: 1'b0});
+      wait_response(late, mark, 100, "snoop behind ring read, second snoop", hit, pending);
+      if (hit || !pending) begin
+        fail($sformatf("snoop behind ring read: second snoop of line %h answered hit %0d pending %0d with its refetch outstanding",
+                       late, hit, pending));
+      end
+      release_line(late);
+      wait_delivered(30, 4, 1000, "snoop behind ring read, descriptors of ring 30");
+      retire_rings(30, 3);
+      wait_drained(3000);
+    end
   endtask
 
   task automatic run_races();

@@ -137,9 +137,13 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   at SS (`runs/top_revb.rst`).
 - Hand-off views of every level (`make handoff`) and the integration notes
   (`doc/integration.rst`) are written and tested on runs L3 and F2.
-- Mutants: the bench catches 27 of 30 and 18 of 20 at the top, 28 of 30 and 15 of 20 at
-  the bank and 29 of 30 and 19 of 20 at the ring; the other survivors are argued in
-  `runs/mutants.rst`.
+- Mutants: the bench catches 27 of 30 and 20 of 20 at the top, 28 of 30 and 18 of 20 at
+  the bank and 29 of 30 and 19 of 20 at the ring (runs M4 to M6). Five survivors of the
+  earlier draws (top 91 and 97, bank 94, 98 and 108) are caught by new checks of the
+  refetch order, a refetch behind a commit, a snoop behind a ring read and an enable
+  over an old head line. The equivalent survivors are argued in `runs/mutants.rst`;
+  ring 27 and 101 stay uncaught, since each changes only a cycle or a re-read that the
+  specification does not bound.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -147,11 +151,11 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` on the bench of `b058273` |
+| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` on the bench of this commit |
 | Coverage, lines and branches | at least 90% | 99.1% and 98.6% (bank view), 100% and 100% (ring view) | whole runs L3 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | run M3, bench of `b058273` |
-| Mutants caught, bank draw | 85% of 30, 70% of 20 | 28 of 30, 15 of 20 | run M2, bench of `b058273` |
-| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M1, bench of `b058273` |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | run M6, bench of this commit |
+| Mutants caught, bank draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | run M4, bench of this commit |
+| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M5, bench of this commit |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |

@@ -48,7 +48,8 @@ proc clock_pins_over {typical limit} {
       }
     }
     if {$slew > $limit} {
-      lappend over [list [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] $slew]
+      set iterm [sta::sta_to_db_pin $pin]
+      lappend over [list [get_full_name $pin] [[$iterm getNet] getName] $slew $iterm]
     }
   }
   return $over
@@ -303,9 +304,11 @@ proc clone_clock_driver {block net driver limit} {
     $limit um, [expr {[llength $groups] - 1}] of them on copies of its driver [$driver getName]."
 }
 
+# The timer names nets in generate blocks without the database's escapes, so each
+# pin's net is taken from the database.
 set clock_nets {}
 foreach item $clock_pins {
-  dict set clock_nets [lindex $item 1] 1
+  dict set clock_nets [[[lindex $item 3] getNet] getName] 1
 }
 foreach net_name [dict keys $clock_nets] {
   set net [$block findNet $net_name]

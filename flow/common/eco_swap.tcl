@@ -51,11 +51,11 @@ for {set round 0} {$round < 2} {incr round} {
   }
   set drivers {}
   foreach pin $pins {
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
-    if {$net eq "NULL"} {
-      continue
+    set found [get_pins -quiet $pin]
+    if {![llength $found]} {
+      utl::error FLW 1073 "The slew report names pin $pin, which is not in the design."
     }
-    set driver [$net getFirstOutput]
+    set driver [[[sta::sta_to_db_pin $found] getNet] getFirstOutput]
     if {$driver ne "NULL"} {
       dict set drivers [[$driver getInst] getName] 1
     }

@@ -412,7 +412,7 @@ core.
      - 55.1%, SLVT 0.7%
    * - L11
      - ``dre_ring`` with a core of 1044 sites, ``8077f91``, seven threads
-     - GDS, views, whole run: 28 checks pass, ``record`` fails on the two changed outline areas; recorded again, the whole run gives SIGNOFF PASS (29 checks)
+     - GDS, views, whole run: 28 checks pass, ``record`` fails on the two changed outline areas; recorded again, the whole run gives SIGNOFF PASS (29 checks); built again from ``09611bd`` on the next machine, the same figures and SIGNOFF PASS
      - +8.1
      - 0
      - +7.9
@@ -422,7 +422,7 @@ core.
      - 49.9% placed
    * - L12
      - ``dre_bank`` with output buffers at their pins and the port balance, ``8077f91``, seven threads
-     - GDS, views, whole run SIGNOFF PASS (29 checks)
+     - GDS, views, whole run SIGNOFF PASS (29 checks); built again from ``09611bd`` on the next machine, the same figures and SIGNOFF PASS
      - +21.6
      - 0
      - +8.0
@@ -430,6 +430,16 @@ core.
      - pass
      - 4,732.6
      - 52.7% placed
+   * - F14
+     - ``manta_dre`` rebuilt from synthesis on the views of runs L11 and L12 (``09611bd``, ECO stage with ``e3fc564``), eight threads, route at twelve
+     - tree, global route; detailed route 0 violations after 7 iterations, 50 min; ECO stage (first session stopped on an escaped clock net name): 3,894 cells, 7,098 nets, routed with 0 violations in 54 min, no DRT-1231; GDS; whole run: slack, electrical, clocks and routing (2 spacing violations) open, the rest pass
+     - +27.0 (tree), +10.5 (route), -73.6 (final, SS)
+     - -4,327 (final, SS)
+     - +10.8 and +10.0 (tree), -27.1 (SS) and -46.8 (FF) (route), -5.2 (SS) and -22.9 (FF) (final)
+     - 0
+     - see the whole run
+     - 4,298.8 (final)
+     - 70.3%, SLVT 2.3%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished
@@ -470,3 +480,4 @@ Records
    mutants
    protocol_models
    throughput
+   throughput_rings

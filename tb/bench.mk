@@ -14,7 +14,7 @@ BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps --top-module $(BENCH_T
 # style warnings do not apply to the bench, and its clock delay is set at run time
 BENCH_LINT_FLAGS := -Wall -Wno-style -Wno-ZERODLY
 
-.PHONY: bench bench-build bench-lint bench-mutants model-test
+.PHONY: bench bench-build bench-lint bench-misses bench-mutants model-test
 
 bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -44,6 +44,36 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 		else \
 			printf "%-14s pass %6d ms  %s\n" $$test $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 		fi; \
+	done; \
+	exit $$failed
+
+# Runs of a target that the present RTL misses, kept out of BENCH_TESTS and of the
+# sign-off's list. Each must fail on its sustained rate alone. A pass or any other
+# failure stops the target, so that the list stays true.
+BENCH_MISSES := rings_ahead
+
+bench-misses: $(BENCH_DIR)/obj/V$(BENCH_TOP)
+	@failed=0; \
+	for test in $(BENCH_MISSES); do \
+		log=$(BENCH_DIR)/$$test.log; \
+		timeout 120 $(BENCH_DIR)/obj/V$(BENCH_TOP) +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		reason=$$(grep -m1 'BENCH FAIL' $$log); \
+		figure=$$(grep '^FIGURE' $$log | head -n 1); \
+		last=$$(grep -v "^- " $$log | tail -n 1); \
+		case "$$reason" in \
+		"BENCH FAIL sustained "*) \
+			printf "%-14s miss   %s\n" $$test "$$figure";; \
+		"") \
+			failed=1; \
+			if [ "$$last" = "BENCH PASS" ]; then \
+				printf "%-14s PASSED %s, no longer a miss: move it to BENCH_TESTS\n" $$test "$$figure"; \
+			else \
+				printf "%-14s FAIL   %s\n" $$test "$$last"; \
+			fi;; \
+		*) \
+			failed=1; \
+			printf "%-14s FAIL   %s\n" $$test "$$reason";; \
+		esac; \
 	done; \
 	exit $$failed
 

@@ -1502,6 +1502,47 @@ module manta_dre_tb;
     finish_pass();
   endtask
 
+  // rings_ahead: three rings on consecutive pages after a priming lap, each fed a full line
+  // every 9 cycles and allowed to run a lap ahead of delivery
+  task automatic run_rings_ahead();
+    bit priming;
+    power_on();
+    setup_page_rings(REGION_A, 3, 32);
+    for (int r = 0; r < 3; r++) begin
+      start_producer(r, 9, 12, 1'b0);
+    end
+    priming = 1'b1;
+    while (priming) begin
+      wait_cycles(1);
+      priming = 1'b0;
+      for (int r = 0; r < 3; r++) begin
+        if (produced[r] < 4 * 32) begin
+          priming = 1'b1;
+        end
+      end
+    end
+    stop_producers();
+    wait_drained(4000);
+    wait_cycles(50);
+
+    // steady load of 4/3 descriptors per cycle, the rings three cycles apart
+    @(negedge clk);
+    for (int r = 0; r < 3; r++) begin
+      start_producer(r, 9, 4 * 32, 1'b0);
+      producer_next[r] = cycle + 1 + longint'(3 * r);
+    end
+    wait_cycles(400);
+    open_window();
+    stop_producers();
+    wait_drained(8000);
+    window_figure = "rings_ahead_desc_per_cycle";
+    print_figures();
+    if (desc_per_cycle() < 1.0) begin
+      fail($sformatf("sustained %0.4f descriptors per cycle", desc_per_cycle()));
+    end
+    finish_pass();
+  endtask
+
   // many_rings: sixteen rings on consecutive pages and four whose head lines share set 0 of bank 0
   task automatic run_many_rings();
     power_on();
@@ -3410,6 +3451,7 @@ module manta_dre_tb;
       "workload": run_workload();
       "single_ring": run_single_ring();
       "many_rings": run_many_rings();
+      "rings_ahead": run_rings_ahead();
       "snoop_burst": run_snoop_burst();
       "line_burst": run_line_burst();
       "out_of_order": run_out_of_order();

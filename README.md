@@ -17,6 +17,10 @@ routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.pn
 
 ## Status
 
+The RTL misses the sustained rate of one descriptor per cycle when ring producers run
+more than a line or two ahead of the engine (bench run `rings_ahead`, 0.5635; see the
+open items).
+
 Both partitions are signed off: the whole `signoff run` gives SIGNOFF PASS for `dre_ring`
 (run L5, flow of commit `02a6495`) and `dre_bank` (run L6, its ECO stage of commits
 `422eaa7` and `06b5517`), RTL `985243c`. The top is not signed off. The first full
@@ -119,7 +123,23 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   the narrower core changes by design; with the recorded areas set to run L11's, the
   whole run on the same database
   gave SIGNOFF PASS with 29 checks. Runs L11 and L12 are the partitions' sign-off from
-  this commit on. No top has been built on them.
+  this commit on. Built again on the next machine from the same commit, both repeated
+  exactly (the same router counts, cell areas and power) and gave SIGNOFF PASS again.
+- Run F14, the top on runs L11 and L12 (flow of `09611bd`, its ECO stage with commit
+  `e3fc564`), is the first top of this clock distribution whose ECO stage ended: the
+  balance on the routed wires, 280 slew buffers, two clock leaves split and five leaf
+  drivers resized, 562 hold buffers, 3,894 cells changed and 7,098 nets rerouted, routed
+  with no violation and no DRT-1231 in 54 minutes (`runs/manta_dre_f14_routed.png`). Its
+  first ECO session stopped on a clock net of a generate block, whose escaped name the
+  stage did not find; commit `e3fc564` takes each net from the database. Its whole run
+  passes equivalence, LVS, IR drop (0.76% and 0.88%), gate-level simulation, crossings,
+  bench, coverage and mutants, and misses slack (setup -73.6 ps at SS, hold -5.2 ps at SS
+  and -22.9 ps at FF), electrical (97 pins at SS), clocks (137.5 ps at TT on 12 pins) and
+  routing (two spacing violations beside the clock spine). Flat timing with runs L11 and
+  L12 equals the views (-73.6 ps setup on `u_snoop.ready_seen` to
+  `u_read_request.rdq_credit[2]`), and boundary skew is met at SS at every partition for
+  the first time (39.9 to 50.8 ps); at FF `u_bank1`'s reset input reads 72.9 ps, the
+  others 30.0 to 42.5 ps (`runs/top_clock_distribution.rst`, section "Run F14").
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -147,7 +167,7 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptors per cycle, sustained | at least 1.0 | 1.0000 in `make bench` and in the sign-off build, also at seeds 1 to 8 | bench `workload`, `985243c` |
+| Descriptors per cycle, sustained | at least 1.0 | 1.0000 in `make bench` and in the sign-off build, also at seeds 1 to 8; 0.5635 with three producers ahead (open) | bench `workload`, `985243c`; `make bench-misses` run `rings_ahead`, bench of this commit |
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
@@ -159,20 +179,20 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout` |
-| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564` |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
-| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713` |
+| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564` |
 | DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6, L7, L8 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open) | F2, F11, L5, L6, L7; F12; F13 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.76% and 0.88% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open) | F2, F11, L5, L6, L7; F12; F13; whole run F14 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff` |
@@ -183,60 +203,33 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- The top of the current flow now routes without violations (runs F12 and F13). Run
-  F13 (views with input limits) is the candidate: its ECO stage (the clock balance on
-  the extraction, slew, clock slew, setup and hold repair) was running at the end of
-  this session, and after it the whole run, flat timing, boundary skew, targets and scan
-  flush on its final database. On this machine the top takes about 40 minutes to its
-  tree and 40 more to its global route at eight threads, its detailed route 2 hours at
-  twelve, and its ECO stage over an hour; the partitions took 4 to 5 hours each to GDS
-  at four threads, and the top's whole run took 3 hours in run F2. `make signoff` from a
-  clean checkout therefore takes longer than one working session at this machine's
-  size, and a build that outlives the session is needed to finish it.
-- The ECO stage reroutes every net of a resized or moved cell, and its incremental
-  global route grows with that count: over 9,390 nets (run F12, after 3,528 slew
-  buffers) it had not ended after 1 h 29 min. Run F13's stage, with 363 slew buffers,
-  248 hold buffers and its setup resizing, reroutes 6,679 nets. Flavor swaps keep a
-  cell's footprint and pins and need no new wires; the stage does not yet tell them
-  apart.
-- Boundary skew: the banks' port registers spread 60.1 ps at SS in run L6 and 59.9 ps in
-  run L7 (the two halves of the line output register sit behind their own clock gates),
-  more than the 46.5 ps that the skew budget assumes. The bank's tree stage now pads the
-  gated halves to the other port registers (`flow/common/port_balance.tcl`); a trial
-  build to the global route (run L9) brought the range from 55.2 to 42.6 ps at SS there,
-  the rest being the gated trees' own spread on routed wires, which needs a second
-  balance on the global route. The bank has not been routed with this flow; its sign-off
-  figures are run L7's (flow of commit `e76c9e8`). On run F12's routed top, before any
-  ECO, four boundaries pass at SS (35.9 to 51.0 ps) and `u_bank0` misses by 2.7 ps;
-  all five pass at FF.
-- Top clock slew: on the routed top of run F11, 38 flip-flop clock pins exceed 60 ps at
-  TT (188.2 ps); the worst is a BUFx12 leaf of the APB block's gated request clock that
-  drives nine flip-flops over 101.5 um of one row, which the tree stage's 30 um sink
-  clusters did not split. The ECO stage now gives such a leaf copies of its driver, one
-  for each group of flip-flops within 40 um (commit `7f03713`); it split two leaves in
-  run F12's ECO stage and three in run F13's, neither routed yet. Run F12 without ECO:
-  22 pins over, 192.1 ps worst.
-- The partitions' views hold single-valued setup and hold checks on their input pins,
-  so a slow edge at a partition input went uncharged on the views (run F11: -36.2 ps on
-  the views, -208.9 ps flat, with edges of up to 1.88 ns at SS at the banks' pins). The
-  views now limit every data input to 100 ps and make their setup checks at that edge
-  (commit `7f03713`). On run F13, routed with them, no flat miss lies behind a partition
-  input; but its worst path, from `u_bank3`'s `lin_valid` output into the top, reads
-  -61.6 ps on the views and -103.8 ps flat, a gap on a partition output that is not yet
-  traced.
-- Top hold: the hold buffers did not fall with the new clock distribution (5,602 to
-  5,835 at the tree in runs F6 to F9, 5,351 in run F2).
-- The ring partition's narrower core (run L11, 49.9% placed, SIGNOFF PASS) moves `u_bank2` and `u_bank3` 5.616 um west in the
-  top's row (the die, pins and feed points written again for it). No top has been built
-  on it.
-- The machine was replaced between sessions twice, each time with every build folder.
-  On the current machine a partition took about an hour to GDS at seven threads (runs
-  L11 and L12); the top has not been built on it.
-- Bank hold is +5.4 ps at sign-off (run L7; +5.0 ps in run L6), under the 6 ps that flat
-  timing at the top may take from a partition; flat timing of a routed top will tell.
-- Revision B needs the final base database, then its route, GDS, views and whole run.
-- Revision B's link input `lnk_rd_req_ready` misses 611 ps by 19.1 ps at SS (run B2).
-- Release 1.0 is not made.
+- Top timing (run F14, after its ECO stage): setup -73.6 ps at SS on two long cross-die
+  paths (`u_snoop.ready_seen` into `u_read_request`, west tree to east tree, and
+  `u_bank0/lin_valid` into the west half line), and hold -22.9 ps at FF on six scan shift
+  endpoints inside `u_read_request`. The ECO's balance on the routed wires left the
+  clock elements 16.6 ps apart at SS and 40.5 ps at FF.
+- Top slew: 97 pins at SS after the ECO's one slew round and its flavor swap, and 12
+  flip-flop clock pins of the APB request clock over 60 ps at TT (137.5 ps).
+- Top routing: two spacing violations on M6 and M7 between the clock spine's wires and
+  two nets of the ECO's buffers, which the router reported clean.
+- Boundary skew at FF: `u_bank1`'s reset input, 72.9 ps (run F14), not traced.
+- Revision B: not run on run F14. At 611 ps run F14's link inputs read -103.6 ps
+  (`lnk_rd_req`), -89.3 ps (`lnk_snp_rsp`) and -53.5 ps (`lnk_rd_dat`, 153 of 521 bits)
+  at SS before any edit, against +7.4, +21.7 and +57.5 ps at 500 ps; run F13 read
+  +91.9 ps on `lnk_rd_req` at 500 ps, and the change is not traced.
+- Throughput with producers ahead: the design misses one descriptor per cycle when a
+  ring's producer runs more than a line or two ahead of the engine, which the
+  requirement and the interface allow. The bench run `rings_ahead` (three rings on
+  consecutive pages, 4/3 offered) reads 0.5635, and one to four busy rings read 0.19
+  to 0.73 (`make bench-misses`, `runs/throughput_rings.rst`). Each ring then has one
+  head-line read in flight, which the bank answers from its cache, so each ring gets
+  one line per 21-cycle round trip. It needs an RTL change in the ring partition's
+  fetch engine and the bank's FETCH handling, which was not made; the run is kept out
+  of `make bench` and the sign-off's list and stands as a listed miss.
+- On the current machine the partitions take about an hour each to GDS at seven
+  threads, the top 1 h 35 min to its routed database and 70 minutes for its ECO stage,
+  and the top's whole run about 25 minutes at ten threads. `make signoff` from a clean
+  checkout has not been run in one session, and release 1.0 is not made.
 
 ## RTL freeze
 
@@ -269,6 +262,7 @@ scan target check (`scripts/check_floorplan.py`).
 | `make manta_dre_revb-gds`, `make manta_dre_revb-signoff` | revision B from the base's final database, and its whole run |
 | `make manta_dre_revb-budget`, `make manta_dre_revb-link-budget` | revision B's added and moved cells against 3%, and the link ports' slack at 500 and 611 ps |
 | `make bench-mutants` | the bench on RTL copies with the kept mutants applied, each of which must fail |
+| `make bench-misses` | the bench runs that the present RTL misses (`rings_ahead`), each of which must fail on its sustained rate |
 | `make ci` | what CI runs |
 
 Builds go to `build/`, which should be a link to a folder outside the checkout. A trial

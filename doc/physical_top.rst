@@ -315,8 +315,9 @@ The spine is built by ``flow/manta_dre/pre_cts.tcl`` before the tree, from posit
 that it computes from the partitions' clock pins, found by query. Its stages are
 BUFx12 buffers (LVT, the flavor of the flip-flops and the tree) at most 40 um apart, so
 that each stage's delay is mostly the buffer's and scales between corners as the
-partitions' own trees do. Its nets carry a non-default rule of double width and double
-spacing (``create_ndr``, ``assign_ndr``), and clock nets are routed on M5 to M7 ahead of
+partitions' own trees do. Its nets carry a non-default rule of triple width and double
+spacing on M6 and M7 (``create_ndr``, ``assign_ndr``), since the kit forbids widths that
+are even multiples of the minimum there, and clock nets are routed on M5 to M7 ahead of
 the signal nets. The spine's buffers and the stubs are legalized and then held
 (``FIRM``), so that neither the tree builder nor a later legalization moves them.
 

@@ -432,7 +432,7 @@ core.
      - 52.7% placed
    * - F14
      - ``manta_dre`` rebuilt from synthesis on the views of runs L11 and L12 (``09611bd``, ECO stage with ``e3fc564``), eight threads, route at twelve
-     - tree, global route; detailed route 0 violations after 7 iterations, 50 min; ECO stage (first session stopped on an escaped clock net name): 3,894 cells, 7,098 nets, routed with 0 violations in 54 min, no DRT-1231; GDS; whole run: slack, electrical, clocks and routing (2 spacing violations) open, the rest pass
+     - tree, global route; detailed route 0 violations after 7 iterations, 50 min; ECO stage (first session stopped on an escaped clock net name): 3,894 cells, 7,098 nets, routed with 0 violations in 54 min, no DRT-1231; GDS; whole run: slack, electrical and clocks open, routing (2 spacing violations), DRC (51 width markers on the spine), ``record`` (run F2's figures) and ``levels`` (its pending row) fail, the rest pass
      - +27.0 (tree), +10.5 (route), -73.6 (final, SS)
      - -4,327 (final, SS)
      - +10.8 and +10.0 (tree), -27.1 (SS) and -46.8 (FF) (route), -5.2 (SS) and -22.9 (FF) (final)

@@ -198,12 +198,14 @@ foreach tap $near {
 utl::info FLW 1054 [format "spine: %d trunk stages to x = %.1f um, %d to each side node, %d to each tap, row at y = %.1f um" \
   $trunk_stages $center_x $side_stages $tap_stages $spine_y]
 
-# spine wires at double width and spacing on M6 and M7, where they run
+# spine wires at triple width and double spacing on M6 and M7, where they run
 # On every layer, the rule gave the spine's short M4 and M5 segments at its buffers
 # double-width wires whose via landings the router could not make rectangular: run F11
 # stopped at its 16th iteration with 281 violations, 267 of them Rect Only on spine
-# nets (M5 216, M4 60 over all nets).
-create_ndr -name clock_spine -spacing {M1:M5 *1 M6:M7 *2} -width {M1:M5 *1 M6:M7 *2}
+# nets (M5 216, M4 60 over all nets). The kit forbids M6 and M7 wires whose width is an
+# even multiple of the minimum (M6.W.3, M7.W.3: 51 markers on run F14's double-width
+# spine), so the width is three times the minimum.
+create_ndr -name clock_spine -spacing {M1:M5 *1 M6:M7 *2} -width {M1:M5 *1 M6:M7 *3}
 assign_ndr -ndr clock_spine -net [$clock_net getName]
 foreach net [$block getNets] {
   if {[regexp {^clock_(trunk|west|east|branch)_.*_out$} [$net getName]]} {

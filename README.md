@@ -133,9 +133,13 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   first ECO session stopped on a clock net of a generate block, whose escaped name the
   stage did not find; commit `e3fc564` takes each net from the database. Its whole run
   passes equivalence, LVS, IR drop (0.76% and 0.88%), gate-level simulation, crossings,
-  bench, coverage and mutants, and misses slack (setup -73.6 ps at SS, hold -5.2 ps at SS
-  and -22.9 ps at FF), electrical (97 pins at SS), clocks (137.5 ps at TT on 12 pins) and
-  routing (two spacing violations beside the clock spine). Flat timing with runs L11 and
+  bench, coverage, mutants and `levels` (the top holds the partitions' final databases),
+  and misses slack (setup -73.6 ps at SS, hold -5.2 ps at SS and -22.9 ps at FF),
+  electrical (97 pins at SS), clocks (137.5 ps at TT on 12 pins), routing (two spacing
+  violations beside the clock spine), DRC (51 M6.W.3 and M7.W.3 markers on the spine's
+  double-width wires, a width the kit forbids; the rule now gives three times the
+  minimum width, not yet built) and `record` (the recorded figures are run F2's). Scan
+  flush passes every chain at every level. Flat timing with runs L11 and
   L12 equals the views (-73.6 ps setup on `u_snoop.ready_seen` to
   `u_read_request.rdq_credit[2]`), and boundary skew is met at SS at every partition for
   the first time (39.9 to 50.8 ps); at FF `u_bank1`'s reset input reads 72.9 ps, the
@@ -186,14 +190,14 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
 | Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564` |
-| DRC | clean | pass at every level | whole runs L3, L4, F2, L5, L6, L7, L8 |
+| DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open) | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.76% and 0.88% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12 |
 | Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open) | F2, F11, L5, L6, L7; F12; F13; whole run F14 |
-| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top) | `make scan-flush`, runs L3 and F2 |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14 | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff` |
 
@@ -210,8 +214,11 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   clock elements 16.6 ps apart at SS and 40.5 ps at FF.
 - Top slew: 97 pins at SS after the ECO's one slew round and its flavor swap, and 12
   flip-flop clock pins of the APB request clock over 60 ps at TT (137.5 ps).
-- Top routing: two spacing violations on M6 and M7 between the clock spine's wires and
-  two nets of the ECO's buffers, which the router reported clean.
+- Top routing and DRC: two spacing violations on M6 and M7 between the clock spine's
+  wires and two nets of the ECO's buffers, which the router reported clean, and 51 width
+  markers (M6.W.3, M7.W.3) on the spine's double-width wires. The spine's rule now gives
+  M6 and M7 three times the minimum width (commit after run F14), which no top has been
+  built with yet.
 - Boundary skew at FF: `u_bank1`'s reset input, 72.9 ps (run F14), not traced.
 - Revision B: not run on run F14. At 611 ps run F14's link inputs read -103.6 ps
   (`lnk_rd_req`), -89.3 ps (`lnk_snp_rsp`) and -53.5 ps (`lnk_rd_dat`, 153 of 521 bits)
@@ -228,7 +235,7 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   of `make bench` and the sign-off's list and stands as a listed miss.
 - On the current machine the partitions take about an hour each to GDS at seven
   threads, the top 1 h 35 min to its routed database and 70 minutes for its ECO stage,
-  and the top's whole run about 25 minutes at ten threads. `make signoff` from a clean
+  and the top's whole run 39 minutes at ten threads. `make signoff` from a clean
   checkout has not been run in one session, and release 1.0 is not made.
 
 ## RTL freeze

@@ -315,10 +315,12 @@ The spine is built by ``flow/manta_dre/pre_cts.tcl`` before the tree, from posit
 that it computes from the partitions' clock pins, found by query. Its stages are
 BUFx12 buffers (LVT, the flavor of the flip-flops and the tree) at most 40 um apart, so
 that each stage's delay is mostly the buffer's and scales between corners as the
-partitions' own trees do. Its nets carry a non-default rule of triple width and double
-spacing on M6 and M7 (``create_ndr``, ``assign_ndr``), since the kit forbids widths that
-are even multiples of the minimum there, and clock nets are routed on M5 to M7 ahead of
-the signal nets. The spine's buffers and the stubs are legalized and then held
+partitions' own trees do. Its nets carry a non-default rule of double spacing at the
+minimum width on M6 and M7 (``create_ndr``, ``assign_ndr``). Wider rules failed. The kit
+forbids M6 and M7 widths that are even multiples of the minimum, the technology LEF asks
+0.072 um beside any wider wire there, and triple width overflowed the top's global route
+in the strip. At the minimum width a 40 um stage adds about 0.5 kohm of M6 to its
+buffer's load. Clock nets are routed on M5 to M7 ahead of the signal nets. The spine's buffers and the stubs are legalized and then held
 (``FIRM``), so that neither the tree builder nor a later legalization moves them.
 
 .. list-table::
@@ -411,6 +413,16 @@ the incremental route that places a pass's pads also moves the shared leaf nets 
 them, and the second pass measures on the route so changed), and
 on the routed and extracted database in the ECO stage, which then repairs setup and
 hold. Runs F3 and F4 (run record Top-level clock distribution) measured the first two.
+
+The ECO stage runs twice at the top. The first round balances the taps, repairs slew
+and clock slew, and repairs setup to 15 ps past zero and hold to 8 ps. The second
+repairs what remains on the extraction of the first round's routed wires, and leaves the
+balance as it stands. A repair times the nets that it touches on an estimate, and at
+the top that estimate is the global route's. On run F14's final database the worst setup
+path read +122.7 ps on placement estimates, -90.9 ps on the global route and -73.6 ps
+extracted, its long nets over the partitions carrying up to twice the capacitance that
+placement estimates, and its clock branches up to 60 ps more delay in the spine's long
+segments.
 
 .. list-table:: Derived figures
    :header-rows: 1
@@ -746,7 +758,7 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - run F2's first attempt held 7 violations for two iterations, and the stock 64 iterations would take hours; the second cleared them in the sixth
    * - route
      - the partitions' ECO stage (``flow/common/eco.tcl``) with ``ECO_CLOCK_TCL = flow/manta_dre/eco_clock.tcl`` and the typical corner with the partitions' typical views
-     - extracts in a session of its own, balances the taps again on the extraction when an element is more than 12 ps off, then repairs slew, clock slew, setup and hold, routing again only the nets whose pins changed or moved; this form has not yet run on a routed top
+     - two rounds, each extracting in a session of its own and routing again only the nets whose pins changed or moved; the first balances the taps again on the extraction when an element is more than 12 ps off and repairs slew, clock slew, setup (``ECO_SETUP_MARGIN = 15``) and hold on the global route's estimate (``ECO_ESTIMATE = global_routing``), the second (``ECO_ROUND = 2``, ``ECO_CLOCK_BALANCE = 0``) repairs the same misses without the balance
    * - layout
      - ``ADDITIONAL_GDS`` of both partitions
      - their layouts are merged into the top's GDS

@@ -120,6 +120,78 @@ bank were busy in 978 of the 2,048 cycles, and at eight rings of 32 lines they w
 busy 3.93 of 4 on average, with about 18 refetches waiting per bank. These cases were
 not traced further.
 
+Attempts
+--------
+
+Four changes were simulated on the present bench, built with Verilator and its C++
+compiled at -O0. None reaches the rate, every one that was run on ``workload`` lowers
+it, and none is kept. The RTL is unchanged.
+
+.. list-table:: ``desc_per_cycle`` and outcomes, ``WINDOW`` = 2
+   :header-rows: 1
+
+   * - Change
+     - ``rings_ahead``
+     - ``workload``
+     - ``ecc``
+     - other ten runs
+   * - present RTL
+     - 0.5635
+     - 1.0000
+     - pass
+     - pass
+   * - A: a FETCH that finds its line held reads the data array and forwards the line without ``head``, while no ring read is registered
+     - 0.5444
+     - 0.9907
+     - pass
+     - pass
+   * - B: A, and a head move that sends its READ fetches every window line again behind it, in ring order
+     - 0.6997
+     - 0.8330
+     - fail
+     - pass
+   * - B2: B, with a held FETCH waiting for the registered ring read
+     - 0.6782
+     - not run
+     - not run
+     - not run
+   * - C: B, with the held FETCH limited to lines that a refetch installed and no READ has read since
+     - 0.6997
+     - 0.8428
+     - pass
+     - pass
+
+With change C, one to four page-aligned rings offered 4/3 gave 0.4985, 0.6738,
+0.6997 and 0.7202, against 0.1899, 0.3677, 0.5635 and 0.6982 for the present RTL on
+the same copy of the bench.
+
+Change A alone is slower because the window line fetched at the head move to line
+``j`` is ``j`` + 2. Its copy reaches the line queue about a cycle after the READ copy of
+line ``j``, while ``j`` + 1 is not queued, so it is doomed as before and only adds a ring
+read. Change B fetches ``j`` + 1 and ``j`` + 2 again after such a READ, so that a ring can
+rebuild a run of queued lines, each behind the line before it.
+
+The run of queued lines keeps breaking. The line queue keeps a line that is not the
+head only while the line before it is queued, and it cannot put a later arrival ahead
+of an entry. The lines of one ring are in four banks, and in a trace of 2,000 cycles
+with change B2 the time from a FETCH at the ring partition to its copy there was
+mostly between 12 and 32 cycles, and longer for some. The FETCHes of one ring leave one
+head move apart, about 12 cycles, and those fetched again after a READ leave one cycle
+apart, so copies often arrive out of order and are dropped. In that trace 167 of 343
+head moves still sent a READ. Each bank has one ring read registered at a time, for
+about seven cycles, so every added read from the cache lengthens the wait of the
+others, spreads the arrival times further and causes more READs. The fall of
+``workload`` was not separated between these added ring reads and the fill buffers
+taken by window FETCHes of lines that are not held.
+
+Change B failed ``ecc`` at its last check, which expects ``ECC_STATUS`` at 0 after the
+producer phase. The count was not traced. Change C differs from B only in that it reads
+no line that a READ or a window fill installed, and it passes, which points to a window
+FETCH that read the line still holding the injected single-bit error before a producer
+write replaced it (every read of the data array counts a corrected error, Manta-DRE
+specification, section Ring read path). Any change that reads held window lines ahead
+of the head can alter what that check sees.
+
 Open
 ----
 
@@ -132,7 +204,7 @@ while the run fails on its rate:
 
 The run is not among the sign-off's bench runs, which already number twelve, the most
 that the command takes, and whose ``desc_per_cycle`` figure comes from ``workload``.
-A fix lies in the ring partition's fetch engine and the bank's FETCH, so that a ring
-has its next line on its way before its head moves. None was tried, and the RTL is
-unchanged. The run was not simulated on netlists, from random flip-flop contents or at
-other seeds.
+A fix needs window copies that reach the line queue in ring order, or a line queue that
+holds a copy arriving ahead of the line before it, and ring reads of held lines that do
+not queue behind one another in a bank. The run was not simulated on netlists, from
+random flip-flop contents or at other seeds.

@@ -74,8 +74,14 @@ proc report_state {label typical limit} {
 # output 4 ps worse than the flow's extraction (run L4), flat timing at the top takes up
 # to 6 ps of hold from a partition, and the wires that the repair adds are timed on
 # estimates until they are routed.
-set setup_margin 5.0
-set hold_margin 8.0
+# A level may give margins of its own (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, in ps).
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 8.0}]
+
+# A level may run the stage more than once (ECO_ROUND counts from 1), each round on the
+# extraction of the database that the round before routed. A round with
+# ECO_CLOCK_BALANCE = 0 leaves the clock elements' balance as it stands.
+set ::eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
 
 source $::env(FLOW_COMMON_DIR)/eco_route.tcl
 
@@ -87,7 +93,8 @@ proc finish_routed {typical limit} {
   global_connect
   check_placement
 
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_before_eco.odb
+  set before [expr {$::eco_round == 1 ? "5_route_before_eco.odb" : "5_route_before_eco$::eco_round.odb"}]
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/$before
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
   # figures of the written database, which the extraction below no longer matches
@@ -128,7 +135,7 @@ if {[llength $clock_pins]} {
 if {$setup < $setup_margin || $hold < $hold_margin} {
   lappend repairs "timing"
 }
-if {$clock_offset > 12.0} {
+if {$clock_offset > 12.0 && ![env_var_equals ECO_CLOCK_BALANCE 0]} {
   lappend repairs "clock balance"
 }
 if {![llength $repairs]} {
@@ -339,6 +346,19 @@ foreach net_name [dict keys $clock_nets] {
     utl::info FLW 956 "Clock net $net_name: $count macro clock pins moved onto a $buffer_cell of their own."
   } elseif {[sink_spread $net $driver] > $clone_spread} {
     clone_clock_driver $block $net $driver $clone_spread
+  } elseif {$buffer_cell eq "BUFx24_ASAP7_75t_L"} {
+    # A leaf driver that is already the largest moves to the center of its sinks. Run
+    # F14's BUFx24 leaf of the APB request clock stood 8 to 31 um west of its eleven
+    # flip-flops, and its routed net, 27 fF of wire, gave 137.5 ps at TT.
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    $driver setLocation [expr {round([center $sinks 1])}] [expr {round([center $sinks 2])}]
+    utl::info FLW 964 "Clock net $net_name: driver [$driver getName], already $buffer_cell, moved to the center of its [llength $sinks] sinks."
   } else {
     replace_cell [$driver getName] BUFx24_ASAP7_75t_L
     utl::info FLW 957 "Clock net $net_name: driver [$driver getName] resized from $buffer_cell to BUFx24_ASAP7_75t_L."
@@ -352,7 +372,7 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -repair_tns 100 -verbose
 }
 
-# Only new and resized cells may move, so every other cell is locked while the
+# Only new, resized and moved cells may move, so every other cell is locked while the
 # placement is legalized. New cells keep a site clear on either side, so that the
 # pins of the cells beside them keep the access that the router found for them.
 set added {}
@@ -367,7 +387,8 @@ if {[llength $added]} {
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -198,14 +198,16 @@ foreach tap $near {
 utl::info FLW 1054 [format "spine: %d trunk stages to x = %.1f um, %d to each side node, %d to each tap, row at y = %.1f um" \
   $trunk_stages $center_x $side_stages $tap_stages $spine_y]
 
-# spine wires at triple width and double spacing on M6 and M7, where they run
-# On every layer, the rule gave the spine's short M4 and M5 segments at its buffers
-# double-width wires whose via landings the router could not make rectangular: run F11
-# stopped at its 16th iteration with 281 violations, 267 of them Rect Only on spine
-# nets (M5 216, M4 60 over all nets). The kit forbids M6 and M7 wires whose width is an
-# even multiple of the minimum (M6.W.3, M7.W.3: 51 markers on run F14's double-width
-# spine), so the width is three times the minimum.
-create_ndr -name clock_spine -spacing {M1:M5 *1 M6:M7 *2} -width {M1:M5 *1 M6:M7 *3}
+# spine wires at double spacing on M6 and M7, where they run, and at the minimum width
+# A double-width rule gave the spine's short M4 and M5 segments wires whose via landings
+# the router could not make rectangular (run F11: 267 Rect Only violations on spine
+# nets), and on M6 and M7 a width that the kit forbids (M6.W.3, M7.W.3: 51 markers on run
+# F14). The technology LEF asks 0.072 um beside any wider M6 or M7 wire, more than the
+# rule's spacing, and F14 held two such gaps. Triple width overflowed the top's global
+# route in the strip (GRT-0116 on 223 gcells), and 0.072 um or triple spacing stopped the
+# global router at its start (GRT-0228). At the minimum width a 40 um stage adds about
+# 0.5 kohm of M6.
+create_ndr -name clock_spine -spacing {M1:M5 *1 M6:M7 *2} -width {M1:M7 *1}
 assign_ndr -ndr clock_spine -net [$clock_net getName]
 foreach net [$block getNets] {
   if {[regexp {^clock_(trunk|west|east|branch)_.*_out$} [$net getName]]} {

@@ -65,15 +65,31 @@ manta_dre-route: manta_dre-cts
 # the last misses on the routed wires, with the taps balanced again on the extraction
 ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(abspath $(TOP_WORK))/views/dre_bank_typical.lib $(abspath $(TOP_WORK))/views/dre_ring_typical.lib'
-manta_dre-eco: manta_dre-route
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+
+# The stage runs twice at the top, each round on the extraction of the database that the
+# round before routed. A repair times the nets that it touches on an estimate, and on
+# run F14 the first round's repair ended at +5.5 ps on placement estimates and routed to
+# -73.6 ps. The top therefore estimates from the global route, which read that path at
+# -90.9 ps, the first round repairs setup to 15 ps past zero, and the second repairs what
+# the routed wires left, with few nets touched, and leaves the first round's balance.
+ECO_SETUP_MARGIN_TOP = 15
+RETRY_TOP = $(TOP_RESULTS)/5_eco_retry.odb
+
+# $(1): round, $(2): log suffix, $(3): further variables
+define top_eco_round
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract$(2) run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_ROUND=$(1) $(3) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(2) run
 	for attempt in 2 3; do \
-	  test -f $(TOP_RESULTS)/5_eco_retry.odb || exit 0; \
-	  $(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=route ECO_ATTEMPT=$$attempt \
-	    RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_route$$attempt run || exit 1; \
+	  test -f $(RETRY_TOP) || exit 0; \
+	  $(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_ROUND=$(1) ECO_STEP=route ECO_ATTEMPT=$$attempt \
+	    RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(2)_route$$attempt run || exit 1; \
 	done; \
-	test ! -f $(TOP_RESULTS)/5_eco_retry.odb
+	test ! -f $(RETRY_TOP)
+endef
+
+manta_dre-eco: manta_dre-route
+	$(call top_eco_round,1,,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_TOP))
+	$(call top_eco_round,2,2,ECO_CLOCK_BALANCE=0)
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract_swap run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
 

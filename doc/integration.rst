@@ -8,17 +8,18 @@ and the top's own logic, and runs ``clk`` at 900 MHz at the SS corner. Both revi
 of the block ship, and revision B differs from the base in its link budget and in the
 place of the descriptor pins (section Revision B).
 
-The partitions are signed off, ``dre_bank`` in run L7 and ``dre_ring`` in run L8. The
+The partitions are signed off, ``dre_bank`` in run L12 and ``dre_ring`` in run L11. The
 top is not signed off, so neither revision of the block is. The figures below come
-from run F13, the current top, routed and read before its ECO stage, with the
-partitions of runs L7 and L8, and each table names its run. Slack, power and IR drop
-rest on the SRAM macros' typical-only views, so they are estimates.
+from run F14, the top built on the partitions of runs L11 and L12 and read after its
+ECO stage, and each table names its run. Run F14 misses its setup, hold, slew and clock
+slew limits and fails the routing and DRC checks (section What is not final). Slack,
+power and IR drop rest on the SRAM macros' typical-only views, so they are estimates.
 
 Outline
 -------
 
-The outline is read from the final database of run F13 (routed, before its ECO stage).
-The revision B script keeps the outline and the partitions' places.
+The outline is read from the final database of run F14, after its ECO stage. The
+revision B script keeps the outline and the partitions' places.
 
 .. list-table::
    :header-rows: 1
@@ -38,39 +39,40 @@ The revision B script keeps the outline and the partitions' places.
    * - supply pins
      - ``VDD`` and ``VSS`` straps on M7 (section Supply pins)
    * - partitions inside
-     - ``u_bank0``, ``u_bank1``, ``u_ring``, ``u_bank2``, ``u_bank3`` from west to east along the south edge, each from y = 2.16 to 196.56 um
+     - ``u_bank0``, ``u_bank1``, ``u_ring``, ``u_bank2``, ``u_bank3`` from west to east along the south edge, with their west edges at x = 10.368, 128.736, 247.104, 311.904 and 430.272 um, each from y = 2.16 to 196.56 um
+   * - partition sizes
+     - ``dre_bank`` 109.998 x 194.4 um, ``dre_ring`` 56.484 x 194.4 um
 
 Supply pins
 ~~~~~~~~~~~
 
 The chip connects to the block at its M7 straps. They run north to south, are 0.544 um
-wide and stand in pairs, with ``VSS`` 0.64 um west of ``VDD`` (east of it in the two
-channel pairs). Each net has 283 straps, and every one is a block pin. The database
-also marks the ends of the M1 and M2 rails and of the top's M6 straps on the west and
-east edges as supply pins, but the IR figures assume feeds on the M7 straps alone.
+wide and stand in pairs, with ``VSS`` 0.64 um west of ``VDD``. ``VDD`` has 280 straps
+and ``VSS`` 281, and every one is a block pin. Two straps near the east edge of a
+partition are narrower (``VDD`` at x = 421.708 um over ``u_bank2``, 0.28 um wide, and
+``VSS`` at x = 539.972 um over ``u_bank3``, 0.488 um wide). The database also marks
+the ends of the M1 and M2 rails and of the top's M6 straps on the west and east edges
+as supply pins, but the IR figures assume feeds on the M7 straps alone.
 
-.. list-table:: M7 supply straps (run F13, routed, before its ECO stage)
+.. list-table:: M7 supply straps (run F14, after its ECO stage)
    :header-rows: 1
 
    * - Straps
-     - Per net
+     - Count
      - ``VDD`` centers (um)
      - Span in y (um)
    * - a pair every 10.8 um over the whole die
-     - 51
+     - 51 of each net
      - x = 6.04 + 10.8k
      - 2.15 to 264.61
-   * - a pair every 1.8 um over the partitions
-     - 230
+   * - a pair every 1.8 um over the partitions, between the pairs above
+     - 229 of ``VDD``, 230 of ``VSS``
      - x = 6.04 + 1.8k, over each partition
      - 3.45 to 192.74 (``VDD``), 3.07 to 192.36 (``VSS``)
-   * - a pair in the channels east of ``u_ring`` and of ``u_bank2``
-     - 2
-     - x = 313.17 and 431.38
-     - 2.15 to 203.57
 
 Each bank lies under 61 straps of each net (60 of ``VDD`` over ``u_bank3``), and
-``u_ring`` under 34.
+``u_ring`` under 31. The channels between the partitions hold only straps of the
+10.8 um pairs.
 
 Pins
 ----
@@ -78,7 +80,7 @@ Pins
 The link and descriptor pins are on the north edge, in the order of the host-interface
 neighbor. The clock, reset, APB, test and scan pins are on the west edge. The east and
 south edges have no signal pins. The pins are placed by ``flow/manta_dre/floorplan.py``
-at the floorplan and read back here from the final database of run F13, where they
+at the floorplan and read back here from the final database of run F14, where they
 stand as in run F2.
 
 .. list-table::
@@ -112,11 +114,12 @@ From west to east the groups are ``lnk_snp_req``, ``lnk_snp_rsp``, ``lnk_rd_req`
 ``lnk_rd_dat`` and ``dsc``. Within a group the valid pin comes first, then the ready or
 credit pin, then the tag or ring field and last the data, each field from its highest
 bit down. Revision B shifts the descriptor group east by 208 pitches (79.872 um, the
-whole number of pitches nearest to 80 um) in the same order. Its spans below are read
-from the final database of a trial of revision B on run F13 before its ECO stage, in
-which every other signal and supply pin stands as in the base.
+whole number of pitches nearest to 80 um) in the same order. The base spans below are
+read from the final database of run F14. Revision B has not been run on run F14, so
+its spans are read from the final database of run B2, a trial of revision B on run F13
+before its ECO stage, in which every other signal pin stands as in its base.
 
-.. list-table::
+.. list-table:: North pin groups (base from run F14, revision B from run B2)
    :header-rows: 1
 
    * - Group
@@ -159,8 +162,8 @@ which every other signal and supply pin stands as in the base.
 The second pin of each group is its ready or credit pin (``lnk_snp_req_ready``,
 ``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``, ``lnk_rd_dat_ready``, ``dsc_credit``). The
 tag and ring fields follow it (``lnk_rd_dat_tag[7:0]``, ``dsc_ring[5:0]``). The free
-north edge east of the descriptor group is 171.1 um in the base and 91.3 um in
-revision B.
+north edge east of the descriptor group is 171.1 um in the base (run F14) and 91.3 um
+in revision B (run B2).
 
 West pin order
 ~~~~~~~~~~~~~~
@@ -216,7 +219,7 @@ so the chip must clock the neighbors' port registers at the arrival at the ``clk
 plus that mean. Any difference is the chip's own and comes out of the neighbor's side
 of the budget.
 
-.. list-table:: Insertion delay at the port registers (run F13, routed, before its ECO stage, functional mode)
+.. list-table:: Insertion delay at the port registers (run F14, after its ECO stage, functional mode)
    :header-rows: 1
 
    * - Figure
@@ -224,25 +227,25 @@ of the budget.
      - TT (ps)
      - FF (ps)
    * - mean arrival at the 786 ``clk`` port registers, from the ``clk`` pin
-     - 1092.0
-     - 842.1
-     - 696.7
+     - 1103.2
+     - 847.8
+     - 698.9
    * - largest distance of a ``clk`` port register from that mean
-     - 21.6
-     - 22.3
-     - 23.0
+     - 35.7
+     - 37.8
+     - 38.5
    * - one-hop budget (5% of 1111 ps, 55.55 ps) less that distance
-     - 34.0
-     - 33.3
-     - 32.5
+     - 19.9
+     - 17.8
+     - 17.1
    * - mean arrival at the 81 ``apb_pclk`` port registers, from the ``apb_pclk`` pin
-     - 239.0
-     - 183.9
-     - 153.5
+     - 237.9
+     - 184.5
+     - 154.9
    * - largest distance of an APB port register from that mean
-     - 61.1
-     - 55.8
-     - 53.4
+     - 58.4
+     - 55.2
+     - 53.7
 
 The specification holds the ``clk`` port registers within 5% of the period of their
 mean, and the APB port registers within 5% of 10 ns. Where the chip holds its own
@@ -254,87 +257,75 @@ plus its own insertion delay. Flat timing with the partitions' netlists and extr
 gives the arrival from the block's ``clk`` pin at the partitions' port registers and at
 the top's registers across each boundary. The skew across a boundary is the largest
 difference, at one partition pin, between the latest register on one side and the
-earliest on the other, and its budget is the same 55.55 ps. At SS it is exceeded at
-``u_bank2`` by about 8 ps, which keeps the top open. The SS and FF figures are those of
-the project's flat timing, and the TT figures come from a flat session at the typical
-corner with the same netlists, extractions and constraints.
+earliest on the other, and its budget is the same 55.55 ps. In run F14 it is met at
+every partition at SS. At FF the other partitions meet it, but the reset input of
+``u_bank1`` reads 72.9 ps, between the top's ``u_reset.bank_rst_n[1]`` and the bank's
+``rst_n_q``. That miss keeps the top open, and its cause has not been traced. The
+figures are those of the project's flat timing at SS and FF. No flat session at the
+typical corner was made for run F14.
 
-.. list-table:: Partition boundaries (run F13, routed, before its ECO stage, flat with runs L7 and L8)
+.. list-table:: Partition boundaries (run F14, after its ECO stage, flat with runs L11 and L12)
    :header-rows: 1
 
    * - Registers
      - Mean insertion, SS (ps)
-     - TT (ps)
      - FF (ps)
      - Skew across the boundary, SS (ps)
-     - TT (ps)
      - FF (ps)
    * - ``u_bank0``, 1,247 port registers
-     - 1073.1
-     - 838.9
-     - 702.5
-     - 55.2
-     - 31.7
-     - 29.9
+     - 1110.3
+     - 696.1
+     - 39.9
+     - 39.5
    * - ``u_bank1``, 1,247 port registers
-     - 1080.6
-     - 838.1
-     - 698.0
-     - 47.7
-     - 32.5
-     - 26.8
+     - 1113.3
+     - 681.4
+     - 50.8
+     - 72.9
    * - ``u_ring``, 840 port registers
-     - 1098.7
-     - 840.8
-     - 691.4
-     - 37.1
-     - 24.2
-     - 31.8
+     - 1110.6
+     - 699.4
+     - 46.0
+     - 30.0
    * - ``u_bank2``, 1,247 port registers
-     - 1119.0
-     - 843.2
-     - 686.8
-     - 63.5
-     - 36.4
-     - 41.5
+     - 1112.0
+     - 722.0
+     - 48.6
+     - 42.5
    * - ``u_bank3``, 1,247 port registers
-     - 1086.5
-     - 835.9
-     - 691.4
-     - 52.3
-     - 43.0
-     - 36.8
+     - 1096.3
+     - 699.7
+     - 46.1
+     - 37.6
    * - the top's 3,419 registers at these boundaries
-     - 1093.7
-     - 843.2
-     - 697.7
-     -
+     - 1104.1
+     - 699.2
      -
      -
 
-Over all five partitions the port registers arrive from 1048.7 to 1153.1 ps at SS,
-815.0 to 872.8 ps at TT and 668.0 to 731.2 ps at FF, and the top's registers at the
-boundaries from 1070.9 to 1115.2 ps, 824.8 to 861.8 ps and 677.9 to 720.7 ps.
+Over all five partitions the port registers arrive from 1069.4 to 1141.1 ps at SS and
+661.6 to 744.4 ps at FF, and the top's registers at the boundaries from 1069.6 to
+1139.0 ps and 669.3 to 737.5 ps.
 
 A partition's own views carry its port registers' insertion from its ``clk`` pin (the
 ``port_clock`` files of the hand-off views), and the top's flow balances its taps
 against them.
 
-.. list-table:: Port register insertion from the partition's clk pin (views of runs L7 and L8)
+.. list-table:: Port register insertion from the partition's clk pin (views of runs L12 and L11)
    :header-rows: 1
 
    * - Partition
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``dre_bank``, 1,247 registers
-     - 207.0 to 266.9, mean 230.8
-     - 157.1 to 208.3, mean 177.6
-     - 128.3 to 175.6, mean 146.9
-   * - ``dre_ring``, 840 registers
-     - 228.2 to 251.2, mean 236.5
-     - 174.6 to 194.0, mean 181.5
-     - 143.0 to 160.9, mean 149.2
+   * - ``dre_bank`` (run L12), 1,247 registers
+     - 196.6 to 253.8, mean 224.1
+     - 149.8 to 198.3, mean 172.8
+     - 123.5 to 166.1, mean 143.5
+   * - ``dre_ring`` (run L11), 840 registers
+     - 248.4 to 275.7, mean 258.8
+     - 190.6 to 213.1, mean 199.2
+     - 156.8 to 176.8, mean 164.5
 
 Port budgets
 ------------
@@ -420,28 +411,28 @@ Power
 -----
 
 The power below is that of the testbench's workload run (``+test=workload``, one
-descriptor per cycle sustained) in the sign-off power check of run F13 (routed, before
-its ECO stage), at the typical corner in the functional mode. Each partition counts
-with the power of its own whole run (run L7 for ``dre_bank``, run L8 for
-``dre_ring``). Activity comes from a run without cell delays, so glitch power is left
-out. The SRAM macros' power comes from their typical-only Liberty views, so these
-figures are estimates.
+descriptor per cycle sustained) in the sign-off power check of run F14, after its ECO
+stage, at the typical corner in the functional mode. Each partition counts with the
+power of its own whole run (run L12 for ``dre_bank``, run L11 for ``dre_ring``).
+Activity comes from a run without cell delays, so glitch power is left out. The SRAM
+macros' power comes from their typical-only Liberty views, so these figures are
+estimates.
 
-.. list-table:: Workload power (run F13, routed, before its ECO stage, TT, ``func``)
+.. list-table:: Workload power (run F14, after its ECO stage, TT, ``func``)
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - ``manta_dre`` in all
-     - 224.6
-   * - four ``dre_bank``, 45.61 each (run L7)
-     - 182.5
-   * - ``dre_ring`` (run L8)
-     - 34.5
+     - 224.9
+   * - four ``dre_bank``, 45.61 each (run L12)
+     - 182.4
+   * - ``dre_ring`` (run L11)
+     - 34.4
    * - the top's own cells
-     - 7.6
+     - 8.1
    * - of which clock
-     - 3.3
+     - 3.6
    * - of which leakage
      - 0.04
 
@@ -453,7 +444,7 @@ drop in the chip's own layers and bumps belongs to the chip's budget. The chip s
 are the ones assumed since run F2. The top meets its share with them, so the chip needs
 no denser M8 over the block.
 
-.. list-table:: Feeds assumed by the static drop (run F13, routed, before its ECO stage)
+.. list-table:: Feeds assumed by the static drop (run F14 and runs L11 and L12)
    :header-rows: 1
 
    * - Item
@@ -461,20 +452,20 @@ no denser M8 over the block.
    * - chip straps over the block
      - one ``VDD`` and one ``VSS`` strap on M8 every 43.2 um, running east to west (``VDD`` at y = 10.8 + 43.2k um, ``VSS`` at y = 32.4 + 43.2k um)
    * - feed points of the top
-     - a via stack at each crossing of a chip strap with a top M7 strap of its net, 1,456 for ``VDD`` and 1,226 for ``VSS``
+     - a via stack at each crossing of a chip strap with a top M7 strap of its net, 1,446 for ``VDD`` and 1,218 for ``VSS`` (run F14)
    * - block pins reached
-     - the 283 M7 straps of each net (section Supply pins)
+     - the 280 ``VDD`` and 281 ``VSS`` M7 straps (section Supply pins)
    * - feed points of a partition in its own run
-     - each crossing of a top M7 strap with a partition M6 supply pin of its net, 2,196 for each net in ``dre_bank`` and 1,224 in ``dre_ring``
+     - each crossing of a top M7 strap with a partition M6 supply pin of its net, 2,196 for each net in ``dre_bank`` (run L12) and 1,116 in ``dre_ring`` (run L11)
    * - static drop of the top
-     - 0.756% on ``VDD`` (at ``u_bank2``) and 0.878% on ``VSS`` (at ``u_bank0``)
+     - 0.758% on ``VDD`` at ``u_bank2`` and 0.883% on ``VSS`` at ``u_bank3``, in run F14
 
 IR drop budget
 ~~~~~~~~~~~~~~
 
 The specification allows a static drop of 3% on each rail. Because the drops of the
-levels add, it is shared out as 1.5% to each partition and 1.5% to the top. The sum
-is taken along the worst path, through a partition and the top above it.
+levels add, it is shared out as 1.5% to each partition and 1.5% to the top. Each sum
+below adds a partition's worst drop to the top's worst drop on the same net.
 
 .. list-table:: Static drop
    :header-rows: 1
@@ -487,37 +478,37 @@ is taken along the worst path, through a partition and the top above it.
      - Run
    * - ``dre_bank``
      - 1.5%
-     - 0.426%
-     - 0.373%
-     - 28%, 25%
-     - L7
+     - 0.433%
+     - 0.463%
+     - 29%, 31%
+     - L12
    * - ``dre_ring``
      - 1.5%
-     - 1.073%
-     - 0.813%
-     - 72%, 54%
-     - L8
+     - 0.800%
+     - 1.008%
+     - 53%, 67%
+     - L11
    * - ``manta_dre`` (top's own grid)
      - 1.5%
-     - 0.756%
-     - 0.878%
-     - 50%, 59%
-     - F13, routed, before its ECO stage
+     - 0.758%
+     - 0.883%
+     - 51%, 59%
+     - F14, after its ECO stage
    * - through a bank and the top
      - 3%
-     - 1.182%
-     - 1.250%
-     - 39%, 42%
-     - L7 and F13
+     - 1.192%
+     - 1.347%
+     - 40%, 45%
+     - L12 and F14
    * - through the ring partition and the top
      - 3%
-     - 1.829%
-     - 1.691%
-     - 61%, 56%
-     - L8 and F13
+     - 1.558%
+     - 1.892%
+     - 52%, 63%
+     - L11 and F14
 
 The partitions' figures are from their own whole runs, fed at the points above, and
-the top's from run F13 with the workload power of the table above. All of them rest on
+the top's from run F14 with the workload power of the table above. All of them rest on
 the typical-only SRAM views, so they are estimates.
 
 Reset rules
@@ -562,12 +553,12 @@ section Clocks, resets and scan).
 
 Every scan flip-flop has only an inverting output, so a chain inverts once for each
 flip-flop on it. A chain with an odd count delivers its data inverted at ``scan_out``.
-The lengths below are those that scan insertion reported for run F13 and for runs L7
-and L8, and they equal those of run F2 and runs L3. ``make scan-flush`` shifted a
-pattern through all 35 chains of run F2 with runs L3 and passed. It has not been run on
-run F13.
+The lengths below are those that scan insertion reported for run F14 and for runs L11
+and L12, and they equal those of run F13 with runs L7 and L8. ``make scan-flush``
+shifted a pattern through all 35 chains of run F14's final netlist with runs L11 and
+L12, and through the chains of each partition alone, and every chain passed.
 
-.. list-table:: Scan chains (run F13 with runs L7 and L8)
+.. list-table:: Scan chains (run F14 with runs L11 and L12)
    :header-rows: 1
 
    * - Chains
@@ -664,9 +655,9 @@ for its input.
      - Written by the view script in each Liberty session: the count of the registers that the ports reach and their clock insertion from the clock pins (least, mean and largest).
 
 The kit has one set of RC rules, so the three SPEF files hold the same extraction,
-which is the one that the flow's final stage makes. For runs L7 and L8 it matches the
-parasitics of the partition's whole sign-off run byte for byte but for the date line,
-and for run F13 before its ECO stage those of its timing and layout sign-off.
+which is the one that the flow's final stage makes. For runs L11 and L12 it matches the
+parasitics of the partition's whole sign-off run byte for byte but for the date line.
+For run F14 this has not been compared.
 
 The Liberty views are written in the flow's own constraint mode, in which the
 functional clock periods hold and ``scan_en`` and ``test_mode`` are free. That mode
@@ -713,7 +704,7 @@ configuration holds the base's limits with the link budget tightened to 611 ps
      - 611 ps, which leaves 465 ps inside
    * - descriptor pins
      - 324.204 to 376.044 um
-     - 404.076 to 455.916 um, same order and pitch
+     - 404.076 to 455.916 um in run B2, same order and pitch
    * - descriptor port buffers
      - at their pins
      - moved with their pins, with at most one repeater added on each net
@@ -737,36 +728,50 @@ configuration holds the base's limits with the link budget tightened to 611 ps
      - ``make handoff-manta_dre_revb``
 
 Both revisions have the cell name ``manta_dre``, so a chip instantiates one of them.
-Revision B has been built as a trial on run F13 before its ECO stage, and routed with
-no router violation. Its budget check counts 2 cells added and 137 moved of the top's
-30,156 (0.46% against 3%) and 7 resized, with the banks and the ring partition where
-the base placed them and no cell of the ring partition added or moved. Its whole
-sign-off run has no verdict yet. Of its checks, the frozen clock tree and equivalence
-pass, and its setup, hold, slew and clock slew misses are close to the base's (676
-slew misses at SS against 652). At 611 ps the link input ``lnk_rd_req_ready`` misses
-setup at SS by 19.1 ps, and ``lnk_snp_rsp_ready`` meets it by 4.3 ps. The scan chains,
-the power and the IR drop of revision B are to be taken from its final run on the base
-after its ECO stage, which has not been made yet.
+Revision B has not been run on run F14. It has been built only as a trial (run B2) on
+run F13 before its ECO stage, and routed with no router violation. Its budget check
+counts 2 cells added and 137 moved of the top's 30,156 (0.46% against 3%) and 7
+resized, with the banks and the ring partition where the base placed them and no cell
+of the ring partition added or moved. Its whole sign-off run has no verdict. Of its
+checks, the frozen clock tree and equivalence pass, and its setup, hold, slew and clock
+slew misses are close to those of its base (676 slew misses at SS against 652). At 611
+ps the link input ``lnk_rd_req_ready`` misses setup at SS by 19.1 ps, and
+``lnk_snp_rsp_ready`` meets it by 4.3 ps.
+
+Run F14 was timed against the 611 ps link budget before any revision B edit. At SS the
+link inputs then read -103.6 ps (``lnk_rd_req``), -89.3 ps (``lnk_snp_rsp``) and -53.5
+ps (``lnk_rd_dat``, 153 of its 521 input bits), where the 500 ps budget leaves them +7.4,
++21.7 and +57.5 ps. The scan chains, the power and the IR drop of revision B are to be
+taken from its run on a base after its ECO stage, which has not been made.
 
 What is not final
 -----------------
 
-- The top is not signed off, so neither revision of the block is. Read before its ECO
-  stage, run F13 misses setup by 61.6 ps at SS on the partitions' views and by 103.8 ps
-  in flat timing, and hold by 17.7 ps at SS and 28.8 ps at FF. It has 652 pins over
-  their slew limit at SS (0.425 ns at worst against 0.32 ns), 33 clock pins over 60 ps
-  at TT (150.7 ps at worst), and 63.5 ps of skew across the boundary of ``u_bank2`` at
-  SS. Its ECO stage (clock balance, slew, setup and hold repair) had not finished when
-  these figures were read.
-- The top's whole run (DRC, LVS, equivalence, gate-level simulation) and the scan flush
-  have not been run on run F13.
-- Revision B exists only as the trial on run F13 before its ECO stage, and is not
-  signed off. Its link input ``lnk_rd_req_ready`` misses the 611 ps budget by 19.1 ps
-  at SS, and its views are to be written again from its final run on the base after
-  its ECO stage.
-- The ring partition's core has since been narrowed from 62.316 to 56.484 um for its
-  placed utilization, so ``u_bank2`` and ``u_bank3`` move 5.616 um west in the next
-  top. The block's outline, its pins and its own M7 straps stay; the M7 pairs over the
-  partitions and the feed points follow the partitions, and the tables above that
-  depend on them are those of run F13.
-- Every slack, power and IR figure rests on the SRAM macros' typical-only views.
+The top is not signed off, so neither revision of the block is. The whole sign-off run
+of run F14 ends in SIGNOFF FAIL. Equivalence, LVS, static IR drop, gate-level
+simulation, crossings, bench, coverage and mutants pass in it, and ``make scan-flush``
+passes every chain. These misses remain:
+
+- Setup misses by 73.6 ps at SS on 141 endpoints, on the partitions' views and in flat
+  timing alike (``u_snoop.ready_seen`` to ``u_read_request.rdq_credit[2]`` at worst).
+- Hold misses by 5.2 ps at SS and by 22.9 ps at FF, on the views and in flat timing
+  alike, at six scan shift endpoints inside ``u_read_request`` at FF. Flat timing at FF
+  also finds 96 endpoints of the top, 92 of them read-request entries, that miss hold
+  by up to 10.0 ps on paths from ``u_bank1``.
+- 97 pins are over their slew limit at SS (0.430 ns at worst against 0.32 ns), and 12
+  flip-flop clock pins are over 60 ps at TT (137.5 ps at worst, on the APB request
+  clock).
+- The skew across the reset input of ``u_bank1`` is 72.9 ps at FF, against 55.55 ps.
+- The routing check finds two spacing violations, on M6 and M7, between the clock
+  spine's wires and two signal nets, which the router had reported clean. DRC finds 51
+  width markers (43 of M6.W.3 and 8 of M7.W.3) on the spine's double-width M6 and M7
+  wires, a width that the kit forbids there. The spine's rule has since been changed to
+  the minimum width with double spacing, and no routed top has been read with it yet.
+- The ``levels`` check fails on a pending row that no longer applies, and ``record``
+  fails because its recorded figures are those of run F2.
+- Revision B has not been run on run F14. It exists only as the trial on run F13 before
+  its ECO stage (run B2), and is not signed off. Its link input ``lnk_rd_req_ready``
+  misses the 611 ps budget by 19.1 ps at SS, and its views are to be written again from
+  its run on a base after its ECO stage.
+
+Every slack, power and IR figure rests on the SRAM macros' typical-only views.

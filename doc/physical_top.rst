@@ -120,8 +120,9 @@ then the tag or ring field, then the data from the highest bit down.
 
 The pitch is 0.384 um, eight M5 tracks, so the 824 pins span 823 x 0.384 = 316.0 um from
 the first M5 track past 60 um. That leaves 547.182 - 376.044 = 171.1 um of free edge
-east of the descriptor group. Revision B moves the descriptor group 80 um east to
-404.204 to 456.044 um, which still leaves 91.1 um to the corner. Each M5 strap of the
+east of the descriptor group. Revision B moves the descriptor group east by 208
+pitches (79.872 um), the whole number of pitches nearest to 80 um, to 404.076 to
+455.916 um, which still leaves 91.3 um to the corner. Each M5 strap of the
 strip stands midway between two pins, VDD and VSS in neighboring gaps and a pair every
 4.608 um (twelve gaps), so that no pin's track runs into a strap.
 

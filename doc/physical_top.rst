@@ -415,15 +415,26 @@ them, and the second pass measures on the route so changed), and
 on the routed and extracted database in the ECO stage, which then repairs setup and
 hold. Runs F3 and F4 (run record Top-level clock distribution) measured the first two.
 
-The ECO stage runs twice at the top. The first round balances the taps, repairs slew
-and clock slew, and repairs setup to 15 ps past zero and hold to 8 ps. The second
-repairs what remains on the extraction of the first round's routed wires, and leaves the
-balance as it stands. A repair times the nets that it touches on an estimate, and at
-the top that estimate is the global route's. On run F14's final database the worst setup
-path read +122.7 ps on placement estimates, -90.9 ps on the global route and -73.6 ps
-extracted, its long nets over the partitions carrying up to twice the capacitance that
-placement estimates, and its clock branches up to 60 ps more delay in the spine's long
-segments.
+The ECO stage runs twice at the top. The first round balances the taps and repairs
+slew, clock slew, setup and hold. The second repairs what remains on the extraction of
+the first round's routed wires, and leaves the balance as it stands. A repair times the
+nets that it touches on placement estimates, which fall far short of the top's
+extraction. On run F14's final database the worst setup path read +122.7 ps on
+placement estimates, -90.9 ps on the global route and -73.6 ps extracted, and a second
+round whose repair ended at +5.0 ps routed to -73.1 ps. Its hold repair, by contrast,
+took the routed database from -22.9 ps to +2.8 ps. The last setup misses therefore go to
+a flavor swap after the second round: the logic cells of each failing path move to the
+next faster threshold flavor, which keeps footprint, pins, wires and extraction, and a
+swap on a path that then misses hold is taken back. On that database it took setup from
+-55.0 ps to +4.9 ps with 212 swaps, and a new session on the same extraction read the
+same figures.
+
+Flat timing of run F14 read the hold paths from ``u_bank1``'s outputs about 15 ps
+earlier than the partition's fast view did (``rdq_line[15]`` into ``u_read_request``:
+-10.0 ps flat, +5.4 ps on the view). The ECO stage, which times the partitions by their
+views, therefore puts an early cell derate of 0.88 in place of 0.95 on the partitions
+(``flow/manta_dre/eco_timing.tcl``), which brought that path to -9.95 ps. Sign-off keeps
+the SDC's derates.
 
 .. list-table:: Derived figures
    :header-rows: 1
@@ -759,7 +770,7 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - run F2's first attempt held 7 violations for two iterations, and the stock 64 iterations would take hours; the second cleared them in the sixth
    * - route
      - the partitions' ECO stage (``flow/common/eco.tcl``) with ``ECO_CLOCK_TCL = flow/manta_dre/eco_clock.tcl`` and the typical corner with the partitions' typical views
-     - two rounds, each extracting in a session of its own and routing again only the nets whose pins changed or moved; the first balances the taps again on the extraction when an element is more than 12 ps off and repairs slew, clock slew, setup (``ECO_SETUP_MARGIN = 15``) and hold on the global route's estimate (``ECO_ESTIMATE = global_routing``), the second (``ECO_ROUND = 2``, ``ECO_CLOCK_BALANCE = 0``) repairs the same misses without the balance
+     - two rounds, each extracting in a session of its own and routing again only the nets whose pins changed or moved; the first balances the taps again on the extraction when an element is more than 12 ps off and repairs slew, clock slew, setup and hold, the second (``ECO_ROUND = 2``, ``ECO_CLOCK_BALANCE = 0``) repairs the same misses without the balance; both time the partitions with an early derate of 0.88 (``ECO_TIMING_TCL``); a flavor swap of the slew drivers and of the logic on failing setup paths follows, on the extraction, without routing
    * - layout
      - ``ADDITIONAL_GDS`` of both partitions
      - their layouts are merged into the top's GDS

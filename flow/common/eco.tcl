@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 # The flow's load script leaves the list of cells not to use to each stage's script,
 # and without it the first ECO round of run L6 placed an HB1xp67 cell.
 set_dont_use $::env(DONT_USE_CELLS)
+# timing settings of the level's own for the repairs (ECO_TIMING_TCL)
+if {[env_var_exists_and_non_empty ECO_TIMING_TCL] && ![env_var_equals ECO_STEP extract]} {
+  source $::env(ECO_TIMING_TCL)
+}
 set spef $::env(OBJECTS_DIR)/5_eco_before.spef
 
 # Extraction runs in a session of its own that writes no database. After it, a DEF of
@@ -74,9 +78,8 @@ proc report_state {label typical limit} {
 # output 4 ps worse than the flow's extraction (run L4), flat timing at the top takes up
 # to 6 ps of hold from a partition, and the wires that the repair adds are timed on
 # estimates until they are routed.
-# A level may give margins of its own (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, in ps).
-set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
-set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 8.0}]
+set setup_margin 5.0
+set hold_margin 8.0
 
 # A level may run the stage more than once (ECO_ROUND counts from 1), each round on the
 # extraction of the database that the round before routed. A round with

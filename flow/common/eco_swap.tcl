@@ -13,6 +13,9 @@ foreach corner $::env(CORNERS) {
 }
 set block [ord::get_db_block]
 set db [ord::get_db]
+if {[env_var_exists_and_non_empty ECO_TIMING_TCL]} {
+  source $::env(ECO_TIMING_TCL)
+}
 
 proc faster {master} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
@@ -80,6 +83,89 @@ for {set round 0} {$round < 2} {incr round} {
 }
 set left [sta::max_slew_violation_count]
 utl::info FLW 1072 "slew misses: $start before, $left after [dict size $swapped] flavor swaps"
-if {[dict size $swapped]} {
+
+# last setup misses, by threshold flavor
+# The logic cells on each path that misses setup go to the next faster flavor, in
+# rounds, with the extraction kept. The resizer's own repair re-estimates every net
+# that it touches from placement, and on run F14's top that estimate gave a second ECO
+# round +5.0 ps where the routed wires read -73.1 ps. A swap is made by the database
+# itself, so the nets keep their extracted parasitics. Registers, clock cells and
+# partitions keep their cells, and a round's swaps on a path that then misses hold are
+# taken back.
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc path_insts {path_end} {
+  set insts {}
+  foreach pin [[$path_end path] pins] {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    dict set insts [[$iterm getInst] getName] 1
+  }
+  return [dict keys $insts]
+}
+
+set setup_start [sta::worst_slack -max]
+set setup_swapped {}
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0]
+  if {![llength $ends]} {
+    break
+  }
+  set round_swaps {}
+  foreach path_end $ends {
+    foreach name [path_insts $path_end] {
+      if {[dict exists $round_swaps $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      if {![swappable $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set next [faster $master]
+      if {$next eq "" || [$db findMaster $next] eq "NULL"} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $next]
+      dict set round_swaps $name $master
+    }
+  }
+  if {![dict size $round_swaps]} {
+    break
+  }
+  set undone 0
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach name [path_insts $path_end] {
+      if {[dict exists $round_swaps $name]} {
+        set inst [$block findInst $name]
+        $inst swapMaster [$db findMaster [dict get $round_swaps $name]]
+        dict unset round_swaps $name
+        incr undone
+      }
+    }
+  }
+  dict for {name master} $round_swaps {
+    dict set setup_swapped $name [[[$block findInst $name] getMaster] getName]
+  }
+  utl::info FLW 1074 [format "setup round %d: %d cells swapped, %d taken back for hold, setup %.1f ps, hold %.1f ps" \
+    $round [dict size $round_swaps] $undone [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+utl::info FLW 1075 [format "setup: %.1f ps before, %.1f ps after %d flavor swaps" \
+  $setup_start [sta::worst_slack -max] [dict size $setup_swapped]]
+
+if {[dict size $swapped] || [dict size $setup_swapped]} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }

@@ -63,16 +63,16 @@ manta_dre-route: manta_dre-cts
 	$(call orfs,manta_dre) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
 
 # the last misses on the routed wires, with the taps balanced again on the extraction
-ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl \
+ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl ECO_TIMING_TCL=flow/manta_dre/eco_timing.tcl \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(abspath $(TOP_WORK))/views/dre_bank_typical.lib $(abspath $(TOP_WORK))/views/dre_ring_typical.lib'
 
 # The stage runs twice at the top, each round on the extraction of the database that the
-# round before routed. A repair times the nets that it touches on an estimate, and on
-# run F14 the first round's repair ended at +5.5 ps on placement estimates and routed to
-# -73.6 ps. The top therefore estimates from the global route, which read that path at
-# -90.9 ps, the first round repairs setup to 15 ps past zero, and the second repairs what
-# the routed wires left, with few nets touched, and leaves the first round's balance.
-ECO_SETUP_MARGIN_TOP = 15
+# round before routed. A repair times the nets that it touches on placement estimates,
+# which fall far short of the top's extraction, so its setup repairs are mostly not
+# real (a second round on run F14's final database ended at +5.0 ps on them and routed
+# to -73.1 ps), while its hold and slew repairs are. The second round repairs what the
+# first round's routed wires left and keeps the first round's balance. The last setup
+# misses then go to the flavor swap, which keeps the extraction.
 RETRY_TOP = $(TOP_RESULTS)/5_eco_retry.odb
 
 # $(1): round, $(2): log suffix, $(3): further variables
@@ -88,7 +88,7 @@ define top_eco_round
 endef
 
 manta_dre-eco: manta_dre-route
-	$(call top_eco_round,1,,ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_TOP))
+	$(call top_eco_round,1,,)
 	$(call top_eco_round,2,2,ECO_CLOCK_BALANCE=0)
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract_swap run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run

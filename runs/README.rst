@@ -440,6 +440,16 @@ core.
      - see the whole run
      - 4,298.8 (final)
      - 70.3%, SLVT 2.3%
+   * - F15
+     - ``manta_dre`` from F14's tree stage with the spine at the minimum width and double spacing, ECO in two rounds with the partitions' early derate and the setup flavor swap (``1df3f1f``), eight threads, route at twelve
+     - global route without overflow (after two trials with triple width stopped or overflowed); detailed route 0 violations after 7 iterations, 49 min; first ECO round 3,204 cells, 6,107 nets, 55 min; second 275 cells, 561 nets, 43 min; flavor swaps 42 (slew) and 107 (setup); GDS; whole run: slack, electrical and ``record`` open, routing, DRC and clocks fail only on their pending rows, the rest pass
+     - +27.0 (tree), +22.7 (route), -12.3 (final, SS)
+     - -33.3 (final, SS)
+     - -9.3 (SS) and -58.1 (FF) (route), -1.4 (SS) and +3.1 (FF) (final)
+     - 0
+     - clean
+     - 4,231.0 (final)
+     - 70.3%, SLVT 1.8%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished

@@ -8,9 +8,9 @@ by their phase bit and delivers them on a credit-based port. It is built in ASAP
 900 MHz as four bank partitions (`dre_bank`), a ring partition (`dre_ring`) and a top
 level (`manta_dre`), with 40 SRAM macros.
 
-![routed top level](runs/manta_dre_routed.png)
+![routed top level](runs/manta_dre_f15_routed.png)
 
-The picture is the routed top level of the first full pass (run F2), 547 x 266 um: the partitions in one row
+The picture is the routed top level of run F15, 547 x 266 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
 routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.png`.
@@ -144,6 +144,21 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   `u_read_request.rdq_credit[2]`), and boundary skew is met at SS at every partition for
   the first time (39.9 to 50.8 ps); at FF `u_bank1`'s reset input reads 72.9 ps, the
   others 30.0 to 42.5 ps (`runs/top_clock_distribution.rst`, section "Run F14").
+- Run F15 (flow of `1df3f1f`), the top rebuilt from F14's tree stage with the clock spine
+  at the minimum width and double spacing (triple width had overflowed the global route,
+  wider spacing stopped the global router), the ECO stage in two rounds with an early
+  derate of 0.88 on the partitions (which reproduces flat timing's hold from `u_bank1`),
+  and a last setup repair by flavor swap on the extraction. The resizer's setup repairs
+  on placement estimates proved not real at the top (a second round on F14 ended at +5.0
+  ps and routed to -73.1 ps), while the flavor swap's are. Its whole run passes the
+  clocks (no flip-flop clock pin over 60 ps at TT), routing, IR drop, LVS, equivalence,
+  gate-level simulation, crossings, bench, coverage and mutants, and misses setup by
+  12.3 ps at SS on 6 endpoints, hold by 1.4 ps at SS on one scan shift endpoint, and
+  slew on 52 pins at SS (`runs/top_clock_distribution.rst`, section "Run F15";
+  `runs/manta_dre_f15_routed.png`). Its DRC is clean in the judged rules, so the
+  spine's width markers of F14 are gone, and flat timing with runs L11 and L12 reads
+  setup -2.3 ps and hold -1.4 ps at SS, FF met, with the boundary skew met at every
+  partition at SS and FF (17.1 to 48.4 ps) for the first time.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -183,20 +198,20 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564` |
-| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f` |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed) | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
-| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564` |
-| DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open) | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14 |
+| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open); 0 (F15, and 0 after each ECO route), and the whole run finds none (closed) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564`; whole run F15 |
+| DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open); the top F15: clean in the judged rules (closed) | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14; whole run F15 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open) | F2, F11, L5, L6, L7; F12; F13; whole run F14 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F15: summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12; whole run F15 and `scripts/signoff_targets.py` on F15, L11 and L12 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns, open), no flip-flop clock pin over 60 ps at TT (closed) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15 |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14 | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff` |
@@ -207,36 +222,37 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
-- Top timing (run F14, after its ECO stage): setup -73.6 ps at SS on two long cross-die
-  paths (`u_snoop.ready_seen` into `u_read_request`, west tree to east tree, and
-  `u_bank0/lin_valid` into the west half line), and hold -22.9 ps at FF on six scan shift
-  endpoints inside `u_read_request`. The ECO's balance on the routed wires left the
-  clock elements 16.6 ps apart at SS and 40.5 ps at FF.
-- Top slew: 97 pins at SS after the ECO's one slew round and its flavor swap, and 12
-  flip-flop clock pins of the APB request clock over 60 ps at TT (137.5 ps).
-- Top routing and DRC: two spacing violations on M6 and M7 between the clock spine's
-  wires and two nets of the ECO's buffers, which the router reported clean, and 51 width
-  markers (M6.W.3, M7.W.3) on the spine's double-width wires. The spine's rule now gives
-  M6 and M7 three times the minimum width (commit after run F14), which no top has been
-  built with yet.
-- Boundary skew at FF: `u_bank1`'s reset input, 72.9 ps (run F14), not traced.
-- Revision B: not run on run F14. At 611 ps run F14's link inputs read -103.6 ps
-  (`lnk_rd_req`), -89.3 ps (`lnk_snp_rsp`) and -53.5 ps (`lnk_rd_dat`, 153 of 521 bits)
-  at SS before any edit, against +7.4, +21.7 and +57.5 ps at 500 ps; run F13 read
-  +91.9 ps on `lnk_rd_req` at 500 ps, and the change is not traced.
+- Top timing (run F15, after two ECO rounds and the flavor swap): setup -12.3 ps at SS
+  on 6 endpoints from `u_bank0/lin_valid` into the east half line, whose cells are
+  already SLVT, and hold -1.4 ps at SS on one scan shift endpoint in `u_read_data`.
+  About 1.1 ns of clock insertion at SS, common only to the spine's center, costs paths
+  between taps about 75 ps of derate.
+- Top slew: 52 pins at SS (0.485 ns), whose repair the ECO judges on placement
+  estimates that fall short of the top's extraction.
+- Flat timing (run F15 with runs L11 and L12): setup -2.3 ps at SS on the same
+  `lin_valid` path and hold -1.4 ps at SS on the same scan shift endpoint; FF met in
+  both modes.
+- `record` compares with run F2's recorded figures; the top is recorded again once a
+  top passes.
+- Revision B: not run on run F15. At 611 ps run F15's link inputs read -84.1 ps
+  (`lnk_snp_rsp`), -73.3 ps (`lnk_rd_req`), -28.5 ps (`lnk_rd_dat`, 94 of 521 bits) and
+  -2.8 ps (`lnk_snp_req`) at SS before any edit, against +26.9, +37.7, +82.5 and +108.2
+  ps at 500 ps.
 - Throughput with producers ahead: the design misses one descriptor per cycle when a
   ring's producer runs more than a line or two ahead of the engine, which the
   requirement and the interface allow. The bench run `rings_ahead` (three rings on
   consecutive pages, 4/3 offered) reads 0.5635, and one to four busy rings read 0.19
   to 0.73 (`make bench-misses`, `runs/throughput_rings.rst`). Each ring then has one
   head-line read in flight, which the bank answers from its cache, so each ring gets
-  one line per 21-cycle round trip. It needs an RTL change in the ring partition's
-  fetch engine and the bank's FETCH handling, which was not made; the run is kept out
-  of `make bench` and the sign-off's list and stands as a listed miss.
+  one line per 21-cycle round trip. Three RTL changes to the bank's FETCH and the ring
+  partition's fetch engine were simulated and none reached the rate (best 0.6997, with
+  `workload` falling below 1.0), so the RTL is unchanged; the run is kept out of `make
+  bench` and the sign-off's list and stands as a listed miss.
 - On the current machine the partitions take about an hour each to GDS at seven
-  threads, the top 1 h 35 min to its routed database and 70 minutes for its ECO stage,
-  and the top's whole run 39 minutes at ten threads. `make signoff` from a clean
-  checkout has not been run in one session, and release 1.0 is not made.
+  threads, the top 1 h 25 min to its routed database and about 2 h 10 min for its two
+  ECO rounds and flavor swap, and the top's whole run about 45 minutes at ten threads.
+  `make signoff` from a clean checkout has not been run in one session, and release
+  1.0 is not made.
 
 ## RTL freeze
 

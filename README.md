@@ -158,7 +158,8 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   `runs/manta_dre_f15_routed.png`). Its DRC is clean in the judged rules, so the
   spine's width markers of F14 are gone, and flat timing with runs L11 and L12 reads
   setup -2.3 ps and hold -1.4 ps at SS, FF met, with the boundary skew met at every
-  partition at SS and FF (17.1 to 48.4 ps) for the first time.
+  partition at SS and FF (17.1 to 48.4 ps) for the first time. `make scan-flush`
+  passes all 35 chains of F15.
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -212,7 +213,7 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
 | Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F15: summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12; whole run F15 and `scripts/signoff_targets.py` on F15, L11 and L12 |
 | Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns, open), no flip-flop clock pin over 60 ps at TT (closed) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15 |
-| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14 | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14 |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14; 35 of 35 on F15 | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14; `make scan-flush` on F15 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff` |
 

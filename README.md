@@ -137,11 +137,12 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   and misses slack (setup -73.6 ps at SS, hold -5.2 ps at SS and -22.9 ps at FF),
   electrical (97 pins at SS), clocks (137.5 ps at TT on 12 pins), routing (two spacing
   violations beside the clock spine), DRC (51 M6.W.3 and M7.W.3 markers on the spine's
-  double-width wires, a width the kit forbids; the rule now gives three times the
-  minimum width, not yet built) and `record` (the recorded figures are run F2's). Scan
+  double-width wires, a width the kit forbids; run F15 builds the spine at the minimum
+  width) and `record` (the recorded figures are run F2's). Scan
   flush passes every chain at every level. Flat timing with runs L11 and
-  L12 equals the views (-73.6 ps setup on `u_snoop.ready_seen` to
-  `u_read_request.rdq_credit[2]`), and boundary skew is met at SS at every partition for
+  L12 gives the views' worst slacks (-73.6 ps setup on `u_snoop.ready_seen` to
+  `u_read_request.rdq_credit[2]`) and also 96 hold misses at FF from `u_bank1` that the
+  views did not show, and boundary skew is met at SS at every partition for
   the first time (39.9 to 50.8 ps); at FF `u_bank1`'s reset input reads 72.9 ps, the
   others 30.0 to 42.5 ps (`runs/top_clock_distribution.rst`, section "Run F14").
 - Run F15 (flow of `1df3f1f`), the top rebuilt from F14's tree stage with the clock spine

@@ -72,13 +72,16 @@ ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl
 # real (a second round on run F14's final database ended at +5.0 ps on them and routed
 # to -73.1 ps), while its hold and slew repairs are. The second round repairs what the
 # first round's routed wires left and keeps the first round's balance. The last setup
-# misses then go to the flavor swap, which keeps the extraction.
+# misses then go to the flavor swap, which keeps the extraction, and what is left to a
+# third round (eco_fix.tcl), which sizes cells on the extraction and adds buffers only
+# where no size serves.
 RETRY_TOP = $(TOP_RESULTS)/5_eco_retry.odb
 
-# $(1): round, $(2): log suffix, $(3): further variables
+# $(1): round, $(2): log suffix, $(3): further variables, $(4): the round's script
+# (eco.tcl unless named)
 define top_eco_round
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract$(2) run
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_ROUND=$(1) $(3) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$(2) run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_ROUND=$(1) $(3) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=$(if $(4),$(4),flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(2) run
 	for attempt in 2 3; do \
 	  test -f $(RETRY_TOP) || exit 0; \
 	  $(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_ROUND=$(1) ECO_STEP=route ECO_ATTEMPT=$$attempt \
@@ -92,9 +95,18 @@ manta_dre-eco: manta_dre-route
 	$(call top_eco_round,2,2,ECO_CLOCK_BALANCE=0)
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract_swap run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
+	$(MAKE) --no-print-directory manta_dre-eco-fix
+
+# the last round alone, on the routed database as it stands
+.PHONY: manta_dre-eco-fix manta_dre-finish
+manta_dre-eco-fix:
+	$(call top_eco_round,3,_fix,,flow/common/eco_fix.tcl)
 
 # final database, extraction, GDS with the partitions' layouts, summary and picture
 manta_dre-gds: manta_dre-eco
+	$(MAKE) --no-print-directory manta_dre-finish
+
+manta_dre-finish:
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" finish
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=6_final RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_summary run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=6_final RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=6_image OPENROAD_CMD="openroad -gui -no_init" run

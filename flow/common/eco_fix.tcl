@@ -1,0 +1,424 @@
+# last misses, each repaired on the extraction of the routed database
+# The resizer's repairs time every net that they touch on placement estimates, which
+# fall short of the top's extraction: run F15's second ECO round ended at +5 ps on them
+# and routed to -46.0 ps, and its slew repair left 52 pins over the limit at SS. This
+# stage edits only what the extraction names, and judges each edit on it:
+#   - a cell on a failing setup path, or the driver of a net over the slew limit, takes a
+#     larger size of its own function and flavor, chosen by trying each size with the
+#     extraction kept (a swap of the master changes no connection, so every net keeps
+#     its extracted parasitics; only the pins' shapes move, and those nets are routed
+#     again);
+#   - a net that a partition drives, or whose driver is already the largest, gets a
+#     buffer near its driver, judged on the placement estimate of its new net against
+#     three quarters of the limit, since those estimates fall short on long top nets;
+#   - an endpoint that misses hold gets a buffer at its pin, one at a time.
+# Then the new and resized cells are legalized with every other cell locked, and the
+# nets that they touch are routed again, as in the ECO stage (eco.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use $::env(DONT_USE_CELLS)
+if {[env_var_exists_and_non_empty ECO_TIMING_TCL]} {
+  source $::env(ECO_TIMING_TCL)
+}
+set retry $::env(RESULTS_DIR)/5_eco_retry.odb
+file delete -force $retry
+set ::eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
+source $::env(FLOW_COMMON_DIR)/eco_route.tcl
+source $::env(FLOW_COMMON_DIR)/eco_common.tcl
+
+# the extraction that a session of its own wrote from this database (ECO_STEP=extract)
+set spef $::env(OBJECTS_DIR)/5_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set clock_slew_limit 60.0
+set typical [list [sta::find_scene typical]]
+
+# Setup and hold are repaired to 5 ps past zero, as in the ECO stage, and slew to 95% of
+# the limit. On run F15 the flow's extraction named the same 100 pins over the limit as
+# sign-off's three corners, with the same slews (368.6 ps at _15704_/A2 at FF in both);
+# the margin is for the nets that are routed again.
+set setup_margin 5.0
+set hold_margin 5.0
+set slew_margin 0.95
+set new_net_margin 0.75
+
+lassign [report_state "Routed database" $typical $clock_slew_limit] setup hold slews clock_pins
+if {[env_var_equals ECO_REPAIR 0]} {
+  utl::info FLW 1090 "ECO_REPAIR is 0: the routed database is not changed."
+  exit
+}
+
+# pins over a slew limit, with the limit of each, from the checker's own report; every
+# line with VIOLATED must parse
+proc slew_violations {} {
+  set report $::env(REPORTS_DIR)/5_eco_fix_slew.txt
+  report_check_types -max_slew -violators -digits 3 > $report
+  set found {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string first VIOLATED $line] < 0} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      utl::error FLW 1091 "Slew report line not understood: $line"
+    }
+    dict set found $pin [list $limit $slew]
+  }
+  close $file
+  return $found
+}
+
+# larger masters of the same function and flavor, smallest first
+set dont_use_patterns $::env(DONT_USE_CELLS)
+proc usable {name} {
+  foreach pattern $::dont_use_patterns {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+set families {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $name -> base flavor] && [usable $name]} {
+      dict lappend families $base/$flavor $master
+    }
+  }
+}
+proc larger_masters {master} {
+  set name [$master getName]
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $name -> base flavor]
+      || ![dict exists $::families $base/$flavor]} {
+    return {}
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set larger {}
+  foreach other [dict get $::families $base/$flavor] {
+    if {[$other getWidth] > [$master getWidth]
+        && [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $pins} {
+      lappend larger [list [$other getWidth] [$other getName] $other]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -index 1 $larger]] {lindex $item 2}]
+}
+
+# cells whose size may change: logic and buffers of the level's own, outside the clocks
+proc resizable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc db_pin {name} {
+  set found [get_pins -quiet $name]
+  if {![llength $found]} {
+    utl::error FLW 1092 "The timer names pin $name, which is not in the design."
+  }
+  return [sta::sta_to_db_pin $found]
+}
+
+# the timer's names of a net's load pins; the database escapes the brackets of names
+# from generate blocks, and the timer does not
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $loads
+}
+
+# slew misses among the given pins
+proc misses_among {pins} {
+  set violations [slew_violations]
+  set left {}
+  foreach pin $pins {
+    if {[dict exists $violations $pin]} {
+      lappend left $pin
+    }
+  }
+  return $left
+}
+
+set stats [dict create resized 0 buffered 0 cloned 0 hold 0]
+set buffer_index 0
+
+# The checks take 90% of the design's slew limit, the largest limit that the report
+# names; a partition's input pins keep their own, lower limit.
+set design_limit ""
+dict for {pin item} [slew_violations] {
+  lassign $item limit slew
+  if {$design_limit eq "" || $limit > $design_limit} {
+    set design_limit $limit
+  }
+}
+if {$design_limit eq ""} {
+  set design_limit 320.0
+}
+set_max_transition [expr {$slew_margin * $design_limit}] [current_design]
+set margin_misses [sta::max_slew_violation_count]
+if {$margin_misses == 0 && $setup >= $setup_margin && $hold >= $hold_margin} {
+  utl::info FLW 952 "Nothing to repair; the routed database stays as it is."
+  exit
+}
+utl::info FLW 1094 [format "%d pins over %.1f ps or a partition pin's limit, setup %.1f ps, hold %.1f ps." \
+  $margin_misses [expr {$slew_margin * $design_limit}] $setup $hold]
+
+remove_fillers
+set cells_before [cell_state $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+
+# nets over the limit, by name, outside the clocks
+proc slew_nets {} {
+  set nets {}
+  dict for {pin item} [slew_violations] {
+    set net [[db_pin $pin] getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# 1. Sizes, on the extraction. No estimate has been made yet, so the nets keep their
+# extracted parasitics through every swap.
+# A second pass takes the nets that the first pass's larger inputs pushed over.
+set unsized {}
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach name [slew_nets] {
+    if {$name in $unsized} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set loads [net_loads $net]
+    if {$driver eq "NULL" || ![resizable [$driver getInst]]} {
+      lappend unsized $name
+      continue
+    }
+    set inst [$driver getInst]
+    set original [$inst getMaster]
+    set fixed 0
+    foreach master [larger_masters $original] {
+      $inst swapMaster $master
+      if {![llength [misses_among $loads]]} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      utl::info FLW 1095 "Net $name: driver [$inst getName] resized from [$original getName] to [[$inst getMaster] getName]."
+      dict incr stats resized
+    } else {
+      $inst swapMaster $original
+      lappend unsized $name
+    }
+  }
+}
+
+# setup: each cell on a failing path tries its larger sizes, and the change that gains
+# most on the path's endpoint stays, as long as the design's worst setup and hold do
+# not fall below it
+# A path end's slack is in the timer's units (seconds); the reports are in ps.
+proc endpoint_slack {pin min_max} {
+  set ends [find_timing_paths -to $pin -path_delay $min_max -group_path_count 1]
+  if {![llength $ends]} {
+    utl::error FLW 1100 "No $min_max path ends at [get_full_name $pin]."
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set tried {}
+for {set move 0} {$move < 60} {incr move} {
+  # Everything is read from the path before the timer runs again, which drops the
+  # paths that it found.
+  set target ""
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set pin [[$path_end vertex] pin]
+    if {![dict exists $tried [get_full_name $pin]]} {
+      set target $path_end
+      break
+    }
+  }
+  if {$target eq ""} {
+    break
+  }
+  set before [sta::time_sta_ui [$target slack]]
+  set cells {}
+  foreach path_pin [[$target path] pins] {
+    if {[catch {sta::sta_to_db_pin $path_pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    dict set cells [[$iterm getInst] getName] 1
+  }
+  set worst_setup [sta::worst_slack -max]
+  set worst_hold [sta::worst_slack -min]
+  set best ""
+  set best_slack $before
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if {![resizable $inst]} {
+      continue
+    }
+    set original [$inst getMaster]
+    foreach master [larger_masters $original] {
+      $inst swapMaster $master
+      set slack [endpoint_slack $pin max]
+      if {$slack > $best_slack + 0.1 && [sta::worst_slack -max] >= min($worst_setup, $slack) - 0.1
+          && [sta::worst_slack -min] >= min($worst_hold, 0.0) - 0.1} {
+        set best [list $inst $master]
+        set best_slack $slack
+      }
+    }
+    $inst swapMaster $original
+  }
+  if {$best eq ""} {
+    dict set tried [get_full_name $pin] 1
+    continue
+  }
+  lassign $best inst master
+  set from [[$inst getMaster] getName]
+  $inst swapMaster $master
+  dict incr stats resized
+  utl::info FLW 1096 [format "Setup at %s: %s from %s to %s, %.1f to %.1f ps" [get_full_name $pin] [$inst getName] \
+    $from [$master getName] $before $best_slack]
+}
+report_state "Resized on the extraction" $typical $clock_slew_limit
+
+# 2. New cells. Their nets are estimated from placement, and the extraction is read over
+# the estimate again for every net that stays as it is.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# A net whose driver is already the largest and has eight loads or more is mostly
+# load: a copy of its driver takes the part of its loads farther from it. Any other net
+# is mostly wire (run F15: 117 to 201 um from a BUFx3 or a partition's pin, which no
+# size of the driver served): its missing loads get a buffer halfway between the driver
+# and their center, and again halfway along the new net while it still misses, three
+# buffers at most. Each new net is judged against three quarters of the limit.
+set_max_transition [expr {$new_net_margin * $design_limit}] [current_design]
+
+proc pin_xy {iterm_or_bterm} {
+  if {[catch {$iterm_or_bterm getAvgXY} found]} {
+    lassign [$iterm_or_bterm getFirstPinLocation] found x y
+  } else {
+    lassign $found found x y
+  }
+  return [list $x $y]
+}
+
+proc repeat_toward {block net loads} {
+  global buffer_index stats
+  for {set count 0} {$count < 3} {incr count} {
+    set missing [misses_among $loads]
+    if {![llength $missing]} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set driver [lindex [$net getBTerms] 0]
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    set xs {}
+    set ys {}
+    foreach pin $missing {
+      lassign [pin_xy [db_pin $pin]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0}]
+    incr buffer_index
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [lindex $missing 0]]] \
+      -load_pins [get_pins $missing] -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name eco_fix_buf$buffer_index -net_name eco_fix_buf${buffer_index}_net
+    # the buffer's name as the resizer gave it, from the net that now reaches the loads
+    set new_net [[db_pin [lindex $missing 0]] getNet]
+    set buffer [[$new_net getFirstOutput] getInst]
+    foreach cell {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+      if {![llength [misses_among $missing]]} {
+        break
+      }
+      replace_cell [$buffer getName] $cell
+    }
+    dict incr stats buffered
+    utl::info FLW 1093 "Net [$net getName]: [llength $missing] loads on [[$buffer getMaster] getName] [$buffer getName]\
+      at ([format %.1f [ord::dbu_to_microns [expr {round($x)}]]], [format %.1f [ord::dbu_to_microns [expr {round($y)}]]]),\
+      [llength [misses_among $missing]] of them over the tighter limit."
+    set net $new_net
+    set loads $missing
+  }
+}
+
+foreach name $unsized {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set loads [net_loads $net]
+  if {![llength [misses_among $loads]]} {
+    continue
+  }
+  if {$driver ne "NULL" && [resizable [$driver getInst]] && [llength $loads] >= 8} {
+    set inst [$driver getInst]
+    clone_driver $block $net $inst [expr {max([sink_spread $net $inst] / 2.0, 2.0)}] SIGNAL
+    dict incr stats cloned
+    continue
+  }
+  repeat_toward $block $net $loads
+}
+set_max_transition [expr {$slew_margin * $design_limit}] [current_design]
+
+# hold: a buffer at each endpoint pin that misses, one at a time, while setup there keeps
+# its margin
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $hold_margin] {[$path_end vertex] pin}]
+foreach pin $hold_pins {
+  for {set count 0} {$count < 3} {incr count} {
+    set hold [endpoint_slack $pin min]
+    if {$hold >= $hold_margin} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    incr buffer_index
+    set buffer eco_fix_hold$buffer_index
+    insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    dict incr stats hold
+    utl::info FLW 1097 [format "Hold at %s: %.1f ps, then %.1f ps with %s (setup %.1f ps)" [get_full_name $pin] $hold \
+      [endpoint_slack $pin min] $buffer [endpoint_slack $pin max]]
+  }
+}
+
+# the checks return to the design's own limits
+set_max_transition $design_limit [current_design]
+report_state "Edited database, new nets estimated" $typical $clock_slew_limit
+utl::info FLW 1098 "[dict get $stats resized] cells resized, [dict get $stats buffered] nets buffered,\
+  [dict get $stats cloned] drivers copied, [dict get $stats hold] hold buffers."
+if {[env_var_equals ECO_FIX_DRY 1]} {
+  report_check_types -max_slew -violators -digits 3
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+  utl::info FLW 1099 "ECO_FIX_DRY is 1: the database is not written."
+  exit
+}
+
+legalize_and_reroute $block $cells_before $pins_before "last misses on the extraction"
+route_changed_nets $block $retry
+finish_routed $typical $clock_slew_limit

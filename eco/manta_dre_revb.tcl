@@ -31,36 +31,9 @@ proc clock_state {block} {
   return $state
 }
 
-proc cell_state {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      continue
-    }
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]:[[$bterm getBBox] xMin]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-
 source $::env(FLOW_COMMON_DIR)/eco_route.tcl
+# cell_state and net_pins; this script's own finish_routed replaces the shared one
+source $::env(FLOW_COMMON_DIR)/eco_common.tcl
 
 # fill, supplies, the clock check and the database
 proc finish_routed {block} {
@@ -154,11 +127,13 @@ global_route -start_incremental
 
 # link inputs at 611 ps
 # The repair may change the logic from each input that misses the budget up to the
-# first register, clock gate or partition. Buffer removal is left out, because it would
-# take the inputs' hold buffers, and so are gate cloning and pin swaps, which connect
-# the other inputs of these gates, whose nets stay dont_touch. Setup is repaired 10 ps
-# past zero, because the resized cells' nets are timed on the base's wires until they
-# are routed again, and the trial on run F2 stopped at +1.3 ps with no margin.
+# first register, clock gate or partition, and only by the size and flavor of its cells,
+# each chosen on the base's extraction (eco_size.tcl). The resizer's own setup repair
+# times every net that it touches on placement estimates, which fall short of the top's
+# extraction; its repairs on run F14's top read +5.0 ps and routed to -73.1 ps. Setup is
+# repaired 10 ps past zero, for the resized cells' nets that are routed again, and no
+# size may take the design's hold below 8 ps. Hold is repaired after, by the resizer,
+# whose hold buffers were real on the top's extraction.
 set late_inputs {}
 foreach port [get_ports -filter "direction == input" lnk_*] {
   set path [lindex [find_timing_paths -from $port -path_delay max -sort_by_slack] 0]
@@ -195,9 +170,12 @@ while {[llength $frontier]} {
 utl::info FLW 965 "Link inputs over the 611 ps budget: [lmap port $late_inputs {get_full_name $port}];\
   [dict size $link_cells] cells in their fanout may be repaired."
 
+source $::env(FLOW_COMMON_DIR)/eco_size.tcl
 if {[llength $late_inputs]} {
   repair_only $block $link_cells $link_nets
-  repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+  set sized [eco_size_setup [list find_timing_paths -from $late_inputs -path_delay max -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 10] 10 1 400 8.0]
+  utl::info FLW 976 "$sized cells of the link inputs' fanout take another size or flavor."
   set path [lindex [find_timing_paths -from $late_inputs -path_delay min -sort_by_slack] 0]
   if {$path ne "" && [get_property $path slack] < 8} {
     repair_timing -hold -hold_margin 8 -verbose

@@ -58,10 +58,14 @@ proc finish_routed {typical limit} {
   report_state "Repaired database" $typical $limit
 }
 
-# cells and connections as they stand
+# cells as they stand, fill left out; nets with their pins and ports (a port by its
+# place), so that a moved port reroutes its net
 proc cell_state {block} {
   set cells {}
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $cells
@@ -76,6 +80,9 @@ proc net_pins {block} {
     set names {}
     foreach iterm [$net getITerms] {
       lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]:[[$bterm getBBox] xMin]
     }
     dict set pins [$net getName] [lsort $names]
   }
@@ -229,6 +236,12 @@ proc clone_driver {block net driver limit sig_type} {
     if {[$iterm isOutputSignal]} {
       set output [[$iterm getMTerm] getName]
     }
+  }
+  # A signal's driver also moves to the center of the group that it keeps; a clock
+  # leaf's driver stays where the tree put it.
+  if {$sig_type ne "CLOCK"} {
+    set group [lindex $groups $kept]
+    $driver setLocation [expr {round([center $group 1])}] [expr {round([center $group 2])}]
   }
   set index 0
   foreach group $groups {

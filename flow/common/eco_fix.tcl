@@ -2,16 +2,17 @@
 # The resizer's repairs time every net that they touch on placement estimates, which
 # fall short of the top's extraction: run F15's second ECO round ended at +5 ps on them
 # and routed to -46.0 ps, and its slew repair left 52 pins over the limit at SS. This
-# stage edits only what the extraction names, and judges each edit on it:
-#   - a cell on a failing setup path, or the driver of a net over the slew limit, takes a
-#     larger size of its own function and flavor, chosen by trying each size with the
-#     extraction kept (a swap of the master changes no connection, so every net keeps
-#     its extracted parasitics; only the pins' shapes move, and those nets are routed
-#     again);
-#   - a net that a partition drives, or whose driver is already the largest, gets a
-#     buffer near its driver, judged on the placement estimate of its new net against
-#     three quarters of the limit, since those estimates fall short on long top nets;
-#   - an endpoint that misses hold gets a buffer at its pin, one at a time.
+# round edits only what the extraction names:
+#   1. the driver of a net over the slew limit takes a larger size of its own function
+#      and flavor, chosen by trying each size with the extraction kept (eco_size.tcl);
+#   2. a net that no size serves gets new cells, judged on the placement estimates of
+#      their new nets against three quarters of the limit, since those estimates fall
+#      short on long top nets: a net of many loads whose driver is already the largest,
+#      and any such net on a failing setup path, gets copies of its driver for the
+#      loads farther from it, and any other net buffers halfway to its loads;
+#   3. the cells on each failing setup path take larger sizes or faster flavors where
+#      that gains on the path's endpoint, again by swaps;
+#   4. an endpoint that misses hold gets a buffer at its pin, one at a time.
 # Then the new and resized cells are legalized with every other cell locked, and the
 # nets that they touch are routed again, as in the ECO stage (eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -28,6 +29,7 @@ file delete -force $retry
 set ::eco_round [expr {[env_var_exists_and_non_empty ECO_ROUND] ? $::env(ECO_ROUND) : 1}]
 source $::env(FLOW_COMMON_DIR)/eco_route.tcl
 source $::env(FLOW_COMMON_DIR)/eco_common.tcl
+source $::env(FLOW_COMMON_DIR)/eco_size.tcl
 
 # the extraction that a session of its own wrote from this database (ECO_STEP=extract)
 set spef $::env(OBJECTS_DIR)/5_eco_before.spef
@@ -72,57 +74,6 @@ proc slew_violations {} {
   return $found
 }
 
-# larger masters of the same function and flavor, smallest first
-set dont_use_patterns $::env(DONT_USE_CELLS)
-proc usable {name} {
-  foreach pattern $::dont_use_patterns {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
-}
-set families {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {[regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $name -> base flavor] && [usable $name]} {
-      dict lappend families $base/$flavor $master
-    }
-  }
-}
-proc larger_masters {master} {
-  set name [$master getName]
-  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $name -> base flavor]
-      || ![dict exists $::families $base/$flavor]} {
-    return {}
-  }
-  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-  set larger {}
-  foreach other [dict get $::families $base/$flavor] {
-    if {[$other getWidth] > [$master getWidth]
-        && [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $pins} {
-      lappend larger [list [$other getWidth] [$other getName] $other]
-    }
-  }
-  return [lmap item [lsort -integer -index 0 [lsort -index 1 $larger]] {lindex $item 2}]
-}
-
-# cells whose size may change: logic and buffers of the level's own, outside the clocks
-proc resizable {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc db_pin {name} {
   set found [get_pins -quiet $name]
   if {![llength $found]} {
@@ -158,7 +109,7 @@ proc misses_among {pins} {
 set stats [dict create resized 0 buffered 0 cloned 0 hold 0]
 set buffer_index 0
 
-# The checks take 90% of the design's slew limit, the largest limit that the report
+# The checks take 95% of the design's slew limit, the largest limit that the report
 # names; a partition's input pins keep their own, lower limit.
 set design_limit ""
 dict for {pin item} [slew_violations] {
@@ -196,8 +147,8 @@ proc slew_nets {} {
   return [dict keys $nets]
 }
 
-# 1. Sizes, on the extraction. No estimate has been made yet, so the nets keep their
-# extracted parasitics through every swap.
+# 1. Driver sizes for slew, on the extraction. No estimate has been made yet, so the
+# nets keep their extracted parasitics through every swap.
 # A second pass takes the nets that the first pass's larger inputs pushed over.
 set unsized {}
 for {set pass 0} {$pass < 2} {incr pass} {
@@ -208,14 +159,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     set loads [net_loads $net]
-    if {$driver eq "NULL" || ![resizable [$driver getInst]]} {
+    if {$driver eq "NULL" || ![eco_size_resizable [$driver getInst]]} {
       lappend unsized $name
       continue
     }
     set inst [$driver getInst]
     set original [$inst getMaster]
     set fixed 0
-    foreach master [larger_masters $original] {
+    foreach master [eco_size_larger $original] {
       $inst swapMaster $master
       if {![llength [misses_among $loads]]} {
         set fixed 1
@@ -232,73 +183,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
-# setup: each cell on a failing path tries its larger sizes, and the change that gains
-# most on the path's endpoint stays, as long as the design's worst setup and hold do
-# not fall below it
-# A path end's slack is in the timer's units (seconds); the reports are in ps.
-proc endpoint_slack {pin min_max} {
-  set ends [find_timing_paths -to $pin -path_delay $min_max -group_path_count 1]
-  if {![llength $ends]} {
-    utl::error FLW 1100 "No $min_max path ends at [get_full_name $pin]."
-  }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
-}
-set tried {}
-for {set move 0} {$move < 60} {incr move} {
-  # Everything is read from the path before the timer runs again, which drops the
-  # paths that it found.
-  set target ""
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
-    set pin [[$path_end vertex] pin]
-    if {![dict exists $tried [get_full_name $pin]]} {
-      set target $path_end
-      break
-    }
-  }
-  if {$target eq ""} {
-    break
-  }
-  set before [sta::time_sta_ui [$target slack]]
-  set cells {}
-  foreach path_pin [[$target path] pins] {
-    if {[catch {sta::sta_to_db_pin $path_pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    dict set cells [[$iterm getInst] getName] 1
-  }
-  set worst_setup [sta::worst_slack -max]
-  set worst_hold [sta::worst_slack -min]
-  set best ""
-  set best_slack $before
-  foreach name [dict keys $cells] {
-    set inst [$block findInst $name]
-    if {![resizable $inst]} {
-      continue
-    }
-    set original [$inst getMaster]
-    foreach master [larger_masters $original] {
-      $inst swapMaster $master
-      set slack [endpoint_slack $pin max]
-      if {$slack > $best_slack + 0.1 && [sta::worst_slack -max] >= min($worst_setup, $slack) - 0.1
-          && [sta::worst_slack -min] >= min($worst_hold, 0.0) - 0.1} {
-        set best [list $inst $master]
-        set best_slack $slack
-      }
-    }
-    $inst swapMaster $original
-  }
-  if {$best eq ""} {
-    dict set tried [get_full_name $pin] 1
-    continue
-  }
-  lassign $best inst master
-  set from [[$inst getMaster] getName]
-  $inst swapMaster $master
-  dict incr stats resized
-  utl::info FLW 1096 [format "Setup at %s: %s from %s to %s, %.1f to %.1f ps" [get_full_name $pin] [$inst getName] \
-    $from [$master getName] $before $best_slack]
-}
-report_state "Resized on the extraction" $typical $clock_slew_limit
+report_state "Driver sizes for slew, on the extraction" $typical $clock_slew_limit
 
 # 2. New cells. Their nets are estimated from placement, and the extraction is read over
 # the estimate again for every net that stays as it is.
@@ -367,6 +252,34 @@ proc repeat_toward {block net loads} {
   }
 }
 
+# A net on a failing setup path with 32 loads or more whose driver is already the
+# largest is split the same way, since each swap of one of its loads reroutes it whole:
+# on run F16 the 145 loads of such a net behind the east half line read 355 ps of slew
+# after twenty of them were resized and the net was routed again, against 265 ps before,
+# and setup fell from a predicted +5.1 ps to -18.7 ps.
+set heavy {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+  foreach path_pin [[$path_end path] pins] {
+    if {[catch {sta::sta_to_db_pin $path_pin} iterm] || $iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [net_loads $net]] >= 32} {
+      dict set heavy [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $heavy] {
+  set net [$block findNet $name]
+  set inst [[$net getFirstOutput] getInst]
+  if {[eco_size_resizable $inst] && ![llength [eco_size_larger [$inst getMaster]]]} {
+    clone_driver $block $net $inst [expr {max([sink_spread $net $inst] / 2.0, 2.0)}] SIGNAL
+    dict incr stats cloned
+    set unsized [lsearch -all -inline -not -exact $unsized $name]
+  }
+}
+
+set repeat {}
 foreach name $unsized {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
@@ -374,15 +287,35 @@ foreach name $unsized {
   if {![llength [misses_among $loads]]} {
     continue
   }
-  if {$driver ne "NULL" && [resizable [$driver getInst]] && [llength $loads] >= 8} {
+  if {$driver ne "NULL" && [eco_size_resizable [$driver getInst]] && [llength $loads] >= 8} {
     set inst [$driver getInst]
     clone_driver $block $net $inst [expr {max([sink_spread $net $inst] / 2.0, 2.0)}] SIGNAL
     dict incr stats cloned
-    continue
+  } else {
+    lappend repeat $name
   }
-  repeat_toward $block $net $loads
+}
+# The copies are made in the database, past the resizer, whose estimate then no longer
+# matches the nets (EST-0104 at the next buffer in a trial on run F16's database), so
+# the estimate is made again and the extraction read over it, before any buffer. The
+# nets that lost loads to a copy keep their extraction, with the wire to those loads.
+if {[dict get $stats cloned]} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+foreach name $repeat {
+  repeat_toward $block [$block findNet $name] [net_loads [$block findNet $name]]
 }
 set_max_transition [expr {$slew_margin * $design_limit}] [current_design]
+
+# Setup by sizes, after the new cells, so that the paths through the copied drivers are
+# judged on their new nets. The nets that stay as they are keep their extraction, and a
+# swap leaves each net's parasitics as they were read or estimated.
+dict incr stats resized [eco_size_setup [list find_timing_paths -path_delay max -group_path_count 50 \
+  -endpoint_path_count 1 -slack_max $setup_margin] $setup_margin 1]
+report_state "Sizes for setup" $typical $clock_slew_limit
 
 # hold: a buffer at each endpoint pin that misses, one at a time, while setup there keeps
 # its margin
@@ -391,7 +324,7 @@ set hold_pins [lmap path_end [find_timing_paths -path_delay min -group_path_coun
   -slack_max $hold_margin] {[$path_end vertex] pin}]
 foreach pin $hold_pins {
   for {set count 0} {$count < 3} {incr count} {
-    set hold [endpoint_slack $pin min]
+    set hold [eco_size_endpoint_slack $pin min]
     if {$hold >= $hold_margin} {
       break
     }
@@ -403,7 +336,7 @@ foreach pin $hold_pins {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
     dict incr stats hold
     utl::info FLW 1097 [format "Hold at %s: %.1f ps, then %.1f ps with %s (setup %.1f ps)" [get_full_name $pin] $hold \
-      [endpoint_slack $pin min] $buffer [endpoint_slack $pin max]]
+      [eco_size_endpoint_slack $pin min] $buffer [eco_size_endpoint_slack $pin max]]
   }
 }
 

@@ -90,32 +90,9 @@ utl::info FLW 1072 "slew misses: $start before, $left after [dict size $swapped]
 # that it touches from placement, and on run F14's top that estimate gave a second ECO
 # round +5.0 ps where the routed wires read -73.1 ps. A swap is made by the database
 # itself, so the nets keep their extracted parasitics. Registers, clock cells and
-# partitions keep their cells, and a round's swaps on a path that then misses hold are
-# taken back.
-proc swappable {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc path_insts {path_end} {
-  set insts {}
-  foreach pin [[$path_end path] pins] {
-    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    dict set insts [[$iterm getInst] getName] 1
-  }
-  return [dict keys $insts]
-}
+# partitions keep their cells (eco_size.tcl), and a round's swaps on a path that then
+# misses hold are taken back.
+source $::env(FLOW_COMMON_DIR)/eco_size.tcl
 
 set setup_start [sta::worst_slack -max]
 set setup_swapped {}
@@ -126,12 +103,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set round_swaps {}
   foreach path_end $ends {
-    foreach name [path_insts $path_end] {
+    foreach name [eco_size_path_cells $path_end] {
       if {[dict exists $round_swaps $name]} {
         continue
       }
       set inst [$block findInst $name]
-      if {![swappable $inst]} {
+      if {![eco_size_resizable $inst]} {
         continue
       }
       set master [[$inst getMaster] getName]
@@ -148,7 +125,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   set undone 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
-    foreach name [path_insts $path_end] {
+    foreach name [eco_size_path_cells $path_end] {
       if {[dict exists $round_swaps $name]} {
         set inst [$block findInst $name]
         $inst swapMaster [$db findMaster [dict get $round_swaps $name]]

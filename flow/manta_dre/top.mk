@@ -97,10 +97,18 @@ manta_dre-eco: manta_dre-route
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
 	$(MAKE) --no-print-directory manta_dre-eco-fix
 
-# the last round alone, on the routed database as it stands
-.PHONY: manta_dre-eco-fix manta_dre-finish
+# The last round runs twice, the second on the first one's routed wires: a resized
+# load reroutes its whole net, and the first round on run F15's database made a net of
+# 145 loads slower than it had been (run F16). manta_dre-eco-fix runs both on the
+# routed database as it stands, manta_dre-eco-fix-round one of them (ECO_FIX_ROUND).
+.PHONY: manta_dre-eco-fix manta_dre-eco-fix-round manta_dre-finish
+ECO_FIX_ROUND ?= 3
 manta_dre-eco-fix:
-	$(call top_eco_round,3,_fix,,flow/common/eco_fix.tcl)
+	$(MAKE) --no-print-directory manta_dre-eco-fix-round ECO_FIX_ROUND=3
+	$(MAKE) --no-print-directory manta_dre-eco-fix-round ECO_FIX_ROUND=4
+
+manta_dre-eco-fix-round:
+	$(call top_eco_round,$(ECO_FIX_ROUND),_fix$(ECO_FIX_ROUND),,flow/common/eco_fix.tcl)
 
 # final database, extraction, GDS with the partitions' layouts, summary and picture
 manta_dre-gds: manta_dre-eco

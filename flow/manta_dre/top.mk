@@ -93,9 +93,23 @@ endef
 manta_dre-eco: manta_dre-route
 	$(call top_eco_round,1,,)
 	$(call top_eco_round,2,2,ECO_CLOCK_BALANCE=0)
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract_swap run
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap run
+	$(call top_swap,)
 	$(MAKE) --no-print-directory manta_dre-eco-fix
+	$(MAKE) --no-print-directory manta_dre-eco-swap
+
+# the flavor swap on the extraction, which routes nothing; $(1): log suffix
+define top_swap
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_STEP=extract RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract_swap$(1) run
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" $(ECO_TOP) ECO_REPAIR=$(ECO_REPAIR) RUN_SCRIPT=flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap$(1) run
+endef
+
+# A last flavor swap after the third and fourth rounds takes the setup misses that
+# their routes left, with no route of its own: the fourth round on run F16's database
+# (run F17) cleared the slew misses and the east half line, and its route left the west
+# half line 13.7 ps short, on cells of the regular and low flavors.
+.PHONY: manta_dre-eco-swap
+manta_dre-eco-swap:
+	$(call top_swap,2)
 
 # The last round runs twice, the second on the first one's routed wires: a resized
 # load reroutes its whole net, and the first round on run F15's database made a net of

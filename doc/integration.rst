@@ -8,13 +8,15 @@ and the top's own logic, and runs ``clk`` at 900 MHz at the SS corner. Both revi
 of the block ship, and revision B differs from the base in its link budget and in the
 place of the descriptor pins (section Revision B).
 
-The partitions are signed off, ``dre_bank`` in run L12 and ``dre_ring`` in run L11. The
-top is not signed off, so neither revision of the block is. The figures below come
-from run F14, the top built on the partitions of runs L11 and L12 and read after its
-ECO stage, except the clock insertion and the partition boundaries, which come from
-run F15, its successor, and each table names its run. Run F15 misses its setup, hold
-and slew limits by small margins (section What is not final). Slack, power and IR drop
-rest on the SRAM macros' typical-only views, so they are estimates.
+The partitions are signed off, ``dre_bank`` in run L12 and ``dre_ring`` in run L11, and
+the base's top in run F17, whose whole sign-off run gives SIGNOFF PASS. Revision B
+(run B3 on run F17) is not signed off (section What is not final). The figures below
+come from run F14, the top built on the partitions of runs L11 and L12 and read after
+its ECO stage, except the clock insertion and the partition boundaries, which come from
+run F15, and each table names its run. Runs F15 to F17 are F14's successors on the
+same placement; their later ECO rounds add, move and resize no clock cell, so run F17
+keeps run F15's clock tree. Slack, power and IR drop rest on the SRAM macros'
+typical-only views, so they are estimates.
 
 Outline
 -------
@@ -260,7 +262,9 @@ the top's registers across each boundary. The skew across a boundary is the larg
 difference, at one partition pin, between the latest register on one side and the
 earliest on the other, and its budget is the same 55.55 ps. In run F15 it is met at
 every partition at SS and FF. The figures are those of the project's flat timing at SS
-and FF. No flat session at the typical corner was made for run F15.
+and FF. No flat session at the typical corner was made for run F15. Run F17's flat
+timing reads the partitions' mean insertion within 0.4 ps of these, and skew across the
+boundaries of 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF.
 
 .. list-table:: Partition boundaries (run F15, after its ECO stage, flat with runs L11 and L12)
    :header-rows: 1
@@ -726,7 +730,14 @@ configuration holds the base's limits with the link budget tightened to 611 ps
      - ``make handoff-manta_dre_revb``
 
 Both revisions have the cell name ``manta_dre``, so a chip instantiates one of them.
-Revision B has not been run on run F14. It has been built only as a trial (run B2) on
+Revision B was built on run F17 (run B3). Its budget check counts 0 cells added and
+387 moved of the top's 32,939 (1.17% against 3%) and 314 resized, with the banks and
+the ring partition where the base placed them, and every clock net keeps the base's
+driver, sinks, masters and places. Its link inputs miss the 611 ps budget at SS by
+47.7 ps (``lnk_rd_req_ready``), 36.3 ps (``lnk_snp_rsp_ready``) and less on two more
+endpoints, and 30 pins of the moved descriptor outputs miss the slew limit; hold is
+met. Its scan chains flush, and its flat timing misses only the same setup. Before it,
+revision B had been built only as a trial (run B2) on
 run F13 before its ECO stage, and routed with no router violation. Its budget check
 counts 2 cells added and 137 moved of the top's 30,156 (0.46% against 3%) and 7
 resized, with the banks and the ring partition where the base placed them and no cell
@@ -739,30 +750,29 @@ ps the link input ``lnk_rd_req_ready`` misses setup at SS by 19.1 ps, and
 Run F14 was timed against the 611 ps link budget before any revision B edit. At SS the
 link inputs then read -103.6 ps (``lnk_rd_req``), -89.3 ps (``lnk_snp_rsp``) and -53.5
 ps (``lnk_rd_dat``, 153 of its 521 input bits), where the 500 ps budget leaves them +7.4,
-+21.7 and +57.5 ps. The scan chains, the power and the IR drop of revision B are to be
-taken from its run on a base after its ECO stage, which has not been made.
++21.7 and +57.5 ps. Run B3's whole sign-off run gives revision B's own power and IR
+drop (run record Revision B, section "Run B3").
 
 What is not final
 -----------------
 
-The top is not signed off, so neither revision of the block is. The whole sign-off run
-of run F15 ends in SIGNOFF FAIL only on three pending rows that its clocks, routing and
-DRC checks no longer need, and its open items are these:
+The base is signed off in run F17, and revision B is not. Run F17's whole sign-off run
+gives SIGNOFF PASS with 29 checks (setup +10.4 ps and hold +3.0 ps at SS, no slew
+miss, DRC and LVS clean), and its flat timing passes in both modes at SS and FF. That
+run was made with ``--record``, which wrote its figures to the project's record, so
+its ``record`` check compared nothing. Run F17 was built in steps on run F15's routed
+database, and ``make signoff`` from a clean checkout has not been run. Its power and
+drop are run F15's (224.8 mW, 0.758% and 0.883%).
 
-- Setup misses by 12.3 ps at SS on 6 endpoints on the partitions' views, and by 2.3 ps
-  in flat timing, on paths from ``u_bank0``'s ``lin_valid`` into the east half line.
-- Hold misses by 1.4 ps at SS on one scan shift endpoint inside ``u_read_data``, on the
-  views and in flat timing alike. TT and FF are met.
-- 52 pins are over their slew limit at SS (0.485 ns at worst against 0.32 ns).
-- ``record`` compares with the recorded figures of run F2.
-- Revision B has not been run on run F15. It exists only as the trial on run F13 before
-  its ECO stage (run B2), and is not signed off. On run F15's base, before revision B's
-  edit, the link inputs at 611 ps miss by 84.1 ps (``lnk_snp_rsp``), 73.3 ps
-  (``lnk_rd_req``), 28.5 ps (``lnk_rd_dat``) and 2.8 ps (``lnk_snp_req``) at SS.
+Revision B (run B3) misses:
 
-Equivalence, LVS, DRC, routing, clocks, static IR drop, gate-level simulation,
-crossings, bench, coverage and mutants pass in run F15's whole run. The other tables
-of these notes still quote run F14, whose outline, pins, straps, power and drop run
-F15 shares within the figures shown (run F15: 224.8 mW, 0.758% and 0.883%).
+- setup at SS on 4 link endpoints at 611 ps, by 47.7 ps on ``lnk_rd_req_ready`` into
+  the read request port's clock gate and 36.3 ps on ``lnk_snp_rsp_ready``, 113.3 ps in
+  all; these capture elements sit on local trees 135 to 205 ps earlier at SS than the
+  register from which the budget counts, and their inputs carry hold buffers for the
+  0 ps minimum delay, so the chip would have to give these inputs about 50 ps more, or
+  revision B its own clock tree;
+- slew at SS on 30 pins (0.411 ns at worst against 0.32 ns) on the descriptor outputs'
+  nets, which the 80 um move lengthened.
 
 Every slack, power and IR figure rests on the SRAM macros' typical-only views.

@@ -429,6 +429,22 @@ swap on a path that then misses hold is taken back. On that database it took set
 -55.0 ps to +4.9 ps with 212 swaps, and a new session on the same extraction read the
 same figures.
 
+Two more rounds follow the swap (``flow/common/eco_fix.tcl``), each judged on the
+extraction of the database before it. A net over the slew limit first takes a larger
+driver of the same function and flavor, tried by swapping the master in the database,
+which changes no connection and keeps every net's extracted parasitics. A net of many
+loads whose driver is already the largest, and any net of 32 loads or more on a
+failing setup path, gets copies of its driver at the centers of its groups of loads;
+any other net that no size serves gets a buffer halfway to its loads. The new nets are
+judged on their placement estimates against three quarters of the limit. The cells on
+each failing setup path then take larger sizes or faster flavors where that gains on
+the path's endpoint, and an endpoint below 5 ps of hold gets a buffer at its pin. A
+resized cell reroutes every net on it, so a load resized on a large net can slow the
+whole net: on run F16, twenty loads of a 145-load net rerouted it from 265 to 355 ps of
+slew. The second of the two rounds starts from the first one's routed wires, and a
+last flavor swap, which routes nothing, takes what their routes left (run F17: -13.7 to
++10.4 ps with 70 swaps).
+
 Flat timing of run F14 read the hold paths from ``u_bank1``'s outputs about 15 ps
 earlier than the partition's fast view did (``rdq_line[15]`` into ``u_read_request``:
 -10.0 ps flat, +5.4 ps on the view). The ECO stage, which times the partitions by their
@@ -770,7 +786,7 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - run F2's first attempt held 7 violations for two iterations, and the stock 64 iterations would take hours; the second cleared them in the sixth
    * - route
      - the partitions' ECO stage (``flow/common/eco.tcl``) with ``ECO_CLOCK_TCL = flow/manta_dre/eco_clock.tcl`` and the typical corner with the partitions' typical views
-     - two rounds, each extracting in a session of its own and routing again only the nets whose pins changed or moved; the first balances the taps again on the extraction when an element is more than 12 ps off and repairs slew, clock slew, setup and hold, the second (``ECO_ROUND = 2``, ``ECO_CLOCK_BALANCE = 0``) repairs the same misses without the balance; both time the partitions with an early derate of 0.88 (``ECO_TIMING_TCL``); a flavor swap of the slew drivers and of the logic on failing setup paths follows, on the extraction, without routing
+     - two rounds, each extracting in a session of its own and routing again only the nets whose pins changed or moved; the first balances the taps again on the extraction when an element is more than 12 ps off and repairs slew, clock slew, setup and hold, the second (``ECO_ROUND = 2``, ``ECO_CLOCK_BALANCE = 0``) repairs the same misses without the balance; both time the partitions with an early derate of 0.88 (``ECO_TIMING_TCL``); a flavor swap of the slew drivers and of the logic on failing setup paths follows, on the extraction, without routing; then two rounds of ``flow/common/eco_fix.tcl`` (``ECO_ROUND = 3`` and ``4``), which size on the extraction and add copies of drivers and buffers only where no size serves, and a last flavor swap
    * - layout
      - ``ADDITIONAL_GDS`` of both partitions
      - their layouts are merged into the top's GDS

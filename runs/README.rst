@@ -450,6 +450,26 @@ core.
      - clean
      - 4,231.0 (final)
      - 70.3%, SLVT 1.8%
+   * - F16
+     - ``manta_dre``, a third ECO round judged on the extraction (``flow/common/eco_fix.tcl``, ``c9f92c5``) on run F15's final database, eight threads
+     - 91 cells resized, 56 nets buffered, 2 drivers copied, 5 hold buffers; 156 cells changed, 346 nets rerouted, 0 violations in 43 min; whole run (DRC stopped for run F17's): slack and electrical open, the rest pass
+     - -18.7 (final, SS; +5.1 predicted)
+     - -347.7 (final, SS)
+     - met at every corner
+     - 0
+     - router 0
+     - 4,242.3 (final)
+     - 70.3%
+   * - F17
+     - ``manta_dre``, the round changed (``9368ae8``) on run F16's database, then a last flavor swap (``3891717``), eight threads
+     - 3 drivers copied (145, 117 and 39 loads), 19 resized, 6 nets buffered, 1 hold buffer; 35 cells changed, 69 nets rerouted, 0 violations in 37 min; flavor swap of 70 cells, no route; whole run SIGNOFF PASS with 29 checks (``--record``), flat timing 38 of 38
+     - -13.7 (routed), +10.4 (after the swap, SS)
+     - 0
+     - +3.0 (SS), +6.2 (FF)
+     - 0
+     - clean
+     - 4,246.3 (final)
+     - 70.3%, SLVT 1.9%
    * - B1
      - ``manta_dre`` revision B on run F2
      - edited and globally routed; detailed route not finished
@@ -470,6 +490,16 @@ core.
      - router 0; DRC not ended
      - 2 added, 137 moved, 7 resized (0.46% of 3%)
      - as run F13
+   * - B3
+     - ``manta_dre`` revision B on run F17, the link repair by sizes and flavors on the base's extraction (``9368ae8``), eight threads
+     - 315 cells sized, 136 descriptor pins and buffers moved 79.872 um; routed (0 violations), GDS, views; whole run: slack and electrical open, the rest pass; flat timing 37 of 38; scan flush 35 of 35
+     - -47.7 (sign-off, ``lnk_rd_req_ready``, SS)
+     - -113.3 (SS)
+     - met
+     - 0
+     - router 0
+     - 0 added, 387 moved, 314 resized (1.17% of 3%)
+     - as run F17
 
 Records
 -------

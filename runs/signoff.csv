@@ -15,7 +15,7 @@ dre_bank,power_mw,45.614
 dre_bank,setup_slack_ns,0.017809
 dre_bank,synth_cells,27589
 dre_bank,timed_endpoints,24520
-dre_bank,wire_length_um,3.8623e+05
+dre_bank,wire_length_um,386230
 dre_ring,bench_burst_desc_per_cycle,1
 dre_ring,bench_data_latency_max,10
 dre_ring,bench_desc_per_cycle,1
@@ -32,22 +32,23 @@ dre_ring,power_mw,34.478
 dre_ring,setup_slack_ns,0.005559
 dre_ring,synth_cells,28798
 dre_ring,timed_endpoints,24908
-dre_ring,wire_length_um,2.5275e+05
+dre_ring,wire_length_um,252750
 manta_dre,bench_burst_desc_per_cycle,1
 manta_dre,bench_data_latency_max,10
 manta_dre,bench_desc_per_cycle,1
 manta_dre,bench_single_ring_desc_per_cycle,1
 manta_dre,bench_snoop_latency_max,7
-manta_dre,cell_area_um2,3595.38
+manta_dre,cell_area_um2,4246.31
 manta_dre,core_area_um2,143602
 manta_dre,die_area_um2,145375
+manta_dre,die_aspect_ratio,2.05955
 manta_dre,excepted_endpoints,478
 manta_dre,exceptions,13
-manta_dre,hold_slack_ns,-0.085456
+manta_dre,hold_slack_ns,0.002968
 manta_dre,max_delays_ns,11.111
 manta_dre,period_ns,1.111
-manta_dre,power_mw,223.158
-manta_dre,setup_slack_ns,-0.071648
+manta_dre,power_mw,224.82
+manta_dre,setup_slack_ns,0.010396
 manta_dre,synth_cells,14732
-manta_dre,timed_endpoints,24590
-manta_dre,wire_length_um,1.04679e+06
+manta_dre,timed_endpoints,24634
+manta_dre,wire_length_um,1.10548e+06

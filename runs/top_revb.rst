@@ -277,3 +277,46 @@ figures ``cells_added``, ``cells_moved``, ``cells_resized`` and ``nets_rerouted`
 the report were not read before it was lost, so the figures above are the budget
 check's. Revision B on run F13 has no verdict, and its link input ``lnk_rd_req_ready``
 misses 611 ps by 19.1 ps at SS.
+
+Run B3, revision B on run F17
+-----------------------------
+
+Run F17 is the base's first signed-off database. On run F15's base the link inputs at
+611 ps had read -84.1 ps (``lnk_snp_rsp``), -73.3 ps (``lnk_rd_req``), -28.5 ps
+(``lnk_rd_dat``, 94 of 521 bits) and -2.8 ps (``lnk_snp_req``) at SS before any edit.
+The resizer's setup repair on placement estimates, which revision B had used, proved
+not real at the top (run record Top clock distribution, section "Estimates against the
+extraction at the top"), so revision B's link repair now sizes the cells from each late
+input to its first register or gate by swapping their masters, larger sizes and faster
+flavors, each judged on the base's extraction (``flow/common/eco_size.tcl``, commit
+``9368ae8``); no size may take the design's hold below 8 ps. A trial on run F15's base
+with the slow corner alone reached +8.3 to +19.0 ps on every group.
+
+On run F17 (``make manta_dre_revb-gds``, eight threads) the edit took about six
+minutes. 164 inputs missed the budget, with 1,831 cells in their fanout. 315 of them took another size or flavor, in at most 400 turns of the worst
+endpoint, and then the same checks as before moved
+the 136 descriptor pins and their port buffers 79.872 um east. The link inputs read,
+on the base's extraction with the edit:
+
+.. code-block:: text
+
+   [INFO FLW-0976] 315 cells of the link inputs' fanout take another size or flavor.
+   [INFO FLW-0971] lnk_rd_req_ready after the repair: setup -39.2 ps to u_read_request.u_port_gate.cell/ENA
+   [INFO FLW-0971] lnk_snp_rsp_ready after the repair: setup 3.0 ps to u_snoop.lnk_snp_rsp_valid$_SDFFE_PP0P_/D
+   [INFO FLW-0966] Revision B added 0, moved 387 and resized 314 cells, and routes 801 nets again.
+   [INFO FLW-0968] All 1049 clock nets keep the base's driver, sinks, masters and places.
+
+With the fast corner loaded, the hold floor stopped the sizes on ``lnk_rd_req_ready``'s
+path: its input carries hold buffers for the 0 ps minimum delay at FF, and its gate
+sits on a local tree about 205 ps earlier at SS than the register from which the budget
+counts. The hold repair that follows found 200 endpoints under its 8 ps margin and
+could add no cell, since every cell outside the link inputs' fanout is dont_touch in
+that step. The detailed route of the 801 nets ended with no violation in 34 minutes.
+``make manta_dre_revb-budget`` passes: 0 added and 387 moved of 32,939 cells (1.17%
+of 3%), 314 resized, the banks and the ring partition where the base placed them.
+
+``make scan-flush-manta_dre`` on revision B's final database passes all 35 chains.
+Flat timing with runs L11 and L12 and revision B's SDC (``scripts/signoff_flat_timing.py
+--top-run manta_dre_revb --sdc constraints/manta_dre_revb.sdc``) passes 37 of 38
+items: setup -46.3 ps at SS on ``lnk_rd_req_ready``, hold +1.2 ps (SS) and +5.8 ps
+(FF), boundary skew 16.6 to 47.6 ps at SS and 34.7 to 47.5 ps at FF.

@@ -198,6 +198,9 @@ def main():
                         help="ideal only for a placed database, before the clock tree")
     parser.add_argument("--modes", nargs="+", default=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    parser.add_argument("--top-run", default=TOP,
+                        help="folder of the top's whole run under --runs (manta_dre_revb for revision B)")
+    parser.add_argument("--sdc", default=SDC, help="the top's SDC (constraints/manta_dre_revb.sdc for revision B)")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=10800)
@@ -224,8 +227,9 @@ def main():
         arguments.runs = placed_views(levels, arguments.placed, arguments.work, arguments.threads, results)
         arguments.spef = "placed.spef"
         arguments.clocks = "ideal" if arguments.placed.startswith("3_") else "propagated"
-    netlists = {level: os.path.join(arguments.runs, level, "layout", "final.v") for level in levels}
-    spefs = {(level, corner): os.path.join(arguments.runs, level, "parasitics", arguments.spef.format(corner=corner))
+    folders = {level: arguments.top_run if level == TOP else level for level in levels}
+    netlists = {level: os.path.join(arguments.runs, folders[level], "layout", "final.v") for level in levels}
+    spefs = {(level, corner): os.path.join(arguments.runs, folders[level], "parasitics", arguments.spef.format(corner=corner))
              for level in levels for corner in arguments.corners}
     absent = [path for path in list(netlists.values()) + list(spefs.values()) if not os.path.exists(path)]
     results.append(("inputs", not absent, f"{len(absent)} of {len(netlists) + len(spefs)} netlists and parasitics missing {absent[:4]}"))
@@ -244,9 +248,9 @@ def main():
         # sta reads a script or an SDC a line at a time as it runs, so each session reads
         # copies that an edit in the tree cannot change under it
         script = os.path.abspath(os.path.join(arguments.work, "signoff_flat_timing.tcl"))
-        sdc = os.path.abspath(os.path.join(arguments.work, os.path.basename(SDC)))
+        sdc = os.path.abspath(os.path.join(arguments.work, os.path.basename(arguments.sdc)))
         shutil.copyfile(os.path.join(HERE, "signoff_flat_timing.tcl"), script)
-        shutil.copyfile(SDC, sdc)
+        shutil.copyfile(arguments.sdc, sdc)
         sessions = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             for mode in arguments.modes:

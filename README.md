@@ -8,9 +8,9 @@ by their phase bit and delivers them on a credit-based port. It is built in ASAP
 900 MHz as four bank partitions (`dre_bank`), a ring partition (`dre_ring`) and a top
 level (`manta_dre`), with 40 SRAM macros.
 
-![routed top level](runs/manta_dre_f15_routed.png)
+![routed top level](runs/manta_dre_f17_routed.png)
 
-The picture is the routed top level of run F15, 547 x 266 um: the partitions in one row
+The picture is the routed top level of run F17, 547 x 266 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
 routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.png`.
@@ -23,7 +23,7 @@ open items).
 
 Both partitions are signed off: the whole `signoff run` gives SIGNOFF PASS for `dre_ring`
 (run L5, flow of commit `02a6495`) and `dre_bank` (run L6, its ECO stage of commits
-`422eaa7` and `06b5517`), RTL `985243c`. The top is not signed off. The first full
+`422eaa7` and `06b5517`), RTL `985243c`. The top was not signed off until run F17 (below). The first full
 pass (runs L3 and F2, flow of commit `7f5e3a4`) routed every level to GDS and its misses
 were traced to their causes; the current flow fixes them there, and its runs stand as
 follows. The build folders of those runs were lost with their machine on 2026-12-21;
@@ -35,6 +35,17 @@ SIGNOFF PASS (setup +18.0 ps, hold +5.4 ps). Since commit `8077f91` the committe
 builds the partitions of runs L11 and L12 (a narrower ring core and the bank's output
 buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 `e76c9e8` rebuilds runs L7 and L8.
+
+The top is signed off on run F17 (flow of commits `9368ae8` and `3891717`, on runs L11
+and L12): its whole `signoff run --record` gives SIGNOFF PASS with 29 checks (setup
++10.4 ps and hold +3.0 ps at SS, no slew miss, DRC and LVS clean), and flat timing,
+boundary skew, the summed drop, the SLVT share and the scan flush pass. That run wrote
+run F17's figures to `runs/signoff.csv`, so its `record` check compared nothing; a
+later whole run compares with them. Run F17 was made in steps on run F15's routed
+database (run F16, then run F17), and `make signoff` from a clean checkout, which
+runs the same stages in one go, has not been run. Revision B on run F17 (run B3) is
+not signed off: its link inputs miss the 611 ps budget by up to 47.7 ps and 30
+descriptor output pins miss the slew limit (see the open items).
 
 - `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
   slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
@@ -161,6 +172,16 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   setup -2.3 ps and hold -1.4 ps at SS, FF met, with the boundary skew met at every
   partition at SS and FF (17.1 to 48.4 ps) for the first time. `make scan-flush`
   passes all 35 chains of F15.
+- Runs F16 and F17: two more ECO rounds (`flow/common/eco_fix.tcl`) that judge every
+  edit on the extraction (sizes by a swap of the master in the database, which keeps
+  each net's extracted parasitics; copies of drivers and halfway buffers only where no
+  size serves) and a last flavor swap. Run F16 on F15's database closed hold and 43 of
+  the 100 slew misses, but its resized loads rerouted a 145-load net to slower edges
+  and setup fell to -18.7 ps; run F17 split such nets first, cleared the slew misses,
+  and its last flavor swap took setup from -13.7 to +10.4 ps with 70 swaps and no
+  route. Run F17's whole run gives SIGNOFF PASS, and its flat timing passes all 38
+  items (`runs/top_clock_distribution.rst`, sections "Run F16" and "Run F17";
+  `runs/manta_dre_f17_routed.png`).
 - Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
   On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
   against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
@@ -176,6 +197,13 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
   sdc, structure, placement, crossings, gatesim and ir, and failed slack, electrical and
   clocks on the base's own misses; at 611 ps `lnk_rd_req_ready` misses setup by 19.1 ps
   at SS (`runs/top_revb.rst`).
+  Run B3 put it on run F17's final database, with its link repair now made by sizes
+  and flavors chosen on the base's extraction (315 cells): 0 cells added, 387 moved
+  and 314 resized (1.17% of 3%, ring 0), routed with no violation, every clock net as
+  the base's. Its whole run passes frozen, equivalence, bench, LVS, IR drop, clocks and
+  the rest, and misses setup at SS on 4 link endpoints (-47.7 ps on `lnk_rd_req_ready`)
+  and slew on 30 pins of the moved descriptor outputs; its flat timing misses only the
+  same setup (-46.3 ps), and `make scan-flush` passes its 35 chains.
 - Hand-off views of every level (`make handoff`) and the integration notes
   (`doc/integration.rst`) are written and tested on runs L3 and F2.
 - Mutants: the bench catches 27 of 30 and 20 of 20 at the top, 28 of 30 and 18 of 20 at
@@ -200,46 +228,44 @@ buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met (open) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f` |
-| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed) | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717` |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open); setup +8.1 ps (SS), hold +2.5 ps (SS) and +6.2 ps (FF), both modes, on F17 (closed) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12; the same on F17 with L11 and L12 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17 | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
-| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open); 0 (F15, and 0 after each ECO route), and the whole run finds none (closed) | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564`; whole run F15 |
-| DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open); the top F15: clean in the judged rules (closed) | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14; whole run F15 |
+| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open); 0 (F15, and 0 after each ECO route), and the whole run finds none (closed); 0 after each route of F16 and F17, and F17's whole run finds none | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564`; whole run F15; whole run F17 |
+| DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open); the top F15 and F17: clean in the judged rules (closed) | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14; whole runs F15 and F17 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F15: summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12; whole run F15 and `scripts/signoff_targets.py` on F15, L11 and L12 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns, open), no flip-flop clock pin over 60 ps at TT (closed) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15 |
-| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14; 35 of 35 on F15 | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14; `make scan-flush` on F15 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F15 and F17: 0.758% and 0.883%, summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12; whole runs F15 and F17 and `scripts/signoff_targets.py` on F15, F17, L11 and L12 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns), no flip-flop clock pin over 60 ps at TT; F16: 4 pins at SS, 34 at TT, 53 at FF; F17: no pin over at any corner, clock 52.6 ps at TT (closed) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15; whole runs F16 and F17 |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14; 35 of 35 on F15; 35 of 35 on F17 and on revision B (B3) | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14; `make scan-flush` on F15; `make scan-flush` on F17 and B3 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
-| Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff` |
+| Revision B setup at the 611 ps link budget | no negative slack | -19.1 ps on `lnk_rd_req_ready` (B2); -47.7 ps at SS on 4 endpoints, hold met, flat -46.3 ps (B3, open) | whole run B2 (cut off); whole run B3 and `scripts/signoff_flat_timing.py --top-run manta_dre_revb` |
+| Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2); 0 added, 387 moved, 314 resized (1.17%), ring 0, routed (B3) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff`; B3 on run F17, `make manta_dre_revb-budget`, `9368ae8` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
-`runs/signoff.csv` holds the recorded figures of the whole runs L6 (bank), L5 (ring) and F2 (top).
+`runs/signoff.csv` holds the recorded figures of the whole runs L6 (bank), L5 (ring) and F17 (top).
 
 ## Open items
 
-- Top timing (run F15, after two ECO rounds and the flavor swap): setup -12.3 ps at SS
-  on 6 endpoints from `u_bank0/lin_valid` into the east half line, whose cells are
-  already SLVT, and hold -1.4 ps at SS on one scan shift endpoint in `u_read_data`.
-  About 1.1 ns of clock insertion at SS, common only to the spine's center, costs paths
-  between taps about 75 ps of derate.
-- Top slew: 52 pins at SS (0.485 ns), whose repair the ECO judges on placement
-  estimates that fall short of the top's extraction.
-- Flat timing (run F15 with runs L11 and L12): setup -2.3 ps at SS on the same
-  `lin_valid` path and hold -1.4 ps at SS on the same scan shift endpoint; FF met in
-  both modes.
-- `record` compares with run F2's recorded figures; the top is recorded again once a
-  top passes.
-- Revision B: not run on run F15. At 611 ps run F15's link inputs read -84.1 ps
-  (`lnk_snp_rsp`), -73.3 ps (`lnk_rd_req`), -28.5 ps (`lnk_rd_dat`, 94 of 521 bits) and
-  -2.8 ps (`lnk_snp_req`) at SS before any edit, against +26.9, +37.7, +82.5 and +108.2
-  ps at 500 ps.
+- Revision B (run B3 on run F17): setup at SS misses on 4 link endpoints at the 611 ps
+  budget, -47.7 ps on `lnk_rd_req_ready` into `u_read_request.u_port_gate`, -36.3 ps
+  on `lnk_snp_rsp_ready`, 113.3 ps in all; three revisions (B1, B2, B3) have missed it.
+  The budget counts from the mean clock arrival, these capture elements sit on local
+  trees 135 to 205 ps earlier at SS (run F15's clock tree, which F17 keeps), and their inputs carry hold buffers that the 0 ps
+  minimum delay needs at FF, so no size speeds them further without a hold miss, and
+  the frozen clock tree may not move them. Slew misses on 30 pins at SS (0.411 ns), on
+  the descriptor outputs' nets that the 80 um move lengthened, which revision B's
+  repair judged on placement estimates.
+- The top's SIGNOFF PASS (run F17) comes from a run with `--record`, which wrote the
+  figures that later runs compare with, and from a database built in steps on run
+  F15's routed database; `make signoff` from a clean checkout has not been run, so
+  release 1.0 is not made.
 - Throughput with producers ahead: the design misses one descriptor per cycle when a
   ring's producer runs more than a line or two ahead of the engine, which the
   requirement and the interface allow. The bench run `rings_ahead` (three rings on
@@ -251,10 +277,9 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   `workload` falling below 1.0), so the RTL is unchanged; the run is kept out of `make
   bench` and the sign-off's list and stands as a listed miss.
 - On the current machine the partitions take about an hour each to GDS at seven
-  threads, the top 1 h 25 min to its routed database and about 2 h 10 min for its two
-  ECO rounds and flavor swap, and the top's whole run about 45 minutes at ten threads.
-  `make signoff` from a clean checkout has not been run in one session, and release
-  1.0 is not made.
+  threads, the top 1 h 25 min to its routed database, about 2 h 10 min for its first
+  two ECO rounds and flavor swap, about 50 minutes for each further round, and the
+  top's whole run about 50 minutes at six threads.
 
 ## RTL freeze
 
@@ -277,6 +302,8 @@ scan target check (`scripts/check_floorplan.py`).
 | `make model-test` | runs the Python reference model's tests |
 | `make dre_bank-place`, `make dre_ring-place` | synthesis, floorplan and placement of a partition |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-gds` | clock tree, routing, the ECO stage (a repair, or only a report with `ECO_REPAIR=0`) and GDS of a level |
+| `make manta_dre-eco-fix`, `make manta_dre-eco-swap`, `make manta_dre-finish` | the top's last ECO rounds on the extraction, its last flavor swap and its final stages, each alone on the database as it stands |
+| `python3 scripts/signoff_flat_timing.py --runs build/signoff --work DIR` | flat timing of the top with the partitions' netlists and extractions (revision B with `--top-run manta_dre_revb --sdc constraints/manta_dre_revb.sdc`) |
 | `make LEVEL-views` | a partition's LEF and Liberty for the top from its final database, one corner per session |
 | `make manta_dre-views-early EARLY_VIEW_SOURCE=5_1_grt` | the same views from the partitions' global routes, so that the top can start early (with `PARTITION_VIEWS=build/flow/manta_dre/views_5_1_grt TOP_VIEWS=`) |
 | `make LEVEL-signoff` | the whole `signoff run` of a level |

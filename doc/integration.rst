@@ -759,8 +759,8 @@ What is not final
 The base is signed off in run F17, and revision B is not. Run F17's whole sign-off run
 gives SIGNOFF PASS with 29 checks (setup +10.4 ps and hold +3.0 ps at SS, no slew
 miss, DRC and LVS clean), and its flat timing passes in both modes at SS and FF. That
-run was made with ``--record``, which wrote its figures to the project's record, so
-its ``record`` check compared nothing. Run F17 was built in steps on run F15's routed
+run was made with ``--record``, which wrote its figures to the project's record, and a
+second whole run, which compares with them, gives SIGNOFF PASS with 30 checks. Run F17 was built in steps on run F15's routed
 database, and ``make signoff`` from a clean checkout has not been run. Its power and
 drop are run F15's (224.8 mW, 0.758% and 0.883%).
 

@@ -462,7 +462,7 @@ core.
      - 70.3%
    * - F17
      - ``manta_dre``, the round changed (``9368ae8``) on run F16's database, then a last flavor swap (``3891717``), eight threads
-     - 3 drivers copied (145, 117 and 39 loads), 19 resized, 6 nets buffered, 1 hold buffer; 35 cells changed, 69 nets rerouted, 0 violations in 37 min; flavor swap of 70 cells, no route; whole run SIGNOFF PASS with 29 checks (``--record``), flat timing 38 of 38
+     - 3 drivers copied (145, 117 and 39 loads), 19 resized, 6 nets buffered, 1 hold buffer; 35 cells changed, 69 nets rerouted, 0 violations in 37 min; flavor swap of 70 cells, no route; whole run SIGNOFF PASS with 29 checks (``--record``), and with 30 checks, ``record`` among them, in a second whole run; flat timing 38 of 38
      - -13.7 (routed), +10.4 (after the swap, SS)
      - 0
      - +3.0 (SS), +6.2 (FF)

@@ -52,3 +52,22 @@ manta_dre,setup_slack_ns,0.010396
 manta_dre,synth_cells,14732
 manta_dre,timed_endpoints,24634
 manta_dre,wire_length_um,1.10548e+06
+manta_dre_revb,bench_burst_desc_per_cycle,1
+manta_dre_revb,bench_data_latency_max,10
+manta_dre_revb,bench_desc_per_cycle,1
+manta_dre_revb,bench_single_ring_desc_per_cycle,1
+manta_dre_revb,bench_snoop_latency_max,7
+manta_dre_revb,cell_area_um2,4269.02
+manta_dre_revb,core_area_um2,143602
+manta_dre_revb,die_area_um2,145375
+manta_dre_revb,die_aspect_ratio,2.05955
+manta_dre_revb,excepted_endpoints,478
+manta_dre_revb,exceptions,13
+manta_dre_revb,hold_slack_ns,0.003059
+manta_dre_revb,max_delays_ns,11.111
+manta_dre_revb,period_ns,1.111
+manta_dre_revb,power_mw,224.91
+manta_dre_revb,setup_slack_ns,-0.047695
+manta_dre_revb,synth_cells,14732
+manta_dre_revb,timed_endpoints,24634
+manta_dre_revb,wire_length_um,1.11772e+06

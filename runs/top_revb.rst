@@ -320,3 +320,32 @@ Flat timing with runs L11 and L12 and revision B's SDC (``scripts/signoff_flat_t
 --top-run manta_dre_revb --sdc constraints/manta_dre_revb.sdc``) passes 37 of 38
 items: setup -46.3 ps at SS on ``lnk_rd_req_ready``, hold +1.2 ps (SS) and +5.8 ps
 (FF), boundary skew 16.6 to 47.6 ps at SS and 34.7 to 47.5 ps at FF.
+
+The whole ``signoff run`` of run B3 (``signoff/manta_dre_revb.toml``, ten threads, about
+50 minutes, 1,997 s of them in DRC) reads:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 106 s
+   OPEN  electrical   11 of 13 items passed, 142 s
+           fail slew/func/SS: 30 pins over; worst output853/A 0.4114 ns (at most 0.32), output845/A 0.409 ns (at most 0.32)
+   OPEN  slack        29 of 30 items passed, 142 s
+           fail setup/func/SS: -0.047695 ns (at least 0), lnk_rd_req_ready to u_read_request.u_port_gate.cell/ENA; 4 of 12048 endpoints miss, by 0.1133 ns in all
+   PASS  lvs          7 of 7 items passed, 957 s
+   PASS  drc          3 of 3 items passed, 1997 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for manta_dre_revb: run once with --record, and commit it
+   SIGNOFF FAIL manta_dre_revb (not signed off): 28 passed; failed: record; open: slack, electrical; not applicable: antenna, rebuilt, faults
+
+Lock, design, size, structure, grid, placement, equivalence (``equiv`` and ``rtl``),
+bench, crossings, parasitics, corners, macros, clocks, constrained, exceptions, SDC,
+coverage, gate-level simulation, power, routing, mutants, IR drop, LVS, DRC, levels and
+goals pass. The ``[frozen]`` figures are ``cells_added`` 0, ``cells_moved`` 387,
+``cells_resized`` 314 and ``nets_rerouted`` 1,774, with the clock tree, logic, ports,
+pin order and outline kept. Hold is met (+3.1 ps at SS), the clock slew is 53.0 ps at
+TT, and power and drop are the base's within 0.1 mW (224.9 mW, 0.883%). The slew
+misses are all on the descriptor outputs' nets and one scan input; revision B's
+``repair_design`` judged those nets on placement estimates and added no cell. The
+``record`` check had no row for revision B. A second whole run with ``--record`` (six
+threads) wrote one and ends ``SIGNOFF OPEN manta_dre_revb (not signed off): 28 passed;
+open: slack, electrical``, with the same figures.

@@ -40,8 +40,9 @@ The top is signed off on run F17 (flow of commits `9368ae8` and `3891717`, on ru
 and L12): its whole `signoff run --record` gives SIGNOFF PASS with 29 checks (setup
 +10.4 ps and hold +3.0 ps at SS, no slew miss, DRC and LVS clean), and flat timing,
 boundary skew, the summed drop, the SLVT share and the scan flush pass. That run wrote
-run F17's figures to `runs/signoff.csv`, so its `record` check compared nothing; a
-later whole run compares with them. Run F17 was made in steps on run F15's routed
+run F17's figures to `runs/signoff.csv`, and a second whole run on the same database,
+which compares with them, gives SIGNOFF PASS with all 30 checks, `record` among them
+(21 of 21 items). Run F17 was made in steps on run F15's routed
 database (run F16, then run F17), and `make signoff` from a clean checkout, which
 runs the same stages in one go, has not been run. Revision B on run F17 (run B3) is
 not signed off: its link inputs miss the 611 ps budget by up to 47.7 ps and 30
@@ -203,7 +204,11 @@ descriptor output pins miss the slew limit (see the open items).
   the base's. Its whole run passes frozen, equivalence, bench, LVS, IR drop, clocks and
   the rest, and misses setup at SS on 4 link endpoints (-47.7 ps on `lnk_rd_req_ready`)
   and slew on 30 pins of the moved descriptor outputs; its flat timing misses only the
-  same setup (-46.3 ps), and `make scan-flush` passes its 35 chains.
+  same setup (-46.3 ps), and `make scan-flush` passes its 35 chains. Its `[frozen]`
+  figures: `cells_added` 0, `cells_moved` 387, `cells_resized` 314, `nets_rerouted`
+  1,774. Its first whole run failed `record` as well, since `runs/signoff.csv` had no
+  row for revision B; a second whole run with `--record` wrote one and ends SIGNOFF
+  OPEN (28 passed; open: slack and electrical, both on their pending rows).
 - Hand-off views of every level (`make handoff`) and the integration notes
   (`doc/integration.rst`) are written and tested on runs L3 and F2.
 - Mutants: the bench catches 27 of 30 and 20 of 20 at the top, 28 of 30 and 18 of 20 at
@@ -262,10 +267,9 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   the frozen clock tree may not move them. Slew misses on 30 pins at SS (0.411 ns), on
   the descriptor outputs' nets that the 80 um move lengthened, which revision B's
   repair judged on placement estimates.
-- The top's SIGNOFF PASS (run F17) comes from a run with `--record`, which wrote the
-  figures that later runs compare with, and from a database built in steps on run
-  F15's routed database; `make signoff` from a clean checkout has not been run, so
-  release 1.0 is not made.
+- The top's SIGNOFF PASS (run F17) is on a database built in steps on run F15's routed
+  database; `make signoff` from a clean checkout, which runs the same stages in one
+  go, has not been run, so release 1.0 is not made.
 - Throughput with producers ahead: the design misses one descriptor per cycle when a
   ring's producer runs more than a line or two ahead of the engine, which the
   requirement and the interface allow. The bench run `rings_ahead` (three rings on

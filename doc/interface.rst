@@ -102,12 +102,12 @@ Ports
      - scan chains, see the chain table in the specification
 
 Every link and descriptor port is a flip-flop at the boundary. The ready outputs come
-from flip-flops. ``lnk_snp_req_ready`` falls while the response queue still has room
-for every snoop in flight, so a snoop offered in the cycle after it falls is not lost. The ready inputs of the two output ports
-(``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``) drive a flip-flop, the valid flip-flop
-of their own port and the enable of the clock gate of that port's data flip-flops,
-which a valid/ready output needs at the edge of the transfer. Everything behind those ports
-sees the registered ready.
+from flip-flops. ``lnk_snp_req_ready`` falls early enough that the response queue has
+room for every snoop transferred, however long ``lnk_snp_rsp_ready`` stays 0. The ready
+inputs of the two output ports (``lnk_snp_rsp_ready``, ``lnk_rd_req_ready``) drive a
+flip-flop, the valid flip-flop of their own port and the enable of the clock gate of
+that port's data flip-flops, which a valid/ready output needs at the edge of the
+transfer. Everything behind those ports sees the registered ready.
 
 Snoop request
 -------------
@@ -130,7 +130,9 @@ Snoop request
 
 Every snoop invalidates. The engine never holds a line dirty, so a response never
 carries data. The engine accepts one snoop per cycle while ``lnk_snp_req_ready`` is 1,
-and ``lnk_snp_req_ready`` stays 1 while ``lnk_snp_rsp_ready`` is 1.
+and ``lnk_snp_req_ready`` stays 1 while ``lnk_snp_rsp_ready`` is 1. After
+``lnk_snp_rsp_ready`` has been 0, ``lnk_snp_req_ready`` is 1 again at most 4 cycles
+after ``lnk_snp_rsp_ready`` returns to 1 and stays there.
 
 Snoop response
 --------------
@@ -149,7 +151,7 @@ Snoop response
      - the line was held Shared and is now invalid
    * - [9]
      - ``pending``
-     - a read of the line was outstanding; its data will be used once and the line read again
+     - a read of the line was outstanding. Its data is used at most once. The line is then read again, or, if it could not be held (see Rings), when its ring next asks for it
    * - [15:10]
      - zero
      -
@@ -191,7 +193,8 @@ The link returns exactly one read data transfer for every read request, in any
 order, with the request's tag. The data is the memory content at some time between
 the request's transfer and the data's transfer. From the request's transfer on,
 the link treats the engine as a holder of the line and sends a snoop for every later
-write to it.
+write to it. It may stop once it has taken the response to a snoop of the line, until
+the engine's next read request of it.
 
 Read data
 ---------
@@ -246,7 +249,12 @@ The engine keeps the head line of every enabled ring and the ``WINDOW`` lines af
 it Shared where it can, so that a producer write to them causes a snoop. A head line
 is never evicted for another ring's window line. A head line that cannot be held
 (every way of its set holds another ring's head line or a line whose read is
-pending) is read again every ``INTERVAL`` cycles until it is held.
+pending) is read again every ``INTERVAL`` x 16 cycles until it is held.
+
+A change of ``WINDOW`` applies to an enabled ring from its next head move, at which the
+ring fetches the last line of the new window. The lines that a wider window adds at the
+change are not fetched ahead of the head, so the window is complete once the head has
+moved ``WINDOW`` lines.
 
 Registers
 ---------
@@ -277,7 +285,7 @@ listed complete with ``apb_pslverr`` = 1 and read as 0.
      - ``ECC_INJECT``
      - RW
      - 0
-     - [1:0] mode (0 none, 1 one bit, 2 two bits, 3 none); [5:4] bank. A write of a mode of 1 or 2 arms that bank to flip data bit 0 (and bit 1 for mode 2) of the stored copy of the next line it installs. Reads return the last value written.
+     - [1:0] mode (0 none, 1 one bit, 2 two bits, 3 none); [5:4] bank. A write of a mode of 1 or 2 arms that bank to flip data bit 0 (and bit 1 for mode 2) of the stored copy of the next line it installs. Reads return the fields last written.
    * - 0x00C
      - ``ECC_STATUS``
      - RO, W1C
@@ -292,7 +300,7 @@ listed complete with ``apb_pslverr`` = 1 and read as 0.
      - ``RING_BASE_LO`` (ring r, 0 to 63)
      - RW
      - undefined
-     - [31:6] PA[31:6] of ``BASE``; [5:0] read as 0
+     - [31:6] PA[31:6] of ``BASE``
    * - 0x404 + 16r
      - ``RING_BASE_HI``
      - RW
@@ -309,7 +317,8 @@ listed complete with ``apb_pslverr`` = 1 and read as 0.
      - 0
      - [0] enable (RW); read-only: [2:1] head slot, [3] expected phase, [27:16] head line index
 
-A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` of an enabled ring is
+Bits outside the listed fields read as 0, and writes to them are ignored. A write to
+``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` of an enabled ring is
 ignored and completes with ``apb_pslverr`` = 1. A write of 1 to the enable of an
 enabled ring changes nothing. A read of ``RING_CTRL`` returns the head at some cycle
 during the access.
@@ -329,11 +338,11 @@ Each row gives the outcome where two requests meet on one address or resource.
    * - Snoop to a line that a ring is reading from the cache
      - The ring read returns either the copy from before the snoop or nothing. The line is read again after the snoop.
    * - Snoop to a line with an outstanding read
-     - ``pending`` = 1. The returned data is delivered once and the line is then read again.
+     - ``pending`` = 1. The returned data is used at most once, and the line is read again as stated for ``pending`` (see Snoop response).
    * - Snoop to a line whose refetch waits for a fill buffer
      - ``hit`` = 0, ``pending`` = 0. The waiting refetch is issued as before, after this response has been transferred.
    * - Read request of a line whose snoop has been accepted and not yet answered
-     - The read request is transferred at a later edge than the snoop's response, however long ``lnk_snp_rsp_ready`` stays 0, unless that response has ``pending`` = 1. Such a read's data is used at most once and never installed, and the line is read again after the response. A refetch therefore never reaches the link ahead of the response to the snoop that caused it.
+     - The read request is transferred at a later edge than the snoop's response, however long ``lnk_snp_rsp_ready`` stays 0, unless that response has ``pending`` = 1. Such a read's data is used at most once and never installed, and the line is read again after the response, as stated for ``pending``. A refetch therefore never reaches the link ahead of the response to the snoop that caused it.
    * - Eviction of a held line
      - Only lines that are not a ring's head line, have no pending refetch and no outstanding read are evicted. The engine drops them silently and answers a later snoop to them with ``hit`` = 0, including a snoop accepted once the read request of the line that takes the way has been transferred.
    * - Two lines of one ring in flight

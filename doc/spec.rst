@@ -100,8 +100,9 @@ Flow of a line
    sends a read request. A snoop never waits for a fill buffer.
 4. Read data returns to the fill buffer named by its tag. The bank installs the line
    Shared (tag, data, check bits, ``valid``) unless the buffer was snooped, and
-   forwards the line to the ring partition in either case. A snooped buffer sets
-   ``pending`` for its line after forwarding, so the line is read again.
+   forwards the line to the ring partition in either case. A snooped buffer with a
+   reserved way sets ``pending`` for its line after forwarding, so the line is read
+   again.
 5. The ring partition queues the line, checks it against the ring's head, extracts
    the new slots in order and sends them to the descriptor port through the staging
    queue.

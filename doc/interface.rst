@@ -200,8 +200,8 @@ Read data
 ---------
 
 ``lnk_rd_dat_data`` is the line and ``lnk_rd_dat_tag`` the tag of its request. The
-engine never holds ``lnk_rd_dat_ready`` at 0 outside reset. Data whose tag carries a
-generation other than the current one is accepted and dropped (see Resets).
+engine never holds ``lnk_rd_dat_ready`` at 0 outside reset. Data of a read request
+transferred before the last ``rst_n`` is accepted and dropped (see Resets).
 
 Descriptor port
 ---------------
@@ -374,7 +374,10 @@ together for at least that long.
 - snoops accepted before the reset get no response. The link controller completes
   them as misses, which is correct because the engine holds no line after reset;
 - reads issued before the reset keep their old generation. Their data is accepted
-  after the reset and dropped, and never installed or delivered;
+  after the reset and dropped, and never installed or delivered. A new read request
+  whose tag equals that of such a read is not sent before that read's data has been
+  transferred, so no tag is used twice at the link, however many resets come
+  between. Such a request waits at the head of its bank's requests;
 - the read-tag generation advances by one. This holds however soon ``rst_n`` falls
   after ``apb_presetn`` has risen, or ``apb_presetn`` falls after ``rst_n`` has
   risen, as long as the two are never low at the same time.
@@ -383,22 +386,25 @@ together for at least that long.
 ``clk`` domain: lines, rings, registers and the generation keep their values, and
 traffic goes on.
 
-When ``rst_n`` and ``apb_presetn`` are low at the same time, both domains are reset
-and the generation is cleared to 0 instead of advancing. It is always cleared when
-the two are low together for at least four ``clk`` cycles, as at power-on, and after
-a shorter overlap it is either cleared or advanced by one. A cleared generation can
-equal the tag of a read issued before the reset, so the link must discard every
-read that is outstanding while both resets are low and return no data for it.
+When ``rst_n`` and ``apb_presetn`` are low at the same time, both domains are reset,
+the generation is cleared to 0 instead of advancing, and the engine clears its
+record of the reads issued before. The link must therefore discard every read that
+is outstanding while both resets are low and return no data for it. Once both are
+low, they must stay low together for at least four ``clk`` cycles, as at power-on,
+because the engine can miss a shorter overlap and would then wait for the data of
+reads that the link has discarded.
 
 Both sides of the register handshake between the domains are held in reset while
 either reset is active, so that neither reset alone repeats or invents an access.
 The APB side sees ``apb_presetn`` end within 3 ``apb_pclk`` edges, and sees
 ``rst_n`` end within 4 ``clk`` edges and 3 ``apb_pclk`` edges after it rises.
-Until then an access completes at once with ``apb_pslverr`` = 1 and has no effect,
-and an access that is under way when ``rst_n`` falls completes with
-``apb_pslverr`` = 1 as well. So an access that starts in the first cycle after a
-reset ends completes either with this error or normally, and the same access
-repeated then completes normally.
+Until then an access completes at once with ``apb_pslverr`` = 1 and has no effect.
+An access that is under way when ``rst_n`` falls, that is one whose ``apb_pready``
+rises at a later ``apb_pclk`` edge, completes with ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0 as well. A fall within a setup time before that edge can go
+unseen at it, and the access then completes without the error. So an access that
+starts in the first cycle after a reset ends completes either with this error or
+normally, and the same access repeated then completes normally.
 
 After ``rst_n`` rises, the ready outputs rise within 8 ``clk`` cycles, and a transfer
 offered in the first cycle after the reset ends waits for them.

@@ -18,7 +18,7 @@ partition pins that they serve.
      - reset synchronizers, partition reset registers, handshake holds
    * - ``dre_top_generation``
      - ``u_generation``
-     - read-tag generation
+     - read-tag generation, table of reads at the link
    * - ``dre_top_snoop``
      - ``u_snoop``
      - snoop port, bank decode, response merge, response queue, ``lnk_snp_req_ready``
@@ -27,7 +27,7 @@ partition pins that they serve.
      - read-request queues, round-robin merge, ``lnk_rd_req`` port, ``rdq_credit``
    * - ``dre_top_read_data``
      - ``u_read_data``
-     - read-data port, generation check, read-data crossbar
+     - read-data port, tag check, read-data crossbar
    * - ``dre_top_line_return``
      - ``u_line_return``
      - line-return arbiter and return register, with two ``dre_top_line_half``
@@ -98,7 +98,7 @@ the responses reach the merge register in the order of the snoops.
    * - E
      - read-data port register (data, tag, valid and the ready seen by the link)
    * - E+1
-     - crossbar register: ``fil_valid`` of bank ``tag[4:3]`` if ``tag[7:5]`` is the current generation, shared ``fil_buffer`` and ``fil_data``
+     - crossbar register: ``fil_valid`` of bank ``tag[4:3]`` if the tag is that of a read sent since the last ``rst_n``, shared ``fil_buffer`` and ``fil_data``
    * - E+2
      - the bank's fill input register
 
@@ -185,9 +185,9 @@ for each bank the responses that entered the merge register and have not yet bee
 reported sent. A request entering the queue copies the count of its bank into its own
 wait counter, which each ``response_sent`` of the bank lowers by one. A queue head
 takes part in the round-robin when its counter is zero, or one while
-``response_sent`` of its bank is set. Responses of one bank leave in order, so a
-counter reaches zero exactly when the responses ahead of the request have left.
-Heads of other banks are not held. A bank registers a response one edge after the
+``response_sent`` of its bank is set, and its tag is free (see Read-tag
+generation). Responses of one bank leave in order, so a counter reaches zero exactly
+when the responses ahead of the request have left. Heads of other banks are not held. A bank registers a response one edge after the
 snoop acts and a read request no earlier than one edge after the allocation, and the
 two never act at one edge, so every response that a request must wait for has
 entered the merge register before the request enters its queue.
@@ -245,7 +245,7 @@ register to the read-data path, as shown below.
      - read-data port register
    * - E+1
      - top
-     - generation check, read-data crossbar register
+     - tag check, read-data crossbar register
    * - E+2
      - bank
      - fill input register
@@ -352,6 +352,18 @@ through ``dre_sync``. Because an ``rst_n`` pulse may be shorter than one ``apb_p
 period, the ``clk`` side holds its reset level for the APB side until the APB side
 echoes it back through a further ``dre_sync``.
 
+The ``clk`` side still performs an access for up to three ``clk`` edges after
+``rst_n`` falls, and its acknowledge and its reset level cross to ``apb_pclk``
+through separate synchronizers, so the acknowledge can arrive before the hold. The
+``apb_pslverr`` and ``apb_prdata`` flip-flops therefore also take the ``rst_n`` pin,
+without a synchronizer, at the edge that completes an access. An access completed
+while the pin is low ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, whatever
+the response register holds. The hold starts at most about 33 ns after the fall
+(three ``clk`` edges and three ``apb_pclk`` edges), within the 40 ns for which
+``rst_n`` stays low at the least, so every access under way at the fall completes
+either while the pin is low or in the hold. The pin's path to these flip-flops is
+bounded to one ``clk`` period like its other paths.
+
 .. list-table::
    :header-rows: 1
 
@@ -368,7 +380,7 @@ echoes it back through a further ``dre_sync``.
      - as above
      - held as above, but the hold ends only after the echo has returned, up to about six ``apb_pclk`` periods after ``rst_n`` falls
    * - both together, overlapping for at least four ``clk`` cycles
-     - reset, generation cleared to 0
+     - reset, generation and table of reads at the link cleared
      - held until both have ended
 
 Read-tag generation
@@ -383,10 +395,43 @@ reset as seen through the ``apb_pclk`` synchronizer would not do, because it sta
 active for up to two ``apb_pclk`` periods after ``apb_presetn`` rises, and an
 ``rst_n`` in that time would clear the generation while the link still returns reads
 tagged with the old one. ``apb_presetn`` alone never changes it. Each read request
-carries the generation current when it enters the skid or port register, and read
-data whose ``tag[7:5]`` differs from the current generation is taken and dropped at
-the crossbar register. A stale read would be accepted again only after eight
-``rst_n`` assertions with that read still outstanding.
+carries the generation current when it enters the skid or port register.
+
+The link may hold a read through any number of resets, so after eight of them a
+generation alone would repeat a tag that is still outstanding. ``u_generation``
+therefore also records every read at the link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Bits
+     - Set
+     - Cleared
+   * - outstanding
+     - 192, one per tag (8 generations, 4 banks, 6 buffer codes)
+     - one edge after the request's transfer, from a copy of the port's valid flip-flop and the registered ready
+     - one edge after the data's transfer, and all bits together with the generation
+   * - current
+     - 24, one per bank and buffer
+     - as outstanding
+     - one edge after the transfer of data of the current generation, and by ``top_rst_n``
+
+Six buffer codes cover the largest ``FILL_BUFFERS``. The outstanding table is not
+reset by ``rst_n`` alone. A queue head takes part in the merge only while the
+outstanding bit of its tag in the current generation is 0, so a request whose tag is
+still held by a read from before a reset waits for that read's data. Heads of other
+banks are not held. The bits of the current generation reach the queues through a
+register (``tag_busy``), one edge late. That delays a request by an edge at most,
+because the generation changes only in reset, and a bit that is set later belongs to
+a fill buffer that the bank does not request again before its data has returned.
+
+Read data is passed to a bank only when its generation is the current one and its
+current bit is set. Data of a read from before the last ``rst_n`` is dropped even
+when its generation has come round again, because no new read with its tag is sent
+before it has returned. A request transferred at the edge at which the pin clears
+``lnk_rd_req_valid`` is recorded one edge later, before ``top_rst_n`` clears the
+current bits, so its data is dropped as well.
 
 Clock gates and scan
 ~~~~~~~~~~~~~~~~~~~~
@@ -414,7 +459,7 @@ Wide registers that load only with their data use ``dre_clock_gate``, with
      - ``lnk_rd_req_ready`` or the port register empty
    * - read-data crossbar (``fil_buffer``, ``fil_data``)
      - 515
-     - current-generation read data in the port register
+     - read data in the port register whose tag passes the check
    * - line-return half register, 2 of them
      - 561
      - grant to one of the half's banks

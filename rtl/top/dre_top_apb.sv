@@ -1,6 +1,7 @@
 module dre_top_apb (
   input  logic        apb_pclk,
   input  logic        hold,
+  input  logic        rst_pin_n,
   input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -39,6 +40,9 @@ module dre_top_apb (
   // handshake and completion
   // While held, every access is answered at once with an error and the request
   // toggle stays 0, so that neither reset alone can repeat or invent an access.
+  // The rst_n pin is sampled at completion without a synchronizer, because the
+  // acknowledge can arrive before the synchronized reset holds this side, and the
+  // reset would then undo an access that completed without an error.
   always_ff @(posedge apb_pclk) begin
     if (hold) begin
       request_toggle <= 1'b0;
@@ -54,7 +58,7 @@ module dre_top_apb (
       end
       apb_pready <= complete || (apb_pready && !(apb_psel && apb_penable));
       if (complete) begin
-        apb_pslverr <= response_error;
+        apb_pslverr <= response_error || !rst_pin_n;
       end
     end
   end
@@ -82,7 +86,7 @@ module dre_top_apb (
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (hold) begin
+    if (hold || !rst_pin_n) begin
       apb_prdata <= '0;
     end else begin
       apb_prdata <= response_rdata;

@@ -3,21 +3,22 @@ module dre_top_read_data (
   input  logic         rst_n,
   input  logic         rst_pin_n,
   input  logic         scan_en,
-  input  logic [2:0]   generation,
+  input  logic         data_accepted,
   input  logic         lnk_rd_dat_valid,
   output logic         lnk_rd_dat_ready,
   input  logic [511:0] lnk_rd_dat_data,
   input  logic [7:0]   lnk_rd_dat_tag,
   output logic [3:0]   fil_valid,
   output logic [2:0]   fil_buffer,
-  output logic [511:0] fil_data
+  output logic [511:0] fil_data,
+  output logic         data_returned,
+  output logic [7:0]   data_returned_tag
 );
 
   logic         data_valid_pin;
   logic [511:0] data_line;
   logic [7:0]   data_tag;
   logic         data_ready_seen;
-  logic         data_current;
   logic         crossbar_clk;
 
   // port register
@@ -36,8 +37,9 @@ module dre_top_read_data (
     end
   end
 
-  // generation check, stale data is dropped here
-  assign data_current = data_valid_pin && data_ready_seen && data_tag[7:5] == generation;
+  // transfer seen, checked against the tags at the link
+  assign data_returned = data_valid_pin && data_ready_seen;
+  assign data_returned_tag = data_tag;
 
   // crossbar register
   always_ff @(posedge clk) begin
@@ -45,14 +47,14 @@ module dre_top_read_data (
       fil_valid <= '0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
-        fil_valid[bank] <= data_current && data_tag[4:3] == 2'(bank);
+        fil_valid[bank] <= data_accepted && data_tag[4:3] == 2'(bank);
       end
     end
   end
 
   dre_clock_gate u_crossbar_gate (
     .clk         (clk),
-    .enable      (data_current),
+    .enable      (data_accepted),
     .scan_enable (scan_en),
     .gated_clk   (crossbar_clk)
   );

@@ -4,6 +4,7 @@ module dre_top_read_request (
   input  logic             rst_pin_n,
   input  logic             scan_en,
   input  logic [2:0]       generation,
+  input  logic [3:0][5:0]  tag_busy,
   input  logic [3:0]       rdq_valid,
   input  logic [3:0][41:0] rdq_line,
   input  logic [3:0][2:0]  rdq_buffer,
@@ -13,7 +14,9 @@ module dre_top_read_request (
   input  logic [3:0]       response_sent,
   output logic             lnk_rd_req_valid,
   input  logic             lnk_rd_req_ready,
-  output logic [51:0]      lnk_rd_req_data
+  output logic [51:0]      lnk_rd_req_data,
+  output logic             request_sent,
+  output logic [7:0]       request_sent_tag
 );
 
   logic [3:0][3:0][46:0] queue_entry;
@@ -40,6 +43,7 @@ module dre_top_read_request (
   logic [51:0]           skid_request;
   logic                  port_open;
   logic                  port_clk;
+  logic                  valid_seen;
 
   // responses of each bank that entered the merge and were not yet seen to leave
   always_ff @(posedge clk) begin
@@ -87,7 +91,8 @@ module dre_top_read_request (
 
     assign queue_filled[bank] = queue_count[bank] != 3'd0;
     assign head_wait[bank] = entry_wait[bank][read_pointer[bank]];
-    assign queue_ready[bank] = queue_filled[bank] && (head_wait[bank] == 4'd0 || (head_wait[bank] == 4'd1 && response_sent[bank]));
+    assign queue_ready[bank] = queue_filled[bank] && !(|(tag_busy[bank] & (6'd1 << queue_head[bank][44:42])))
+                               && (head_wait[bank] == 4'd0 || (head_wait[bank] == 4'd1 && response_sent[bank]));
     assign queue_head[bank] = queue_entry[bank][read_pointer[bank]];
   end
 
@@ -182,5 +187,13 @@ module dre_top_read_request (
   always_ff @(posedge port_clk) begin
     lnk_rd_req_data <= skid_full ? skid_request : load_request;
   end
+
+  // transfer seen one edge later, for the table of tags at the link
+  always_ff @(posedge clk) begin
+    valid_seen <= lnk_rd_req_valid;
+    request_sent_tag <= lnk_rd_req_data[49:42];
+  end
+
+  assign request_sent = valid_seen && ready_seen;
 
 endmodule

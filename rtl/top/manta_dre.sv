@@ -44,6 +44,14 @@ module manta_dre (
   logic       apb_handshake_hold;
   logic [2:0] generation;
 
+  // tags at the link
+  logic             request_sent;
+  logic [7:0]       request_sent_tag;
+  logic             data_returned;
+  logic [7:0]       data_returned_tag;
+  logic [3:0][5:0]  tag_busy;
+  logic             data_accepted;
+
   // bank side
   logic [3:0]        snp_valid;
   logic [41:0]       snp_line;
@@ -131,12 +139,21 @@ module manta_dre (
     .apb_handshake_hold (apb_handshake_hold)
   );
 
-  dre_top_generation u_generation (
-    .clk                (clk),
-    .clk_reset_n        (clk_reset_n),
-    .top_rst_n          (top_rst_n),
-    .both_reset_n       (both_reset_n),
-    .generation         (generation)
+  // six buffer codes, the most fill buffers that a bank can have
+  dre_top_generation #(
+    .BUFFERS (6)
+  ) u_generation (
+    .clk           (clk),
+    .clk_reset_n   (clk_reset_n),
+    .top_rst_n     (top_rst_n),
+    .both_reset_n  (both_reset_n),
+    .request_sent  (request_sent),
+    .request_tag   (request_sent_tag),
+    .data_returned (data_returned),
+    .data_tag      (data_returned_tag),
+    .generation    (generation),
+    .tag_busy      (tag_busy),
+    .data_accepted (data_accepted)
   );
 
   // link ports
@@ -172,6 +189,7 @@ module manta_dre (
     .rst_pin_n        (rst_n),
     .scan_en          (scan_en),
     .generation       (generation),
+    .tag_busy         (tag_busy),
     .rdq_valid        (rdq_valid),
     .rdq_line         (rdq_line),
     .rdq_buffer       (rdq_buffer),
@@ -181,24 +199,28 @@ module manta_dre (
     .response_sent    (response_sent),
     .lnk_rd_req_valid (lnk_rd_req_valid),
     .lnk_rd_req_ready (lnk_rd_req_ready),
-    .lnk_rd_req_data  (read_request)
+    .lnk_rd_req_data  (read_request),
+    .request_sent     (request_sent),
+    .request_sent_tag (request_sent_tag)
   );
 
   assign lnk_rd_req_data = {28'd0, read_request};
 
   dre_top_read_data u_read_data (
-    .clk              (clk),
-    .rst_n            (top_rst_n),
-    .rst_pin_n        (rst_n),
-    .scan_en          (scan_en),
-    .generation       (generation),
-    .lnk_rd_dat_valid (lnk_rd_dat_valid),
-    .lnk_rd_dat_ready (lnk_rd_dat_ready),
-    .lnk_rd_dat_data  (lnk_rd_dat_data),
-    .lnk_rd_dat_tag   (lnk_rd_dat_tag),
-    .fil_valid        (fil_valid),
-    .fil_buffer       (fil_buffer),
-    .fil_data         (fil_data)
+    .clk               (clk),
+    .rst_n             (top_rst_n),
+    .rst_pin_n         (rst_n),
+    .scan_en           (scan_en),
+    .data_accepted     (data_accepted),
+    .lnk_rd_dat_valid  (lnk_rd_dat_valid),
+    .lnk_rd_dat_ready  (lnk_rd_dat_ready),
+    .lnk_rd_dat_data   (lnk_rd_dat_data),
+    .lnk_rd_dat_tag    (lnk_rd_dat_tag),
+    .fil_valid         (fil_valid),
+    .fil_buffer        (fil_buffer),
+    .fil_data          (fil_data),
+    .data_returned     (data_returned),
+    .data_returned_tag (data_returned_tag)
   );
 
   // crossbars and routing between partitions
@@ -253,6 +275,7 @@ module manta_dre (
   dre_top_apb u_apb (
     .apb_pclk           (apb_pclk),
     .hold               (apb_handshake_hold),
+    .rst_pin_n          (rst_n),
     .scan_en            (scan_en),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),

@@ -49,8 +49,9 @@ in the slot register takes it, and a slot operation that meets a snoop waits for
 next cycle. The slot is loaded as it empties, in this order of priority:
 
 #. the commit of a fill buffer whose install is ready,
-#. a refetch from the pending flags, or the request at the head of the fetch queue,
-   taking turns when both are ready.
+#. a refetch from the pending flags, or a ring request, taking turns when both are
+   ready. The ring request is the one that waits for a buffer when a buffer is free,
+   and otherwise the request at the head of the fetch queue.
 
 .. list-table:: Tag-port operations (port edge P)
    :header-rows: 1
@@ -125,7 +126,7 @@ and the data port free.
    * - F
      - fill input register, accepted if the named buffer waits for data
    * - F+1
-     - line output register loaded if it is free, buffer data register loaded
+     - line output register loaded if it is free and the buffer is not snooped, buffer data register loaded
    * - F+2
      - half 0 of the install to the data port registers
    * - F+3
@@ -217,7 +218,7 @@ four places, in this order, and the request is then applied as below.
      - FETCH
      - RELEASE
    * - in a visible fill buffer
-     - head request set, and the buffer forwards its line again if it already has
+     - head request set and the request's ring taken, and the buffer forwards its line again if it already has and is not snooped
      - nothing
      - head request cleared
    * - held (``valid``)
@@ -234,8 +235,24 @@ four places, in this order, and the request is then applied as below.
      - nothing
 
 A request that is applied leaves the queue, and ``ftq_credit`` pulses at the next edge.
-A request that misses while no buffer is free stays at the head of the queue and is
-looked up again once a buffer is free.
+A request that needs a buffer while none is free also leaves the queue, with its
+credit, and waits in the waiting register beside it. The waiting request is looked up
+again when a buffer is free, and until then the requests behind it are applied as
+they come. A queue request that needs a buffer while the register is full, or that
+is for the line of the waiting request, is not applied and stays at the head of the
+queue until the waiting request has been applied. Refetches keep allocating buffers
+until the waiting request has waited 63 cycles, counted by a 6-bit saturating counter
+beside the register. They are then held back until the waiting request has allocated
+its buffer, and from then on refetches and waiting requests allocate buffers in turn,
+so neither waits for more than one allocation of the other. A hold from the first
+cycle of a wait would stop refetches whenever ring fetches fill a bank, and the
+pending lines that pile up meanwhile lower the sustained rate.
+
+A READ or REREAD that finds its line held or pending under another ring number (the
+entry's ring field) treats the line as not held. It takes the line's own way as the
+victim, clears ``valid``, ``pending`` and ``head`` of it, and allocates a buffer that
+reserves the way, so that the commit writes the entry with the request's ring. This
+happens only when the memory of a disabled ring is given to another ring.
 
 Victim choice is made with the allocation, from the flags of the set at that edge. The
 first way that is invalid, not pending and not reserved is taken. Otherwise the
@@ -254,8 +271,11 @@ edge leaves the way unprotected.
 Refetch
 ~~~~~~~
 
-At every edge the refetch candidate register takes the first set with a pending way at
-or after the set following the last refetch, and in it the lowest pending way. A refetch reads the way's entry, rebuilds the line as
+At every edge the refetch candidate register takes the first pending line in the order
+of ``{set, way}`` at or after the line following the last refetch, wrapping after set
+31, way 3. The pointer is 7 bits, and the search is split into a compare of the set
+and way against the pointer, a set choice among 32 and a way choice inside each set
+made in parallel with it. A refetch reads the way's entry, rebuilds the line as
 ``{tag, set ^ tag[4:0], bank}`` and allocates a buffer (reason 0) that reserves the same
 way and copies its ``head`` flag as the head request. A pending way is never reserved by
 another buffer, because a snooped buffer clears its reservation only at the commit that
@@ -269,7 +289,9 @@ a refetch that waits for the buffer to be free. A refetch holds its buffer for i
 round trip and install, 62 cycles in the workload against 64 without the early load. A
 bank's share of one descriptor per cycle is one refetch every 16 cycles, which four
 buffers carry with margin only when these two edges are saved. A refetch that finds the
-buffer taken by a ring request keeps its pending flag and is tried again.
+buffer taken by a ring request keeps its pending flag and is tried again. Once a ring
+request has waited 63 cycles for a buffer, a refetch is loaded only on its turn (Ring
+requests).
 
 The bank sends a refetch's read request without regard to the snoop response. The top
 holds it in its read-request queue until every response that the bank sent before it
@@ -313,7 +335,7 @@ stays visible until it is released.
      - no
      - no
    * - free
-     - data forwarded and the buffer committed, or forwarded and without a way
+     - no copy left to forward and the buffer committed, or filled with no copy left to forward and without a way
      - no
      - no
 
@@ -321,9 +343,18 @@ The forward flag is set at allocation for a READ, a REREAD or a refetch of a hea
 line, and again by a READ that finds the buffer, and cleared when the line output
 register takes the buffer's line. A buffer is released only when its flag is clear, so
 a line is forwarded once for every time it was asked for. An unsnooped buffer may
-commit before its line has left, and then waits only for the line output register. A
-snooped buffer commits only after its line has left, so its refetch cannot overtake
-the old copy.
+commit before its line has left, and then waits only for the line output register.
+
+The snoop that marks a buffer also clears its forward flag, a later READ does not set
+it, and the buffer's fill does not go to the line output register. The data of a
+snooped buffer can be older than the write, and a ring enabled after the write would
+take it for new descriptors. The head request stays, and the commit copies it into ``head`` together with
+``pending``, so the refetch forwards a new copy. A snooped buffer without a way has no
+refetch. If it still has a head request one edge after its fill, it returns to the
+requested state with its snooped mark cleared, its forward flag set and reason 0, and
+reads its line again. A snoop applied at that edge leaves the mark set and the
+forward flag clear instead, because the new read can reach the link ahead of that
+snoop's response. Without a head request it is released once filled.
 
 Hazards
 ~~~~~~~
@@ -340,13 +371,19 @@ Hazards
    * - Snoop against a ring read
      - The read returns the copy it finds, which is the copy from before the snoop, and
        the line is refetched after the snoop.
-   * - Snoop of a snooped buffer whose copy has not left
-     - The buffer stays visible and keeps its way until the copy has left, so the
-       answer is ``pending`` and a single refetch follows the old copy.
+   * - Snoop of a snooped buffer
+     - The buffer stays visible and keeps its way until it commits, so the answer is
+       ``pending`` and a single refetch follows.
+   * - READ against a snooped buffer
+     - The head request is set and the copy is not forwarded. The refetch, or for a
+       buffer without a way its own second read, forwards the line.
    * - Snoop of a pending line
      - Answered as a miss. The waiting refetch reads the line after the snoop anyway.
    * - READ against a buffer that has forwarded but not committed
-     - The buffer forwards its line again.
+     - The buffer forwards its line again unless it is snooped.
+   * - Request for the line of the waiting request
+     - It stays at the head of the queue until the waiting request is applied, so the
+       two are applied in the order sent.
    * - READ against a pending line
      - ``head`` is set on the pending way and copied into the refetch's buffer.
    * - RELEASE against a buffer or a pending line

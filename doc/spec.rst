@@ -95,14 +95,17 @@ Flow of a line
    ``valid``, sets ``pending`` and answers ``hit``. A fill-buffer hit marks the
    buffer snooped and answers ``pending``. The response returns through the top's
    merge.
-3. The refetch issue takes the oldest pending line (lowest set and way first, round
-   robin), reads its tag entry to rebuild the address, allocates a fill buffer and
-   sends a read request. A snoop never waits for a fill buffer.
+3. The refetch issue takes the pending lines in round-robin order of set and way
+   (``{set, way}`` ascending), starting at the line after the last one issued, so a
+   pending line waits for at most 255 other refetches of its bank. It reads the tag
+   entry to rebuild the address, allocates a fill buffer and sends a read request. A
+   snoop never waits for a fill buffer.
 4. Read data returns to the fill buffer named by its tag. The bank installs the line
-   Shared (tag, data, check bits, ``valid``) unless the buffer was snooped, and
-   forwards the line to the ring partition in either case. A snooped buffer with a
-   reserved way sets ``pending`` for its line after forwarding, so the line is read
-   again.
+   Shared (tag, data, check bits, ``valid``) and forwards it to the ring partition.
+   The data of a snooped buffer can be older than the write, so it is neither
+   installed nor forwarded. The buffer sets ``pending`` for its line instead, so the
+   line is read again, and its head request passes to the refetch. A snooped buffer
+   without a reserved way reads its line again itself while it has a head request.
 5. The ring partition queues the line, checks it against the ring's head, extracts
    the new slots in order and sends them to the descriptor port through the staging
    queue.
@@ -195,7 +198,7 @@ The ring partition sends fetch requests (``ftq_``) to the bank of their line:
      - Bank action
    * - READ
      - 0
-     - The ring needs the line as its head. If held: set ``head``, read the data array and forward the line with ``held`` = 1. If a fill buffer has it: set the buffer's head request, and forward the line again if the buffer has already forwarded it. If a refetch is pending for it: set ``head`` on that way at once. Otherwise allocate a fill buffer (reason 1) and install as head.
+     - The ring needs the line as its head. If held: set ``head``, read the data array and forward the line with ``held`` = 1. If a fill buffer has it: set the buffer's head request and take the request's ring number, and forward the line again if the buffer has already forwarded it and was not snooped. If a refetch is pending for it: set ``head`` on that way at once. If held or pending under another ring number: read the line again into its way (reason 1) and install it as head. Otherwise allocate a fill buffer (reason 1) and install as head.
    * - FETCH
      - 1
      - Window fetch. If held, in a fill buffer or pending: nothing. Otherwise allocate a fill buffer (reason 2) and install.
@@ -211,10 +214,25 @@ partition whatever its reason, so window lines usually arrive ahead of their hea
 move, which one ring at full rate needs. A fill that finds the register busy is
 forwarded later from its buffer only when a READ or REREAD asked for it or when it is
 a head line. Otherwise it stays in the cache until the READ that the ring partition
-sends at its head move. The bank serves fetch requests in the order sent, from a fetch
-queue of 4 entries, and applies at most one every three edges. A request is looked up
+sends at its head move. The bank serves fetch requests from a fetch queue of 4
+entries, in the order sent for each line, and applies at most one every three edges. A request is looked up
 whether or not a fill buffer is free, and only one that needs a fill buffer waits for
-one. The ring partition holds one credit per queue entry of each bank.
+one. It leaves the queue and waits beside it, and the requests behind it are served
+meanwhile. Only one request waits there at a time, so a later request that also needs
+a fill buffer, or one of the waiting request's line, stays at the head of the queue
+until the waiting request is applied. Refetches keep taking free fill buffers during
+the first 63 cycles of a wait. After that the waiting request takes the next free fill
+buffer ahead of any refetch, and from then on waiting requests and refetches take
+fill buffers in turn. The ring partition holds one credit per queue entry of each
+bank.
+
+A line is forwarded with the ring number of the request that its copy answers. A ring
+read carries the ring of its READ or REREAD, and a fill buffer's copy the ring of the
+last READ or REREAD that found the buffer, or else of the request that allocated it.
+A refetch takes the ring number from the tag entry, which the commit writes from the
+buffer. A READ or REREAD that finds its line held or pending under another ring
+number therefore reads the line again into its way, so that the entry takes the new
+ring number.
 
 A snooped line whose refetch finds no free fill buffer stays pending and is tried
 again. A request that takes the last free buffer ahead of a pending refetch in the
@@ -359,9 +377,11 @@ The top keeps a queue of 4 read requests per bank, returns a credit to the bank 
 each request it sends on, and sends the queues round-robin on ``lnk_rd_req``. It adds
 the tag ``{generation, bank, buffer}``. A request leaves its queue only after every
 response that its bank sent before it has left on ``lnk_snp_rsp``, so that a refetch
-never overtakes the response to its snoop. On read data it drops a transfer whose
-generation is not the current one, and otherwise passes it on the read-data
-crossbar to bank ``tag[4:3]``, buffer ``tag[2:0]``.
+never overtakes the response to its snoop, and only while no read with its tag is
+outstanding at the link, from before a reset included. On read data it drops a
+transfer whose generation is not the current one or whose request was sent before the
+last ``rst_n``, and otherwise passes it on the read-data crossbar to bank
+``tag[4:3]``, buffer ``tag[2:0]``.
 
 Ring partition
 --------------

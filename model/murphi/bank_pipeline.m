@@ -77,6 +77,11 @@ var
   fetch_queue: array [fetch_index_t] of fetch_entry_t;
   ring_request_busy: boolean;
   refetch_turn: boolean;
+  waiting: fetch_entry_t;
+  waiting_long: boolean;
+  waiting_in_slot: boolean;
+  fetch_held: boolean;
+  buffer_turn: boolean;
 
   memory: array [line_t] of boolean;
   snoop_waiting: array [line_t] of boolean;
@@ -245,16 +250,45 @@ begin
   clear_fetch(FETCH_DEPTH-1);
 end;
 
-procedure apply_ring_request(kind: kind_t; line: line_t);
+procedure clear_waiting();
+begin
+  waiting.full := false;
+  waiting_long := false;
+  undefine waiting.kind;
+  undefine waiting.line;
+end;
+
+-- a request that finds no buffer waits beside the queue, and the queue head waits
+-- only while that request waits and the head needs a buffer or has its line
+procedure apply_ring_request(kind: kind_t; line: line_t; from_waiting: boolean);
 var b: 0..BUFFERS;
 var w: 0..WAYS;
+var needs_buffer: boolean;
 begin
   b := buffer_of(line);
   w := way_of(line);
+  needs_buffer := b = BUFFERS & w = WAYS & kind != RELEASE;
+  if !from_waiting & waiting.full then
+    if needs_buffer | waiting.line = line then
+      fetch_held := true;
+      return;
+    end;
+  end;
+  if needs_buffer & free_buffer() = BUFFERS then
+    if !from_waiting then
+      waiting.full := true;
+      waiting.kind := kind;
+      waiting.line := line;
+      pop_fetch();
+    end;
+    return;
+  end;
   if b != BUFFERS then
     if kind = READ | kind = REREAD then
       buffers[b].head_request := true;
-      buffers[b].forward := true;
+      if !buffers[b].snooped then
+        buffers[b].forward := true;
+      end;
     elsif kind = RELEASE then
       buffers[b].head_request := false;
     end;
@@ -275,12 +309,17 @@ begin
     end;
   elsif kind != RELEASE then
     b := free_buffer();
-    if b = BUFFERS then
-      return;
-    end;
     allocate(b, line, kind != FETCH);
+    if from_waiting then
+      buffer_turn := true;
+    end;
   end;
-  pop_fetch();
+  if from_waiting then
+    clear_waiting();
+    fetch_held := false;
+  else
+    pop_fetch();
+  end;
 end;
 
 procedure apply_snoop(line: line_t);
@@ -294,6 +333,7 @@ begin
     tags[w].pending := true;
   elsif b != BUFFERS then
     buffers[b].snooped := true;
+    buffers[b].forward := false;
   end;
 end;
 
@@ -314,6 +354,7 @@ begin
   buffers[b].installed := false;
   tags[w].pending := false;
   tags[w].head := false;
+  buffer_turn := false;
 end;
 
 procedure apply_commit(b: buffer_t);
@@ -351,19 +392,28 @@ begin
   return WAYS;
 end;
 
-function ring_request_ready(): boolean;
+function waiting_ready(): boolean;
 begin
-  return fetch_queue[0].full & !ring_request_busy
-    & !((fetch_queue[0].kind = READ | fetch_queue[0].kind = REREAD)
-        & (ring_read.registered | ring_read.active))
-    & (fetch_queue[0].kind = RELEASE | free_buffer() != BUFFERS
-       | buffer_of(fetch_queue[0].line) != BUFFERS | way_of(fetch_queue[0].line) != WAYS);
+  return waiting.full & !ring_request_busy & free_buffer() != BUFFERS
+    & !((waiting.kind = READ | waiting.kind = REREAD)
+        & (ring_read.registered | ring_read.active));
 end;
 
+function ring_request_ready(): boolean;
+begin
+  return waiting_ready()
+    | (fetch_queue[0].full & !ring_request_busy & !fetch_held
+       & !((fetch_queue[0].kind = READ | fetch_queue[0].kind = REREAD)
+           & (ring_read.registered | ring_read.active)));
+end;
+
+-- a request that has waited long takes the next buffer, then refetches and waiting
+-- requests alternate
 function refetch_ready(): boolean;
 begin
   return refetch_candidate() != WAYS & free_buffer() != BUFFERS
-    & slot.operation != REFETCH & port.operation != REFETCH;
+    & slot.operation != REFETCH & port.operation != REFETCH
+    & !(waiting.full & waiting_long & !buffer_turn);
 end;
 
 procedure push_fetch(kind: kind_t; line: line_t);
@@ -431,6 +481,10 @@ begin
   end;
   ring_request_busy := false;
   refetch_turn := false;
+  clear_waiting();
+  waiting_in_slot := false;
+  fetch_held := false;
+  buffer_turn := false;
 
   for l: line_t do
     memory[l] := false;
@@ -505,18 +559,22 @@ begin
   end;
 end;
 
--- one rising edge of clk, with the inputs of that edge as parameters
+-- one rising edge of clk, with the inputs of that edge as parameters; the age of a
+-- waiting request (63 cycles in the RTL) may run out at any edge
 ruleset snoop_line: 0..RING_LINES do
 ruleset data_buffer: 0..BUFFERS do
+ruleset aged: boolean do
   rule "clock"
     (snoop_line = RING_LINES | snoop_waiting[snoop_line])
     & (data_buffer = BUFFERS | reads[data_buffer].busy)
+    & (!aged | (waiting.full & !waiting_long))
   ==>
   var next_line_out: line_register_t;
   var b: 0..BUFFERS;
   var w: 0..WAYS;
   var line_wanted: boolean;
   var line_taken: boolean;
+  var marked: 0..BUFFERS;
   begin
     -- the top takes a waiting line, and the register is free from the next edge
     line_taken := line_out.full;
@@ -565,11 +623,19 @@ ruleset data_buffer: 0..BUFFERS do
     end;
 
     -- tag port: apply the operation looked up at the last edge
+    marked := BUFFERS;
+    if port.operation = SNOOP then
+      w := way_of(port.line);
+      if !(w != WAYS & tags[w].valid) then
+        marked := buffer_of(port.line);
+      end;
+    end;
     switch port.operation
     case SNOOP:
       apply_snoop(port.line);
     case RING_REQUEST:
-      apply_ring_request(port.kind, port.line);
+      apply_ring_request(port.kind, port.line, waiting_in_slot);
+      waiting_in_slot := false;
       ring_request_busy := false;
     case REFETCH:
       apply_refetch(port.way);
@@ -603,11 +669,19 @@ ruleset data_buffer: 0..BUFFERS do
         refetch_turn := false;
         slot.operation := REFETCH;
         slot.way := refetch_candidate();
+      elsif waiting_ready() then
+        refetch_turn := true;
+        slot.operation := RING_REQUEST;
+        slot.kind := waiting.kind;
+        slot.line := waiting.line;
+        waiting_in_slot := true;
+        ring_request_busy := true;
       elsif ring_request_ready() then
         refetch_turn := true;
         slot.operation := RING_REQUEST;
         slot.kind := fetch_queue[0].kind;
         slot.line := fetch_queue[0].line;
+        waiting_in_slot := false;
         ring_request_busy := true;
       end;
     end;
@@ -618,7 +692,7 @@ ruleset data_buffer: 0..BUFFERS do
       b := fill_input.buffer;
       buffers[b].state := FILLED;
       buffers[b].data := fill_input.data;
-      if !line_taken & !next_line_out.full & !ring_read.active then
+      if !line_taken & !next_line_out.full & !ring_read.active & !buffers[b].snooped then
         take_line(next_line_out, buffers[b].line, buffers[b].has_way, fill_input.data);
         buffers[b].forward := false;
       else
@@ -643,10 +717,18 @@ ruleset data_buffer: 0..BUFFERS do
       end;
     end;
 
-    -- buffers done with both forward and commit
+    -- buffers done with both forward and commit; a snooped buffer without a way
+    -- that a ring still asks for reads its line again, marked again by a snoop of
+    -- this edge
     for c: buffer_t do
       if buffers[c].state = COMMITTED & !buffers[c].forward then
         clear_buffer(c);
+      elsif buffers[c].state = FILLED & !buffers[c].has_way & buffers[c].snooped
+            & buffers[c].head_request then
+        buffers[c].state := REQUESTED;
+        buffers[c].snooped := (marked = c);
+        buffers[c].forward := (marked != c);
+        undefine buffers[c].data;
       elsif buffers[c].state = FILLED & !buffers[c].has_way & !buffers[c].forward then
         clear_buffer(c);
       end;
@@ -690,8 +772,11 @@ ruleset data_buffer: 0..BUFFERS do
       reads[data_buffer].busy := false;
       undefine reads[data_buffer].data;
     end;
+    if aged & waiting.full then
+      waiting_long := true;
+    end;
   end;
-end; end;
+end; end; end;
 
 -- producer
 

@@ -69,6 +69,7 @@ module dre_bank #(
   logic [4:0]                      refetch_set;
   logic [1:0]                      refetch_way;
   logic                            refetch_issued;
+  logic [1:0]                      refetch_issued_way;
 
   logic [41:0]                     lookup_line;
   logic [4:0]                      lookup_set;
@@ -105,7 +106,7 @@ module dre_bank #(
   logic [2:0]                      written_buffer;
   logic                            forwarded;
   logic [2:0]                      forwarded_buffer;
-  logic                            fill_accept;
+  logic                            fill_forward;
   logic                            request_found;
   logic [2:0]                      request_buffer;
   logic                            install_found;
@@ -214,6 +215,7 @@ module dre_bank #(
     .pending         (pending),
     .issued          (refetch_issued),
     .issued_set      (lookup_set),
+    .issued_way      (refetch_issued_way),
     .candidate_valid (refetch_valid),
     .candidate_set   (refetch_set),
     .candidate_way   (refetch_way)
@@ -236,6 +238,7 @@ module dre_bank #(
     .refetch_set             (refetch_set),
     .refetch_way             (refetch_way),
     .refetch_issued          (refetch_issued),
+    .refetch_issued_way      (refetch_issued_way),
     .bank                    (bank),
     .lookup_line             (lookup_line),
     .lookup_set              (lookup_set),
@@ -330,6 +333,7 @@ module dre_bank #(
     .head_on          (buffer_head_on),
     .head_off         (buffer_head_off),
     .forward_on       (buffer_forward_on),
+    .head_ring        (allocate_ring),
     .commit           (commit),
     .commit_buffer    (commit_buffer),
     .sent             (sent),
@@ -341,7 +345,7 @@ module dre_bank #(
     .fill_valid       (fil_valid_q),
     .fill_buffer      (fil_buffer_q),
     .fill_data        (fil_data_q),
-    .fill_accept      (fill_accept),
+    .fill_forward     (fill_forward),
     .request_found    (request_found),
     .request_buffer   (request_buffer),
     .install_found    (install_found),
@@ -427,7 +431,7 @@ module dre_bank #(
     .reset            (reset),
     .scan_en          (scan_en),
     .ack              (lin_ack_q),
-    .fill_accept      (fill_accept),
+    .fill_forward     (fill_forward),
     .fill_buffer      (fil_buffer_q),
     .fill_data        (fil_data_q),
     .forward_found    (forward_found),

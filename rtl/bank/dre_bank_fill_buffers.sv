@@ -25,6 +25,7 @@ module dre_bank_fill_buffers #(
   input  logic [FILL_BUFFERS-1:0]         head_on,
   input  logic [FILL_BUFFERS-1:0]         head_off,
   input  logic [FILL_BUFFERS-1:0]         forward_on,
+  input  logic [5:0]                      head_ring,
   input  logic                            commit,
   input  logic [2:0]                      commit_buffer,
   input  logic                            sent,
@@ -37,7 +38,7 @@ module dre_bank_fill_buffers #(
   input  logic                            fill_valid,
   input  logic [2:0]                      fill_buffer,
   input  logic [511:0]                    fill_data,
-  output logic                            fill_accept,
+  output logic                            fill_forward,
 
   output logic                            request_found,
   output logic [2:0]                      request_buffer,
@@ -73,12 +74,16 @@ module dre_bank_fill_buffers #(
   logic [FILL_BUFFERS-1:0] filled_next;
   logic [FILL_BUFFERS-1:0] committed_next;
   logic [FILL_BUFFERS-1:0] release_buffer;
+  logic [FILL_BUFFERS-1:0] snooped_next;
+  logic [FILL_BUFFERS-1:0] head_next;
+  logic [FILL_BUFFERS-1:0] read_again;
   logic [FILL_BUFFERS-1:0] request_ready;
   logic [FILL_BUFFERS-1:0] install_ready;
   logic [FILL_BUFFERS-1:0] commit_ready;
   logic [FILL_BUFFERS-1:0] forward_ready;
   logic [2:0]              free_buffer;
   logic [FILL_BUFFERS-1:0] fill_target;
+  logic                    fill_accept;
 
   // a buffer stops answering lookups once its line is in the tag array, and one without a way answers until it is released
   assign visible = busy & (~buffer_has_way | ~committed);
@@ -96,6 +101,9 @@ module dre_bank_fill_buffers #(
   // data for a buffer that is not waiting for it is dropped
   assign fill_target = FILL_BUFFERS'(1) << fill_buffer;
   assign fill_accept = fill_valid && (|(fill_target & busy & request_sent & ~filled));
+
+  // a snooped buffer's copy may be older than the write, so it never goes to the ring partition
+  assign fill_forward = fill_accept && !(|(fill_target & buffer_snooped));
 
   // candidates
   assign request_ready = busy & ~request_sent;
@@ -139,10 +147,16 @@ module dre_bank_fill_buffers #(
     for (int index = 0; index < FILL_BUFFERS; index++) begin
       allocate_select[index] = allocate && (free_buffer == 3'(index));
       fill_select[index] = fill_accept && fill_target[index];
-      forward_next[index] = forward_on[index] || (buffer_forward[index] && !(forwarded && (forwarded_buffer == 3'(index))));
+      snooped_next[index] = buffer_snooped[index] || mark_snooped[index];
+      head_next[index] = (buffer_head[index] || head_on[index]) && !head_off[index];
+      forward_next[index] = !snooped_next[index] && (forward_on[index] || (buffer_forward[index] && !(forwarded && (forwarded_buffer == 3'(index)))));
       filled_next[index] = filled[index] || fill_select[index];
       committed_next[index] = committed[index] || (commit && (commit_buffer == 3'(index)));
-      release_buffer[index] = busy[index] && filled_next[index] && (!buffer_has_way[index] || committed_next[index]) && !forward_next[index];
+      // A snooped buffer without a way has no refetch to follow it, so while it has a
+      // head request it reads its line again itself once the old data is in.
+      read_again[index] = busy[index] && filled[index] && buffer_snooped[index] && !buffer_has_way[index] && buffer_head[index];
+      release_buffer[index] = busy[index] && filled_next[index] && (!buffer_has_way[index] || committed_next[index]) && !forward_next[index]
+        && !(snooped_next[index] && !buffer_has_way[index] && head_next[index]);
     end
   end
 
@@ -170,6 +184,17 @@ module dre_bank_fill_buffers #(
         buffer_ring[index] <= allocate_ring;
         buffer_parity[index] <= allocate_parity;
         buffer_reason[index] <= allocate_reason;
+      end else if (read_again[index]) begin
+        request_sent[index] <= 1'b0;
+        filled[index] <= 1'b0;
+        // a snoop at this edge may reach the link after the new read, so it marks the copy again
+        buffer_snooped[index] <= mark_snooped[index];
+        buffer_forward[index] <= !mark_snooped[index];
+        buffer_head[index] <= head_next[index];
+        buffer_reason[index] <= 2'd0;
+        if (head_on[index]) begin
+          buffer_ring[index] <= head_ring;
+        end
       end else begin
         if (release_buffer[index]) begin
           busy[index] <= 1'b0;
@@ -180,13 +205,14 @@ module dre_bank_fill_buffers #(
         if (written && (written_buffer == 3'(index))) begin
           data_written[index] <= 1'b1;
         end
-        if (mark_snooped[index]) begin
-          buffer_snooped[index] <= 1'b1;
-        end
         filled[index] <= filled_next[index];
         committed[index] <= committed_next[index];
+        buffer_snooped[index] <= snooped_next[index];
         buffer_forward[index] <= forward_next[index];
-        buffer_head[index] <= (buffer_head[index] || head_on[index]) && !head_off[index];
+        buffer_head[index] <= head_next[index];
+        if (head_on[index]) begin
+          buffer_ring[index] <= head_ring;
+        end
       end
     end
 

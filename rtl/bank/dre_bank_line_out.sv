@@ -6,7 +6,7 @@ module dre_bank_line_out #(
   input  logic                            scan_en,
   input  logic                            ack,
 
-  input  logic                            fill_accept,
+  input  logic                            fill_forward,
   input  logic [2:0]                      fill_buffer,
   input  logic [511:0]                    fill_data,
 
@@ -49,9 +49,9 @@ module dre_bank_line_out #(
 
   // the register is free from the edge after the input register took lin_ack
   assign free = (!lin_valid || ack) && !claimed;
-  assign direct = free && fill_accept;
-  assign buffered = free && !fill_accept && forward_found;
-  assign read_grant = free && !fill_accept && !forward_found && read_request;
+  assign direct = free && fill_forward;
+  assign buffered = free && !fill_forward && forward_found;
+  assign read_grant = free && !fill_forward && !forward_found && read_request;
 
   assign forwarded = direct || buffered;
   assign forwarded_buffer = direct ? fill_buffer : forward_buffer;

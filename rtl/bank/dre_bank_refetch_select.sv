@@ -4,28 +4,49 @@ module dre_bank_refetch_select (
   input  logic [127:0] pending,
   input  logic         issued,
   input  logic [4:0]   issued_set,
+  input  logic [1:0]   issued_way,
   output logic         candidate_valid,
   output logic [4:0]   candidate_set,
   output logic [1:0]   candidate_way
 );
 
-  logic [4:0]  pointer;
-  logic [31:0] set_pending;
-  logic [31:0] set_ahead;
-  logic [31:0] set_choice;
-  logic [4:0]  set_next;
-  logic [3:0]  way_pending;
-  logic [1:0]  way_next;
+  logic [4:0]   pointer_set;
+  logic [1:0]   pointer_way;
+  logic [3:0]   way_from;
+  logic [127:0] ahead;
+  logic         ahead_found;
+  logic [127:0] choice;
+  logic [31:0]  set_choice;
+  logic [31:0][1:0] set_first_way;
+  logic [4:0]   set_next;
+
+  // round robin over set and way pairs, starting at the pair after the last one issued
+  assign way_from = 4'b1111 << pointer_way;
 
   always_comb begin
     for (int set = 0; set < 32; set++) begin
-      set_pending[set] = |pending[4 * set +: 4];
+      for (int way = 0; way < 4; way++) begin
+        ahead[4 * set + way] = pending[4 * set + way]
+          && ((5'(set) > pointer_set) || ((5'(set) == pointer_set) && way_from[way]));
+      end
     end
   end
 
-  // round robin over sets, starting at the set after the last one issued
-  assign set_ahead = set_pending & ({32{1'b1}} << pointer);
-  assign set_choice = (|set_ahead) ? set_ahead : set_pending;
+  assign ahead_found = |ahead;
+  assign choice = ahead_found ? ahead : pending;
+
+  // lowest way of every set, in parallel with the set choice
+  always_comb begin
+    for (int set = 0; set < 32; set++) begin
+      set_choice[set] = |choice[4 * set +: 4];
+      set_first_way[set] = 2'd0;
+      for (int way = 3; way >= 0; way--) begin
+        if (choice[4 * set + way]) begin
+          set_first_way[set] = 2'(way);
+        end
+      end
+    end
+  end
 
   always_comb begin
     set_next = 5'd0;
@@ -36,33 +57,22 @@ module dre_bank_refetch_select (
     end
   end
 
-  // lowest way of that set
-  assign way_pending = pending[{set_next, 2'b00} +: 4];
-
-  always_comb begin
-    way_next = 2'd0;
-    for (int way = 3; way >= 0; way--) begin
-      if (way_pending[way]) begin
-        way_next = 2'(way);
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      pointer <= 5'd0;
+      pointer_set <= 5'd0;
+      pointer_way <= 2'd0;
       candidate_valid <= 1'b0;
     end else begin
       if (issued) begin
-        pointer <= issued_set + 5'd1;
+        {pointer_set, pointer_way} <= {issued_set, issued_way} + 7'd1;
       end
-      candidate_valid <= |set_pending;
+      candidate_valid <= |pending;
     end
   end
 
   always_ff @(posedge clk) begin
     candidate_set <= set_next;
-    candidate_way <= way_next;
+    candidate_way <= set_first_way[set_next];
   end
 
 endmodule

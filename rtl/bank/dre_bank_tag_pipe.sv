@@ -18,6 +18,7 @@ module dre_bank_tag_pipe #(
   input  logic [4:0]                     refetch_set,
   input  logic [1:0]                     refetch_way,
   output logic                           refetch_issued,
+  output logic [1:0]                     refetch_issued_way,
   input  logic [1:0]                     bank,
 
   output logic [41:0]                    lookup_line,
@@ -110,6 +111,7 @@ module dre_bank_tag_pipe #(
   logic [5:0]                slot_ring;
   logic [1:0]                slot_kind;
   logic [2:0]                slot_buffer;
+  logic                      slot_waiting;
 
   logic                      lookup_valid;
   logic [1:0]                lookup_op;
@@ -119,6 +121,17 @@ module dre_bank_tag_pipe #(
   logic [1:0]                lookup_kind;
   logic [7:0]                lookup_id;
   logic [2:0]                lookup_buffer;
+  logic                      lookup_waiting;
+
+  logic                      waiting_valid;
+  logic [1:0]                waiting_kind;
+  logic [5:0]                waiting_ring;
+  logic [41:0]               waiting_line;
+  logic [2:0]                waiting_parity;
+  logic                      fetch_held;
+  logic                      refetch_turn;
+  logic [5:0]                waiting_age;
+  logic                      waiting_long;
 
   logic                      response_valid;
   logic [7:0]                response_id;
@@ -141,8 +154,13 @@ module dre_bank_tag_pipe #(
   logic                      load_commit;
   logic                      load_refetch;
   logic                      load_ring;
-  logic                      ring_wait_buffer;
-  logic                      ring_missed;
+  logic                      waiting_ready;
+  logic                      load_waiting;
+  logic                      refetch_allowed;
+  logic                      park;
+  logic                      unpark;
+  logic                      fetch_hold;
+  logic                      applied;
   logic [34:0]               commit_tag;
   logic [FILL_BUFFERS-1:0]   lookup_select;
   logic                      lookup_snooped;
@@ -160,6 +178,13 @@ module dre_bank_tag_pipe #(
   logic [3:0]                hit_valid;
   logic [3:0]                hit_pending;
   logic [1:0]                hit_way;
+  logic [3:0]                ring_match;
+  logic [3:0]                hit_other_ring;
+  logic [1:0]                other_ring_way;
+  logic                      rehome;
+  logic                      found_nowhere;
+  logic                      needs_buffer;
+  logic                      waiting_line_hit;
   logic [3:0]                lookup_way_mask;
   logic                      buffer_hit;
   logic                      is_read;
@@ -199,13 +224,21 @@ module dre_bank_tag_pipe #(
   // free one edge after the release. If the buffer is taken first, the refetch retries.
   assign commit_frees = (slot_valid && (slot_op == OP_COMMIT) && !slot_forward) || (lookup_valid && (lookup_op == OP_COMMIT) && !lookup_forward);
   assign refetch_ready = refetch_valid && (buffer_free_found || commit_frees) && !refetch_busy;
-  // a request is looked up at once, and one that missed for want of a buffer waits for a free buffer before it tries again
-  assign ring_ready = fetch_valid && !ring_busy && !(ring_wait_buffer && !buffer_free_found) && !((fetch_kind == KIND_READ || fetch_kind == KIND_REREAD) && read_busy);
+  // A request that has waited 63 cycles for a buffer gets the next one before any
+  // refetch, and from then on refetches and waiting requests take buffers in turn.
+  // Refetches are not held back sooner, because pending lines would pile up while
+  // ring fetches wait in a filling bank.
+  assign waiting_long = waiting_valid && (&waiting_age);
+  assign refetch_allowed = refetch_ready && !(waiting_long && !refetch_turn);
+  assign waiting_ready = waiting_valid && !ring_busy && buffer_free_found && !((waiting_kind == KIND_READ || waiting_kind == KIND_REREAD) && read_busy);
+  // requests that need no buffer pass the one that waits for a buffer
+  assign ring_ready = waiting_ready || (fetch_valid && !ring_busy && !fetch_held && !((fetch_kind == KIND_READ || fetch_kind == KIND_REREAD) && read_busy));
 
   assign slot_open = !slot_valid || slot_fire;
   assign load_commit = slot_open && commit_ready;
-  assign load_refetch = slot_open && !commit_ready && refetch_ready && (prefer_refetch || !ring_ready);
-  assign load_ring = slot_open && !commit_ready && ring_ready && !load_refetch;
+  assign load_refetch = slot_open && !commit_ready && refetch_allowed && (prefer_refetch || !ring_ready);
+  assign load_waiting = slot_open && !commit_ready && !load_refetch && waiting_ready;
+  assign load_ring = slot_open && !commit_ready && !load_refetch && ring_ready;
 
   assign commit_tag = buffer_tag[buffer_commit_candidate];
 
@@ -213,7 +246,10 @@ module dre_bank_tag_pipe #(
     if (reset) begin
       slot_valid <= 1'b0;
       prefer_refetch <= 1'b0;
-      ring_wait_buffer <= 1'b0;
+      waiting_valid <= 1'b0;
+      fetch_held <= 1'b0;
+      refetch_turn <= 1'b0;
+      waiting_age <= 6'd0;
     end else begin
       if (load_commit || load_refetch || load_ring) begin
         slot_valid <= 1'b1;
@@ -227,11 +263,40 @@ module dre_bank_tag_pipe #(
         prefer_refetch <= 1'b1;
       end
 
-      if (fetch_pop) begin
-        ring_wait_buffer <= 1'b0;
-      end else if (ring_missed) begin
-        ring_wait_buffer <= 1'b1;
+      if (park) begin
+        waiting_valid <= 1'b1;
+      end else if (unpark) begin
+        waiting_valid <= 1'b0;
       end
+
+      if (!waiting_valid) begin
+        waiting_age <= 6'd0;
+      end else if (!(&waiting_age)) begin
+        waiting_age <= waiting_age + 6'd1;
+      end
+
+      // the queue head waits only while the request beside it waits
+      if (fetch_hold) begin
+        fetch_held <= 1'b1;
+      end else if (unpark) begin
+        fetch_held <= 1'b0;
+      end
+
+      if (allocate && (lookup_op == OP_REFETCH)) begin
+        refetch_turn <= 1'b0;
+      end else if (allocate && lookup_waiting) begin
+        refetch_turn <= 1'b1;
+      end
+    end
+  end
+
+  // an empty waiting register follows the lookup stage, so only waiting_valid waits for the park decision
+  always_ff @(posedge clk) begin
+    if (!waiting_valid) begin
+      waiting_kind <= lookup_kind;
+      waiting_ring <= lookup_ring;
+      waiting_line <= lookup_line;
+      waiting_parity <= lookup_parity;
     end
   end
 
@@ -250,6 +315,16 @@ module dre_bank_tag_pipe #(
       slot_way <= refetch_way;
       slot_ways <= 4'b0001 << refetch_way;
       slot_write <= 1'b0;
+    end else if (load_waiting) begin
+      slot_op <= OP_RING;
+      slot_set <= set_of(waiting_line[11:2]);
+      slot_ways <= 4'b1111;
+      slot_write <= 1'b0;
+      slot_line <= waiting_line;
+      slot_parity <= waiting_parity;
+      slot_ring <= waiting_ring;
+      slot_kind <= waiting_kind;
+      slot_waiting <= 1'b1;
     end else if (load_ring) begin
       slot_op <= OP_RING;
       slot_set <= set_of(fetch_line[11:2]);
@@ -259,6 +334,7 @@ module dre_bank_tag_pipe #(
       slot_parity <= parity_of(fetch_line[41:7]);
       slot_ring <= fetch_ring;
       slot_kind <= fetch_kind;
+      slot_waiting <= 1'b0;
     end
   end
 
@@ -289,6 +365,7 @@ module dre_bank_tag_pipe #(
       lookup_ring <= slot_ring;
       lookup_kind <= slot_kind;
       lookup_buffer <= slot_buffer;
+      lookup_waiting <= slot_waiting;
     end
   end
 
@@ -296,6 +373,7 @@ module dre_bank_tag_pipe #(
   for (genvar way = 0; way < 4; way++) begin : g_compare
     assign tag_match[way] = (tag_read[way][34:0] == lookup_line[41:7]) && (tag_read[way][36:35] == STATE_SHARED) && (tag_read[way][45:43] == lookup_parity);
     assign parity_fail[way] = (tag_read[way][45:43] != parity_of(tag_read[way][34:0]));
+    assign ring_match[way] = (tag_read[way][42:37] == lookup_ring);
   end
 
   assign corrupt = parity_fail & way_valid;
@@ -304,6 +382,7 @@ module dre_bank_tag_pipe #(
   assign buffer_hit = |buffer_match;
   assign is_read = (lookup_kind == KIND_READ) || (lookup_kind == KIND_REREAD);
   assign lookup_way_mask = 4'b0001 << lookup_way;
+  assign refetch_issued_way = lookup_way;
   assign read_load_ring = lookup_ring;
   assign lookup_select = FILL_BUFFERS'(1) << lookup_buffer;
   assign lookup_snooped = |(buffer_snooped & lookup_select);
@@ -319,6 +398,24 @@ module dre_bank_tag_pipe #(
       end
     end
   end
+
+  // A READ or REREAD of a line held or pending for another ring reads the line again
+  // into its own way, so that every later copy of it carries the ring that asked for it.
+  assign hit_other_ring = (hit_valid | hit_pending) & ~ring_match;
+
+  always_comb begin
+    other_ring_way = 2'd0;
+    for (int way = 3; way >= 0; way--) begin
+      if (hit_other_ring[way]) begin
+        other_ring_way = 2'(way);
+      end
+    end
+  end
+
+  assign rehome = is_read && !buffer_hit && (|hit_other_ring);
+  assign found_nowhere = !buffer_hit && !(|hit_valid) && !(|hit_pending);
+  assign needs_buffer = rehome || (found_nowhere && (lookup_kind != KIND_RELEASE));
+  assign waiting_line_hit = waiting_valid && (lookup_line == waiting_line);
 
   // refetch rebuilds the line from its tag entry
   assign entry = tag_read[lookup_way];
@@ -365,8 +462,9 @@ module dre_bank_tag_pipe #(
     commit_buffer = lookup_buffer;
     read_load = 1'b0;
     read_load_way = hit_way;
-    fetch_pop = 1'b0;
-    ring_missed = 1'b0;
+    applied = 1'b0;
+    park = 1'b0;
+    fetch_hold = 1'b0;
     refetch_issued = 1'b0;
 
     if (lookup_valid) begin
@@ -383,8 +481,10 @@ module dre_bank_tag_pipe #(
         OP_RING: begin
           valid_off = corrupt;
           head_off = corrupt;
-          if (buffer_hit) begin
-            fetch_pop = 1'b1;
+          if (!lookup_waiting && waiting_line_hit) begin
+            fetch_hold = 1'b1;
+          end else if (buffer_hit) begin
+            applied = 1'b1;
             if (is_read) begin
               buffer_head_on = buffer_match;
               buffer_forward_on = buffer_match;
@@ -392,21 +492,36 @@ module dre_bank_tag_pipe #(
             if (lookup_kind == KIND_RELEASE) begin
               buffer_head_off = buffer_match;
             end
+          end else if (needs_buffer && !lookup_waiting && waiting_valid) begin
+            fetch_hold = 1'b1;
+          end else if (needs_buffer && !buffer_free_found) begin
+            park = !lookup_waiting;
+          end else if (rehome) begin
+            applied = 1'b1;
+            allocate = 1'b1;
+            if (lookup_kind == KIND_REREAD) begin
+              allocate_reason = REASON_REREAD;
+            end
+            allocate_has_way = 1'b1;
+            allocate_way = other_ring_way;
+            valid_off = corrupt | (4'b0001 << other_ring_way);
+            pending_off = 4'b0001 << other_ring_way;
+            head_off = corrupt | (4'b0001 << other_ring_way);
           end else if (|hit_valid) begin
             if (is_read) begin
               if (!read_busy) begin
-                fetch_pop = 1'b1;
+                applied = 1'b1;
                 head_on = hit_valid;
                 read_load = 1'b1;
               end
             end else begin
-              fetch_pop = 1'b1;
+              applied = 1'b1;
               if (lookup_kind == KIND_RELEASE) begin
                 head_off = corrupt | hit_valid;
               end
             end
           end else if (|hit_pending) begin
-            fetch_pop = 1'b1;
+            applied = 1'b1;
             if (is_read) begin
               head_on = hit_pending;
             end
@@ -414,11 +529,9 @@ module dre_bank_tag_pipe #(
               head_off = corrupt | hit_pending;
             end
           end else if (lookup_kind == KIND_RELEASE) begin
-            fetch_pop = 1'b1;
-          end else if (!buffer_free_found) begin
-            ring_missed = 1'b1;
+            applied = 1'b1;
           end else begin
-            fetch_pop = 1'b1;
+            applied = 1'b1;
             allocate = 1'b1;
             if (lookup_kind == KIND_FETCH) begin
               allocate_reason = REASON_FETCH;
@@ -479,6 +592,10 @@ module dre_bank_tag_pipe #(
       endcase
     end
   end
+
+  // a request leaves the queue when it is applied or set aside to wait for a buffer
+  assign fetch_pop = (applied && !lookup_waiting) || park;
+  assign unpark = applied && lookup_waiting;
 
   // snoop response, three edges after the input register
   assign snoop_acting = lookup_valid && (lookup_op == OP_SNOOP);

@@ -4,12 +4,16 @@ BENCH_FILES := tb/manta_dre_tb.sv
 BENCH_RTL := $(wildcard rtl/lib/*.sv) $(wildcard rtl/bank/*.sv) $(wildcard rtl/ring/*.sv) \
 	$(wildcard rtl/top/*.sv) $(wildcard macros/models/*.sv)
 BENCH_TESTS := workload single_ring many_rings snoop_burst line_burst out_of_order \
-	backpressure reset_clk reset_apb registers ecc races
+	backpressure reset_clk reset_apb registers ecc races restart_stale ring_reuse refetch_fair \
+	fetch_starve reset_tags reset_apb_fall
 BENCH_PERIOD := 1.111
 # the registers run starts from random flip-flop and macro contents, as at power-up
 BENCH_RANDOM_START := registers
 BENCH_THREADS := 4
 BENCH_VERILATOR := verilator --timing --timescale 1ns/1ps --top-module $(BENCH_TOP)
+# The bench's initial block becomes one C++ function of some 25 MB, which takes about
+# 50 minutes to compile at -Os and under 2 minutes at -O0. The runs take seconds either way.
+BENCH_OPT := -O0
 
 # style warnings do not apply to the bench, and its clock delay is set at run time
 BENCH_LINT_FLAGS := -Wall -Wno-style -Wno-ZERODLY
@@ -21,6 +25,7 @@ bench-build: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 $(BENCH_DIR)/obj/V$(BENCH_TOP): $(BENCH_FILES) $(BENCH_RTL)
 	@test -f rtl/top/manta_dre.sv || { echo "bench: rtl/top/manta_dre.sv is missing"; exit 1; }
 	$(BENCH_VERILATOR) --binary -j $(BENCH_THREADS) -Wno-fatal -Mdir $(BENCH_DIR)/obj \
+		-MAKEFLAGS "OPT_FAST=$(BENCH_OPT) OPT_SLOW=$(BENCH_OPT) OPT_GLOBAL=$(BENCH_OPT)" \
 		$(BENCH_FILES) $(BENCH_RTL) > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 $(BENCH_DIR)/obj/V$(BENCH_TOP): | $(BENCH_DIR)
@@ -50,7 +55,7 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # Runs of a target that the present RTL misses, kept out of BENCH_TESTS and of the
 # sign-off's list. Each must fail on its sustained rate alone. A pass or any other
 # failure stops the target, so that the list stays true.
-BENCH_MISSES := rings_ahead
+BENCH_MISSES := rings_ahead rate_small rate_large rate_many
 
 bench-misses: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	@failed=0; \

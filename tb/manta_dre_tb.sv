@@ -152,7 +152,9 @@ module manta_dre_tb;
   int rd_req_ready_mode = 0;
   int snoop_gap_pct = 0;
   int data_gap_pct = 0;
-  int credit_mode = 0;             // 0 the cycle after each descriptor, 1 withheld in stretches, 2 withheld, 3 one per 16 cycles
+  int credit_mode = 0;             // 0 the cycle after each descriptor, 1 withheld in stretches, 2 withheld, 3 one per 16 cycles, 4 credit_delay cycles after each
+  int credit_delay = 2;
+  longint credit_due [$];
   int spurious_snoop_pct = 0;
   bit window_open = 1'b0;
   bit probes_enabled = 1'b0;
@@ -161,6 +163,8 @@ module manta_dre_tb;
   bit held_lines [line_t];
   bit host_write_waits = 1'b0;     // a producer write completes when the link takes its snoop response
   int credit_pulses_in_reset = 0;
+  bit rewritten_lines [line_t];    // written again by another agent resnoop_delay cycles after each fill
+  int resnoop_delay = 6;
 
   // rings as the bench sees them
   bit     ring_active [MAX_RINGS];
@@ -253,7 +257,9 @@ module manta_dre_tb;
   request_record_t request_log [$];
   response_record_t response_log [$];
   hit_record_t refetch_owed [$];
+  pending_check_t resnoop_queue [$];
   int last_refetch_set [4] = '{-1, -1, -1, -1};
+  line_t refetch_run [4][$];       // refetches in a row from the bank's last set
   int refetch_order_checks = 0;
   longint snoop_edge_of [line_t];
 
@@ -427,8 +433,10 @@ module manta_dre_tb;
     range_base.delete();
     range_size.delete();
     refetch_owed.delete();
+    resnoop_queue.delete();
     for (int b = 0; b < 4; b++) begin
       last_refetch_set[b] = -1;
+      refetch_run[b].delete();
     end
     requested_lines.delete();
     ctrl_window = int'(CTRL_RESET[1:0]);
@@ -447,6 +455,7 @@ module manta_dre_tb;
     credits_sent = 0;
     credits_returned = 0;
     credits_owed = 0;
+    credit_due.delete();
     post_reset_requests = 0;
     requests_since_release = 0;
     burst_oldest = -1;
@@ -700,36 +709,63 @@ module manta_dre_tb;
   endfunction
 
   // A hit sets the pending flag four edges after the snoop, so of two lines hit in one
-  // bank the one snooped first was pending first. After a refetch in set s the bank
-  // takes the first pending set after s, so such a line that is nearer in that order
-  // must be refetched first.
+  // bank the one snooped first was pending first. The bank takes pending lines in
+  // {set, way} order from the line after its last refetch, and the ports show the set
+  // but not the way. A refetch in another set therefore passes over no set between the
+  // two that holds a line pending before it. While such a line waits in another set,
+  // refetches from the last set go up its ways, so they are distinct and at most four.
+  // A read of reason 0 after a snoop answered pending may be a fill buffer's own second
+  // read, which moves no pointer, so the bank's order is not judged across it.
   function automatic void check_refetch_order(line_t line);
     int bank;
+    int last;
     int own;
     int found;
+    bit waits_elsewhere;
     bank = int'(line[1:0]);
+    last = last_refetch_set[bank];
     found = -1;
     foreach (refetch_owed[i]) begin
       if (found < 0 && refetch_owed[i].line == line) begin
         found = i;
       end
     end
-    if (found >= 0 && last_refetch_set[bank] >= 0) begin
-      own = (set_of(line) - last_refetch_set[bank] - 1) & 31;
-      foreach (refetch_owed[i]) begin
-        if (refetch_owed[i].line[1:0] == line[1:0] && refetch_owed[i].snoop_edge < refetch_owed[found].snoop_edge
-            && set_of(refetch_owed[i].line) != set_of(line)) begin
-          refetch_order_checks++;
-          if (((set_of(refetch_owed[i].line) - last_refetch_set[bank] - 1) & 31) < own) begin
-            fail($sformatf("refetch of line %h (set %0d) left ahead of line %h (set %0d), pending since earlier, after a refetch in set %0d of bank %0d",
-                           line, set_of(line), refetch_owed[i].line, set_of(refetch_owed[i].line), last_refetch_set[bank], bank));
-          end
+    if (found < 0) begin
+      last_refetch_set[bank] = -1;
+      refetch_run[bank].delete();
+      return;
+    end
+
+    waits_elsewhere = 1'b0;
+    own = (set_of(line) - last - 1) & 31;
+    foreach (refetch_owed[i]) begin
+      if (last >= 0 && refetch_owed[i].line[1:0] == line[1:0] && refetch_owed[i].snoop_edge < refetch_owed[found].snoop_edge
+          && set_of(refetch_owed[i].line) != set_of(line)) begin
+        refetch_order_checks++;
+        waits_elsewhere = 1'b1;
+        if (set_of(line) != last && ((set_of(refetch_owed[i].line) - last - 1) & 31) < own) begin
+          fail($sformatf("refetch of line %h (set %0d) left ahead of line %h (set %0d), pending since earlier, after a refetch in set %0d of bank %0d",
+                         line, set_of(line), refetch_owed[i].line, set_of(refetch_owed[i].line), last, bank));
         end
       end
     end
-    if (found >= 0) begin
-      refetch_owed.delete(found);
+
+    if (set_of(line) == last && waits_elsewhere) begin
+      foreach (refetch_run[bank][i]) begin
+        if (refetch_run[bank][i] == line) begin
+          fail($sformatf("refetch of line %h again from set %0d of bank %0d, while a line of another set was pending since earlier",
+                         line, last, bank));
+        end
+      end
+      if (refetch_run[bank].size() >= 4) begin
+        fail($sformatf("fifth refetch in a row from set %0d of bank %0d (line %h), while a line of another set was pending since earlier",
+                       last, bank, line));
+      end
+    end else begin
+      refetch_run[bank].delete();
     end
+    refetch_run[bank].push_back(line);
+    refetch_owed.delete(found);
     last_refetch_set[bank] = set_of(line);
   endfunction
 
@@ -794,6 +830,9 @@ module manta_dre_tb;
       line_data_count[line] = count_of(line_data_count, line) + 1;
       line_last_data[line] = cycle;
       consider_probe(line, lnk_rd_dat_data);
+      if (rewritten_lines.exists(line)) begin
+        resnoop_queue.push_back('{line: line, edge_at: cycle + longint'(resnoop_delay)});
+      end
     end
     last_data_edge = cycle;
     data_offer_active = 1'b0;
@@ -811,6 +850,7 @@ module manta_dre_tb;
     end
     credits_sent++;
     credits_owed++;
+    credit_due.push_back(cycle + longint'(credit_delay) - 1);
     r = int'(dsc_ring);
     if (!ring_active[r] && !ring_draining[r]) begin
       fail($sformatf("descriptor on ring %0d, which is not enabled (payload ring %0d index %0d)",
@@ -984,6 +1024,12 @@ module manta_dre_tb;
     if (!reset_active) begin
       run_producers();
       add_spurious_snoop();
+      while (resnoop_queue.size() > 0 && resnoop_queue[0].edge_at <= cycle) begin
+        if (rewritten_lines.exists(resnoop_queue[0].line)) begin
+          snoop_queue.push_back('{line: resnoop_queue[0].line, from_producer: 1'b0, burst: 1'b0});
+        end
+        void'(resnoop_queue.pop_front());
+      end
     end
 
     // snoop requests
@@ -1031,6 +1077,8 @@ module manta_dre_tb;
     if (!reset_active && credits_owed > 0) begin
       if (credit_mode == 0) begin
         next_credit = 1'b1;
+      end else if (credit_mode == 4) begin
+        next_credit = credit_due.size() > 0 && credit_due[0] <= cycle;
       end else if (credit_mode == 3) begin
         next_credit = cycle % 16 == 0;
       end else if (credit_mode == 1 && cycle >= credit_hold_until) begin
@@ -1043,6 +1091,9 @@ module manta_dre_tb;
     end
     if (next_credit) begin
       credits_owed--;
+    end
+    while (credit_due.size() > credits_owed) begin
+      void'(credit_due.pop_front());
     end
     if (reset_active && cycle >= reset_fall_edge + 6 && cycle < reset_fall_edge + 6 + longint'(credit_pulses_in_reset)) begin
       next_credit = 1'b1;
@@ -1261,6 +1312,19 @@ module manta_dre_tb;
     producer_next[r] = cycle + longint'($urandom_range(period, 1));
   endtask
 
+  task automatic set_host_latency(int cycles);
+    responder_mode = 0;
+    latency_min = cycles;
+    latency_max = cycles;
+  endtask
+
+  // whole lines as soon as they may be written, never more than the given number of
+  // lines past the ring's first undelivered line
+  task automatic start_producer_lead(int r, int lines);
+    start_producer(r, 1, 4 * (lines + 1), 1'b0);
+    producer_next[r] = cycle + 1;
+  endtask
+
   task automatic ring_configure(int r, line_t base, int size);
     logic [31:0] low;
     low = {base[25:0], 6'b0};
@@ -1386,12 +1450,50 @@ module manta_dre_tb;
     repeat (4) @(negedge apb_pclk);
   endtask
 
-  task automatic open_window();
+  // knobs back to their defaults and both resets, ahead of a further phase of a run
+  task automatic next_phase();
+    if (pending_checks.size() != 0) begin
+      fail($sformatf("snoop to line %h answered pending with no read of it", pending_checks[0].line));
+    end
+    stop_producers();
+    responder_mode = 0;
+    latency_min = LINK_LATENCY;
+    latency_max = LINK_LATENCY;
+    burst_size = 4;
+    burst_timeout = 150;
+    stale_hold = 1'b0;
+    slow_line = '1;
+    slow_latency = 0;
+    rsp_ready_mode = 0;
+    rd_req_ready_mode = 0;
+    snoop_gap_pct = 0;
+    data_gap_pct = 0;
+    credit_mode = 0;
+    credit_delay = 2;
+    credit_pulses_in_reset = 0;
+    spurious_snoop_pct = 0;
+    probes_enabled = 1'b0;
+    snoop_burst_tag = 1'b0;
+    snoop_hold = 1'b0;
+    host_write_waits = 1'b0;
+    offer_after_reset = 1'b0;
+    force_stale_offer = 1'b0;
+    resnoop_delay = 6;
+    held_lines.delete();
+    rewritten_lines.delete();
+    power_on();
+  endtask
+
+  task automatic open_window_for(int cycles);
     window_descriptors = 0;
     window_open = 1'b1;
-    wait_cycles(WINDOW_CYCLES);
+    wait_cycles(cycles);
     window_open = 1'b0;
-    window_cycles = WINDOW_CYCLES;
+    window_cycles = cycles;
+  endtask
+
+  task automatic open_window();
+    open_window_for(WINDOW_CYCLES);
   endtask
 
   function automatic real desc_per_cycle();
@@ -1543,6 +1645,48 @@ module manta_dre_tb;
     finish_pass();
   endtask
 
+  // sustained rate with producers a line or two ahead
+  // The rate is counted over the requirement's window, 20,000 cycles after 4,000, and
+  // +cycles=N shortens the window.
+  localparam int RATE_WARMUP_CYCLES = 4000;
+  localparam int RATE_WINDOW_CYCLES = 20000;
+
+  task automatic run_rate(int rings, int size_low, int size_high, logic [31:0] ctrl, int lines_ahead);
+    int window;
+    int size;
+    window = RATE_WINDOW_CYCLES;
+    void'($value$plusargs("cycles=%d", window));
+    power_on();
+    apb_write(ADDR_CTRL, ctrl);
+    set_host_latency(LINK_LATENCY);
+    credit_mode = 4;
+    credit_delay = 2;
+
+    // rings two pages apart, their first lines spread over the banks
+    for (int r = 0; r < rings; r++) begin
+      size = int'($urandom_range(size_high, size_low));
+      ring_configure(r, REGION_A + line_t'(32'(128 * r + r % 4)), size);
+      ring_enable(r);
+    end
+    wait_drained(3000);
+    wait_cycles(20);
+
+    @(negedge clk);
+    for (int r = 0; r < rings; r++) begin
+      start_producer_lead(r, lines_ahead);
+    end
+    wait_cycles(RATE_WARMUP_CYCLES);
+    open_window_for(window);
+    stop_producers();
+    wait_drained(8000);
+    print_figures();
+    if (desc_per_cycle() < 1.0) begin
+      fail($sformatf("sustained %0.4f descriptors per cycle over %0d cycles (%0d rings of %0d to %0d lines, CTRL %h, producer lead %0d)",
+                     desc_per_cycle(), window, rings, size_low, size_high, ctrl, lines_ahead));
+    end
+    finish_pass();
+  endtask
+
   // many_rings: sixteen rings on consecutive pages and four whose head lines share set 0 of bank 0
   task automatic run_many_rings();
     power_on();
@@ -1557,6 +1701,10 @@ module manta_dre_tb;
     wait_cycles(3000);
     stop_producers();
     wait_drained(6000);
+
+    // fetch requests while refetches hold the fill buffers
+    next_phase();
+    fetch_starve();
     finish_pass();
   endtask
 
@@ -1601,6 +1749,10 @@ module manta_dre_tb;
     refetch_order();
     refetch_behind_commit();
     snoop_behind_ring_read();
+
+    // refetch of the fourth way of a busy set
+    next_phase();
+    refetch_fair();
     finish_pass();
   endtask
 
@@ -1679,6 +1831,10 @@ module manta_dre_tb;
     stop_producers();
     spurious_snoop_pct = 0;
     wait_drained(6000);
+
+    // a held refetch across a ring restart
+    next_phase();
+    restart_stale();
     finish_pass();
   endtask
 
@@ -1865,6 +2021,10 @@ module manta_dre_tb;
     if (reads.size() != 0 || data_offer_active) begin
       fail("stale reads were never taken");
     end
+
+    // read tags over eight resets
+    next_phase();
+    reset_tags();
     finish_pass();
   endtask
 
@@ -1944,6 +2104,10 @@ module manta_dre_tb;
     if (reads.size() != 0 || data_offer_active) begin
       fail("stale reads were never taken");
     end
+
+    // rst_n falling during an APB write
+    next_phase();
+    reset_apb_fall();
     finish_pass();
   endtask
 
@@ -2055,6 +2219,10 @@ module manta_dre_tb;
     apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
     apb_expect(ADDR_GENERATION, 32'h7, 32'h0);
     enable_over_old_head();
+
+    // a ring on the memory of a disabled ring
+    next_phase();
+    ring_reuse();
     finish_pass();
   endtask
 
@@ -2182,6 +2350,25 @@ module manta_dre_tb;
     end
   endtask
 
+  // the held read returns the line as it was when the read was requested
+  task automatic release_line_as_requested(line_t line);
+    foreach (reads[i]) begin
+      if (reads[i].line == line && !reads[i].stale) begin
+        reads[i].frozen = 1'b1;
+      end
+    end
+    release_line(line);
+  endtask
+
+  task automatic release_stale_reads();
+    foreach (reads[i]) begin
+      if (reads[i].stale) begin
+        held_lines.delete(reads[i].line);
+        reads[i].due = cycle + longint'(i);
+      end
+    end
+  endtask
+
   task automatic wait_request(line_t line, int reason, longint since, int limit, string what);
     int waited;
     waited = 0;
@@ -2226,15 +2413,7 @@ module manta_dre_tb;
   endtask
 
   task automatic wait_data_returned(line_t line, int limit, string what);
-    int waited;
-    waited = 0;
-    while (count_of(line_data_count, line) == 0) begin
-      wait_cycles(1);
-      waited++;
-      if (waited > limit) begin
-        fail($sformatf("%s: read data for line %h never returned", what, line));
-      end
-    end
+    wait_more_data(line, 1, limit, what);
   endtask
 
   // four rings whose head lines share the line's bank and set take every way of it,
@@ -3430,6 +3609,358 @@ module manta_dre_tb;
     finish_pass();
   endtask
 
+  // ring restart, ring reuse, fill-buffer sharing and resets
+  localparam line_t REGION_E = REGION_A + 42'h20_0000;
+
+  // The specification bounds neither wait below. A fair design gives the line a fill
+  // buffer after at most the twelve refetches that were pending before it, three
+  // turns of the four buffers of 48 cycles and some 15 cycles of pipeline each, so
+  // about 200 cycles. The bound is three times that.
+  localparam int BUFFER_WAIT_BOUND = 600;
+
+  task automatic wait_writes_done(int limit, string what);
+    int waited;
+    waited = 0;
+    while (write_waiting.size() != 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d host writes waiting for their snoop response after %0d cycles",
+                       what, write_waiting.size(), limit));
+      end
+    end
+  endtask
+
+  task automatic wait_more_data(line_t line, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (count_of(line_data_count, line) < count) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: read data for line %h never returned", what, line));
+      end
+    end
+  endtask
+
+  // restart_stale: a refetch held at the link across disable, clear and enable of its
+  // ring returns the line as it was before the clear
+  task automatic restart_stale_round(int r, line_t base, int offset);
+    longint mark;
+    logic hit;
+    logic pending;
+    int fills;
+
+    // four descriptors delivered, head on line 1
+    ring_configure(r, base, 4);
+    write_descriptors(r, 4);
+    ring_enable(r);
+    wait_delivered(r, 4, 1000, "restart stale, first line");
+    wait_cycles(60);
+
+    // line 0 written with the same bytes, its refetch held
+    held_lines[base] = 1'b1;
+    mark = cycle;
+    snoop_queue.push_back('{line: base, from_producer: 1'b0, burst: 1'b0});
+    wait_response(base, mark, 100, "restart stale", hit, pending);
+    if (!hit) begin
+      fail($sformatf("restart stale: snoop of held line %h answered hit %0d pending %0d", base, hit, pending));
+    end
+    wait_request(base, 0, mark, 500, "restart stale, refetch of line 0");
+    fills = count_of(line_data_count, base);
+
+    // disable, every slot written with phase 0, enable
+    ring_disable(r);
+    host_write_waits = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      host_write(base + line_t'(i), '0);
+    end
+    wait_writes_done(500, "restart stale");
+    host_write_waits = 1'b0;
+    wait_cycles(60);
+    ring_draining[r] = 1'b0;
+    ring_session[r]++;
+    produced[r] = 0;
+    delivered[r] = 0;
+    ring_enable(r);
+
+    // the held refetch returns the old line, and nothing may leave for the ring
+    wait_cycles(offset);
+    release_line_as_requested(base);
+    wait_more_data(base, fills + 1, 100, "restart stale");
+    wait_cycles(300);
+
+    // new descriptors in ring order
+    write_descriptors(r, 4);
+    write_descriptors(r, 4);
+    wait_delivered(r, 8, 2000, "restart stale, descriptors written after the enable");
+    ring_disable(r);
+    ring_retire_and_clear(r);
+  endtask
+
+  task automatic restart_stale();
+    int offsets [3] = '{2, 30, 150};
+    apb_write(ADDR_CTRL, 32'h0000_0401);
+    for (int round = 0; round < 3; round++) begin
+      restart_stale_round(5, REGION_E + line_t'(32'(16 * round + 1)), offsets[round]);
+    end
+    wait_drained(3000);
+  endtask
+
+  // ring_reuse: a ring on the memory of a disabled ring of another number
+  task automatic ring_reuse();
+    line_t base;
+    apb_write(ADDR_CTRL, 32'h0000_0402);
+    base = REGION_E + 42'h1000;
+
+    // ring 7 runs a lap, its head line stays held
+    ring_configure(7, base, 8);
+    for (int k = 0; k < 8; k++) begin
+      write_descriptors(7, 4);
+    end
+    ring_enable(7);
+    wait_delivered(7, 32, 3000, "ring reuse, ring 7");
+    wait_cycles(100);
+    ring_disable(7);
+    wait_cycles(100);
+    ring_draining[7] = 1'b0;
+
+    // ring 9 on the same lines, cleared, enabled, then written
+    ring_configure(9, base, 8);
+    for (int i = 0; i < 8; i++) begin
+      host_write(base + line_t'(i), '0);
+    end
+    wait_ring_lines_idle(9);
+    ring_enable(9);
+    wait_cycles(100);
+    for (int k = 0; k < 8; k++) begin
+      write_descriptors(9, 4);
+    end
+    wait_delivered(9, 32, 3000, "ring reuse, ring 9 on the lines of ring 7");
+    wait_drained(3000);
+  endtask
+
+  // refetch_fair: the fourth way of a set waits for its refetch while the three lower
+  // ways and nine lines of other sets of the bank are written again after every fill
+  task automatic refetch_fair();
+    line_t base;
+    line_t target;
+    line_t busy [$];
+    longint mark;
+    logic hit;
+    logic pending;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    base = REGION_E + 42'h2_0000 + 42'd14;
+
+    // three head lines in ways 0 to 2 of the set, the ring under test in way 3
+    for (int k = 0; k < 3; k++) begin
+      busy.push_back(base + (line_t'(32'(k)) << 12));
+      hold_head(10 + k, busy[k], 2, "refetch fair, set fill");
+    end
+    for (int j = 0; j < 9; j++) begin
+      busy.push_back(base + line_t'(32'(4 * (8 + j))));
+      hold_head(13 + j, busy[3 + j], 2, "refetch fair, other sets");
+    end
+    target = base + (line_t'(32'd3) << 12);
+    hold_head(22, target, 2, "refetch fair, fourth way");
+    wait_cycles(40);
+
+    // refetch load
+    @(negedge clk);
+    foreach (busy[i]) begin
+      rewritten_lines[busy[i]] = 1'b1;
+      snoop_queue.push_back('{line: busy[i], from_producer: 1'b0, burst: 1'b0});
+    end
+    wait_cycles(400);
+
+    mark = cycle;
+    write_descriptors(22, 4);
+    wait_response(target, mark, 100, "refetch fair", hit, pending);
+    if (!hit) begin
+      fail($sformatf("refetch fair: write to head line %h answered hit %0d pending %0d", target, hit, pending));
+    end
+    wait_request(target, 0, mark, BUFFER_WAIT_BOUND, "refetch fair, refetch of the fourth way");
+    $display("refetch fair: refetch of the fourth way %0d cycles after the write", int'(last_request_at(target, 0) - mark));
+    wait_delivered(22, 4, BUFFER_WAIT_BOUND + 200, "refetch fair");
+
+    rewritten_lines.delete();
+    wait_drained(3000);
+    retire_rings(10, 13);
+  endtask
+
+  // fetch_starve: refetches of ten head lines keep every fill buffer of bank 1 busy
+  // while a new ring reads a line that is not held and a ring enabled again reads one
+  // that is
+  task automatic fetch_starve();
+    line_t base;
+    line_t fresh;
+    line_t held;
+    longint mark;
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+    base = REGION_E + 42'h3_0000 + 42'd1;
+    fresh = base + line_t'(32'(4 * 20));
+    held = base + line_t'(32'(4 * 24));
+
+    // ring 40 leaves its line 0 held
+    ring_configure(40, held, 2);
+    write_descriptors(40, 4);
+    ring_enable(40);
+    wait_delivered(40, 4, 1000, "fetch starve, ring 40");
+    wait_cycles(60);
+    ring_disable(40);
+    wait_cycles(100);
+    ring_draining[40] = 1'b0;
+
+    for (int j = 0; j < 10; j++) begin
+      hold_head(30 + j, base + line_t'(32'(4 * j)), 2, "fetch starve, head lines");
+    end
+    wait_cycles(40);
+
+    // refetch load
+    @(negedge clk);
+    for (int j = 0; j < 10; j++) begin
+      rewritten_lines[base + line_t'(32'(4 * j))] = 1'b1;
+      snoop_queue.push_back('{line: base + line_t'(32'(4 * j)), from_producer: 1'b0, burst: 1'b0});
+    end
+    wait_cycles(400);
+
+    // a new ring, then ring 40 again over its held line, which shows its four
+    // descriptors new once more
+    ring_configure(41, fresh, 2);
+    write_descriptors(41, 4);
+    mark = cycle;
+    ring_enable(41);
+    delivered[40] = 0;
+    ring_enable(40);
+    wait_request(fresh, 1, mark, BUFFER_WAIT_BOUND, "fetch starve, READ of the new ring's line 0");
+    $display("fetch starve: READ of the new ring's line 0 %0d cycles after its enable began", int'(last_request_at(fresh, 1) - mark));
+    wait_delivered(41, 4, BUFFER_WAIT_BOUND + 200, "fetch starve, new ring");
+    wait_delivered(40, 4, BUFFER_WAIT_BOUND + 200, "fetch starve, ring over a held line");
+
+    rewritten_lines.delete();
+    wait_drained(3000);
+  endtask
+
+  // reset_tags: eight rst_n pulses alone while the link holds reads, then new reads,
+  // which the read request check fails on a tag of a read still outstanding
+  task automatic reset_tags();
+    line_t base;
+    longint mark;
+    base = REGION_E + 42'h4_0000;
+    ring_configure(0, base, 4);
+    for (int i = 0; i < 4; i++) begin
+      held_lines[base + line_t'(i)] = 1'b1;
+    end
+    mark = cycle;
+    ring_enable(0);
+    for (int i = 0; i < 3; i++) begin
+      wait_request(base + line_t'(i), i == 0 ? 1 : 2, mark, 500, "reset tags, held reads");
+    end
+    wait_cycles(20);
+    for (int k = 0; k < 8; k++) begin
+      clk_reset_pulse(37);
+    end
+
+    ring_configure(1, base + 42'd64, 4);
+    write_descriptors(1, 4);
+    ring_enable(1);
+    wait_cycles(1000);
+
+    // the old reads return and are dropped
+    release_stale_reads();
+    wait_delivered(1, 4, 3000, "reset tags, ring after the resets");
+    wait_drained(3000);
+    if (reads.size() != 0 || data_offer_active) begin
+      fail("reset tags: stale reads were never taken");
+    end
+  endtask
+
+  // reset_apb_fall: a CTRL write with rst_n falling at a sweep of times after its setup
+  // edge. A fall up to three apb_pclk periods before the completing edge must give
+  // apb_pslverr = 1. Within the last three periods the APB side's synchronizer may not
+  // yet show the reset, so those falls are not judged.
+  localparam real FALL_STEP_NS = 0.5;
+  localparam real FALL_SEEN_NS = 30.0;
+
+  real apb_setup_edge = 0.0;
+  real apb_done_edge = 0.0;
+
+  always @(posedge apb_pclk) begin
+    if (apb_psel && !apb_penable) begin
+      apb_setup_edge = $realtime;
+    end
+  end
+
+  // pready is stable at the falling edge, and the transfer completes at the next rising one
+  always @(negedge apb_pclk) begin
+    if (apb_psel && apb_penable && apb_pready) begin
+      apb_done_edge = $realtime + 5.0;
+    end
+  end
+
+  task automatic reset_apb_fall();
+    real length;
+    real offset;
+    int judged;
+    bit fell;
+    logic [31:0] rdata;
+    logic error;
+    bit aborted;
+
+    // an access without a reset gives the length of the sweep
+    apb_write(ADDR_CTRL, 32'h0000_0401);
+    length = apb_done_edge - apb_setup_edge;
+    $display("reset apb fall: CTRL write completes %0.1f ns after its setup edge", length);
+
+    judged = 0;
+    for (offset = FALL_STEP_NS; offset < length; offset += FALL_STEP_NS) begin
+      apb_write(ADDR_CTRL, CTRL_RESET);
+      fell = 1'b0;
+      fork
+        apb_access(1'b1, ADDR_CTRL, 32'h0000_0401, 1'b0, rdata, error, aborted);
+        begin
+          @(posedge apb_pclk iff (apb_psel && !apb_penable));
+          #(offset);
+          if (apb_psel) begin
+            rst_n = 1'b0;
+            fell = 1'b1;
+            wait_cycles(37);
+            @(negedge clk);
+            rst_n = 1'b1;
+          end
+        end
+      join
+      if (fell && offset < apb_done_edge - apb_setup_edge - FALL_SEEN_NS) begin
+        judged++;
+        if (!error) begin
+          fail($sformatf("APB write of CTRL completed without pslverr %0.1f ns after its setup edge, rst_n fell %0.1f ns after that edge",
+                         apb_done_edge - apb_setup_edge, offset));
+        end
+      end
+      wait_cycles(60);
+      repeat (4) @(negedge apb_pclk);
+      apb_expect(ADDR_CTRL, 32'h0000_FF03, CTRL_RESET);
+    end
+    if (judged == 0) begin
+      fail("reset apb fall: no fall of rst_n was judged");
+    end
+    $display("reset apb fall: %0d falls judged", judged);
+  endtask
+
+  task automatic run_alone(string phase_name);
+    power_on();
+    case (phase_name)
+      "restart_stale": restart_stale();
+      "ring_reuse": ring_reuse();
+      "refetch_fair": refetch_fair();
+      "fetch_starve": fetch_starve();
+      "reset_tags": reset_tags();
+      "reset_apb_fall": reset_apb_fall();
+      default: fail($sformatf("unknown phase %s", phase_name));
+    endcase
+    finish_pass();
+  endtask
+
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
@@ -3452,6 +3983,9 @@ module manta_dre_tb;
       "single_ring": run_single_ring();
       "many_rings": run_many_rings();
       "rings_ahead": run_rings_ahead();
+      "rate_small": run_rate(16, 8, 8, 32'h0000_0402, 1);
+      "rate_large": run_rate(16, 32, 64, 32'h0000_0402, 2);
+      "rate_many": run_rate(24, 16, 32, 32'h0000_0401, 1);
       "snoop_burst": run_snoop_burst();
       "line_burst": run_line_burst();
       "out_of_order": run_out_of_order();
@@ -3461,6 +3995,12 @@ module manta_dre_tb;
       "registers": run_registers();
       "ecc": run_ecc();
       "races": run_races();
+      "restart_stale": run_alone("restart_stale");
+      "ring_reuse": run_alone("ring_reuse");
+      "refetch_fair": run_alone("refetch_fair");
+      "fetch_starve": run_alone("fetch_starve");
+      "reset_tags": run_alone("reset_tags");
+      "reset_apb_fall": run_alone("reset_apb_fall");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

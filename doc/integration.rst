@@ -32,9 +32,9 @@ revision B script keeps the outline and the partitions' places.
    * - cell
      - ``manta_dre`` (both revisions)
    * - die
-     - 547.182 x 265.68 um, origin at the south-west corner
+     - 547.182 x 267.84 um, origin at the south-west corner
    * - area, aspect ratio
-     - 145,375.3 um2, 2.06:1
+     - 146,557.2 um2, 2.04:1
    * - core
      - 0 to 547.182 um by 2.16 to 264.6 um
    * - routing layers used
@@ -44,7 +44,7 @@ revision B script keeps the outline and the partitions' places.
    * - partitions inside
      - ``u_bank0``, ``u_bank1``, ``u_ring``, ``u_bank2``, ``u_bank3`` from west to east along the south edge, with their west edges at x = 10.368, 128.736, 247.104, 311.904 and 430.272 um, each from y = 2.16 to 196.56 um
    * - partition sizes
-     - ``dre_bank`` 109.998 x 194.4 um, ``dre_ring`` 56.484 x 194.4 um
+     - ``dre_bank`` 109.998 x 196.56 um, ``dre_ring`` 56.484 x 194.4 um
 
 Supply pins
 ~~~~~~~~~~~

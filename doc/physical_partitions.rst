@@ -13,11 +13,12 @@ runs under ``build/flow/dre_bank`` and ``build/flow/dre_ring``.
 Floorplans
 ~~~~~~~~~~
 
-Both partitions are 194.4 um high, the height of the partition row under the top's
-strip. The core leaves out one site at the west and east edges, so that the rails end
+The bank is 196.56 um high and the ring partition 194.4 um, and both stand in the
+partition row under the top's strip. The core leaves out one site at the west and east edges, so that the rails end
 inside the die and the supply pins are the M6 straps alone. It also leaves out two rows
 at the south edge, so that the lowest rail keeps its vias, and four rows at the north
-edge, so that no M5 strap reaches the north pins. The core is therefore 192.78 um high.
+edge, so that no M5 strap reaches the north pins. The core is therefore 195.48 um high
+in the bank and 192.78 um in the ring partition.
 Macros stand flush with the west and east core edges, because a row segment of less
 than about 14 um between a macro and the edge gets no tap cell. At the south edge the
 bank's data macros start at 2.16 um, the first point of the macro grid, and the two rows
@@ -41,9 +42,9 @@ are recorded beside the placed ones (see the results below).
      - Macros (um2)
      - Target
    * - ``dre_bank``
-     - 109.998 x 194.4
-     - 109.89 x 192.78
-     - 21,184
+     - 109.998 x 196.56
+     - 109.89 x 195.48
+     - 21,481
      - 6,857.9
      - 52%
    * - ``dre_ring``
@@ -56,11 +57,14 @@ are recorded beside the placed ones (see the results below).
 The bank keeps the 110 um width of its slot in the top's row, so its height is set
 for the target. The first placement, 176.58 um of core, came out at 57.1%, that is
 0.571 x 109.89 x 176.58 = 11,080 um2 of cells, taps and macros. At 52% this needs
-11,080 / (0.52 x 109.89) = 193.9 um of core. The die is 194.4 um (720 rows), the next
-multiple of the 2.16 um macro grid, which gives 192.78 um of core and 52.3% for the
-same cells.
+11,080 / (0.52 x 109.89) = 193.9 um of core. The die was 194.4 um (720 rows), the next
+multiple of the 2.16 um macro grid, which gave 192.78 um of core and 52.3% for the
+same cells. The present bank RTL places at 53.4% on that core, 11,313 um2, so
+the die is now 196.56 um (728 rows), one step of the macro grid higher, which gives
+195.48 um of core and 52.7% for the same cells. The next step would take the top's die
+over its area limit.
 
-The ring partition has the same height. Its first core width was set for 50% from its
+The ring partition keeps the earlier height of 194.4 um. Its first core width was set for 50% from its
 synthesized area (``scripts/floorplan_size.py``): 27,708 cells of 3,698.4 um2, 428.7
 um2 for the scan flip-flops, 1,030.0 um2 of macros and about 64 um2 of taps gave 54.2
 um, 1004 sites. The clock tree and the hold buffers add about a seventh to that area,

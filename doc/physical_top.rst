@@ -11,7 +11,7 @@ and port lists are taken from the design rather than typed in.
 Outline and partition row
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 547.182 x 265.68 um (10133 sites by 984 rows, 2.06:1). Its width follows the
+The die is 547.182 x 267.84 um (10133 sites by 992 rows, 2.04:1, 146,558 um2). Its width follows the
 partition row and its height the partitions and the strip above them. The core has the
 same width. It starts 2.16 um above the south edge, so that its lowest rail keeps its
 vias, and stops 1.08 um below the north edge, so that no strap runs under the north
@@ -27,8 +27,8 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - 10.368 west margin + 4 x 109.998 + 56.484 + 8.37 + 8.37 + 8.316 + 8.37 + 6.912 east margin (the die was set for a ring partition of 62.316 um, with 8.1 um east of it and 1.296 um east of ``u_bank3``)
      - 547.182
    * - height
-     - 2.16 south margin + 194.4 partitions + 68.04 strip + 1.08 north margin
-     - 265.68
+     - 2.16 south margin + 196.56 banks + 68.04 strip + 1.08 north margin
+     - 267.84
 
 .. list-table::
    :header-rows: 1
@@ -39,12 +39,12 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - Orientation
      - Channel to the east (um)
    * - ``u_bank0``
-     - 109.998 x 194.4
+     - 109.998 x 196.56
      - 10.368
      - R0
      - 8.37
    * - ``u_bank1``
-     - 109.998 x 194.4
+     - 109.998 x 196.56
      - 128.736
      - R0
      - 8.37
@@ -54,12 +54,12 @@ pins. The partitions stand in one row on the south edge of the core, at y = 2.16
      - R0
      - 8.316
    * - ``u_bank2``
-     - 109.998 x 194.4
+     - 109.998 x 196.56
      - 311.904
      - R0
      - 8.37
    * - ``u_bank3``
-     - 109.998 x 194.4
+     - 109.998 x 196.56
      - 430.272
      - R0
      - 6.912 to the die edge

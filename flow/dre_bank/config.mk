@@ -9,14 +9,14 @@ BANK_MACROS = fakeram_32x46 fakeram7_64x256 fakeram7_128x64
 include flow/common/settings.mk
 
 # floorplan
-# The die is 2037 sites wide and 720 rows high. The width is the bank's slot in the
+# The die is 2037 sites wide and 728 rows high. The width is the bank's slot in the
 # top's partition row, and the height is set for 52% placed utilization.
 # The core leaves out one site at the west and east edges, so that the rails end
 # inside the die and the supply pins are the M6 straps alone, two rows at the south
 # edge, so that the lowest rail keeps its vias, and four rows at the north edge, so
 # that the M5 straps stop short of the pins.
-export DIE_AREA = 0 0 109.998 194.4
-export CORE_AREA = 0.054 0.54 109.944 193.32
+export DIE_AREA = 0 0 109.998 196.56
+export CORE_AREA = 0.054 0.54 109.944 195.48
 
 # The tag macros are 6 um wide, so straps at the common 2.7 um pitch gave each only
 # two or three M5 straps, and run L3 dropped 2.11% there.

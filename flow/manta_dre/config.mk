@@ -27,14 +27,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
 # 8.4 um, the west margin of 10.4 um and 6.9 um east of the last bank: 547.182 um is
 # 10133 sites. It was set for a ring partition of 62.316 um, which has since been
 # narrowed for its placed utilization; the die was kept, so that the north pins and the
-# spare room east of them stay where they are. The height holds the partitions (194.4 um) and the strip of 68.04 um
-# above them: 265.68 um is 984 rows. The core leaves out eight rows at the south
+# spare room east of them stay where they are. The height holds the banks (196.56 um) and the strip of 68.04 um
+# above them: 267.84 um is 992 rows. The core leaves out eight rows at the south
 # edge, so that the lowest rail keeps its vias and the partitions stand on the 2.16 um
 # grid of the core, and four at the north edge, so that the M5 straps stop short of the
 # north pins. pins.tcl runs the Python floorplan and places the pins, macros.tcl places
 # the partitions from the same plan.
-export DIE_AREA = 0 0 547.182 265.68
-export CORE_AREA = 0 2.16 547.182 264.6
+export DIE_AREA = 0 0 547.182 267.84
+export CORE_AREA = 0 2.16 547.182 266.76
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 

@@ -1753,6 +1753,10 @@ module manta_dre_tb;
     // refetch of the fourth way of a busy set
     next_phase();
     refetch_fair();
+
+    // a lone pending line in each way of a full set, in every bank
+    next_phase();
+    refetch_each_way();
     finish_pass();
   endtask
 
@@ -3788,6 +3792,60 @@ module manta_dre_tb;
     retire_rings(10, 13);
   endtask
 
+  // refetch_each_way: in every set, four rings of four lines with a window of three
+  // fill the set's four ways in every bank, and each line is snooped in turn, so every
+  // way of every set holds the only pending line of its bank once
+  task automatic refetch_each_way();
+    line_t base [4];
+    line_t line;
+    longint mark;
+    logic hit;
+    logic pending;
+    int r;
+    for (int set = 0; set < 32; set++) begin
+      if (set == 16) begin
+        next_phase();
+      end
+      apb_write(ADDR_CTRL, 32'h0000_0403);
+      // line bits [6:2] give the set, since the region's bits [11:7] are 0
+      for (int k = 0; k < 4; k++) begin
+        r = 4 * (set % 16) + k;
+        base[k] = REGION_E + 42'h5_0000 + line_t'(32'(4 * set)) + (line_t'(32'(k)) << 12);
+        ring_configure(r, base[k], 4);
+        ring_enable(r);
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          wait_data_returned(base[k] + line_t'(32'(bank)), 1000, "refetch each way, set fill");
+        end
+      end
+      wait_cycles(40);
+      for (int k = 0; k < 4; k++) begin
+        mark = cycle;
+        @(negedge clk);
+        for (int bank = 0; bank < 4; bank++) begin
+          snoop_queue.push_back('{line: base[k] + line_t'(32'(bank)), from_producer: 1'b0, burst: 1'b0});
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+          line = base[k] + line_t'(32'(bank));
+          wait_response(line, mark, 100, "refetch each way", hit, pending);
+          if (!hit) begin
+            fail($sformatf("refetch each way: snoop of held line %h answered hit %0d pending %0d", line, hit, pending));
+          end
+          wait_request(line, 0, mark, 300, "refetch each way, refetch of a lone pending line");
+          wait_more_data(line, 2, 300, "refetch each way");
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        ring_disable(4 * (set % 16) + k);
+      end
+      wait_cycles(100);
+      for (int k = 0; k < 4; k++) begin
+        ring_draining[4 * (set % 16) + k] = 1'b0;
+      end
+    end
+  endtask
+
   // fetch_starve: refetches of ten head lines keep every fill buffer of bank 1 busy
   // while a new ring reads a line that is not held and a ring enabled again reads one
   // that is
@@ -3953,6 +4011,7 @@ module manta_dre_tb;
       "restart_stale": restart_stale();
       "ring_reuse": ring_reuse();
       "refetch_fair": refetch_fair();
+      "refetch_each_way": refetch_each_way();
       "fetch_starve": fetch_starve();
       "reset_tags": reset_tags();
       "reset_apb_fall": reset_apb_fall();
@@ -3998,6 +4057,7 @@ module manta_dre_tb;
       "restart_stale": run_alone("restart_stale");
       "ring_reuse": run_alone("ring_reuse");
       "refetch_fair": run_alone("refetch_fair");
+      "refetch_each_way": run_alone("refetch_each_way");
       "fetch_starve": run_alone("fetch_starve");
       "reset_tags": run_alone("reset_tags");
       "reset_apb_fall": run_alone("reset_apb_fall");

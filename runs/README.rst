@@ -500,6 +500,36 @@ core.
      - router 0
      - 0 added, 387 moved, 314 resized (1.17% of 3%)
      - as run F17
+   * - P5
+     - ``dre_bank`` at the RTL of ``b724ea0`` (defect mends), placement, four threads
+     - placement on the 194.4 um die at 53.4% (the mends' first form 53.5%), on the 196.56 um die at 53.0%
+     - -48.6 (196.56 um die)
+     - -2,599.1
+     - not run
+     - not run
+     - not run
+     - 4,411.1
+     - 53.0% placed
+   * - L13
+     - ``dre_ring`` built again from the flow of run L11 on a new machine, at the RTL of ``b724ea0`` (the ring's RTL unchanged), seven threads
+     - GDS, whole run SIGNOFF PASS (29 checks, ``record`` 19 of 19 against run L11's figures)
+     - +8.1
+     - 0
+     - +7.9
+     - 0
+     - pass
+     - 4,915.1
+     - as run L11
+   * - L14
+     - ``dre_bank`` at the RTL of ``b724ea0`` on the 196.56 um outline, flow of ``6b0c90a``, seven threads
+     - GDS; whole run: ``ir`` error on a VDD feed-point row above the last strap and ``record`` against run L12 open, every other finished check passes
+     - +9.5 (flow report)
+     - 0
+     - +7.8 (FF, flow report)
+     - 0
+     - pass
+     - 4,987.9
+     - 53.0% placed
 
 Records
 -------
@@ -521,3 +551,4 @@ Records
    protocol_models
    throughput
    throughput_rings
+   rtl_defects

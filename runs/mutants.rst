@@ -557,3 +557,54 @@ of the RTL for each of the ten cases in ``tests/cases``, and each named run fail
 comment lines were added to the bench after M4 to M6 and the ``bench-mutants`` run, and
 ``make bench`` was run again on the final file (15.6 s). The scratch copies of the bench and the RTL
 used to find the cycles are not kept. ``make ci`` was not run.
+
+Draws of the mended RTL (runs M7 to M9)
+---------------------------------------
+
+The RTL of commits ``02320a3`` and ``b724ea0`` gives new draws. Each was judged by
+``signoff run --only lock,design,bench,coverage,mutants`` with the bench of commit
+``a9153a5`` (top) and ``10486a2`` (bank and ring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draw
+     - All
+     - Control
+     - Survivors
+   * - M7
+     - ``dre_bank``
+     - 26 of 30
+     - 15 of 20
+     - all: 10, 22, 23, 28; control: 92, 94, 96, 98, 99
+   * - M8
+     - ``dre_ring``
+     - 29 of 30
+     - 19 of 20
+     - 27, 101 (as before)
+   * - M9
+     - ``manta_dre``
+     - 26 of 30
+     - 17 of 20
+     - all: 7, 8, 18, 31; control: 98, 100, 104
+
+The first judging of the top's draw caught 25 of 30, under the bar of 85%. Its survivor
+20 inverted bit 1 of the lowest pending way of set 5 of ``u_bank2``, so a lone pending
+line in way 2 or 3 of that set held the refetch pointer on itself and was never read
+again. The bench's refetch checks used one set a bank. ``snoop_burst`` now ends with a
+phase that gives every way of every set of every bank the only pending line of its bank
+once, and it fails on the mutant (``tests/cases/mutant_top_20.patch``).
+
+The other survivors were not given better checks for lack of time, and stand as listed
+weaknesses. Bank 22 and top 20's kin change the way chosen within a set, which the
+ports do not show unless the way is the bank's only pending line. Bank 23 and 98 let a
+snooped buffer's copy be forwarded from one buffer or by the buffered path, which the
+restart check does not reach on every buffer. Bank 28 and the top's control 100 touch
+the head flag on a snoop and the re-read of a snooped buffer with no reserved way, which
+no sign-off run reaches (the coverage check lists those lines of
+``dre_bank_fill_buffers.sv`` as not covered). Top 8 changes only a request that meets
+its bank's read request register busy at the edge after allocation, which four read
+credits for four buffers never make happen. Top 18 stops the clearing of the
+``tag_current`` bit on returned data, which matters only for data that the link returns
+for a tag it does not hold. The others are survivors of the earlier draws.

@@ -1,0 +1,111 @@
+Seven port-level defects of the RTL of 985243c
+===============================================
+
+Seven defects of the RTL of ``985243c`` were seen at the top-level ports, each against
+a rule of the interface or the specification. Each now has a phase in one of the
+sign-off's bench runs, and the same check runs alone under its own name. On the RTL of
+``985243c`` every check fails for its defect, and on the RTL of commits ``02320a3`` and
+``b724ea0`` every one passes (``make bench``, bench built at -O0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (sign-off run)
+     - Failure on ``985243c``
+     - Cause
+     - Mend
+   * - ``restart_stale`` (``out_of_order``)
+     - ``ring 5 delivered a descriptor that was never written``
+     - the fill of a refetch held across disable, clear and enable, snooped by the
+       clearing write, was forwarded and extracted
+     - a snooped buffer's copy is neither forwarded nor installed, and the line is read
+       again
+   * - ``ring_reuse`` (``registers``)
+     - ``ring 9 delivered 0 of 32 descriptors``
+     - a refetch took its ring from the tag entry written at install
+     - a ring request that finds its line in a buffer takes its own ring, and one that
+       finds it held under another ring reads it again into the same way
+   * - ``refetch_fair`` (``snoop_burst``)
+     - ``no read request ... with reason 0 within 600 cycles``
+     - the refetch pointer moved past a set after each refetch and took its lowest way
+     - round robin over every set and way
+   * - ``fetch_starve`` (``many_rings``)
+     - ``no READ of the new ring's line 0 within 600 cycles``
+     - a refetch took each freed buffer one edge before the waiting ring request
+     - the request waits aside in a register while others pass, and refetches are held
+       back once it has waited 63 cycles
+   * - ``reset_tags`` (``reset_clk``)
+     - ``read tag 00 reused while a read with it is outstanding``
+     - a 3-bit generation alone separated the tags across resets
+     - a table of the tags at the link that ``rst_n`` alone does not clear, and a tag
+       is not sent while its older read is outstanding
+   * - ``reset_apb_fall`` (``reset_apb``)
+     - ``APB write of CTRL completed without pslverr ... rst_n fell 8.0 ns after that edge``
+     - the ``clk`` side acknowledged for up to three edges after the fall, and the
+       acknowledge could reach ``apb_pclk`` before the reset level
+     - the APB side samples the pin at the completing edge
+
+The sustained rate
+------------------
+
+The first form of the bank mends held every refetch back while a ring request waited
+for a buffer. The workload run then read 0.9951 to 0.9995 at seeds 0 to 8 (1.0000 on
+``985243c``). Probes in a copy of the bench showed that the mends never acted inside
+the measured window. During start-up, ring requests waited for buffers 11 to 18 times
+a bank, and with refetches held back from the first cycle of each wait, 11 lines a bank
+were still pending when the window opened. A bank turns about 134 refetches in the
+window against 128 needed, so the pile never cleared (refetch wait 168 to 174 cycles
+against 8). Holding refetches back only after a request has waited 63 cycles gave
+1.0000 at seeds 0 to 8. Thresholds of 64 and 128 did too, 16 did not, and at 256
+``fetch_starve`` failed.
+
+.. list-table:: Bench figures, descriptors per cycle
+   :header-rows: 1
+
+   * - Run
+     - ``985243c``
+     - first form
+     - commit ``b724ea0``
+   * - ``workload``
+     - 1.0000
+     - 0.9995
+     - 1.0000
+   * - ``rate_small``
+     - 0.9747
+     - 0.9771
+     - 0.9731
+   * - ``rate_large``
+     - 0.7066
+     - 0.7731
+     - 0.7638
+   * - ``rate_many``
+     - 0.7172
+     - 0.8286
+     - 0.7878
+   * - ``rings_ahead``
+     - 0.5635
+     - 0.5620
+     - 0.5620
+
+With producers one or two lines ahead, each read holds its fill buffer for about 61
+cycles (1 to the request, 54 to the fill, 6 for the install), and the larger rings
+need 1.04 to 1.08 reads a line, which keeps 3.8 to 4.1 of a bank's four buffers busy
+at one descriptor per cycle. The ring partition's fetch requests also wait for bank
+credits in 24 to 40% of cycles, because READs wait behind the registered ring read.
+In simulation, a fetch queue of 8 and an event queue of 4 gave 0.9990, 0.7876 and
+0.8520, and six fill buffers a bank 0.994, 0.988 and 0.994, at 875 um2 (8.3%) of bank
+area that its outline does not hold. Neither is in the RTL.
+
+Placement trial P5
+------------------
+
+The bank's flow through placement (four threads) on the earlier outline placed the
+first form at 53.5% and commit ``b724ea0`` at 53.4% (10,270 um2 synthesized on
+``985243c``, 10,392 um2 now), against the target of 52% within 1 point.
+One step of the macro grid more, 196.56 um of die, placed at 53.0% (core 21,422
+um2, cells 4,411.1 um2), which passes, and the top's die of 547.182 x 267.84 um stays
+under its area limit. The placed slack at SS was -48.6 ps, on the path from a tag
+macro through the tag compare to the ``pending`` flags.
+
+Not run: the top's and revision B's flows and sign-off at the new RTL, and a timing
+check of the top's new read-tag table beyond the sign-off's function checks.

@@ -13,13 +13,33 @@ level (`manta_dre`), with 40 SRAM macros.
 The picture is the routed top level of run F17, 547 x 266 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
-routed partitions are in `runs/dre_bank_routed.png` and `runs/dre_ring_routed.png`.
+routed partitions are in `runs/dre_bank_routed.png` (run L14) and `runs/dre_ring_routed.png` (run L13).
 
 ## Status
 
+The RTL changed after its freeze at `985243c` to mend seven defects seen at the ports
+(commits `b724ea0` and `02320a3`). A copy that a bank read before a ring was cleared
+and enabled again is never extracted for it, a ring on memory that another ring used
+delivers, refetches and fetch requests get a fill buffer within a bound, no read tag is
+sent again while a read with it is outstanding at the link, and an APB access under way
+when `rst_n` falls completes with `apb_pslverr`. Each defect has a check in the
+sign-off's bench runs that fails on the RTL of `985243c`. The bank grew by 1.2%
+(10,392 um2 synthesized), so it is one step of the macro grid higher, 196.56 um, and
+the top's die is 547.182 x 267.84 um (146,558 um2). **The design of this commit is not
+signed off.** The sign-off figures below are of the RTL of `985243c` and the earlier
+outline. At the new RTL the ring partition, whose RTL did not change, was built again
+(run L13) and its whole run gives SIGNOFF PASS with 29 checks (setup +8.1 ps, hold
++7.9 ps, `record` 19 of 19 against run L11). The bank was built again on its new
+outline (run L14, `runs/dre_bank_routed.png`): routed with setup +9.5 ps and hold +7.8
+ps in the flow's final report, and its whole run passes every check it has finished
+but `ir`, whose VDD list holds a row of feed points above the bank's last VDD strap
+(`scripts/power_sources.py` bounds the rows by the die, not by the straps that the grid
+places), and `record`, whose figures are run L12's; both stand in `signoff/pending`.
+The top and revision B are to be built again.
+
 The RTL misses the sustained rate of one descriptor per cycle when ring producers run
-more than a line or two ahead of the engine (bench run `rings_ahead`, 0.5635; see the
-open items).
+one or two lines ahead of the engine (see the open items). The workload run reads
+1.0000.
 
 Both partitions are signed off: the whole `signoff run` gives SIGNOFF PASS for `dre_ring`
 (run L5, flow of commit `02a6495`) and `dre_bank` (run L6, its ECO stage of commits
@@ -211,25 +231,25 @@ descriptor output pins miss the slew limit (see the open items).
   OPEN (28 passed; open: slack and electrical, both on their pending rows).
 - Hand-off views of every level (`make handoff`) and the integration notes
   (`doc/integration.rst`) are written and tested on runs L3 and F2.
-- Mutants: the bench catches 27 of 30 and 20 of 20 at the top, 28 of 30 and 18 of 20 at
-  the bank and 29 of 30 and 19 of 20 at the ring (runs M4 to M6). Five survivors of the
-  earlier draws (top 91 and 97, bank 94, 98 and 108) are caught by new checks of the
-  refetch order, a refetch behind a commit, a snoop behind a ring read and an enable
-  over an old head line. The equivalent survivors are argued in `runs/mutants.rst`;
-  ring 27 and 101 stay uncaught, since each changes only a cycle or a re-read that the
-  specification does not bound.
+- Mutants: on the draws of the RTL of `985243c` the bench caught 27 of 30 and 20 of 20
+  at the top, 28 of 30 and 18 of 20 at the bank and 29 of 30 and 19 of 20 at the ring
+  (runs M4 to M6). On the draws of the mended RTL it catches 26 of 30 and 17 of 20 at the
+  top, 26 of 30 and 15 of 20 at the bank and 29 of 30 and 19 of 20 at the ring (runs M7
+  to M9). The survivors of the new draws, which have no better check yet, are listed in
+  `runs/mutants.rst`; ring 27 and 101 stay uncaught, since each changes only a cycle or
+  a re-read that the specification does not bound.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptors per cycle, sustained | at least 1.0 | 1.0000 in `make bench` and in the sign-off build, also at seeds 1 to 8; 0.5635 with three producers ahead (open) | bench `workload`, `985243c`; `make bench-misses` run `rings_ahead`, bench of this commit |
+| Descriptors per cycle, sustained | at least 1.0 | 1.0000 in `make bench` and in the sign-off build, also at seeds 1 to 8; with producers one or two lines ahead 0.9731, 0.7638 and 0.7878, and 0.5620 with three producers up to a lap ahead (open) | bench `workload`; `make bench-misses` runs `rate_small`, `rate_large`, `rate_many`, `rings_ahead`; RTL and bench of this commit |
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
-| Bench runs passing | 12 of 12 | 12 of 12 | `make bench` on the bench of this commit |
-| Coverage, lines and branches | at least 90% | 99.1% and 98.6% (bank view), 100% and 100% (ring view) | whole runs L3 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | run M6, bench of this commit |
-| Mutants caught, bank draw | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | run M4, bench of this commit |
-| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M5, bench of this commit |
+| Bench runs passing | 12 of 12 | 12 of 12 sign-off runs, and the six defect checks alone, 18 of 18 | `make bench`, RTL and bench of this commit |
+| Coverage, lines and branches | at least 90% | 97.5% and 96.6% (bank view), 100% and 100% (ring view), 98.5% and 97.8% (top) | `signoff run --only coverage` at each level, RTL and bench of this commit |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 on the draw of the mended RTL | run M9, RTL and bench of this commit |
+| Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 on the draw of the mended RTL | run M7, RTL and bench of this commit |
+| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M8, RTL and bench of this commit |
 | Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
@@ -238,7 +258,7 @@ descriptor output pins miss the slew limit (see the open items).
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17 | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
-| Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1 | F2, F3 |
+| Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1; the flow of this commit sets 547.182 x 267.84 um, 146,558 um2, 2.04:1 (not built) | F2, F3; `flow/manta_dre/config.mk` |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
@@ -270,16 +290,34 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 - The top's SIGNOFF PASS (run F17) is on a database built in steps on run F15's routed
   database; `make signoff` from a clean checkout, which runs the same stages in one
   go, has not been run, so release 1.0 is not made.
-- Throughput with producers ahead: the design misses one descriptor per cycle when a
-  ring's producer runs more than a line or two ahead of the engine, which the
-  requirement and the interface allow. The bench run `rings_ahead` (three rings on
-  consecutive pages, 4/3 offered) reads 0.5635, and one to four busy rings read 0.19
-  to 0.73 (`make bench-misses`, `runs/throughput_rings.rst`). Each ring then has one
-  head-line read in flight, which the bank answers from its cache, so each ring gets
-  one line per 21-cycle round trip. Three RTL changes to the bank's FETCH and the ring
-  partition's fetch engine were simulated and none reached the rate (best 0.6997, with
-  `workload` falling below 1.0), so the RTL is unchanged; the run is kept out of `make
-  bench` and the sign-off's list and stands as a listed miss.
+- Throughput with producers ahead: the design misses one descriptor per cycle when
+  ring producers write whole lines one or two lines ahead of the engine, with the host
+  48 cycles away, which the requirement and the interface allow. Over 20,000 cycles
+  after 4,000, `rate_small` (16 rings of 8 lines, one line ahead) reads 0.9731,
+  `rate_large` (16 rings of 32 to 64 lines, two lines ahead) 0.7638 and `rate_many`
+  (24 rings of 16 to 32 lines, one line ahead) 0.7878, and `rings_ahead` (three rings
+  up to a lap ahead) 0.5620 (`make bench-misses`). A read holds its fill buffer for
+  about 61 cycles (54 to the fill, 6 for the install), so with 1.04 to 1.08 reads a
+  line one descriptor per cycle keeps 3.8 to 4.1 of a bank's four buffers busy, and
+  the ring partition's fetch requests wait for bank credits in 24 to 40% of cycles.
+  In simulation a deeper fetch queue and event queue with four buffers reached 0.9990,
+  0.7876 and 0.8520, and six buffers per bank 0.994, 0.988 and 0.994, which is 875
+  um2 (8.3%) more bank area than its outline holds. The runs are kept out of the
+  sign-off's list and stand as listed misses (`runs/throughput_rings.rst`).
+- Weaknesses found and not mended: a refetch whose tag entry fails its parity check
+  clears the line's `pending` without reading it again, so a ring whose head line it
+  was waits for the head re-read; the interface does not say that `RING_CTRL` of a
+  disabled ring reads as 0 in its head fields, nor that a way being read out for a ring
+  also blocks the victim choice for a short time. A copy already on its way from a bank
+  to the ring partition when a ring is enabled again is not stopped there; the time
+  from a snoop's response to a `RING_CTRL` write taking effect, about 20 `clk` cycles at
+  least, is longer than that transit, which is an argument and not a test. The bench's
+  refetch order check cannot see ways, so a wrong order of ways within a set passes it,
+  and the sign-off runs do not reach a snooped fill buffer without a reserved way that
+  reads its line again. The bank pipeline model, with two fill buffers, never makes a
+  request wait for one.
+- Both resets together clear the record of reads at the link, so the interface asks
+  that, once both are low, they stay low together for at least four `clk` cycles.
 - On the current machine the partitions take about an hour each to GDS at seven
   threads, the top 1 h 25 min to its routed database, about 2 h 10 min for its first
   two ECO rounds and flavor swap, about 50 minutes for each further round, and the
@@ -287,8 +325,9 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit `985243c`. From there on an RTL change needs a reason from
-a report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit `985243c`. From there on an RTL change needs a reason from
+a report, a review finding or a failing test, named in its commit message. Commits
+`02320a3` and `b724ea0` are such changes.
 
 ## Using it
 
@@ -301,7 +340,7 @@ scan target check (`scripts/check_floorplan.py`).
 
 | Command | What it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its twelve sign-off runs and the six defect checks alone |
 | `make model` | checks the two Murphi models with rumur (outside CI, about 5 minutes) |
 | `make model-test` | runs the Python reference model's tests |
 | `make dre_bank-place`, `make dre_ring-place` | synthesis, floorplan and placement of a partition |
@@ -318,7 +357,7 @@ scan target check (`scripts/check_floorplan.py`).
 | `make manta_dre_revb-gds`, `make manta_dre_revb-signoff` | revision B from the base's final database, and its whole run |
 | `make manta_dre_revb-budget`, `make manta_dre_revb-link-budget` | revision B's added and moved cells against 3%, and the link ports' slack at 500 and 611 ps |
 | `make bench-mutants` | the bench on RTL copies with the kept mutants applied, each of which must fail |
-| `make bench-misses` | the bench runs that the present RTL misses (`rings_ahead`), each of which must fail on its sustained rate |
+| `make bench-misses` | the bench runs that the present RTL misses (`rings_ahead`, `rate_small`, `rate_large`, `rate_many`), each of which must fail on its sustained rate |
 | `make ci` | what CI runs |
 
 Builds go to `build/`, which should be a link to a folder outside the checkout. A trial

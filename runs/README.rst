@@ -522,10 +522,10 @@ core.
      - as run L11
    * - L14
      - ``dre_bank`` at the RTL of ``b724ea0`` on the 196.56 um outline, flow of ``6b0c90a``, seven threads
-     - GDS; whole run: ``ir`` error on a VDD feed-point row above the last strap and ``record`` against run L12 open, every other finished check passes
-     - +9.5 (flow report)
+     - GDS; whole run 27 passed, ``ir`` (a VDD feed-point row above the last strap) and ``record`` (run L12's figures) failed, now pending
+     - +9.5
      - 0
-     - +7.8 (FF, flow report)
+     - +7.9
      - 0
      - pass
      - 4,987.9

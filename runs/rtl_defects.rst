@@ -107,5 +107,33 @@ um2, cells 4,411.1 um2), which passes, and the top's die of 547.182 x 267.84 um 
 under its area limit. The placed slack at SS was -48.6 ps, on the path from a tag
 macro through the tag compare to the ``pending`` flags.
 
-Not run: the top's and revision B's flows and sign-off at the new RTL, and a timing
-check of the top's new read-tag table beyond the sign-off's function checks.
+Run L14, the bank on its new outline
+------------------------------------
+
+The bank's flow of commit ``6b0c90a`` took the mended RTL to GDS at seven threads:
+setup +9.5 ps and hold +7.9 ps at sign-off, DRC and LVS clean. The first whole run
+stopped its drop analysis on the VDD list:
+
+.. code-block:: text
+
+   ['M6', 1.072, 195.837] lies on no wire of VDD
+
+pdngen lays an M6 strap only where its centre line falls inside the core, which on
+the 196.56 um die ends at 195.48 um, so the last VSS strap is at 195.453 um and the
+last VDD strap at 190.437 um. ``scripts/power_sources.py`` bounded the rows by the
+die. It now bounds them by the core, which drops the VDD row at 195.837 um and changes
+no other list (the ring's, the top's and revision B's are as before). A second whole
+run with ``--record`` then passed 28 checks:
+
+.. code-block:: text
+
+   ir: 0.429 % (at most 1.5), 3 mV at u_tag_pipe.g_way[0].u_tag.u_macro (51.91, 173.904)
+   ir: 0.345 % (at most 1.5), 2.42 mV at u_tag_pipe.g_way[3].u_tag.u_macro (58.012, 160.944)
+   figures: cell_area_um2=4987.9 setup_slack_ns=0.009526 hold_slack_ns=0.007914 power_mw=45.873
+   SIGNOFF FAIL dre_bank (not signed off): 28 passed; failed: record
+
+``record`` wrote the figures and failed only on its pending row, which is removed.
+
+Not run: a whole run of the bank after that, the top's and revision B's flows and
+sign-off at the new RTL, and a timing check of the top's new read-tag table beyond the
+sign-off's function checks.

@@ -4,18 +4,18 @@ dre_bank,bench_data_latency_max,10
 dre_bank,bench_desc_per_cycle,1
 dre_bank,bench_single_ring_desc_per_cycle,1
 dre_bank,bench_snoop_latency_max,7
-dre_bank,cell_area_um2,4765.4
-dre_bank,core_area_um2,21185
-dre_bank,die_area_um2,21384
+dre_bank,cell_area_um2,4987.92
+dre_bank,core_area_um2,21422
+dre_bank,die_area_um2,21621.2
 dre_bank,excepted_endpoints,0
 dre_bank,exceptions,2
-dre_bank,hold_slack_ns,0.00495
+dre_bank,hold_slack_ns,0.007914
 dre_bank,period_ns,1.111
-dre_bank,power_mw,45.614
-dre_bank,setup_slack_ns,0.017809
-dre_bank,synth_cells,27589
-dre_bank,timed_endpoints,24520
-dre_bank,wire_length_um,386230
+dre_bank,power_mw,45.8728
+dre_bank,setup_slack_ns,0.009526
+dre_bank,synth_cells,28759
+dre_bank,timed_endpoints,24780
+dre_bank,wire_length_um,425188
 dre_ring,bench_burst_desc_per_cycle,1
 dre_ring,bench_data_latency_max,10
 dre_ring,bench_desc_per_cycle,1

@@ -20,6 +20,10 @@ PARTITION_M6_PITCH = 5.4
 PARTITION_M6_VSS_Y = 1.053
 PARTITION_M6_VDD_Y = 1.437
 PARTITION_M6_HALF_WIDTH = 0.144
+# A partition's core lies 0.54 um above the foot of its die and 1.08 um below its top
+# (CORE_AREA in flow/dre_bank/config.mk and flow/dre_ring/config.mk).
+PARTITION_CORE_BOTTOM = 0.54
+PARTITION_CORE_TOP_MARGIN = 1.08
 OWN_X = {"VDD": TOP_M7_VDD_X, "VSS": TOP_M7_VSS_X}
 OWN_Y = {"VDD": PARTITION_M6_VDD_Y, "VSS": PARTITION_M6_VSS_Y}
 CHIP_Y = {"VDD": CHIP_M8_VDD_Y, "VSS": CHIP_M8_VSS_Y}
@@ -47,8 +51,11 @@ def partition_straps(origin_x, width):
     return {net: sorted(xs) for net, xs in straps.items()}
 
 
+# pdngen lays an M6 strap where its centre line falls inside the core, though the strap
+# may then reach past the core's edge: on the bank's 196.56 um die (core top 195.48 um)
+# the last VSS row is at 195.453 um and the last VDD row at 190.437 um.
 def pin_rows(net, height):
-    return series(OWN_Y[net], PARTITION_M6_PITCH, 0.0, height, PARTITION_M6_HALF_WIDTH)
+    return series(OWN_Y[net], PARTITION_M6_PITCH, PARTITION_CORE_BOTTOM, height - PARTITION_CORE_TOP_MARGIN, 0.0)
 
 
 def partition(origin_x, width, height):

@@ -30,13 +30,12 @@ signed off.** The sign-off figures below are of the RTL of `985243c` and the ear
 outline. At the new RTL the ring partition, whose RTL did not change, was built again
 (run L13) and its whole run gives SIGNOFF PASS with 29 checks (setup +8.1 ps, hold
 +7.9 ps, `record` 19 of 19 against run L11). The bank was built again on its new
-outline (run L14, `runs/dre_bank_routed.png`), and its whole run passes 27 checks
-(setup +9.5 ps, hold +7.9 ps, clock slew 26.4 ps at TT, DRC and LVS clean, VSS drop
-0.35%) and fails `ir`, whose VDD list holds a row of feed points above the bank's last VDD strap
-(`scripts/power_sources.py` bounds the rows by the die, not by the straps that the grid
-places, so the check stops on `['M6', 1.072, 195.837] lies on no wire of VDD`), and
-`record`, whose figures are run L12's (cell area 4,987.9 against 4,765.4 um2); both now
-stand in `signoff/pending`.
+outline (run L14, `runs/dre_bank_routed.png`). Its second whole run, with the VDD feed
+points bounded by the straps that the grid places, passes 28 checks (setup +9.5 ps,
+hold +7.9 ps, clock slew 26.4 ps at TT, DRC and LVS clean, static drop 0.43% VDD and
+0.35% VSS) and wrote run L14's figures to `runs/signoff.csv` with `--record`; its
+`record` check failed only on the pending row that this commit removes, so a further
+whole run is needed for SIGNOFF PASS.
 The top and revision B are to be built again.
 
 The RTL misses the sustained rate of one descriptor per cycle when ring producers run

@@ -243,8 +243,10 @@ is for the line of the waiting request, is not applied and stays at the head of 
 queue until the waiting request has been applied. Refetches keep allocating buffers
 until the waiting request has waited 63 cycles, counted by a 6-bit saturating counter
 beside the register. They are then held back until the waiting request has allocated
-its buffer, and from then on refetches and waiting requests allocate buffers in turn,
-so neither waits for more than one allocation of the other. A hold from the first
+its buffer, except that one refetch already loaded behind a commit that frees a
+buffer, or one whose turn was left from an earlier wait, still allocates. From then on
+refetches and waiting requests allocate buffers in turn, so neither waits for more than
+one allocation of the other. A hold from the first
 cycle of a wait would stop refetches whenever ring fetches fill a bank, and the
 pending lines that pile up meanwhile lower the sustained rate.
 

@@ -66,10 +66,15 @@ request, snooped mark and forward flag. The data port is shared by installs and 
 reads, and the line output register takes a fill from the fill input register first,
 then a buffered fill, then a ring read. Victims are chosen at allocation as the
 specification orders them, the fetch queue has 4 entries, and refetches come from
-the pending flags.
+the pending flags. A request that needs a fill buffer while none is free waits in the
+waiting register, the queue requests that must stay behind it are held, and after 63
+cycles refetches are held back for it, as the bank chapter states. A commit that
+frees its buffer lets a refetch load behind it in the same edge.
 
 The bank has one set of one way and two fill buffers, and serves one ring of 2 lines
-with one slot each and ``WINDOW`` = 1. The two lines compete for the way, so the
+with one slot each and ``WINDOW`` = 1. In one of the start states a line of another
+ring, in another set, holds the second fill buffer, and gives it back at any later
+edge. The ring's requests can then find no free buffer and wait. The two lines compete for the way, so the
 window line is refused a victim while the head holds it, and the old head line is
 evicted when the new head is read. The host returns read data for any outstanding
 buffer at any edge, with the memory content of the request's edge. The producer
@@ -98,6 +103,8 @@ The cases of the plan arise as follows.
      - the READ of a new head line takes the way of the old head line
    * - Two lines of one ring in flight
      - a READ and a window FETCH, or a refetch, each holding a buffer, with data returned in either order
+   * - A request waiting for a fill buffer
+     - a READ, FETCH or REREAD while the other ring's line holds the second buffer; three cover checks (a request waits, a queue request is held behind it, a refetch is held back for it) must each be reached
 
 Results
 ~~~~~~~
@@ -115,21 +122,29 @@ Results
      - 2 lines of 2 slots, 1 fill buffer, 1 queue entry, 1 reset
      - 10,400,940
      - 61,134,728
-     - 154 s
+     - 147 s
      - no error
    * - bank pipeline model
-     - 1 set of 1 way, 2 fill buffers, 2 lines of 1 slot
-     - 3,386,761
-     - 7,339,803
-     - 89 s
-     - no error
+     - 1 set of 1 way, 2 fill buffers (one may be held by another ring's line), 2 lines of 1 slot
+     - 4,831,336
+     - 11,170,737
+     - 138 s
+     - no error, each cover check reached
 
 Each model was also run with one rule of the design removed, to see its checks
 fail. Without the head flag rule of P2 below, the message model stops on a stuck
 state after about 450,000 states. Without the generation check on read data, it
 stops within a few hundred states on read data for a fill buffer that expects none.
 When a snooped buffer may commit with ``valid`` instead of ``pending``, the bank
-pipeline model stops in the ownership check within a few hundred states.
+pipeline model stops in the ownership check within a few hundred states. The bank
+pipeline model asserts that once a wait has passed 63 cycles at most one refetch
+allocates a buffer ahead of the waiting request. Two cases in ``tests/cases``, which
+``make model`` runs after the models and which must fail, show these checks act.
+Without the other ring's line no request waits, and all three cover checks fail
+after 1,675,599 states. With refetches never held back, the assertion fails after
+29,426 states, when a waiting FETCH loses the freed buffer to a refetch loaded behind
+a commit twice. That model passes every other check, liveness among them, since
+liveness asks only that delivery stays reachable.
 
 Findings
 ~~~~~~~~
@@ -252,8 +267,12 @@ The ring's own lines then cause every eviction, and a window copy that reaches t
 ring always brings a READ of the head. For that reason the model does not fail when
 a READ that finds a fill buffer leaves it unflagged (P2) or when a head line may be a
 victim. Both are covered by the message model, whose eviction stands for any other
-ring. The model also leaves out ``rst_n``, SEC-DED and tag parity, the read credits
-(two buffers never exhaust four), the ``lin_ack`` spacing and the line queue, the
+ring. The other ring's line holds its buffer from reset and gives it back without a read,
+install or snoop of its own, so every wait happens with one usable buffer. Waits with
+both buffers usable need a third line of the ring, and with it the model passed 186
+million states in 15 minutes without finishing. With one set of one way the model
+does not check the order of refetches over sets and ways. The model also leaves out
+``rst_n``, SEC-DED and tag parity, the read credits (two buffers never exhaust four), the ``lin_ack`` spacing and the line queue, the
 snoop response stage, and more than one snoop in flight. The data port holds an
 install for one edge instead of three and a ring read for two edges instead of four.
 Every window between two events is still at least one edge long, so the orders of

@@ -221,9 +221,10 @@ one. It leaves the queue and waits beside it, and the requests behind it are ser
 meanwhile. Only one request waits there at a time, so a later request that also needs
 a fill buffer, or one of the waiting request's line, stays at the head of the queue
 until the waiting request is applied. Refetches keep taking free fill buffers during
-the first 63 cycles of a wait. After that the waiting request takes the next free fill
-buffer ahead of any refetch, and from then on waiting requests and refetches take
-fill buffers in turn. The ring partition holds one credit per queue entry of each
+the first 63 cycles of a wait. After that at most one more refetch takes a fill buffer
+ahead of the waiting request (one already loaded behind a commit that frees its
+buffer, or one whose turn came before the wait), and from then on waiting requests and
+refetches take fill buffers in turn. The ring partition holds one credit per queue entry of each
 bank.
 
 A line is forwarded with the ring number of the request that its copy answers. A ring

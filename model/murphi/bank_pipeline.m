@@ -16,7 +16,7 @@ type
 
   kind_t: enum { READ, FETCH, RELEASE, REREAD };
   operation_t: enum { NONE, SNOOP, RING_REQUEST, REFETCH, COMMIT };
-  buffer_state_t: enum { FREE, REQUESTED, OUTSTANDING, FILLED, COMMITTED };
+  buffer_state_t: enum { FREE, REQUESTED, OUTSTANDING, FILLED, COMMITTED, OTHER_RING };
 
   way_entry_t: record
     valid: boolean;
@@ -82,6 +82,7 @@ var
   waiting_in_slot: boolean;
   fetch_held: boolean;
   buffer_turn: boolean;
+  long_wait_refetches: 0..1;
 
   memory: array [line_t] of boolean;
   snoop_waiting: array [line_t] of boolean;
@@ -146,7 +147,8 @@ end;
 -- is released when it has no way
 function visible(b: buffer_t): boolean;
 begin
-  return buffers[b].state != FREE & buffers[b].state != COMMITTED;
+  return buffers[b].state = REQUESTED | buffers[b].state = OUTSTANDING
+    | buffers[b].state = FILLED;
 end;
 
 function buffer_of(line: line_t): 0..BUFFERS;
@@ -169,10 +171,11 @@ begin
   return WAYS;
 end;
 
+-- a committed buffer that still forwards its line no longer reserves the way
 function reserved(w: way_t): boolean;
 begin
   return exists b: buffer_t do
-    buffers[b].state != FREE & buffers[b].has_way & buffers[b].way = w
+    visible(b) & buffers[b].has_way & buffers[b].way = w
   end;
 end;
 
@@ -226,7 +229,7 @@ begin
   buffers[b].line := line;
   buffers[b].head_request := head_request;
   buffers[b].snooped := false;
-  buffers[b].forward := true;
+  buffers[b].forward := head_request;
   buffers[b].installed := false;
   if chosen = WAYS then
     buffers[b].has_way := false;
@@ -254,6 +257,7 @@ procedure clear_waiting();
 begin
   waiting.full := false;
   waiting_long := false;
+  long_wait_refetches := 0;
   undefine waiting.kind;
   undefine waiting.line;
 end;
@@ -350,10 +354,14 @@ begin
   buffers[b].way := w;
   buffers[b].head_request := tags[w].head;
   buffers[b].snooped := false;
-  buffers[b].forward := true;
+  buffers[b].forward := tags[w].head;
   buffers[b].installed := false;
   tags[w].pending := false;
   tags[w].head := false;
+  if waiting.full & waiting_long then
+    assert long_wait_refetches = 0 "a request that waited long lost two fill buffers to refetches";
+    long_wait_refetches := 1;
+  end;
   buffer_turn := false;
 end;
 
@@ -407,13 +415,25 @@ begin
            & (ring_read.registered | ring_read.active)));
 end;
 
+-- a commit that frees its buffer lets a refetch load behind it
+function refetch_wanted(): boolean;
+begin
+  return refetch_candidate() != WAYS
+    & (free_buffer() != BUFFERS
+       | (port.operation = COMMIT & !buffers[port.buffer].forward))
+    & slot.operation != REFETCH & port.operation != REFETCH;
+end;
+
 -- a request that has waited long takes the next buffer, then refetches and waiting
 -- requests alternate
+function refetch_held_back(): boolean;
+begin
+  return waiting.full & waiting_long & !buffer_turn;
+end;
+
 function refetch_ready(): boolean;
 begin
-  return refetch_candidate() != WAYS & free_buffer() != BUFFERS
-    & slot.operation != REFETCH & port.operation != REFETCH
-    & !(waiting.full & waiting_long & !buffer_turn);
+  return refetch_wanted() & !refetch_held_back();
 end;
 
 procedure push_fetch(kind: kind_t; line: line_t);
@@ -447,6 +467,8 @@ begin
   delivered := (delivered + 1) % (2*RING_LINES);
 end;
 
+-- a line of another ring, in another set, may hold the last fill buffer from reset
+ruleset other_ring: boolean do
 startstate "reset"
 begin
   for w: way_t do
@@ -460,6 +482,9 @@ begin
     clear_buffer(b);
     reads[b].busy := false;
     undefine reads[b].data;
+  end;
+  if other_ring then
+    buffers[BUFFERS-1].state := OTHER_RING;
   end;
   clear_operation(snoop_input);
   clear_operation(port);
@@ -502,6 +527,7 @@ begin
   push_fetch(FETCH, 1);
   written := 0;
   delivered := 0;
+end;
 end;
 
 -- ring partition at the bank boundary
@@ -792,6 +818,15 @@ begin
   written := (written + 1) % (2*RING_LINES);
 end;
 
+-- another ring
+
+rule "other ring's buffer released"
+  buffers[BUFFERS-1].state = OTHER_RING
+==>
+begin
+  clear_buffer(BUFFERS-1);
+end;
+
 -- properties
 
 invariant "ownership"
@@ -811,3 +846,12 @@ invariant "one place per line"
 
 liveness "every written descriptor is delivered"
   outstanding() = 0;
+
+cover "a request waits for a fill buffer"
+  waiting.full;
+
+cover "a queue request is held behind the waiting one"
+  fetch_held;
+
+cover "a refetch is held back for a request that waited long"
+  refetch_wanted() & refetch_held_back();

@@ -251,7 +251,7 @@ descriptor output pins miss the slew limit (see the open items).
 | Mutants caught, top draw | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 on the draw of the mended RTL | run M9, RTL and bench of this commit |
 | Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 on the draw of the mended RTL | run M7, RTL and bench of this commit |
 | Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M8, RTL and bench of this commit |
-| Protocol models | no error | no error (10.4 M and 3.4 M states) | `make model`, `cda2a26` |
+| Protocol models | no error | no error (10.4 M states in 147 s, and 4.8 M in 138 s); the bank pipeline model reaches a request that waits for a fill buffer, a request held behind it and a refetch held back for it, and its two negative cases fail as they must | `make model`, models of this commit |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717` |
@@ -315,8 +315,8 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   least, is longer than that transit, which is an argument and not a test. The bench's
   refetch order check cannot see ways, so a wrong order of ways within a set passes it,
   and the sign-off runs do not reach a snooped fill buffer without a reserved way that
-  reads its line again. The bank pipeline model, with two fill buffers, never makes a
-  request wait for one.
+  reads its line again. The bank pipeline model has one set of one way, so it does not
+  check the order of refetches over sets and ways.
 - Both resets together clear the record of reads at the link, so the interface asks
   that, once both are low, they stay low together for at least four `clk` cycles.
 - On the current machine the partitions take about an hour each to GDS at seven
@@ -342,7 +342,7 @@ scan target check (`scripts/check_floorplan.py`).
 | Command | What it does |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its twelve sign-off runs and the six defect checks alone |
-| `make model` | checks the two Murphi models with rumur (outside CI, about 5 minutes) |
+| `make model` | checks the two Murphi models with rumur, then the model cases in `tests/cases`, each of which must fail (outside CI, about 5 minutes) |
 | `make model-test` | runs the Python reference model's tests |
 | `make dre_bank-place`, `make dre_ring-place` | synthesis, floorplan and placement of a partition |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-eco`, `LEVEL-gds` | clock tree, routing, the ECO stage (a repair, or only a report with `ECO_REPAIR=0`) and GDS of a level |

@@ -246,7 +246,9 @@ proc clone_driver {block net driver limit sig_type} {
   set index 0
   foreach group $groups {
     if {$index != $kept} {
-      set name [$driver getName]_eco_copy$index
+      # bracket escapes in the copy's name would be read again as escapes where the
+      # name is given to a command, which then finds no such instance
+      set name [string map {\\ {} [ _ ] _} [$driver getName]]_eco_copy$index
       set copy [odb::dbInst_create $block [$driver getMaster] $name]
       foreach iterm [$driver getITerms] {
         set pin [[$iterm getMTerm] getName]

@@ -522,7 +522,7 @@ core.
      - as run L11
    * - L14
      - ``dre_bank`` at the RTL of ``b724ea0`` on the 196.56 um outline, flow of ``6b0c90a``, seven threads
-     - GDS; whole run 27 passed, ``ir`` (a VDD feed-point row above the last strap) and ``record`` (run L12's figures) failed; second whole run with the feed points of ``scripts/power_sources.py`` bounded by the core, with ``--record``: 28 passed (drop 0.43% and 0.35%), ``record`` wrote run L14's figures and failed only on its pending row
+     - GDS; whole run 27 passed, ``ir`` (a VDD feed-point row above the last strap) and ``record`` (run L12's figures) failed; second whole run with the feed points of ``scripts/power_sources.py`` bounded by the core, with ``--record``: 28 passed (drop 0.43% and 0.35%), ``record`` wrote run L14's figures and failed only on its pending row; third whole run (commit ``5aada81``): SIGNOFF PASS, 29 checks, ``record`` 19 of 19
      - +9.5
      - 0
      - +7.9

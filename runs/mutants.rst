@@ -336,7 +336,7 @@ Survivors at ``dre_bank``
      - match of the snoop item inverted for ``head_off``
      - survived
      - survived
-     - equivalent (E4)
+     - not equivalent, no test in this draw (E4)
    * - 93
      - ``dre_bank_tag_pipe.sv:497``
      - ``!(|hit_valid)`` stuck at 1 in ``response_pending``
@@ -437,8 +437,12 @@ specified, tells the two apart, so no test applies one.
 E4 (bank 22). In the multiplexer of ``head_off`` the snoop item is the last choice, so
 inverting its match changes ``head_off`` only for a snoop (from ``corrupt`` to 0) and
 for a refetch (from 0 to ``corrupt``). ``corrupt`` is a valid way whose tag entry fails
-its parity. Every entry is written at install with the parity of its tag, and ``valid``
-is set only by that install, so ``corrupt`` is always 0.
+its parity. A snoop reads all four ways, each written at install with the parity of its
+tag, so for a snoop ``corrupt`` is 0. A refetch reads its own way alone, and the other
+ways still show the words of the last lookup, which after a lookup of a set never
+written can fail their parity. The mutant is therefore not equivalent. It had no test
+in this draw, and the ``unwritten ways`` phase of the third round catches the same
+mutant (bank 28 of the mended RTL's draw).
 
 E5 (bank 93). The two differ only when a snoop finds a valid tag and a fill buffer
 that still answers lookups for the same line. A buffer stops answering at the edge of
@@ -596,15 +600,313 @@ again. The bench's refetch checks used one set a bank. ``snoop_burst`` now ends 
 phase that gives every way of every set of every bank the only pending line of its bank
 once, and it fails on the mutant (``tests/cases/mutant_top_20.patch``).
 
-The other survivors were not given better checks for lack of time, and stand as listed
-weaknesses. Bank 22 and top 20's kin change the way chosen within a set, which the
-ports do not show unless the way is the bank's only pending line. Bank 23 and 98 let a
-snooped buffer's copy be forwarded from one buffer or by the buffered path, which the
-restart check does not reach on every buffer. Bank 28 and the top's control 100 touch
-the head flag on a snoop and the re-read of a snooped buffer with no reserved way, which
-no sign-off run reaches (the coverage check lists those lines of
-``dre_bank_fill_buffers.sv`` as not covered). Top 8 changes only a request that meets
-its bank's read request register busy at the edge after allocation, which four read
-credits for four buffers never make happen. Top 18 stops the clearing of the
-``tag_current`` bit on returned data, which matters only for data that the link returns
-for a tag it does not hold. The others are survivors of the earlier draws.
+The other survivors were taken up in a third round (section Third round).
+
+Third round
+-----------
+
+The survivors of runs M7 to M9 were taken up on the same RTL. Each was first read in the
+mutated netlist of its draw, which names the cell that it changes: bank 23 and 98 act on
+fill buffer 1 alone, bank 92 on buffer 2, top 8 on buffer 2 of ``u_bank3`` and top 100
+on buffer 2 of ``u_bank1``. Each mutant was then written into a scratch copy of the RTL,
+selected at run time, and the bench's runs were repeated with it. Five phases are new
+and one is extended, each following a rule of the specification that a mutant breaks,
+and all twelve runs pass on the unchanged design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Phase
+     - Change
+     - Rule checked
+   * - ``out_of_order``
+     - restart stale (extended)
+     - the refetch held across the restart also sits in fill buffer 1 of bank 0, 2 of bank 2 and 3 of bank 3, behind READs that the link keeps
+     - a ring enabled again restarts at line 0 (Manta-DRE interface, section Where requests meet), so the old copy delivers nothing
+   * - ``single_ring``
+     - window victims (new)
+     - in each bank, window FETCHes held by the link take buffers 0 to 3 and fill a set, then four head lines of other rings are read into the set
+     - a window line is installed without the head flag and is a victim (Manta-DRE specification, section Addresses and cache organization), so the four head lines are held and a write to each answers ``hit``
+   * - ``many_rings``
+     - buffer turns (new)
+     - every buffer of each bank held, two refetches and three ring requests of the bank waiting, the buffers of each bank freed one at a time, about 280 cycles apart, while unheld lines of the bank are snooped at every other edge
+     - after 63 cycles, with no refetch loaded behind a commit and no turn left from an earlier wait, the waiting request takes the next buffer, and from then on the two take buffers in turn (Manta-DRE specification, section Fetch requests)
+   * - ``line_burst``
+     - unheld reread (new)
+     - in each bank the head line of a ring falls in a set of four head lines, and the producer writes it while its READ is held; rounds put that buffer at positions 0 to 3, and a refetch in the bank is swept from 7 cycles to 1 cycle before the old data returns
+     - a snooped buffer without a reserved way reads its line again itself (section Flow of a line), the descriptors are delivered, and the refetch beside it leaves
+   * - ``registers``
+     - unwritten ways (new)
+     - from the run's random power-up contents, the refetch of a head line of a full set follows a snoop of a set that was never written
+     - a word that was never written is never used (section Tag port), so the set keeps four head lines and a write to each answers ``hit``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Place
+     - Change
+     - Outcome
+     - Phase or reason
+   * - ``dre_bank``
+     - 10
+     - ``dre_secded_decode.sv:50``, code 2
+     - bit 0 of the constant inverted in the check-bit compare
+     - survived
+     - equivalent (E1)
+   * - ``dre_bank``
+     - 22
+     - ``dre_bank_refetch_select.sv:45``, set 21
+     - bit 0 of the way choice stuck at 1 after way 1
+     - caught
+     - refetch each way (``snoop_burst``, since ``a9153a5``)
+   * - ``dre_bank``
+     - 23
+     - ``dre_bank_fill_buffers.sv:106``, buffer 1
+     - the fill of a snooped buffer goes to the line output register
+     - caught
+     - restart stale
+   * - ``dre_bank``
+     - 28
+     - ``dre_bank_tag_pipe.sv:472``
+     - match of the snoop item inverted for ``head_off``
+     - caught
+     - unwritten ways
+   * - ``dre_bank``
+     - 92
+     - ``dre_bank_fill_buffers.sv:171``, buffer 2
+     - head request stuck at 1 outside reset
+     - caught
+     - window victims
+   * - ``dre_bank``
+     - 94
+     - ``dre_bank_tag_pipe.sv:614``
+     - ``!(|hit_valid)`` stuck at 1 in ``response_pending``
+     - survived
+     - equivalent (E5)
+   * - ``dre_bank``
+     - 96
+     - ``dre_bank_tag_pipe.sv:246``
+     - ``refetch_turn`` stuck at 0
+     - caught
+     - buffer turns
+   * - ``dre_bank``
+     - 98
+     - ``dre_bank_fill_buffers.sv:152``, buffer 1
+     - ``!snooped_next`` stuck at 1 in ``forward_next``
+     - caught
+     - restart stale
+   * - ``dre_bank``
+     - 99
+     - ``dre_bank_data_array.sv:216``
+     - ``check_enable`` stuck at 1 after the install's first edge and when idle
+     - survived
+     - equivalent (E6)
+   * - ``dre_ring``
+     - 27, 101
+     - as in the earlier draws
+     -
+     - survived
+     - timing only (T3, T4)
+   * - ``manta_dre``
+     - 7
+     - ``dre_secded_decode.sv:56``, ``u_bank3``, code 2
+     - ``~single_error`` inverted in ``uncorrectable``
+     - survived
+     - equivalent (E1)
+   * - ``manta_dre``
+     - 8
+     - ``dre_bank_fill_buffers.sv:203``, ``u_bank3``, buffer 2
+     - ``request_sent`` set at every busy edge
+     - caught
+     - unheld reread
+   * - ``manta_dre``
+     - 18
+     - ``dre_top_generation.sv:75``
+     - ``tag_current`` kept when data for its tag returns
+     - survived
+     - needs data for a tag with no read (E7)
+   * - ``manta_dre``
+     - 31
+     - ``dre_sync.sv:14``, ``u_reset.u_clk_reset_echo_to_clk``
+     - ``sync_out`` stuck at 1
+     - survived
+     - equivalent under the reset rules (E3)
+   * - ``manta_dre``
+     - 98
+     - ``dre_bank_tag_pipe.sv:512``, ``u_bank2``
+     - ``read_busy`` stuck at 0 for ``applied``
+     - survived
+     - unreachable (E8)
+   * - ``manta_dre``
+     - 100
+     - ``dre_bank_fill_buffers.sv:157``, ``u_bank1``, buffer 2
+     - ``!buffer_has_way`` stuck at 0 in ``read_again``
+     - caught
+     - unheld reread
+   * - ``manta_dre``
+     - 104
+     - ``dre_bank_tag_pipe.sv:285``, ``u_bank0``
+     - ``allocate`` inverted where a refetch clears ``refetch_turn``
+     - caught
+     - buffer turns
+
+Bank 22 was judged with the bench of ``10486a2``. The phase that gives every way of every
+set the only pending line of its bank, added for top 20, also fails on it, since a lone
+pending line in way 2 of set 21 yields way 3 and is passed over at every turn.
+
+Bank 23 and 98 forward the old copy of a snooped fill buffer 1, by the fill path and by
+the buffered path after the enable's READ. The restart check held its refetch in buffer
+0 only, and now holds it in every position.
+
+Bank 28 is the earlier draw's bank 22 (E4). A refetch reads its own way alone, and the
+other three macros still show the words of the last lookup. After a lookup of a set
+that was never written those words are the power-up contents, whose parity fails in
+seven cases of eight and always from all ones, so the mutant clears the head flag of the
+head lines of the refetch's set. The runs
+start from zero macros, whose parity passes, except ``registers``, which starts from
+random contents and now holds the phase. ``make bench-mutants`` gives that run its random
+start as ``make bench`` does.
+
+Bank 92 makes a window line installed through buffer 2 a head line, so it is never a
+victim. Bank 96 and top 104 break the turns. A first version of buffer turns freed the
+buffers with no other traffic and missed top 104: ``lookup_op`` keeps its value when the
+lookup stage is empty, so with the mutant the turn is cleared at the edge after the
+refetch's allocation instead of at it, and only an operation that follows the refetch
+into the lookup stage keeps the turn with refetches. Snoops of unheld lines at every
+other edge make every slot operation be followed by one.
+
+Top 100 leaves a snooped buffer 2 of ``u_bank1`` without a way waiting forever, and the
+REREADs of its ring find it and change nothing. Top 8 loses the read request of buffer 2
+of ``u_bank3`` when another buffer's request is ready at the same edge, and the lower
+buffer goes first. A snooped buffer without a way reads again at the edge after its
+fill, so a refetch allocated at that edge makes two requests ready together. The sweep
+meets it at 4 cycles before the data on the present design, and covers three cycles
+either side.
+
+E7 (top 18). The bit of a tag in ``tag_current`` is cleared when data for the tag
+returns, and set when a request with the tag is sent. The link returns exactly one
+transfer for each request, and no request is sent with the tag of a read that is still
+outstanding, from before a reset included (Manta-DRE interface, sections Read request and
+Resets). Between two transfers with one tag in the current generation a request with
+that tag is therefore sent, which sets the bit anyway, and a read from eight resets
+earlier returns while the bit is still 0. Only a transfer for a tag with no read
+outstanding, which the link never sends, tells the two apart.
+
+E8 (top 98). A READ or REREAD is loaded into the slot only while no ring read is
+registered, and only the lookup of a ring request registers one. Ring requests are in
+the slot and the lookup stage one at a time, so ``read_busy`` is 0 whenever a READ is
+looked up, and the arm that the mutant changes is never taken (the coverage check lists
+it as not covered).
+
+Bank 94, bank 99 and top 31 are the earlier draws' bank 93, bank 96 and top 30 at new
+line numbers, and E5, E6 and E3 hold for them unchanged.
+
+Results of the third round
+--------------------------
+
+Each level was run alone with ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the RTL of runs M7 to M9 (runs M10 to M12).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, M7 to M9
+     - All modules, now
+     - Control logic, M7 to M9
+     - Control logic, now
+     - Survivors now
+     - Run
+   * - ``dre_bank``
+     - 26 of 30
+     - 29 of 30
+     - 15 of 20
+     - 18 of 20
+     - all: 10; control: 94, 99
+     - M10
+   * - ``manta_dre``
+     - 26 of 30
+     - 27 of 30
+     - 17 of 20
+     - 19 of 20
+     - all: 7, 18, 31; control: 98
+     - M11
+   * - ``dre_ring``
+     - 29 of 30
+     - 29 of 30
+     - 19 of 20
+     - 19 of 20
+     - all: 27; control: 101
+     - M12
+
+.. code-block:: text
+
+   M10  PASS  mutants      2 of 2 items passed, 1479 s
+   M10        all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   M10        control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+   M11  PASS  mutants      2 of 2 items passed, 1672 s
+   M11        all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   M11        control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   M12  PASS  mutants      2 of 2 items passed, 1486 s
+   M12        all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   M12        control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+In M10 bank 22 failed in ``snoop_burst``, 23 and 98 in ``out_of_order``, 28 in
+``registers``, 92 in ``single_ring`` and 96 in ``many_rings``, and in M11 top 8 and 100
+failed in ``line_burst`` and 104 in ``many_rings``. Bank coverage rose from 97.5 % to
+98.594 % of lines and from 96.596 % to 97.447 % of branches, and the top's from 98.451 %
+to 98.903 % and from 97.788 % to 98.104 %, since the second read of a snooped buffer
+without a way is now reached. The branches still not covered are a READ that reaches a
+snooped buffer at the edge of its second read, the REREAD of a line held for another
+ring, the ring read refused for ``read_busy`` (E8), a refetch of a way that is not
+pending, a refetch whose entry fails parity, and the commit of a snooped buffer that
+still has a copy to forward, which the snoop's clearing of the forward flag rules out.
+
+The nine mutants that the round catches are kept in ``tests/cases`` (``mutant_bank_22``,
+``mutant_bank_23``, ``mutant_bank_28``, ``mutant_bank_92``, ``mutant_bank_96``,
+``mutant_bank_98_mended``, ``mutant_top_8``, ``mutant_top_100``, ``mutant_top_104``).
+Bank 98 of this draw is named ``mutant_bank_98_mended``, since ``mutant_bank_98`` is
+mutant 98 of the earlier draw. ``make bench-mutants``, run as two invocations side by
+side with ``BENCH_MUTANTS`` naming the new cases and the earlier ones, built the bench on
+a patched copy of the RTL for each of the 20 cases, and each named run failed. The first
+case of each invocation was built before the last edit of the bench, which changed only
+comments and removed an unused variable.
+
+.. code-block:: text
+
+   mutant_bank_1    caught  BENCH FAIL pending window: write to head line 168f01d1034, read into a set of one head line and window lines, answered hit 0 pending 1 (test races, cycle 101093)
+   mutant_bank_22   caught  BENCH FAIL refetch each way, refetch of a lone pending line: no read request for line 168f0252054 with reason 0 within 300 cycles (test snoop_burst, cycle 64258)
+   mutant_bank_23   caught  BENCH FAIL ring 5 delivered a descriptor that was never written (payload index 0, 0 delivered) (test out_of_order, cycle 12651)
+   mutant_bank_28   caught  BENCH FAIL unwritten ways: write to head line 168f03c1060 of a full set answered hit 0 pending 0 after a refetch beside a set that was never written (test registers, cycle 10737)
+   mutant_bank_92   caught  BENCH FAIL window victims: write to head line 168f0307010, read into a set of window lines of bank 0, answered hit 0 pending 0 (test single_ring, cycle 5856)
+   mutant_bank_94   caught  BENCH FAIL refetch of line 168f0000344 (set 23) left ahead of line 168f0000044 (set 17), pending since earlier, after a refetch in set 1 of bank 0 (test snoop_burst, cycle 6284)
+   mutant_bank_96   caught  BENCH FAIL buffer turns: fill buffer 1 freed in bank 0 went to 0 refetches and 1 requests of ring 7, which waits, expected a refetch (test many_rings, cycle 15120)
+   mutant_bank_98   caught  BENCH FAIL refetch of line 168f00003c0 (set 23) left ahead of line 168f0000040 (set 16), pending since earlier, after a refetch in set 0 of bank 0 (test snoop_burst, cycle 7458)
+   mutant_bank_98_mended caught  BENCH FAIL ring 5 delivered a descriptor that was never written (payload index 0, 0 delivered) (test out_of_order, cycle 12706)
+   mutant_bank_108  caught  BENCH FAIL snoop hit on line 168f00e400b, which the engine cannot hold (2 hits, 1 fills) (test snoop_burst, cycle 20404)
+   mutant_ring_20   caught  BENCH FAIL owed cleared: 2 READ requests for the head line of a ring enabled again, expected one (test races, cycle 69597)
+   mutant_ring_94   caught  BENCH FAIL queue replace: 8 READ requests for a head line that found the line queue full with a line to be dropped, expected one (test races, cycle 74022)
+   mutant_top_8     caught  BENCH FAIL unheld reread, refetch beside the second read: no read request for line 168f035c027 with reason 0 within 300 cycles (test line_burst, cycle 14475)
+   mutant_top_20    caught  BENCH FAIL not drained after 3000 cycles: 64 undelivered, 0 snoops unanswered, 0 reads open (test snoop_burst, cycle 6885)
+   mutant_top_91    caught  BENCH FAIL refetch behind commit: with a snoop 1 cycles after the data that frees a buffer, the refetch left 16 cycles after the data, against 14 without it (test snoop_burst, cycle 14343)
+   mutant_top_94    caught  BENCH FAIL head set: a head line that cannot be held was read again 0 times in 640 cycles, expected 10 (test races, cycle 2007)
+   mutant_top_97    caught  BENCH FAIL ring 10 delivered a descriptor that was never written (payload index 4, 0 delivered) (test registers, cycle 25837)
+   mutant_top_100   caught  BENCH FAIL unheld reread, second read of the snooped buffer: no read request for line 168f0349025 with reason 0 within 200 cycles (test line_burst, cycle 17342)
+   mutant_top_104   caught  BENCH FAIL buffer turns: fill buffer 2 freed in bank 0 went to 1 refetches and 0 requests of ring 7, which waits, expected the waiting request (test many_rings, cycle 15400)
+   mutant_top_106   caught  BENCH FAIL unheld heads: ring 54 read its head line 168f017a01e again 0 times in 1024 cycles, expected 2 (test races, cycle 21969)
+
+The twelve runs take 396 us of simulated time, against 344 us before (``single_ring``
+4 to 17, ``many_rings`` 14 to 18, ``line_burst`` 4 to 24, ``out_of_order`` 13 to 21 and
+``registers`` 29 to 36). With the bench built at ``-O0`` they took 33.5 s of wall time
+together, on a machine whose load stood at 14 for 15 cores, against 31.5 s before at a
+load of about 6. ``races`` is unchanged at 113 us against its watchdog of 120 us. After the doorbell checks of ``window victims`` and
+``head refill`` were made one task, ``make bench`` passed again with the twelve runs at
+38.5 s together at ``-O0``, beside the top's ECO stage on eight threads. The
+sign-off's bench check, which builds a bench of its own, passed in runs M10 to M12.
+
+The scratch copies of the RTL and the bench that selected the mutants at run time are
+not kept. ``make bench-lint`` and ``make bench`` passed on the final files. ``make ci``
+was not run, and the mutated netlists were read but not simulated.

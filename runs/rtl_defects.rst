@@ -132,8 +132,54 @@ run with ``--record`` then passed 28 checks:
    figures: cell_area_um2=4987.9 setup_slack_ns=0.009526 hold_slack_ns=0.007914 power_mw=45.873
    SIGNOFF FAIL dre_bank (not signed off): 28 passed; failed: record
 
-``record`` wrote the figures and failed only on its pending row, which is removed.
+``record`` wrote the figures and failed only on its pending row, which is removed. The
+third whole run, at commit ``5aada81`` with four threads, gives:
 
-Not run: a whole run of the bank after that, the top's and revision B's flows and
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dre_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run F18, the top at the mended RTL
+----------------------------------
+
+The partitions' views were written from runs L13 and L14, one corner a session. The
+bank's port registers lie later than run L12's (SS 213.0, 236.9 and 260.0 ps, min, mean
+and max, against 196.6, 224.1 and 253.8 ps; TT 162.6, 183.7, 205.9; FF 133.9, 153.4,
+175.7), and the ring's are run L11's. The top was built from synthesis on them with
+the flow of commit ``08f2b45`` (eight threads, detailed route at twelve) on the
+547.182 x 267.84 um die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - F15
+     - F18
+   * - cells after the tree
+     - 28,234
+     - 29,910
+   * - setup, hold SS, hold FF after the tree (ps)
+     - +27.0, +10.8, +10.0
+     - +25.1, +14.5, +10.0
+   * - global route: setup, hold SS, hold FF (ps)
+     - +22.7, -9.3, -58.1
+     - +19.2, -8.2, -27.5
+   * - global route: balance (largest offset SS, FF), SLVT share, overflow
+     - 18.3 and 36.6 ps, 1.4%, 0
+     - 20.1 and 10.9 ps, 1.9%, 0
+   * - detailed route: violations by iteration, time at twelve threads
+     - 15,866 to 0 in 8, 49 min
+     - 17,275, 3,417, 2,305, 86, 16, 16, 0, 1 h 25 min (21.0 GB peak)
+   * - routed and extracted: setup, hold, slew pins, clock pins over 60 ps at TT
+     - -54.3, -51.3 ps, 550, 30 (243.7 ps)
+     - -49.8, -30.7 ps, 393, 5 (75.6 ps)
+
+The detailed route ran beside builds of the bench, which is why it took longer than
+F15's. The first ECO round stopped after its repairs on the name of a clock driver's
+copy (``STA-0127``, fixed in commit ``5f461e6``) and was started again from the
+routed database.
+
+Not run: the top's and revision B's flows and
 sign-off at the new RTL, and a timing check of the top's new read-tag table beyond the
 sign-off's function checks.

@@ -118,7 +118,9 @@ bench-mutants: | $(BENCH_DIR)
 			failed=1; \
 			continue; \
 		fi; \
-		timeout 300 $$copy/obj/V$(BENCH_TOP) +test=$$test +period_ns=$(BENCH_PERIOD) > $$copy/$$test.log 2>&1; \
+		start_args=""; \
+		case " $(BENCH_RANDOM_START) " in *" $$test "*) start_args="+verilator+rand+reset+2";; esac; \
+		timeout 300 $$copy/obj/V$(BENCH_TOP) +test=$$test $$start_args +period_ns=$(BENCH_PERIOD) > $$copy/$$test.log 2>&1; \
 		if grep -q "BENCH FAIL" $$copy/$$test.log; then \
 			printf "%-16s caught  %s\n" $$name "$$(grep -m1 'BENCH FAIL' $$copy/$$test.log)"; \
 		else \

@@ -1601,6 +1601,10 @@ module manta_dre_tb;
     if (desc_per_cycle() < 1.0) begin
       fail($sformatf("one ring sustained %0.4f descriptors per cycle", desc_per_cycle()));
     end
+
+    // window lines installed through each fill buffer give their ways to head lines
+    next_phase();
+    window_victims();
     finish_pass();
   endtask
 
@@ -1705,6 +1709,10 @@ module manta_dre_tb;
     // fetch requests while refetches hold the fill buffers
     next_phase();
     fetch_starve();
+
+    // freed buffers shared by refetches and waiting requests
+    next_phase();
+    buffer_turns();
     finish_pass();
   endtask
 
@@ -1815,6 +1823,10 @@ module manta_dre_tb;
     if (probes == 0) begin
       fail("no burst line qualified as a latency probe");
     end
+
+    // second read of a snooped fill buffer without a way
+    next_phase();
+    unheld_reread();
     finish_pass();
   endtask
 
@@ -2154,6 +2166,9 @@ module manta_dre_tb;
     apb_write(ADDR_ECC_STATUS, 32'hFFFF_FFFF);
     apb_expect(ADDR_ECC_STATUS, 32'hFFFF_FFFF, 32'h0);
 
+    // tag words not yet written, while the macros hold their power-up contents
+    unwritten_ways();
+
     // ring registers read back before enable, low address bits dropped
     for (int r = 0; r < 6; r++) begin
       base = page_line(REGION_A, r);
@@ -2362,6 +2377,16 @@ module manta_dre_tb;
       end
     end
     release_line(line);
+  endtask
+
+  task automatic release_held_lines();
+    line_t lines [$];
+    foreach (held_lines[line]) begin
+      lines.push_back(line);
+    end
+    foreach (lines[i]) begin
+      release_line(lines[i]);
+    end
   endtask
 
   task automatic release_stale_reads();
@@ -2692,6 +2717,24 @@ module manta_dre_tb;
     ring_enable(r);
     wait_request(line, 1, mark, 500, what);
     wait_data_returned(line, 500, what);
+  endtask
+
+  // the producers of four rings write their held head lines, and each write must be
+  // answered hit without pending
+  task automatic expect_held_heads(int first_ring, string what);
+    longint mark;
+    logic hit;
+    logic pending;
+    mark = cycle;
+    for (int k = 0; k < 4; k++) begin
+      write_descriptors(first_ring + k, 4);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_response(ring_base[first_ring + k], mark, 200, {what, ", doorbell"}, hit, pending);
+      if (!hit || pending) begin
+        fail($sformatf("%s: write to head line %h answered hit %0d pending %0d", what, ring_base[first_ring + k], hit, pending));
+      end
+    end
   endtask
 
   // every fill buffer of bank 0 waits on a refetch whose read the link holds back
@@ -3289,17 +3332,7 @@ module manta_dre_tb;
       hold_head(55 + k, base + (line_t'(32'(15 + k)) << 12), 2, "head refill");
     end
     wait_cycles(40);
-    mark = cycle;
-    for (int k = 0; k < 4; k++) begin
-      write_descriptors(55 + k, 4);
-    end
-    for (int k = 0; k < 4; k++) begin
-      wait_response(ring_base[55 + k], mark, 200, "head refill doorbell", hit, pending);
-      if (!hit || pending) begin
-        fail($sformatf("head refill: write to head line %h, read into a set of released lines, answered hit %0d pending %0d",
-                       ring_base[55 + k], hit, pending));
-      end
-    end
+    expect_held_heads(55, "head refill: read into a set of released lines");
     for (int k = 0; k < 4; k++) begin
       wait_delivered(55 + k, 4, 1000, "head refill descriptors");
     end
@@ -3647,9 +3680,35 @@ module manta_dre_tb;
     end
   endtask
 
+  // the lowest fill buffers of the bank of first_line held by READs that the link keeps
+  task automatic occupy_buffers(int first_ring, line_t first_line, int count, string what);
+    line_t line;
+    longint mark;
+    for (int j = 0; j < count; j++) begin
+      line = first_line + line_t'(32'(4 * j));
+      held_lines[line] = 1'b1;
+      ring_configure(first_ring + j, line, 2);
+      mark = cycle;
+      ring_enable(first_ring + j);
+      wait_request(line, 1, mark, 500, what);
+    end
+  endtask
+
+  task automatic free_buffers(int first_ring, line_t first_line, int count, string what);
+    for (int j = 0; j < count; j++) begin
+      release_line(first_line + line_t'(32'(4 * j)));
+    end
+    for (int j = 0; j < count; j++) begin
+      wait_data_returned(first_line + line_t'(32'(4 * j)), 300, what);
+    end
+    retire_rings(first_ring, count);
+  endtask
+
   // restart_stale: a refetch held at the link across disable, clear and enable of its
-  // ring returns the line as it was before the clear
-  task automatic restart_stale_round(int r, line_t base, int offset);
+  // ring returns the line as it was before the clear, from the fill buffer that follows
+  // the occupied ones of its bank
+  task automatic restart_stale_round(int r, line_t base, int offset, int occupied);
+    line_t occupier;
     longint mark;
     logic hit;
     logic pending;
@@ -3661,6 +3720,8 @@ module manta_dre_tb;
     ring_enable(r);
     wait_delivered(r, 4, 1000, "restart stale, first line");
     wait_cycles(60);
+    occupier = base + 42'h4000 + 42'd32;
+    occupy_buffers(50, occupier, occupied, "restart stale, buffers held");
 
     // line 0 written with the same bytes, its refetch held
     held_lines[base] = 1'b1;
@@ -3700,13 +3761,18 @@ module manta_dre_tb;
     wait_delivered(r, 8, 2000, "restart stale, descriptors written after the enable");
     ring_disable(r);
     ring_retire_and_clear(r);
+    free_buffers(50, occupier, occupied, "restart stale, buffers freed");
   endtask
 
+  // the held refetch in fill buffer 0 of bank 1 at three times, then in buffers 1 to 3
+  // of the other banks
   task automatic restart_stale();
-    int offsets [3] = '{2, 30, 150};
+    int offsets [6] = '{2, 30, 150, 30, 2, 150};
+    int banks [6] = '{1, 1, 1, 0, 2, 3};
+    int occupied [6] = '{0, 0, 0, 1, 2, 3};
     apb_write(ADDR_CTRL, 32'h0000_0401);
-    for (int round = 0; round < 3; round++) begin
-      restart_stale_round(5, REGION_E + line_t'(32'(16 * round + 1)), offsets[round]);
+    for (int round = 0; round < 6; round++) begin
+      restart_stale_round(5, REGION_E + line_t'(32'(16 * round + banks[round])), offsets[round], occupied[round]);
     end
     wait_drained(3000);
   endtask
@@ -4005,6 +4071,419 @@ module manta_dre_tb;
     $display("reset apb fall: %0d falls judged", judged);
   endtask
 
+  // window_victims: in each bank, window FETCHes held by the link take fill buffers 0
+  // to 3 and fill the four ways of a set. A window line is not a head line, so four
+  // head lines of other rings read into the set later each find a victim among them,
+  // are held, and a write to each is a doorbell.
+  localparam line_t REGION_F = REGION_A + 42'h30_0000;
+
+  task automatic window_victims();
+    line_t window_line [4];
+    line_t head_line [4];
+    longint mark;
+    logic hit;
+    logic pending;
+    apb_write(ADDR_CTRL, 32'h0000_0401);
+    for (int bank = 0; bank < 4; bank++) begin
+      // one set a bank, and line 0 of each window ring in the bank before
+      for (int k = 0; k < 4; k++) begin
+        window_line[k] = REGION_F + line_t'(32'(4 * (4 + 8 * bank) + bank)) + (line_t'(32'(k)) << 12);
+        head_line[k] = window_line[k] + (line_t'(32'd4) << 12);
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        held_lines[window_line[k]] = 1'b1;
+        ring_configure(k, window_line[k] - 1, 2);
+        mark = cycle;
+        ring_enable(k);
+        wait_request(window_line[k], 2, mark, 500, "window victims, window FETCH");
+      end
+      foreach (window_line[k]) begin
+        release_line(window_line[k]);
+      end
+      foreach (window_line[k]) begin
+        wait_data_returned(window_line[k], 300, "window victims, window line");
+      end
+      wait_cycles(40);
+
+      for (int k = 0; k < 4; k++) begin
+        hold_head(4 + k, head_line[k], 2, "window victims, head line");
+      end
+      wait_cycles(40);
+      expect_held_heads(4, $sformatf("window victims: read into a set of window lines of bank %0d", bank));
+      for (int k = 0; k < 4; k++) begin
+        wait_delivered(4 + k, 4, 1000, "window victims, descriptors");
+      end
+      retire_rings(0, 8);
+    end
+    wait_drained(3000);
+  endtask
+
+  // buffer_turns: reads that the link keeps hold every fill buffer of each bank, two
+  // lines of each bank wait for their refetch, and three rings in turn ask for a line
+  // of each bank that needs a buffer. The buffers are then freed one at a time, with
+  // more than 63 cycles between them. No refetch is loaded behind a commit and no turn
+  // is left from an earlier wait, so the first goes to the waiting request, and from
+  // then on refetches and waiting requests take them in turn (Manta-DRE specification,
+  // section Fetch requests).
+  localparam line_t REGION_H = REGION_A + 42'h38_0000;
+  localparam int TURN_SNOOP_CYCLES = 50;
+
+  function automatic line_t turn_line(int r, int bank);
+    return REGION_H + line_t'(32'(64 * r + bank));
+  endfunction
+
+  task automatic buffer_turns_step(int step, int waiting_ring, longint since);
+    int refetches;
+    int asked;
+    string expected;
+    for (int bank = 0; bank < 4; bank++) begin
+      refetches = requests_for(turn_line(0, bank), 0, since) + requests_for(turn_line(1, bank), 0, since);
+      asked = requests_for(turn_line(waiting_ring, bank), -1, since);
+      expected = (step % 2 == 0) ? "the waiting request" : "a refetch";
+      if ((step % 2 == 0 && (asked != 1 || refetches != 0)) || (step % 2 == 1 && (asked != 0 || refetches != 1))) begin
+        fail($sformatf("buffer turns: fill buffer %0d freed in bank %0d went to %0d refetches and %0d requests of ring %0d, which waits, expected %s",
+                       step, bank, refetches, asked, waiting_ring, expected));
+      end
+    end
+  endtask
+
+  task automatic buffer_turns();
+    longint mark;
+    logic hit;
+    logic pending;
+    apb_write(ADDR_CTRL, 32'h0000_0403);
+
+    // rings 0 and 1 hold a line in each bank
+    for (int r = 0; r < 2; r++) begin
+      ring_configure(r, turn_line(r, 0), 4);
+      ring_enable(r);
+    end
+    for (int r = 0; r < 2; r++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_data_returned(turn_line(r, bank), 500, "buffer turns, held lines");
+      end
+    end
+
+    // rings 2 to 5 take the four buffers of every bank
+    for (int r = 2; r < 6; r++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        held_lines[turn_line(r, bank)] = 1'b1;
+      end
+      ring_configure(r, turn_line(r, 0), 4);
+      mark = cycle;
+      ring_enable(r);
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_request(turn_line(r, bank), -1, mark, 500, "buffer turns, buffers held");
+      end
+    end
+    wait_cycles(20);
+
+    // refetches wait for a buffer
+    mark = cycle;
+    for (int r = 0; r < 2; r++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        held_lines[turn_line(r, bank)] = 1'b1;
+        snoop_queue.push_back('{line: turn_line(r, bank), from_producer: 1'b0, burst: 1'b0});
+      end
+    end
+    for (int r = 0; r < 2; r++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        wait_response(turn_line(r, bank), mark, 200, "buffer turns", hit, pending);
+        if (!hit) begin
+          fail($sformatf("buffer turns: snoop of held line %h answered hit %0d pending %0d", turn_line(r, bank), hit, pending));
+        end
+      end
+    end
+
+    // rings 6 to 8 ask for lines that need a buffer, ring 6 first
+    for (int r = 6; r < 9; r++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        held_lines[turn_line(r, bank)] = 1'b1;
+      end
+      ring_configure(r, turn_line(r, 0), 4);
+    end
+    mark = cycle;
+    for (int r = 6; r < 9; r++) begin
+      ring_enable(r);
+    end
+    wait_cycles(100);
+    if (requests_for(turn_line(0, 0), 0, mark) + requests_for(turn_line(6, 0), -1, mark) != 0) begin
+      fail("buffer turns: a read request left with every fill buffer held");
+    end
+
+    // Buffers are freed one at a time, bank by bank. Snoops of lines that are not held
+    // reach the bank on every other edge meanwhile, so that each operation in the slot
+    // is followed by a snoop in the lookup stage.
+    for (int step = 0; step < 4; step++) begin
+      mark = cycle;
+      for (int bank = 0; bank < 4; bank++) begin
+        release_line(turn_line(2 + step, bank));
+        for (int i = 0; i < TURN_SNOOP_CYCLES; i++) begin
+          @(negedge clk);
+          if (i % 2 == 0) begin
+            snoop_queue.push_back('{line: turn_line(16 + i / 2, bank), from_producer: 1'b0, burst: 1'b0});
+          end
+        end
+      end
+      wait_cycles(80);
+      buffer_turns_step(step, 6 + (step + 1) / 2, mark);
+    end
+
+    release_held_lines();
+    wait_drained(3000);
+    retire_rings(0, 9);
+  endtask
+
+  // unheld_reread: in each bank, the head line of a ring falls in a set that four other
+  // head lines fill, so its READ takes a fill buffer without a way. The link keeps that
+  // read while the producer writes the line, so the buffer is snooped, and once the old
+  // data is in, the buffer reads the line again itself (Manta-DRE specification, section
+  // Flow of a line). Rounds put that buffer at each position of the bank, and a refetch
+  // of a held line of the bank is swept across its second read.
+  localparam line_t REGION_G = REGION_A + 42'h34_0000;
+  localparam int REREAD_SET = 9;
+  localparam int REREAD_OFFSET_FIRST = -7;
+  localparam int REREAD_OFFSET_LAST = -1;
+
+  function automatic line_t reread_line(int set, int bank, int tag);
+    return REGION_G + line_t'(32'(4 * set + bank)) + (line_t'(32'(tag)) << 12);
+  endfunction
+
+  // the rings' lines alternate between two banks, so each bank holds one head line
+  task automatic unheld_reread_step(int first_ring, bit sweep, int offset);
+    line_t head [4];
+    line_t next [4];
+    line_t holder [4];
+    int fills [4];
+    int snoop_at;
+    int r;
+    longint mark;
+    longint start;
+    logic hit;
+    logic pending;
+    for (int k = 0; k < 4; k++) begin
+      r = first_ring + k;
+      head[k] = ring_base[r] + line_t'(32'((produced[r] / 4) % 2));
+      next[k] = ring_base[r] + line_t'(32'((produced[r] / 4 + 1) % 2));
+      held_lines[next[k]] = 1'b1;
+    end
+    for (int b = 0; b < 4; b++) begin
+      holder[b] = reread_line(REREAD_SET, b, 16 + 4 * b);
+      fills[b] = count_of(line_data_count, holder[b]);
+    end
+
+    // the write finds the read outstanding
+    mark = cycle;
+    for (int k = 0; k < 4; k++) begin
+      write_descriptors(first_ring + k, 4);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_response(head[k], mark, 200, "unheld reread", hit, pending);
+      if (hit || !pending) begin
+        fail($sformatf("unheld reread: write to head line %h with its read outstanding answered hit %0d pending %0d",
+                       head[k], hit, pending));
+      end
+    end
+
+    // the old data, bank b two cycles after bank b - 1, and the holder of the bank snooped
+    // offset cycles from it
+    start = cycle + 24;
+    for (int k = 0; k < 4; k++) begin
+      held_lines.delete(head[k]);
+      foreach (reads[i]) begin
+        if (reads[i].line == head[k] && !reads[i].stale) begin
+          reads[i].frozen = 1'b1;
+          reads[i].due = start + longint'(2 * int'(head[k][1:0]));
+        end
+      end
+    end
+    mark = cycle;
+    if (sweep) begin
+      while (cycle < start + 8 + longint'(offset)) begin
+        @(negedge clk);
+        for (int b = 0; b < 4; b++) begin
+          snoop_at = 2 * b + offset - 2;
+          if (cycle == start + longint'(snoop_at)) begin
+            snoop_queue.push_back('{line: holder[b], from_producer: 1'b0, burst: 1'b0});
+          end
+        end
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      wait_request(head[k], 0, start, 200, "unheld reread, second read of the snooped buffer");
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_delivered(first_ring + k, produced[first_ring + k], 600, "unheld reread, descriptors");
+    end
+    if (sweep) begin
+      for (int b = 0; b < 4; b++) begin
+        wait_response(holder[b], mark, 200, "unheld reread, holder", hit, pending);
+        if (!hit) begin
+          fail($sformatf("unheld reread: snoop of held line %h answered hit %0d pending %0d", holder[b], hit, pending));
+        end
+        wait_request(holder[b], 0, mark, 300, "unheld reread, refetch beside the second read");
+        wait_more_data(holder[b], fills[b] + 1, 300, "unheld reread, refetch");
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_request(next[k], 1, start, 300, "unheld reread, READ at the head move");
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic unheld_reread();
+    line_t line;
+    int r;
+    longint mark;
+    apb_write(ADDR_CTRL, 32'h0000_FF00);
+
+    // four head lines fill the set in every bank, and the next set in bank 0
+    for (int b = 0; b < 5; b++) begin
+      for (int j = 0; j < 4; j++) begin
+        hold_head(4 * b + j, reread_line(REREAD_SET + b / 4, b % 4, 16 + 4 * b + j), 2, "unheld reread, set fill");
+      end
+    end
+    wait_cycles(40);
+
+    for (int w = 0; w < 4; w++) begin
+      // buffers 0 to w - 1 of every bank held
+      if (w > 0) begin
+        for (int b = 0; b < 4; b++) begin
+          r = 36 + 4 * (w - 1) + b;
+          line = reread_line(20 + w, b, b);
+          held_lines[line] = 1'b1;
+          ring_configure(r, line, 2);
+          mark = cycle;
+          ring_enable(r);
+          wait_request(line, 1, mark, 500, "unheld reread, buffers held");
+        end
+      end
+
+      // ring 20 + 4w + k starts in bank k
+      for (int k = 0; k < 4; k++) begin
+        r = 20 + 4 * w + k;
+        line = reread_line(REREAD_SET, k, 4 * w + k);
+        held_lines[line] = 1'b1;
+        ring_configure(r, line, 2);
+      end
+      mark = cycle;
+      for (int k = 0; k < 4; k++) begin
+        ring_enable(20 + 4 * w + k);
+      end
+      for (int k = 0; k < 4; k++) begin
+        wait_request(ring_base[20 + 4 * w + k], 1, mark, 500, "unheld reread, READ of line 0");
+      end
+
+      if (w < 3) begin
+        for (int offset = REREAD_OFFSET_FIRST; offset <= REREAD_OFFSET_LAST; offset++) begin
+          unheld_reread_step(20 + 4 * w, 1'b1, offset);
+        end
+      end else begin
+        unheld_reread_step(20 + 4 * w, 1'b0, 0);
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        ring_disable(20 + 4 * w + k);
+      end
+      for (int k = 0; k < 4; k++) begin
+        release_line(ring_base[20 + 4 * w + k] + line_t'(32'((produced[20 + 4 * w + k] / 4) % 2)));
+      end
+      wait_cycles(200);
+      for (int k = 0; k < 4; k++) begin
+        ring_draining[20 + 4 * w + k] = 1'b0;
+      end
+    end
+
+    release_held_lines();
+    wait_drained(3000);
+  endtask
+
+  // unwritten_ways: the tag macros start from their power-up contents. In each bank a
+  // head line of a full set is snooped, and a set that was never written at the next
+  // edge, so the refetch of the head line, which reads its own way alone, sees the
+  // unwritten words of that set on the other three ways. A word that was never written
+  // is never used (Manta-DRE specification, section Tag port), so the other three head
+  // lines keep their head flags, a fifth head line finds no victim, and a write to each
+  // of the four is a doorbell.
+  localparam line_t REGION_I = REGION_A + 42'h3C_0000;
+  localparam int UNWRITTEN_FULL_SET = 24;
+  localparam int UNWRITTEN_EMPTY_SET = 28;
+
+  function automatic line_t unwritten_line(int set, int bank, int tag);
+    return REGION_I + line_t'(32'(4 * set + bank)) + (line_t'(32'(tag)) << 12);
+  endfunction
+
+  task automatic unwritten_ways();
+    longint mark;
+    logic hit;
+    logic pending;
+    int fills [4];
+    apb_write(ADDR_CTRL, 32'h0000_0400);
+
+    // rings 40 to 55 fill the set in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int j = 0; j < 4; j++) begin
+        ring_configure(40 + 4 * bank + j, unwritten_line(UNWRITTEN_FULL_SET, bank, 8 * bank + j), 2);
+      end
+    end
+    mark = cycle;
+    for (int r = 40; r < 56; r++) begin
+      ring_enable(r);
+    end
+    for (int r = 40; r < 56; r++) begin
+      wait_request(ring_base[r], 1, mark, 1000, "unwritten ways, set fill");
+      wait_data_returned(ring_base[r], 500, "unwritten ways, set fill");
+    end
+    wait_cycles(40);
+
+    // a head line snooped, then the empty set of its bank at the next edge
+    mark = cycle;
+    @(negedge clk);
+    for (int bank = 0; bank < 4; bank++) begin
+      fills[bank] = count_of(line_data_count, ring_base[40 + 4 * bank]);
+      snoop_queue.push_back('{line: ring_base[40 + 4 * bank], from_producer: 1'b0, burst: 1'b0});
+      snoop_queue.push_back('{line: unwritten_line(UNWRITTEN_EMPTY_SET, bank, 8 * bank + 5), from_producer: 1'b0, burst: 1'b0});
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_response(ring_base[40 + 4 * bank], mark, 100, "unwritten ways", hit, pending);
+      if (!hit) begin
+        fail($sformatf("unwritten ways: snoop of held head line %h answered hit %0d pending %0d", ring_base[40 + 4 * bank], hit, pending));
+      end
+      wait_request(ring_base[40 + 4 * bank], 0, mark, 300, "unwritten ways, refetch");
+      wait_more_data(ring_base[40 + 4 * bank], fills[bank] + 1, 300, "unwritten ways, refetch");
+    end
+    wait_cycles(40);
+
+    // a fifth head line in each bank, then a write to each of the four
+    mark = cycle;
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_configure(56 + bank, unwritten_line(UNWRITTEN_FULL_SET, bank, 8 * bank + 4), 2);
+      ring_enable(56 + bank);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_data_returned(ring_base[56 + bank], 500, "unwritten ways, fifth head line");
+    end
+    wait_cycles(40);
+    mark = cycle;
+    for (int r = 40; r < 56; r++) begin
+      write_descriptors(r, 4);
+    end
+    for (int r = 40; r < 56; r++) begin
+      wait_response(ring_base[r], mark, 300, "unwritten ways, doorbell", hit, pending);
+      if (!hit || pending) begin
+        fail($sformatf("unwritten ways: write to head line %h of a full set answered hit %0d pending %0d after a refetch beside a set that was never written",
+                       ring_base[r], hit, pending));
+      end
+    end
+    for (int r = 40; r < 56; r++) begin
+      wait_delivered(r, 4, 1000, "unwritten ways, descriptors");
+    end
+    retire_rings(40, 20);
+    wait_drained(3000);
+  endtask
+
   task automatic run_alone(string phase_name);
     power_on();
     case (phase_name)
@@ -4012,6 +4491,10 @@ module manta_dre_tb;
       "ring_reuse": ring_reuse();
       "refetch_fair": refetch_fair();
       "refetch_each_way": refetch_each_way();
+      "window_victims": window_victims();
+      "unwritten_ways": unwritten_ways();
+      "buffer_turns": buffer_turns();
+      "unheld_reread": unheld_reread();
       "fetch_starve": fetch_starve();
       "reset_tags": reset_tags();
       "reset_apb_fall": reset_apb_fall();
@@ -4058,6 +4541,10 @@ module manta_dre_tb;
       "ring_reuse": run_alone("ring_reuse");
       "refetch_fair": run_alone("refetch_fair");
       "refetch_each_way": run_alone("refetch_each_way");
+      "window_victims": run_alone("window_victims");
+      "unwritten_ways": run_alone("unwritten_ways");
+      "buffer_turns": run_alone("buffer_turns");
+      "unheld_reread": run_alone("unheld_reread");
       "fetch_starve": run_alone("fetch_starve");
       "reset_tags": run_alone("reset_tags");
       "reset_apb_fall": run_alone("reset_apb_fall");

@@ -33,9 +33,8 @@ outline. At the new RTL the ring partition, whose RTL did not change, was built 
 outline (run L14, `runs/dre_bank_routed.png`). Its second whole run, with the VDD feed
 points bounded by the straps that the grid places, passes 28 checks (setup +9.5 ps,
 hold +7.9 ps, clock slew 26.4 ps at TT, DRC and LVS clean, static drop 0.43% VDD and
-0.35% VSS) and wrote run L14's figures to `runs/signoff.csv` with `--record`; its
-`record` check failed only on the pending row that this commit removes, so a further
-whole run is needed for SIGNOFF PASS.
+0.35% VSS) and wrote run L14's figures to `runs/signoff.csv` with `--record`. Its third whole
+run, at commit `5aada81`, gives SIGNOFF PASS with 29 checks (`record` 19 of 19).
 The top and revision B are to be built again.
 
 The RTL misses the sustained rate of one descriptor per cycle when ring producers run
@@ -234,11 +233,14 @@ descriptor output pins miss the slew limit (see the open items).
   (`doc/integration.rst`) are written and tested on runs L3 and F2.
 - Mutants: on the draws of the RTL of `985243c` the bench caught 27 of 30 and 20 of 20
   at the top, 28 of 30 and 18 of 20 at the bank and 29 of 30 and 19 of 20 at the ring
-  (runs M4 to M6). On the draws of the mended RTL it catches 26 of 30 and 17 of 20 at the
-  top, 26 of 30 and 15 of 20 at the bank and 29 of 30 and 19 of 20 at the ring (runs M7
-  to M9). The survivors of the new draws, which have no better check yet, are listed in
-  `runs/mutants.rst`; ring 27 and 101 stay uncaught, since each changes only a cycle or
-  a re-read that the specification does not bound.
+  (runs M4 to M6). On the draws of the mended RTL it catches 27 of 30 and 19 of 20 at the
+  top, 29 of 30 and 18 of 20 at the bank and 29 of 30 and 19 of 20 at the ring (runs M10
+  to M12, after five new phases and one extended phase of the sign-off runs). Of the
+  survivors, bank 10, 94 and 99 and top 7 and 31 are equivalent or equivalent under the
+  reset rules, top 18 shows only for read data of a tag with no read outstanding, which
+  the link never sends, top 98 changes a branch that is never taken, and ring 27 and 101
+  change only a cycle or a re-read that the specification does not bound
+  (`runs/mutants.rst`, section Third round).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -247,17 +249,17 @@ descriptor output pins miss the slew limit (see the open items).
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
 | Bench runs passing | 12 of 12 | 12 of 12 sign-off runs, and the six defect checks alone, 18 of 18 | `make bench`, RTL and bench of this commit |
-| Coverage, lines and branches | at least 90% | 97.5% and 96.6% (bank view), 100% and 100% (ring view), 98.5% and 97.8% (top) | `signoff run --only coverage` at each level, RTL and bench of this commit |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 on the draw of the mended RTL | run M9, RTL and bench of this commit |
-| Mutants caught, bank draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 on the draw of the mended RTL | run M7, RTL and bench of this commit |
-| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M8, RTL and bench of this commit |
+| Coverage, lines and branches | at least 90% | 98.6% and 97.4% (bank view), 100% and 100% (ring view), 98.9% and 98.1% (top) | `signoff run --only coverage` at each level (runs M10 to M12), RTL and bench of this commit |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 on the draw of the mended RTL | run M11, RTL and bench of this commit |
+| Mutants caught, bank draw | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 on the draw of the mended RTL | run M10, RTL and bench of this commit |
+| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M12 (as run M8), RTL and bench of this commit |
 | Protocol models | no error | no error (10.4 M states in 147 s, and 4.8 M in 138 s); the bank pipeline model reaches a request that waits for a fill buffer, a request held behind it and a refetch held back for it, and its two negative cases fail as they must | `make model`, models of this commit |
-| `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91` |
+| `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS; mended RTL on the 196.56 um outline: +9.5 ps and +7.9 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91`; whole run L14, `5aada81` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open); setup +8.1 ps (SS), hold +2.5 ps (SS) and +6.2 ps (FF), both modes, on F17 (closed) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12; the same on F17 with L11 and L12 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17 | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12 |
-| `dre_bank` utilization, placed | 52% within 1 point | 52.7% | L6 |
+| `dre_bank` utilization, placed | 52% within 1 point | 52.7%; 53.0% with the mended RTL on the 196.56 um outline | L6; P5 and L14, `6b0c90a` |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1; the flow of this commit sets 547.182 x 267.84 um, 146,558 um2, 2.04:1 (not built) | F2, F3; `flow/manta_dre/config.mk` |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
@@ -313,9 +315,11 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
   to the ring partition when a ring is enabled again is not stopped there; the time
   from a snoop's response to a `RING_CTRL` write taking effect, about 20 `clk` cycles at
   least, is longer than that transit, which is an argument and not a test. The bench's
-  refetch order check cannot see ways, so a wrong order of ways within a set passes it,
-  and the sign-off runs do not reach a snooped fill buffer without a reserved way that
-  reads its line again. The bank pipeline model has one set of one way, so it does not
+  refetch order check cannot see ways, so a wrong order of ways within a set passes it
+  unless the way holds its bank's only pending line. The bench's buffer turns phase
+  expects the first buffer freed after a wait of 63 cycles to go to the waiting request,
+  which holds in its sequence but is one refetch stricter than the specification's
+  bound. The bank pipeline model has one set of one way, so it does not
   check the order of refetches over sets and ways.
 - Both resets together clear the record of reads at the link, so the interface asks
   that, once both are low, they stay low together for at least four `clk` cycles.

@@ -530,6 +530,16 @@ core.
      - pass
      - 4,987.9
      - 53.0% placed
+   * - F18
+     - ``manta_dre`` at the RTL of ``02320a3`` and ``b724ea0`` on runs L13 and L14, flow of ``08f2b45`` with the ECO stage of ``5f461e6``, eight threads, detailed route at twelve
+     - routed with no violation (17,275 to 0 in seven iterations); extracted before the ECO stage; first ECO round stopped by STA-0127 (fixed) and then by the out-of-memory killer, started again
+     - -49.8 (routed, extracted); +19.2 at global route
+     - not read
+     - -30.7 (SS, routed); -27.5 (FF) at global route
+     - 0
+     - router 0
+     - 4,307.4 at global route
+     - 70.4% at global route
 
 Records
 -------

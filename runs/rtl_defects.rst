@@ -178,7 +178,12 @@ the flow of commit ``08f2b45`` (eight threads, detailed route at twelve) on the
 The detailed route ran beside builds of the bench, which is why it took longer than
 F15's. The first ECO round stopped after its repairs on the name of a clock driver's
 copy (``STA-0127``, fixed in commit ``5f461e6``) and was started again from the
-routed database.
+routed database. Its repairs added 248 slew buffers and 90 hold buffers, and changed
+2,049 cells and 3,928 nets, with the clock elements balanced to 13.8 ps (SS) and
+21.0 ps (FF) on the routed wires. Its detailed route was killed by the kernel's
+out-of-memory killer (exit 137) in its second iteration (11,903 violations after the
+first), while the continuous-integration run of commit ``a6f2eee`` built its benches
+beside it, and the round was started again on the same routed database.
 
 Not run: the top's and revision B's flows and
 sign-off at the new RTL, and a timing check of the top's new read-tag table beyond the

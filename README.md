@@ -35,7 +35,13 @@ points bounded by the straps that the grid places, passes 28 checks (setup +9.5 
 hold +7.9 ps, clock slew 26.4 ps at TT, DRC and LVS clean, static drop 0.43% VDD and
 0.35% VSS) and wrote run L14's figures to `runs/signoff.csv` with `--record`. Its third whole
 run, at commit `5aada81`, gives SIGNOFF PASS with 29 checks (`record` 19 of 19).
-The top and revision B are to be built again.
+The top was built again on these partitions (run F18, flow of commit `08f2b45`, ECO stage of `5f461e6`) and
+routed with no violation (`runs/manta_dre_f18_routed.png`, the routed database before
+its ECO stage); routed and extracted, before that stage, it reads setup
+-49.8 ps and hold -30.7 ps at SS, 393 slew misses and 5 clock pins over 60 ps at TT
+(worst 75.6 ps), against run F15's -54.3 ps, -51.3 ps, 550 and 30 at the same point.
+Its ECO stage was under way at this commit and its results are not recorded here.
+Revision B is to be built again on it.
 
 The RTL misses the sustained rate of one descriptor per cycle when ring producers run
 one or two lines ahead of the engine (see the open items). The workload run reads
@@ -261,7 +267,7 @@ descriptor output pins miss the slew limit (see the open items).
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17 | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7%; 53.0% with the mended RTL on the 196.56 um outline | L6; P5 and L14, `6b0c90a` |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
-| Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1; the flow of this commit sets 547.182 x 267.84 um, 146,558 um2, 2.04:1 (not built) | F2, F3; `flow/manta_dre/config.mk` |
+| Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1; 547.182 x 267.84 um, 146,558 um2, 2.04:1 with the mended RTL | F2, F3; F18 routed, `flow/manta_dre/config.mk` |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |

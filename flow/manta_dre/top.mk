@@ -92,6 +92,11 @@ endef
 
 manta_dre-eco: manta_dre-route
 	$(call top_eco_round,1,,)
+	$(MAKE) --no-print-directory manta_dre-eco-late
+
+# the stage from its second round on, on the first round's routed database
+.PHONY: manta_dre-eco-late
+manta_dre-eco-late:
 	$(call top_eco_round,2,2,ECO_CLOCK_BALANCE=0)
 	$(call top_swap,)
 	$(MAKE) --no-print-directory manta_dre-eco-fix

@@ -82,6 +82,26 @@ proc db_pin {name} {
   return [sta::sta_to_db_pin $found]
 }
 
+# the net of a pin or of a top-level port that the slew report names
+proc violator_net {name} {
+  if {[llength [get_pins -quiet $name]]} {
+    return [[db_pin $name] getNet]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 1101 "The timer names pin or port $name, which is not in the design."
+  }
+  return [$bterm getNet]
+}
+
+# whether the report names a pin of a partition, whose limit is the partition's own
+proc partition_pin {name} {
+  if {![llength [get_pins -quiet $name]]} {
+    return 0
+  }
+  return [[[[db_pin $name] getInst] getMaster] isBlock]
+}
+
 # the timer's names of a net's load pins; the database escapes the brackets of names
 # from generate blocks, and the timer does not
 proc net_loads {net} {
@@ -110,10 +130,15 @@ set stats [dict create resized 0 buffered 0 cloned 0 hold 0]
 set buffer_index 0
 
 # The checks take 95% of the design's slew limit, the largest limit that the report
-# names; a partition's input pins keep their own, lower limit.
+# names outside the partitions' pins; a partition's input pins keep their own, lower
+# limit. On run F18's third round's routed database the report named three pins, all
+# of partitions (100 ps), and a design limit taken from them put 25,362 pins over 95 ps.
 set design_limit ""
 dict for {pin item} [slew_violations] {
   lassign $item limit slew
+  if {[partition_pin $pin]} {
+    continue
+  }
   if {$design_limit eq "" || $limit > $design_limit} {
     set design_limit $limit
   }
@@ -139,7 +164,7 @@ global_route -start_incremental
 proc slew_nets {} {
   set nets {}
   dict for {pin item} [slew_violations] {
-    set net [[db_pin $pin] getNet]
+    set net [violator_net $pin]
     if {[$net getSigType] ne "CLOCK"} {
       dict set nets [$net getName] 1
     }

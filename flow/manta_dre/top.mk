@@ -133,8 +133,13 @@ manta_dre-eco-fix-round:
 manta_dre-gds: manta_dre-eco
 	$(MAKE) --no-print-directory manta_dre-finish
 
+# The flow's own targets without their prerequisites, as revision B's: the flow's finish
+# remakes every stage whose inputs are older than its files, and in a new checkout of the
+# sources that started synthesis again over run F18's routed database (stopped before
+# it reached the routed stages).
 manta_dre-finish:
-	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" finish
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-finish
+	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" do-gds
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" REPORT_STAGE=6_final RUN_SCRIPT=flow/common/report_stage.tcl RUN_LOG_NAME_STEM=6_summary run
 	$(call orfs,manta_dre) DONT_USE_CELLS="$(DONT_USE_PLACE)" IMAGE_STAGE=6_final RUN_SCRIPT=flow/common/stage_image.tcl RUN_LOG_NAME_STEM=6_image OPENROAD_CMD="openroad -gui -no_init" run
 

@@ -532,14 +532,14 @@ core.
      - 53.0% placed
    * - F18
      - ``manta_dre`` at the RTL of ``02320a3`` and ``b724ea0`` on runs L13 and L14, flow of ``08f2b45`` with the ECO stage of ``5f461e6``, eight threads, detailed route at twelve
-     - routed with no violation (17,275 to 0 in seven iterations); extracted before the ECO stage; first ECO round stopped by STA-0127 (fixed) and then by the out-of-memory killer, started again
-     - -49.8 (routed, extracted); +19.2 at global route
-     - not read
-     - -30.7 (SS, routed); -27.5 (FF) at global route
+     - routed with no violation (17,275 to 0 in seven iterations); ECO rounds 1 and 2 (2,049 and 170 cells), flavor swap (59 slew, 789 setup), rounds 3 and 4 on the extraction (247 and 53 cells; round 4 first stopped on FLW-1092, fixed in ``2ffe2ea``), last swap (1 cell), every route 0 violations; GDS; whole run: slack and electrical fail on these misses, every other check that ended passes (DRC and mutants not ended at the record)
+     - -49.8 (routed, before ECO); -81.8, -75.2, -45.5, -11.9, -11.6 after each step; -11.6 (final, SS)
+     - -54.3 (final, SS)
+     - -30.7 (SS, before ECO); +18.3 (SS) and +5.4 (FF) (final)
      - 0
      - router 0
-     - 4,307.4 at global route
-     - 70.4% at global route
+     - 4,492.4 (final)
+     - 70.5%, SLVT 3.8%
 
 Records
 -------

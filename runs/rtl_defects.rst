@@ -183,8 +183,42 @@ routed database. Its repairs added 248 slew buffers and 90 hold buffers, and cha
 21.0 ps (FF) on the routed wires. Its detailed route was killed by the kernel's
 out-of-memory killer (exit 137) in its second iteration (11,903 violations after the
 first), while the continuous-integration run of commit ``a6f2eee`` built its benches
-beside it, and the round was started again on the same routed database.
+beside it, and the round was started again on the same routed database. Its route
+then took 1 h 05 min at eight threads (19.9 GB peak) and read, on its extraction, setup
+-81.8 ps, hold -5.5 ps, 115 slew misses and one clock pin at 60.0 ps at TT: as the
+stage's notes expect, the first round's hold, slew and clock repairs hold on the routed
+wires and its setup repairs, timed on placement estimates, do not. The session stopped
+in the second round's route, and the stage went on from its second round
+(``make manta_dre-eco-late``, the same commands as ``make manta_dre-eco`` after its first
+round). The second round changed 170 cells and rerouted 378 nets; its route, 2,717
+violations to 0 in six iterations, took 1 h 04 min and read setup -75.2 ps, hold
+-0.9 ps and 113 slew misses, with no clock pin over 60 ps at TT. The flavor swap that
+follows it, with no route, took the slew misses from 113 to 57 with 59 swaps, and setup
+from -75.2 to -45.5 ps with 789 swaps (none taken back for hold); two bank outputs are
+among the nets still over the limit, and their drivers have no faster flavor.
 
-Not run: the top's and revision B's flows and
-sign-off at the new RTL, and a timing check of the top's new read-tag table beyond the
-sign-off's function checks.
+The third round (``flow/common/eco_fix.tcl``), judged on the extraction, found 228
+pins over 95% of the limit and sized 142 cells, buffered 100 nets and added 7 hold
+buffers (247 cells, 524 nets rerouted), for an estimated setup -7.0 ps and hold
++5.1 ps with no slew miss. Its route, 10,093 violations to 0 in eight iterations,
+took 1 h 01 min and read setup -11.9 ps, hold +3.7 ps and 3 slew misses, all three on
+partition input pins (100 ps limit). The fourth round then took its design limit from
+those three pins, found 25,362 pins over 95 ps and stopped on a top-level port
+(``FLW-1092``); with the design limit taken from the pins outside the partitions
+(commit ``2ffe2ea``) it found 22 pins over 304 ps and was run again. It sized 45
+cells, buffered 5 nets, copied one driver and added 2 hold buffers (53 cells, 125 nets
+rerouted), for an estimated setup -4.6 ps and hold +5.1 ps; its route, 3,210 violations
+to 0 in seven iterations, took 52 min and read setup -11.6 ps, hold +5.4 ps and 2 slew
+misses. The last flavor swap made one swap and left both: setup -11.6 ps, on the
+half-line registers of ``u_line_return`` (worst from ``u_bank0/lin_valid`` to
+``u_line_return.u_west.half_line[5]``, 13 endpoints, -54.3 ps in all; the round had
+already sized up these paths' cells and swapped them to the fastest flavor), and the
+slews of 359.4 ps at ``place15675/A`` (a bank output's net) and 334.5 ps at
+``_17900_/A`` at SS.
+
+The final database (``make manta_dre-finish``) has 33,737 cells, 4,492.4 um2, 70.5%
+utilization and 3.8% SLVT cells. Its whole run (no ``--record``) fails ``slack`` (the setup above) and ``electrical`` (the two slews at SS, and one at TT and FF); lock, design, size, placement, structure, grid, LVS, crossings, parasitics, corners, macros, constrained, clocks, exceptions, SDC, equivalence, RTL, bench, power, routing, coverage, IR drop and gate simulation pass; DRC and the mutant draw had not ended when this was written.
+
+Not run at the new RTL: a fifth ECO round, the top's flat timing, SLVT share and scan
+flush, revision B's flow and sign-off, and a timing check of the top's new read-tag
+table beyond the sign-off's function checks.

@@ -8,9 +8,10 @@ by their phase bit and delivers them on a credit-based port. It is built in ASAP
 900 MHz as four bank partitions (`dre_bank`), a ring partition (`dre_ring`) and a top
 level (`manta_dre`), with 40 SRAM macros.
 
-![routed top level](runs/manta_dre_f17_routed.png)
+![routed top level](runs/manta_dre_f18_routed.png)
 
-The picture is the routed top level of run F17, 547 x 266 um: the partitions in one row
+The picture is the final database of the top level of run F18 (not signed off, see the
+status), 547 x 268 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
 routed partitions are in `runs/dre_bank_routed.png` (run L14) and `runs/dre_ring_routed.png` (run L13).
@@ -35,13 +36,15 @@ points bounded by the straps that the grid places, passes 28 checks (setup +9.5 
 hold +7.9 ps, clock slew 26.4 ps at TT, DRC and LVS clean, static drop 0.43% VDD and
 0.35% VSS) and wrote run L14's figures to `runs/signoff.csv` with `--record`. Its third whole
 run, at commit `5aada81`, gives SIGNOFF PASS with 29 checks (`record` 19 of 19).
-The top was built again on these partitions (run F18, flow of commit `08f2b45`, ECO stage of `5f461e6`) and
-routed with no violation (`runs/manta_dre_f18_routed.png`, the routed database before
-its ECO stage); routed and extracted, before that stage, it reads setup
--49.8 ps and hold -30.7 ps at SS, 393 slew misses and 5 clock pins over 60 ps at TT
-(worst 75.6 ps), against run F15's -54.3 ps, -51.3 ps, 550 and 30 at the same point.
-Its ECO stage was under way at this commit and its results are not recorded here.
-Revision B is to be built again on it.
+The top was built again on these partitions (run F18, flow of commit `08f2b45`, ECO stage
+of `5f461e6` and `2ffe2ea`, `runs/manta_dre_f18_routed.png`): routed with no violation,
+then four ECO rounds and two flavor swaps, each route with no violation. Its final
+database reads setup -11.6 ps at SS (13 endpoints on the half-line registers of
+`u_line_return`, worst from `u_bank0/lin_valid`), hold +18.3 ps (SS) and +5.4 ps (FF),
+and two pins over the 0.32 ns slew limit at SS (0.359 ns at `place15675/A`, 0.335 ns at
+`_17900_/A`). Its whole run (no `--record`) passes every check that had ended when this was written, LVS, IR drop, bench, coverage and gate simulation among them, and fails `slack` and `electrical` on these misses; its DRC and mutant draw had not ended at this commit. The top is therefore
+not signed off at the new RTL; the next step is a fifth ECO round on these misses.
+Revision B has not been built on run F18, so it is not signed off at the new RTL.
 
 The RTL misses the sustained rate of one descriptor per cycle when ring producers run
 one or two lines ahead of the engine (see the open items). The workload run reads
@@ -62,8 +65,8 @@ builds the partitions of runs L11 and L12 (a narrower ring core and the bank's o
 buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
 `e76c9e8` rebuilds runs L7 and L8.
 
-The top is signed off on run F17 (flow of commits `9368ae8` and `3891717`, on runs L11
-and L12): its whole `signoff run --record` gives SIGNOFF PASS with 29 checks (setup
+At the RTL of `985243c`, the top is signed off on run F17 (flow of commits `9368ae8` and
+`3891717`, on runs L11 and L12): its whole `signoff run --record` gives SIGNOFF PASS with 29 checks (setup
 +10.4 ps and hold +3.0 ps at SS, no slew miss, DRC and LVS clean), and flat timing,
 boundary skew, the summed drop, the SLVT share and the scan flush pass. That run wrote
 run F17's figures to `runs/signoff.csv`, and a second whole run on the same database,
@@ -262,20 +265,20 @@ descriptor output pins miss the slew limit (see the open items).
 | Protocol models | no error | no error (10.4 M states in 147 s, and 4.8 M in 138 s); the bank pipeline model reaches a request that waits for a fill buffer, a request held behind it and a refetch held back for it, and its two negative cases fail as they must | `make model`, models of this commit |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS; mended RTL on the 196.56 um outline: +9.5 ps and +7.9 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91`; whole run L14, `5aada81` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717` |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed); at the mended RTL (F18, final): setup -11.6 ps (SS, open), hold +18.3 ps (SS) and +5.4 ps (FF) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717`; whole run F18 at `c21db17` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open); setup +8.1 ps (SS), hold +2.5 ps (SS) and +6.2 ps (FF), both modes, on F17 (closed) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12; the same on F17 with L11 and L12 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17 | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7%; 53.0% with the mended RTL on the 196.56 um outline | L6; P5 and L14, `6b0c90a` |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1; 547.182 x 267.84 um, 146,558 um2, 2.04:1 with the mended RTL | F2, F3; F18 routed, `flow/manta_dre/config.mk` |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17 |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17); top 3.8% at the mended RTL (F18, final, flow summary) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17; F18 `6_summary` log |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
 | Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open); 0 (F15, and 0 after each ECO route), and the whole run finds none (closed); 0 after each route of F16 and F17, and F17's whole run finds none | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564`; whole run F15; whole run F17 |
 | DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open); the top F15 and F17: clean in the judged rules (closed) | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14; whole runs F15 and F17 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
 | Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F15 and F17: 0.758% and 0.883%, summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12; whole runs F15 and F17 and `scripts/signoff_targets.py` on F15, F17, L11 and L12 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns), no flip-flop clock pin over 60 ps at TT; F16: 4 pins at SS, 34 at TT, 53 at FF; F17: no pin over at any corner, clock 52.6 ps at TT (closed) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15; whole runs F16 and F17 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns), no flip-flop clock pin over 60 ps at TT; F16: 4 pins at SS, 34 at TT, 53 at FF; F17: no pin over at any corner, clock 52.6 ps at TT (closed); at the mended RTL (F18, final): 2 pins at SS, 0.359 ns at `place15675/A` (open) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15; whole runs F16 and F17; whole run F18 at `c21db17` |
 | Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14; 35 of 35 on F15; 35 of 35 on F17 and on revision B (B3) | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14; `make scan-flush` on F15; `make scan-flush` on F17 and B3 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
 | Revision B setup at the 611 ps link budget | no negative slack | -19.1 ps on `lnk_rd_req_ready` (B2); -47.7 ps at SS on 4 endpoints, hold met, flat -46.3 ps (B3, open) | whole run B2 (cut off); whole run B3 and `scripts/signoff_flat_timing.py --top-run manta_dre_revb` |
@@ -287,6 +290,12 @@ are estimates. Each open item stands in `signoff/pending` with its figure.
 
 ## Open items
 
+- The top at the new RTL (run F18): setup -11.6 ps at SS on 13 half-line endpoints of
+  `u_line_return` and two slew misses at SS (0.359 and 0.335 ns against 0.32 ns) after
+  four ECO rounds; the last round had already sized these paths' cells and swapped
+  them to the fastest flavor, and the last flavor swap found none to swap. Its whole
+  run fails `slack` and `electrical` on them, with every other check that had ended passing. Next: a fifth round on the routed database. Revision B, and the
+  top's flat timing, SLVT share and scan flush, are not run at the new RTL.
 - Revision B (run B3 on run F17): setup at SS misses on 4 link endpoints at the 611 ps
   budget, -47.7 ps on `lnk_rd_req_ready` into `u_read_request.u_port_gate`, -36.3 ps
   on `lnk_snp_rsp_ready`, 113.3 ps in all; three revisions (B1, B2, B3) have missed it.

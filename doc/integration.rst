@@ -670,6 +670,15 @@ loaded every view gets the slow corner's clock-to-output. Without the driving ce
 no input arc carries a driver's delay. The arcs count from the ``clk`` and
 ``apb_pclk`` pins, so they include the clock insertion.
 
+The setup and hold checks carry the level's on-chip variation derates (0.95 early and
+1.05 late, with 0.90 and 1.10 on the typical-only SRAMs), since a reading level does
+not derate a cell's checks. The delay arcs (clock to output and the clock tree paths)
+carry none of the global derates, and the SRAMs inside them only the part beyond the
+global one (0.90/0.95 and 1.10/1.05), because the reading level derates every delay
+arc, a view's too: its own 5% then brings each arc to the level's values once. A
+parent that applies no derate to a macro's arcs would read the delay arcs 5% early
+at setup.
+
 The views' setup and hold checks are single values, with no input slew index. Every
 data input of a partition's view therefore carries a ``max_transition`` of 100 ps,
 which the parent must keep at the pin at every corner, and its setup check is

@@ -445,12 +445,15 @@ slew. The second of the two rounds starts from the first one's routed wires, and
 last flavor swap, which routes nothing, takes what their routes left (run F17: -13.7 to
 +10.4 ps with 70 swaps).
 
-Flat timing of run F14 read the hold paths from ``u_bank1``'s outputs about 15 ps
-earlier than the partition's fast view did (``rdq_line[15]`` into ``u_read_request``:
--10.0 ps flat, +5.4 ps on the view). The ECO stage, which times the partitions by their
-views, therefore puts an early cell derate of 0.88 in place of 0.95 on the partitions
-(``flow/manta_dre/eco_timing.tcl``), which brought that path to -9.95 ps. Sign-off keeps
-the SDC's derates.
+The partitions' views carry the SDC's derates in their setup and hold checks only:
+their delay arcs (clock to output, and the clock tree paths) are written without the
+global on-chip variation, and each cell's own derate is divided by the global one of its
+side (``flow/common/partition_views.tcl``), because the top derates every arc that it
+reads, the views' arcs too. A delay arc written with the partition's derates would
+count them twice at setup (on run F18 the top read ``u_bank0``'s clock to
+``lin_valid`` 17 ps later than with the new view) and, since a view has one table for
+both, read hold later than flat timing does. The ECO stage and sign-off time the
+partitions with the SDC's derates.
 
 .. list-table:: Derived figures
    :header-rows: 1
@@ -786,7 +789,7 @@ The top shares the partitions' settings in ``flow/common/settings.mk`` and sets 
      - run F2's first attempt held 7 violations for two iterations, and the stock 64 iterations would take hours; the second cleared them in the sixth
    * - route
      - the partitions' ECO stage (``flow/common/eco.tcl``) with ``ECO_CLOCK_TCL = flow/manta_dre/eco_clock.tcl`` and the typical corner with the partitions' typical views
-     - two rounds, each extracting in a session of its own and routing again only the nets whose pins changed or moved; the first balances the taps again on the extraction when an element is more than 12 ps off and repairs slew, clock slew, setup and hold, the second (``ECO_ROUND = 2``, ``ECO_CLOCK_BALANCE = 0``) repairs the same misses without the balance; both time the partitions with an early derate of 0.88 (``ECO_TIMING_TCL``); a flavor swap of the slew drivers and of the logic on failing setup paths follows, on the extraction, without routing; then two rounds of ``flow/common/eco_fix.tcl`` (``ECO_ROUND = 3`` and ``4``), which size on the extraction and add copies of drivers and buffers only where no size serves, and a last flavor swap
+     - two rounds, each extracting in a session of its own and routing again only the nets whose pins changed or moved; the first balances the taps again on the extraction when an element is more than 12 ps off and repairs slew, clock slew, setup and hold, the second (``ECO_ROUND = 2``, ``ECO_CLOCK_BALANCE = 0``) repairs the same misses without the balance; a flavor swap of the slew drivers and of the logic on failing setup paths follows, on the extraction, without routing; then two rounds of ``flow/common/eco_fix.tcl`` (``ECO_ROUND = 3`` and ``4``), which size on the extraction and add copies of drivers and buffers only where no size serves, and a last flavor swap
    * - layout
      - ``ADDITIONAL_GDS`` of both partitions
      - their layouts are merged into the top's GDS

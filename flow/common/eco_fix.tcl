@@ -188,6 +188,22 @@ for {set pass 0} {$pass < 2} {incr pass} {
       lappend unsized $name
       continue
     }
+    # A net whose loads see more than twice its driver's slew is mostly wire, which a
+    # size predicted on the extraction does not hold once the net is routed again:
+    # run F18's fourth round took net15669's driver from BUFx3 to BUFx4 for a predicted
+    # pass, and its route left the load 139 um away at 359.4 ps at SS, with 110.3 ps
+    # at the driver's pin. Such a net goes to the new cells.
+    set load_slew 0.0
+    foreach pin [misses_among $loads] {
+      set load_slew [expr {max($load_slew, [get_property [get_pins $pin] slew_max])}]
+    }
+    set driver_pin [get_pins [string map {\\ ""} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+    if {$load_slew > 2.0 * [get_property $driver_pin slew_max]} {
+      utl::info FLW 1102 [format "Net %s: %.1f ps at its loads, %.1f ps at its driver's pin; it is not resized." \
+        $name $load_slew [get_property $driver_pin slew_max]]
+      lappend unsized $name
+      continue
+    }
     set inst [$driver getInst]
     set original [$inst getMaster]
     set fixed 0

@@ -63,7 +63,7 @@ manta_dre-route: manta_dre-cts
 	$(call orfs,manta_dre) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS="$(DONT_USE_PLACE)" route
 
 # the last misses on the routed wires, with the taps balanced again on the extraction
-ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl ECO_TIMING_TCL=flow/manta_dre/eco_timing.tcl \
+ECO_TOP = CORNERS="slow fast typical" ECO_CLOCK_TCL=flow/manta_dre/eco_clock.tcl \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(abspath $(TOP_WORK))/views/dre_bank_typical.lib $(abspath $(TOP_WORK))/views/dre_ring_typical.lib'
 
 # The stage runs twice at the top, each round on the extraction of the database that the

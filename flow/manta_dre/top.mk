@@ -116,15 +116,18 @@ endef
 manta_dre-eco-swap:
 	$(call top_swap,2)
 
-# The last round runs twice, the second on the first one's routed wires: a resized
+# The last round runs three times, each on the one before's routed wires: a resized
 # load reroutes its whole net, and the first round on run F15's database made a net of
-# 145 loads slower than it had been (run F16). manta_dre-eco-fix runs both on the
-# routed database as it stands, manta_dre-eco-fix-round one of them (ECO_FIX_ROUND).
+# 145 loads slower than it had been (run F16); on run F18 the fourth round's route left
+# two slew misses, which the fifth buffered. manta_dre-eco-fix runs the three on the
+# routed database as it stands, manta_dre-eco-fix-round one of them (ECO_FIX_ROUND). A
+# round with nothing to repair leaves the database as it is.
 .PHONY: manta_dre-eco-fix manta_dre-eco-fix-round manta_dre-finish
 ECO_FIX_ROUND ?= 3
 manta_dre-eco-fix:
 	$(MAKE) --no-print-directory manta_dre-eco-fix-round ECO_FIX_ROUND=3
 	$(MAKE) --no-print-directory manta_dre-eco-fix-round ECO_FIX_ROUND=4
+	$(MAKE) --no-print-directory manta_dre-eco-fix-round ECO_FIX_ROUND=5
 
 manta_dre-eco-fix-round:
 	$(call top_eco_round,$(ECO_FIX_ROUND),_fix$(ECO_FIX_ROUND),,flow/common/eco_fix.tcl)

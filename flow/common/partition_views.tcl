@@ -96,7 +96,7 @@ proc ::set_timing_derate {args} {
     } elseif {$arg in {-cell_delay -net_delay}} {
       lappend flags $arg
     } elseif {[string match -* $arg]} {
-      utl::error FLW 976 "set_timing_derate $args: the view script takes only early or late cell and net delay derates"
+      utl::error FLW 1103 "set_timing_derate $args: the view script takes only early or late cell and net delay derates"
     } elseif {[string is double -strict $arg]} {
       set value $arg
     } else {
@@ -105,7 +105,7 @@ proc ::set_timing_derate {args} {
   }
   set types [view_derate_types $flags]
   if {$side eq "" || $value eq ""} {
-    utl::error FLW 976 "set_timing_derate $args: the view script takes only early or late cell and net delay derates"
+    utl::error FLW 1103 "set_timing_derate $args: the view script takes only early or late cell and net delay derates"
   }
   if {![llength $objects]} {
     foreach type $types {
@@ -115,7 +115,7 @@ proc ::set_timing_derate {args} {
   }
   foreach type $types {
     if {![dict exists $::view_global_derate $side $type]} {
-      utl::error FLW 977 "set_timing_derate $args comes before the global $side $type derate"
+      utl::error FLW 1104 "set_timing_derate $args comes before the global $side $type derate"
     }
     ::sta::set_timing_derate -$side -$type [expr {$value / [dict get $::view_global_derate $side $type]}] {*}$objects
   }
@@ -123,7 +123,7 @@ proc ::set_timing_derate {args} {
 unset_timing_derate
 read_sdc $view_sdc
 if {![dict exists $::view_global_derate late cell_delay] || ![dict exists $::view_global_derate early cell_delay]} {
-  utl::error FLW 978 "the level's SDC sets no global early and late cell derates"
+  utl::error FLW 1105 "the level's SDC sets no global early and late cell derates"
 }
 annotate $spef
 set_input_transition 0 $data_inputs

@@ -38,20 +38,20 @@ manta_dre,bench_data_latency_max,10
 manta_dre,bench_desc_per_cycle,1
 manta_dre,bench_single_ring_desc_per_cycle,1
 manta_dre,bench_snoop_latency_max,7
-manta_dre,cell_area_um2,4246.31
-manta_dre,core_area_um2,143602
-manta_dre,die_area_um2,145375
-manta_dre,die_aspect_ratio,2.05955
-manta_dre,excepted_endpoints,478
+manta_dre,cell_area_um2,4492.75
+manta_dre,core_area_um2,144784
+manta_dre,die_area_um2,146557
+manta_dre,die_aspect_ratio,2.04294
+manta_dre,excepted_endpoints,610
 manta_dre,exceptions,13
-manta_dre,hold_slack_ns,0.002968
+manta_dre,hold_slack_ns,0.004819
 manta_dre,max_delays_ns,11.111
 manta_dre,period_ns,1.111
-manta_dre,power_mw,224.82
-manta_dre,setup_slack_ns,0.010396
-manta_dre,synth_cells,14732
-manta_dre,timed_endpoints,24634
-manta_dre,wire_length_um,1.10548e+06
+manta_dre,power_mw,226.425
+manta_dre,setup_slack_ns,0.007082
+manta_dre,synth_cells,16200
+manta_dre,timed_endpoints,25626
+manta_dre,wire_length_um,1.11195e+06
 manta_dre_revb,bench_burst_desc_per_cycle,1
 manta_dre_revb,bench_data_latency_max,10
 manta_dre_revb,bench_desc_per_cycle,1

@@ -500,6 +500,16 @@ core.
      - router 0
      - 0 added, 387 moved, 314 resized (1.17% of 3%)
      - as run F17
+   * - B4
+     - ``manta_dre`` revision B on run F18 (flow of ``3e53b9c``), eight threads
+     - 10 cells sized, 136 descriptor pins and buffers moved 79.872 um; routed (1,424 to 0 in seven iterations), GDS, views; whole run (not ended at the record): slack passes, electrical open (33 pins), the checks that had ended pass
+     - +7.1 (sign-off, SS)
+     - 0 (SS)
+     - +5.4 (FF)
+     - 0
+     - router 0
+     - 1 added, 141 moved, 10 resized (0.42% of 3%)
+     - 70.5%, SLVT 3.8%
    * - P5
      - ``dre_bank`` at the RTL of ``b724ea0`` (defect mends), placement, four threads
      - placement on the 194.4 um die at 53.4% (the mends' first form 53.5%), on the 196.56 um die at 53.0%
@@ -531,14 +541,14 @@ core.
      - 4,987.9
      - 53.0% placed
    * - F18
-     - ``manta_dre`` at the RTL of ``02320a3`` and ``b724ea0`` on runs L13 and L14, flow of ``08f2b45`` with the ECO stage of ``5f461e6``, eight threads, detailed route at twelve
-     - routed with no violation (17,275 to 0 in seven iterations); ECO rounds 1 and 2 (2,049 and 170 cells), flavor swap (59 slew, 789 setup), rounds 3 and 4 on the extraction (247 and 53 cells; round 4 first stopped on FLW-1092, fixed in ``2ffe2ea``), last swap (1 cell), every route 0 violations; GDS; whole run: slack and electrical fail on these misses, every other check that ended passes (DRC and mutants not ended at the record)
-     - -49.8 (routed, before ECO); -81.8, -75.2, -45.5, -11.9, -11.6 after each step; -11.6 (final, SS)
-     - -54.3 (final, SS)
-     - -30.7 (SS, before ECO); +18.3 (SS) and +5.4 (FF) (final)
+     - ``manta_dre`` at the RTL of ``02320a3`` and ``b724ea0`` on runs L13 and L14, flow of ``08f2b45`` with the ECO stage of ``5f461e6``, ``2ffe2ea`` and ``a691895`` (views without the double derate from round 5 on), eight threads, detailed route at twelve
+     - routed with no violation (17,275 to 0 in seven iterations); ECO rounds 1 and 2 (2,049 and 170 cells), flavor swap (59 slew, 789 setup), rounds 3, 4 and 5 on the extraction (247, 53 and 3 cells; round 4 first stopped on FLW-1092, fixed in ``2ffe2ea``), last swap (none), every route 0 violations; GDS; whole run with ``--record``: SIGNOFF PASS, 29 checks; flat timing 38 of 38; scan flush 35 of 35 (order step fails, stitching report overwritten)
+     - -49.8 (routed, before ECO); -81.8, -75.2, -45.5, -11.9, -11.6 after each step on the old views; +5.85 on the new views; +7.1 (final, SS)
+     - 0 (final)
+     - -30.7 (SS, before ECO); +18.3 (SS) and +4.8 (FF) (final)
      - 0
      - router 0
-     - 4,492.4 (final)
+     - 4,492.8 (final)
      - 70.5%, SLVT 3.8%
 
 Records

@@ -216,9 +216,61 @@ already sized up these paths' cells and swapped them to the fastest flavor), and
 slews of 359.4 ps at ``place15675/A`` (a bank output's net) and 334.5 ps at
 ``_17900_/A`` at SS.
 
-The final database (``make manta_dre-finish``) has 33,737 cells, 4,492.4 um2, 70.5%
-utilization and 3.8% SLVT cells. Its whole run (no ``--record``) fails ``slack`` (the setup above) and ``electrical`` (the two slews at SS, and one at TT and FF); lock, design, size, placement, structure, grid, LVS, crossings, parasitics, corners, macros, constrained, clocks, exceptions, SDC, equivalence, RTL, bench, power, routing, coverage, IR drop and gate simulation pass; DRC and the mutant draw had not ended when this was written.
+The database after the last swap (33,737 cells) had a whole run (no ``--record``) that
+failed ``slack`` (the setup above) and ``electrical`` (the two slews at SS, and one at
+TT and FF), with every other check that ended passing (DRC and the mutant draw had not
+ended when the session stopped).
 
-Not run at the new RTL: a fifth ECO round, the top's flat timing, SLVT share and scan
-flush, revision B's flow and sign-off, and a timing check of the top's new read-tag
-table beyond the sign-off's function checks.
+Flat timing of that database with runs L13 and L14 (``make signoff-flat-timing``) read
+setup +2.3 ps at SS on the same path (``u_bank0/u_line_out.lin_valid`` to
+``u_line_return.u_west.half_line[5]``), hold +21.5 ps (SS) and +5.4 ps (FF), and
+boundary skew 34.5 to 55.3 ps at SS and 22.9 to 48.7 ps at FF: 38 of 38 items passed.
+The 13.9 ps between it and the views were traced to the views: the top read
+``u_bank0``'s clock to ``lin_valid`` as 486.3 ps, 1.05 times the view's table value
+of 463.2 ps, and the view had been written with the bank's own derates, so the 5%
+counted twice on that arc; in the bank alone the path to ``lin_valid`` reads 502.97 ps
+with the derates and 479.02 ps without (1.050). The views' delay arcs are now written
+without the global derates (commit ``a691895``); the bank's table for ``lin_valid`` at
+5.76 fF went from 456.2 to 439.7 ps at SS, and the top read on its own flow timing
+setup +5.85 ps at SS, hold +18.3 ps (SS) and +5.4 ps (FF), with the database unchanged.
+The ECO stage's early derate of 0.88 on the partitions, which had made up for the same
+fault at hold, was removed with it.
+
+The fifth round (``ECO_FIX_ROUND=5``, views of ``a691895``) found the two slews and a
+third pin over 95% of the limit, all three on nets whose loads saw more than twice
+their driver's slew (359.4 against 110.3 ps on ``net15669``, whose driver the fourth
+round had resized), and buffered each halfway (3 cells, 6 nets rerouted); nothing else
+was under its margins. Its route, 367 violations to 0 in five iterations, took 44 min (19.4 GB peak) and
+read setup +7.1 ps, hold +4.8 ps and no slew miss; the last flavor swap made no swap.
+
+The final database (``make manta_dre-finish``) has 33,740 cells, 4,492.8 um2, 70.5%
+utilization and 3.8% SLVT cells, setup +7.1 ps (SS) and hold +18.3 ps (SS) and +4.8 ps
+(FF) on the flow's timing (``runs/manta_dre_f18_routed.png``).
+
+Its whole ``signoff run --record`` (four threads, about 2 h 15 min beside revision B's
+build and sign-off, DRC the last to end) reads:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2151 s
+   PASS  slack        30 of 30 items passed, 2151 s
+   PASS  drc          3 of 3 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=4492.8 ... power_mw=226.42 period_ns=1.111 setup_slack_ns=0.007082 hold_slack_ns=0.004819 ...
+   SIGNOFF PASS manta_dre: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passes too: clock slew 59.5 ps at TT, port register skew 34.1 ps at
+SS, static drop 0.770% (VDD) and 0.879% (VSS), mutants 27 of 30 and 19 of 20. A first
+whole run on the same database had passed ``slack`` and ``electrical`` on every
+figure but failed them on their pending rows, under which nothing failed any more; it
+was stopped, the rows were removed and the run above was made.
+
+Flat timing with runs L13 and L14 passes 38 of 38 items: setup +3.2 ps at SS
+(``u_bank0/u_line_out.lin_valid`` to ``u_line_return.u_west.u_half_gate.cell/ENA``),
+hold +21.3 ps (SS) and +4.8 ps (FF), boundary skew 34.8 to 55.5 ps at SS (``u_bank2``
+55.5 ps against 55.6) and 22.6 to 48.7 ps at FF. ``make signoff-targets`` passes: SLVT
+3.81% at the top and 1.38% in the design, summed drop 1.20% to 1.89%. The scan flush
+passes all 35 chains of the final database (the partitions' 6 and 5 as well), but the
+order step fails on every chain of the top: its stitching report was written again for
+another placement when the flow remade the first stages in a new checkout (see the
+README's open items), so F18's stitched order is not checked.

@@ -349,3 +349,49 @@ misses are all on the descriptor outputs' nets and one scan input; revision B's
 ``record`` check had no row for revision B. A second whole run with ``--record`` (six
 threads) wrote one and ends ``SIGNOFF OPEN manta_dre_revb (not signed off): 28 passed;
 open: slack, electrical``, with the same figures.
+
+Run B4, revision B on run F18
+-----------------------------
+
+Run F18 is the base's signed-off database at the mended RTL (33,740 cells), with the
+partition views whose delay arcs carry no double derate (commit ``a691895``).
+``make manta_dre_revb-gds`` (eight threads, beside the base's whole run) found two
+link inputs over the 611 ps budget on the base's extraction, ``lnk_rd_req_ready`` and
+``lnk_snp_rsp_ready``, with 19 cells in their fanout, and sized 10 of them:
+
+.. code-block:: text
+
+   [INFO FLW-0976] 10 cells of the link inputs' fanout take another size or flavor.
+   [INFO FLW-0971] lnk_rd_req_ready after the repair: setup 27.6 ps to u_read_request.u_port_gate.cell/ENA
+   [INFO FLW-0971] lnk_snp_rsp_ready after the repair: setup 16.0 ps to u_snoop.lnk_snp_rsp_valid$_SDFFE_PP0P_/D
+   [INFO FLW-0970] Design repair added 0 cells.
+   [INFO FLW-0966] Revision B added 1, moved 141 and resized 10 cells, and routes 289 nets again.
+   [INFO FLW-0968] All 1017 clock nets keep the base's driver, sinks, masters and places.
+
+The 136 descriptor pins and their port buffers moved 79.872 um east as before. The
+detailed route of the 289 nets went from 1,424 violations to 0 in seven iterations and
+59 min (18.7 GB peak). The final database has 33,741 cells, 4,493.6 um2 and 3.8% SLVT
+cells, and the flow's timing reads setup +7.1 ps (SS) and hold +21.8 ps (SS) and
++5.4 ps (FF) with revision B's SDC. ``make manta_dre_revb-budget`` passes: 1 added and
+141 moved of 33,740 cells (0.42% of 3%), 10 resized, the banks and the ring partition
+where the base placed them.
+
+The whole ``signoff run --record`` of run B4 (four threads, beside the base's whole run
+and the continuous-integration run) had not ended when this was written. It had passed
+``slack`` (30 of 30 items: worst setup +7.1 ps at SS, on the half line, so every link
+input meets the 611 ps budget; hold +21.2 ps at SS and +5.4 ps at FF), ``frozen``, LVS,
+equivalence (``equiv`` and ``rtl``), bench, coverage, crossings, clocks, IR drop, gate
+simulation, power, routing and the other checks that had ended, and ``electrical`` was
+open on its pending row:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 33 pins over; worst output867/A 0.3828 ns (at most 0.32), _21508_/Y 0.3729 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed
+
+The 33 pins are the inputs of the moved descriptor port buffers, the drivers of those
+nets and one descriptor register's D pin. DRC and the mutant draw were still running.
+A first whole run on the same database had failed ``slack`` only on its pending row,
+under which nothing failed; it was stopped, and the rows ``manta_dre_revb:slack`` and
+``revb_link_budget`` were removed.

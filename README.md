@@ -26,9 +26,11 @@ sent again while a read with it is outstanding at the link, and an APB access un
 when `rst_n` falls completes with `apb_pslverr`. Each defect has a check in the
 sign-off's bench runs that fails on the RTL of `985243c`. The bank grew by 1.2%
 (10,392 um2 synthesized), so it is one step of the macro grid higher, 196.56 um, and
-the top's die is 547.182 x 267.84 um (146,558 um2). **The design of this commit is not
-signed off.** The sign-off figures below are of the RTL of `985243c` and the earlier
-outline. At the new RTL the ring partition, whose RTL did not change, was built again
+the top's die is 547.182 x 267.84 um (146,558 um2). **At this commit's RTL the top, the
+bank and the ring partition are signed off (SIGNOFF PASS each, runs F18, L14 and L13);
+revision B is not (slew on its moved descriptor outputs, see the open items).** The
+figures further below that name earlier runs are of the RTL of `985243c` and the
+earlier outline. At the new RTL the ring partition, whose RTL did not change, was built again
 (run L13) and its whole run gives SIGNOFF PASS with 29 checks (setup +8.1 ps, hold
 +7.9 ps, `record` 19 of 19 against run L11). The bank was built again on its new
 outline (run L14, `runs/dre_bank_routed.png`). Its second whole run, with the VDD feed
@@ -37,14 +39,26 @@ hold +7.9 ps, clock slew 26.4 ps at TT, DRC and LVS clean, static drop 0.43% VDD
 0.35% VSS) and wrote run L14's figures to `runs/signoff.csv` with `--record`. Its third whole
 run, at commit `5aada81`, gives SIGNOFF PASS with 29 checks (`record` 19 of 19).
 The top was built again on these partitions (run F18, flow of commit `08f2b45`, ECO stage
-of `5f461e6` and `2ffe2ea`, `runs/manta_dre_f18_routed.png`): routed with no violation,
-then four ECO rounds and two flavor swaps, each route with no violation. Its final
-database reads setup -11.6 ps at SS (13 endpoints on the half-line registers of
-`u_line_return`, worst from `u_bank0/lin_valid`), hold +18.3 ps (SS) and +5.4 ps (FF),
-and two pins over the 0.32 ns slew limit at SS (0.359 ns at `place15675/A`, 0.335 ns at
-`_17900_/A`). Its whole run (no `--record`) passes every check that had ended when this was written, LVS, IR drop, bench, coverage and gate simulation among them, and fails `slack` and `electrical` on these misses; its DRC and mutant draw had not ended at this commit. The top is therefore
-not signed off at the new RTL; the next step is a fifth ECO round on these misses.
-Revision B has not been built on run F18, so it is not signed off at the new RTL.
+of `5f461e6`, `2ffe2ea` and `a691895`, `runs/manta_dre_f18_routed.png`): routed with no
+violation, then five ECO rounds and two flavor swaps, each route with no violation.
+Before its fifth round the partitions' views were written again with their delay arcs
+free of the partitions' own on-chip variation derates, which the top had been applying
+a second time (commit `a691895`: setup -11.6 to +5.85 ps at SS on the same database,
+where flat timing read +2.3 ps). The fifth round buffered the last two slew misses. Its
+final database (33,740 cells, 4,492.8 um2, 70.5% utilization, 3.8% SLVT) reads setup
++7.1 ps at SS and hold +18.3 ps (SS) and +4.8 ps (FF) on the flow's timing.
+Its whole `signoff run --record` (flow of commit `b4704e5`, pending list of `2bdd56a`)
+gives SIGNOFF PASS with 29 checks: setup +7.1 ps and hold +4.8 ps, no slew miss, clock
+slew 59.5 ps at TT, port register skew 34.1 ps at SS, 226.4 mW, static drop 0.770%
+(VDD) and 0.879% (VSS), DRC and LVS clean, mutants 27 of 30 and 19 of 20; it wrote run
+F18's figures to `runs/signoff.csv`, and a second whole run that compares with them has
+not been made. Flat timing with runs L13 and L14 passes all 38 items (setup +3.2 ps at
+SS, hold +21.3 ps at SS and +4.8 ps at FF, boundary skew 34.8 to 55.5 ps at SS and 22.6
+to 48.7 ps at FF), `make signoff-targets` passes (SLVT 3.81% at the top and 1.38% in the
+design, summed drop 1.20% to 1.89%), and the scan flush passes all 35 chains of F18,
+but the order step of `make scan-flush` fails on it (see the open items).
+Revision B was built on run F18 (run B4, `runs/top_revb.rst`): 1 cell added, 141 moved
+and 10 resized (0.42% of 3%), routed with no violation. Its whole run (`signoff run --record`) had not ended when this was committed: it had passed `slack` (worst setup +7.1 ps at SS on the half line, so every link input meets the 611 ps budget, the first revision to do so; hold +5.4 ps at FF), `frozen`, LVS, equivalence, bench, coverage, IR drop, gate simulation and the other checks that had ended, and `electrical` was open on its pending row (33 pins at SS); DRC and the mutant draw were still running. Revision B is therefore not signed off.
 
 The RTL misses the sustained rate of one descriptor per cycle when ring producers run
 one or two lines ahead of the engine (see the open items). The workload run reads
@@ -265,49 +279,49 @@ descriptor output pins miss the slew limit (see the open items).
 | Protocol models | no error | no error (10.4 M states in 147 s, and 4.8 M in 138 s); the bank pipeline model reaches a request that waits for a fill buffer, a request held behind it and a refetch held back for it, and its two negative cases fail as they must | `make model`, models of this commit |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS; mended RTL on the 196.56 um outline: +9.5 ps and +7.9 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91`; whole run L14, `5aada81` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
-| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed); at the mended RTL (F18, final): setup -11.6 ps (SS, open), hold +18.3 ps (SS) and +5.4 ps (FF) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717`; whole run F18 at `c21db17` |
-| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open); setup +8.1 ps (SS), hold +2.5 ps (SS) and +6.2 ps (FF), both modes, on F17 (closed) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12; the same on F17 with L11 and L12 |
-| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17 | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12 |
+| `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed); at the mended RTL (F18, final): setup -11.6 ps (SS, open), hold +18.3 ps (SS) and +5.4 ps (FF); mended RTL: +7.1 ps and +4.8 ps, SIGNOFF PASS (F18, after its fifth ECO round on views without the double derate; -11.6 ps at SS on the old views) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717`; whole run F18 at `c21db17`; whole run F18, `2bdd56a` |
+| Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open); setup +8.1 ps (SS), hold +2.5 ps (SS) and +6.2 ps (FF), both modes, on F17 (closed); mended RTL: setup +3.2 ps (SS), hold +21.3 ps (SS) and +4.8 ps (FF), 38 of 38 items (F18, closed) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12; the same on F17 with L11 and L12; flat timing F18 with L13 and L14 |
+| Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17; 34.8 to 55.5 ps at SS and 22.6 to 48.7 ps at FF on F18 (met) | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12; flat timing F18 with L13 and L14 |
 | `dre_bank` utilization, placed | 52% within 1 point | 52.7%; 53.0% with the mended RTL on the 196.56 um outline | L6; P5 and L14, `6b0c90a` |
 | `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1; 547.182 x 267.84 um, 146,558 um2, 2.04:1 with the mended RTL | F2, F3; F18 routed, `flow/manta_dre/config.mk` |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
-| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17); top 3.8% at the mended RTL (F18, final, flow summary) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17; F18 `6_summary` log |
+| SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17); top 3.8% at the mended RTL (F18, final, flow summary); top 3.81% and design 1.38% (F18, final) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17; F18 `6_summary` log; `make signoff-targets` on F18, L13 and L14 |
 | Global-route overflow | none | 0 at every level | L3, L5, L6, L7, L8, F2, F3 to F11 |
-| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open); 0 (F15, and 0 after each ECO route), and the whole run finds none (closed); 0 after each route of F16 and F17, and F17's whole run finds none | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564`; whole run F15; whole run F17 |
-| DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open); the top F15 and F17: clean in the judged rules (closed) | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14; whole runs F15 and F17 |
+| Router violations | none | 0 at the partitions; the top's current flow: 281 (F11, clock spine's rule on every layer), 0 (F12, the rule on M6 and M7); 0 (F13); 0 (F14, and 0 after its ECO route); the top's whole run finds 2 spacing violations beside the clock spine on F14 (open); 0 (F15, and 0 after each ECO route), and the whole run finds none (closed); 0 after each route of F16 and F17, and F17's whole run finds none; 0 after every route of F18 | L3, L5, L6, L7, L8, F2; F11; F12 `3fd0e44`; F13 `7f03713`; F14 `09611bd` and `e3fc564`; whole run F15; whole run F17; F18 |
+| DRC | clean | pass at every level; the top F14: 43 M6.W.3 and 8 M7.W.3 markers on the clock spine (open); the top F15 and F17: clean in the judged rules (closed); the top F18: clean in the judged rules | whole runs L3, L4, F2, L5, L6, L7, L8; whole run F14; whole runs F15 and F17; whole run F18 |
 | LVS, equivalence, crossings, gate-level simulation | pass | pass at every level | whole runs L3, F2, L5, L6, L7, L8 |
-| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F15 and F17: 0.758% and 0.883%, summed through a partition 1.19% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12; whole runs F15 and F17 and `scripts/signoff_targets.py` on F15, F17, L11 and L12 |
-| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns), no flip-flop clock pin over 60 ps at TT; F16: 4 pins at SS, 34 at TT, 53 at FF; F17: no pin over at any corner, clock 52.6 ps at TT (closed); at the mended RTL (F18, final): 2 pins at SS, 0.359 ns at `place15675/A` (open) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15; whole runs F16 and F17; whole run F18 at `c21db17` |
-| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14; 35 of 35 on F15; 35 of 35 on F17 and on revision B (B3) | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14; `make scan-flush` on F15; `make scan-flush` on F17 and B3 |
+| Static IR drop | at most 1.5% a level, 3% summed | top 0.756% and 0.878% on the routed top F11 (F2: 2.14% and 2.38%); bank 0.43% and 0.37% (whole run L7) and ring 1.07% and 0.81% (whole run L8); summed 1.18% to 1.83%; F12 routed: 0.76% and 0.88%, summed 1.18% to 1.83%; F13 routed: 0.76% and 0.88%; F14: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F15 and F17: 0.758% and 0.883%, summed through a partition 1.19% to 1.89%; F18: 0.770% and 0.879%, summed through a partition 1.20% to 1.89% | `signoff run --only timing,layout` on F11; whole runs L7, L8; `scripts/signoff_targets.py` on F11, L7, L8; F12; F13; whole run F14 and `scripts/signoff_targets.py` on F14, L11 and L12; whole runs F15 and F17 and `scripts/signoff_targets.py` on F15, F17, L11 and L12; whole run F18 and `make signoff-targets` on F18, L13 and L14 |
+| Clock and pin slew | see the limits | top 0.476 ns on 721 pins and clock 160.9 ps at TT (F2, open); 0.512 ns on 837 pins and clock 188.2 ps at TT on 38 pins, before any ECO (F11, open); ring clock 29.5 ps at TT, no pin over (whole run L5); bank clock 27.0 ps at TT, no pin over (whole runs L6, L7); F12 routed, before any ECO: 3,185 pins at SS (2,607 partition inputs against their new 100 ps limit, 2.071 ns worst) and clock 192.1 ps at TT on 22 pins (open); F13 routed, before any ECO: 652 pins at SS (0.425 ns) and clock 150.7 ps at TT on 33 pins (open); F14 after its ECO stage: 97 pins at SS (0.430 ns) and clock 137.5 ps at TT on 12 pins (open); F15: 52 pins at SS (0.485 ns), no flip-flop clock pin over 60 ps at TT; F16: 4 pins at SS, 34 at TT, 53 at FF; F17: no pin over at any corner, clock 52.6 ps at TT (closed); at the mended RTL (F18, final): 2 pins at SS, 0.359 ns at `place15675/A` (open); F18: no pin over, clock 59.5 ps at TT (closed) | F2, F11, L5, L6, L7; F12; F13; whole run F14; whole run F15; whole runs F16 and F17; whole run F18 at `c21db17`; whole run F18 |
+| Scan chains flushed | every chain | 6 of 6 (bank), 5 of 5 (ring), 35 of 35 (routed top); again 6, 5 and 35 of them on runs L12, L11 and F14; 35 of 35 on F15; 35 of 35 on F17 and on revision B (B3); 35 of 35 on F18 (its order step fails, see the open items) | `make scan-flush`, runs L3 and F2; `make scan-flush` on L11, L12 and F14; `make scan-flush` on F15; `make scan-flush` on F17 and B3; `make scan-flush` on F18 |
 | Control outputs known after reset | all | all seven | `make four-state`, `985243c` |
-| Revision B setup at the 611 ps link budget | no negative slack | -19.1 ps on `lnk_rd_req_ready` (B2); -47.7 ps at SS on 4 endpoints, hold met, flat -46.3 ps (B3, open) | whole run B2 (cut off); whole run B3 and `scripts/signoff_flat_timing.py --top-run manta_dre_revb` |
-| Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2); 0 added, 387 moved, 314 resized (1.17%), ring 0, routed (B3) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff`; B3 on run F17, `make manta_dre_revb-budget`, `9368ae8` |
+| Revision B setup at the 611 ps link budget | no negative slack | -19.1 ps on `lnk_rd_req_ready` (B2); -47.7 ps at SS on 4 endpoints, hold met, flat -46.3 ps (B3, open); met: worst setup +7.1 ps at SS and hold +5.4 ps at FF in the sign-off timing (B4 on F18, closed) | whole run B2 (cut off); whole run B3 and `scripts/signoff_flat_timing.py --top-run manta_dre_revb`; whole run B4 (slack check; run not ended at this commit) |
+| Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2); 0 added, 387 moved, 314 resized (1.17%), ring 0, routed (B3); 1 added, 141 moved, 10 resized (0.42%), ring 0, routed (B4) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff`; B3 on run F17, `make manta_dre_revb-budget`, `9368ae8`; B4 on run F18, `make manta_dre_revb-budget` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
 are estimates. Each open item stands in `signoff/pending` with its figure.
-`runs/signoff.csv` holds the recorded figures of the whole runs L6 (bank), L5 (ring) and F17 (top).
+`runs/signoff.csv` holds the recorded figures of the whole runs L14 (bank), L11 (ring), F18 (top) and B3 (revision B; run B4's whole run had not ended).
 
 ## Open items
 
-- The top at the new RTL (run F18): setup -11.6 ps at SS on 13 half-line endpoints of
-  `u_line_return` and two slew misses at SS (0.359 and 0.335 ns against 0.32 ns) after
-  four ECO rounds; the last round had already sized these paths' cells and swapped
-  them to the fastest flavor, and the last flavor swap found none to swap. Its whole
-  run fails `slack` and `electrical` on them, with every other check that had ended passing. Next: a fifth round on the routed database. Revision B, and the
-  top's flat timing, SLVT share and scan flush, are not run at the new RTL.
-- Revision B (run B3 on run F17): setup at SS misses on 4 link endpoints at the 611 ps
-  budget, -47.7 ps on `lnk_rd_req_ready` into `u_read_request.u_port_gate`, -36.3 ps
-  on `lnk_snp_rsp_ready`, 113.3 ps in all; three revisions (B1, B2, B3) have missed it.
-  The budget counts from the mean clock arrival, these capture elements sit on local
-  trees 135 to 205 ps earlier at SS (run F15's clock tree, which F17 keeps), and their inputs carry hold buffers that the 0 ps
-  minimum delay needs at FF, so no size speeds them further without a hold miss, and
-  the frozen clock tree may not move them. Slew misses on 30 pins at SS (0.411 ns), on
-  the descriptor outputs' nets that the 80 um move lengthened, which revision B's
-  repair judged on placement estimates.
-- The top's SIGNOFF PASS (run F17) is on a database built in steps on run F15's routed
-  database; `make signoff` from a clean checkout, which runs the same stages in one
-  go, has not been run, so release 1.0 is not made.
+- Scan order of run F18: `make scan-flush` flushes all 35 chains of F18's final
+  database, but its order step, which compares the chains in the database with the
+  stitching report of the global placement, fails on every chain: in a new checkout the
+  flow's finish target remade synthesis, the floorplan and the first placement steps
+  over the routed stages (stopped before them; commit `c21db17` calls the finish steps
+  without prerequisites since), and that wrote a new stitching report for another
+  placement. The report that described F18's chains is lost, so their order is not
+  checked against it.
+- Revision B (run B4 on run F18): slew misses on 33 pins at SS (0.383 ns at
+  `output867/A`), the inputs of the moved descriptor port buffers and the drivers of
+  those nets, which the 80 um move lengthened; revision B's repair judges them on
+  placement estimates and adds no cell (B2, B3 and B4). A repair of those nets on the
+  extraction, as the top's last ECO round makes, has not been tried in revision B.
+- The top's SIGNOFF PASS (run F18) is on a database built in steps: its first four ECO
+  rounds timed the partitions on views with the double derate and an early derate of
+  0.88, and the fifth on the views of `a691895` without either. `make signoff` from a
+  clean checkout, which runs the stages in one go on the new views, has not been run,
+  so release 1.0 is not made.
 - Throughput with producers ahead: the design misses one descriptor per cycle when
   ring producers write whole lines one or two lines ahead of the engine, with the host
   48 cycles away, which the requirement and the interface allow. Over 20,000 cycles

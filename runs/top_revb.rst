@@ -391,7 +391,7 @@ open on its pending row:
    PASS  slack        30 of 30 items passed
 
 The 33 pins are the inputs of the moved descriptor port buffers, the drivers of those
-nets and one descriptor register's D pin. DRC and the mutant draw were still running.
+nets and one descriptor register's D pin. The mutant draw then passed (2 of 2 items), and DRC was still running at the stop.
 A first whole run on the same database had failed ``slack`` only on its pending row,
 under which nothing failed; it was stopped, and the rows ``manta_dre_revb:slack`` and
 ``revb_link_budget`` were removed.

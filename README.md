@@ -58,7 +58,7 @@ to 48.7 ps at FF), `make signoff-targets` passes (SLVT 3.81% at the top and 1.38
 design, summed drop 1.20% to 1.89%), and the scan flush passes all 35 chains of F18,
 but the order step of `make scan-flush` fails on it (see the open items).
 Revision B was built on run F18 (run B4, `runs/top_revb.rst`): 1 cell added, 141 moved
-and 10 resized (0.42% of 3%), routed with no violation. Its whole run (`signoff run --record`) had not ended when this was committed: it had passed `slack` (worst setup +7.1 ps at SS on the half line, so every link input meets the 611 ps budget, the first revision to do so; hold +5.4 ps at FF), `frozen`, LVS, equivalence, bench, coverage, IR drop, gate simulation and the other checks that had ended, and `electrical` was open on its pending row (33 pins at SS); DRC and the mutant draw were still running. Revision B is therefore not signed off.
+and 10 resized (0.42% of 3%), routed with no violation. Its whole run (`signoff run --record`) had not ended when this was committed: it had passed `slack` (worst setup +7.1 ps at SS on the half line, so every link input meets the 611 ps budget, the first revision to do so; hold +5.4 ps at FF), `frozen`, LVS, equivalence, bench, coverage, IR drop, gate simulation and the other checks that had ended, and `electrical` was open on its pending row (33 pins at SS); the mutant draw then passed, and DRC was still running at this commit. Revision B is therefore not signed off.
 
 The RTL misses the sustained rate of one descriptor per cycle when ring producers run
 one or two lines ahead of the engine (see the open items). The workload run reads

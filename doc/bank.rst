@@ -462,8 +462,7 @@ Verification notes
      - armed by ``cfg_inject_valid`` with mode 1 or 2 and disarmed by mode 0 or 3, then
        used by the next install that writes data
    * - ``held``
-     - 1 for a line with a reserved way (also when the buffer was snooped), 0 for a
-       buffer without a way
+     - 1 for a line with a reserved way, 0 for a buffer without a way
 
 A line can be forwarded more than once, for example by its fill and by a READ that
 finds it held before the fill's copy has left. Copies of one line can leave out of

@@ -529,7 +529,7 @@ port for the credits).
    * - reset length
      - Each reset is held low for at least four ``apb_pclk`` cycles (40 ns) and four ``clk`` cycles, with both clocks running. At power-on both are asserted together for at least as long.
    * - both resets low together
-     - The read-tag generation is cleared, so the link controller must discard every read that is outstanding while both resets are low and return no data for it.
+     - The read-tag generation is cleared, so the link controller must discard every read that is outstanding while both resets are low and return no data for it. Once both are low, they stay low together for at least four ``clk`` cycles.
    * - ``rst_n`` alone
      - Reads issued before it keep their old generation. The link returns their data as usual, and the block accepts and drops it. Snoops accepted before it get no response, and the link controller completes them as misses.
    * - descriptor credits

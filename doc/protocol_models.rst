@@ -235,21 +235,24 @@ Decisions
 
 These points are left open by the specification and were settled as follows.
 
-- A snooped fill of a READ or window fetch that finds no victim sets no ``pending``
-  flag, because it has no way to keep one in. The line is forwarded with
-  ``held`` = 0, so a head line is read again through REREAD, and a window line is read
-  when it becomes the head.
+- The copy of a snooped fill buffer is never forwarded. A snooped buffer without a
+  reserved way has no way to keep a ``pending`` flag in. While it has a head request it
+  reads its line again itself (reason 0) and forwards that copy with ``held`` = 0.
+  Without a head request it is released, and its line is read when its ring next asks
+  for it (specification, section Flow of a line, step 4, and the interface, section
+  Snoop response).
 - The REREAD mark is set only when the head is still on the line after its copy has
   been extracted, and every head move clears it.
 - Read data of an older generation is dropped by the top, so it never reaches a fill
   buffer.
-- A snooped fill buffer without a way is forwarded with ``held`` = 0 and released,
-  and its line is not refetched, as in the message model.
 
 Left out
 ~~~~~~~~
 
-The message model leaves out the cycle timing, the snoop response path and its
+The message model still forwards the copy of a snooped fill buffer with ``held`` = 0
+and releases the buffer, where the RTL drops the copy and, for a buffer without a way
+that has a head request, reads the line again (see Decisions). It leaves out the cycle
+timing, the snoop response path and its
 order, the descriptor credits and staging queue (a descriptor is checked when it is
 extracted), other rings, and the set and way structure (one entry per line). With
 two fill buffers, or with a two-entry line queue, it ran past 60 million states

@@ -10,8 +10,8 @@ level (`manta_dre`), with 40 SRAM macros.
 
 ![routed top level](runs/manta_dre_f18_routed.png)
 
-The picture is the final database of the top level of run F18 (not signed off, see the
-status), 547 x 268 um: the partitions in one row
+The picture is the final database of the top level of run F18, which is signed off (see
+the status), 547 x 268 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
 routed partitions are in `runs/dre_bank_routed.png` (run L14) and `runs/dre_ring_routed.png` (run L13).
@@ -299,7 +299,8 @@ descriptor output pins miss the slew limit (see the open items).
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2); 0 added, 387 moved, 314 resized (1.17%), ring 0, routed (B3); 1 added, 141 moved, 10 resized (0.42%), ring 0, routed (B4) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff`; B3 on run F17, `make manta_dre_revb-budget`, `9368ae8`; B4 on run F18, `make manta_dre_revb-budget` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
-are estimates. Each open item stands in `signoff/pending` with its figure.
+are estimates. Revision B's slew and the throughput runs stand in `signoff/pending` with
+their figures. The other open items have no row there.
 `runs/signoff.csv` holds the recorded figures of the whole runs L14 (bank), L11 (ring), F18 (top) and B3 (revision B; run B4's whole run had not ended).
 
 ## Open items

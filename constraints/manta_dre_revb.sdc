@@ -42,12 +42,6 @@ if {$mode eq "func"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
-# hardened banks
-# With four fill buffers the bank's buffer number never sets rdq_buffer[2], so the bank
-# drives it from a tie cell and its timing view has no arc to that pin. The constant is
-# stated here, because the read-request registers that it feeds are otherwise unconstrained.
-set_case_analysis 0 [get_pins {u_bank*/rdq_buffer[2]}]
-
 # drivers and loads
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -23,13 +23,13 @@ and the line output register is a third resource, shared by fills and ring reads
    * - ``dre_bank_victim``
      - victim choice and its round-robin pointer
    * - ``dre_bank_fill_buffers``
-     - fill buffer fields, flags and 512-bit data registers
+     - fill buffer fields and flags, and the 512-bit line stores
    * - ``dre_bank_data_array``
      - data and check macros, install and ring-read sequencing, SEC-DED, error injection
    * - ``dre_bank_line_out``
      - line output register and its sources
    * - ``dre_bank_fetch_queue``
-     - fetch queue of 4 entries and ``ftq_credit``
+     - fetch queue of 6 entries and ``ftq_credit``
    * - ``dre_bank_refetch_select``
      - refetch candidate from the pending flags
    * - ``dre_bank_read_request``
@@ -126,7 +126,7 @@ and the data port free.
    * - F
      - fill input register, accepted if the named buffer waits for data
    * - F+1
-     - line output register loaded if it is free and the buffer is not snooped, buffer data register loaded
+     - line output register loaded if it is free, the buffer is not snooped and no ring read waits for the register unless its forward flag is set, line store loaded
    * - F+2
      - half 0 of the install to the data port registers
    * - F+3
@@ -151,8 +151,10 @@ Ring read path
 
 A READ or REREAD that finds its line held sets ``head`` and registers a ring read. The
 ring read starts at an edge R at which the data port is free and the line output
-register is free and not wanted by a fill. From R the line output register is kept for
-the ring read.
+register is free and not wanted by a fill whose forward flag is set. A fill without
+the flag does not take the register from a waiting ring read, because that ring waits
+for its head line, and its line stays in the cache. From R the line output register is
+kept for the ring read.
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +191,15 @@ Arbitration
    * - Resource
      - Users, highest priority first
    * - Tag port
-     - snoop, then commit, then refetch and ring request in turn
+     - snoop, then commit, then refetch and ring request in turn, except that a READ or
+       REREAD at the head of the fetch queue goes ahead of a ready refetch once between
+       two refetches
    * - Data and check port
      - ring read (when the line output register is granted), then install
    * - Line output register
-     - fill from the fill input register, then buffered fill (lowest buffer first),
-       then ring read
+     - fill from the fill input register with its forward flag set, then one without
+       the flag while no ring read waits, then buffered fill (lowest buffer first), then
+       ring read
    * - Read request register
      - buffers that have not sent their read, lowest first, one per cycle with a credit
 
@@ -207,8 +212,10 @@ Ring requests
 
 The request at the head of the fetch queue is looked up as soon as the previous ring
 request has been applied, so at most one request is taken every three edges. A READ or
-REREAD also waits while a ring read is registered. The lookup finds the line in one of
-four places, in this order, and the request is then applied as below.
+REREAD also waits while a ring read is registered, except in the last two edges of the
+ring read, since the ring read has retired by the time the request is looked up. The
+lookup finds the line in one of four places, in this order, and the request is then
+applied as below.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +312,17 @@ Fill buffers
 ~~~~~~~~~~~~
 
 Each buffer holds a line address, its set, ring, reason, the tag parity, a reserved way
-(or none), a head request, a snooped mark, a forward flag and a 512-bit data register.
-A buffer is visible to lookups from its allocation until it commits. One without a way
-stays visible until it is released.
+(or none), a head request, a snooped mark and a forward flag. A buffer is visible to
+lookups from its allocation until it commits. One without a way stays visible until it
+is released.
+
+A buffer waits about 54 cycles for its data and holds it only for a few more, so the
+six buffers share three 512-bit line stores. A fill takes the lowest free store and
+keeps it until its buffer is released or reads its line again. A snooped buffer's fill
+takes none, since its data is never used, and neither does a fill that goes straight
+to the line output register and releases its buffer at once. A fill that finds every
+store taken is dropped, its buffer returns to the requested state with all its fields
+kept, and it sends the same read, with the same tag, again.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +340,7 @@ stays visible until it is released.
      - yes
      - yes
    * - filled
-     - its data is accepted (the forward flag may clear at the same edge)
+     - its data is accepted, into a line store unless the buffer is snooped (the forward flag may clear at the same edge)
      - yes
      - yes
    * - written

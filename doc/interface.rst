@@ -188,6 +188,9 @@ A host write that causes a snoop completes only once the link has taken that sno
 response, so the data for a read transferred before then can be the line as it was
 before the write. Every refetch (``reason`` = 0) follows, one for one, a response
 with ``hit`` or ``pending`` = 1 for its line or an uncorrectable error in its copy.
+A read whose data finds no free line store in its bank is sent again, with the same
+line, tag and reason, once that data has been transferred. Such a second request is
+not a new refetch, and the data of the first transfer is dropped.
 
 The link returns exactly one read data transfer for every read request, in any
 order, with the request's tag. The data is the memory content at some time between

@@ -593,9 +593,6 @@ to the functional ones. Times are in ps and capacitances in fF.
    * - ``clk`` to ``apb_pclk`` and back
      - ``set_max_delay`` 1111, no hold check
      - held data must settle before its synchronized toggle is seen two edges later
-   * - ``u_bank*/rdq_buffer[2]``
-     - case analysis 0
-     - with four fill buffers the bank ties this bit low, and its view has no arc to it, so the read-request registers that it feeds would be unconstrained
    * - drivers and loads
      - ``BUFx4_ASAP7_75t_L`` on every input, 10 fF on every output
      -

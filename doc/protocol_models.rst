@@ -281,3 +281,8 @@ install for one edge instead of three and a ring read for two edges instead of f
 Every window between two events is still at least one edge long, so the orders of
 operations at the tag port are kept, but overlaps that need the longer data-port
 occupancy are not checked.
+
+The model gives each fill buffer its own data and has no line stores, so it never
+drops a fill or sends a read again. It does not let a READ pass a ready refetch, and
+it forwards every fill whose line output register is free whether or not a ring read
+waits for it. A READ is loaded only once the ring read before it has ended.

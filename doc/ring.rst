@@ -261,7 +261,8 @@ Fetch engine
 ~~~~~~~~~~~~
 
 Requests on ``ftq_*`` leave one per cycle and only with a credit of the bank given by
-the line's bits [1:0]. Each bank starts with 4 credits after ``rst_n``.
+the line's bits [1:0]. Each bank starts with 6 credits after ``rst_n``, one for each
+entry of its fetch queue.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +280,7 @@ the line's bits [1:0]. Each bank starts with 4 credits after ``rst_n``.
    * - REREAD due, every ``INTERVAL`` x 16 cycles
      - REREAD of the head line
 
-Head moves and enable or disable events enter an event queue of two entries, and a
+Head moves and enable or disable events enter an event queue of four entries, and a
 sequencer expands the oldest one request per cycle. A head move goes straight from the
 extraction outcome register to the sequencer when the sequencer is free and no event
 waits. The READ goes first, since the ring waits for that line, and each request

@@ -32,8 +32,9 @@ Levels and units
      - none
 
 Every SRAM is behind a wrapper (``dre_sram_*``), every clock gate behind
-``dre_clock_gate`` and every synchronizer behind ``dre_sync``. The bank parameter
-``FILL_BUFFERS`` (4 to 6, default 4) sets the fill buffers per bank.
+``dre_clock_gate`` and every synchronizer behind ``dre_sync``. The bank parameters
+``FILL_BUFFERS`` (4 to 6, default 6) and ``FILL_STORES`` (default 3) set the fill
+buffers and the 512-bit line stores per bank.
 
 Addresses and cache organization
 --------------------------------
@@ -100,7 +101,9 @@ Flow of a line
    pending line waits for at most 255 other refetches of its bank. It reads the tag
    entry to rebuild the address, allocates a fill buffer and sends a read request. A
    snoop never waits for a fill buffer.
-4. Read data returns to the fill buffer named by its tag. The bank installs the line
+4. Read data returns to the fill buffer named by its tag and is kept in a line store
+   of the bank. A fill that finds every line store taken is dropped, and its buffer
+   sends the same read again. The bank installs the line
    Shared (tag, data, check bits, ``valid``) and forwards it to the ring partition.
    The data of a snooped buffer can be older than the write, so it is neither
    installed nor forwarded. The buffer sets ``pending`` for its line instead, so the
@@ -211,10 +214,11 @@ The ring partition sends fetch requests (``ftq_``) to the bank of their line:
 
 A fill that finds the bank's line output register free goes straight to the ring
 partition whatever its reason, so window lines usually arrive ahead of their head
-move, which one ring at full rate needs. A fill that finds the register busy is
+move, which one ring at full rate needs. A fill that no READ or REREAD asked for and
+that is not a head line leaves the register to a ring read that waits for it. A fill that finds the register busy is
 forwarded later from its buffer only when a READ or REREAD asked for it or when it is
 a head line. Otherwise it stays in the cache until the READ that the ring partition
-sends at its head move. The bank serves fetch requests from a fetch queue of 4
+sends at its head move. The bank serves fetch requests from a fetch queue of 6
 entries, in the order sent for each line, and applies at most one every three edges. A request is looked up
 whether or not a fill buffer is free, and only one that needs a fill buffer waits for
 one. It leaves the queue and waits beside it, and the requests behind it are served

@@ -210,7 +210,7 @@ queue for the skid or port register. The bank sees the credit three edges after 
 sent the request at the earliest, so 4 credits let one bank send a request every
 cycle while the port moves.
 
-The descriptor credits (16) and the fetch credits (4 per bank) are held by the ring
+The descriptor credits (16) and the fetch credits (6 per bank) are held by the ring
 partition. The top adds one edge on the way out and one on the way back, which the
 credit counts cover.
 

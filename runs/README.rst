@@ -551,6 +551,17 @@ core.
      - 4,492.8 (final)
      - 70.5%, SLVT 3.8%
 
+   * - P6
+     - ``dre_bank`` with the rate mends (six fill buffers on three line stores), placement, four threads
+     - placement on the 196.56 um die at 52.6% (a fetch queue of 8 instead of 6: 53.1%); 10,351.7 um2 synthesized with macros (10,391.9 before)
+     - +33.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,342.5
+     - 52.6% placed
+
 Records
 -------
 
@@ -572,3 +583,4 @@ Records
    throughput
    throughput_rings
    rtl_defects
+   rate_mends

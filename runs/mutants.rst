@@ -910,3 +910,62 @@ sign-off's bench check, which builds a bench of its own, passed in runs M10 to M
 The scratch copies of the RTL and the bench that selected the mutants at run time are
 not kept. ``make bench-lint`` and ``make bench`` passed on the final files. ``make ci``
 was not run, and the mutated netlists were read but not simulated.
+
+Draws of the rate mends
+-----------------------
+
+The RTL of the rate mends (record Sustained rate with producers ahead) changes the
+bank's and the ring partition's draws. ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 4`` on a checkout of it, with the bench of the
+same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - All modules
+     - Control logic
+     - Coverage
+   * - M13
+     - ``dre_bank``
+     - 29 of 30
+     - 17 of 20, one set aside
+     - pass
+   * - M14
+     - ``dre_ring``
+     - 28 of 30
+     - 17 of 20
+     - pass
+
+Survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and number
+     - Change
+   * - bank 11
+     - bit 0 of the constant in ``syndrome == 8'(1 << row)`` of one SEC-DED decoder inverted
+   * - bank 95
+     - ``!(|hit_valid)`` stuck at 1 in the snoop response's ``pending``
+   * - bank 99
+     - the data port's address select after ``install_second`` stuck at 1 (as run M10)
+   * - bank 100
+     - ``|hit_valid`` stuck at 0 as the condition of a READ's action
+   * - ring 15
+     - bit 0 of the constant in ``fetch_left == 2'd1`` inverted in ``finished``
+   * - ring 27
+     - ``dropped`` of ring 27 stuck at 1 (as run M12)
+   * - ring 98
+     - the line compare of the server's queue check stuck at 1 for the entering line
+   * - ring 100
+     - ``fetch_left == 2'd1`` stuck at 0 in ``finished``
+   * - ring 101
+     - ``!head_known[k]`` stuck at 1 in ``head_load`` (as run M12)
+
+Bank 99 and ring 27 and 101 survived the earlier draws for the reasons given above.
+Bank 95 acts only when a snoop finds its line both valid in a way and in a visible fill
+buffer, which the bank never allows (specification, hazard Two requests for one line or
+one set), so it is expected to be equivalent. Bank 11, bank 100 and ring 15, 98 and 100
+were not analysed and have no new bench phase. They stand as open survivors.

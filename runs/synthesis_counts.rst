@@ -39,9 +39,11 @@ and line registers are clock-gated, which keeps those multiplexers out. The uniq
 total is 62,600 cells against 53,000, and the placed total about 146,000 against
 116,000.
 
-``FILL_BUFFERS`` stays at 4, the lowest value that the throughput allows (design
+``FILL_BUFFERS`` was first set to 4, the lowest value that the throughput allows (design
 review finding R8): 5 and 6 gave 23,745 and 27,523 cells in a generic synthesis of
-the bank alone, further from the estimate.
+the bank alone, further from the estimate. It is 6 since the rate mends, with the six
+buffers sharing three 512-bit line stores, which keeps the bank's area (record
+Sustained rate with producers ahead).
 
 The bank's counts are within the sign-off size bar (1.5 times the planned cells of
 the locked limits).

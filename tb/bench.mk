@@ -55,7 +55,7 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # Runs of a target that the present RTL misses, kept out of BENCH_TESTS and of the
 # sign-off's list. Each must fail on its sustained rate alone. A pass or any other
 # failure stops the target, so that the list stays true.
-BENCH_MISSES := rings_ahead rate_small rate_large rate_many
+BENCH_MISSES := rings_ahead rings_ahead3 rings_ahead4 rate_small rate_large rate_many
 
 bench-misses: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 	@failed=0; \

@@ -11,6 +11,8 @@ module manta_dre_tb;
   localparam int SNOOP_LATENCY_BAR = 8;
   localparam int DATA_LATENCY_BAR = 11;
   localparam int WINDOW_CYCLES = 2048;
+  // must equal the parameter FILL_BUFFERS of dre_bank
+  localparam int FILL_BUFFERS = 6;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -193,6 +195,11 @@ module manta_dre_tb;
   int refetch_allowance [line_t];
   longint line_last_data [line_t];
   bit outstanding_tag [logic [7:0]];
+  // a read whose data found no free line store is sent again soon after, with its tag
+  localparam int RESEND_CYCLES = 16;
+  line_t resend_line [logic [7:0]];
+  longint resend_edge [logic [7:0]];
+  int resends = 0;
   bit requested_lines [line_t];
   int ctrl_window = 2;
   line_t range_base [$];
@@ -630,6 +637,7 @@ module manta_dre_tb;
     line_t line;
     logic [7:0] tag;
     read_t request;
+    bit resent;
     if (!(lnk_rd_req_valid && lnk_rd_req_ready)) begin
       return;
     end
@@ -653,6 +661,13 @@ module manta_dre_tb;
     if (!line_in_epoch(line)) begin
       fail($sformatf("read request for line %h, which is in no ring configured since reset", line));
     end
+    resent = resend_line.exists(tag) && resend_line[tag] == line && cycle - resend_edge[tag] <= longint'(RESEND_CYCLES)
+      && (lnk_rd_req_data[51:50] != 2'd0 || (line != ecc_watch_line && count_of(refetch_allowance, line) == 0));
+    resend_line.delete(tag);
+    resend_edge.delete(tag);
+    if (resent) begin
+      resends++;
+    end
     check_first_read(line, lnk_rd_req_data[51:50]);
     // only a snoop answered with pending may see a read of its line before its response
     foreach (snoop_expect[i]) begin
@@ -662,7 +677,7 @@ module manta_dre_tb;
       end
     end
     // a refetch follows a snoop answered with hit or pending, or an uncorrectable error
-    if (lnk_rd_req_data[51:50] == 2'd0) begin
+    if (lnk_rd_req_data[51:50] == 2'd0 && !resent) begin
       check_refetch_order(line);
       if (line == ecc_watch_line) begin
         ecc_refetch_seen = 1'b1;
@@ -694,7 +709,9 @@ module manta_dre_tb;
         pending_checks.delete(i);
       end
     end
-    request_log.push_back('{line: line, reason: lnk_rd_req_data[51:50], edge_at: cycle});
+    if (!resent) begin
+      request_log.push_back('{line: line, reason: lnk_rd_req_data[51:50], edge_at: cycle});
+    end
     post_reset_requests++;
     requests_since_release++;
     if (burst_oldest < 0) begin
@@ -825,6 +842,8 @@ module manta_dre_tb;
     end
     line = data_offer.line;
     outstanding_tag.delete(data_offer.tag);
+    resend_line[data_offer.tag] = line;
+    resend_edge[data_offer.tag] = cycle;
     if (!data_offer.stale) begin
       line_outstanding[line] = count_of(line_outstanding, line) - 1;
       line_data_count[line] = count_of(line_data_count, line) + 1;
@@ -1608,21 +1627,20 @@ module manta_dre_tb;
     finish_pass();
   endtask
 
-  // rings_ahead: three rings on consecutive pages after a priming lap, each fed a full line
-  // every 9 cycles and allowed to run a lap ahead of delivery
-  task automatic run_rings_ahead();
+  // A priming lap writes every line of each ring of 32 lines, at most three lines ahead,
+  // and waits until all is delivered. Then each ring is fed a full line every period
+  // cycles, three cycles after the ring before it, and may run a lap ahead of delivery.
+  task automatic load_rings_ahead(int ring_number [], int period);
     bit priming;
-    power_on();
-    setup_page_rings(REGION_A, 3, 32);
-    for (int r = 0; r < 3; r++) begin
-      start_producer(r, 9, 12, 1'b0);
+    foreach (ring_number[i]) begin
+      start_producer(ring_number[i], period, 12, 1'b0);
     end
     priming = 1'b1;
     while (priming) begin
       wait_cycles(1);
       priming = 1'b0;
-      for (int r = 0; r < 3; r++) begin
-        if (produced[r] < 4 * 32) begin
+      foreach (ring_number[i]) begin
+        if (produced[ring_number[i]] < 4 * 32) begin
           priming = 1'b1;
         end
       end
@@ -1631,20 +1649,86 @@ module manta_dre_tb;
     wait_drained(4000);
     wait_cycles(50);
 
-    // steady load of 4/3 descriptors per cycle, the rings three cycles apart
     @(negedge clk);
-    for (int r = 0; r < 3; r++) begin
-      start_producer(r, 9, 4 * 32, 1'b0);
-      producer_next[r] = cycle + 1 + longint'(3 * r);
+    foreach (ring_number[i]) begin
+      start_producer(ring_number[i], period, 4 * 32, 1'b0);
+      producer_next[ring_number[i]] = cycle + 1 + longint'(3 * i);
     end
     wait_cycles(400);
+  endtask
+
+  // rings_ahead: three rings on consecutive pages, a line every 9 cycles
+  task automatic run_rings_ahead();
+    int ring_number [] = '{0, 1, 2};
+    power_on();
+    setup_page_rings(REGION_A, 3, 32);
+    load_rings_ahead(ring_number, 9);
     open_window();
     stop_producers();
     wait_drained(8000);
     window_figure = "rings_ahead_desc_per_cycle";
     print_figures();
+    if (desc_per_cycle() < rings_ahead_floor(3)) begin
+      fail($sformatf("rings ahead: %0.4f descriptors per cycle, below the recorded %0.4f", desc_per_cycle(), rings_ahead_floor(3)));
+    end
     if (desc_per_cycle() < 1.0) begin
       fail($sformatf("sustained %0.4f descriptors per cycle", desc_per_cycle()));
+    end
+    finish_pass();
+  endtask
+
+  // rates that rings running ahead reached before, which they must keep while they miss 1.0
+  function automatic real rings_ahead_floor(int rings);
+    return rings == 3 ? 0.5635 : 0.6958;
+  endfunction
+
+  // rings_ahead3 and rings_ahead4: the same load on consecutive pages of a random
+  // page-aligned base with random ring numbers, counted over 2,048 cycles and then over
+  // the next 8,192
+  localparam int RINGS_AHEAD_LONG_CYCLES = 8192;
+
+  task automatic run_rings_ahead_random(int rings, int period, string name);
+    int    ring_number [];
+    line_t base;
+    bit    taken;
+    real   first_rate;
+    ring_number = new[rings];
+    power_on();
+
+    // base and ring numbers
+    base = line_t'({4'($urandom_range(15, 1)), 32'($urandom)}) << 6;
+    for (int i = 0; i < rings; i++) begin
+      do begin
+        ring_number[i] = int'($urandom_range(MAX_RINGS - 1, 0));
+        taken = 1'b0;
+        for (int k = 0; k < i; k++) begin
+          if (ring_number[k] == ring_number[i]) begin
+            taken = 1'b1;
+          end
+        end
+      end while (taken);
+      ring_configure(ring_number[i], page_line(base, i), 32);
+      ring_enable(ring_number[i]);
+    end
+    $display("rings %p from line %h", ring_number, base);
+    load_rings_ahead(ring_number, period);
+    open_window();
+    first_rate = desc_per_cycle();
+    open_window_for(RINGS_AHEAD_LONG_CYCLES);
+    stop_producers();
+    wait_drained(8000);
+    if (!failed) begin
+      $display("FIGURE %s_desc_per_cycle %0.4f", name, first_rate);
+    end
+    window_figure = {name, "_long_desc_per_cycle"};
+    print_figures();
+    if (first_rate < rings_ahead_floor(rings) || desc_per_cycle() < rings_ahead_floor(rings)) begin
+      fail($sformatf("rings ahead: %0.4f descriptors per cycle over %0d cycles and %0.4f over the next %0d, below the recorded %0.4f",
+                     first_rate, WINDOW_CYCLES, desc_per_cycle(), RINGS_AHEAD_LONG_CYCLES, rings_ahead_floor(rings)));
+    end
+    if (first_rate < 1.0 || desc_per_cycle() < 1.0) begin
+      fail($sformatf("sustained %0.4f descriptors per cycle over %0d cycles and %0.4f over the next %0d",
+                     first_rate, WINDOW_CYCLES, desc_per_cycle(), RINGS_AHEAD_LONG_CYCLES));
     end
     finish_pass();
   endtask
@@ -2599,12 +2683,12 @@ module manta_dre_tb;
     wait_drained(3000);
   endtask
 
-  // B1: three of the four fill buffers of bank 2 wait on held reads when a READ of M
-  // and the refetch of a snooped line L arrive together, over a sweep of relative timing
+  // B1: every fill buffer of bank 2 but one waits on a held read when a READ of M and
+  // the refetch of a snooped line L arrive together, over a sweep of relative timing
   task automatic race_last_buffer();
     line_t ring_l;
     line_t ring_m;
-    line_t holder [3];
+    line_t holder [FILL_BUFFERS - 1];
     line_t l;
     line_t m;
     longint mark;
@@ -2618,9 +2702,9 @@ module manta_dre_tb;
     ring_m = REGION_D + 42'h1_1401;
     apb_write(ADDR_CTRL, 32'h0000_0400);
 
-    // holders in set 31 of bank 2, L the head line of ring 16, M the second line of each lap step of ring 17
-    for (int j = 0; j < 3; j++) begin
-      holder[j] = REGION_D + 42'h1_207E + (line_t'(32'(j)) << 12);
+    // holders in sets 31 and 30 of bank 2, three a set, L the head line of ring 16, M the second line of each lap step of ring 17
+    for (int j = 0; j < FILL_BUFFERS - 1; j++) begin
+      holder[j] = REGION_D + 42'h1_207E - line_t'(32'(4 * (j / 3))) + (line_t'(32'(j % 3)) << 12);
       ring_configure(18 + j, holder[j], 2);
       ring_enable(18 + j);
     end
@@ -2650,13 +2734,13 @@ module manta_dre_tb;
         held_lines[m + 3] = 1'b1;
       end
 
-      // three held refetches
+      // held refetches in all buffers but one
       mark = cycle;
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < FILL_BUFFERS - 1; j++) begin
         held_lines[holder[j]] = 1'b1;
         snoop_queue.push_back('{line: holder[j], from_producer: 1'b0, burst: 1'b0});
       end
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < FILL_BUFFERS - 1; j++) begin
         wait_request(holder[j], 0, mark, 300, "B1 holder refetch");
       end
       wait_cycles(30);
@@ -2689,7 +2773,7 @@ module manta_dre_tb;
       end
       winner = reads_m == 1 ? "READ of M" : "refetch of L";
       $display("B1 offset %0d: the %s took the last fill buffer", offset, winner);
-      for (int j = 0; j < 3; j++) begin
+      for (int j = 0; j < FILL_BUFFERS - 1; j++) begin
         release_line(holder[j]);
       end
       release_line(l);
@@ -2741,17 +2825,17 @@ module manta_dre_tb;
   task automatic occupy_bank_zero(int first_ring, line_t region, string what);
     line_t holder;
     longint mark;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < FILL_BUFFERS; j++) begin
       hold_head(first_ring + j, region + line_t'(32'(4 * (16 + j))), 2, what);
     end
     wait_cycles(40);
     mark = cycle;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < FILL_BUFFERS; j++) begin
       holder = region + line_t'(32'(4 * (16 + j)));
       held_lines[holder] = 1'b1;
       snoop_queue.push_back('{line: holder, from_producer: 1'b0, burst: 1'b0});
     end
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < FILL_BUFFERS; j++) begin
       wait_request(region + line_t'(32'(4 * (16 + j))), 0, mark, 300, what);
     end
     wait_cycles(20);
@@ -2776,6 +2860,10 @@ module manta_dre_tb;
     logic hit;
     logic pending;
     int step;
+    int intruder_ring;
+    int first_ring;
+    intruder_ring = 28 + FILL_BUFFERS;
+    first_ring = 29 + FILL_BUFFERS;
     apb_write(ADDR_CTRL, 32'h0000_0400);
     for (int round = 0; round < 4; round++) begin
       region = REGION_D + 42'h2_0000 + (line_t'(32'(round)) << 15);
@@ -2788,15 +2876,15 @@ module manta_dre_tb;
       for (int k = 1; k < 4; k++) begin
         hold_head(24 + k, head + (line_t'(32'(k)) << 12), 2, "pending way set fill");
       end
-      hold_head(33, first, 2, "pending way first refetch");
-      ring_configure(32, intruder, 2);
-      write_descriptors(32, 4);
+      hold_head(first_ring, first, 2, "pending way first refetch");
+      ring_configure(intruder_ring, intruder, 2);
+      write_descriptors(intruder_ring, 4);
       occupy_bank_zero(28, region, "pending way holders");
 
       // the fetch into the set is queued before or after the snoops
       mark = cycle;
       if (round % 2 == 1) begin
-        ring_enable(32);
+        ring_enable(intruder_ring);
       end
       held_lines[first] = 1'b1;
       snoop_queue.push_back('{line: first, from_producer: 1'b0, burst: 1'b0});
@@ -2806,24 +2894,24 @@ module manta_dre_tb;
         fail($sformatf("pending way round %0d: snoop to held head line answered hit %0d pending %0d", round, hit, pending));
       end
       if (round % 2 == 0) begin
-        ring_enable(32);
+        ring_enable(intruder_ring);
       end
       wait_cycles(30 + 7 * round);
 
       // buffers come free two at a time, then one at a time, then all at once
-      step = round < 2 ? 2 : (round == 2 ? 1 : 4);
-      for (int j = step; j <= 4; j += step) begin
-        free_bank_zero(region, j);
+      step = round < 2 ? 2 : (round == 2 ? 1 : FILL_BUFFERS);
+      for (int j = step; j < FILL_BUFFERS + step; j += step) begin
+        free_bank_zero(region, j < FILL_BUFFERS ? j : FILL_BUFFERS);
         wait_cycles(25);
       end
       release_line(first);
-      wait_delivered(32, 4, 1000, "pending way descriptors of the line fetched into the set");
+      wait_delivered(intruder_ring, 4, 1000, "pending way descriptors of the line fetched into the set");
       wait_delivered(24, 4, 1000, "pending way descriptors of the snooped head line");
       if (requests_for(head, 0, mark) != 1 || requests_for(intruder, 0, mark) != 0) begin
         fail($sformatf("pending way round %0d: %0d refetches of the head line and %0d of the line fetched into its set",
                        round, requests_for(head, 0, mark), requests_for(intruder, 0, mark)));
       end
-      retire_rings(24, 10);
+      retire_rings(24, 6 + FILL_BUFFERS);
       wait_drained(3000);
     end
   endtask
@@ -2855,10 +2943,10 @@ module manta_dre_tb;
       if (delivered[24] != 0) begin
         fail("window first: descriptors delivered while the head line's refetch waits");
       end
-      free_bank_zero(region, 4);
+      free_bank_zero(region, FILL_BUFFERS);
       wait_delivered(24, 8, 1500, "window first descriptors of the head and next lines");
       retire_rings(24, 1);
-      retire_rings(28, 4);
+      retire_rings(28, FILL_BUFFERS);
       wait_drained(3000);
     end
   endtask
@@ -3460,7 +3548,7 @@ module manta_dre_tb;
   // frees the buffer as it does without the snoop.
   task automatic refetch_behind_commit();
     line_t base;
-    line_t holder [4];
+    line_t holder [FILL_BUFFERS];
     line_t target;
     line_t other;
     longint mark;
@@ -3472,14 +3560,14 @@ module manta_dre_tb;
     int offset;
     apb_write(ADDR_CTRL, 32'h0000_0400);
     base = REGION_D + 42'h1_0003;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < FILL_BUFFERS; j++) begin
       holder[j] = base + line_t'(32'(4 * (16 + j)));
       hold_head(24 + j, holder[j], 2, "refetch behind commit");
     end
-    retire_rings(24, 4);
-    target = base + line_t'(32'(4 * 20));
-    other = base + line_t'(32'(4 * 21));
-    hold_head(28, target, 2, "refetch behind commit");
+    retire_rings(24, FILL_BUFFERS);
+    target = base + line_t'(32'(4 * (16 + FILL_BUFFERS)));
+    other = base + line_t'(32'(4 * (17 + FILL_BUFFERS)));
+    hold_head(24 + FILL_BUFFERS, target, 2, "refetch behind commit");
     wait_cycles(40);
     reference = -1;
 
@@ -3489,11 +3577,11 @@ module manta_dre_tb;
 
       // every fill buffer of bank 3 busy
       mark = cycle;
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < FILL_BUFFERS; j++) begin
         held_lines[holder[j]] = 1'b1;
         snoop_queue.push_back('{line: holder[j], from_producer: 1'b0, burst: 1'b0});
       end
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < FILL_BUFFERS; j++) begin
         wait_request(holder[j], 0, mark, 300, "refetch behind commit, holders");
       end
       wait_cycles(20);
@@ -3531,13 +3619,13 @@ module manta_dre_tb;
                        int'(snoop_edge_of[other] - data_edge), delay, reference));
       end
 
-      for (int j = 1; j < 4; j++) begin
+      for (int j = 1; j < FILL_BUFFERS; j++) begin
         release_line(holder[j]);
       end
       wait_drained(3000);
       wait_cycles(20);
     end
-    retire_rings(28, 1);
+    retire_rings(24 + FILL_BUFFERS, 1);
     wait_drained(3000);
   endtask
 
@@ -3650,9 +3738,9 @@ module manta_dre_tb;
   localparam line_t REGION_E = REGION_A + 42'h20_0000;
 
   // The specification bounds neither wait below. A fair design gives the line a fill
-  // buffer after at most the twelve refetches that were pending before it, three
-  // turns of the four buffers of 48 cycles and some 15 cycles of pipeline each, so
-  // about 200 cycles. The bound is three times that.
+  // buffer after at most the refetches that were pending before it, about three turns
+  // of the bank's buffers of 48 cycles and some 15 cycles of pipeline each, so about
+  // 200 cycles. The bound is three times that.
   localparam int BUFFER_WAIT_BOUND = 600;
 
   task automatic wait_writes_done(int limit, string what);
@@ -3764,15 +3852,18 @@ module manta_dre_tb;
     free_buffers(50, occupier, occupied, "restart stale, buffers freed");
   endtask
 
-  // the held refetch in fill buffer 0 of bank 1 at three times, then in buffers 1 to 3
-  // of the other banks
+  // the held refetch in fill buffer 0 of bank 1 at three times, then in each further
+  // buffer in the other banks by turns
   task automatic restart_stale();
-    int offsets [6] = '{2, 30, 150, 30, 2, 150};
-    int banks [6] = '{1, 1, 1, 0, 2, 3};
-    int occupied [6] = '{0, 0, 0, 1, 2, 3};
+    int first_offsets [3] = '{2, 30, 150};
+    int offsets [3] = '{30, 2, 150};
+    int banks [3] = '{0, 2, 3};
     apb_write(ADDR_CTRL, 32'h0000_0401);
-    for (int round = 0; round < 6; round++) begin
-      restart_stale_round(5, REGION_E + line_t'(32'(16 * round + banks[round])), offsets[round], occupied[round]);
+    for (int round = 0; round < 3; round++) begin
+      restart_stale_round(5, REGION_E + line_t'(32'(16 * round + 1)), first_offsets[round], 0);
+    end
+    for (int buffer = 1; buffer < FILL_BUFFERS; buffer++) begin
+      restart_stale_round(5, REGION_E + line_t'(32'(16 * (buffer + 2) + banks[(buffer - 1) % 3])), offsets[(buffer - 1) % 3], buffer);
     end
     wait_drained(3000);
   endtask
@@ -3912,9 +4003,11 @@ module manta_dre_tb;
     end
   endtask
 
-  // fetch_starve: refetches of ten head lines keep every fill buffer of bank 1 busy
-  // while a new ring reads a line that is not held and a ring enabled again reads one
-  // that is
+  // fetch_starve: refetches of head lines, five for every two fill buffers, keep every
+  // fill buffer of bank 1 busy while a new ring reads a line that is not held and a ring
+  // enabled again reads one that is
+  localparam int STARVE_LINES = FILL_BUFFERS * 5 / 2;
+
   task automatic fetch_starve();
     line_t base;
     line_t fresh;
@@ -3935,14 +4028,14 @@ module manta_dre_tb;
     wait_cycles(100);
     ring_draining[40] = 1'b0;
 
-    for (int j = 0; j < 10; j++) begin
-      hold_head(30 + j, base + line_t'(32'(4 * j)), 2, "fetch starve, head lines");
+    for (int j = 0; j < STARVE_LINES; j++) begin
+      hold_head(42 + j, base + line_t'(32'(4 * j)), 2, "fetch starve, head lines");
     end
     wait_cycles(40);
 
     // refetch load
     @(negedge clk);
-    for (int j = 0; j < 10; j++) begin
+    for (int j = 0; j < STARVE_LINES; j++) begin
       rewritten_lines[base + line_t'(32'(4 * j))] = 1'b1;
       snoop_queue.push_back('{line: base + line_t'(32'(4 * j)), from_producer: 1'b0, burst: 1'b0});
     end
@@ -4071,63 +4164,80 @@ module manta_dre_tb;
     $display("reset apb fall: %0d falls judged", judged);
   endtask
 
-  // window_victims: in each bank, window FETCHes held by the link take fill buffers 0
-  // to 3 and fill the four ways of a set. A window line is not a head line, so four
-  // head lines of other rings read into the set later each find a victim among them,
-  // are held, and a write to each is a doorbell.
+  // window_victims: in each bank, window FETCHes held by the link take four fill buffers
+  // and fill the four ways of a set, buffers 0 to 3 first and the highest four in a
+  // further set. A window line is not a head line, so four head lines of other rings
+  // read into the set later each find a victim among them, are held, and a write to
+  // each is a doorbell.
   localparam line_t REGION_F = REGION_A + 42'h30_0000;
 
   task automatic window_victims();
     line_t window_line [4];
     line_t head_line [4];
+    line_t occupier;
     longint mark;
     logic hit;
     logic pending;
+    int occupied;
     apb_write(ADDR_CTRL, 32'h0000_0401);
     for (int bank = 0; bank < 4; bank++) begin
-      // one set a bank, and line 0 of each window ring in the bank before
-      for (int k = 0; k < 4; k++) begin
-        window_line[k] = REGION_F + line_t'(32'(4 * (4 + 8 * bank) + bank)) + (line_t'(32'(k)) << 12);
-        head_line[k] = window_line[k] + (line_t'(32'd4) << 12);
-      end
+      for (int round = 0; round < (FILL_BUFFERS > 4 ? 2 : 1); round++) begin
+        // one set a round, and line 0 of each window ring in the bank before
+        for (int k = 0; k < 4; k++) begin
+          window_line[k] = REGION_F + line_t'(32'(4 * (4 + 8 * bank + round) + bank)) + (line_t'(32'(k)) << 12);
+          head_line[k] = window_line[k] + (line_t'(32'd4) << 12);
+        end
 
-      for (int k = 0; k < 4; k++) begin
-        held_lines[window_line[k]] = 1'b1;
-        ring_configure(k, window_line[k] - 1, 2);
-        mark = cycle;
-        ring_enable(k);
-        wait_request(window_line[k], 2, mark, 500, "window victims, window FETCH");
-      end
-      foreach (window_line[k]) begin
-        release_line(window_line[k]);
-      end
-      foreach (window_line[k]) begin
-        wait_data_returned(window_line[k], 300, "window victims, window line");
-      end
-      wait_cycles(40);
+        // the lowest buffers held by READs of other sets
+        occupied = round * (FILL_BUFFERS - 4);
+        occupier = REGION_F + line_t'(32'(4 * (1 + 8 * bank) + bank)) + (line_t'(32'd8) << 12);
+        occupy_buffers(8, occupier, occupied, "window victims, buffers held");
 
-      for (int k = 0; k < 4; k++) begin
-        hold_head(4 + k, head_line[k], 2, "window victims, head line");
+        for (int k = 0; k < 4; k++) begin
+          held_lines[window_line[k]] = 1'b1;
+          ring_configure(k, window_line[k] - 1, 2);
+          mark = cycle;
+          ring_enable(k);
+          wait_request(window_line[k], 2, mark, 500, "window victims, window FETCH");
+        end
+        foreach (window_line[k]) begin
+          release_line(window_line[k]);
+        end
+        foreach (window_line[k]) begin
+          wait_data_returned(window_line[k], 300, "window victims, window line");
+        end
+        wait_cycles(40);
+
+        for (int k = 0; k < 4; k++) begin
+          hold_head(4 + k, head_line[k], 2, "window victims, head line");
+        end
+        wait_cycles(40);
+        expect_held_heads(4, $sformatf("window victims: read into a set of window lines of bank %0d", bank));
+        for (int k = 0; k < 4; k++) begin
+          wait_delivered(4 + k, 4, 1000, "window victims, descriptors");
+        end
+        retire_rings(0, 8);
+        if (occupied > 0) begin
+          free_buffers(8, occupier, occupied, "window victims, buffers freed");
+        end
       end
-      wait_cycles(40);
-      expect_held_heads(4, $sformatf("window victims: read into a set of window lines of bank %0d", bank));
-      for (int k = 0; k < 4; k++) begin
-        wait_delivered(4 + k, 4, 1000, "window victims, descriptors");
-      end
-      retire_rings(0, 8);
     end
     wait_drained(3000);
   endtask
 
-  // buffer_turns: reads that the link keeps hold every fill buffer of each bank, two
-  // lines of each bank wait for their refetch, and three rings in turn ask for a line
-  // of each bank that needs a buffer. The buffers are then freed one at a time, with
+  // buffer_turns: reads that the link keeps hold every fill buffer of each bank, half as
+  // many lines of each bank wait for their refetch, and one ring more than that in turn
+  // asks for a line of each bank that needs a buffer. The buffers are then freed one at a time, with
   // more than 63 cycles between them. No refetch is loaded behind a commit and no turn
   // is left from an earlier wait, so the first goes to the waiting request, and from
   // then on refetches and waiting requests take them in turn (Manta-DRE specification,
   // section Fetch requests).
   localparam line_t REGION_H = REGION_A + 42'h38_0000;
   localparam int TURN_SNOOP_CYCLES = 50;
+  localparam int TURN_REFETCH_RINGS = FILL_BUFFERS / 2;
+  localparam int TURN_FIRST_HOLDER = TURN_REFETCH_RINGS;
+  localparam int TURN_FIRST_WAITING = TURN_FIRST_HOLDER + FILL_BUFFERS;
+  localparam int TURN_RINGS = TURN_FIRST_WAITING + TURN_REFETCH_RINGS + 1;
 
   function automatic line_t turn_line(int r, int bank);
     return REGION_H + line_t'(32'(64 * r + bank));
@@ -4138,7 +4248,10 @@ module manta_dre_tb;
     int asked;
     string expected;
     for (int bank = 0; bank < 4; bank++) begin
-      refetches = requests_for(turn_line(0, bank), 0, since) + requests_for(turn_line(1, bank), 0, since);
+      refetches = 0;
+      for (int r = 0; r < TURN_REFETCH_RINGS; r++) begin
+        refetches += requests_for(turn_line(r, bank), 0, since);
+      end
       asked = requests_for(turn_line(waiting_ring, bank), -1, since);
       expected = (step % 2 == 0) ? "the waiting request" : "a refetch";
       if ((step % 2 == 0 && (asked != 1 || refetches != 0)) || (step % 2 == 1 && (asked != 0 || refetches != 1))) begin
@@ -4154,19 +4267,19 @@ module manta_dre_tb;
     logic pending;
     apb_write(ADDR_CTRL, 32'h0000_0403);
 
-    // rings 0 and 1 hold a line in each bank
-    for (int r = 0; r < 2; r++) begin
+    // the refetch rings hold a line in each bank
+    for (int r = 0; r < TURN_REFETCH_RINGS; r++) begin
       ring_configure(r, turn_line(r, 0), 4);
       ring_enable(r);
     end
-    for (int r = 0; r < 2; r++) begin
+    for (int r = 0; r < TURN_REFETCH_RINGS; r++) begin
       for (int bank = 0; bank < 4; bank++) begin
         wait_data_returned(turn_line(r, bank), 500, "buffer turns, held lines");
       end
     end
 
-    // rings 2 to 5 take the four buffers of every bank
-    for (int r = 2; r < 6; r++) begin
+    // the holder rings take every buffer of every bank
+    for (int r = TURN_FIRST_HOLDER; r < TURN_FIRST_WAITING; r++) begin
       for (int bank = 0; bank < 4; bank++) begin
         held_lines[turn_line(r, bank)] = 1'b1;
       end
@@ -4181,13 +4294,13 @@ module manta_dre_tb;
 
     // refetches wait for a buffer
     mark = cycle;
-    for (int r = 0; r < 2; r++) begin
+    for (int r = 0; r < TURN_REFETCH_RINGS; r++) begin
       for (int bank = 0; bank < 4; bank++) begin
         held_lines[turn_line(r, bank)] = 1'b1;
         snoop_queue.push_back('{line: turn_line(r, bank), from_producer: 1'b0, burst: 1'b0});
       end
     end
-    for (int r = 0; r < 2; r++) begin
+    for (int r = 0; r < TURN_REFETCH_RINGS; r++) begin
       for (int bank = 0; bank < 4; bank++) begin
         wait_response(turn_line(r, bank), mark, 200, "buffer turns", hit, pending);
         if (!hit) begin
@@ -4196,29 +4309,29 @@ module manta_dre_tb;
       end
     end
 
-    // rings 6 to 8 ask for lines that need a buffer, ring 6 first
-    for (int r = 6; r < 9; r++) begin
+    // the waiting rings ask for lines that need a buffer, the lowest first
+    for (int r = TURN_FIRST_WAITING; r < TURN_RINGS; r++) begin
       for (int bank = 0; bank < 4; bank++) begin
         held_lines[turn_line(r, bank)] = 1'b1;
       end
       ring_configure(r, turn_line(r, 0), 4);
     end
     mark = cycle;
-    for (int r = 6; r < 9; r++) begin
+    for (int r = TURN_FIRST_WAITING; r < TURN_RINGS; r++) begin
       ring_enable(r);
     end
     wait_cycles(100);
-    if (requests_for(turn_line(0, 0), 0, mark) + requests_for(turn_line(6, 0), -1, mark) != 0) begin
+    if (requests_for(turn_line(0, 0), 0, mark) + requests_for(turn_line(TURN_FIRST_WAITING, 0), -1, mark) != 0) begin
       fail("buffer turns: a read request left with every fill buffer held");
     end
 
     // Buffers are freed one at a time, bank by bank. Snoops of lines that are not held
     // reach the bank on every other edge meanwhile, so that each operation in the slot
     // is followed by a snoop in the lookup stage.
-    for (int step = 0; step < 4; step++) begin
+    for (int step = 0; step < FILL_BUFFERS; step++) begin
       mark = cycle;
       for (int bank = 0; bank < 4; bank++) begin
-        release_line(turn_line(2 + step, bank));
+        release_line(turn_line(TURN_FIRST_HOLDER + step, bank));
         for (int i = 0; i < TURN_SNOOP_CYCLES; i++) begin
           @(negedge clk);
           if (i % 2 == 0) begin
@@ -4227,12 +4340,12 @@ module manta_dre_tb;
         end
       end
       wait_cycles(80);
-      buffer_turns_step(step, 6 + (step + 1) / 2, mark);
+      buffer_turns_step(step, TURN_FIRST_WAITING + (step + 1) / 2, mark);
     end
 
     release_held_lines();
     wait_drained(3000);
-    retire_rings(0, 9);
+    retire_rings(0, TURN_RINGS);
   endtask
 
   // unheld_reread: in each bank, the head line of a ring falls in a set that four other
@@ -4347,11 +4460,11 @@ module manta_dre_tb;
     end
     wait_cycles(40);
 
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < FILL_BUFFERS; w++) begin
       // buffers 0 to w - 1 of every bank held
       if (w > 0) begin
         for (int b = 0; b < 4; b++) begin
-          r = 36 + 4 * (w - 1) + b;
+          r = 20 + 4 * FILL_BUFFERS + 4 * (w - 1) + b;
           line = reread_line(20 + w, b, b);
           held_lines[line] = 1'b1;
           ring_configure(r, line, 2);
@@ -4361,10 +4474,10 @@ module manta_dre_tb;
         end
       end
 
-      // ring 20 + 4w + k starts in bank k
+      // ring 20 + 4w + k starts in bank k, on a tag apart from those of the set fill
       for (int k = 0; k < 4; k++) begin
         r = 20 + 4 * w + k;
-        line = reread_line(REREAD_SET, k, 4 * w + k);
+        line = reread_line(REREAD_SET, k, 4 * w + k + (w < 4 ? 0 : 20));
         held_lines[line] = 1'b1;
         ring_configure(r, line, 2);
       end
@@ -4376,7 +4489,8 @@ module manta_dre_tb;
         wait_request(ring_base[20 + 4 * w + k], 1, mark, 500, "unheld reread, READ of line 0");
       end
 
-      if (w < 3) begin
+      // with every buffer busy, the holder's refetch has none
+      if (w < FILL_BUFFERS - 1) begin
         for (int offset = REREAD_OFFSET_FIRST; offset <= REREAD_OFFSET_LAST; offset++) begin
           unheld_reread_step(20 + 4 * w, 1'b1, offset);
         end
@@ -4525,6 +4639,8 @@ module manta_dre_tb;
       "single_ring": run_single_ring();
       "many_rings": run_many_rings();
       "rings_ahead": run_rings_ahead();
+      "rings_ahead3": run_rings_ahead_random(3, 9, "rings_ahead3");
+      "rings_ahead4": run_rings_ahead_random(4, 12, "rings_ahead4");
       "rate_small": run_rate(16, 8, 8, 32'h0000_0402, 1);
       "rate_large": run_rate(16, 32, 64, 32'h0000_0402, 2);
       "rate_many": run_rate(24, 16, 32, 32'h0000_0401, 1);

@@ -1,5 +1,6 @@
 module dre_bank #(
-  parameter int FILL_BUFFERS = 4
+  parameter int FILL_BUFFERS = 6,
+  parameter int FILL_STORES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -126,12 +127,14 @@ module dre_bank #(
   logic [FILL_BUFFERS-1:0]         buffer_head;
   logic [FILL_BUFFERS-1:0]         buffer_snooped;
   logic [FILL_BUFFERS-1:0]         buffer_forward;
-  logic [FILL_BUFFERS-1:0][511:0]  buffer_data;
+  logic [FILL_BUFFERS-1:0][1:0]    buffer_store;
+  logic [FILL_STORES-1:0][511:0]   store_data;
 
   logic                            read_load;
   logic [1:0]                      read_load_way;
   logic [5:0]                      read_load_ring;
   logic                            read_busy;
+  logic                            read_ending;
   logic [4:0]                      read_set;
   logic [1:0]                      read_way;
   logic [41:0]                     read_line;
@@ -279,6 +282,7 @@ module dre_bank #(
     .head_on                 (head_on),
     .head_off                (head_off),
     .read_busy               (read_busy),
+    .read_ending             (read_ending),
     .read_set                (read_set),
     .read_way                (read_way),
     .read_load               (read_load),
@@ -310,7 +314,8 @@ module dre_bank #(
   );
 
   dre_bank_fill_buffers #(
-    .FILL_BUFFERS (FILL_BUFFERS)
+    .FILL_BUFFERS (FILL_BUFFERS),
+    .FILL_STORES  (FILL_STORES)
   ) u_fill_buffers (
     .clk              (clk),
     .reset            (reset),
@@ -346,6 +351,7 @@ module dre_bank #(
     .fill_buffer      (fil_buffer_q),
     .fill_data        (fil_data_q),
     .fill_forward     (fill_forward),
+    .read_waiting     (read_request),
     .request_found    (request_found),
     .request_buffer   (request_buffer),
     .install_found    (install_found),
@@ -364,7 +370,8 @@ module dre_bank #(
     .buffer_head      (buffer_head),
     .buffer_snooped   (buffer_snooped),
     .buffer_forward   (buffer_forward),
-    .buffer_data      (buffer_data)
+    .buffer_store     (buffer_store),
+    .store_data       (store_data)
   );
 
   for (genvar index = 0; index < FILL_BUFFERS; index++) begin : g_buffer_tag
@@ -387,14 +394,16 @@ module dre_bank #(
   );
 
   dre_bank_data_array #(
-    .FILL_BUFFERS (FILL_BUFFERS)
+    .FILL_BUFFERS (FILL_BUFFERS),
+    .FILL_STORES  (FILL_STORES)
   ) u_data_array (
     .clk               (clk),
     .reset             (reset),
     .scan_en           (scan_en),
     .install_found     (install_found),
     .install_buffer    (install_buffer),
-    .buffer_data       (buffer_data),
+    .buffer_store      (buffer_store),
+    .store_data        (store_data),
     .buffer_set        (buffer_set),
     .buffer_way        (buffer_way),
     .written           (written),
@@ -405,6 +414,7 @@ module dre_bank #(
     .read_load_line    (lookup_line),
     .read_load_ring    (read_load_ring),
     .read_busy         (read_busy),
+    .read_ending       (read_ending),
     .read_set          (read_set),
     .read_way          (read_way),
     .read_line         (read_line),
@@ -425,7 +435,8 @@ module dre_bank #(
   );
 
   dre_bank_line_out #(
-    .FILL_BUFFERS (FILL_BUFFERS)
+    .FILL_BUFFERS (FILL_BUFFERS),
+    .FILL_STORES  (FILL_STORES)
   ) u_line_out (
     .clk              (clk),
     .reset            (reset),
@@ -436,7 +447,8 @@ module dre_bank #(
     .fill_data        (fil_data_q),
     .forward_found    (forward_found),
     .forward_buffer   (forward_buffer),
-    .buffer_data      (buffer_data),
+    .buffer_store     (buffer_store),
+    .store_data       (store_data),
     .buffer_line      (buffer_line),
     .buffer_ring      (buffer_ring),
     .buffer_has_way   (buffer_has_way),

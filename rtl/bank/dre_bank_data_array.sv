@@ -1,5 +1,6 @@
 module dre_bank_data_array #(
-  parameter int FILL_BUFFERS = 4
+  parameter int FILL_BUFFERS = 6,
+  parameter int FILL_STORES = 3
 ) (
   input  logic                            clk,
   input  logic                            reset,
@@ -7,7 +8,8 @@ module dre_bank_data_array #(
 
   input  logic                            install_found,
   input  logic [2:0]                      install_buffer,
-  input  logic [FILL_BUFFERS-1:0][511:0]  buffer_data,
+  input  logic [FILL_BUFFERS-1:0][1:0]    buffer_store,
+  input  logic [FILL_STORES-1:0][511:0]   store_data,
   input  logic [FILL_BUFFERS-1:0][4:0]    buffer_set,
   input  logic [FILL_BUFFERS-1:0][1:0]    buffer_way,
   output logic                            written,
@@ -19,6 +21,7 @@ module dre_bank_data_array #(
   input  logic [41:0]                     read_load_line,
   input  logic [5:0]                      read_load_ring,
   output logic                            read_busy,
+  output logic                            read_ending,
   output logic [4:0]                      read_set,
   output logic [1:0]                      read_way,
   output logic [41:0]                     read_line,
@@ -116,6 +119,7 @@ module dre_bank_data_array #(
   assign read_start = read_request && read_grant;
   assign install_start = install_found && port_free && !read_start;
   assign read_busy = (read_state != READ_IDLE);
+  assign read_ending = (read_state == READ_FINISH) || (read_state == READ_RETIRE);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -171,7 +175,7 @@ module dre_bank_data_array #(
 
   // install source half and its check bits
   assign source_buffer = install_second ? install_index : install_buffer;
-  assign source_line = buffer_data[source_buffer];
+  assign source_line = store_data[buffer_store[source_buffer]];
   assign source_half = install_second ? source_line[511:256] : source_line[255:0];
 
   for (genvar code = 0; code < 4; code++) begin : g_encode

@@ -1,4 +1,6 @@
-module dre_bank_fetch_queue (
+module dre_bank_fetch_queue #(
+  parameter int ENTRIES = 6
+) (
   input  logic        clk,
   input  logic        reset,
 
@@ -16,38 +18,43 @@ module dre_bank_fetch_queue (
   output logic        credit
 );
 
-  logic [3:0][1:0]  entry_kind;
-  logic [3:0][5:0]  entry_ring;
-  logic [3:0][41:0] entry_line;
-  logic [1:0]       read_pointer;
-  logic [1:0]       write_pointer;
-  logic [2:0]       count;
-  logic             accept;
+  logic [ENTRIES-1:0][1:0]  entry_kind;
+  logic [ENTRIES-1:0][5:0]  entry_ring;
+  logic [ENTRIES-1:0][41:0] entry_line;
+  logic [2:0]               read_pointer;
+  logic [2:0]               write_pointer;
+  logic [2:0]               read_next;
+  logic [2:0]               write_next;
+  logic [3:0]               count;
+  logic                     accept;
 
   // the ring partition holds one credit per entry, so a push never finds the queue full
-  assign accept = push && (count != 3'd4);
+  assign accept = push && (count != 4'(ENTRIES));
 
-  assign head_valid = (count != 3'd0);
+  assign read_next = (read_pointer == 3'(ENTRIES - 1)) ? 3'd0 : read_pointer + 3'd1;
+  assign write_next = (write_pointer == 3'(ENTRIES - 1)) ? 3'd0 : write_pointer + 3'd1;
+
+  assign head_valid = (count != 4'd0);
   assign head_kind = entry_kind[read_pointer];
   assign head_ring = entry_ring[read_pointer];
   assign head_line = entry_line[read_pointer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer <= 2'd0;
-      write_pointer <= 2'd0;
-      count <= 3'd0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
       credit <= 1'b0;
     end else begin
       if (accept) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_next;
       end
 
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_next;
       end
 
-      count <= count + 3'(accept) - 3'(pop);
+      count <= count + 4'(accept) - 4'(pop);
       credit <= pop;
     end
   end

@@ -1,5 +1,6 @@
 module dre_bank_fill_buffers #(
-  parameter int FILL_BUFFERS = 4
+  parameter int FILL_BUFFERS = 6,
+  parameter int FILL_STORES = 3
 ) (
   input  logic                            clk,
   input  logic                            reset,
@@ -39,6 +40,7 @@ module dre_bank_fill_buffers #(
   input  logic [2:0]                      fill_buffer,
   input  logic [511:0]                    fill_data,
   output logic                            fill_forward,
+  input  logic                            read_waiting,
 
   output logic                            request_found,
   output logic [2:0]                      request_buffer,
@@ -59,7 +61,8 @@ module dre_bank_fill_buffers #(
   output logic [FILL_BUFFERS-1:0]         buffer_head,
   output logic [FILL_BUFFERS-1:0]         buffer_snooped,
   output logic [FILL_BUFFERS-1:0]         buffer_forward,
-  output logic [FILL_BUFFERS-1:0][511:0]  buffer_data
+  output logic [FILL_BUFFERS-1:0][1:0]    buffer_store,
+  output logic [FILL_STORES-1:0][511:0]   store_data
 );
 
   logic [FILL_BUFFERS-1:0] busy;
@@ -84,6 +87,16 @@ module dre_bank_fill_buffers #(
   logic [2:0]              free_buffer;
   logic [FILL_BUFFERS-1:0] fill_target;
   logic                    fill_accept;
+  logic                    fill_snooped;
+  logic                    fill_keep;
+  logic                    fill_retry;
+  logic [FILL_BUFFERS-1:0] store_held;
+  logic [FILL_BUFFERS-1:0] store_take;
+  logic [FILL_BUFFERS-1:0] store_return;
+  logic [FILL_STORES-1:0]  store_busy;
+  logic [FILL_STORES-1:0]  store_load;
+  logic [1:0]              free_store;
+  logic                    store_found;
 
   // a buffer stops answering lookups once its line is in the tag array, and one without a way answers until it is released
   assign visible = busy & (~buffer_has_way | ~committed);
@@ -101,9 +114,19 @@ module dre_bank_fill_buffers #(
   // data for a buffer that is not waiting for it is dropped
   assign fill_target = FILL_BUFFERS'(1) << fill_buffer;
   assign fill_accept = fill_valid && (|(fill_target & busy & request_sent & ~filled));
+  assign fill_snooped = |(fill_target & buffer_snooped);
 
-  // a snooped buffer's copy may be older than the write, so it never goes to the ring partition
-  assign fill_forward = fill_accept && !(|(fill_target & buffer_snooped));
+  // Buffers outnumber the line stores, and a store is taken only by a fill whose data
+  // is used. A fill that finds every store taken is dropped and its read is sent again.
+  assign store_found = ~(&store_busy);
+  assign fill_keep = fill_accept && (fill_snooped || store_found);
+  assign fill_retry = fill_accept && !fill_snooped && !store_found;
+
+  // A snooped buffer's copy may be older than the write, so it never goes to the ring
+  // partition. A copy that no READ asked for gives the line output register to a waiting
+  // ring read and stays in the cache, because the ring of that read is stalled on it.
+  assign fill_forward = fill_accept && !fill_snooped && store_found
+    && !(read_waiting && !(|(fill_target & buffer_forward)));
 
   // candidates
   assign request_ready = busy & ~request_sent;
@@ -137,6 +160,16 @@ module dre_bank_fill_buffers #(
   end
 
   assign free_found = ~(&busy);
+
+  always_comb begin
+    free_store = 2'd0;
+    for (int index = FILL_STORES - 1; index >= 0; index--) begin
+      if (!store_busy[index]) begin
+        free_store = 2'(index);
+      end
+    end
+  end
+
   assign request_found = |request_ready;
   assign install_found = |install_ready;
   assign commit_found = |commit_ready;
@@ -146,7 +179,7 @@ module dre_bank_fill_buffers #(
   always_comb begin
     for (int index = 0; index < FILL_BUFFERS; index++) begin
       allocate_select[index] = allocate && (free_buffer == 3'(index));
-      fill_select[index] = fill_accept && fill_target[index];
+      fill_select[index] = fill_keep && fill_target[index];
       snooped_next[index] = buffer_snooped[index] || mark_snooped[index];
       head_next[index] = (buffer_head[index] || head_on[index]) && !head_off[index];
       forward_next[index] = !snooped_next[index] && (forward_on[index] || (buffer_forward[index] && !(forwarded && (forwarded_buffer == 3'(index)))));
@@ -157,13 +190,56 @@ module dre_bank_fill_buffers #(
       read_again[index] = busy[index] && filled[index] && buffer_snooped[index] && !buffer_has_way[index] && buffer_head[index];
       release_buffer[index] = busy[index] && filled_next[index] && (!buffer_has_way[index] || committed_next[index]) && !forward_next[index]
         && !(snooped_next[index] && !buffer_has_way[index] && head_next[index]);
+      store_return[index] = store_held[index] && (release_buffer[index] || read_again[index]);
+      // a fill that releases its buffer at once, forwarded straight from the input register, keeps no store
+      store_take[index] = fill_select[index] && !fill_snooped && !release_buffer[index];
     end
   end
 
-  for (genvar index = 0; index < FILL_BUFFERS; index++) begin : g_buffer
+  // line stores
+  always_comb begin
+    for (int store = 0; store < FILL_STORES; store++) begin
+      store_load[store] = (|store_take) && (free_store == 2'(store));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_busy <= '0;
+    end else begin
+      for (int store = 0; store < FILL_STORES; store++) begin
+        if (store_load[store]) begin
+          store_busy[store] <= 1'b1;
+        end else begin
+          for (int index = 0; index < FILL_BUFFERS; index++) begin
+            if (store_return[index] && (buffer_store[index] == 2'(store))) begin
+              store_busy[store] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar store = 0; store < FILL_STORES; store++) begin : g_store
     logic         data_clock;
     logic [511:0] data;
 
+    dre_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (store_load[store]),
+      .scan_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      data <= fill_data;
+    end
+
+    assign store_data[store] = data;
+  end
+
+  for (genvar index = 0; index < FILL_BUFFERS; index++) begin : g_buffer
     // a free buffer follows the allocation fields at every edge, so only busy waits for the allocate decision
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -201,6 +277,8 @@ module dre_bank_fill_buffers #(
         end
         if (sent && (sent_buffer == 3'(index))) begin
           request_sent[index] <= 1'b1;
+        end else if (fill_retry && fill_target[index]) begin
+          request_sent[index] <= 1'b0;
         end
         if (written && (written_buffer == 3'(index))) begin
           data_written[index] <= 1'b1;
@@ -216,18 +294,21 @@ module dre_bank_fill_buffers #(
       end
     end
 
-    dre_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (fill_select[index]),
-      .scan_enable (scan_en),
-      .gated_clk   (data_clock)
-    );
-
-    always_ff @(posedge data_clock) begin
-      data <= fill_data;
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        store_held[index] <= 1'b0;
+      end else if (store_return[index]) begin
+        store_held[index] <= 1'b0;
+      end else if (store_take[index]) begin
+        store_held[index] <= 1'b1;
+      end
     end
 
-    assign buffer_data[index] = data;
+    always_ff @(posedge clk) begin
+      if (store_take[index]) begin
+        buffer_store[index] <= free_store;
+      end
+    end
   end
 
 endmodule

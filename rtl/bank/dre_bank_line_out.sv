@@ -1,5 +1,6 @@
 module dre_bank_line_out #(
-  parameter int FILL_BUFFERS = 4
+  parameter int FILL_BUFFERS = 6,
+  parameter int FILL_STORES = 3
 ) (
   input  logic                            clk,
   input  logic                            reset,
@@ -12,7 +13,8 @@ module dre_bank_line_out #(
 
   input  logic                            forward_found,
   input  logic [2:0]                      forward_buffer,
-  input  logic [FILL_BUFFERS-1:0][511:0]  buffer_data,
+  input  logic [FILL_BUFFERS-1:0][1:0]    buffer_store,
+  input  logic [FILL_STORES-1:0][511:0]   store_data,
   input  logic [FILL_BUFFERS-1:0][41:0]   buffer_line,
   input  logic [FILL_BUFFERS-1:0][5:0]    buffer_ring,
   input  logic [FILL_BUFFERS-1:0]         buffer_has_way,
@@ -83,7 +85,7 @@ module dre_bank_line_out #(
   end
 
   // data halves load on their own gated clocks
-  assign source_data = direct ? fill_data : buffer_data[forward_buffer];
+  assign source_data = direct ? fill_data : store_data[buffer_store[forward_buffer]];
   assign low_load = direct || buffered || read_low_ready;
   assign high_load = direct || buffered || read_high_ready;
 

@@ -1,5 +1,5 @@
 module dre_bank_tag_pipe #(
-  parameter int FILL_BUFFERS = 4
+  parameter int FILL_BUFFERS = 6
 ) (
   input  logic                           clk,
   input  logic                           reset,
@@ -62,6 +62,7 @@ module dre_bank_tag_pipe #(
   output logic [3:0]                     head_off,
 
   input  logic                           read_busy,
+  input  logic                           read_ending,
   input  logic [4:0]                     read_set,
   input  logic [1:0]                     read_way,
   output logic                           read_load,
@@ -142,12 +143,15 @@ module dre_bank_tag_pipe #(
   logic                      slot_fire;
   logic                      slot_open;
   logic                      ring_busy;
+  logic                      read_held;
   logic                      refetch_busy;
   logic                      commit_busy;
   logic                      refetch_cooldown;
   logic                      slot_forward;
   logic                      commit_frees;
   logic                      prefer_refetch;
+  logic                      refetch_passed;
+  logic                      read_ahead;
   logic                      commit_ready;
   logic                      refetch_ready;
   logic                      ring_ready;
@@ -230,13 +234,22 @@ module dre_bank_tag_pipe #(
   // ring fetches wait in a filling bank.
   assign waiting_long = waiting_valid && (&waiting_age);
   assign refetch_allowed = refetch_ready && !(waiting_long && !refetch_turn);
-  assign waiting_ready = waiting_valid && !ring_busy && buffer_free_found && !((waiting_kind == KIND_READ || waiting_kind == KIND_REREAD) && read_busy);
+  // A READ is loaded while a ring read is in its last two edges, because the ring read has
+  // retired by the time the READ is looked up.
+  assign read_held = read_busy && !read_ending;
+  assign waiting_ready = waiting_valid && !ring_busy && buffer_free_found && !((waiting_kind == KIND_READ || waiting_kind == KIND_REREAD) && read_held);
+
   // requests that need no buffer pass the one that waits for a buffer
-  assign ring_ready = waiting_ready || (fetch_valid && !ring_busy && !fetch_held && !((fetch_kind == KIND_READ || fetch_kind == KIND_REREAD) && read_busy));
+  assign ring_ready = waiting_ready || (fetch_valid && !ring_busy && !fetch_held && !((fetch_kind == KIND_READ || fetch_kind == KIND_REREAD) && read_held));
+
+  // A READ at the head of the queue may go ahead of a ready refetch, because its ring is
+  // stalled until the line comes. Only one ring request passes a ready refetch before the
+  // next refetch is loaded, so a refetch still waits for at most one ring request.
+  assign read_ahead = fetch_valid && !waiting_ready && (fetch_kind == KIND_READ || fetch_kind == KIND_REREAD) && ring_ready && !refetch_passed;
 
   assign slot_open = !slot_valid || slot_fire;
   assign load_commit = slot_open && commit_ready;
-  assign load_refetch = slot_open && !commit_ready && refetch_allowed && (prefer_refetch || !ring_ready);
+  assign load_refetch = slot_open && !commit_ready && refetch_allowed && (prefer_refetch || !ring_ready) && !read_ahead;
   assign load_waiting = slot_open && !commit_ready && !load_refetch && waiting_ready;
   assign load_ring = slot_open && !commit_ready && !load_refetch && ring_ready;
 
@@ -246,6 +259,7 @@ module dre_bank_tag_pipe #(
     if (reset) begin
       slot_valid <= 1'b0;
       prefer_refetch <= 1'b0;
+      refetch_passed <= 1'b0;
       waiting_valid <= 1'b0;
       fetch_held <= 1'b0;
       refetch_turn <= 1'b0;
@@ -261,6 +275,12 @@ module dre_bank_tag_pipe #(
         prefer_refetch <= 1'b0;
       end else if (load_ring) begin
         prefer_refetch <= 1'b1;
+      end
+
+      if (load_refetch) begin
+        refetch_passed <= 1'b0;
+      end else if (load_ring && refetch_allowed) begin
+        refetch_passed <= 1'b1;
       end
 
       if (park) begin

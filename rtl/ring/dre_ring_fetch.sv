@@ -46,7 +46,7 @@ module dre_ring_fetch (
   localparam logic [1:0] KIND_RELEASE = 2'd2;
   localparam logic [1:0] KIND_REREAD = 2'd3;
 
-  localparam int EVENTS = 2;
+  localparam int EVENTS = 4;
 
   localparam logic [1:0] EVENT_MOVE = 2'd0;
   localparam logic [1:0] EVENT_ENABLE = 2'd1;
@@ -67,9 +67,9 @@ module dre_ring_fetch (
   logic [41:0] event_head [EVENTS];
   logic [11:0] event_index [EVENTS];
   logic [11:0] event_last [EVENTS];
-  logic        event_write_pointer;
-  logic        event_read_pointer;
-  logic [1:0]  event_count;
+  logic [1:0]  event_write_pointer;
+  logic [1:0]  event_read_pointer;
+  logic [2:0]  event_count;
   logic        push;
   logic        load;
   logic        take;
@@ -127,16 +127,16 @@ module dre_ring_fetch (
   logic        server_send;
 
   // bank credits
-  logic [2:0]  credits [4];
+  logic [3:0]  credits [4];
   logic [3:0]  bank_ready;
 
   // a head move goes straight to the sequencer when it is free and no event waits
-  assign bypass = moved && event_count == 2'd0 && finished;
+  assign bypass = moved && event_count == 3'd0 && finished;
   assign push = (moved && !bypass) || config_event;
-  assign take = load && event_count != 2'd0;
+  assign take = load && event_count != 3'd0;
 
   // a move still in the extraction outcome register counts as queued
-  assign event_full = event_count == 2'(EVENTS) || (event_count == 2'(EVENTS - 1) && moved);
+  assign event_full = event_count == 3'(EVENTS) || (event_count == 3'(EVENTS - 1) && moved);
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -164,15 +164,15 @@ module dre_ring_fetch (
       event_read_pointer <= '0;
       event_count <= '0;
     end else begin
-      event_write_pointer <= event_write_pointer ^ push;
-      event_read_pointer <= event_read_pointer ^ take;
-      event_count <= event_count + 2'(push) - 2'(take);
+      event_write_pointer <= event_write_pointer + 2'(push);
+      event_read_pointer <= event_read_pointer + 2'(take);
+      event_count <= event_count + 3'(push) - 3'(take);
     end
   end
 
   // oldest event, or the head move in the extraction outcome register
   always_comb begin
-    if (event_count != 2'd0) begin
+    if (event_count != 3'd0) begin
       next_kind = event_kind[event_read_pointer];
       next_ring = event_ring[event_read_pointer];
       next_release = event_release[event_read_pointer];
@@ -232,7 +232,7 @@ module dre_ring_fetch (
   end
 
   assign finished = !(need_release && !release_go) && !(need_read && !read_go && !read_skip) && (fetch_left == 2'd0 || (fetch_left == 2'd1 && fetch_go));
-  assign load = (event_count != 2'd0 || moved) && finished;
+  assign load = (event_count != 3'd0 || moved) && finished;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,13 +398,13 @@ module dre_ring_fetch (
     logic sent;
 
     assign sent = (sequence_grant && sequence_line[1:0] == 2'(b)) || (server_send && server_line[1:0] == 2'(b));
-    assign bank_ready[b] = credits[b] != 3'd0 || credit_return[b];
+    assign bank_ready[b] = credits[b] != 4'd0 || credit_return[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits[b] <= 3'd4;
+        credits[b] <= 4'd6;
       end else begin
-        credits[b] <= credits[b] + 3'(credit_return[b]) - 3'(sent);
+        credits[b] <= credits[b] + 4'(credit_return[b]) - 4'(sent);
       end
     end
   end

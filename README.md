@@ -10,264 +10,60 @@ level (`manta_dre`), with 40 SRAM macros.
 
 ![routed top level](runs/manta_dre_f18_routed.png)
 
-The picture is the final database of the top level of run F18, which is signed off (see
-the status), 547 x 268 um: the partitions in one row
+The picture is the final database of the top level of run F18, at the RTL of `0254bb9`,
+which is signed off (see the status), 547 x 268 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
 routed partitions are in `runs/dre_bank_routed.png` (run L14) and `runs/dre_ring_routed.png` (run L13).
 
 ## Status
 
-The RTL changed after its freeze at `985243c` to mend seven defects seen at the ports
-(commits `b724ea0` and `02320a3`). A copy that a bank read before a ring was cleared
-and enabled again is never extracted for it, a ring on memory that another ring used
-delivers, refetches and fetch requests get a fill buffer within a bound, no read tag is
-sent again while a read with it is outstanding at the link, and an APB access under way
-when `rst_n` falls completes with `apb_pslverr`. Each defect has a check in the
-sign-off's bench runs that fails on the RTL of `985243c`. The bank grew by 1.2%
-(10,392 um2 synthesized), so it is one step of the macro grid higher, 196.56 um, and
-the top's die is 547.182 x 267.84 um (146,558 um2). **At this commit's RTL the top, the
-bank and the ring partition are signed off (SIGNOFF PASS each, runs F18, L14 and L13);
-revision B is not (slew on its moved descriptor outputs, see the open items).** The
-figures further below that name earlier runs are of the RTL of `985243c` and the
-earlier outline. At the new RTL the ring partition, whose RTL did not change, was built again
-(run L13) and its whole run gives SIGNOFF PASS with 29 checks (setup +8.1 ps, hold
-+7.9 ps, `record` 19 of 19 against run L11). The bank was built again on its new
-outline (run L14, `runs/dre_bank_routed.png`). Its second whole run, with the VDD feed
-points bounded by the straps that the grid places, passes 28 checks (setup +9.5 ps,
-hold +7.9 ps, clock slew 26.4 ps at TT, DRC and LVS clean, static drop 0.43% VDD and
-0.35% VSS) and wrote run L14's figures to `runs/signoff.csv` with `--record`. Its third whole
-run, at commit `5aada81`, gives SIGNOFF PASS with 29 checks (`record` 19 of 19).
-The top was built again on these partitions (run F18, flow of commit `08f2b45`, ECO stage
-of `5f461e6`, `2ffe2ea` and `a691895`, `runs/manta_dre_f18_routed.png`): routed with no
-violation, then five ECO rounds and two flavor swaps, each route with no violation.
-Before its fifth round the partitions' views were written again with their delay arcs
-free of the partitions' own on-chip variation derates, which the top had been applying
-a second time (commit `a691895`: setup -11.6 to +5.85 ps at SS on the same database,
-where flat timing read +2.3 ps). The fifth round buffered the last two slew misses. Its
-final database (33,740 cells, 4,492.8 um2, 70.5% utilization, 3.8% SLVT) reads setup
-+7.1 ps at SS and hold +18.3 ps (SS) and +4.8 ps (FF) on the flow's timing.
-Its whole `signoff run --record` (flow of commit `b4704e5`, pending list of `2bdd56a`)
-gives SIGNOFF PASS with 29 checks: setup +7.1 ps and hold +4.8 ps, no slew miss, clock
-slew 59.5 ps at TT, port register skew 34.1 ps at SS, 226.4 mW, static drop 0.770%
-(VDD) and 0.879% (VSS), DRC and LVS clean, mutants 27 of 30 and 19 of 20; it wrote run
-F18's figures to `runs/signoff.csv`, and a second whole run that compares with them has
-not been made. Flat timing with runs L13 and L14 passes all 38 items (setup +3.2 ps at
-SS, hold +21.3 ps at SS and +4.8 ps at FF, boundary skew 34.8 to 55.5 ps at SS and 22.6
-to 48.7 ps at FF), `make signoff-targets` passes (SLVT 3.81% at the top and 1.38% in the
-design, summed drop 1.20% to 1.89%), and the scan flush passes all 35 chains of F18,
-but the order step of `make scan-flush` fails on it (see the open items).
-Revision B was built on run F18 (run B4, `runs/top_revb.rst`): 1 cell added, 141 moved
-and 10 resized (0.42% of 3%), routed with no violation. Its whole run (`signoff run --record`) had not ended when this was committed: it had passed `slack` (worst setup +7.1 ps at SS on the half line, so every link input meets the 611 ps budget, the first revision to do so; hold +5.4 ps at FF), `frozen`, LVS, equivalence, bench, coverage, IR drop, gate simulation and the other checks that had ended, and `electrical` was open on its pending row (33 pins at SS); the mutant draw then passed, and DRC was still running at this commit. Revision B is therefore not signed off.
+**The RTL of this commit is not laid out.** It changes the bank and ring partitions so
+that the sustained rate with producers ahead comes nearer one descriptor per cycle
+(`runs/rate_mends.rst`): six fill buffers a bank sharing three 512-bit line stores, a
+fetch queue of 6 with as many ring credits, a ring event queue of 4, a fill that no READ
+asked for leaves the line output register to a waiting ring read, and a READ may pass a
+ready refetch once. The top's RTL is unchanged. The bank's flow through placement
+places it at 52.6% against 52% within one point. Every level has to be built and signed
+off again at this RTL, revision B included.
 
-The RTL misses the sustained rate of one descriptor per cycle when ring producers run
-one or two lines ahead of the engine (see the open items). The workload run reads
-1.0000.
+The last finished layout is of the RTL of commit `0254bb9` (RTL of `b724ea0` and
+`02320a3`), built by the flow of that commit:
 
-Both partitions are signed off: the whole `signoff run` gives SIGNOFF PASS for `dre_ring`
-(run L5, flow of commit `02a6495`) and `dre_bank` (run L6, its ECO stage of commits
-`422eaa7` and `06b5517`), RTL `985243c`. The top was not signed off until run F17 (below). The first full
-pass (runs L3 and F2, flow of commit `7f5e3a4`) routed every level to GDS and its misses
-were traced to their causes; the current flow fixes them there, and its runs stand as
-follows. The build folders of those runs were lost with their machine on 2026-12-21;
-on a new machine the partitions were rebuilt from the committed flow (commit `e76c9e8`):
-the ring's rebuild (run L8) repeated run L5 and its whole run gives SIGNOFF PASS again
-(setup +5.6 ps, hold +7.8 ps); the bank's (run L7) repeated run L6 up to its ECO stage,
-met the same DRT-1231 there, routed clean in its retry session and its whole run gives
-SIGNOFF PASS (setup +18.0 ps, hold +5.4 ps). Since commit `8077f91` the committed flow
-builds the partitions of runs L11 and L12 (a narrower ring core and the bank's output
-buffers at its pins), and both give SIGNOFF PASS (see below); the flow of commit
-`e76c9e8` rebuilds runs L7 and L8.
+| Level | Run | Sign-off |
+|---|---|---|
+| `dre_bank` | L14 | SIGNOFF PASS, 29 checks (setup +9.5 ps, hold +7.9 ps) |
+| `dre_ring` | L13 | SIGNOFF PASS, 29 checks (setup +8.1 ps, hold +7.9 ps) |
+| `manta_dre` | F18 | SIGNOFF PASS, 29 checks (setup +7.1 ps, hold +4.8 ps); flat timing 38 of 38; scan flush 35 of 35 chains, its order step fails |
+| revision B | B4 on F18 | not signed off: slew on 33 pins at SS; its DRC had not ended |
 
-At the RTL of `985243c`, the top is signed off on run F17 (flow of commits `9368ae8` and
-`3891717`, on runs L11 and L12): its whole `signoff run --record` gives SIGNOFF PASS with 29 checks (setup
-+10.4 ps and hold +3.0 ps at SS, no slew miss, DRC and LVS clean), and flat timing,
-boundary skew, the summed drop, the SLVT share and the scan flush pass. That run wrote
-run F17's figures to `runs/signoff.csv`, and a second whole run on the same database,
-which compares with them, gives SIGNOFF PASS with all 30 checks, `record` among them
-(21 of 21 items). Run F17 was made in steps on run F15's routed
-database (run F16, then run F17), and `make signoff` from a clean checkout, which
-runs the same stages in one go, has not been run. Revision B on run F17 (run B3) is
-not signed off: its link inputs miss the 611 ps budget by up to 47.7 ps and 30
-descriptor output pins miss the slew limit (see the open items).
+Their build folders were lost with their machine on 2026-12-25. F18 was built in steps
+(five ECO rounds, its partition views written again before the fifth), and `make
+signoff` from a clean checkout has not been run, so release 1.0 is not made. The
+figures of those runs are in `runs/signoff.csv` and `runs/README.rst`.
 
-- `dre_ring` (run L5): SIGNOFF PASS with 29 checks, setup +5.6 ps and hold +6.7 ps, clock
-  slew 29.5 ps at TT (79.0 ps in run L3), static drop 1.07% and 0.81% with the top's new
-  feed points, DRC and LVS clean. Placed utilization 45.3% against 50%, closed by run L11.
-- `dre_bank` (run L6): routed clean at setup +17.8 ps and hold +4.0 ps; its ECO stage met
-  a real DRT-1231 and the retry session routed clean. Its whole run read setup +18.0 ps
-  and hold +4.7 ps but 21 slew misses, which the ECO's own slew buffers had made (the
-  resizer timed their nets with no wire). The stage now estimates those nets, and a
-  second round left 3 misses on one net, which a footprint-equal flavor swap of the
-  driver closed without routing. The whole run then gave SIGNOFF PASS with 29 checks:
-  setup +17.8 ps, hold +5.0 ps, clock slew 27.0 ps at TT, port register skew 30.8 ps
-  at SS, static drop 0.43% and 0.37%, DRC and LVS clean. Run L7 (flow of `e76c9e8`)
-  repeats it: SIGNOFF PASS with 29 checks, setup +18.0 ps, hold +5.4 ps, port register
-  skew 31.1 ps at SS, no `HB1xp67` cell.
-- Top clock distribution (runs F3 to F9, `doc/physical_top.rst`): a spine of short BUFx12
-  stages from the clock pin to a tap above each partition's clock pin, a stub to each
-  partition and local trees for the top's registers at each tap, balanced by pads to one
-  target for every partition's port registers and every group of the top's registers.
-  The ring partition's short branch became a loop of the banks' branch length (run F6),
-  the trunk moved to a row of its own (run F7, the west and east branches then within 1
-  ps) and the loop off the spine row (run F8). Run F8 is the first global route of this
-  clock with setup met: +19.9 ps, hold +8.2 ps (SS) and -11.4 ps (FF), elements within
-  25.5 and 25.7 ps. Run F9 rebuilt the top from synthesis on the final partition views:
-  after the tree, setup +27.7 ps and hold +14.2/+9.7 ps (SS/FF), elements within 14.6 and
-  21.8 ps; but its global-route balance left three gate copies 55 ps early (last pads
-  chosen by trial before the route's refresh), and the stage ended at setup -18.1 ps and
-  hold -72.2 ps (FF), so it was not routed. A correction written for it did not act (run
-  F9c). Run F10 found why: the route's refresh that places a pass's pads reroutes the
-  shared leaf nets above them. A second pass on the refreshed route left one element
-  29.9 ps early (13.9 ps at FF), with setup +8.0 ps and hold -34.1 ps (SS) and -66.0 ps
-  (FF) on the global route before the ECO stage's repair; its detailed route was cut off
-  in its second iteration when the machine was shut down, and its build was lost. Run F11 rebuilt the top on the new machine from
-  views of the partitions' global routes, with a third balance pass (commit `f06c6db`):
-  every element within 15.0 ps (SS) and 10.6 ps (FF) on the global route, setup +1.8 ps
-  and hold +1.7 ps (SS) and -17.3 ps (FF) before the ECO stage. Its detailed route
-  converged more slowly than run F2's (16,907, 3,762, 2,910, 695 and 491 violations) and
-  was stopped by the out-of-memory killer in its sixth iteration, when other runs had
-  been started beside it. Started again, it stopped at its iteration limit with 281
-  violations, 267 of them Rect Only at via landings of the clock spine's double-width
-  M4 and M5 segments; the spine's non-default rule now applies to M6 and M7 only
-  (commit `41ef2fb`). That routed database, read with the final views of runs L7 and L8
-  and with no ECO (which its violations prevent), is the first routed top of this flow
-  (`runs/manta_dre_f11_routed.png`, markers as crosses along the spine's row): setup
-  -36.2 ps (SS), hold -26.9 ps (FF), 837 slew misses, the partitions 30 to 51 ps early
-  at SS, port register skew 38.2 ps, and static drop 0.756% (VDD) and 0.878% (VSS),
-  which passes. Its flat timing with runs L7 and L8 gives boundary skew 63.8 to 73.2 ps
-  at SS (open) and 35.2 to 42.0 ps at FF, setup -208.9 ps on three bits of the snoop line
-  into the east banks and hold -37.1 ps at FF. The top's whole run (DRC, LVS, equivalence,
-  gate-level simulation) was not run on it. Run F12, the top rebuilt from synthesis on
-  the final views with the narrower rule, routed with no violation in nine iterations
-  and 1 h 59 min (flow of commit `3fd0e44`; `runs/manta_dre_f12_routed.png`). The views'
-  input pins had no slew limit, so the top drove 1,813 of the partitions' 3,152 input
-  pins with edges of 320 ps or more at SS on run F12's global route (2.27 ns worst), which
-  the views' single-valued setup checks do not charge; the views now carry a 100 ps
-  limit on every data input and setup checks made at that edge (commit `7f03713`). Run
-  F12's ECO stage, on the new views, balanced the clock elements from 24.8 to 14.7 ps
-  (SS) but its incremental global route over the 9,390 nets that its 3,528 slew buffers
-  touched did not end in 1 h 29 min and was stopped. Read without ECO (`signoff run
-  --only timing,layout` and flat timing with runs L7 and L8): the router check passes,
-  setup -42.3 ps and hold -28.7 ps (SS) and -22.6 ps (FF) on the views, 3,185 slew
-  misses (2,607 at partition inputs), 22 clock pins over 60 ps at TT (192.1 ps), static
-  drop 0.76% and 0.88%; flat setup -242.7 ps behind a 2.07 ns edge at a bank's input,
-  boundary skew 48.9 to 58.3 ps at SS (only `u_bank0` over 55.6) and 23.0 to 50.2 ps at
-  FF. Run F13, rebuilt from synthesis on the new views, buffers those nets in placement
-  and on the global route (1,535 buffers there; 153.0 ps worst at a partition pin, setup
-  +24.6 ps, 30,156 cells) and routed with no violation in eight iterations (1 h 57 min;
-  `runs/manta_dre_f13_routed.png`). Read without ECO: setup -61.6 ps, hold -17.7 ps (SS)
-  and -28.8 ps (FF) on the views, 652 slew misses (0.425 ns, none at a partition input
-  among the worst), 33 clock pins over 60 ps at TT (150.7 ps), static drop 0.76% and
-  0.88%; flat setup -103.8 ps on `u_bank3`'s `lin_valid` output into the west half line
-  (no flat miss behind a partition input), boundary skew 37.1 to 63.5 ps at SS (only
-  `u_bank2` over) and 26.8 to 41.5 ps at FF. Its ECO stage, run twice with the same
-  repairs (3,516 cells, 6,679 nets), met the top's first DRT-1231 in its detailed
-  route; the retry session was routing when the machine was shut down, and the build
-  was lost (`runs/top_clock_distribution.rst`). Its worst path was traced: 39.6 of the
-  41.8 ps between flat timing and the views is the bank's `lin_valid` line, driven from
-  a buffer 84.8 um inside the bank, which the views fold into their arc.
-- Partitions rebuilt (commit `8077f91`, seven threads each, started on a new machine):
-  run L11 builds the ring with its core narrowed from 1152 to 1044 sites, placed at
-  49.9% against 50% (`scripts/check_floorplan.py` passes), and run L12 builds the bank
-  with each output's last buffer at its pin (236 moved, trial L10) and the port
-  balance of run L9, placed at 52.7%. Each reached GDS in about an hour. Run L12's whole
-  run gives SIGNOFF PASS with 29 checks (setup +21.6 ps, hold +8.0 ps), and it is the
-  bank's sign-off from this commit on. Run L11's whole run passed 28 checks (setup +8.1
-  ps, hold +7.9 ps, DRC and LVS clean) and failed `record` on the two outline areas that
-  the narrower core changes by design; with the recorded areas set to run L11's, the
-  whole run on the same database
-  gave SIGNOFF PASS with 29 checks. Runs L11 and L12 are the partitions' sign-off from
-  this commit on. Built again on the next machine from the same commit, both repeated
-  exactly (the same router counts, cell areas and power) and gave SIGNOFF PASS again.
-- Run F14, the top on runs L11 and L12 (flow of `09611bd`, its ECO stage with commit
-  `e3fc564`), is the first top of this clock distribution whose ECO stage ended: the
-  balance on the routed wires, 280 slew buffers, two clock leaves split and five leaf
-  drivers resized, 562 hold buffers, 3,894 cells changed and 7,098 nets rerouted, routed
-  with no violation and no DRT-1231 in 54 minutes (`runs/manta_dre_f14_routed.png`). Its
-  first ECO session stopped on a clock net of a generate block, whose escaped name the
-  stage did not find; commit `e3fc564` takes each net from the database. Its whole run
-  passes equivalence, LVS, IR drop (0.76% and 0.88%), gate-level simulation, crossings,
-  bench, coverage, mutants and `levels` (the top holds the partitions' final databases),
-  and misses slack (setup -73.6 ps at SS, hold -5.2 ps at SS and -22.9 ps at FF),
-  electrical (97 pins at SS), clocks (137.5 ps at TT on 12 pins), routing (two spacing
-  violations beside the clock spine), DRC (51 M6.W.3 and M7.W.3 markers on the spine's
-  double-width wires, a width the kit forbids; run F15 builds the spine at the minimum
-  width) and `record` (the recorded figures are run F2's). Scan
-  flush passes every chain at every level. Flat timing with runs L11 and
-  L12 gives the views' worst slacks (-73.6 ps setup on `u_snoop.ready_seen` to
-  `u_read_request.rdq_credit[2]`) and also 96 hold misses at FF from `u_bank1` that the
-  views did not show, and boundary skew is met at SS at every partition for
-  the first time (39.9 to 50.8 ps); at FF `u_bank1`'s reset input reads 72.9 ps, the
-  others 30.0 to 42.5 ps (`runs/top_clock_distribution.rst`, section "Run F14").
-- Run F15 (flow of `1df3f1f`), the top rebuilt from F14's tree stage with the clock spine
-  at the minimum width and double spacing (triple width had overflowed the global route,
-  wider spacing stopped the global router), the ECO stage in two rounds with an early
-  derate of 0.88 on the partitions (which reproduces flat timing's hold from `u_bank1`),
-  and a last setup repair by flavor swap on the extraction. The resizer's setup repairs
-  on placement estimates proved not real at the top (a second round on F14 ended at +5.0
-  ps and routed to -73.1 ps), while the flavor swap's are. Its whole run passes the
-  clocks (no flip-flop clock pin over 60 ps at TT), routing, IR drop, LVS, equivalence,
-  gate-level simulation, crossings, bench, coverage and mutants, and misses setup by
-  12.3 ps at SS on 6 endpoints, hold by 1.4 ps at SS on one scan shift endpoint, and
-  slew on 52 pins at SS (`runs/top_clock_distribution.rst`, section "Run F15";
-  `runs/manta_dre_f15_routed.png`). Its DRC is clean in the judged rules, so the
-  spine's width markers of F14 are gone, and flat timing with runs L11 and L12 reads
-  setup -2.3 ps and hold -1.4 ps at SS, FF met, with the boundary skew met at every
-  partition at SS and FF (17.1 to 48.4 ps) for the first time. `make scan-flush`
-  passes all 35 chains of F15.
-- Runs F16 and F17: two more ECO rounds (`flow/common/eco_fix.tcl`) that judge every
-  edit on the extraction (sizes by a swap of the master in the database, which keeps
-  each net's extracted parasitics; copies of drivers and halfway buffers only where no
-  size serves) and a last flavor swap. Run F16 on F15's database closed hold and 43 of
-  the 100 slew misses, but its resized loads rerouted a 145-load net to slower edges
-  and setup fell to -18.7 ps; run F17 split such nets first, cleared the slew misses,
-  and its last flavor swap took setup from -13.7 to +10.4 ps with 70 swaps and no
-  route. Run F17's whole run gives SIGNOFF PASS, and its flat timing passes all 38
-  items (`runs/top_clock_distribution.rst`, sections "Run F16" and "Run F17";
-  `runs/manta_dre_f17_routed.png`).
-- Top power grid (run G1, commit `846c81e`): M7 pairs every 1.8 um over the partitions.
-  On run F2's database with the grid rebuilt, the top drops 0.754% (VDD) and 0.876% (VSS)
-  against 1.5%, and 1.18% to 1.74% summed through a partition against 3%.
-- ECO stage: on by default (`ECO_REPAIR=1`), with its DRT-1231 retry seen to recover, the
-  estimate under the resizer, and the flavor swap for the last slew misses.
-- Revision B (commit `2a6ac46`): the ECO script, its SDC, sign-off configuration and
-  budget check are written. On run F2 its edit passed the frozen, equivalence, SDC,
-  structure, grid, placement and crossings checks (0 cells added, 138 moved, 7 resized,
-  0.54% of 3%), but its detailed route did not finish, so it has no GDS or verdict.
-  Run B2 put it on run F13 without ECO: 2 cells added, 137 moved and 7 resized (0.46%
-  of 3%, no partition cell touched), routed with no violation, GDS written. Its whole
-  run, cut off by the machine's shutdown before DRC and LVS, passed frozen, equiv, rtl,
-  sdc, structure, placement, crossings, gatesim and ir, and failed slack, electrical and
-  clocks on the base's own misses; at 611 ps `lnk_rd_req_ready` misses setup by 19.1 ps
-  at SS (`runs/top_revb.rst`).
-  Run B3 put it on run F17's final database, with its link repair now made by sizes
-  and flavors chosen on the base's extraction (315 cells): 0 cells added, 387 moved
-  and 314 resized (1.17% of 3%, ring 0), routed with no violation, every clock net as
-  the base's. Its whole run passes frozen, equivalence, bench, LVS, IR drop, clocks and
-  the rest, and misses setup at SS on 4 link endpoints (-47.7 ps on `lnk_rd_req_ready`)
-  and slew on 30 pins of the moved descriptor outputs; its flat timing misses only the
-  same setup (-46.3 ps), and `make scan-flush` passes its 35 chains. Its `[frozen]`
-  figures: `cells_added` 0, `cells_moved` 387, `cells_resized` 314, `nets_rerouted`
-  1,774. Its first whole run failed `record` as well, since `runs/signoff.csv` had no
-  row for revision B; a second whole run with `--record` wrote one and ends SIGNOFF
-  OPEN (28 passed; open: slack and electrical, both on their pending rows).
-- Hand-off views of every level (`make handoff`) and the integration notes
-  (`doc/integration.rst`) are written and tested on runs L3 and F2.
-- Mutants: on the draws of the RTL of `985243c` the bench caught 27 of 30 and 20 of 20
-  at the top, 28 of 30 and 18 of 20 at the bank and 29 of 30 and 19 of 20 at the ring
-  (runs M4 to M6). On the draws of the mended RTL it catches 27 of 30 and 19 of 20 at the
-  top, 29 of 30 and 18 of 20 at the bank and 29 of 30 and 19 of 20 at the ring (runs M10
-  to M12, after five new phases and one extended phase of the sign-off runs). Of the
-  survivors, bank 10, 94 and 99 and top 7 and 31 are equivalent or equivalent under the
-  reset rules, top 18 shows only for read data of a tag with no read outstanding, which
-  the link never sends, top 98 changes a branch that is never taken, and ring 27 and 101
-  change only a cycle or a re-read that the specification does not bound
-  (`runs/mutants.rst`, section Third round).
+At this commit's RTL the bench passes its eighteen runs (`make bench`), the workload
+run reads 1.0000 at seeds 1 to 8, and the runs with producers ahead read:
+
+| Run | Required | `0254bb9` | This RTL |
+|---|---|---|---|
+| `rate_small`, 16 rings of 8 lines, one line ahead | 1.0 | 0.9731 | 0.9990 |
+| `rate_large`, 16 rings of 32 to 64 lines, two lines ahead | 1.0 | 0.7638 | 0.9961 |
+| `rate_many`, 24 rings of 16 to 32 lines, one line ahead | 1.0 | 0.7878 | 0.9952 |
+| `rings_ahead`, three rings up to a lap ahead | at least 0.5635 | 0.5620 | 0.5703 |
+| `rings_ahead4`, four rings, random bases | at least 0.6958 | 0.6987 and 0.6956 | 0.7085 and 0.7062 |
+
+The three rate runs therefore still miss one descriptor per cycle (see the open items).
+
+## Targets
+
+Each figure names the run that measured it. Runs before L13, L14 and F18 are of earlier
+RTL or outlines, and no run is of this commit's RTL except the bench and placement rows
+that say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptors per cycle, sustained | at least 1.0 | 1.0000 in `make bench` and in the sign-off build, also at seeds 1 to 8; with producers one or two lines ahead 0.9731, 0.7638 and 0.7878, and 0.5620 with three producers up to a lap ahead (open) | bench `workload`; `make bench-misses` runs `rate_small`, `rate_large`, `rate_many`, `rings_ahead`; RTL and bench of this commit |
+| Descriptors per cycle, sustained | at least 1.0 | 1.0000 in `make bench`, also at seeds 1 to 8; with producers one or two lines ahead 0.9990, 0.9961 and 0.9952 (open; 0.9731, 0.7638 and 0.7878 at `0254bb9`) | bench `workload`; `make bench-misses` runs `rate_small`, `rate_large`, `rate_many`; RTL and bench of this commit |
 | One ring at full rate | 1.0 | 1.0000 | bench `single_ring`, `985243c` |
 | Snoop request to response | at most 8 cycles | 7 | every bench run, `985243c` |
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
@@ -323,20 +119,22 @@ their figures. The other open items have no row there.
   0.88, and the fifth on the views of `a691895` without either. `make signoff` from a
   clean checkout, which runs the stages in one go on the new views, has not been run,
   so release 1.0 is not made.
-- Throughput with producers ahead: the design misses one descriptor per cycle when
-  ring producers write whole lines one or two lines ahead of the engine, with the host
-  48 cycles away, which the requirement and the interface allow. Over 20,000 cycles
-  after 4,000, `rate_small` (16 rings of 8 lines, one line ahead) reads 0.9731,
-  `rate_large` (16 rings of 32 to 64 lines, two lines ahead) 0.7638 and `rate_many`
-  (24 rings of 16 to 32 lines, one line ahead) 0.7878, and `rings_ahead` (three rings
-  up to a lap ahead) 0.5620 (`make bench-misses`). A read holds its fill buffer for
-  about 61 cycles (54 to the fill, 6 for the install), so with 1.04 to 1.08 reads a
-  line one descriptor per cycle keeps 3.8 to 4.1 of a bank's four buffers busy, and
-  the ring partition's fetch requests wait for bank credits in 24 to 40% of cycles.
-  In simulation a deeper fetch queue and event queue with four buffers reached 0.9990,
-  0.7876 and 0.8520, and six buffers per bank 0.994, 0.988 and 0.994, which is 875
-  um2 (8.3%) more bank area than its outline holds. The runs are kept out of the
-  sign-off's list and stand as listed misses (`runs/throughput_rings.rst`).
+- Layout at this RTL: no level has been built at it, so the bank, the ring partition,
+  the top and revision B are to be built and signed off again.
+- Throughput with producers ahead: the three rate runs miss one descriptor per cycle
+  (table in the status, `make bench-misses`). The idle cycles left come from lines that
+  find the ring partition's four-entry line queue full and are dropped, and that the
+  ring must ask for again by READ (`runs/rate_mends.rst`). Holding a line in its bank
+  until the queue has room changes the ports of the ring partition and the top, and a
+  larger queue does not fit the ring's outline. The rings-ahead runs meet their
+  recorded figures but stay below one descriptor per cycle, which four busy rings or
+  fewer cannot reach while each line costs a ring read (`runs/throughput_rings.rst`).
+- The bank pipeline model does not cover the line stores, the READ that passes a
+  ready refetch, the READ loaded during the end of a ring read, or the fill that leaves
+  the line output register to a ring read.
+- A read whose data finds every line store of its bank taken is sent again. The bench
+  takes a read with the tag and line of data it returned in the 16 cycles before as
+  such a resend, so a bank that sent a needless second read in that time would pass.
 - Weaknesses found and not mended: a refetch whose tag entry fails its parity check
   clears the line's `pending` without reading it again, so a ring whose head line it
   was waits for the head re-read; the interface does not say that `RING_CTRL` of a
@@ -392,7 +190,7 @@ scan target check (`scripts/check_floorplan.py`).
 | `make manta_dre_revb-gds`, `make manta_dre_revb-signoff` | revision B from the base's final database, and its whole run |
 | `make manta_dre_revb-budget`, `make manta_dre_revb-link-budget` | revision B's added and moved cells against 3%, and the link ports' slack at 500 and 611 ps |
 | `make bench-mutants` | the bench on RTL copies with the kept mutants applied, each of which must fail |
-| `make bench-misses` | the bench runs that the present RTL misses (`rings_ahead`, `rate_small`, `rate_large`, `rate_many`), each of which must fail on its sustained rate |
+| `make bench-misses` | the bench runs that the present RTL misses (`rings_ahead`, `rings_ahead3`, `rings_ahead4`, `rate_small`, `rate_large`, `rate_many`), each of which must fail on its sustained rate and no other check, the rings-ahead runs also not below their recorded figures |
 | `make ci` | what CI runs |
 
 Builds go to `build/`, which should be a link to a folder outside the checkout. A trial

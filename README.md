@@ -23,12 +23,13 @@ that the sustained rate with producers ahead comes nearer one descriptor per cyc
 (`runs/rate_mends.rst`): six fill buffers a bank sharing three 512-bit line stores, a
 fetch queue of 6 with as many ring credits, a ring event queue of 4, a fill that no READ
 asked for leaves the line output register to a waiting ring read, and a READ may pass a
-ready refetch once. The top's RTL is unchanged. The bank's flow through placement
+ready refetch once. The top's RTL is unchanged, and its SDC no longer holds the banks'
+`rdq_buffer[2]` at 0, which six buffers use. The bank's flow through placement
 places it at 52.6% against 52% within one point. Every level has to be built and signed
 off again at this RTL, revision B included.
 
 The last finished layout is of the RTL of commit `0254bb9` (RTL of `b724ea0` and
-`02320a3`), built by the flow of that commit:
+`02320a3`):
 
 | Level | Run | Sign-off |
 |---|---|---|
@@ -37,10 +38,9 @@ The last finished layout is of the RTL of commit `0254bb9` (RTL of `b724ea0` and
 | `manta_dre` | F18 | SIGNOFF PASS, 29 checks (setup +7.1 ps, hold +4.8 ps); flat timing 38 of 38; scan flush 35 of 35 chains, its order step fails |
 | revision B | B4 on F18 | not signed off: slew on 33 pins at SS; its DRC had not ended |
 
-Their build folders were lost with their machine on 2026-12-25. F18 was built in steps
-(five ECO rounds, its partition views written again before the fifth), and `make
-signoff` from a clean checkout has not been run, so release 1.0 is not made. The
-figures of those runs are in `runs/signoff.csv` and `runs/README.rst`.
+Their build folders were lost with their machine on 2026-12-25. The figures of those
+runs are in `runs/signoff.csv` and `runs/README.rst`, and release 1.0 is not made (see
+the open items).
 
 At this commit's RTL the bench passes its eighteen runs (`make bench`), the workload
 run reads 1.0000 at seeds 1 to 8, and the runs with producers ahead read:
@@ -69,9 +69,9 @@ that say so.
 | Read data to first descriptor | at most 11 cycles | 10 | bench `workload`, `line_burst`, `985243c` |
 | Bench runs passing | 12 of 12 | 12 of 12 sign-off runs, and the six defect checks alone, 18 of 18 | `make bench`, RTL and bench of this commit |
 | Coverage, lines and branches | at least 90% | 98.6% and 97.4% (bank view), 100% and 100% (ring view), 98.9% and 98.1% (top) | `signoff run --only coverage` at each level (runs M10 to M12), RTL and bench of this commit |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 on the draw of the mended RTL | run M11, RTL and bench of this commit |
-| Mutants caught, bank draw | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 on the draw of the mended RTL | run M10, RTL and bench of this commit |
-| Mutants caught, ring draw | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | run M12 (as run M8), RTL and bench of this commit |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 on the draw of this commit's RTL (the same on the RTL of `0254bb9`) | run M15 (M11), RTL and bench of this commit |
+| Mutants caught, bank draw | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 on the draw of this commit's RTL (29 and 18 on the RTL of `0254bb9`) | run M13 (M10), RTL and bench of this commit |
+| Mutants caught, ring draw | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 on the draw of this commit's RTL (29 and 19 before) | run M14 (M12), RTL and bench of this commit |
 | Protocol models | no error | no error (10.4 M states in 147 s, and 4.8 M in 138 s); the bank pipeline model reaches a request that waits for a fill buffer, a request held behind it and a refetch held back for it, and its two negative cases fail as they must | `make model`, models of this commit |
 | `dre_bank` setup and hold | no negative slack | +17.8 ps and +5.0 ps, SIGNOFF PASS; rebuilt: +18.0 ps and +5.4 ps, SIGNOFF PASS; output buffers at pins: +21.6 ps and +8.0 ps, SIGNOFF PASS; mended RTL on the 196.56 um outline: +9.5 ps and +7.9 ps, SIGNOFF PASS | whole run L6, `06b5517`; whole run L7, `e76c9e8`; whole run L12, `8077f91`; whole run L14, `5aada81` |
 | `dre_ring` setup and hold | no negative slack | +5.6 ps and +6.7 ps, SIGNOFF PASS; rebuilt: +5.6 ps and +7.8 ps, SIGNOFF PASS; narrower core: +8.1 ps and +7.9 ps, SIGNOFF PASS | whole run L5, `02a6495`; whole run L8, `e76c9e8`; whole run L11, `8077f91` |
@@ -127,8 +127,12 @@ their figures. The other open items have no row there.
   ring must ask for again by READ (`runs/rate_mends.rst`). Holding a line in its bank
   until the queue has room changes the ports of the ring partition and the top, and a
   larger queue does not fit the ring's outline. The rings-ahead runs meet their
-  recorded figures but stay below one descriptor per cycle, which four busy rings or
-  fewer cannot reach while each line costs a ring read (`runs/throughput_rings.rst`).
+  recorded figures but stay below one descriptor per cycle, because each line of a ring
+  that runs a lap ahead comes from a ring read of about 21 cycles
+  (`runs/throughput_rings.rst`).
+- Mutant survivors of the draws of this RTL that were not analysed and have no bench
+  phase: bank 11 and 100, ring 15, 98 and 100, top 7, 18, 31 and 104 (`runs/mutants.rst`,
+  section Draws of the rate mends).
 - The bank pipeline model does not cover the line stores, the READ that passes a
   ready refetch, the READ loaded during the end of a ring read, or the fill that leaves
   the line output register to a ring read.

@@ -562,6 +562,27 @@ core.
      - 4,342.5
      - 52.6% placed
 
+   * - L16
+     - ``dre_ring`` with the rate mends (event queue of 4, fetch credits 6), flow of ``77f5fa2``, seven threads
+     - GDS, router 0 violations; placed at 51.4% against 50% within 1 point (open), so its core must widen; whole run not made
+     - +7.1 (final, flow)
+     - 0
+     - +15.0 (SS), +7.9 (FF)
+     - 0
+     - router 0
+     - 5,067.0 (final)
+     - 51.4% placed, 56.6% final
+   * - L15
+     - ``dre_bank`` with the rate mends, flow of ``77f5fa2``, seven threads
+     - GDS, router 0 violations after the route and after the ECO route; placed at 52.6%; whole run not made
+     - +25.2 (global route); +10.0 (final, flow)
+     - 0
+     - +16.8 (SS), +7.5 (FF) (final, flow)
+     - 0
+     - router 0
+     - 4,808.4 (final)
+     - 52.6% placed (P6)
+
 Records
 -------
 

@@ -14,19 +14,24 @@ The picture is the final database of the top level of run F18, at the RTL of `02
 which is signed off (see the status), 547 x 268 um: the partitions in one row
 along the south (west to east `u_bank0`, `u_bank1`, `u_ring`, `u_bank2`, `u_bank3`,
 drawn as their abstracts) and the top's own logic and buses in the north strip. The
-routed partitions are in `runs/dre_bank_routed.png` (run L14) and `runs/dre_ring_routed.png` (run L13).
+routed partitions are in `runs/dre_bank_routed.png` (run L14) and `runs/dre_ring_routed.png` (run L13), and
+at this commit's RTL in `runs/dre_bank_l15_routed.png` and `runs/dre_ring_l16_routed.png`.
 
 ## Status
 
-**The RTL of this commit is not laid out.** It changes the bank and ring partitions so
+**The RTL of this commit is not signed off at any level.** It changes the bank and ring partitions so
 that the sustained rate with producers ahead comes nearer one descriptor per cycle
 (`runs/rate_mends.rst`): six fill buffers a bank sharing three 512-bit line stores, a
 fetch queue of 6 with as many ring credits, a ring event queue of 4, a fill that no READ
 asked for leaves the line output register to a waiting ring read, and a READ may pass a
 ready refetch once. The top's RTL is unchanged, and its SDC no longer holds the banks'
-`rdq_buffer[2]` at 0, which six buffers use. The bank's flow through placement
-places it at 52.6% against 52% within one point. Every level has to be built and signed
-off again at this RTL, revision B included.
+`rdq_buffer[2]` at 0, which six buffers use. At this RTL the ring partition was built to
+GDS (run L16: setup +7.1 ps, hold +7.9 ps at FF on the flow's timing, no router
+violation), but it places at 51.4% against its 50% within one point, so its core must
+widen, and its whole run was not made. The bank places at 52.6% and was routed with no
+violation (run L15, GDS: setup +10.0 ps, hold +7.5 ps at FF on the flow's timing), and
+its whole run was not made either. The top and revision B
+are not built at this RTL, so no level of it is signed off.
 
 The last finished layout is of the RTL of commit `0254bb9` (RTL of `b724ea0` and
 `02320a3`):
@@ -78,8 +83,8 @@ that say so.
 | `manta_dre` setup and hold | no negative slack | -71.6 ps (SS) and -85.5 ps (FF) (whole run, old clock); with the spine and taps, +19.9 ps and -11.4 ps (FF) at global route (F8), -18.1 ps and -72.2 ps (FF) at global route on the final views (F9); +8.0 ps and -66.0 ps (FF) at global route with the second balance pass (F10); +1.8 ps and -17.3 ps (FF) at global route with the third, on the partitions' global-route views (F11); F11 routed with 281 router violations and read on the final views before any ECO: -36.2 ps (SS) and -26.9 ps (FF) (open); F12 at global route: +9.2 ps and -28.0 ps (FF); F12 routed with no router violation, on the views with input limits, before any ECO: setup -42.3 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) (open); F13 (views with input limits) routed, before any ECO: setup -61.6 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) (open); F14 (runs L11 and L12) after its ECO stage: setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) (open); F15 (two ECO rounds and the flavor swap): setup -12.3 ps (SS, 6 endpoints), hold -1.4 ps (SS, 1 endpoint), TT and FF met; F16 (a third round on the extraction): setup -18.7 ps (SS), hold met; F17 (a fourth round and a last flavor swap): setup +10.4, +173.0, +244.1 ps and hold +3.0, +9.9, +6.2 ps at SS, TT and FF, SIGNOFF PASS (closed); at the mended RTL (F18, final): setup -11.6 ps (SS, open), hold +18.3 ps (SS) and +5.4 ps (FF); mended RTL: +7.1 ps and +4.8 ps, SIGNOFF PASS (F18, after its fifth ECO round on views without the double derate; -11.6 ps at SS on the old views) | F2; F8 `a143da4`; F9 `f928d0f`; F10 `a7a40c5`; F11 `f06c6db`, routed with `3fd0e44`'s ECO reading; F12 `3fd0e44`; F12 routed, `signoff run --only timing,layout`; F13 `7f03713`, routed, `signoff run --only timing,layout`; whole run F14, `e3fc564`; whole run F15, `1df3f1f`; whole run F16, `c9f92c5`; whole run F17, `9368ae8` and `3891717`; whole run F18 at `c21db17`; whole run F18, `2bdd56a` |
 | Flat timing, setup and hold | no negative slack | -134.2 ps (SS) and -89.0 ps (FF) (F2, open); -208.9 ps (SS) and -37.1 ps (FF) on the routed top F11 before any ECO (open); setup -242.7 ps (SS), hold -28.7 ps (SS) and -22.6 ps (FF) on the routed top F12 before any ECO (open); setup -103.8 ps (SS), hold -17.7 ps (SS) and -28.8 ps (FF) on the routed top F13 before any ECO (open); setup -73.6 ps (SS), hold -5.2 ps (SS) and -22.9 ps (FF) on F14 after its ECO stage (open); setup -2.3 ps (SS), hold -1.4 ps (SS), FF met on F15 (open); setup +8.1 ps (SS), hold +2.5 ps (SS) and +6.2 ps (FF), both modes, on F17 (closed); mended RTL: setup +3.2 ps (SS), hold +21.3 ps (SS) and +4.8 ps (FF), 38 of 38 items (F18, closed) | `make signoff-flat-timing`, F2 with L3; `scripts/signoff_flat_timing.py` on F11 with L7 and L8; `scripts/signoff_flat_timing.py` on F12 with L7 and L8; the same on F13; `scripts/signoff_flat_timing.py` on F14 with L11 and L12; the same on F15 with L11 and L12; the same on F17 with L11 and L12; flat timing F18 with L13 and L14 |
 | Skew at the partition boundaries | at most 55.6 ps | 85.0 to 108.5 ps (F2, open); 63.8 to 73.2 ps at SS and 35.2 to 42.0 ps at FF on the routed top F11 before its ECO's clock balance (open at SS); 48.9 to 58.3 ps at SS (`u_bank0` 58.3 ps, open) and 23.0 to 50.2 ps at FF on the routed top F12 before any ECO; 37.1 to 63.5 ps at SS (`u_bank2` 63.5 ps, open) and 26.8 to 41.5 ps at FF on F13 before any ECO; 39.9 to 50.8 ps at SS (met at every partition) and 30.0 to 42.5 ps at FF except `u_bank1`'s reset input, 72.9 ps (open), on F14 after its ECO stage; 17.1 to 48.4 ps at SS and 35.0 to 47.8 ps at FF on F15, met at every partition (closed); 17.3 to 48.0 ps at SS and 35.3 to 47.6 ps at FF on F17; 34.8 to 55.5 ps at SS and 22.6 to 48.7 ps at FF on F18 (met) | flat timing F2; flat timing F11 with L7 and L8; flat timing F12 with L7 and L8; flat timing F13; flat timing F14 with L11 and L12; flat timing F15 with L11 and L12; flat timing F17 with L11 and L12; flat timing F18 with L13 and L14 |
-| `dre_bank` utilization, placed | 52% within 1 point | 52.7%; 53.0% with the mended RTL on the 196.56 um outline | L6; P5 and L14, `6b0c90a` |
-| `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed | L5; whole run L11, `8077f91` |
+| `dre_bank` utilization, placed | 52% within 1 point | 52.7%; 53.0% with the mended RTL on the 196.56 um outline; 52.6% with the rate mends | L6; P5 and L14, `6b0c90a`; P6 and L15, `77f5fa2` |
+| `dre_ring` utilization, placed | 50% within 1 point | 45.3% (50.0% routed); 49.9% with the narrower core, closed; 51.4% with the rate mends (open) | L5; whole run L11, `8077f91`; L16, `77f5fa2` |
 | Outline | at most 147,000 um2, 1.9 to 2.1 | 547 x 266 um, 145,375 um2, 2.06:1; 547.182 x 267.84 um, 146,558 um2, 2.04:1 with the mended RTL | F2, F3; F18 routed, `flow/manta_dre/config.mk` |
 | Channels between partitions | at most 12 um | 8.1 to 8.4 um | run F2, final database |
 | SLVT share | at most 25% | 0.7% (bank), 1.0% (ring), 2.7% (top), 1.0% (design); bank 0.8% (L6); top 1.9% to 3.0% at global route; top 4.15% and design 1.28% (F12), top 1.12% and design 0.90% (F13); top 2.30% and design 1.06% (F14); top 1.84% and design 0.99% (F15); top 1.91% and design 1.00% (F17); top 3.8% at the mended RTL (F18, final, flow summary); top 3.81% and design 1.38% (F18, final) | `make signoff-targets`, L3 and F2; L6; F3 to F9; `scripts/signoff_targets.py` on F12, F13; the same on F14; the same on F15; the same on F17; F18 `6_summary` log; `make signoff-targets` on F18, L13 and L14 |
@@ -95,8 +100,9 @@ that say so.
 | Revision B added and moved cells | at most 3% of the top's and the ring's | 0 added, 138 moved (0.54%), ring 0, not routed (B1); 2 added, 137 moved, 7 resized (0.46%), ring 0, routed (B2); 0 added, 387 moved, 314 resized (1.17%), ring 0, routed (B3); 1 added, 141 moved, 10 resized (0.42%), ring 0, routed (B4) | B1 on run F2; B2 on run F13 without ECO, `b6c84ff`; B3 on run F17, `make manta_dre_revb-budget`, `9368ae8`; B4 on run F18, `make manta_dre_revb-budget` |
 
 Slack, power and IR-drop figures rest on the SRAM macros' typical-only views, so they
-are estimates. Revision B's slew and the throughput runs stand in `signoff/pending` with
-their figures. The other open items have no row there.
+are estimates. Revision B's slew, the throughput runs and the ring's placed utilization at
+this RTL stand in `signoff/pending` with their figures. The other open items have no row
+there.
 `runs/signoff.csv` holds the recorded figures of the whole runs L14 (bank), L11 (ring), F18 (top) and B3 (revision B; run B4's whole run had not ended).
 
 ## Open items
@@ -119,8 +125,9 @@ their figures. The other open items have no row there.
   0.88, and the fifth on the views of `a691895` without either. `make signoff` from a
   clean checkout, which runs the stages in one go on the new views, has not been run,
   so release 1.0 is not made.
-- Layout at this RTL: no level has been built at it, so the bank, the ring partition,
-  the top and revision B are to be built and signed off again.
+- Layout at this RTL: runs L15 (bank) and L16 (ring) have no whole run, the ring places
+  at 51.4% against 50% within one point (pending row `dre_ring_utilization`), and the top
+  and revision B are not built, so every level is to be built and signed off again.
 - Throughput with producers ahead: the three rate runs miss one descriptor per cycle
   (table in the status, `make bench-misses`). The idle cycles left come from lines that
   find the ring partition's four-entry line queue full and are dropped, and that the
